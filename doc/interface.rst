@@ -180,11 +180,11 @@ Where a strobe and a load meet, the outcome is as follows:
 Statistics records
 ------------------
 
-While ORX samples arrive, each chain pairs every ORX sample y with the reference sample x that it was caused by, and sends one record every ``clk_half`` cycle to its accumulator. The reference is the corrected output sample. For an ORX sample that the source launches on half edge n, the reference x is the ``tx_out<k>_data`` sample launched L edges of ``clk_dp`` earlier, where L is the chain's ``LOOP_DELAY`` setting (0 to 16). L is therefore the delay of the outside loop from the ``tx_out`` pins to the ``orx`` pins, in samples. An invalid TX sample gives x = 0, and the record is still made.
+While ORX samples arrive, each chain pairs every ORX sample y with the reference sample x that it was caused by, and sends one record every ``clk_half`` cycle to its accumulator. The reference is the uncorrected input sample, taken at the time its corrected sample leaves the block, so the fitted gain h covers the active table and the outside loop together. For an ORX sample that the source launches on half edge n, find the ``tx_out<k>_data`` sample launched L edges of ``clk_dp`` earlier, where L is the chain's ``LOOP_DELAY`` setting (0 to 16). The reference x is the ``tx_in<k>_data`` sample from which that output sample was made, 12 cycles before it. L is therefore the delay of the outside loop from the ``tx_out`` pins to the ``orx`` pins, in samples. An invalid TX sample gives x = 0, and the record is still made.
 
 A record is made for each ORX sample whose ``orx<k>_valid`` is 1. With s the chain's ``STAT_SHIFT`` setting (0 to 31), it holds:
 
-* the bin: bits 15:10 of the drive level v of x;
+* the bin: bits 15:10 of the drive level v of x, which is the level that selected the knots for that sample;
 * the correlation y * conj(x): real part floor((yI*xI + yQ*xQ) / 2^s), imaginary part floor((yQ*xI - yI*xQ) / 2^s);
 * the power floor((xI*xI + xQ*xQ) / 2^s).
 

@@ -38,4 +38,131 @@ module rcal_chain
   output logic                          sts_half_phase
 );
 
+  logic                         clk_half;
+  logic                         half_state;
+  logic                         knot_write;
+  logic [KNOT_BITS-1:0]         knot_select;
+  logic [2*GAIN_BITS-1:0]       knot_data;
+  logic                         commit;
+  logic [4:0]                   loop_delay;
+  logic [4:0]                   stat_shift;
+  logic [15:0]                  power_scale;
+  logic [15:0]                  level;
+  logic signed [GAIN_BITS-1:0]  base_i;
+  logic signed [GAIN_BITS-1:0]  base_q;
+  logic signed [GAIN_BITS:0]    step_i;
+  logic signed [GAIN_BITS:0]    step_q;
+  logic [KNOT_BITS-1:0]         readback_index;
+  logic                         readback_shadow;
+  logic [2*GAIN_BITS-1:0]       readback_knot;
+  logic                         active_bank;
+  logic                         shadow_complete;
+
+  // clocks
+  rcal_clock_div2 u_divider (
+    .clk_dp      (clk_dp),
+    .rst_dp_n    (rst_dp_n),
+    .test_mode   (test_mode),
+    .clk_half    (clk_half),
+    .half_state  (half_state)
+  );
+
+  // the flow stitches the scan chains
+  assign scan_out = '0;
+
+  // load words and settings
+  rcal_chain_settings u_settings (
+    .clk          (clk_dp),
+    .rst_n        (rst_dp_n),
+    .ld_valid     (ld_valid),
+    .ld_addr      (ld_addr),
+    .ld_data      (ld_data),
+    .knot_write   (knot_write),
+    .knot_select  (knot_select),
+    .knot_data    (knot_data),
+    .commit       (commit),
+    .loop_delay   (loop_delay),
+    .stat_shift   (stat_shift),
+    .power_scale  (power_scale)
+  );
+
+  assign sts_shift = stat_shift;
+
+  // knot table
+  rcal_knot_table u_table (
+    .clk              (clk_dp),
+    .rst_n            (rst_dp_n),
+    .slot_strobe      (slot_strobe),
+    .knot_write       (knot_write),
+    .knot_select      (knot_select),
+    .knot_data        (knot_data),
+    .commit           (commit),
+    .read_level       (level),
+    .base_i           (base_i),
+    .base_q           (base_q),
+    .step_i           (step_i),
+    .step_q           (step_q),
+    .readback_index   (readback_index),
+    .readback_shadow  (readback_shadow),
+    .readback_knot    (readback_knot),
+    .active_bank      (active_bank),
+    .shadow_complete  (shadow_complete)
+  );
+
+  // TX path
+  rcal_tx_path u_tx (
+    .clk           (clk_dp),
+    .rst_n         (rst_dp_n),
+    .tx_in_data    (tx_in_data),
+    .tx_in_valid   (tx_in_valid),
+    .tx_out_data   (tx_out_data),
+    .tx_out_valid  (tx_out_valid),
+    .power_scale   (power_scale),
+    .level         (level),
+    .base_i        (base_i),
+    .base_q        (base_q),
+    .step_i        (step_i),
+    .step_q        (step_q)
+  );
+
+  // statistics
+  rcal_stat_front u_stat (
+    .clk_dp        (clk_dp),
+    .clk_half      (clk_half),
+    .rst_dp_n      (rst_dp_n),
+    .rst_half_n    (rst_half_n),
+    .half_state    (half_state),
+    .tx_out_data   (tx_out_data),
+    .orx_data      (orx_data),
+    .orx_valid     (orx_valid),
+    .loop_delay    (loop_delay),
+    .stat_shift    (stat_shift),
+    .power_scale   (power_scale),
+    .stat_valid    (stat_valid),
+    .stat_bin      (stat_bin),
+    .stat_corr_re  (stat_corr_re),
+    .stat_corr_im  (stat_corr_im),
+    .stat_power    (stat_power)
+  );
+
+  // status
+  rcal_chain_status u_status (
+    .clk                  (clk_dp),
+    .rst_n                (rst_dp_n),
+    .half_state           (half_state),
+    .ld_raddr             (ld_raddr),
+    .readback_index       (readback_index),
+    .readback_shadow      (readback_shadow),
+    .readback_knot        (readback_knot),
+    .active_bank          (active_bank),
+    .shadow_complete      (shadow_complete),
+    .loop_delay           (loop_delay),
+    .stat_shift           (stat_shift),
+    .power_scale          (power_scale),
+    .sts_rdata            (sts_rdata),
+    .sts_active_bank      (sts_active_bank),
+    .sts_shadow_complete  (sts_shadow_complete),
+    .sts_half_phase       (sts_half_phase)
+  );
+
 endmodule

@@ -25,6 +25,9 @@ package rcal_pkg;
   // TX path latency from tx_in pins to tx_out pins, in clk_dp cycles
   localparam int TX_LATENCY = 12;
 
+  // longest outside loop from tx_out pins to orx pins, in samples
+  localparam int LOOP_DELAY_MAX = 16;
+
   // scan chains per level
   localparam int CHAIN_SCAN_CHAINS = 4;
   localparam int TOP_SCAN_CHAINS = 8;

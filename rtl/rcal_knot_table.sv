@@ -1,0 +1,163 @@
+// Knot table with active and shadow banks
+
+module rcal_knot_table
+  import rcal_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         rst_n,
+
+  input  logic                         slot_strobe,
+  input  logic                         knot_write,
+  input  logic [KNOT_BITS-1:0]         knot_select,
+  input  logic [2*GAIN_BITS-1:0]       knot_data,
+  input  logic                         commit,
+
+  input  logic [15:0]                  read_level,
+  output logic signed [GAIN_BITS-1:0]  base_i,
+  output logic signed [GAIN_BITS-1:0]  base_q,
+  output logic signed [GAIN_BITS:0]    step_i,
+  output logic signed [GAIN_BITS:0]    step_q,
+
+  input  logic [KNOT_BITS-1:0]         readback_index,
+  input  logic                         readback_shadow,
+  output logic [2*GAIN_BITS-1:0]       readback_knot,
+
+  output logic                         active_bank,
+  output logic                         shadow_complete
+);
+
+  localparam logic [2*GAIN_BITS-1:0] UNITY = {GAIN_BITS'(GAIN_UNITY), GAIN_BITS'(0)};
+
+  logic [1:0]                                   strobe_delay;
+  logic [2*GAIN_BITS-1:0]                       bank0 [NUM_KNOTS];
+  logic [2*GAIN_BITS-1:0]                       bank1 [NUM_KNOTS];
+  logic [NUM_KNOTS-1:0]                         written;
+  logic [NUM_KNOTS-1:0]                         written_next;
+  logic                                         swap;
+  logic                                         next_active;
+  logic [NUM_KNOTS-1:0][2*GAIN_BITS-1:0]        active_knot;
+  logic [NUM_KNOTS-1:0]                         above;
+  logic [2*GAIN_BITS-1:0]                       low_knot;
+  logic [2*GAIN_BITS-1:0]                       high_knot;
+  logic signed [GAIN_BITS-1:0]                  low_i;
+  logic signed [GAIN_BITS-1:0]                  low_q;
+  logic signed [GAIN_BITS-1:0]                  high_i;
+  logic signed [GAIN_BITS-1:0]                  high_q;
+  logic                                         readback_bank;
+
+  // Delay the strobe by the two stages that the load words take, so that a
+  // strobe and a load word of the same port cycle meet here together, and the
+  // bank select turns on the edge that loads stage 6 with the first sample
+  // behind the strobe.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      strobe_delay <= '0;
+    end else begin
+      strobe_delay <= {strobe_delay[0], slot_strobe};
+    end
+  end
+
+  // swap on the state before this cycle's load word
+  assign swap = strobe_delay[1] & shadow_complete;
+  assign next_active = active_bank ^ swap;
+
+  // track the knots written since the last swap
+  always_comb begin
+    written_next = swap ? '0 : written;
+    for (int j = 0; j < NUM_KNOTS; j++) begin
+      if (knot_write && knot_select == KNOT_BITS'(j)) begin
+        written_next[j] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active_bank <= 1'b0;
+      shadow_complete <= 1'b0;
+      written <= '0;
+    end else begin
+      active_bank <= next_active;
+      written <= written_next;
+      if (swap || knot_write) begin
+        shadow_complete <= 1'b0;
+      end else if (commit && written == '1) begin
+        shadow_complete <= 1'b1;
+      end
+    end
+  end
+
+  // write the bank that is the shadow after any swap
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < NUM_KNOTS; j++) begin
+      if (!rst_n) begin
+        bank0[j] <= UNITY;
+        bank1[j] <= UNITY;
+      end else if (knot_write && knot_select == KNOT_BITS'(j)) begin
+        if (next_active) begin
+          bank0[j] <= knot_data;
+        end else begin
+          bank1[j] <= knot_data;
+        end
+      end
+    end
+  end
+
+  // lowest drive level that places a sample at or above knot j
+  function automatic logic [15:0] knot_level(input int j);
+    return 16'((j * 65536 + NUM_KNOTS - 2) / (NUM_KNOTS - 1));
+  endfunction
+
+  // Find knot k = floor(level * (K - 1) / 2^16) by comparing the level with
+  // the knot boundaries, which keeps the multiply by K - 1 off this path.
+  always_comb begin
+    above[0] = 1'b1;
+    for (int j = 1; j < NUM_KNOTS; j++) begin
+      above[j] = (j < NUM_KNOTS - 1) && read_level >= knot_level(j);
+    end
+  end
+
+  // read knots k and k + 1 of the active bank
+  always_comb begin
+    for (int j = 0; j < NUM_KNOTS; j++) begin
+      active_knot[j] = active_bank ? bank1[j] : bank0[j];
+    end
+  end
+
+  always_comb begin
+    low_knot = '0;
+    high_knot = '0;
+    for (int j = 0; j < NUM_KNOTS - 1; j++) begin
+      if (above[j] && !above[j+1]) begin
+        low_knot = active_knot[j];
+        high_knot = active_knot[j+1];
+      end
+    end
+  end
+
+  assign low_i = low_knot[2*GAIN_BITS-1:GAIN_BITS];
+  assign low_q = low_knot[GAIN_BITS-1:0];
+  assign high_i = high_knot[2*GAIN_BITS-1:GAIN_BITS];
+  assign high_q = high_knot[GAIN_BITS-1:0];
+
+  // register the lower knot and the step to the upper one
+  always_ff @(posedge clk) begin
+    base_i <= low_i;
+    base_q <= low_q;
+    step_i <= (GAIN_BITS+1)'(high_i) - (GAIN_BITS+1)'(low_i);
+    step_q <= (GAIN_BITS+1)'(high_q) - (GAIN_BITS+1)'(low_q);
+  end
+
+  // read one knot of either bank for the status port
+  assign readback_bank = active_bank ^ readback_shadow;
+
+  always_comb begin
+    readback_knot = '0;
+    for (int j = 0; j < NUM_KNOTS; j++) begin
+      if (readback_index == KNOT_BITS'(j)) begin
+        readback_knot = readback_bank ? bank1[j] : bank0[j];
+      end
+    end
+  end
+
+endmodule
