@@ -208,9 +208,9 @@ The ``REFIT`` command fits new tables for the chains in its mask. It uses IEEE 7
 #. Weights: the centre of bin b lies at knot position u = (2b + 1)(K - 1) / 128, so it weights knot k_b = floor(u) by w0 = 1 - f_b and knot k_b + 1 by w1 = f_b, with f_b = u - k_b.
 #. Normal equations: A = sum of p_b a_b a_b^T + lambda D^T D + mu I and r = sum of a_b c_b + mu G, with D the second difference of the K knots and G the target gain ``GAIN``. A is symmetric and pentadiagonal.
 #. Solution: A = L D L^T is factored without pivoting, and h is found by forward substitution, a division by the pivots and back substitution. A pivot that is not finite fails the fit with code 4, and one below ``PIVOT_FLOOR`` with code 2.
-#. New knots: T_new = T_old * G / h, from the active table at the time of the refit. If |h|^2 at a knot is not finite, the fit fails with code 4, and if it is below ``H_FLOOR``, with code 3. A new knot that is not finite fails it with code 4. Each knot is rounded to the nearest 18-bit value, ties to even, and saturated.
+#. New knots: T_new = T_old * G / h, from the active table at the time of the refit. If \|h\|^2 at a knot is not finite, the fit fails with code 4, and if it is below ``H_FLOOR``, with code 3. A new knot that is not finite fails it with code 4. Each knot is rounded to the nearest 18-bit value, ties to even, and saturated.
 
-The exact order of operations is given in the block specification. The fitter's tables are within 4 LSB of the reference model in each 18-bit part, and its status codes are equal to the model's. A failed fit hands nothing over, so that chain's active and shadow tables are unchanged. A fit that passes writes all K knots of the chain's shadow table and commits it, so the next slot strobe puts it in use. The host must not send a strobe that it does not want between a window and the refit that reads it, because the refit reads the active table.
+The exact order of operations is given in the block specification. The fitter's tables are within 4 LSB of the reference model in each 18-bit part, and its status codes are equal to the model's wherever no pivot and no \|h\|^2 lies within 1 ulp of its floor. A failed fit hands nothing over, so that chain's active and shadow tables are unchanged. A fit that passes writes all K knots of the chain's shadow table and commits it, so the next slot strobe puts it in use. The host must not send a strobe that it does not want between a window and the refit that reads it, because the refit reads the active table.
 
 The refit takes at most 4,000 ``clk_qtr`` cycles for four chains at K = 16, counted from the transfer of the header word to the last table write. ``REFIT_CYCLES`` gives the count of the last refit.
 
@@ -273,6 +273,7 @@ Where two requests meet on one resource, the outcome is as follows:
 * ``REFIT`` while a window is open is answered with BUSY and does nothing.
 * ``WINDOW`` while a window is open restarts the window.
 * ``READ`` of accumulator bins while a window is open is answered with BUSY.
+* ``WINDOW`` or ``READ`` of accumulator bins while the ``clk_half`` domain is in reset is answered with BUSY.
 * A configuration write cannot meet a refit, because the stream is held through it. The fitter uses the parameters that it read when the refit began.
 * A table write of the host and a table write of the fitter cannot meet, for the same reason.
 
@@ -389,6 +390,16 @@ Chain registers, at 0x1000 + 0x1000 * k:
      - RO
      - 0
      - bit 0 active table, bit 1 shadow complete
+   * - 0x080 + 2j
+     - ``SHADOW_I[j]``
+     - RO
+     - 65536
+     - bits 17:0 of the shadow knot, sign-extended
+   * - 0x081 + 2j
+     - ``SHADOW_Q[j]``
+     - RO
+     - 0
+     - bits 17:0 of the shadow knot, sign-extended
    * - 0x100 + 4b
      - ``BIN_CORR_RE[b]``
      - RO
@@ -410,7 +421,7 @@ Chain registers, at 0x1000 + 0x1000 * k:
      - 0
      - power sum bits 39:32 in bits 31:24, record count in bits 23:0
 
-j runs from 0 to K - 1 and b from 0 to 63. A write of ``KNOT_I[j]`` is held until the write of ``KNOT_Q[j]``, which writes the whole knot into the shadow table. A read of a knot returns the active table. Writes reach a chain one ``clk_dp`` pulse per knot, and a settings write takes effect at once.
+j runs from 0 to K - 1 and b from 0 to 63. A write of ``KNOT_I[j]`` is held until the write of ``KNOT_Q[j]``, which writes the whole knot into the shadow table. A read of a knot returns the active table, and a read of a shadow knot returns the shadow table, so that you can check a load before the strobe. Writes reach a chain one ``clk_dp`` pulse per knot, and a settings write takes effect at once.
 
 Resets
 ------
