@@ -48,6 +48,8 @@ module rcal_chain
   logic [4:0]                   stat_shift;
   logic [15:0]                  power_scale;
   logic [15:0]                  level;
+  logic [31:0]                  reference_data;
+  logic [BIN_BITS-1:0]          reference_bin;
   logic signed [GAIN_BITS-1:0]  base_i;
   logic signed [GAIN_BITS-1:0]  base_q;
   logic signed [GAIN_BITS:0]    step_i;
@@ -111,38 +113,40 @@ module rcal_chain
 
   // TX path
   rcal_tx_path u_tx (
-    .clk           (clk_dp),
-    .rst_n         (rst_dp_n),
-    .tx_in_data    (tx_in_data),
-    .tx_in_valid   (tx_in_valid),
-    .tx_out_data   (tx_out_data),
-    .tx_out_valid  (tx_out_valid),
-    .power_scale   (power_scale),
-    .level         (level),
-    .base_i        (base_i),
-    .base_q        (base_q),
-    .step_i        (step_i),
-    .step_q        (step_q)
+    .clk             (clk_dp),
+    .rst_n           (rst_dp_n),
+    .tx_in_data      (tx_in_data),
+    .tx_in_valid     (tx_in_valid),
+    .tx_out_data     (tx_out_data),
+    .tx_out_valid    (tx_out_valid),
+    .reference_data  (reference_data),
+    .reference_bin   (reference_bin),
+    .power_scale     (power_scale),
+    .level           (level),
+    .base_i          (base_i),
+    .base_q          (base_q),
+    .step_i          (step_i),
+    .step_q          (step_q)
   );
 
   // statistics
   rcal_stat_front u_stat (
-    .clk_dp        (clk_dp),
-    .clk_half      (clk_half),
-    .rst_dp_n      (rst_dp_n),
-    .rst_half_n    (rst_half_n),
-    .half_state    (half_state),
-    .tx_out_data   (tx_out_data),
-    .orx_data      (orx_data),
-    .orx_valid     (orx_valid),
-    .loop_delay    (loop_delay),
-    .stat_shift    (stat_shift),
-    .power_scale   (power_scale),
-    .stat_valid    (stat_valid),
-    .stat_bin      (stat_bin),
-    .stat_corr_re  (stat_corr_re),
-    .stat_corr_im  (stat_corr_im),
-    .stat_power    (stat_power)
+    .clk_dp          (clk_dp),
+    .clk_half        (clk_half),
+    .rst_dp_n        (rst_dp_n),
+    .rst_half_n      (rst_half_n),
+    .half_state      (half_state),
+    .reference_data  (reference_data),
+    .reference_bin   (reference_bin),
+    .orx_data        (orx_data),
+    .orx_valid       (orx_valid),
+    .loop_delay      (loop_delay),
+    .stat_shift      (stat_shift),
+    .stat_valid      (stat_valid),
+    .stat_bin        (stat_bin),
+    .stat_corr_re    (stat_corr_re),
+    .stat_corr_im    (stat_corr_im),
+    .stat_power      (stat_power)
   );
 
   // status

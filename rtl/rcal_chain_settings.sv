@@ -20,7 +20,6 @@ module rcal_chain_settings
   output logic [15:0]             power_scale
 );
 
-  localparam logic [4:0] MAX_LOOP_DELAY = 5'd16;
   localparam logic [4:0] STAT_SHIFT_RESET = 5'd16;
   localparam logic [15:0] POWER_SCALE_RESET = 16'h8000;
 
@@ -80,7 +79,7 @@ module rcal_chain_settings
       power_scale <= POWER_SCALE_RESET;
     end else begin
       if (write_loop_delay) begin
-        loop_delay <= (knot_data[4:0] > MAX_LOOP_DELAY) ? MAX_LOOP_DELAY : knot_data[4:0];
+        loop_delay <= (knot_data[4:0] > 5'(LOOP_DELAY_MAX)) ? 5'(LOOP_DELAY_MAX) : knot_data[4:0];
       end
       if (write_stat_shift) begin
         stat_shift <= knot_data[4:0];

@@ -9,12 +9,12 @@ module rcal_stat_front
   input  logic                           rst_half_n,
   input  logic                           half_state,
 
-  input  logic [2*SAMPLE_BITS-1:0]       tx_out_data,
+  input  logic [2*SAMPLE_BITS-1:0]       reference_data,
+  input  logic [BIN_BITS-1:0]            reference_bin,
   input  logic [31:0]                    orx_data,
   input  logic                           orx_valid,
   input  logic [4:0]                     loop_delay,
   input  logic [4:0]                     stat_shift,
-  input  logic [15:0]                    power_scale,
 
   output logic                           stat_valid,
   output logic [BIN_BITS-1:0]            stat_bin,
@@ -23,11 +23,11 @@ module rcal_stat_front
   output logic [POWER_RECORD_BITS-1:0]   stat_power
 );
 
-  localparam int MAX_LOOP_DELAY = 16;
-  localparam int LINE_LENGTH = MAX_LOOP_DELAY + 2;
+  localparam int LINE_LENGTH = LOOP_DELAY_MAX + 2;
+  localparam int ENTRY_BITS = BIN_BITS + 2 * SAMPLE_BITS;
 
-  logic [LINE_LENGTH-1:0][2*SAMPLE_BITS-1:0]  reference_line;
-  logic [2*SAMPLE_BITS-1:0]                   reference_pick;
+  logic [LINE_LENGTH-1:0][ENTRY_BITS-1:0]     reference_line;
+  logic [ENTRY_BITS-1:0]                      reference_pick;
   logic [31:0]                                observed;
   logic                                       observed_valid;
   logic                                       half_reset_n;
@@ -43,16 +43,16 @@ module rcal_stat_front
     observed_valid <= orx_valid;
   end
 
-  // delay the TX output by up to LINE_LENGTH samples
+  // delay the reference and its bin by up to LINE_LENGTH samples
   always_ff @(posedge clk_dp) begin
-    reference_line <= {reference_line[LINE_LENGTH-2:0], tx_out_data};
+    reference_line <= {reference_line[LINE_LENGTH-2:0], reference_bin, reference_data};
   end
 
   // The clk_dp registers below feed or follow clk_half registers, so they
   // load only in the cycle that ends at a falling edge of clk_half and never
   // change at a half edge. The ORX word on the port at half edge H pairs with
-  // the sample that left tx_out 2 + L edges earlier, which stage L + 1 of the
-  // line holds in the cycle before edge 2H + 1.
+  // the reference that left beside tx_out 2 + L edges earlier, which stage
+  // L + 1 of the line holds in the cycle before edge 2H + 1.
   always_ff @(posedge clk_dp) begin
     if (half_state) begin
       reference_pick <= reference_line[loop_delay + 5'd1];
@@ -72,9 +72,9 @@ module rcal_stat_front
     .half_reset_n    (half_reset_n),
     .observed        (observed),
     .observed_valid  (observed_valid),
-    .reference       (reference_pick),
+    .reference       (reference_pick[2*SAMPLE_BITS-1:0]),
+    .reference_bin   (reference_pick[ENTRY_BITS-1:2*SAMPLE_BITS]),
     .stat_shift      (stat_shift),
-    .power_scale     (power_scale),
     .record_valid    (record_valid),
     .record_bin      (record_bin),
     .record_corr_re  (record_corr_re),

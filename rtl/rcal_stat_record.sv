@@ -9,8 +9,8 @@ module rcal_stat_record
   input  logic [2*SAMPLE_BITS-1:0]            observed,
   input  logic                                observed_valid,
   input  logic [2*SAMPLE_BITS-1:0]            reference,
+  input  logic [BIN_BITS-1:0]                 reference_bin,
   input  logic [4:0]                          stat_shift,
-  input  logic [15:0]                         power_scale,
 
   output logic                                record_valid,
   output logic [BIN_BITS-1:0]                 record_bin,
@@ -19,21 +19,19 @@ module rcal_stat_record
   output logic [POWER_RECORD_BITS-1:0]        record_power
 );
 
-  localparam int SCALED_BITS = POWER_RECORD_BITS + 16;
-
   logic                                 capture_valid;
   logic signed [SAMPLE_BITS-1:0]        observed_i;
   logic signed [SAMPLE_BITS-1:0]        observed_q;
   logic signed [SAMPLE_BITS-1:0]        reference_i;
   logic signed [SAMPLE_BITS-1:0]        reference_q;
+  logic [BIN_BITS-1:0]                  capture_bin;
   logic [4:0]                           shift;
-  logic [15:0]                          scale;
   logic                                 product_valid;
+  logic [BIN_BITS-1:0]                  product_bin;
   logic signed [CORR_RECORD_BITS-1:0]   corr_re;
   logic signed [CORR_RECORD_BITS-1:0]   corr_im;
   logic [POWER_RECORD_BITS-1:0]         square_sum;
   logic [POWER_RECORD_BITS-1:0]         power;
-  logic [SCALED_BITS-1:0]               scaled_power;
 
   // Capture the pair and the settings before any arithmetic, because the
   // clk_dp registers that feed them leave only one clk_dp period.
@@ -50,8 +48,8 @@ module rcal_stat_record
     observed_q <= observed[SAMPLE_BITS-1:0];
     reference_i <= reference[2*SAMPLE_BITS-1:SAMPLE_BITS];
     reference_q <= reference[SAMPLE_BITS-1:0];
+    capture_bin <= reference_bin;
     shift <= stat_shift;
-    scale <= power_scale;
   end
 
   // correlate y with conj(x) and take the power of x
@@ -69,11 +67,10 @@ module rcal_stat_record
     corr_re <= observed_i * reference_i + observed_q * reference_q;
     corr_im <= observed_q * reference_i - observed_i * reference_q;
     power <= square_sum;
+    product_bin <= capture_bin;
   end
 
-  // scale the power for the bin and shift the record down
-  assign scaled_power = power * scale;
-
+  // shift the record down
   always_ff @(posedge clk_half) begin
     if (!half_reset_n) begin
       record_valid <= 1'b0;
@@ -83,11 +80,7 @@ module rcal_stat_record
   end
 
   always_ff @(posedge clk_half) begin
-    if (scaled_power[SCALED_BITS-1:46] != '0) begin
-      record_bin <= '1;
-    end else begin
-      record_bin <= BIN_BITS'(scaled_power >> 40);
-    end
+    record_bin <= product_bin;
     record_corr_re <= corr_re >>> shift;
     record_corr_im <= corr_im >>> shift;
     record_power <= power >> shift;

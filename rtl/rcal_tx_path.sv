@@ -10,6 +10,8 @@ module rcal_tx_path
   input  logic                         tx_in_valid,
   output logic [2*SAMPLE_BITS-1:0]     tx_out_data,
   output logic                         tx_out_valid,
+  output logic [2*SAMPLE_BITS-1:0]     reference_data,
+  output logic [BIN_BITS-1:0]          reference_bin,
 
   input  logic [15:0]                  power_scale,
 
@@ -20,11 +22,16 @@ module rcal_tx_path
   input  logic signed [GAIN_BITS:0]    step_q
 );
 
-  // stages 1 to 8 carry the sample to the multiplier
-  localparam int SAMPLE_STAGES = 8;
+  // Stages 1 to 11 carry the input sample, and stages 6 to 11 the bin of its
+  // drive level, so that both leave with the corrected sample as the
+  // statistics reference. The multiplier takes the copy of stage 8.
+  localparam int SAMPLE_STAGES = 11;
+  localparam int MULTIPLY_STAGE = 8;
+  localparam int BIN_STAGES = 6;
   localparam int VALID_STAGES = 11;
 
   logic [SAMPLE_STAGES-1:0][2*SAMPLE_BITS-1:0]  sample_pipe;
+  logic [BIN_STAGES-1:0][BIN_BITS-1:0]          bin_pipe;
   logic [VALID_STAGES-1:0]                      valid_pipe;
   logic [2*SAMPLE_BITS-1:0]                     power;
   logic [15:0]                                  fraction;
@@ -76,6 +83,11 @@ module rcal_tx_path
     fraction <= 16'(level * 16'(NUM_KNOTS - 1));
   end
 
+  // carry the bin of the level
+  always_ff @(posedge clk) begin
+    bin_pipe <= {bin_pipe[BIN_STAGES-2:0], level[15:16-BIN_BITS]};
+  end
+
   // stages 7 and 8
   rcal_tx_interp u_interp (
     .clk       (clk),
@@ -91,16 +103,16 @@ module rcal_tx_path
   // stages 9 to 11
   rcal_tx_multiply u_multiply (
     .clk        (clk),
-    .sample_i   (sample_pipe[SAMPLE_STAGES-1][2*SAMPLE_BITS-1:SAMPLE_BITS]),
-    .sample_q   (sample_pipe[SAMPLE_STAGES-1][SAMPLE_BITS-1:0]),
+    .sample_i   (sample_pipe[MULTIPLY_STAGE-1][2*SAMPLE_BITS-1:SAMPLE_BITS]),
+    .sample_q   (sample_pipe[MULTIPLY_STAGE-1][SAMPLE_BITS-1:0]),
     .gain_i     (gain_i),
     .gain_q     (gain_q),
     .product_i  (product_i),
     .product_q  (product_q)
   );
 
-  // Zero the output of every invalid sample, so that samples caught in the
-  // pipeline by a reset leave as invalid zeros.
+  // Zero the output and its reference for every invalid sample, so that
+  // samples caught in the pipeline by a reset leave as invalid zeros.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tx_out_valid <= 1'b0;
@@ -112,8 +124,12 @@ module rcal_tx_path
   always_ff @(posedge clk) begin
     if (!rst_n || !valid_pipe[VALID_STAGES-1]) begin
       tx_out_data <= '0;
+      reference_data <= '0;
+      reference_bin <= '0;
     end else begin
       tx_out_data <= {product_i, product_q};
+      reference_data <= sample_pipe[SAMPLE_STAGES-1];
+      reference_bin <= bin_pipe[BIN_STAGES-1];
     end
   end
 

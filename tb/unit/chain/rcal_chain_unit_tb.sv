@@ -169,12 +169,14 @@ module rcal_chain_unit_tb;
   int stat_checks = 0;
   int read_checks = 0;
   logic [31:0] input_history [CHECK_DEPTH];
-  logic [31:0] output_history [CHECK_DEPTH];
   logic [32:0] expected_out [CHECK_DEPTH];
   bit          expected_out_known [CHECK_DEPTH];
+  logic [31:0] source_sample [CHECK_DEPTH];
+  longint      source_bin [CHECK_DEPTH];
   logic [31:0] expected_orx [CHECK_DEPTH];
   bit          expected_orx_valid [CHECK_DEPTH];
   logic [31:0] expected_ref [CHECK_DEPTH];
+  longint      expected_bin [CHECK_DEPTH];
   bit          expected_stat_known [CHECK_DEPTH];
   bit          valid_history [CHECK_DEPTH];
   int          tx_quiet_until = 0;
@@ -207,7 +209,6 @@ module rcal_chain_unit_tb;
       end
     end
     expected_out_known[slot] = 1'b0;
-    output_history[slot] = tx_out_data;
 
     // measure the latency of the first sample after the first reset
     if (rst_dp_n && tx_in_valid && first_input_cycle < 0) begin
@@ -245,6 +246,8 @@ module rcal_chain_unit_tb;
       for (int k = 1; k <= 12; k++) begin
         expected_out[(c + k) % CHECK_DEPTH] = '0;
         expected_out_known[(c + k) % CHECK_DEPTH] = 1'b1;
+        source_sample[(c + k) % CHECK_DEPTH] = '0;
+        source_bin[(c + k) % CHECK_DEPTH] = 0;
       end
     end else begin
       // strobe first, from the state before this cycle's load word
@@ -257,23 +260,29 @@ module rcal_chain_unit_tb;
       if (ld_valid) begin
         model_load(ld_addr, ld_data, c);
       end
-      // the sample of two cycles ago uses the table in force now
+      // the sample of two cycles ago uses the table and scale in force now
       input_history[slot] = tx_in_valid ? tx_in_data : '0;
       if (c >= 2) begin
         expected_out[(c + 10) % CHECK_DEPTH] = {tx_in_valid_history(c - 2), correct(input_history[(c - 2) % CHECK_DEPTH], model_bank[model_active], model_scale)};
+        source_sample[(c + 10) % CHECK_DEPTH] = input_history[(c - 2) % CHECK_DEPTH];
+        source_bin[(c + 10) % CHECK_DEPTH] = drive_level(input_history[(c - 2) % CHECK_DEPTH], model_scale) >>> 10;
         if (!tx_in_valid_history(c - 2)) begin
           expected_out[(c + 10) % CHECK_DEPTH] = '0;
+          source_sample[(c + 10) % CHECK_DEPTH] = '0;
+          source_bin[(c + 10) % CHECK_DEPTH] = 0;
         end
         expected_out_known[(c + 10) % CHECK_DEPTH] = 1'b1;
       end
     end
     valid_history[slot] = rst_dp_n && tx_in_valid;
 
-    // the ORX word launched at half edge c pairs with tx_out of edge c - 2 - L
+    // The ORX word launched at half edge c - 1 pairs with the input sample
+    // of the tx_out word launched at edge c - 3 - L.
     if (half_edge_now && rst_dp_n && rst_half_n) begin
       expected_orx[(c + 7) % CHECK_DEPTH] = orx_data;
       expected_orx_valid[(c + 7) % CHECK_DEPTH] = orx_valid;
-      expected_ref[(c + 7) % CHECK_DEPTH] = output_history[(c - 2 - model_loop_delay) % CHECK_DEPTH];
+      expected_ref[(c + 7) % CHECK_DEPTH] = source_sample[(c - 2 - model_loop_delay) % CHECK_DEPTH];
+      expected_bin[(c + 7) % CHECK_DEPTH] = source_bin[(c - 2 - model_loop_delay) % CHECK_DEPTH];
       expected_stat_known[(c + 7) % CHECK_DEPTH] = 1'b1;
     end
     half_edge_now = rst_dp_n && !bench_half_state;
@@ -297,7 +306,7 @@ module rcal_chain_unit_tb;
         model_complete = 1'b1;
       end
     end else if (address == LD_LOOP_DELAY) begin
-      model_loop_delay = (int'(data[4:0]) > 16) ? 16 : int'(data[4:0]);
+      model_loop_delay = (int'(data[4:0]) > LOOP_DELAY_MAX) ? LOOP_DELAY_MAX : int'(data[4:0]);
       stat_quiet_until = c + 40;
     end else if (address == LD_STAT_SHIFT) begin
       model_shift = int'(data[4:0]);
@@ -331,7 +340,7 @@ module rcal_chain_unit_tb;
     re = (part(y, 1'b1) * part(x, 1'b1) + part(y, 1'b0) * part(x, 1'b0)) >>> model_shift;
     im = (part(y, 1'b0) * part(x, 1'b1) - part(y, 1'b1) * part(x, 1'b0)) >>> model_shift;
     power = (part(x, 1'b1) * part(x, 1'b1) + part(x, 1'b0) * part(x, 1'b0)) >>> model_shift;
-    bin = drive_level(x, model_scale) >>> 10;
+    bin = expected_bin[slot];
     actual_re = stat_corr_re;
     actual_im = stat_corr_im;
     if (longint'(actual_re) != re || longint'(actual_im) != im || longint'(stat_power) != power || longint'(stat_bin) != bin) begin
