@@ -1,0 +1,103 @@
+# fellbach-rcal build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+THREADS := 4
+OPENROAD := openroad -threads $(THREADS) -exit -no_init -no_splash
+
+# Chain partition
+CHAIN_DIR := build/rcal_chain
+CHAIN_LOGS := $(CHAIN_DIR)/logs
+CHAIN_SETTINGS := flow/common/kit.tcl flow/common/dividers.tcl flow/rcal_chain/settings.tcl \
+                  constraints/rcal_chain.func.sdc
+CHAIN_RTL := $(wildcard rtl/*.sv) flow/common/rcal_clock_mux.v flow/common/rcal_clock_gate.v
+
+# The platform sets DONT_USE_CELLS itself, so the flow's list goes on the
+# command line. DFFHQx4 has no scan twin.
+CHAIN_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/rcal_chain/config.mk \
+  WORK_HOME=$(CURDIR)/$(CHAIN_DIR) \
+  RESULTS_DIR=$(CURDIR)/$(CHAIN_DIR) \
+  LOG_DIR=$(CURDIR)/$(CHAIN_LOGS) \
+  REPORTS_DIR=$(CURDIR)/$(CHAIN_DIR)/reports \
+  OBJECTS_DIR=$(CURDIR)/$(CHAIN_DIR)/objects \
+  NUM_CORES=$(THREADS) \
+  DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
+
+# Run one Tcl stage with its log and run time
+# $(1) script, $(2) log name, $(3) environment
+define chain_stage
+	@mkdir -p $(CHAIN_LOGS)
+	@echo "Running $(1)"
+	$(3) /usr/bin/time -f "$(2) took %e s" $(OPENROAD) -log $(CHAIN_LOGS)/$(2).log $(1) \
+	  > /dev/null 2> >(tee $(CHAIN_LOGS)/$(2).time >&2)
+	@tail -n 12 $(CHAIN_LOGS)/$(2).log
+endef
+
+.PHONY: chain-synth chain-floorplan chain-place chain-report chain-early ci-flow \
+        check-floorplan check-floorplan-selftest clean-chain
+
+chain-synth: $(CHAIN_DIR)/1_synth.odb $(CHAIN_DIR)/reports/1_synth_summary.txt
+
+$(CHAIN_DIR)/1_synth.odb: $(CHAIN_RTL) flow/rcal_chain/config.mk constraints/rcal_chain.func.sdc
+	@mkdir -p $(CHAIN_LOGS)
+	/usr/bin/time -f "1_synth took %e s" $(CHAIN_ORFS) synth 2>&1 | tee $(CHAIN_LOGS)/1_synth.make.log
+
+$(CHAIN_DIR)/reports/1_synth_summary.txt: $(CHAIN_DIR)/1_synth.odb flow/rcal_chain/synth_report.tcl $(CHAIN_SETTINGS)
+	$(call chain_stage,flow/rcal_chain/synth_report.tcl,1_synth_report)
+
+chain-floorplan: $(CHAIN_DIR)/2_2_pdn.odb
+
+$(CHAIN_DIR)/2_1_floorplan.odb: $(CHAIN_DIR)/1_synth.odb flow/rcal_chain/floorplan.tcl $(CHAIN_SETTINGS)
+	$(call chain_stage,flow/rcal_chain/floorplan.tcl,2_1_floorplan)
+
+$(CHAIN_DIR)/2_2_pdn.odb: $(CHAIN_DIR)/2_1_floorplan.odb flow/rcal_chain/pdn.tcl $(CHAIN_SETTINGS)
+	$(call chain_stage,flow/rcal_chain/pdn.tcl,2_2_pdn)
+
+$(CHAIN_DIR)/3_1_scan.odb: $(CHAIN_DIR)/2_2_pdn.odb flow/rcal_chain/scan.tcl $(CHAIN_SETTINGS)
+	$(call chain_stage,flow/rcal_chain/scan.tcl,3_1_scan)
+
+$(CHAIN_DIR)/3_2_global_place.odb: $(CHAIN_DIR)/3_1_scan.odb flow/rcal_chain/global_place.tcl $(CHAIN_SETTINGS)
+	$(call chain_stage,flow/rcal_chain/global_place.tcl,3_2_global_place)
+
+$(CHAIN_DIR)/3_3_place.odb: $(CHAIN_DIR)/3_2_global_place.odb flow/rcal_chain/detail_place.tcl $(CHAIN_SETTINGS)
+	$(call chain_stage,flow/rcal_chain/detail_place.tcl,3_3_place)
+
+$(CHAIN_DIR)/reports/%_summary.txt: $(CHAIN_DIR)/%.odb flow/rcal_chain/report.tcl $(CHAIN_SETTINGS)
+	$(call chain_stage,flow/rcal_chain/report.tcl,$*_report,REPORT_STAGE=$*)
+
+chain-place: chain-synth $(CHAIN_DIR)/3_3_place.odb $(CHAIN_DIR)/reports/3_3_place_summary.txt
+	@cat $(CHAIN_DIR)/logs/*.time
+
+chain-report: $(CHAIN_DIR)/reports/3_3_place_summary.txt
+
+# Early sign-off on the placed block
+EARLY_ODB ?= $(CHAIN_DIR)/3_3_place.odb
+chain-early: $(EARLY_ODB)
+	signoff run signoff/rcal_chain.toml --early $(EARLY_ODB) --out build/signoff-flow-early
+
+# Floorplan and scan targets on the placed block
+CHECK_ODB ?= $(CHAIN_DIR)/3_3_place.odb
+check-floorplan: $(CHECK_ODB)
+	CHECK_ODB=$(CHECK_ODB) CHECK_LEVEL=rcal_chain $(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must fail on the bare floorplan, which has no pins, taps or grid
+check-floorplan-selftest: $(CHAIN_DIR)/2_1_floorplan.odb
+	@if CHECK_ODB=$(CHAIN_DIR)/2_1_floorplan.odb CHECK_LEVEL=rcal_chain $(OPENROAD) scripts/check_floorplan.tcl; then \
+	  echo "check_floorplan passed the bare floorplan"; exit 1; \
+	else \
+	  echo "check_floorplan failed the bare floorplan, as it must"; \
+	fi
+
+# CI: the chain through global placement
+ci-flow: chain-synth $(CHAIN_DIR)/reports/3_2_global_place_summary.txt
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(CHAIN_DIR)/3_2_global_place.odb
+	@cat $(CHAIN_DIR)/logs/*.time
+
+clean-chain:
+	rm -rf $(CHAIN_DIR)

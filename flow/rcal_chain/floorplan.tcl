@@ -1,0 +1,52 @@
+# rcal_chain floorplan
+
+source flow/rcal_chain/settings.tcl
+open_stage $build_dir/1_synth.odb $func_sdc $vt_list
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Measure the synthesized cells
+# The flip-flops become scan flops before the final placement, so their extra area
+# is counted now.
+set cell_area 0.0
+set flop_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[string match DFFHQN* [$master getName]]} {
+    incr flop_count
+  }
+}
+set plain_flop [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_L]
+set scan_flop [[ord::get_db] findMaster SDFHx1_ASAP7_75t_L]
+set scan_extra [expr {double([$scan_flop getWidth] - [$plain_flop getWidth]) * [$scan_flop getHeight] / ($dbu * $dbu)}]
+set start_area [expr {$cell_area + $flop_count * $scan_extra}]
+puts [format "Synthesized area %.1f um2, %d flip-flops, %.1f um2 with scan" $cell_area $flop_count $start_area]
+
+# Size the core
+# The height is set by the top, which stacks the four chains with their
+# channels in its 156 um outline: 122 rows of 0.27 um, plus 0.54 um on each
+# side, make a 34.02 um high block. The width gives 60% utilization.
+set utilization 0.60
+set row_height 0.27
+set site_width 0.054
+set margin 0.54
+set core_height [expr {122 * $row_height}]
+set core_width [expr {ceil($start_area / ($utilization * $core_height) / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+puts [format "Core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
+
+# Keep the starting utilization with the block for the floorplan check
+odb::dbDoubleProperty_create $block start_utilization [expr {$start_area / ($core_width * $core_height)}]
+
+# Give each tie cell its own load
+repair_tie_fanout -separation 0 [lindex [get_lib_pins */TIELOx1_ASAP7_75t_L/L] 0]
+repair_tie_fanout -separation 0 [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_L/H] 0]
+
+save_stage $build_dir/2_1_floorplan.odb
