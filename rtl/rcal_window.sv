@@ -1,0 +1,115 @@
+// Statistics window control
+
+module rcal_window
+  import rcal_pkg::*;
+(
+  input  logic                  clk_half,
+  input  logic                  rst_half_n,
+  input  logic                  window_start,
+  input  logic [COUNT_BITS-1:0] window_length,
+  input  logic [3:0][4:0]       stat_shift,
+  output logic                  window_active,
+  output logic                  window_clear,
+  output logic                  count_enable
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    DELAY,
+    COUNT,
+    DRAIN
+  } phase_t;
+
+  phase_t                phase;
+  logic                  start_seen;
+  logic                  start_edge;
+  logic [1:0]            timer;
+  logic [4:0]            shift_low;
+  logic [4:0]            shift_high;
+  logic [4:0]            shift_min;
+  logic [4:0]            shift_taken;
+  logic [COUNT_BITS-1:0] length_taken;
+  logic [COUNT_BITS-1:0] length_limit;
+  logic [COUNT_BITS-1:0] window_records;
+  logic [COUNT_BITS-1:0] records_left;
+
+  // find the smallest shift of the four chains
+  assign shift_low = (stat_shift[0] < stat_shift[1]) ? stat_shift[0] : stat_shift[1];
+  assign shift_high = (stat_shift[2] < stat_shift[3]) ? stat_shift[2] : stat_shift[3];
+  assign shift_min = (shift_low < shift_high) ? shift_low : shift_high;
+
+  // clamp the length to 2^s - 1 records
+  always_comb begin
+    for (int i = 0; i < COUNT_BITS; i++) begin
+      length_limit[i] = (5'(i) < shift_taken);
+    end
+  end
+
+  assign window_records = (length_taken < length_limit) ? length_taken : length_limit;
+
+  // The start request is a clk_qtr register seen at two half edges, so take
+  // its rising edge only.
+  assign start_edge = window_start & ~start_seen;
+
+  // take the settings when the window opens
+  always_ff @(posedge clk_half) begin
+    if (start_edge) begin
+      shift_taken <= shift_min;
+      length_taken <= window_length;
+    end
+  end
+
+  // sequence the window
+  // The clear and the first counted record fall on the fourth half edge
+  // after the request is seen, which is the seventh after the quarter edge
+  // that transfers the header.
+  always_ff @(posedge clk_half) begin
+    if (rst_half_n) begin
+      start_seen <= window_start;
+      window_clear <= 1'b0;
+      if (start_edge) begin
+        phase <= DELAY;
+        timer <= 2'd2;
+        window_active <= 1'b1;
+        count_enable <= 1'b0;
+      end else begin
+        case (phase)
+          DELAY: begin
+            if (timer == 2'd0) begin
+              phase <= COUNT;
+              window_clear <= 1'b1;
+              count_enable <= (window_records != '0);
+              records_left <= window_records;
+            end else begin
+              timer <= timer - 2'd1;
+            end
+          end
+          COUNT: begin
+            if (count_enable) begin
+              records_left <= records_left - 1'b1;
+              count_enable <= (records_left != COUNT_BITS'(1));
+            end else begin
+              phase <= DRAIN;
+            end
+          end
+          DRAIN: begin
+            phase <= IDLE;
+            window_active <= 1'b0;
+          end
+          default: begin
+            phase <= IDLE;
+          end
+        endcase
+      end
+    end else begin
+      phase <= IDLE;
+      start_seen <= 1'b1;
+      timer <= 2'd0;
+      window_active <= 1'b0;
+      window_clear <= 1'b0;
+      count_enable <= 1'b0;
+      records_left <= '0;
+    end
+  end
+
+endmodule
