@@ -266,7 +266,7 @@ Report header word:
      - address
      - bits 7:0 of the command's address
 
-Every data word of a ``WRITE`` is taken, even when the command fails, so the stream stays framed. A command with an unknown opcode, or a ``WRITE`` or ``READ`` with count 0, is answered with BAD_OPCODE, and no data words are taken for it. A ``WRITE`` or ``READ`` whose addresses are not all valid is answered with BAD_ADDRESS and changes nothing. The ``WRITE`` report is sent after its last data word.
+Every data word of a ``WRITE`` is taken, even when the command fails, so the stream stays framed. A write to a read-only register is ignored and answered with OK. The count field of ``WINDOW`` and ``REFIT`` is ignored, and no data words are taken for them. ``cfg_ready`` stays low until the last data word of a ``READ`` report has been sent. A command with an unknown opcode, or a ``WRITE`` or ``READ`` with count 0, is answered with BAD_OPCODE, and no data words are taken for it. A ``WRITE`` or ``READ`` whose addresses are not all valid is answered with BAD_ADDRESS and changes nothing. The ``WRITE`` report is sent after its last data word.
 
 Where two requests meet on one resource, the outcome is as follows:
 
@@ -343,7 +343,7 @@ Global registers:
      - 0xFFFF
      - code of chain k in bits 4k+3:4k (0 passed, 1 empty window, 2 pivot, 3 \|h\|^2, 4 not finite, 15 not fitted)
 
-``phase_error`` is set when a chain's divider is not in phase with the top's.
+``phase_error`` is set when a chain's divider is not in phase with the top's. ``refit_busy`` reads as 0, because the stream is held through a refit. ``FIT_STATUS`` is copied from the fitter when a refit ends, and a ``REFIT`` answered with BUSY leaves it unchanged. ``REFIT_CYCLES`` counts to the last table write that the refit makes, or to its end if it writes none, and wraps at 16 bits.
 
 Chain registers, at 0x1000 + 0x1000 * k:
 
@@ -421,7 +421,7 @@ Chain registers, at 0x1000 + 0x1000 * k:
      - 0
      - power sum bits 39:32 in bits 31:24, record count in bits 23:0
 
-j runs from 0 to K - 1 and b from 0 to 63. A write of ``KNOT_I[j]`` is held until the write of ``KNOT_Q[j]``, which writes the whole knot into the shadow table. A read of a knot returns the active table, and a read of a shadow knot returns the shadow table, so that you can check a load before the strobe. Writes reach a chain one ``clk_dp`` pulse per knot, and a settings write takes effect at once.
+j runs from 0 to K - 1 and b from 0 to 63. A write of ``KNOT_I[j]`` is held in one register shared by every knot and chain, and the next write of any ``KNOT_Q[j]`` writes the held I and its own Q into knot j of the shadow table. The held value is 65536 after ``rst_qtr_n``. A read of a knot returns the active table, and a read of a shadow knot returns the shadow table, so that you can check a load before the strobe. Writes reach a chain one ``clk_dp`` pulse per knot, and a settings write takes effect at once.
 
 Resets
 ------
