@@ -92,7 +92,8 @@
   "spec": "doc/spec.rst",
   "model": "model/rcal_model.py",
   "macros": [
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "rcal_chain"
   ],
   "platform": "asap7",
   "flow": {

@@ -63,6 +63,8 @@ module rcal_packet
   localparam logic [31:0] BLOCK_ID = 32'h5243_0100;
   localparam logic [11:0] GLOBAL_LAST = 12'h009;
   localparam logic [11:0] KNOT_LAST = 12'(2 * NUM_KNOTS - 1);
+  localparam logic [11:0] SHADOW_FIRST = 12'h080;
+  localparam logic [11:0] SHADOW_LAST = 12'(12'h080 + 2 * NUM_KNOTS - 1);
   localparam logic [11:0] SETTINGS_FIRST = 12'h040;
   localparam logic [11:0] SETTINGS_LAST = 12'h044;
   localparam logic [11:0] BINS_FIRST = 12'h100;
@@ -109,6 +111,7 @@ module rcal_packet
   logic [11:0]           word_offset;
   logic                  word_knot;
   logic                  word_setting;
+  logic                  word_shadow;
   logic                  write_ok;
   logic                  read_go;
   logic [31:0]           read_word;
@@ -144,6 +147,7 @@ module rcal_packet
       end else if (chain_region) begin
         range_ok = (last_offset <= KNOT_LAST) ||
                    ((hdr_offset >= SETTINGS_FIRST) && (last_offset <= SETTINGS_LAST)) ||
+                   ((hdr_offset >= SHADOW_FIRST) && (last_offset <= SHADOW_LAST)) ||
                    bin_range;
       end
     end
@@ -154,6 +158,7 @@ module rcal_packet
   assign word_offset = word_address[11:0];
   assign word_knot = (word_offset[11:6] == 6'd0);
   assign word_setting = (word_offset[11:6] == 6'd1);
+  assign word_shadow = (word_offset[11:6] == 6'd2);
 
   // hand chain writes to the loader
   // KNOT_I only fills the hold register, and the KNOT_Q write sends the
@@ -167,7 +172,13 @@ module rcal_packet
   // address the chain and accumulator reads
   always_ff @(posedge clk_qtr) begin
     read_chain <= 2'(word_region - 4'd1);
-    read_addr <= word_knot ? (LD_KNOT_BASE + 8'(word_offset[5:1])) : word_offset[7:0];
+    if (word_knot) begin
+      read_addr <= LD_KNOT_BASE + 8'(word_offset[5:1]);
+    end else if (word_shadow) begin
+      read_addr <= LD_SHADOW_BASE + 8'(word_offset[5:1]);
+    end else begin
+      read_addr <= word_offset[7:0];
+    end
     bin_read <= word_offset[7:2];
     bin_enable <= (state == READ_ISSUE) && word_offset[8];
   end
@@ -238,7 +249,7 @@ module rcal_packet
             report_valid <= 1'b1;
             if (!range_ok) begin
               rpt_data <= report_header(STATUS_BAD_ADDRESS, 8'd0);
-            end else if (bin_range && window_active) begin
+            end else if (bin_range && (window_active || !half_running)) begin
               rpt_data <= report_header(STATUS_BUSY, 8'd0);
             end else begin
               rpt_data <= report_header(STATUS_OK, hdr_count);

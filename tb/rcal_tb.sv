@@ -1,0 +1,2485 @@
+// fellbach-rcal top-level testbench
+
+module rcal_tb;
+  import rcal_pkg::*;
+
+  localparam int K = NUM_KNOTS;
+  localparam int LATENCY = 12;
+  localparam int RING = 16384;
+  localparam int EPOCHS = 1024;
+  localparam int CHAIN_WORDS = 1024;
+  localparam int CASE_WORDS = 32 + 4 * CHAIN_WORDS;
+  localparam int SHOWN_ERRORS = 40;
+  localparam int FIT_TOLERANCE = 4;
+
+  localparam logic [3:0] OP_WRITE = 4'd1;
+  localparam logic [3:0] OP_READ = 4'd2;
+  localparam logic [3:0] OP_WINDOW = 4'd3;
+  localparam logic [3:0] OP_REFIT = 4'd4;
+  localparam logic [7:0] ST_OK = 8'd0;
+  localparam logic [7:0] ST_BUSY = 8'd1;
+  localparam logic [7:0] ST_BAD_ADDRESS = 8'd2;
+  localparam logic [7:0] ST_BAD_OPCODE = 8'd3;
+
+  localparam logic [31:0] RESET_WINDOW_LENGTH = 32'h0000_0400;
+  localparam logic [31:0] RESET_LAMBDA = 32'h3D80_0000;
+  localparam logic [31:0] RESET_MU = 32'h3A80_0000;
+  localparam logic [31:0] RESET_GAIN = 32'h3F80_0000;
+  localparam logic [31:0] RESET_PIVOT_FLOOR = 32'h3580_0000;
+  localparam logic [31:0] RESET_H_FLOOR = 32'h3B80_0000;
+  localparam logic [31:0] BLOCK_ID = 32'h5243_0100;
+
+  // TX stimulus modes
+  localparam int TX_IDLE = 0;
+  localparam int TX_RANDOM = 1;
+  localparam int TX_PATTERN = 2;
+  localparam int TX_RAMP = 3;
+  localparam int TX_SPARSE = 4;
+
+  // ORX source modes
+  localparam int ORX_IDLE = 0;
+  localparam int ORX_LOOP = 1;
+  localparam int ORX_PATTERN = 2;
+  localparam int ORX_SPARSE = 3;
+
+  // Clock, resets and ports
+  real period_ns = 0.8138;
+  real drive_ns = 0.12;
+  logic clk_dp = 1'b0;
+  logic scan_clk = 1'b0;
+  logic rst_dp_n = 1'b1;
+  logic rst_half_n = 1'b1;
+  logic rst_qtr_n = 1'b1;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [SCAN_PORTS-1:0] scan_in = '0;
+  wire [SCAN_PORTS-1:0] scan_out;
+  logic [31:0] tx_in_data [4];
+  logic tx_in_valid [4];
+  wire [31:0] tx_out_data [4];
+  wire tx_out_valid [4];
+  logic [31:0] orx_data [4];
+  logic orx_valid [4];
+  logic slot_strobe = 1'b0;
+  logic [31:0] cfg_data = '0;
+  logic cfg_valid = 1'b0;
+  wire cfg_ready;
+  wire [31:0] rpt_data;
+  wire rpt_valid;
+  logic rpt_ready = 1'b0;
+  wire half_phase;
+  wire qtr_phase;
+
+  rcal_top dut (
+    .clk_dp        (clk_dp),
+    .scan_clk      (scan_clk),
+    .rst_dp_n      (rst_dp_n),
+    .rst_half_n    (rst_half_n),
+    .rst_qtr_n     (rst_qtr_n),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .tx_in0_data   (tx_in_data[0]),
+    .tx_in0_valid  (tx_in_valid[0]),
+    .tx_in1_data   (tx_in_data[1]),
+    .tx_in1_valid  (tx_in_valid[1]),
+    .tx_in2_data   (tx_in_data[2]),
+    .tx_in2_valid  (tx_in_valid[2]),
+    .tx_in3_data   (tx_in_data[3]),
+    .tx_in3_valid  (tx_in_valid[3]),
+    .tx_out0_data  (tx_out_data[0]),
+    .tx_out0_valid (tx_out_valid[0]),
+    .tx_out1_data  (tx_out_data[1]),
+    .tx_out1_valid (tx_out_valid[1]),
+    .tx_out2_data  (tx_out_data[2]),
+    .tx_out2_valid (tx_out_valid[2]),
+    .tx_out3_data  (tx_out_data[3]),
+    .tx_out3_valid (tx_out_valid[3]),
+    .orx0_data     (orx_data[0]),
+    .orx0_valid    (orx_valid[0]),
+    .orx1_data     (orx_data[1]),
+    .orx1_valid    (orx_valid[1]),
+    .orx2_data     (orx_data[2]),
+    .orx2_valid    (orx_valid[2]),
+    .orx3_data     (orx_data[3]),
+    .orx3_valid    (orx_valid[3]),
+    .slot_strobe   (slot_strobe),
+    .cfg_data      (cfg_data),
+    .cfg_valid     (cfg_valid),
+    .cfg_ready     (cfg_ready),
+    .rpt_data      (rpt_data),
+    .rpt_valid     (rpt_valid),
+    .rpt_ready     (rpt_ready),
+    .half_phase    (half_phase),
+    .qtr_phase     (qtr_phase)
+  );
+
+  // Run state
+  string test_name = "workload";
+  int errors = 0;
+  longint cycle = 0;
+  longint max_cycles = 400000;
+  longint checks_from = -1;
+  bit finishing = 1'b0;
+  event step_done;
+  longint unsigned prng_state = 64'h9E37_79B9_7F4A_7C15;
+
+  // Figures
+  longint first_valid_in = -1;
+  longint first_valid_out = -1;
+  longint tx_missed = 0;
+  longint tx_checked = 0;
+  longint refit_header_cycle = -1;
+  longint refit_qtr_cycles = -1;
+
+  // Sampled just before each clk_dp edge
+  logic hs_cfg_ready = 1'b0;
+  logic hs_rpt_valid = 1'b0;
+  logic [31:0] hs_rpt_data = '0;
+
+  // Phase monitor
+  logic half_prev = 1'b0;
+  logic qtr_prev = 1'b0;
+  bit phase_locked = 1'b0;
+  longint phase_origin = 0;
+  bit qtr_origin_known = 1'b0;
+  longint qtr_origin = 0;
+  longint dp_release_cycle = -1;
+  int half_parity = 0;
+
+  // Reset pins seen at each edge
+  logic dp_pin_ring [RING];
+  logic dp_reset_ring [RING];
+  logic dp_pin_last = 1'b1;
+  logic half_pin_last = 1'b1;
+  logic qtr_pin_last = 1'b1;
+  int qtr_block = 0;
+  bit qtr_waking = 1'b0;
+
+  // TX stimulus and checking
+  int tx_mode [4];
+  logic [31:0] in_data_ring [4][RING];
+  logic in_valid_ring [4][RING];
+  int in_epoch_ring [4][RING];
+  int in_scale_ring [4][RING];
+  logic [31:0] out_data_ring [4][RING];
+  logic out_valid_ring [4][RING];
+  int drop_ring [4][RING];
+  longint check_pointer [4];
+
+  // Knot tables in use, by epoch
+  int epoch_i [4][EPOCHS][K];
+  int epoch_q [4][EPOCHS][K];
+  bit epoch_known [4][EPOCHS];
+  int epoch_next [4];
+  int active_epoch [4];
+  int active_parity [4];
+  bit parity_known [4];
+
+  // Shadow tables as the host has loaded them
+  int shadow_i [4][K];
+  int shadow_q [4][K];
+  int held_i = GAIN_UNITY;
+  int shadow_mask [4];
+  int shadow_complete [4];
+  bit shadow_known [4];
+  bit load_pending [4];
+  bit strobe_ambiguous [4];
+
+  // Register model
+  logic [31:0] window_length_reg;
+  logic [31:0] fp_reg [3:7];
+  int loop_delay_reg [4];
+  int stat_shift_reg [4];
+  int power_scale_reg [4];
+  logic [15:0] fit_status_reg;
+  bit fit_status_known;
+  bit refit_cycles_zero;
+
+  // Accumulator model
+  longint acc_re [4][64];
+  longint acc_im [4][64];
+  longint acc_power [4][64];
+  longint acc_count [4][64];
+  int window_state = 0;
+  longint window_start = 0;
+  longint window_end = 0;
+  int window_records = 0;
+
+  // Stimulus patterns
+  logic [31:0] pattern_data [4][256];
+  logic pattern_valid [4][256];
+  logic pattern_orx [4][128];
+  int pattern_pairs [4];
+  longint pattern_origin [4];
+  int orx_mode [4];
+  int orx_delay [4];
+  longint loop_gain [4][4];
+
+  // Host
+  logic [31:0] cfg_words [$];
+  int cfg_tags [$];
+  bit host_gaps = 1'b0;
+  bit host_backpressure = 1'b0;
+  bit host_enabled = 1'b0;
+  bit verbose = 1'b0;
+  bit strobe_armed = 1'b0;
+  longint half_rise_cycle = -1000;
+  int strobe_offset = 0;
+  longint strobe_cycle = -1;
+  longint tagged_prediction = -1;
+  longint tagged_transfer = -1;
+
+  // Command decoding on the configuration stream
+  int cmd_remaining = 0;
+  logic [31:0] cmd_header = '0;
+  logic [31:0] cmd_data [$];
+  int cmd_load_chains = 0;
+
+  // Expected and received reports
+  logic [31:0] exp_header [$];
+  int exp_data_count [$];
+  bit exp_busy_allowed [$];
+  int exp_load_chains [$];
+  logic [31:0] exp_data [$];
+  logic [31:0] exp_mask [$];
+  int rpt_remaining = 0;
+  bit rpt_compare = 1'b0;
+  logic [31:0] last_header = '0;
+  logic [31:0] rpt_collect [$];
+  logic [31:0] last_data [$];
+
+  // Case file
+  logic [31:0] case_mem [CASE_WORDS];
+
+  // Helpers
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= SHOWN_ERRORS) begin
+      $display("ERROR cycle %0d: %s", cycle, message);
+    end
+  endfunction
+
+  function automatic int unsigned rnd();
+    prng_state ^= prng_state << 13;
+    prng_state ^= prng_state >> 7;
+    prng_state ^= prng_state << 17;
+    return prng_state[47:16];
+  endfunction
+
+  function automatic int ring(longint index);
+    return int'(index & (RING - 1));
+  endfunction
+
+  function automatic longint sext(longint value, int bits);
+    longint mask;
+    mask = (longint'(1) << bits) - 1;
+    value = value & mask;
+    if (value[bits-1]) begin
+      value = value - (longint'(1) << bits);
+    end
+    return value;
+  endfunction
+
+  function automatic longint sample_i(logic [31:0] word);
+    return longint'($signed(word[31:16]));
+  endfunction
+
+  function automatic longint sample_q(logic [31:0] word);
+    return longint'($signed(word[15:0]));
+  endfunction
+
+  function automatic longint clamp(longint value, longint low, longint high);
+    if (value < low) begin
+      return low;
+    end
+    if (value > high) begin
+      return high;
+    end
+    return value;
+  endfunction
+
+  function automatic int distance(int a, int b);
+    return a > b ? a - b : b - a;
+  endfunction
+
+  function automatic logic [31:0] pack_sample(longint i, longint q);
+    logic [31:0] word;
+    word[31:16] = i[15:0];
+    word[15:0] = q[15:0];
+    return word;
+  endfunction
+
+  function automatic longint drive_level(logic [31:0] word, int scale);
+    longint i;
+    longint q;
+    longint level;
+    i = sample_i(word);
+    q = sample_q(word);
+    level = ((i * i + q * q) * longint'(scale)) >>> 30;
+    return clamp(level, 0, 65535);
+  endfunction
+
+  // TX correction with the table of one epoch
+  function automatic logic [31:0] tx_model(int chain, int epoch, logic [31:0] word, logic valid, int scale);
+    longint i;
+    longint q;
+    longint u;
+    longint fraction;
+    int knot;
+    longint gain_i;
+    longint gain_q;
+    longint y_i;
+    longint y_q;
+    if (!valid) begin
+      return 32'd0;
+    end
+    i = sample_i(word);
+    q = sample_q(word);
+    u = drive_level(word, scale) * (K - 1);
+    knot = int'(u >>> 16);
+    fraction = u & 65535;
+    gain_i = epoch_i[chain][epoch][knot]
+             + ((fraction * (epoch_i[chain][epoch][knot+1] - epoch_i[chain][epoch][knot])) >>> 16);
+    gain_q = epoch_q[chain][epoch][knot]
+             + ((fraction * (epoch_q[chain][epoch][knot+1] - epoch_q[chain][epoch][knot])) >>> 16);
+    y_i = (i * gain_i - q * gain_q + 32768) >>> 16;
+    y_q = (i * gain_q + q * gain_i + 32768) >>> 16;
+    return pack_sample(clamp(y_i, -32768, 32767), clamp(y_q, -32768, 32767));
+  endfunction
+
+  // Outside loop from the TX pins to the ORX pins
+  function automatic logic [31:0] loop_model(int chain, logic [31:0] x);
+    longint x_i;
+    longint x_q;
+    longint power;
+    longint g_re;
+    longint g_im;
+    x_i = sample_i(x);
+    x_q = sample_q(x);
+    power = x_i * x_i + x_q * x_q;
+    g_re = loop_gain[chain][0] + ((loop_gain[chain][2] * power) >>> 31);
+    g_im = loop_gain[chain][1] + ((loop_gain[chain][3] * power) >>> 31);
+    return pack_sample(clamp((x_i * g_re - x_q * g_im) >>> 15, -32768, 32767),
+                       clamp((x_i * g_im + x_q * g_re) >>> 15, -32768, 32767));
+  endfunction
+
+  function automatic logic [31:0] random_sample();
+    longint i;
+    longint q;
+    int unsigned pick;
+    pick = rnd() % 8;
+    if (pick < 3) begin
+      return rnd();
+    end
+    if (pick < 6) begin
+      i = sext(rnd(), 16) >>> (rnd() % 9);
+      q = sext(rnd(), 16) >>> (rnd() % 9);
+      return pack_sample(i, q);
+    end
+    if (pick == 6) begin
+      i = (rnd() % 2) ? 32767 : -32768;
+      q = (rnd() % 2) ? 32767 : -32768;
+      return pack_sample(i, q);
+    end
+    return pack_sample(sext(rnd(), 5), sext(rnd(), 5));
+  endfunction
+
+  // Sample whose drive level steps one bin every two cycles
+  function automatic logic [31:0] ramp_sample(longint at);
+    longint level;
+    longint amplitude;
+    level = ((at >>> 1) % 48) + 8;
+    amplitude = longint'($sqrt(real'((2 * level + 1) * (longint'(1) << 23))));
+    return pack_sample(amplitude, amplitude);
+  endfunction
+
+  // Epochs of the active knot table
+
+  function automatic int new_epoch(int chain);
+    int epoch;
+    epoch = epoch_next[chain];
+    epoch_next[chain] = (epoch_next[chain] + 1) % EPOCHS;
+    epoch_known[chain][epoch] = 1'b0;
+    return epoch;
+  endfunction
+
+  function automatic void set_unity(int chain, int epoch);
+    for (int k = 0; k < K; k++) begin
+      epoch_i[chain][epoch][k] = GAIN_UNITY;
+      epoch_q[chain][epoch][k] = 0;
+    end
+    epoch_known[chain][epoch] = 1'b1;
+  endfunction
+
+  function automatic void reset_tables(int chain);
+    int epoch;
+    epoch = new_epoch(chain);
+    set_unity(chain, epoch);
+    active_epoch[chain] = epoch;
+    active_parity[chain] = 0;
+    parity_known[chain] = 1'b1;
+    for (int k = 0; k < K; k++) begin
+      shadow_i[chain][k] = GAIN_UNITY;
+      shadow_q[chain][k] = 0;
+    end
+    shadow_mask[chain] = 0;
+    shadow_complete[chain] = 0;
+    shadow_known[chain] = 1'b1;
+    load_pending[chain] = 1'b0;
+    strobe_ambiguous[chain] = 1'b0;
+  endfunction
+
+  // Register model resets
+
+  function automatic void reset_qtr_registers();
+    window_length_reg = RESET_WINDOW_LENGTH;
+    fp_reg[3] = RESET_LAMBDA;
+    fp_reg[4] = RESET_MU;
+    fp_reg[5] = RESET_GAIN;
+    fp_reg[6] = RESET_PIVOT_FLOOR;
+    fp_reg[7] = RESET_H_FLOOR;
+    fit_status_reg = 16'hFFFF;
+    fit_status_known = 1'b1;
+    refit_cycles_zero = 1'b1;
+    held_i = GAIN_UNITY;
+  endfunction
+
+  function automatic void clear_accumulators();
+    for (int c = 0; c < 4; c++) begin
+      for (int b = 0; b < 64; b++) begin
+        acc_re[c][b] = 0;
+        acc_im[c][b] = 0;
+        acc_power[c][b] = 0;
+        acc_count[c][b] = 0;
+      end
+    end
+  endfunction
+
+  function automatic void drop_host_state();
+    cfg_words.delete();
+    cfg_tags.delete();
+    cfg_valid = 1'b0;
+    cmd_remaining = 0;
+    cmd_data.delete();
+    cmd_load_chains = 0;
+    exp_header.delete();
+    exp_data_count.delete();
+    exp_busy_allowed.delete();
+    exp_load_chains.delete();
+    exp_data.delete();
+    exp_mask.delete();
+    rpt_remaining = 0;
+    rpt_collect.delete();
+    refit_header_cycle = -1;
+  endfunction
+
+  // Effects of a reset pin as it goes low, seen at the first edge in reset
+  function automatic void reset_effects(bit dp, bit half, bit qtr);
+    if (dp) begin
+      for (int c = 0; c < 4; c++) begin
+        reset_tables(c);
+        loop_delay_reg[c] = 0;
+        stat_shift_reg[c] = 16;
+        power_scale_reg[c] = 32'h8000;
+      end
+    end
+    if (dp || qtr) begin
+      // an abandoned load leaves the shadow's content open, never its completeness
+      for (int c = 0; c < 4; c++) begin
+        if (load_pending[c]) begin
+          shadow_known[c] = 1'b0;
+          load_pending[c] = 1'b0;
+        end
+      end
+      reset_qtr_registers();
+      drop_host_state();
+    end
+    if (dp || half) begin
+      clear_accumulators();
+      window_state = 0;
+      foreach (exp_header[n]) begin
+        if (exp_header[n][31:28] == OP_WINDOW) begin
+          exp_busy_allowed[n] = 1'b1;
+        end
+      end
+    end
+  endfunction
+
+  // Window length as the contract bounds it
+  function automatic int effective_window();
+    longint length;
+    int shift_min;
+    shift_min = 31;
+    for (int c = 0; c < 4; c++) begin
+      if (stat_shift_reg[c] < shift_min) begin
+        shift_min = stat_shift_reg[c];
+      end
+    end
+    length = longint'(window_length_reg[23:0]);
+    if (length > (longint'(1) << shift_min) - 1) begin
+      length = (longint'(1) << shift_min) - 1;
+    end
+    return int'(length);
+  endfunction
+
+  // Address decoding
+
+  function automatic bit is_bin_address(logic [15:0] address);
+    return address[15:12] >= 1 && address[15:12] <= 4 && address[11:8] == 4'h1;
+  endfunction
+
+  function automatic bit address_valid(logic [15:0] address);
+    logic [11:0] offset;
+    offset = address[11:0];
+    if (address[15:12] == 0) begin
+      return offset <= 12'h009;
+    end
+    if (address[15:12] > 4) begin
+      return 1'b0;
+    end
+    return offset < 2 * K || (offset >= 12'h040 && offset <= 12'h044) || (offset >= 12'h080 && offset < 12'h080 + 2 * K)
+           || (offset >= 12'h100 && offset <= 12'h1FF);
+  endfunction
+
+  // Expected value and mask of one register read
+  function automatic void read_model(logic [15:0] address, output logic [31:0] value, output logic [31:0] mask);
+    int chain;
+    int offset;
+    int knot;
+    int bin_index;
+    value = '0;
+    mask = '1;
+    if (address[15:12] == 0) begin
+      case (address[3:0])
+        4'h0: value = BLOCK_ID;
+        4'h1: begin
+          value = '0;
+          if (window_state == 1 && window_end > cycle + 400) begin
+            value[0] = 1'b1;
+          end else if (window_state != 0) begin
+            mask[0] = 1'b0;
+          end
+        end
+        4'h2: value = {8'h00, window_length_reg[23:0]};
+        4'h3, 4'h4, 4'h5, 4'h6, 4'h7: value = fp_reg[address[2:0]];
+        4'h8: begin
+          value = '0;
+          if (!refit_cycles_zero) begin
+            mask = '0;
+          end
+        end
+        default: begin
+          value = {16'h0000, fit_status_reg};
+          if (!fit_status_known) begin
+            mask = 32'hFFFF_0000;
+          end
+        end
+      endcase
+      return;
+    end
+    chain = int'(address[15:12]) - 1;
+    offset = int'(address[11:0]);
+    if (offset < 2 * K) begin
+      knot = offset / 2;
+      if (!epoch_known[chain][active_epoch[chain]] || strobe_ambiguous[chain]) begin
+        mask = '0;
+      end else if (offset % 2 == 0) begin
+        value = 32'(epoch_i[chain][active_epoch[chain]][knot]);
+      end else begin
+        value = 32'(epoch_q[chain][active_epoch[chain]][knot]);
+      end
+      return;
+    end
+    if (offset >= 12'h080 && offset < 12'h080 + 2 * K) begin
+      knot = (offset - 12'h080) / 2;
+      if (!shadow_known[chain] || strobe_ambiguous[chain] || load_pending[chain]) begin
+        mask = '0;
+      end else if (offset % 2 == 0) begin
+        value = 32'(shadow_i[chain][knot]);
+      end else begin
+        value = 32'(shadow_q[chain][knot]);
+      end
+      return;
+    end
+    case (offset)
+      12'h041: value = 32'(loop_delay_reg[chain]);
+      12'h042: value = 32'(stat_shift_reg[chain]);
+      12'h043: value = 32'(power_scale_reg[chain]);
+      12'h044: begin
+        value[0] = active_parity[chain][0];
+        value[1] = shadow_complete[chain] == 1;
+        mask[0] = parity_known[chain] && !strobe_ambiguous[chain];
+        mask[1] = shadow_complete[chain] != 2 && !strobe_ambiguous[chain];
+      end
+      default: begin
+        bin_index = (offset - 12'h100) / 4;
+        case (offset % 4)
+          0: value = acc_re[chain][bin_index][31:0];
+          1: value = acc_im[chain][bin_index][31:0];
+          2: value = acc_power[chain][bin_index][31:0];
+          default: value = {acc_power[chain][bin_index][39:32], acc_count[chain][bin_index][23:0]};
+        endcase
+      end
+    endcase
+  endfunction
+
+  // Register write into the model
+  function automatic void write_model(logic [15:0] address, logic [31:0] value);
+    int chain;
+    int offset;
+    int knot;
+    if (address[15:12] == 0) begin
+      if (address[3:0] == 4'h2) begin
+        window_length_reg = {8'h00, value[23:0]};
+      end else if (address[3:0] >= 4'h3 && address[3:0] <= 4'h7) begin
+        fp_reg[address[2:0]] = value;
+      end
+      return;
+    end
+    chain = int'(address[15:12]) - 1;
+    offset = int'(address[11:0]);
+    if (offset < 2 * K) begin
+      knot = offset / 2;
+      if (offset % 2 == 0) begin
+        held_i = int'(sext(longint'(value), 18));
+      end else begin
+        shadow_i[chain][knot] = held_i;
+        shadow_q[chain][knot] = int'(sext(longint'(value), 18));
+        shadow_mask[chain] |= 1 << knot;
+        if (shadow_complete[chain] != 2) begin
+          shadow_complete[chain] = 0;
+        end
+        if (shadow_mask[chain] == (1 << K) - 1) begin
+          shadow_known[chain] = 1'b1;
+        end
+      end
+      return;
+    end
+    case (offset)
+      12'h040: begin
+        if (shadow_mask[chain] == (1 << K) - 1 && shadow_known[chain]) begin
+          shadow_complete[chain] = 1;
+        end else if (!shadow_known[chain]) begin
+          shadow_complete[chain] = 2;
+        end
+      end
+      12'h041: loop_delay_reg[chain] = (value[4:0] > 16) ? 16 : int'(value[4:0]);
+      12'h042: stat_shift_reg[chain] = int'(value[4:0]);
+      12'h043: power_scale_reg[chain] = int'(value[15:0]);
+      default: ;
+    endcase
+  endfunction
+
+  // Command taken whole from the configuration stream
+  function automatic void process_command();
+    logic [3:0] opcode;
+    int count;
+    logic [15:0] address;
+    logic [7:0] status;
+    bit busy_allowed;
+    bit any_bins;
+    int data_words;
+    logic [31:0] value;
+    logic [31:0] mask;
+    opcode = cmd_header[31:28];
+    count = int'(cmd_header[23:16]);
+    address = cmd_header[15:0];
+    status = ST_OK;
+    busy_allowed = 1'b0;
+    any_bins = 1'b0;
+    data_words = 0;
+
+    // Decide the status
+    if (!(opcode inside {OP_WRITE, OP_READ, OP_WINDOW, OP_REFIT})) begin
+      status = ST_BAD_OPCODE;
+    end else if ((opcode == OP_WRITE || opcode == OP_READ) && count == 0) begin
+      status = ST_BAD_OPCODE;
+    end else if (opcode == OP_WRITE || opcode == OP_READ) begin
+      for (int n = 0; n < count; n++) begin
+        if (!address_valid(address + 16'(n))) begin
+          status = ST_BAD_ADDRESS;
+        end
+        if (is_bin_address(address + 16'(n))) begin
+          any_bins = 1'b1;
+        end
+      end
+      if (status == ST_OK && opcode == OP_READ && any_bins) begin
+        if (!rst_half_n) begin
+          status = ST_BUSY;
+        end else if (cycle - half_rise_cycle < 16) begin
+          busy_allowed = 1'b1;
+        end else if (window_state == 1) begin
+          status = ST_BUSY;
+        end else if (window_state == 2) begin
+          busy_allowed = 1'b1;
+        end
+      end
+    end else if (opcode == OP_WINDOW) begin
+      if (!rst_half_n) begin
+        status = ST_BUSY;
+      end else if (cycle - half_rise_cycle < 16) begin
+        busy_allowed = 1'b1;
+      end
+    end else if (opcode == OP_REFIT) begin
+      if (window_state == 1) begin
+        status = ST_BUSY;
+      end else if (window_state == 2) begin
+        fail("bench: REFIT sent before the window was seen closed");
+      end
+    end
+
+    // Apply the command to the model
+    if (status == ST_OK) begin
+      case (opcode)
+        OP_WRITE: begin
+          for (int n = 0; n < count; n++) begin
+            write_model(address + 16'(n), cmd_data[n]);
+          end
+        end
+        OP_READ: begin
+          data_words = count;
+          for (int n = 0; n < count; n++) begin
+            read_model(address + 16'(n), value, mask);
+            exp_data.push_back(value);
+            exp_mask.push_back(mask);
+          end
+        end
+        OP_WINDOW: begin
+          clear_accumulators();
+          window_records = effective_window();
+          window_start = cycle + 4;
+          window_end = cycle + 4 + 2 * (window_records - 1);
+          window_state = window_records > 0 ? 1 : 2;
+        end
+        OP_REFIT: begin
+          refit_header_cycle = cycle;
+          fit_status_known = 1'b0;
+          refit_cycles_zero = 1'b0;
+        end
+        default: ;
+      endcase
+    end
+
+    // Expected report header
+    exp_header.push_back({opcode, cmd_header[27:24], (opcode == OP_READ && status == ST_OK) ? 8'(count) : 8'h00,
+                          status, address[7:0]});
+    exp_data_count.push_back(data_words);
+    exp_busy_allowed.push_back(busy_allowed);
+    exp_load_chains.push_back(cmd_load_chains);
+    cmd_load_chains = 0;
+  endfunction
+
+  // One word taken from the configuration stream at a quarter edge
+  function automatic void take_cfg_word(logic [31:0] word);
+    logic [15:0] address;
+    if (cmd_remaining == 0) begin
+      cmd_header = word;
+      cmd_data.delete();
+      cmd_load_chains = 0;
+      if (word[31:28] == OP_WRITE && word[23:16] != 0) begin
+        cmd_remaining = int'(word[23:16]);
+      end else begin
+        process_command();
+      end
+      return;
+    end
+    address = cmd_header[15:0] + 16'(cmd_data.size());
+    if (address[15:12] >= 1 && address[15:12] <= 4 && (address[11:0] < 2 * K || address[11:0] == 12'h040)) begin
+      load_pending[address[15:12] - 1] = 1'b1;
+      cmd_load_chains |= 1 << (address[15:12] - 1);
+    end
+    cmd_data.push_back(word);
+    cmd_remaining--;
+    if (cmd_remaining == 0) begin
+      process_command();
+    end
+  endfunction
+
+  // One word taken from the report stream at a quarter edge
+  function automatic void take_rpt_word(logic [31:0] word);
+    logic [31:0] expected;
+    logic [31:0] mask;
+    int count;
+    bit busy_allowed;
+    int loads;
+    if (rpt_remaining == 0) begin
+      if (exp_header.size() == 0) begin
+        fail($sformatf("report word %08x with no command outstanding", word));
+        return;
+      end
+      expected = exp_header.pop_front();
+      count = exp_data_count.pop_front();
+      busy_allowed = exp_busy_allowed.pop_front();
+      loads = exp_load_chains.pop_front();
+      for (int c = 0; c < 4; c++) begin
+        if (loads >> c & 1) begin
+          load_pending[c] = 1'b0;
+        end
+      end
+      rpt_compare = 1'b1;
+      if (busy_allowed && word[15:8] == ST_BUSY) begin
+        if (expected[31:28] == OP_WINDOW) begin
+          window_state = 0;
+        end
+        expected[15:8] = ST_BUSY;
+        expected[23:16] = 8'h00;
+        for (int n = 0; n < count; n++) begin
+          void'(exp_data.pop_front());
+          void'(exp_mask.pop_front());
+        end
+        rpt_compare = 1'b0;
+      end
+      if (word !== expected) begin
+        fail($sformatf("report header %08x, expected %08x (opcode %0d status %0d)",
+                       word, expected, expected[31:28], expected[15:8]));
+        rpt_compare = 1'b0;
+        for (int n = 0; n < count; n++) begin
+          void'(exp_data.pop_front());
+          void'(exp_mask.pop_front());
+        end
+      end
+      if (expected[31:28] == OP_REFIT && refit_header_cycle >= 0) begin
+        refit_qtr_cycles = (cycle - refit_header_cycle) / 4;
+      end
+      last_header = word;
+      rpt_collect.delete();
+      rpt_remaining = int'(word[23:16]);
+      if (rpt_remaining == 0) begin
+        last_data = rpt_collect;
+      end
+      return;
+    end
+    if (rpt_compare) begin
+      if (exp_data.size() == 0) begin
+        fail("bench: expected report data missing");
+      end else begin
+        expected = exp_data.pop_front();
+        mask = exp_mask.pop_front();
+        if (((word ^ expected) & mask) != 0) begin
+          fail($sformatf("read of %04x: %08x, expected %08x (mask %08x)",
+                         last_header[15:0] + 16'(rpt_collect.size()), word, expected, mask));
+        end
+      end
+    end
+    rpt_collect.push_back(word);
+    rpt_remaining--;
+    if (rpt_remaining == 0) begin
+      last_data = rpt_collect;
+    end
+  endfunction
+
+  // Host at a marked quarter edge
+  function automatic void host_edge();
+    bit cfg_taken;
+    bit in_reset;
+    int tag_index;
+    in_reset = qtr_block > 0 || !rst_qtr_n || !rst_dp_n;
+    cfg_taken = cfg_valid && hs_cfg_ready;
+    if (cfg_taken) begin
+      if (in_reset) begin
+        fail("configuration word taken while the clk_qtr domain is in reset");
+      end
+      if (cfg_words.size() == 0) begin
+        fail("bench: configuration queue empty at a transfer");
+      end else begin
+        if (cfg_tags[0] == 1) begin
+          tagged_transfer = cycle;
+        end
+        if (verbose) begin
+          $display("cycle %0d: cfg %08x", cycle, cfg_words[0]);
+        end
+        void'(cfg_tags.pop_front());
+        take_cfg_word(cfg_words.pop_front());
+      end
+    end
+    if (hs_rpt_valid && rpt_ready) begin
+      if (in_reset) begin
+        fail("report word sent while the clk_qtr domain is in reset");
+      end
+      if (verbose) begin
+        $display("cycle %0d: rpt %08x", cycle, hs_rpt_data);
+      end
+      take_rpt_word(hs_rpt_data);
+    end
+    // A host that waits through a reset is served at the first edge its domain runs
+    if (!in_reset && qtr_waking) begin
+      if (cfg_valid && !hs_cfg_ready) begin
+        fail("first configuration word after a reset refused at the first edge the clk_qtr domain runs");
+      end
+      qtr_waking = 1'b0;
+    end
+    if (qtr_block > 0 && rst_qtr_n && rst_dp_n) begin
+      qtr_block--;
+    end
+
+    // Launch the next word
+    if (cfg_taken || !cfg_valid) begin
+      if (host_enabled && cfg_words.size() > 0 && !(host_gaps && rnd() % 4 == 0)) begin
+        if (!cfg_valid && cmd_remaining == 0 && strobe_armed) begin
+          tag_index = -1;
+          foreach (cfg_tags[n]) begin
+            if (cfg_tags[n] == 1 && tag_index < 0) begin
+              tag_index = n;
+            end
+          end
+          if (tag_index >= 0) begin
+            tagged_prediction = cycle + 4 * (tag_index + 1);
+            strobe_cycle = tagged_prediction + strobe_offset;
+            strobe_armed = 1'b0;
+          end
+        end
+        cfg_valid = 1'b1;
+        cfg_data = cfg_words[0];
+      end else begin
+        cfg_valid = 1'b0;
+        cfg_data = rnd();
+      end
+    end
+    rpt_ready = host_enabled && (!host_backpressure || rnd() % 3 != 0);
+  endfunction
+
+  // Phase outputs: periods of 2 and 4, low while the dividers are held
+  function automatic void phase_monitor(logic half_now, logic qtr_now);
+    if (checks_from < 0) begin
+      return;
+    end
+    if (dp_reset_ring[ring(cycle)]) begin
+      phase_locked = 1'b0;
+      qtr_origin_known = 1'b0;
+      if (dp_reset_ring[ring(cycle - 1)] && dp_reset_ring[ring(cycle - 2)] && (half_now || qtr_now)) begin
+        fail("half_phase or qtr_phase high while the dividers are held");
+      end
+      return;
+    end
+    if (!phase_locked) begin
+      if (half_now) begin
+        phase_locked = 1'b1;
+        phase_origin = cycle;
+        half_parity = int'((cycle + 1) % 2);
+      end else if (dp_release_cycle >= 0 && cycle > dp_release_cycle + 12) begin
+        fail("half_phase did not start after reset");
+        dp_release_cycle = -1;
+      end
+    end else if (half_now == half_prev) begin
+      fail($sformatf("half_phase broke its period of 2 (%0d twice)", half_now));
+    end
+    if (qtr_now && !half_now) begin
+      fail("qtr_phase high without half_phase");
+    end
+    if (phase_locked) begin
+      if (!qtr_origin_known) begin
+        if (qtr_now) begin
+          qtr_origin_known = 1'b1;
+          qtr_origin = cycle;
+        end else if (cycle > phase_origin + 6) begin
+          fail("qtr_phase did not start after reset");
+          phase_origin = cycle;
+        end
+      end else if (qtr_now != ((cycle - qtr_origin) % 4 == 0)) begin
+        fail($sformatf("qtr_phase broke its period of 4 (origin %0d)", qtr_origin));
+      end
+    end
+  endfunction
+
+  // Accumulator model: one record at an ORX launch
+  function automatic void add_record(int chain, logic [31:0] y, logic [31:0] x);
+    longint x_i;
+    longint x_q;
+    longint y_i;
+    longint y_q;
+    int shift;
+    int bin_index;
+    x_i = sample_i(x);
+    x_q = sample_q(x);
+    y_i = sample_i(y);
+    y_q = sample_q(y);
+    shift = stat_shift_reg[chain];
+    bin_index = int'(drive_level(x, power_scale_reg[chain]) >>> 10);
+    acc_re[chain][bin_index] = sext(acc_re[chain][bin_index] + ((y_i * x_i + y_q * x_q) >>> shift), 32);
+    acc_im[chain][bin_index] = sext(acc_im[chain][bin_index] + ((y_q * x_i - y_i * x_q) >>> shift), 32);
+    acc_power[chain][bin_index] = (acc_power[chain][bin_index] + ((x_i * x_i + x_q * x_q) >>> shift))
+                                  & ((longint'(1) << 40) - 1);
+    acc_count[chain][bin_index] = (acc_count[chain][bin_index] + 1) & ((longint'(1) << 24) - 1);
+  endfunction
+
+  // ORX source at a marked half edge
+  function automatic void orx_edge();
+    logic [31:0] x;
+    logic [31:0] y;
+    logic launch;
+    longint index;
+    bit counted;
+    counted = window_state == 1 && cycle >= window_start && cycle <= window_end
+              && ((cycle - window_start) % 2 == 0);
+    for (int c = 0; c < 4; c++) begin
+      x = out_data_ring[c][ring(cycle - orx_delay[c])];
+      y = loop_model(c, x);
+      case (orx_mode[c])
+        ORX_LOOP: launch = 1'b1;
+        ORX_PATTERN: begin
+          index = (cycle - orx_delay[c] - LATENCY - pattern_origin[c]) % (2 * pattern_pairs[c]);
+          if (index < 0) begin
+            index += 2 * pattern_pairs[c];
+          end
+          if (index % 2 != 0) begin
+            fail("bench: pattern misaligned with the half edges");
+          end
+          launch = pattern_orx[c][index / 2];
+        end
+        ORX_SPARSE: launch = rnd() % 2 == 1;
+        default: launch = 1'b0;
+      endcase
+      orx_valid[c] = launch;
+      orx_data[c] = launch ? y : rnd();
+      // Pair y with the input sample of the corrected sample that left L edges earlier
+      if (counted && launch) begin
+        index = cycle - loop_delay_reg[c] - LATENCY;
+        add_record(c, y, in_valid_ring[c][ring(index)] ? in_data_ring[c][ring(index)] : 32'd0);
+      end
+    end
+    if (window_state == 1 && cycle >= window_end) begin
+      window_state = 2;
+    end
+  endfunction
+
+  // TX output check, in order, once the sample's table is known
+  function automatic void tx_advance(int chain);
+    longint at;
+    int slot;
+    logic [31:0] expected;
+    logic expected_valid;
+    logic [31:0] seen;
+    logic seen_valid;
+    bit normal_ok;
+    while (check_pointer[chain] <= cycle - LATENCY) begin
+      at = check_pointer[chain];
+      slot = ring(at);
+      if (!epoch_known[chain][in_epoch_ring[chain][slot]] && drop_ring[chain][slot] != 1) begin
+        if (cycle - at > RING - 64) begin
+          fail($sformatf("bench: chain %0d table never resolved", chain));
+          check_pointer[chain]++;
+          continue;
+        end
+        break;
+      end
+      seen = out_data_ring[chain][ring(at + LATENCY)];
+      seen_valid = out_valid_ring[chain][ring(at + LATENCY)];
+      expected_valid = in_valid_ring[chain][slot];
+      if (drop_ring[chain][slot] != 1) begin
+        expected = tx_model(chain, in_epoch_ring[chain][slot], in_data_ring[chain][slot], expected_valid,
+                            in_scale_ring[chain][slot]);
+      end else begin
+        expected = '0;
+        expected_valid = 1'b0;
+      end
+      normal_ok = seen == expected && seen_valid == expected_valid;
+      if (drop_ring[chain][slot] == 2) begin
+        normal_ok = normal_ok || (seen == 0 && !seen_valid);
+      end
+      if (!normal_ok) begin
+        fail($sformatf("tx_out%0d for the sample presented at cycle %0d (%08x valid %0d): %08x valid %0d, expected %08x valid %0d",
+                       chain, at, in_data_ring[chain][slot], in_valid_ring[chain][slot], seen, seen_valid,
+                       expected, expected_valid));
+      end
+      if (drop_ring[chain][slot] == 0 && in_valid_ring[chain][slot]) begin
+        tx_checked++;
+        if (!seen_valid) begin
+          tx_missed++;
+        end
+      end
+      check_pointer[chain]++;
+    end
+  endfunction
+
+  // Dropped by a clk_dp reset, which reaches the TX paths one staged edge late
+  function automatic int drop_state(longint at);
+    for (longint e = at + 1; e <= at + LATENCY; e++) begin
+      if (dp_reset_ring[ring(e - 1)]) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Slot strobe seen by the model
+  function automatic void strobe_effects();
+    int epoch;
+    for (int c = 0; c < 4; c++) begin
+      if (strobe_ambiguous[c]) begin
+        active_epoch[c] = new_epoch(c);
+        parity_known[c] = 1'b0;
+      end else if (load_pending[c]) begin
+        fail($sformatf("bench: strobe while a load of chain %0d is in flight", c));
+      end else if (shadow_complete[c] == 1) begin
+        epoch = new_epoch(c);
+        for (int k = 0; k < K; k++) begin
+          epoch_i[c][epoch][k] = shadow_i[c][k];
+          epoch_q[c][epoch][k] = shadow_q[c][k];
+          shadow_i[c][k] = epoch_i[c][active_epoch[c]][k];
+          shadow_q[c][k] = epoch_q[c][active_epoch[c]][k];
+        end
+        epoch_known[c][epoch] = shadow_known[c];
+        shadow_known[c] = epoch_known[c][active_epoch[c]];
+        active_epoch[c] = epoch;
+        active_parity[c] ^= 1;
+        shadow_mask[c] = 0;
+        shadow_complete[c] = 0;
+      end else if (shadow_complete[c] == 2) begin
+        fail($sformatf("bench: strobe with chain %0d shadow state open", c));
+      end
+    end
+  endfunction
+
+  // TX inputs of one cycle
+  function automatic void tx_drive();
+    logic [31:0] word;
+    logic valid;
+    longint index;
+    for (int c = 0; c < 4; c++) begin
+      case (tx_mode[c])
+        TX_RANDOM: begin
+          word = random_sample();
+          valid = 1'b1;
+        end
+        TX_PATTERN: begin
+          index = (cycle - pattern_origin[c]) % (2 * pattern_pairs[c]);
+          if (index < 0) begin
+            index += 2 * pattern_pairs[c];
+          end
+          word = pattern_data[c][index];
+          valid = pattern_valid[c][index];
+        end
+        TX_RAMP: begin
+          word = ramp_sample(cycle);
+          valid = 1'b1;
+        end
+        TX_SPARSE: begin
+          word = random_sample();
+          valid = rnd() % 4 != 0;
+        end
+        default: begin
+          word = rnd();
+          valid = 1'b0;
+        end
+      endcase
+      tx_in_data[c] = word;
+      tx_in_valid[c] = valid;
+      in_data_ring[c][ring(cycle)] = word;
+      in_valid_ring[c][ring(cycle)] = valid;
+      in_epoch_ring[c][ring(cycle)] = active_epoch[c];
+      in_scale_ring[c][ring(cycle)] = power_scale_reg[c];
+      if (valid && first_valid_in < 0 && checks_from >= 0) begin
+        first_valid_in = cycle;
+      end
+    end
+  endfunction
+
+  // One clk_dp cycle: what happened at the edge, then the inputs of the new cycle
+  function automatic void edge_step();
+    logic half_now;
+    logic qtr_now;
+    bit half_edge;
+    bit qtr_edge;
+    cycle++;
+    half_now = half_phase;
+    qtr_now = qtr_phase;
+    half_edge = half_prev;
+    qtr_edge = qtr_prev;
+
+    // Reset pins at this edge
+    dp_pin_ring[ring(cycle)] = rst_dp_n;
+    dp_reset_ring[ring(cycle)] = !rst_dp_n || !dp_pin_ring[ring(cycle - 1)] || !dp_pin_ring[ring(cycle - 2)];
+    if (!rst_dp_n && dp_pin_last) begin
+      reset_effects(1'b1, 1'b1, 1'b1);
+    end
+    if (!rst_half_n && half_pin_last) begin
+      reset_effects(1'b0, 1'b1, 1'b0);
+    end
+    if (!rst_qtr_n && qtr_pin_last) begin
+      reset_effects(1'b0, 1'b0, 1'b1);
+    end
+    if (rst_dp_n && !dp_pin_last) begin
+      dp_release_cycle = cycle;
+    end
+    if (rst_half_n && !half_pin_last) begin
+      half_rise_cycle = cycle;
+    end
+    dp_pin_last = rst_dp_n;
+    half_pin_last = rst_half_n;
+    qtr_pin_last = rst_qtr_n;
+    if (checks_from >= 0 && (!rst_qtr_n || !rst_dp_n) && (hs_cfg_ready || hs_rpt_valid)) begin
+      fail("cfg_ready or rpt_valid high while the clk_qtr domain is in reset");
+    end
+
+    phase_monitor(half_now, qtr_now);
+
+    // Outputs of this cycle
+    for (int c = 0; c < 4; c++) begin
+      out_data_ring[c][ring(cycle)] = tx_out_data[c];
+      out_valid_ring[c][ring(cycle)] = tx_out_valid[c];
+      if (checks_from >= 0 && cycle - LATENCY >= checks_from) begin
+        drop_ring[c][ring(cycle - LATENCY)] = drop_state(cycle - LATENCY);
+      end
+      if (tx_out_valid[c] && first_valid_out < 0 && first_valid_in >= 0) begin
+        first_valid_out = cycle;
+      end
+      if (checks_from >= 0) begin
+        tx_advance(c);
+      end
+    end
+
+    // Partners act only on marked edges
+    if (half_edge) begin
+      orx_edge();
+    end
+    if (qtr_edge) begin
+      host_edge();
+    end
+
+    // Count the clk_qtr edges still in reset after the pins rise; the first edge after a divider restart is not marked
+    if (!rst_qtr_n) begin
+      qtr_block = (dp_reset_ring[ring(cycle)] || dp_reset_ring[ring(cycle - 1)]) ? 1 : 2;
+    end
+    if (!rst_dp_n && qtr_block < 1) begin
+      qtr_block = 1;
+    end
+    if (!rst_qtr_n || !rst_dp_n) begin
+      qtr_waking = 1'b1;
+    end
+    if (window_state == 1 && cycle > window_end) begin
+      window_state = 2;
+    end
+
+    // Strobe and TX inputs of the new cycle
+    if (cycle == strobe_cycle) begin
+      if (verbose) begin
+        $display("cycle %0d: slot strobe", cycle);
+      end
+      slot_strobe = 1'b1;
+      strobe_effects();
+    end else begin
+      slot_strobe = 1'b0;
+    end
+    tx_drive();
+
+    half_prev = half_now;
+    qtr_prev = qtr_now;
+
+    if (cycle > max_cycles && !finishing) begin
+      fail($sformatf("watchdog: run still going after %0d cycles", max_cycles));
+      finish_run();
+    end
+  endfunction
+
+  function automatic void finish_run();
+    finishing = 1'b1;
+    $display("run %s: %0d cycles, %0d TX samples checked, %0d errors", test_name, cycle, tx_checked, errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  // Clock
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.8138;
+    end
+    drive_ns = period_ns * 0.15;
+    forever begin
+      #(period_ns / 2.0);
+      clk_dp = ~clk_dp;
+    end
+  end
+
+  // Handshake inputs as the next edge will see them
+  always @(negedge clk_dp) begin
+    hs_cfg_ready = cfg_ready;
+    hs_rpt_valid = rpt_valid;
+    hs_rpt_data = rpt_data;
+  end
+
+  // Cycle engine
+  initial begin
+    forever begin
+      @(posedge clk_dp);
+      #(drive_ns);
+      edge_step();
+      ->step_done;
+    end
+  end
+
+  // Test-side tasks
+
+  task automatic cycles(int count);
+    repeat (count) @(step_done);
+  endtask
+
+  task automatic send(logic [31:0] words [$]);
+    foreach (words[n]) begin
+      cfg_words.push_back(words[n]);
+      cfg_tags.push_back(0);
+    end
+  endtask
+
+  // Wait until every word is sent and every report is back
+  task automatic wait_idle(int limit);
+    longint start;
+    start = cycle;
+    while (cfg_words.size() > 0 || cmd_remaining > 0 || exp_header.size() > 0 || rpt_remaining > 0) begin
+      @(step_done);
+      if (cycle - start > limit) begin
+        fail($sformatf("no report within %0d cycles", limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic command(logic [31:0] words [$]);
+    send(words);
+    wait_idle(40000);
+  endtask
+
+  task automatic write_regs(logic [15:0] address, logic [31:0] values [$]);
+    logic [31:0] words [$];
+    words.push_back({OP_WRITE, 4'h0, 8'(values.size()), address});
+    foreach (values[n]) begin
+      words.push_back(values[n]);
+    end
+    command(words);
+  endtask
+
+  task automatic write_reg(logic [15:0] address, logic [31:0] value);
+    logic [31:0] values [$];
+    values.push_back(value);
+    write_regs(address, values);
+  endtask
+
+  task automatic read_regs(logic [15:0] address, int count);
+    logic [31:0] words [$];
+    words.push_back({OP_READ, 4'h0, 8'(count), address});
+    command(words);
+  endtask
+
+  task automatic expect_status(logic [7:0] status);
+    if (last_header[15:8] != status) begin
+      fail($sformatf("report status %0d, expected %0d", last_header[15:8], status));
+    end
+  endtask
+
+  // Load a chain's shadow table and commit it
+  task automatic load_table(int chain, int table_i [K], int table_q [K], bit commit);
+    logic [31:0] values [$];
+    for (int k = 0; k < K; k++) begin
+      values.push_back(32'(table_i[k]));
+      values.push_back(32'(table_q[k]));
+    end
+    write_regs(16'h1000 * (chain + 1), values);
+    if (commit) begin
+      write_reg(16'h1000 * (chain + 1) + 16'h040, 32'h1);
+    end
+  endtask
+
+  task automatic random_table(output int table_i [K], output int table_q [K], input int spread);
+    for (int k = 0; k < K; k++) begin
+      table_i[k] = GAIN_UNITY + int'(sext(rnd(), 16)) % spread;
+      table_q[k] = int'(sext(rnd(), 16)) % spread;
+    end
+  endtask
+
+  task automatic strobe();
+    strobe_cycle = cycle + 1;
+    cycles(2);
+  endtask
+
+  // Read a chain's active table and make it the model's, for tables the fitter wrote
+  task automatic learn_active_table(int chain);
+    int epoch;
+    read_regs(16'h1000 * (chain + 1), 2 * K);
+    epoch = active_epoch[chain];
+    for (int k = 0; k < K; k++) begin
+      if (last_data[2 * k] != 32'(sext(longint'(last_data[2 * k]), 18))
+          || last_data[2 * k + 1] != 32'(sext(longint'(last_data[2 * k + 1]), 18))) begin
+        fail($sformatf("chain %0d knot %0d read %08x %08x, not sign-extended", chain, k,
+                       last_data[2 * k], last_data[2 * k + 1]));
+      end
+      epoch_i[chain][epoch][k] = int'(sext(longint'(last_data[2 * k]), 18));
+      epoch_q[chain][epoch][k] = int'(sext(longint'(last_data[2 * k + 1]), 18));
+    end
+    epoch_known[chain][epoch] = 1'b1;
+    strobe_ambiguous[chain] = 1'b0;
+    tx_advance(chain);
+  endtask
+
+  task automatic check_registers();
+    read_regs(16'h0000, 10);
+    for (int c = 0; c < 4; c++) begin
+      read_regs(16'h1000 * (c + 1) + 16'h041, 4);
+      read_regs(16'h1000 * (c + 1), 2 * K);
+      read_regs(16'h1000 * (c + 1) + 16'h080, 2 * K);
+    end
+  endtask
+
+  task automatic check_bins(int chain);
+    read_regs(16'h1000 * (chain + 1) + 16'h100, 128);
+    read_regs(16'h1000 * (chain + 1) + 16'h180, 128);
+  endtask
+
+  task automatic wait_window_closed();
+    longint start;
+    start = cycle;
+    while (window_state == 1) begin
+      cycles(1);
+    end
+    while (window_state == 2) begin
+      read_regs(16'h0001, 1);
+      if (!last_data[0][0]) begin
+        window_state = 0;
+      end else if (cycle - start > 200000) begin
+        fail("window never closed");
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic open_window();
+    logic [31:0] words [$];
+    words.push_back({OP_WINDOW, 4'h0, 8'h00, 16'h0000});
+    command(words);
+    expect_status(ST_OK);
+  endtask
+
+  task automatic settings(int chain, int delay, int shift, int scale);
+    logic [31:0] values [$];
+    values.push_back(32'(delay));
+    values.push_back(32'(shift));
+    values.push_back(32'(scale));
+    write_regs(16'h1000 * (chain + 1) + 16'h041, values);
+  endtask
+
+  // Start the pattern so that every record takes an even entry as reference
+  task automatic start_pattern(int chain);
+    longint origin;
+    origin = cycle + 2;
+    if (((longint'(half_parity) - orx_delay[chain] - LATENCY - origin) % 2 + 2) % 2 != 0) begin
+      origin++;
+    end
+    pattern_origin[chain] = origin;
+    tx_mode[chain] = TX_PATTERN;
+  endtask
+
+  task automatic final_status();
+    read_regs(16'h0001, 1);
+    if (last_data[0][2]) begin
+      fail("STATUS.phase_error is set");
+    end
+    cycles(2 * LATENCY + 8);
+    for (int c = 0; c < 4; c++) begin
+      tx_advance(c);
+      if (check_pointer[c] <= cycle - LATENCY) begin
+        fail($sformatf("chain %0d has TX samples left unchecked", c));
+      end
+    end
+  endtask
+
+  // Reset pins: assert, hold for the given clk_dp cycles, release
+  task automatic pulse_resets(int dp_cycles, int half_cycles, int qtr_cycles);
+    int longest;
+    longest = dp_cycles > half_cycles ? dp_cycles : half_cycles;
+    longest = qtr_cycles > longest ? qtr_cycles : longest;
+    rst_dp_n = dp_cycles == 0;
+    rst_half_n = half_cycles == 0;
+    rst_qtr_n = qtr_cycles == 0;
+    for (int n = 1; n <= longest; n++) begin
+      cycles(1);
+      if (n == dp_cycles) begin
+        rst_dp_n = 1'b1;
+      end
+      if (n == half_cycles) begin
+        rst_half_n = 1'b1;
+      end
+      if (n == qtr_cycles) begin
+        rst_qtr_n = 1'b1;
+      end
+    end
+  endtask
+
+  task automatic start_up();
+    for (int c = 0; c < 4; c++) begin
+      tx_mode[c] = TX_IDLE;
+      orx_mode[c] = ORX_IDLE;
+      orx_delay[c] = 0;
+      check_pointer[c] = 0;
+      epoch_next[c] = 0;
+      for (int n = 0; n < 4; n++) begin
+        loop_gain[c][n] = 0;
+      end
+      reset_tables(c);
+      loop_delay_reg[c] = 0;
+      stat_shift_reg[c] = 16;
+      power_scale_reg[c] = 32'h8000;
+      tx_in_data[c] = '0;
+      tx_in_valid[c] = 1'b0;
+      orx_data[c] = '0;
+      orx_valid[c] = 1'b0;
+    end
+    reset_qtr_registers();
+    clear_accumulators();
+    for (int n = 0; n < RING; n++) begin
+      dp_pin_ring[n] = 1'b1;
+      dp_reset_ring[n] = 1'b0;
+    end
+    cycles(3);
+    checks_from = cycle + 1;
+    for (int c = 0; c < 4; c++) begin
+      check_pointer[c] = checks_from;
+    end
+    host_enabled = 1'b1;
+  endtask
+
+  task automatic first_access();
+    logic [31:0] words [$];
+    words.push_back({OP_READ, 4'h0, 8'h01, 16'h0000});
+    command(words);
+    expect_status(ST_OK);
+  endtask
+
+  task automatic power_up_reset();
+    start_up();
+    pulse_resets(16, 16, 16);
+    first_access();
+  endtask
+
+  // Case files from the reference model
+
+  function automatic int case_word(int chain, int offset);
+    return int'(case_mem[32 + chain * CHAIN_WORDS + offset]);
+  endfunction
+
+  task automatic load_case(string name);
+    string path;
+    path = {"tests/cases/", name, ".hex"};
+    for (int n = 0; n < CASE_WORDS; n++) begin
+      case_mem[n] = '0;
+    end
+    $readmemh(path, case_mem);
+    if (case_mem[0] != K) begin
+      fail($sformatf("case %s was made for %0d knots, the package has %0d", name, case_mem[0], K));
+      finish_run();
+    end
+    for (int c = 0; c < 4; c++) begin
+      orx_delay[c] = case_word(c, 0);
+      pattern_pairs[c] = case_word(c, 3);
+      for (int n = 0; n < 4; n++) begin
+        loop_gain[c][n] = longint'(case_word(c, 4 + n));
+      end
+      for (int n = 0; n < 2 * pattern_pairs[c]; n++) begin
+        pattern_data[c][n] = case_mem[32 + c * CHAIN_WORDS + 128 + n];
+        pattern_valid[c][n] = case_mem[32 + c * CHAIN_WORDS + 384 + n][0];
+      end
+      for (int n = 0; n < pattern_pairs[c]; n++) begin
+        pattern_orx[c][n] = case_mem[32 + c * CHAIN_WORDS + 640 + n][0];
+      end
+    end
+  endtask
+
+  // Settings, globals and tables of the case, then its window
+  task automatic run_case_window();
+    int table_i [K];
+    int table_q [K];
+    logic [31:0] values [$];
+    for (int c = 0; c < 4; c++) begin
+      tx_mode[c] = TX_IDLE;
+    end
+    cycles(2 * LATENCY);
+    for (int c = 0; c < 4; c++) begin
+      settings(c, case_word(c, 0), case_word(c, 1), case_word(c, 2));
+    end
+    for (int n = 1; n <= 6; n++) begin
+      values.push_back(case_mem[n]);
+    end
+    write_regs(16'h0002, values);
+    for (int c = 0; c < 4; c++) begin
+      for (int k = 0; k < K; k++) begin
+        table_i[k] = case_word(c, 16 + 2 * k);
+        table_q[k] = case_word(c, 17 + 2 * k);
+      end
+      load_table(c, table_i, table_q, 1'b1);
+    end
+    strobe();
+    for (int c = 0; c < 4; c++) begin
+      start_pattern(c);
+      orx_mode[c] = ORX_PATTERN;
+    end
+    cycles(2 * LATENCY + 40);
+    if (effective_window() != int'(case_mem[9])) begin
+      fail($sformatf("bench: window of %0d records, the case has %0d", effective_window(), case_mem[9]));
+    end
+    $display("cycle %0d: window of %0d records", cycle, effective_window());
+    open_window();
+    wait_window_closed();
+    for (int c = 0; c < 4; c++) begin
+      orx_mode[c] = ORX_IDLE;
+    end
+  endtask
+
+  // Bins read back against the model's own sums too
+  task automatic check_case_bins();
+    for (int c = 0; c < 4; c++) begin
+      check_bins(c);
+      for (int b = 0; b < 64; b++) begin
+        for (int n = 0; n < 4; n++) begin
+          if (case_mem[32 + c * CHAIN_WORDS + 768 + 4 * b + n] != (n == 0 ? acc_re[c][b][31:0]
+              : n == 1 ? acc_im[c][b][31:0] : n == 2 ? acc_power[c][b][31:0]
+              : {acc_power[c][b][39:32], acc_count[c][b][23:0]})) begin
+            fail($sformatf("chain %0d bin %0d word %0d: case file and bench disagree", c, b, n));
+          end
+        end
+      end
+    end
+  endtask
+
+  // Refit of the case's mask, then its tables put in use and compared
+  task automatic run_case_refit();
+    logic [31:0] words [$];
+    int code;
+    int mask;
+    mask = int'(case_mem[7]);
+    words.push_back({OP_REFIT, 4'h0, 8'h00, 16'(mask)});
+    command(words);
+    expect_status(ST_OK);
+    $display("cycle %0d: refit took %0d clk_qtr cycles at the ports, model bound %0d", cycle, refit_qtr_cycles,
+             case_mem[8]);
+    read_regs(16'h0008, 2);
+    if (last_data[0][15:0] > 4000 || last_data[0][15:0] == 0) begin
+      fail($sformatf("REFIT_CYCLES %0d", last_data[0][15:0]));
+    end
+    for (int c = 0; c < 4; c++) begin
+      if ((mask >> c) & 1) begin
+        code = int'(last_data[1][4*c +: 4]);
+        if (code != case_word(c, 8)) begin
+          fail($sformatf("chain %0d fit code %0d, model %0d", c, code, case_word(c, 8)));
+        end
+        if (code == 0) begin
+          shadow_complete[c] = 1;
+          shadow_known[c] = 1'b0;
+          shadow_mask[c] = (1 << K) - 1;
+        end
+      end
+    end
+    fit_status_reg = last_data[1][15:0];
+    fit_status_known = 1'b1;
+    for (int c = 0; c < 4; c++) begin
+      read_regs(16'h1000 * (c + 1) + 16'h044, 1);
+      if (shadow_complete[c] == 1 && !shadow_known[c]) begin
+        read_regs(16'h1000 * (c + 1) + 16'h080, 2 * K);
+        for (int k = 0; k < K; k++) begin
+          if (distance(int'(sext(longint'(last_data[2 * k]), 18)), case_word(c, 64 + 2 * k)) > FIT_TOLERANCE
+              || distance(int'(sext(longint'(last_data[2 * k + 1]), 18)), case_word(c, 65 + 2 * k)) > FIT_TOLERANCE) begin
+            fail($sformatf("chain %0d shadow knot %0d after the refit (%08x, %08x), model (%0d, %0d)", c, k,
+                           last_data[2 * k], last_data[2 * k + 1], case_word(c, 64 + 2 * k), case_word(c, 65 + 2 * k)));
+          end
+        end
+      end
+    end
+    strobe();
+    for (int c = 0; c < 4; c++) begin
+      if (!epoch_known[c][active_epoch[c]]) begin
+        learn_active_table(c);
+      end else begin
+        read_regs(16'h1000 * (c + 1), 2 * K);
+      end
+      for (int k = 0; k < K; k++) begin
+        if (distance(epoch_i[c][active_epoch[c]][k], case_word(c, 64 + 2 * k)) > FIT_TOLERANCE
+            || distance(epoch_q[c][active_epoch[c]][k], case_word(c, 65 + 2 * k)) > FIT_TOLERANCE) begin
+          fail($sformatf("chain %0d knot %0d in use (%0d, %0d), model (%0d, %0d)", c, k,
+                         epoch_i[c][active_epoch[c]][k], epoch_q[c][active_epoch[c]][k],
+                         case_word(c, 64 + 2 * k), case_word(c, 65 + 2 * k)));
+        end
+      end
+    end
+  endtask
+
+  // Runs
+
+  task automatic run_workload();
+    int table_i [K];
+    int table_q [K];
+    power_up_reset();
+    load_case("workload");
+    for (int c = 0; c < 4; c++) begin
+      settings(c, case_word(c, 0), case_word(c, 1), case_word(c, 2));
+    end
+    for (int c = 0; c < 4; c++) begin
+      tx_mode[c] = TX_RANDOM;
+    end
+    cycles(40);
+
+    $display("cycle %0d: random tables by packet, swapped by strobe", cycle);
+    for (int c = 0; c < 4; c++) begin
+      random_table(table_i, table_q, 20000);
+      load_table(c, table_i, table_q, 1'b1);
+    end
+    strobe();
+    cycles(300);
+
+    $display("cycle %0d: case tables, window and refit", cycle);
+    run_case_window();
+    check_case_bins();
+    for (int c = 0; c < 4; c++) begin
+      tx_mode[c] = TX_RANDOM;
+    end
+    run_case_refit();
+    cycles(400);
+
+    $display("cycle %0d: one more random swap", cycle);
+    for (int c = 0; c < 4; c++) begin
+      random_table(table_i, table_q, 30000);
+      load_table(c, table_i, table_q, 1'b1);
+    end
+    strobe();
+    cycles(300);
+    final_status();
+    if (first_valid_out - first_valid_in != longint'(case_mem[10])) begin
+      fail($sformatf("TX latency %0d cycles, model %0d", first_valid_out - first_valid_in, case_mem[10]));
+    end
+    $display("FIGURE refit_cycles %0d", refit_qtr_cycles);
+    $display("FIGURE tx_latency_cycles %0d", first_valid_out - first_valid_in);
+    $display("FIGURE tx_missed_samples %0d", tx_missed);
+  endtask
+
+  task automatic run_fitter();
+    power_up_reset();
+    load_case("fitter");
+    run_case_window();
+    $display("cycle %0d: bins of the full-scale, one-bin, zero-ORX and empty windows", cycle);
+    check_case_bins();
+    for (int c = 0; c < 4; c++) begin
+      tx_mode[c] = TX_RANDOM;
+    end
+    run_case_refit();
+    cycles(200);
+    final_status();
+  endtask
+
+  task automatic run_loop_delay();
+    real gain_re;
+    real gain_im;
+    real power;
+    power_up_reset();
+    load_case("loop_delay");
+    run_case_window();
+    check_case_bins();
+    for (int c = 0; c < 4; c++) begin
+      gain_re = 0.0;
+      gain_im = 0.0;
+      power = 0.0;
+      for (int b = 0; b < 64; b++) begin
+        gain_re += real'(acc_re[c][b]);
+        gain_im += real'(acc_im[c][b]);
+        power += real'(acc_power[c][b]);
+      end
+      $display("chain %0d loop delay %0d: measured gain %f, %f j, loop small-signal gain %f, %f j", c,
+               orx_delay[c], gain_re / power, gain_im / power, real'(loop_gain[c][0]) / 32768.0,
+               real'(loop_gain[c][1]) / 32768.0);
+      if ((gain_re / power - real'(loop_gain[c][0]) / 32768.0) ** 2
+          + (gain_im / power - real'(loop_gain[c][1]) / 32768.0) ** 2 > 0.01) begin
+        fail($sformatf("chain %0d measured gain far from its loop", c));
+      end
+    end
+    final_status();
+  endtask
+
+  // Deterministic bin sequences, window bounds and boundaries
+  task automatic run_accumulators();
+    int bins_a [4] = '{5, 17, 40, 63};
+    int bins_b [4] = '{6, 9, 41, 0};
+    int sequence_bins [16] = '{0, 0, 0, 1, 0, 1, 0, 1, 0, 1, 1, 0, 0, 1, 1, 1};
+    longint level;
+    longint amplitude;
+    power_up_reset();
+    for (int c = 0; c < 4; c++) begin
+      loop_gain[c][0] = 20000 - 9000 * c;
+      loop_gain[c][1] = -12000 + 7000 * c;
+      loop_gain[c][2] = -1500;
+      loop_gain[c][3] = 900;
+      settings(c, 2 + 3 * c, 14 + c, 32'h8000);
+      orx_delay[c] = 2 + 3 * c;
+    end
+
+    // A,A,A  A,B,A  A,B,B,A, back to back, with an invalid TX sample among them
+    $display("cycle %0d: record sequences A,A,A A,B,A A,B,B,A", cycle);
+    for (int c = 0; c < 4; c++) begin
+      pattern_pairs[c] = 16;
+      for (int j = 0; j < 16; j++) begin
+        level = sequence_bins[j] ? bins_b[c] : bins_a[c];
+        amplitude = longint'($sqrt(real'((2 * level + 1) * (longint'(1) << 23))));
+        if (level == 63) begin
+          amplitude = 32767;
+        end
+        pattern_data[c][2 * j] = pack_sample(amplitude, (j % 2) ? -amplitude : amplitude);
+        pattern_valid[c][2 * j] = !(c == 1 && j == 13);
+        pattern_data[c][2 * j + 1] = random_sample();
+        pattern_valid[c][2 * j + 1] = 1'b1;
+        pattern_orx[c][j] = !(c == 2 && j == 7);
+      end
+      start_pattern(c);
+      orx_mode[c] = ORX_PATTERN;
+    end
+    write_reg(16'h0002, 32'd640);
+    cycles(2 * LATENCY + 40);
+    open_window();
+    wait_window_closed();
+    for (int c = 0; c < 4; c++) begin
+      check_bins(c);
+    end
+
+    // Window bound from the smallest shift, and floors of negative records
+    $display("cycle %0d: window bound by STAT_SHIFT 5, shift 31 on chain 3", cycle);
+    for (int c = 0; c < 4; c++) begin
+      tx_mode[c] = TX_IDLE;
+      orx_mode[c] = ORX_IDLE;
+    end
+    cycles(2 * LATENCY);
+    settings(2, 7, 5, 32'h6000);
+    settings(3, 11, 31, 32'hFFFF);
+    for (int c = 0; c < 4; c++) begin
+      orx_delay[c] = loop_delay_reg[c];
+      pattern_pairs[c] = 31;
+      for (int n = 0; n < 62; n++) begin
+        pattern_data[c][n] = random_sample();
+        pattern_valid[c][n] = 1'b1;
+      end
+      for (int n = 0; n < 31; n++) begin
+        pattern_orx[c][n] = 1'b1;
+      end
+      start_pattern(c);
+      orx_mode[c] = ORX_PATTERN;
+    end
+    write_reg(16'h0002, 32'd1000);
+    cycles(2 * LATENCY + 40);
+    if (effective_window() != 31) begin
+      fail("bench: window bound not 31");
+    end
+    open_window();
+    wait_window_closed();
+    for (int c = 0; c < 4; c++) begin
+      check_bins(c);
+    end
+
+    // Boundaries: each record's bin names its half edge
+    $display("cycle %0d: window boundaries with a ramp, and a restart", cycle);
+    for (int c = 0; c < 4; c++) begin
+      tx_mode[c] = TX_IDLE;
+      orx_mode[c] = ORX_IDLE;
+    end
+    cycles(2 * LATENCY);
+    settings(2, 0, 16, 32'h8000);
+    settings(3, 16, 16, 32'h8000);
+    write_reg(16'h0002, 32'd8);
+    for (int c = 0; c < 4; c++) begin
+      orx_delay[c] = loop_delay_reg[c];
+      tx_mode[c] = TX_RAMP;
+      orx_mode[c] = ORX_LOOP;
+    end
+    cycles(2 * LATENCY + 40);
+    for (int trial = 0; trial < 3; trial++) begin
+      open_window();
+      wait_window_closed();
+      for (int c = 0; c < 4; c++) begin
+        check_bins(c);
+      end
+      cycles(1 + trial);
+    end
+
+    // WINDOW while a window is open restarts it; records in flight at the start are dropped
+    write_reg(16'h0002, 32'd12);
+    for (int trial = 0; trial < 2; trial++) begin
+      open_window();
+      cycles(6 + 4 * trial);
+      open_window();
+      wait_window_closed();
+      for (int c = 0; c < 4; c++) begin
+        check_bins(c);
+      end
+    end
+
+    // Sparse ORX and sparse TX in a window
+    for (int c = 0; c < 4; c++) begin
+      tx_mode[c] = TX_SPARSE;
+      orx_mode[c] = ORX_SPARSE;
+    end
+    write_reg(16'h0002, 32'd200);
+    open_window();
+    wait_window_closed();
+    for (int c = 0; c < 4; c++) begin
+      check_bins(c);
+    end
+    final_status();
+  endtask
+
+  // Slot strobe in each cycle around the last load word
+  task automatic strobe_trial(int chain, bit commit_last, int offset, output bit swapped, output longint gap);
+    int table_i [K];
+    int table_q [K];
+    int old_epoch;
+    int old_parity;
+    int knot;
+    logic [31:0] words [$];
+    old_epoch = active_epoch[chain];
+    old_parity = active_parity[chain];
+    random_table(table_i, table_q, 40000);
+    load_table(chain, table_i, table_q, !commit_last);
+    knot = int'(rnd() % K);
+
+    // The last word is the commit, or a knot write after a commit
+    if (commit_last) begin
+      words.push_back({OP_WRITE, 4'h0, 8'h01, 16'(16'h1000 * (chain + 1) + 16'h040)});
+      words.push_back(32'h1);
+    end else begin
+      words.push_back({OP_WRITE, 4'h0, 8'h02, 16'(16'h1000 * (chain + 1) + 2 * knot)});
+      words.push_back(rnd());
+      words.push_back(rnd());
+    end
+    strobe_ambiguous[chain] = 1'b1;
+    strobe_offset = offset;
+    strobe_armed = 1'b1;
+    tagged_transfer = -1;
+    foreach (words[n]) begin
+      cfg_words.push_back(words[n]);
+      cfg_tags.push_back(n == words.size() - 1);
+    end
+    wait_idle(4000);
+    while (cycle <= strobe_cycle + 2) begin
+      cycles(1);
+    end
+    gap = strobe_cycle - tagged_transfer;
+
+    // The active bank tells whether the strobe swapped
+    read_regs(16'h1000 * (chain + 1) + 16'h044, 1);
+    swapped = last_data[0][0] != old_parity[0];
+    strobe_ambiguous[chain] = 1'b0;
+    parity_known[chain] = 1'b1;
+    if (swapped) begin
+      for (int k = 0; k < K; k++) begin
+        epoch_i[chain][active_epoch[chain]][k] = table_i[k];
+        epoch_q[chain][active_epoch[chain]][k] = table_q[k];
+        shadow_i[chain][k] = epoch_i[chain][old_epoch][k];
+        shadow_q[chain][k] = epoch_q[chain][old_epoch][k];
+      end
+      active_parity[chain] = old_parity ^ 1;
+      shadow_complete[chain] = 0;
+      shadow_mask[chain] = commit_last ? 0 : (1 << knot);
+      shadow_known[chain] = 1'b1;
+      if (!commit_last) begin
+        shadow_i[chain][knot] = held_i;
+        shadow_q[chain][knot] = int'(sext(longint'(words[2]), 18));
+      end
+    end else begin
+      for (int k = 0; k < K; k++) begin
+        epoch_i[chain][active_epoch[chain]][k] = epoch_i[chain][old_epoch][k];
+        epoch_q[chain][active_epoch[chain]][k] = epoch_q[chain][old_epoch][k];
+      end
+      shadow_complete[chain] = commit_last ? 1 : 0;
+    end
+    epoch_known[chain][active_epoch[chain]] = 1'b1;
+    if (last_data[0][1] != (shadow_complete[chain] == 1)) begin
+      fail($sformatf("chain %0d CHAIN_STATUS %0x after a strobe at gap %0d (swapped %0d)", chain,
+                     last_data[0], gap, swapped));
+    end
+    tx_advance(chain);
+
+    // A commit missed by the strobe is taken by the next one
+    if (!swapped && commit_last) begin
+      strobe();
+      read_regs(16'h1000 * (chain + 1) + 16'h044, 1);
+    end
+  endtask
+
+  task automatic run_strobe();
+    bit swapped;
+    longint gap;
+    longint first_swap [2];
+    longint last_keep [2];
+    power_up_reset();
+    for (int c = 0; c < 4; c++) begin
+      tx_mode[c] = TX_RANDOM;
+    end
+    for (int kind = 0; kind < 2; kind++) begin
+      first_swap[kind] = 1000;
+      last_keep[kind] = -1000;
+      $display("cycle %0d: strobe sweep around the last %s", cycle, kind == 0 ? "commit" : "knot write after a commit");
+      for (int offset = -1; offset <= 16; offset++) begin
+        strobe_trial((offset + 8) % 4, kind == 0, offset, swapped, gap);
+        $display("  strobe at gap %0d from the last word: %s", gap, swapped ? "swapped" : "kept");
+        if (kind == 0) begin
+          if (swapped && gap < first_swap[0]) first_swap[0] = gap;
+          if (!swapped && gap > last_keep[0]) last_keep[0] = gap;
+          if (swapped && gap < 0) begin
+            fail($sformatf("swap on a commit not yet transferred (gap %0d)", gap));
+          end
+          if (!swapped && gap > 12) begin
+            fail($sformatf("commit reported but missed by a strobe at gap %0d", gap));
+          end
+        end else begin
+          if (!swapped && gap < first_swap[1]) first_swap[1] = gap;
+          if (swapped && gap > last_keep[1]) last_keep[1] = gap;
+          if (!swapped && gap < 0) begin
+            fail($sformatf("knot write not yet transferred stopped a swap (gap %0d)", gap));
+          end
+          if (swapped && gap > 12) begin
+            fail($sformatf("swap of a table changed by a reported knot write (gap %0d)", gap));
+          end
+        end
+      end
+      if (first_swap[kind] < last_keep[kind]) begin
+        fail($sformatf("strobe outcome not monotonic in its gap to the last word (sweep %0d)", kind));
+      end
+    end
+    final_status();
+  endtask
+
+  task automatic run_packets();
+    logic [31:0] words [$];
+    logic [31:0] values [$];
+    int table_i [K];
+    int table_q [K];
+    power_up_reset();
+    host_gaps = 1'b1;
+    host_backpressure = 1'b1;
+    for (int c = 0; c < 4; c++) begin
+      tx_mode[c] = TX_SPARSE;
+      orx_mode[c] = ORX_LOOP;
+      loop_gain[c][0] = 30000;
+      loop_gain[c][1] = 4000 * c;
+    end
+    check_registers();
+
+    // Reserved bits and field widths
+    $display("cycle %0d: register widths", cycle);
+    for (int c = 0; c < 4; c++) begin
+      tx_mode[c] = TX_IDLE;
+    end
+    cycles(2 * LATENCY);
+    write_reg(16'h0002, 32'hFFFF_FFFF);
+    write_reg(16'h1041, 32'h0000_001F);
+    write_reg(16'h2041, 32'h0000_0025);
+    write_reg(16'h3042, 32'hFFFF_FFE3);
+    write_reg(16'h4043, 32'h1234_5678);
+    check_registers();
+    values.delete();
+    values.push_back(32'd3);
+    values.push_back(32'd16);
+    values.push_back(32'h8000);
+    for (int c = 0; c < 4; c++) begin
+      write_regs(16'h1000 * (c + 1) + 16'h041, values);
+      orx_delay[c] = 3;
+    end
+    write_reg(16'h0002, 32'd3000);
+    for (int c = 0; c < 4; c++) begin
+      tx_mode[c] = TX_SPARSE;
+    end
+
+    // Bad opcodes, count 0 and bad addresses; WRITE data is still taken
+    $display("cycle %0d: bad opcodes and addresses", cycle);
+    words = '{32'h0000_0000};
+    command(words);
+    words = '{32'h5003_0001};
+    command(words);
+    words = '{32'hF000_0002};
+    command(words);
+    words = '{32'h1000_0002};
+    command(words);
+    words = '{32'h2000_1041};
+    command(words);
+    words = '{32'h2001_000A};
+    command(words);
+    words = '{32'h2003_0008};
+    command(words);
+    words = '{32'h2001_5000};
+    command(words);
+    words = '{32'h2001_1045};
+    command(words);
+    words = '{32'h2001_1000 + 2 * K};
+    command(words);
+    words = '{32'h1001_6000, 32'h1234_5678};
+    command(words);
+    words = '{{OP_WRITE, 4'h0, 8'h02, 16'h2045}, 32'h4321, 32'h0};
+    command(words);
+    read_regs(16'h2043, 1);
+    read_regs(16'h0000, 1);
+
+    // Writes to read-only registers are taken and ignored
+    $display("cycle %0d: writes to read-only registers", cycle);
+    values = '{32'hFFFF_FFFF, 32'hFFFF_FFFF};
+    write_regs(16'h0000, values);
+    expect_status(ST_OK);
+    write_regs(16'h0008, values);
+    expect_status(ST_OK);
+    write_reg(16'h3044, 32'hFFFF_FFFF);
+    expect_status(ST_OK);
+    write_regs(16'h2080, values);
+    expect_status(ST_OK);
+    write_regs(16'h41FE, values);
+    expect_status(ST_OK);
+    read_regs(16'h0000, 10);
+    read_regs(16'h3044, 1);
+    read_regs(16'h2080, 2);
+    read_regs(16'h41FC, 4);
+
+    // KNOT_I is held in one register for every knot and chain
+    $display("cycle %0d: shared KNOT_I register", cycle);
+    write_reg(16'h1004, 32'h0001_2345);
+    write_reg(16'h300B, 32'h0003_FFF0);
+    read_regs(16'h308A, 2);
+    write_reg(16'h4000 + 16'(2 * K - 1), 32'h0000_7777);
+    read_regs(16'h4080 + 16'(2 * K - 2), 2);
+
+    // A bad WRITE changes nothing, even the knots inside its range
+    $display("cycle %0d: bad knot write, then KNOT_I without KNOT_Q", cycle);
+    random_table(table_i, table_q, 50000);
+    values.delete();
+    for (int k = 0; k < K - 1; k++) begin
+      values.push_back(32'(table_i[k]));
+      values.push_back(32'(table_q[k]));
+    end
+    write_regs(16'h1000, values);
+    values.delete();
+    values.push_back(32'(table_i[K - 1]));
+    values.push_back(32'(table_q[K - 1]));
+    values.push_back(32'h1);
+    values.push_back(32'h2);
+    write_regs(16'h1000 + 16'(2 * K - 2), values);
+    expect_status(ST_BAD_ADDRESS);
+    write_reg(16'h1040, 32'h1);
+    read_regs(16'h1044, 1);
+    strobe();
+
+    // KNOT_I is held until KNOT_Q, across packets and a commit
+    write_reg(16'h1000 + 16'(2 * K - 2), 32'h0002_0005);
+    write_reg(16'h1040, 32'h1);
+    read_regs(16'h1044, 1);
+    strobe();
+    write_reg(16'h1000 + 16'(2 * K - 2), 32'hABC1_2345);
+    write_reg(16'h1000 + 16'(2 * K - 1), 32'hFFFE_0001);
+    write_reg(16'h1040, 32'h1);
+    read_regs(16'h1044, 1);
+    strobe();
+    read_regs(16'h1000, 2 * K);
+    read_regs(16'h1044, 1);
+
+    // Requests that meet an open window; the count field of REFIT and WINDOW takes no data
+    $display("cycle %0d: requests during a window", cycle);
+    open_window();
+    cycles(100);
+    words = '{{OP_REFIT, 4'h0, 8'h00, 16'h000F}};
+    command(words);
+    expect_status(ST_BUSY);
+    words = '{{OP_REFIT, 4'h0, 8'h05, 16'h000F}, {OP_READ, 4'h0, 8'h01, 16'h0000}};
+    command(words);
+    words = '{{OP_WINDOW, 4'h0, 8'h02, 16'h0000}, {OP_READ, 4'h0, 8'h01, 16'h0002}};
+    command(words);
+    read_regs(16'h1100, 8);
+    expect_status(ST_BUSY);
+    read_regs(16'h0001, 1);
+    read_regs(16'h0009, 1);
+    read_regs(16'h2041, 3);
+    read_regs(16'h1044, 1);
+    cycles(200);
+    open_window();
+    cycles(40);
+    read_regs(16'h3043, 1);
+    expect_status(ST_OK);
+    read_regs(16'h41FE, 2);
+    expect_status(ST_BUSY);
+    wait_window_closed();
+    for (int c = 0; c < 4; c++) begin
+      check_bins(c);
+    end
+    read_regs(16'h11FF, 1);
+    read_regs(16'h2100, 255);
+    check_registers();
+    final_status();
+  endtask
+
+  // Each reset alone in mid-traffic, and the first access after it
+  task automatic run_resets();
+    int table_i [K];
+    int table_q [K];
+    logic [31:0] words [$];
+    logic [31:0] values [$];
+    power_up_reset();
+    for (int c = 0; c < 4; c++) begin
+      settings(c, 4 + c, 15, 32'h7000 + 32'h1000 * c);
+      orx_delay[c] = 4 + c;
+      loop_gain[c][0] = 28000;
+      loop_gain[c][1] = -6000 + 4000 * c;
+      loop_gain[c][2] = -2000;
+      random_table(table_i, table_q, 20000);
+      load_table(c, table_i, table_q, 1'b1);
+    end
+    strobe();
+    values = '{32'd777, 32'h3E00_0000, 32'h3A00_0000, 32'h3F00_0000, 32'h3500_0000, 32'h3B00_0000};
+    write_regs(16'h0002, values);
+    for (int c = 0; c < 4; c++) begin
+      tx_mode[c] = TX_RANDOM;
+    end
+    cycles(60);
+
+    // clk_dp reset in mid-load of chain 2, at its minimum length
+    $display("cycle %0d: rst_dp_n alone, in mid-load and mid-packet", cycle);
+    random_table(table_i, table_q, 20000);
+    words.delete();
+    words.push_back({OP_WRITE, 4'h0, 8'(2 * K), 16'h3000});
+    for (int k = 0; k < K; k++) begin
+      words.push_back(32'(table_i[k]));
+      words.push_back(32'(table_q[k]));
+    end
+    send(words);
+    while (cmd_remaining != 2 * K - 16) begin
+      cycles(1);
+    end
+    pulse_resets(2, 0, 0);
+    first_access();
+    check_registers();
+    read_regs(16'h3044, 1);
+    strobe();
+    read_regs(16'h3044, 1);
+    cycles(40);
+
+    // clk_dp reset in mid-window
+    $display("cycle %0d: rst_dp_n alone, in mid-window", cycle);
+    for (int c = 0; c < 4; c++) begin
+      tx_mode[c] = TX_IDLE;
+    end
+    cycles(2 * LATENCY);
+    for (int c = 0; c < 4; c++) begin
+      settings(c, 4 + c, 15, 32'h7000 + 32'h1000 * c);
+      tx_mode[c] = TX_RANDOM;
+      orx_mode[c] = ORX_LOOP;
+    end
+    write_reg(16'h0002, 32'd2000);
+    open_window();
+    cycles(300);
+    pulse_resets(3, 0, 0);
+    first_access();
+    read_regs(16'h0001, 1);
+    check_bins(1);
+
+    // clk_half reset in mid-window: window closed, bins zero, then a window at once
+    $display("cycle %0d: rst_half_n alone, in mid-window", cycle);
+    for (int c = 0; c < 4; c++) begin
+      tx_mode[c] = TX_IDLE;
+    end
+    cycles(2 * LATENCY);
+    for (int c = 0; c < 4; c++) begin
+      settings(c, 4 + c, 15, 32'h7000 + 32'h1000 * c);
+      tx_mode[c] = TX_RANDOM;
+    end
+    write_reg(16'h0002, 32'd2000);
+    open_window();
+    cycles(300);
+    rst_half_n = 1'b0;
+    cycles(2);
+    read_regs(16'h0001, 1);
+    words = '{{OP_WINDOW, 4'h0, 8'h00, 16'h0000}};
+    command(words);
+    expect_status(ST_BUSY);
+    read_regs(16'h2100, 4);
+    expect_status(ST_BUSY);
+    rst_half_n = 1'b1;
+    read_regs(16'h1100, 255);
+    read_regs(16'h0001, 1);
+    write_reg(16'h0002, 32'd40);
+    open_window();
+    wait_window_closed();
+    for (int c = 0; c < 4; c++) begin
+      check_bins(c);
+    end
+
+    // clk_qtr reset in mid-packet of a table load
+    $display("cycle %0d: rst_qtr_n alone, in mid-packet and mid-load", cycle);
+    values = '{32'd555, 32'h3E00_0000};
+    write_regs(16'h0002, values);
+    random_table(table_i, table_q, 20000);
+    words.delete();
+    words.push_back({OP_WRITE, 4'h0, 8'(2 * K), 16'h2000});
+    for (int k = 0; k < K; k++) begin
+      words.push_back(32'(table_i[k]));
+      words.push_back(32'(table_q[k]));
+    end
+    send(words);
+    while (cmd_remaining != 2 * K - 10) begin
+      cycles(1);
+    end
+    rst_qtr_n = 1'b0;
+    cycles(1);
+    words = '{{OP_READ, 4'h0, 8'h01, 16'h0000}};
+    send(words);
+    cycles(7);
+    rst_qtr_n = 1'b1;
+    wait_idle(64);
+    check_registers();
+    read_regs(16'h2044, 1);
+    strobe();
+    read_regs(16'h2044, 1);
+    write_reg(16'h2001, 32'h0000_1234);
+    read_regs(16'h2080, 2);
+    random_table(table_i, table_q, 20000);
+    load_table(1, table_i, table_q, 1'b1);
+    strobe();
+    read_regs(16'h2000, 2 * K);
+
+    // clk_qtr reset in mid-refit: nothing is handed over
+    $display("cycle %0d: rst_qtr_n alone, in mid-refit", cycle);
+    write_reg(16'h0002, 32'd400);
+    open_window();
+    wait_window_closed();
+    for (int c = 0; c < 4; c++) begin
+      orx_mode[c] = ORX_IDLE;
+    end
+    words = '{{OP_REFIT, 4'h0, 8'h00, 16'h000F}};
+    send(words);
+    while (refit_header_cycle < 0) begin
+      cycles(1);
+    end
+    cycles(160);
+    pulse_resets(0, 0, 8);
+    first_access();
+    check_registers();
+    for (int c = 0; c < 4; c++) begin
+      read_regs(16'h1000 * (c + 1) + 16'h044, 1);
+    end
+    strobe();
+    cycles(40);
+    final_status();
+  endtask
+
+  // Minimum-length resets, alone and together, swept over a clk_qtr period
+  task automatic run_reset_sweep();
+    int table_i [K];
+    int table_q [K];
+    logic [31:0] words [$];
+    logic [31:0] values [$];
+    int chain;
+    int which;
+    longint crossing;
+
+    // Power-up from a random state with rst_dp_n alone, at its minimum length
+    start_up();
+    pulse_resets(2, 0, 0);
+    first_access();
+    check_registers();
+    for (int c = 0; c < 4; c++) begin
+      orx_delay[c] = 0;
+      loop_gain[c][0] = 25000;
+      loop_gain[c][1] = 3000 * c;
+    end
+
+    for (int trial = 0; trial < 32; trial++) begin
+      which = trial / 8;
+      chain = trial % 4;
+
+      // Random state: settings, a partial load, traffic
+      for (int c = 0; c < 4; c++) begin
+        tx_mode[c] = TX_IDLE;
+      end
+      cycles(2 * LATENCY);
+      settings(chain, 0, 10 + int'(rnd() % 8), 32'h6000 + (rnd() % 32'h4000));
+      for (int c = 0; c < 4; c++) begin
+        orx_delay[c] = loop_delay_reg[c];
+        tx_mode[c] = TX_SPARSE;
+        orx_mode[c] = ORX_LOOP;
+      end
+      values = '{32'(100 + rnd() % 400), 32'(32'h3D00_0000 + rnd() % 32'h0100_0000)};
+      write_regs(16'h0002, values);
+      random_table(table_i, table_q, 30000);
+
+      // The crossing: a knot write (qtr to dp), or a window start (qtr to half)
+      words.delete();
+      if (which == 1) begin
+        words.push_back({OP_WINDOW, 4'h0, 8'h00, 16'h0000});
+      end else begin
+        words.push_back({OP_WRITE, 4'h0, 8'h02, 16'(16'h1000 * (chain + 1) + 16'h006)});
+        words.push_back(32'(table_i[3]));
+        words.push_back(32'(table_q[3]));
+      end
+      tagged_transfer = -1;
+      foreach (words[n]) begin
+        cfg_words.push_back(words[n]);
+        cfg_tags.push_back(n == words.size() - 1);
+      end
+      while (tagged_transfer < 0) begin
+        cycles(1);
+      end
+      crossing = tagged_transfer;
+      while (cycle < crossing + (trial % 8)) begin
+        cycles(1);
+      end
+      case (which)
+        0: pulse_resets(2, 0, 0);
+        1: pulse_resets(0, 4, 0);
+        2: pulse_resets(0, 0, 8);
+        default: pulse_resets(2, 4, 8);
+      endcase
+      $display("cycle %0d: trial %0d, %s reset %0d cycles after the crossing word", cycle, trial,
+               which == 0 ? "clk_dp" : which == 1 ? "clk_half" : which == 2 ? "clk_qtr" : "every",
+               trial % 8);
+      first_access();
+
+      // What the reset leaves
+      if (which != 1 && shadow_complete[chain] == 0) begin
+        shadow_known[chain] = 1'b0;
+      end
+      read_regs(16'h0000, 10);
+      read_regs(16'h1000 * (chain + 1) + 16'h041, 4);
+      if (which == 1 || which == 3) begin
+        check_bins(chain);
+      end
+      load_table(chain, table_i, table_q, 1'b1);
+      strobe();
+      read_regs(16'h1000 * (chain + 1), 2 * K);
+    end
+    for (int c = 0; c < 4; c++) begin
+      orx_mode[c] = ORX_IDLE;
+    end
+    final_status();
+  endtask
+
+  // Main sequence
+  initial begin
+    int seed;
+    for (int c = 0; c < 4; c++) begin
+      tx_in_data[c] = '0;
+      tx_in_valid[c] = 1'b0;
+      orx_data[c] = '0;
+      orx_valid[c] = 1'b0;
+    end
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    verbose = $test$plusargs("verbose");
+    if ($value$plusargs("seed=%d", seed)) begin
+      prng_state = prng_state ^ longint'(seed) * 64'h2545_F491_4F6C_DD1D;
+    end
+    $display("run %s starts", test_name);
+    case (test_name)
+      "workload": run_workload();
+      "fitter": run_fitter();
+      "loop_delay": run_loop_delay();
+      "accumulators": run_accumulators();
+      "strobe": run_strobe();
+      "packets": run_packets();
+      "resets": run_resets();
+      "reset_sweep": run_reset_sweep();
+      default: fail({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+endmodule
