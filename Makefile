@@ -101,3 +101,12 @@ ci-flow: chain-synth $(CHAIN_DIR)/reports/3_2_global_place_summary.txt
 
 clean-chain:
 	rm -rf $(CHAIN_DIR)
+
+# Top level
+include flow/rcal_top/top.mk
+
+# CI: function, own simulations, the chain through global placement and
+# early sign-off of both levels
+.PHONY: ci
+ci:
+	scripts/ci.sh

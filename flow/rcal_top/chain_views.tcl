@@ -1,0 +1,26 @@
+# Chain views for the top
+
+source [file dirname [info script]]/../common/kit.tcl
+
+# Load one corner only
+# With several corners loaded, every view gets the slow clock-to-output,
+# which hides hold at the top.
+set corner $::env(CHAIN_CORNER)
+set view [dict get {SS slow TT typ FF fast} $corner]
+set out_dir $::env(TOP_BUILD)/chain
+
+source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
+foreach file [kit_liberty_files $corner {LVT RVT SLVT}] {
+  read_liberty $file
+}
+read_db $::env(CHAIN_ODB)
+read_sdc $::env(CHAIN_VIEW_SDC)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+estimate_parasitics -placement
+
+# Write the abstract once, from the slow session
+if { $corner eq "SS" } {
+  write_abstract_lef -bloat_occupied_layers $out_dir/rcal_chain.lef
+}
+write_timing_model -library_name rcal_chain_$view -cell_name rcal_chain $out_dir/rcal_chain_$view.lib
+puts "Wrote the $view view of rcal_chain"

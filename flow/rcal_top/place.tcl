@@ -1,0 +1,144 @@
+# Top placement
+
+source [file dirname [info script]]/views.tcl
+read_db $::env(TOP_BUILD)/scan.odb
+read_sdc $::env(TOP_SDC)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Buffer the ports
+# Case analysis hides test_mode and scan_en from buffer_ports, so they get
+# their buffers by name.
+set block [ord::get_db_block]
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+foreach port {test_mode scan_en} {
+  set net_name [[[$block findBTerm $port] getNet] getName]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $net_name] \
+    -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+
+# Keep the clock root beside clk_dp
+# The dividers are clocked from the root of the clk_dp tree, so they are
+# fixed in the rows next to the root mux and the clk_dp pin, with the
+# register that releases the dividers' and the chains' resets on the
+# chains' west pins. A fence region there made global placement diverge.
+set clock_pin [[lindex [[$block findBTerm clk_dp] getBPins] 0] getBBox]
+set clock_y [expr { ([$clock_pin yMin] + [$clock_pin yMax]) / 2 }]
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if { [$box xMin] < [$clock_pin xMax] + 2000 } {
+    lappend rows [list [expr { abs([$box yMin] - $clock_y) }] $row]
+  }
+}
+set rows [lsort -integer -index 0 $rows]
+set row_index 0
+set row [lindex $rows 0 1]
+set x [expr { [[$row getBBox] xMin] + 20 * [[$row getSite] getWidth] }]
+set root_cells {}
+foreach inst [$block getInsts] {
+  foreach pattern {u_clock_reset.u_root_mux.* u_clock_reset.u_dp_sync.* u_clock_reset.divider_rst_n*
+    u_clock_reset.u_half_divider.* u_clock_reset.u_qtr_divider.* u_clock_reset.chain_rst_half_n*} {
+    if { ![string match $pattern [$inst getName]] } {
+      continue
+    }
+    set width [[$inst getMaster] getWidth]
+    if { $x + $width > [[$row getBBox] xMax] } {
+      incr row_index
+      set row [lindex $rows $row_index 1]
+      set x [expr { [[$row getBBox] xMin] + 20 * [[$row getSite] getWidth] }]
+    }
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [[$row getBBox] yMin]
+    $inst setPlacementStatus FIRM
+    lappend root_cells $inst
+    set x [expr { $x + $width }]
+    break
+  }
+}
+puts "Fixed [llength $root_cells] clock root cells beside clk_dp"
+
+# Place with congestion in view
+# Timing-driven placement aborts here in OpenSTA's required-time search (an
+# out-of-range index in RequiredCmp::requiredsSave), so timing is left to
+# the repair that follows.
+global_placement -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+report_worst_slack -max
+
+# Release the clock root, so that repair can size it and legalizing can
+# make room
+foreach inst $root_cells {
+  $inst setPlacementStatus PLACED
+}
+
+# Repair slew, load and setup
+repair_design
+# Setup is repaired 20 ps beyond zero, for the clock tree and the routed
+# wires that come later.
+repair_timing -setup -setup_margin 20 -repair_tns 100
+report_design_area
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+write_db $::env(TOP_BUILD)/placed.odb
+
+# Count the cells and the SLVT share
+set cell_count 0
+set slvt_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] || [$master getType] eq "CORE_WELLTAP" } {
+    continue
+  }
+  incr cell_count
+  if { [string match *_SL [$master getName]] } {
+    incr slvt_count
+  }
+}
+puts [format "Placed cells %d, SLVT %.1f%%" $cell_count [expr { 100.0 * $slvt_count / $cell_count }]]
+estimate_parasitics -placement
+
+# Report slack by clock pair
+# The table gives each pair's worst path and the sum of its violations,
+# and the full report follows each worst path.
+set clocks {clk_dp clk_half clk_qtr}
+set table [open $::env(TOP_BUILD)/placed_pairs.txt w]
+puts $table [format "%-9s %-9s %9s %10s  %s" launch capture wns_ps tns_ps "worst path"]
+set report $::env(TOP_BUILD)/placed_timing.rpt
+report_tns > $report
+report_wns >> $report
+foreach launch $clocks {
+  foreach capture $clocks {
+    set from [get_clocks $launch]
+    set to [get_clocks $capture]
+    # Copy the worst path's figures, because the next search frees it
+    set worst ""
+    foreach path_end [find_timing_paths -from $from -to $to -path_delay max -group_path_count 1] {
+      set slack [get_property $path_end slack]
+      if { $worst eq "" || $slack < [lindex $worst 0] } {
+        set worst [list $slack [get_full_name [get_property $path_end startpoint]] \
+          [get_full_name [get_property $path_end endpoint]]]
+      }
+    }
+    if { $worst eq "" } {
+      puts $table [format "%-9s %-9s %9s %10s  %s" $launch $capture - - "no path"]
+      continue
+    }
+    lassign $worst slack startpoint endpoint
+    set tns 0.0
+    foreach path_end [find_timing_paths -from $from -to $to -path_delay max \
+      -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+      set tns [expr { $tns + [get_property $path_end slack] }]
+    }
+    puts $table [format "%-9s %-9s %9.1f %10.1f  %s -> %s" $launch $capture $slack $tns $startpoint $endpoint]
+    puts [format "Worst setup path %s to %s: %.1f ps" $launch $capture $slack]
+    report_checks -path_delay max -from $from -to $to -fields {fanout capacitance slew} -digits 1 >> $report
+  }
+}
+close $table
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
