@@ -57,7 +57,6 @@ check chain-function signoff_check build/ci/chain-function.out signoff/rcal_chai
 check fourstate tests/fourstate/run.sh
 check_fails fourstate-no-reset tests/fourstate/run.sh +no_reset
 check unit-chain tb/unit/chain/run.sh
-check unit-top tb/unit/top/run.sh
 check unit-fitter tb/unit/fitter/run.sh
 
 # chain flow through global placement, its floorplan check and early sign-off

@@ -58,4 +58,6 @@ make top-place          # the top through placement (needs the chain's placed da
 tb/run_bench.sh         # every bench run in Verilator
 ```
 
-The test command is `make ci`. It runs the bench through `signoff run --only lock,design,bench` at both levels, the four-state reset check and its failing case, the unit benches, the chain's flow through global placement with the floorplan check and its failing case, the top's synthesis, and `signoff run --early` at both levels. It closes with a line of the form `ci: N passed, N failed`.
+The test command is `make ci`. It runs the bench through `signoff run --only lock,design,bench` at both levels, the four-state reset check and its failing case, the chain and fitter unit benches, the chain's flow through global placement with the floorplan check and its failing case, the top's synthesis, and `signoff run --early` at both levels. It closes with a line of the form `ci: N passed, N failed`.
+
+The top's unit bench (`tb/unit/top/run.sh`) stays out of CI, because its Verilator build took over 15 minutes here. Mutants are not in CI yet, because the mutant check fails before it draws a mutant (see Status).
