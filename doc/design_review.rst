@@ -21,32 +21,32 @@ The plan was reviewed against the requirements before design work began. Concret
      - The loader had written knots 0 to 7 of chain 2 when ``rst_dp_n`` pulsed alone. The banks went to unity, the loader stopped with its clock and finished knots 8 to 15 after the release, and the next strobe put a half-new table into use. With ``rst_qtr_n`` asserted too, ``cfg_ready`` could keep its old value through the reset.
      - high
      - ``rst_dp_n`` resets every domain. The synchronizers assert at once and release on their own clock, the divided domains leave reset on their third edge after the dividers restart, and the synchronizer outputs gate ``cfg_ready``, ``rpt_valid`` and the record and load valids.
-     - bench run resets: each reset alone in mid-load, mid-packet and mid-window at its minimum length, together, and an access in the first cycle after each ends
+     - bench runs ``resets`` and ``reset_sweep``: each reset alone in mid-load, mid-packet and mid-window at its minimum length, together, and an access in the first cycle after each ends
    * - R3
      - With a read at n + 1, a sum register at n + 2 and a write at n + 3, records to bins 5, 9, 5 on consecutive ``clk_half`` cycles read bin 5 at the edge of its write, while the bypass compared only against bin 9, so a record was lost. A record read before a window start also wrote an old sum back as valid.
      - high
      - The write-back and the sum register load on the same edge, and only the record one cycle behind is bypassed. Records read before a window start are dropped.
-     - bench run accumulators: bins A,A,A, A,B,A and A,B,B,A, and a window start in each cycle around a record, checked bin by bin against the model
+     - bench run ``accumulators``: bins A,A,A, A,B,A and A,B,B,A, and a window start in each cycle around a record, checked bin by bin against the model
    * - R4
      - At full scale one correlation product is 2^31, beyond a signed 32-bit sum. At -3 dBFS a sum saturated on the fifth record, so h came out far too small and G / h saturated the table.
      - high
      - Both products are shifted right by ``STAT_SHIFT`` in the chain, and a window counter ends the window at 2^s - 1 records, which the specification derives.
-     - bench run accumulators: the longest window at full scale with every record in one bin, against the model
+     - bench run ``accumulators``: the longest window at full scale with every record in one bin, against the model
    * - R5
      - With all records in one bin, A is singular apart from rounding, and the FP32 solution gave knots 9 to 15 of the wrong sign. An empty window or absent ORX gave zero or NaN in h, and sums of up to 2^40 swallowed lambda. Each table was still marked complete and swapped in.
      - high
      - The sums are scaled by one common power of two, mu is added to the diagonal and mu times G to r, and the pivot, \|h\|^2 and finiteness checks stop the hand-over with a status code.
-     - bench run fitter cases: an empty window, one bin, no ORX and full-scale sums, against the model
+     - bench run ``fitter``: an empty window, one bin, no ORX and full-scale sums, against the model
    * - R6
      - The reference was the TX input delayed by 0 to 16 samples, but the ORX echo returns after the TX latency, the outside loop L and the capture stages, so only L of 0 to 2 could be aligned. At L = 8 the correlation fell by about 35%, differently in each chain.
      - high
      - The reference is taken from the sample that the multiply stage carries, delayed by the fixed capture delay of 4 ``clk_dp`` edges and then by L of 0 to 16, the delay from the ``tx_out`` pins to the ``orx`` pins.
-     - bench run loop delays: an outside loop of 0, 1, 15 and 16 samples, with the measured gain checked against the modelled loop
+     - bench run ``loop_delay``: an outside loop of 0, 1, 15 and 16 samples, with the measured gain checked against the modelled loop
    * - R7
      - A load word launched on ``clk_qtr`` was captured four times by a chain's ``clk_dp`` register. A strobe between the first and a later capture let the last word rewrite the old bank and mark it complete, and the next strobe put the old table back.
      - medium to high
      - Events into a chain from a divided domain are single ``clk_dp`` cycle pulses from top ``clk_dp`` registers, and the data stays on its own domain's registers, timed over one ``clk_dp`` period.
-     - bench run strobe sweep: the slot strobe in each ``clk_dp`` cycle around the last load word
+     - bench run ``strobe``: the slot strobe in each ``clk_dp`` cycle around the last load word
    * - R8
      - Trees built to 595 ps for ``clk_dp`` and 714 ps for the divided clocks land 119 ps apart, beyond the 100 ps skew across the hierarchy. A divider clocked from a leaf put the divided sinks 180 to 220 ps after the ``clk_dp`` sinks of a chain, against 80 ps.
      - medium
@@ -61,6 +61,6 @@ The plan was reviewed against the requirements before design work began. Concret
      - The TX stage table summed to 12 cycles against a stated 13, and one chain's system was given as 78 words against 45 + 32 = 77.
      - low
      - The specification states 12 cycles and 77 words.
-     - bench run workload (``bench_tx_latency_cycles``), and the working-set map of the specification once its addresses are filled in from the RTL
+     - bench run ``workload`` (``bench_tx_latency_cycles``), and the working-set map of the specification once its addresses are filled in from the RTL
 
-None of these covers exists yet. The testbench, with all of its bench runs, is still being written, the flat clock script has not been written, and the CI floorplan check has not been written either. Each finding stays open in this sense until its cover runs and passes.
+Every bench run named here exists and passes on the RTL (``signoff run --only lock,design,bench`` at both levels). The flat clock script is not written yet, so R8 has no cover. The CI floorplan check runs on the chain only. The top's outline was derived again from the placed chain (409.86 by 273.24 um), but no check holds the top to it yet (R9). The working-set map in the specification still lacks its addresses (R10).
