@@ -8,7 +8,7 @@ The top after detailed placement (run top-2): the four chains in red, the SRAMs 
 
 ## Status
 
-The RTL is complete at full size and the testbench passes. Both levels are placed. The chain meets the placed-timing bound of -41 ps at the slow corner, and the top does not yet. Nothing is routed, so no level is signed off. The figures below come from commit `189b58e` and the runs named in [runs/](runs/README.rst).
+The RTL is complete at full size and the testbench passes. Both levels are placed. The chain meets the placed-timing bound of -41 ps at the slow corner, and the top does not yet. Nothing is routed, so no level is signed off. The bench figures below come from commit `189b58e`. The placement figures come from the runs named in [runs/](runs/README.rst): chain-3 on the chain RTL of commit `f001e03`, and top-2 on the top RTL of commit `6a896e0`, which differs from `189b58e` only in the packet handler's shadow-table reads and BUSY rule. `make ci` passed in a clean checkout of commit `f2a8a60` in 11 minutes.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
