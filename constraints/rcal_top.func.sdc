@@ -70,21 +70,20 @@ set_output_delay {*}$outside_qtr -max 1460 $stream_outputs
 set_output_delay {*}$outside_qtr -min 0 $stream_outputs
 
 # Scan ports
-# Unused in this mode, but their scan paths are timed like the other clk_dp
-# pins.
-set scan_inputs [get_ports scan_in*]
-set_input_delay {*}$outside_dp -max 330 $scan_inputs
-set_input_delay {*}$outside_dp -min 0 $scan_inputs
-
-set scan_outputs [get_ports scan_out*]
-set_output_delay {*}$outside_dp -max 410 $scan_outputs
-set_output_delay {*}$outside_dp -min 0 $scan_outputs
+# The scan ports carry data only in shift mode, where the shift constraints
+# time them on scan_clk with the tester's budget. In this mode scan_en holds
+# every scan input off its flop and the tester ignores the scan outputs, so
+# they get no clk_dp budget, only a bound of one clk_dp period on their wires.
+set_max_delay 813.8 -ignore_clock_latency -from [get_ports scan_in*]
+set_max_delay 813.8 -ignore_clock_latency -to [get_ports scan_out*]
+set_false_path -hold -from [get_ports scan_in*]
+set_false_path -hold -to [get_ports scan_out*]
 
 # Resets
-# The reset pins are asynchronous and only reach the reset synchronizers,
-# which assert at once and release on their own clock. The bound keeps the
-# assertion within one clk_dp period, and removal is not checked because
-# the synchronizer's second stage absorbs a release near the edge.
+# Each reset pin reaches only the first stage of its two-stage clk_dp
+# synchronizer, so it may change at any time. The bound keeps that wire
+# within one clk_dp period, and hold is not checked because the second stage
+# absorbs a change near the edge.
 set reset_inputs [get_ports {rst_dp_n rst_half_n rst_qtr_n}]
 set_max_delay 813.8 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs

@@ -45,8 +45,9 @@ set_output_delay {*}$outside -max 2000 $shift_outputs
 set_output_delay {*}$outside -min 0 $shift_outputs
 
 # Resets
-# Asynchronous as in the functional mode: the assertion is bounded to one
-# clk_dp period and removal is left to the synchronizers.
+# As in the functional mode, each pin reaches only its synchronizer's first
+# stage: the wire is bounded to one clk_dp period and hold is left to the
+# second stage.
 set reset_inputs [get_ports {rst_dp_n rst_half_n rst_qtr_n}]
 set_max_delay 813.8 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs

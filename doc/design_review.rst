@@ -63,4 +63,58 @@ The plan was reviewed against the requirements before design work began. Concret
      - The specification states 12 cycles and 77 words.
      - bench run ``workload`` (``bench_tx_latency_cycles``), and the working-set map of the specification once its addresses are filled in from the RTL
 
-Every bench run named here exists and passes on the RTL (``signoff run --only lock,design,bench`` at both levels). The flat clock script is not written yet, so R8 has no cover. The CI floorplan check runs on the chain only. The top's outline was derived again from the placed chain (409.86 by 273.24 um), but no check holds the top to it yet (R9). The working-set map in the specification still lacks its addresses (R10).
+Every bench run named here exists. The runs ``resets`` and ``reset_sweep`` fail on the RTL on one rule of the release, which is given below the second table, and every other run passes (``signoff run --only lock,design,bench``). The flat clock script is not written yet, so R8 has no cover. The CI floorplan check runs on the chain only. The top's outline was derived again from the placed chain (409.86 by 273.24 um), but no check holds the top to it yet (R9). The working-set map in the specification still lacks its addresses (R10).
+
+Second review
+-------------
+
+The plan was reviewed a second time in the same way, for the changes to the statistics records, the fitter and the resets. Each case below is covered by a directed test in an existing bench run, checked against the reference model or against an exact rule of the interface specification. The outcome gives the result of that test on the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 20 13
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Outcome
+   * - R11
+     - A window is measured while chain 1 uses table A, and a refit hands over table B. The strobe puts B in use, and a second refit of the same window computes B G / h with an h that was measured through A, so the loop's error is corrected twice. A swap shortly before a window starts has the same effect, because samples corrected with the old table are still in the loop.
+     - high
+     - Each chain has a statistics valid flag in ``STATUS`` bits 7:4. A window sets it unless the chain swapped in the 32 ``clk_dp`` cycles before the header, and a later swap or any reset clears it. A chain whose flag is clear when its hand-over would begin fails with code 5 and keeps both tables. A refit repeated without a swap is valid.
+     - bench run ``fitter``: a refit repeated without a strobe, then three chains swapped and a third refit. Bench run ``strobe``: a swap from 48 cycles before the ``WINDOW`` header to 8 after it, one inside a window and one after it.
+     - passes
+   * - R12
+     - ``WINDOW`` restarts an open window while every ``clk_half`` cycle brings a record to the same bin. The record read before the restart is still in the add stage and hands its sum to the next record through the bypass, so the new window's first sum holds records of the old one.
+     - high
+     - Records are not counted from the transfer of the header until the bins are cleared, and a record takes the previous record's sum only when both were counted in the same window.
+     - bench run ``accumulators``: six restarts from 0 to 170 cycles after the first window's report, back-to-back records to one bin on three chains and sparse ones on the fourth, every bin against the model
+     - passes
+   * - R13
+     - With lambda = 1, mu = 0.01 and G = 1, and data only in the bins of knots 0 to 4, the second-difference term carries h of about 0.8 into knots 5 to 11, which have no data, and G / h moves them by up to 18% of unity in the model. Nothing was measured there, so these knots must not move.
+     - high
+     - A knot that no bin with a non-zero power sum weights keeps its active value exactly and skips its checks.
+     - bench run ``fitter``: data in the lower, middle or lowest bins of each chain, knots without data compared exactly, the others within 4 LSB. Every other refit of the bench compares its knots without data exactly too.
+     - passes
+   * - R14
+     - ``rst_qtr_n`` falls 300 ps after an edge while a commit is in flight. With a clear that acts at once, ``cfg_ready`` and ``rpt_valid`` change in mid-cycle, when no partner's timing covers them, and the loader and the chain can see the reset on different edges, so a table could be marked complete with a knot unwritten.
+     - high
+     - Each pin is sampled by a two-stage synchronizer on ``clk_dp``, so both assertion and release reach the logic and the port gates on ``clk_dp`` edges, and every output changes only just after a rising edge of ``clk_dp``.
+     - bench run ``reset_sweep``: each reset 300 or 650 ps after an edge at its minimum length, during knot words, the commit and a report, the table then either whole and complete or not complete. Every run checks that each output changes only within the bench's output-delay window after an edge.
+     - the trials pass, and the run fails on the release of ``rst_qtr_n``
+   * - R15
+     - ``rst_half_n`` pulses while the fitter reads the bins. The bins read after the reset are zero, so the fit sees part of the window, passes, and hands over a table that no window measured.
+     - high
+     - Every reset clears the statistics valid flags, and the flag is checked when a chain's hand-over would begin, so such a chain fails with code 5 and keeps both tables. The refit still ends and reports.
+     - bench run ``resets``: ``rst_half_n`` at its minimum length 8 ``clk_qtr`` cycles after the ``REFIT`` header, when no chain can have read all its bins, and 1,100 to 2,420 cycles after it, where some chains have begun their hand-over
+     - the trials pass, and the run fails on the release of ``rst_qtr_n``
+   * - R16
+     - ``tx_in`` valid is low for 200 cycles inside a window while ORX stays valid and ``tx_in_data`` holds a full-scale sample. Taken as a reference of zero, each such ORX sample adds an empty record to bin 0, and with a valid bit that is not delayed with x, the held sample adds records to the upper bins.
+     - medium
+     - A record is made only when the ORX sample and its reference are both valid, and the valid bit of x travels with x through the same delays.
+     - bench run ``loop_delay``: 200 invalid cycles in every 256, with a large sample held, every bin against the model
+     - passes
+
+The runs ``resets`` and ``reset_sweep`` fail on a rule outside these cases. After ``rst_qtr_n`` alone, the block takes the first configuration word at the second quarter edge after the pin rises, while the block specification (Resets, Release) gives the third. That table was written for synchronizers that assert at once, so either the table or the release must change.

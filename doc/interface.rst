@@ -157,7 +157,7 @@ The correction of one sample x = I + jQ is exact integer arithmetic:
 
 #. Power: p = I*I + Q*Q (unsigned, at most 2^31).
 #. Drive level: v = min(floor(p * S / 2^30), 65535), where S is the chain's ``POWER_SCALE`` setting (16 bits, unsigned).
-#. Knot position: u = v * (K - 1), with K = ``NUM_KNOTS`` (16). The knot index is k = floor(u / 2^16) and the fraction f = u mod 2^16. Because v < 2^16, k never exceeds K - 2.
+#. Knot position: u = v * (K - 1), with K = ``NUM_KNOTS`` (12). The knot index is k = floor(u / 2^16) and the fraction f = u mod 2^16. Because v < 2^16, k never exceeds K - 2.
 #. Gain, for the I and Q parts alike: g = T[k] + floor(f * (T[k+1] - T[k]) / 2^16), with T the active table.
 #. Product: yI = I*gI - Q*gQ and yQ = I*gQ + Q*gI, each rounded as floor((y + 2^15) / 2^16) and saturated to the range -32768 to 32767.
 
@@ -180,9 +180,9 @@ Where a strobe and a load meet, the outcome is as follows:
 Statistics records
 ------------------
 
-While ORX samples arrive, each chain pairs every ORX sample y with the reference sample x that it was caused by, and sends one record every ``clk_half`` cycle to its accumulator. The reference is the uncorrected input sample, taken at the time its corrected sample leaves the block, so the fitted gain h covers the active table and the outside loop together. For an ORX sample that the source launches on half edge n, find the ``tx_out<k>_data`` sample launched L edges of ``clk_dp`` earlier, where L is the chain's ``LOOP_DELAY`` setting (0 to 16). The reference x is the ``tx_in<k>_data`` sample from which that output sample was made, 12 cycles before it. L is therefore the delay of the outside loop from the ``tx_out`` pins to the ``orx`` pins, in samples. An invalid TX sample gives x = 0, and the record is still made.
+While ORX samples arrive, each chain pairs every ORX sample y with the reference sample x that it was caused by, and sends one record every ``clk_half`` cycle to its accumulator. The reference is the uncorrected input sample, taken at the time its corrected sample leaves the block, so the fitted gain h covers the active table and the outside loop together. For an ORX sample that the source launches on half edge n, find the ``tx_out<k>_data`` sample launched L edges of ``clk_dp`` earlier, where L is the chain's ``LOOP_DELAY`` setting (0 to 16). The reference x is the ``tx_in<k>_data`` sample from which that output sample was made, 12 cycles before it. L is therefore the delay of the outside loop from the ``tx_out`` pins to the ``orx`` pins, in samples.
 
-A record is made for each ORX sample whose ``orx<k>_valid`` is 1. With s the chain's ``STAT_SHIFT`` setting (0 to 31), it holds:
+A record is made for an ORX sample only when its ``orx<k>_valid`` is 1 and its reference x came from a valid TX sample, that is, ``tx_in<k>_valid`` was 1 in the cycle in which x was presented. The valid bit of x travels with x through the same delays. A half edge that has either sample invalid gives no record, so invalid TX samples never reach the bins. With s the chain's ``STAT_SHIFT`` setting (0 to 31), it holds:
 
 * the bin: bits 15:10 of the drive level v of x, which is the level that selected the knots for that sample;
 * the correlation y * conj(x): real part floor((yI*xI + yQ*xQ) / 2^s), imaginary part floor((yQ*xI - yI*xQ) / 2^s);
@@ -199,6 +199,19 @@ W = min(``WINDOW_LENGTH``, 2^s_min - 1, 2^24 - 1)
 
 where s_min is the smallest ``STAT_SHIFT`` of the four chains when the window opens. The bound makes overflow impossible: a correlation record is at most 2^(31-s) in size, so 2^s - 1 records sum to less than 2^31, and the power and count sums stay within their widths too. ``STATUS.window_open`` is 1 from the transfer of the header until the last counted record has been added. A window that ``rst_half_n`` or ``rst_dp_n`` interrupts is closed, and its bins read as zero.
 
+A window restart never carries a sum from the old window into the new one. Records are not counted from the transfer of the header until the bins are cleared, so no record reads a bin before the clear and writes it after, and a record takes the previous record's sum in place of the SRAM word only when that record was counted in the same window.
+
+Statistics validity
+-------------------
+
+The statistics of a chain describe the table that was in use while they were measured, and a refit is correct only while that table is still the active one. Each chain therefore has a statistics valid flag, shown in ``STATUS`` bits 7:4 (bit 4 + k for chain k).
+
+* When a ``WINDOW`` command opens a window, every chain's flag is set, except that of a chain whose tables were swapped by a slot strobe presented in the 32 ``clk_dp`` cycles before the quarter edge that transfers the header. Samples corrected with the old table are still in flight then, so those records would mix two tables.
+* A swap of a chain's tables at any later time clears that chain's flag, during the window and after it.
+* Every reset (``rst_dp_n``, ``rst_half_n`` or ``rst_qtr_n``) clears every flag, and so does a window that a reset interrupts.
+
+A refit checks the flag of each chain in its mask when that chain's fit ends, which is where its hand-over would begin or where a check of the fit has failed. If the flag is clear, the chain's code is 5 in place of any other, and it hands nothing over, while the other chains go on. A refit can be repeated on the same window as long as no swap came in between, because the active table is then still the one that the statistics describe.
+
 Fitter
 ------
 
@@ -208,9 +221,9 @@ The ``REFIT`` command fits new tables for the chains in its mask. It uses IEEE 7
 #. Weights: the centre of bin b lies at knot position u = (2b + 1)(K - 1) / 128, so it weights knot k_b = floor(u) by w0 = 1 - f_b and knot k_b + 1 by w1 = f_b, with f_b = u - k_b.
 #. Normal equations: A = sum of p_b a_b a_b^T + lambda D^T D + mu I and r = sum of a_b c_b + mu G, with D the second difference of the K knots and G the target gain ``GAIN``. A is symmetric and pentadiagonal.
 #. Solution: A = L D L^T is factored without pivoting, and h is found by forward substitution, a division by the pivots and back substitution. A pivot that is not finite fails the fit with code 4, and one below ``PIVOT_FLOOR`` with code 2.
-#. New knots: T_new = T_old * G / h, from the active table at the time of the refit. If \|h\|^2 at a knot is not finite, the fit fails with code 4, and if it is below ``H_FLOOR``, with code 3. A new knot that is not finite fails it with code 4. Each knot is rounded to the nearest 18-bit value, ties to even, and saturated.
+#. New knots: T_new = T_old * G / h, from the active table at the time of the refit. If \|h\|^2 at a knot is not finite, the fit fails with code 4, and if it is below ``H_FLOOR``, with code 3. A new knot that is not finite fails it with code 4. A knot that no bin with a non-zero power sum weights has no data, and it keeps its value from the active table exactly, without a check of its h. Each other knot is rounded to the nearest 18-bit value, ties to even, and saturated.
 
-The exact order of operations is given in the block specification. The fitter's tables are within 4 LSB of the reference model in each 18-bit part, and its status codes are equal to the model's wherever no pivot and no \|h\|^2 lies within 1 ulp of its floor. A failed fit hands nothing over, so that chain's active and shadow tables are unchanged. A fit that passes writes all K knots of the chain's shadow table and commits it, so the next slot strobe puts it in use. The host must not send a strobe that it does not want between a window and the refit that reads it, because the refit reads the active table.
+The exact order of operations is given in the block specification. The fitter's tables are within 4 LSB of the reference model in each 18-bit part, and its status codes are equal to the model's wherever no pivot and no \|h\|^2 lies within 1 ulp of its floor. A failed fit hands nothing over, so that chain's active and shadow tables are unchanged. A fit that passes writes all K knots of the chain's shadow table and commits it, so the next slot strobe puts it in use. A chain whose tables are swapped between the window and the refit fails with code 5 (see Statistics validity).
 
 The refit takes at most 4,000 ``clk_qtr`` cycles for four chains at K = 16, counted from the transfer of the header word to the last table write. ``REFIT_CYCLES`` gives the count of the last refit.
 
@@ -301,7 +314,7 @@ Global registers:
      - ``STATUS``
      - RO
      - 0
-     - bit 0 window_open, bit 1 refit_busy, bit 2 phase_error (sticky until ``rst_dp_n``)
+     - bit 0 window_open, bit 1 refit_busy, bit 2 phase_error (sticky until ``rst_dp_n``), bits 7:4 statistics valid of chains 0 to 3
    * - 0x0002
      - ``WINDOW_LENGTH``
      - RW
@@ -341,7 +354,7 @@ Global registers:
      - ``FIT_STATUS``
      - RO
      - 0xFFFF
-     - code of chain k in bits 4k+3:4k (0 passed, 1 empty window, 2 pivot, 3 \|h\|^2, 4 not finite, 15 not fitted)
+     - code of chain k in bits 4k+3:4k (0 passed, 1 empty window, 2 pivot, 3 \|h\|^2, 4 not finite, 5 statistics not valid, 15 not fitted)
 
 ``phase_error`` is set when a chain's divider is not in phase with the top's. ``refit_busy`` reads as 0, because the stream is held through a refit. ``FIT_STATUS`` is copied from the fitter when a refit ends, and a ``REFIT`` answered with BUSY leaves it unchanged. ``REFIT_CYCLES`` counts to the last table write that the refit makes, or to its end if it writes none, and wraps at 16 bits.
 
@@ -426,7 +439,7 @@ j runs from 0 to K - 1 and b from 0 to 63. A write of ``KNOT_I[j]`` is held in o
 Resets
 ------
 
-All three resets are asynchronous and active low at the pins. Each is synchronized inside the block, so that it is asserted at once and released on the second rising edge of its own clock.
+All three resets are active low at the pins and may change at any time. Each pin is sampled by a two-stage synchronizer on ``clk_dp``, which runs in every mode, so both its assertion and its release take effect on ``clk_dp`` edges, a few edges after the pin changes. The block specification (Resets) gives the exact edges.
 
 .. list-table::
    :header-rows: 1
@@ -438,12 +451,14 @@ All three resets are asynchronous and active low at the pins. Each is synchroniz
      - everything: the dividers, which stop ``clk_half`` and ``clk_qtr``, and through them the ``clk_half`` and ``clk_qtr`` domains
      - 2 ``clk_dp`` cycles
    * - ``rst_half_n``
-     - the ``clk_half`` domain: ORX capture, the chains' statistics front ends, the accumulators and any open window
+     - the ``clk_half`` domain: ORX capture, the chains' statistics front ends, the accumulators, any open window and the statistics valid flags
      - 2 ``clk_half`` cycles
    * - ``rst_qtr_n``
-     - the ``clk_qtr`` domain: the packet handler, the global and fitter registers, the fitter and the table loader
+     - the ``clk_qtr`` domain: the packet handler, the global and fitter registers, the fitter, the table loader and the statistics valid flags
      - 2 ``clk_qtr`` cycles
 
-A reset of the ``clk_dp`` domain resets the TX paths, the knot tables to unity and the chain settings. After ``rst_dp_n`` the ``clk_half`` and ``clk_qtr`` domains leave reset two of their own edges after the dividers restart.
+A low pulse of the minimum length is always taken. A reset of the ``clk_dp`` domain resets the TX paths, the knot tables to unity and the chain settings. It holds the dividers from the fourth ``clk_dp`` edge after the pin falls, and the ``clk_half`` and ``clk_qtr`` domains leave reset two of their own edges after the dividers restart.
 
-While a domain is in reset, its ports transfer nothing. ``cfg_ready`` and ``rpt_valid`` are 0 while the ``clk_qtr`` domain is in reset, records and ORX samples are ignored while the ``clk_half`` domain is in reset, and TX samples are dropped while the ``clk_dp`` domain is in reset. A table load, window, refit or packet in flight when its domain is reset is abandoned, never resumed. A chain whose shadow table was half written by an abandoned load keeps it incomplete, so it is never swapped in. The first access after a reset is served normally.
+While a domain is in reset, its ports transfer nothing. TX samples are dropped while the ``clk_dp`` domain is in reset, and records and ORX samples are ignored while the ``clk_half`` domain is in reset. ``cfg_ready`` and ``rpt_valid`` change only at quarter edges, and both are 0 at every marked quarter edge at which the ``clk_qtr`` domain is in reset. While ``rst_dp_n`` holds the dividers there is no quarter edge, so neither stream transfers a word, and ``cfg_ready`` and ``rpt_valid`` keep their last values until the dividers restart.
+
+A table load, window, refit or packet in flight when its domain is reset is abandoned, never resumed. A chain whose shadow table was half written by an abandoned load keeps it incomplete, so it is never swapped in. The first access after a reset is served normally.

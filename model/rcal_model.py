@@ -13,21 +13,26 @@ import numpy as np
 REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CHAINS = 4
 BINS = 64
-TX_LATENCY = 12
 REFIT_BUDGET = 4000
+LATENCY_LIMIT = 15
 
 
-def read_num_knots():
-    # take K from the package so that the cases follow a resize
+def read_package(name):
+    # take sizes from the package so that the cases follow a change there
     path = os.path.join(REPO, "rtl", "rcal_pkg.sv")
     with open(path) as handle:
-        match = re.search(r"NUM_KNOTS\s*=\s*(\d+)", handle.read())
+        match = re.search(r"\b%s\s*=\s*(\d+)" % name, handle.read())
     if not match:
-        raise RuntimeError("NUM_KNOTS not found in rtl/rcal_pkg.sv")
+        raise RuntimeError("%s not found in rtl/rcal_pkg.sv" % name)
     return int(match.group(1))
 
 
-K = read_num_knots()
+K = read_package("NUM_KNOTS")
+TX_LATENCY = read_package("TX_LATENCY")
+if not 12 <= K <= 20:
+    raise RuntimeError("NUM_KNOTS %d lies outside 12 to 20" % K)
+if TX_LATENCY > LATENCY_LIMIT:
+    raise RuntimeError("TX_LATENCY %d exceeds %d" % (TX_LATENCY, LATENCY_LIMIT))
 
 
 # Integer helpers
@@ -213,8 +218,28 @@ def near_floor(value, floor):
     return abs(value - floor) <= 2.0 ** (math.frexp(floor)[1] - 24)
 
 
-def fit_chain(power, corr_re, corr_im, table_i, table_q, params, fpu=None):
-    """One chain's refit. Returns (code, new_i, new_q); a failed fit returns the old table."""
+def bin_knot(b):
+    return ((2 * b + 1) * (K - 1)) >> 7
+
+
+def knots_with_data(power):
+    """A knot has data when some bin that weights it has a non-zero power sum."""
+    has_data = [False] * K
+    for b in range(BINS):
+        if power[b] != 0:
+            has_data[bin_knot(b)] = True
+            has_data[bin_knot(b) + 1] = True
+    return has_data
+
+
+def fit_chain(power, corr_re, corr_im, table_i, table_q, params, stats_valid=True, fpu=None):
+    """One chain's refit. Returns (code, new_i, new_q); a failed fit returns the old table.
+
+    Statistics that are no longer valid give code 5 whatever the fit would
+    give, because the flag is what decides the hand-over.
+    """
+    if not stats_valid:
+        return 5, list(table_i), list(table_q)
     fpu = fpu or Fpu()
     lam = bits_to_f32(params["lambda"])
     mu = bits_to_f32(params["mu"])
@@ -245,7 +270,7 @@ def fit_chain(power, corr_re, corr_im, table_i, table_q, params, fpu=None):
     # Add the bins
     for b in range(BINS):
         u = (2 * b + 1) * (K - 1)
-        k = u >> 7
+        k = bin_knot(b)
         f = (u & 127) / 128.0
         w0 = 1.0 - f
         w1 = f
@@ -314,10 +339,15 @@ def fit_chain(power, corr_re, corr_im, table_i, table_q, params, fpu=None):
         h.append(x)
     h_re, h_im = h
 
-    # New knots
+    # New knots; a knot without data keeps its active value and skips its checks
+    has_data = knots_with_data(power)
     new_i = []
     new_q = []
     for k in range(K):
+        if not has_data[k]:
+            new_i.append(table_i[k])
+            new_q.append(table_q[k])
+            continue
         m = fpu.fma(h_re[k], h_re[k], fpu.mul(h_im[k], h_im[k]))
         if near_floor(m, h_floor):
             raise ValueError("|h|^2 of knot %d lies within 1 ulp of H_FLOOR" % k)
@@ -379,29 +409,31 @@ def window_bins(chain, w):
     The bench starts the pattern so that every record takes an even
     pattern entry as its reference, so record j of a period uses entry 2j.
     The loop sees the corrected sample, and the record pairs the ORX sample
-    with the input sample that the correction was made from.
+    with the input sample that the correction was made from. A half edge
+    whose ORX sample or reference is invalid makes no record.
     """
     assert w % chain.pairs == 0, "window must hold whole periods"
     acc = Accumulator()
     table_i, table_q = chain.table
     for j in range(chain.pairs):
-        if not chain.orx_valid[j]:
+        if not (chain.orx_valid[j] and chain.pattern_valid[2 * j]):
             continue
-        valid = chain.pattern_valid[2 * j]
-        reference = chain.pattern[2 * j] if valid else 0
-        y = loop_sample(tx_sample(chain.pattern[2 * j], valid, table_i, table_q, chain.scale), chain.gain)
+        reference = chain.pattern[2 * j]
+        y = loop_sample(tx_sample(reference, 1, table_i, table_q, chain.scale), chain.gain)
         acc.add(record(reference, y, chain.shift, chain.scale), w // chain.pairs)
     return acc
 
 
-def run_case(chains, length_register, mask, params):
+def run_case(chains, length_register, mask, params, stats_valid=None):
+    """Window and refit of every chain; stats_valid gives each chain's flag at its hand-over."""
     w = window_length(length_register, [c.shift for c in chains])
+    stats_valid = stats_valid or [True] * CHAINS
     results = []
     for index, chain in enumerate(chains):
         acc = window_bins(chain, w)
         if mask >> index & 1:
             code, new_i, new_q = fit_chain(acc.power, acc.corr_re, acc.corr_im,
-                                           chain.table[0], chain.table[1], params)
+                                           chain.table[0], chain.table[1], params, stats_valid[index])
         else:
             code, new_i, new_q = 15, list(chain.table[0]), list(chain.table[1])
         results.append((acc, code, new_i, new_q))
@@ -445,6 +477,7 @@ def write_case(path, name, chains, length_register, mask, params, note):
         for n, value in enumerate(chain.gain):
             words[base + 4 + n] = value & 0xFFFFFFFF
         words[base + 8] = code
+        words[base + 9] = sum(1 << k for k, used in enumerate(knots_with_data(acc.power)) if not used)
         for k in range(K):
             words[base + OFFSET_TABLE + 2 * k] = chain.table[0][k] & 0xFFFFFFFF
             words[base + OFFSET_TABLE + 2 * k + 1] = chain.table[1][k] & 0xFFFFFFFF
@@ -539,7 +572,7 @@ def case_loop_delay():
     chains = []
     for index, delay in enumerate([0, 1, 15, 16]):
         pattern, valid = random_pattern(rng, 64, 0.05, 0.97)
-        # a few invalid TX samples: their records carry x = 0
+        # a few invalid TX samples, which make no record
         valid[6] = 0
         valid[40] = 0
         g0 = q15_gain(0.7 + 0.05 * index, -30 + 25 * index)
@@ -549,10 +582,57 @@ def case_loop_delay():
     return chains, 1024, 0x0, dict(DEFAULT_PARAMS), "loop delays 0, 1, 15, 16"
 
 
+def level_sample(rng, scale, low_bin, high_bin):
+    """Random-phase sample whose drive level lies in bins low_bin to high_bin."""
+    while True:
+        power = int(rng.integers(low_bin << 10, (high_bin + 1) << 10)) << 30
+        amplitude = math.sqrt(power / scale)
+        angle = rng.uniform(0, 2 * math.pi)
+        word = join_sample(int(round(amplitude * math.cos(angle))), int(round(amplitude * math.sin(angle))))
+        i, q = split_sample(word)
+        if abs(i) <= 32767 and abs(q) <= 32767 and low_bin <= drive_level(i, q, scale) >> 10 <= high_bin:
+            return word
+
+
+def case_empty_knots():
+    rng = np.random.default_rng(1212)
+    chains = []
+    spans = [(0, 20), (0, 40), (24, 40), (0, 5)]
+    scales = [0x8000, 0x8000, 0x8000, 0x9000]
+    for index, (low_bin, high_bin) in enumerate(spans):
+        pattern = [level_sample(rng, scales[index], low_bin, high_bin) for _ in range(128)]
+        g0 = q15_gain(0.8, -10 + 15 * index)
+        chains.append(ChainCase(2 + 3 * index, 14, scales[index], pattern, [1] * 128, [1] * 64,
+                                (g0[0], g0[1], 0, 0), random_table(rng, 9000, 7000)))
+    params = dict(DEFAULT_PARAMS)
+    params["lambda"] = f32_to_bits(1.0)
+    params["mu"] = f32_to_bits(0.01)
+    params["gain"] = f32_to_bits(1.0)
+    return chains, 1024, 0xF, params, "lambda 1, mu 0.01, data in the lower bins only, knots without data"
+
+
+def case_tx_gap():
+    rng = np.random.default_rng(200)
+    chains = []
+    held = [join_sample(32767, 32767), join_sample(-32768, 30000), join_sample(23170, -23170),
+            join_sample(-32768, -32768)]
+    for index in range(CHAINS):
+        # 56 valid samples, then tx_in valid low for 200 cycles with a large sample held
+        pattern = [level_sample(rng, 0x8000, 2, 30) for _ in range(56)] + [held[index]] * 200
+        valid = [1] * 56 + [0] * 200
+        g0 = q15_gain(0.75 + 0.05 * index, 40 - 20 * index)
+        g2 = q15_gain(0.06, 180)
+        chains.append(ChainCase(5 + 2 * index, 15, 0x8000, pattern, valid, [1] * 128,
+                                (g0[0], g0[1], g2[0], g2[1]), random_table(rng, 5000, 5000)))
+    return chains, 1024, 0x0, dict(DEFAULT_PARAMS), "TX valid low for 200 cycles of each 256 with a large sample held"
+
+
 CASES = {
     "workload": case_workload,
     "fitter": case_fitter,
     "loop_delay": case_loop_delay,
+    "empty_knots": case_empty_knots,
+    "tx_gap": case_tx_gap,
 }
 
 
@@ -576,6 +656,20 @@ def self_check():
     for word in (0x7FFF8000, 0x80008000, 0x12345678, 0):
         if tx_sample(word, 1, table_i, table_q, 0x8000) != word:
             raise AssertionError("unity table changes %08x" % word)
+    # a knot without data keeps its value exactly, and stale statistics give code 5
+    power = [0] * BINS
+    corr_re = [0] * BINS
+    corr_im = [0] * BINS
+    power[0] = 1 << 30
+    corr_re[0] = 1 << 29
+    table_i = [65536 + 1000 * k for k in range(K)]
+    table_q = [-500 * k for k in range(K)]
+    code, new_i, new_q = fit_chain(power, corr_re, corr_im, table_i, table_q, DEFAULT_PARAMS)
+    if code != 0 or new_i[2:] != table_i[2:] or new_q[2:] != table_q[2:]:
+        raise AssertionError("knots without data moved")
+    code, new_i, new_q = fit_chain(power, corr_re, corr_im, table_i, table_q, DEFAULT_PARAMS, stats_valid=False)
+    if code != 5 or new_i != table_i or new_q != table_q:
+        raise AssertionError("stale statistics handed over")
     print("model self-check passed")
 
 

@@ -50,6 +50,7 @@ module rcal_chain
   logic [15:0]                  level;
   logic [31:0]                  reference_data;
   logic [BIN_BITS-1:0]          reference_bin;
+  logic                         reference_valid;
   logic signed [GAIN_BITS-1:0]  base_i;
   logic signed [GAIN_BITS-1:0]  base_q;
   logic signed [GAIN_BITS:0]    step_i;
@@ -121,6 +122,7 @@ module rcal_chain
     .tx_out_valid    (tx_out_valid),
     .reference_data  (reference_data),
     .reference_bin   (reference_bin),
+    .reference_valid (reference_valid),
     .power_scale     (power_scale),
     .level           (level),
     .base_i          (base_i),
@@ -138,6 +140,7 @@ module rcal_chain
     .half_state      (half_state),
     .reference_data  (reference_data),
     .reference_bin   (reference_bin),
+    .reference_valid (reference_valid),
     .orx_data        (orx_data),
     .orx_valid       (orx_valid),
     .loop_delay      (loop_delay),

@@ -14,18 +14,20 @@ module rcal_clock_reset (
   output logic       clk_qtr,
   output logic       half_state,
   output logic       qtr_state,
-  output logic       rst_half_sync_n,
-  output logic       rst_qtr_sync_n,
   output logic       divider_rst_n,
-  output logic       chain_rst_half_n,
+  output logic       half_rst_n,
+  output logic       qtr_rst_n,
+  output logic       stream_enable,
   output logic       half_phase,
   output logic       qtr_phase,
   output logic       phase_error
 );
 
-  logic rst_dp_sync_n;
-  logic half_sync_in_n;
-  logic qtr_sync_in_n;
+  logic dp_sync_n;
+  logic half_sync_n;
+  logic qtr_sync_n;
+  logic restart_n;
+  logic qtr_request_n;
 
   // root clock
   rcal_clock_mux u_root_mux (
@@ -35,17 +37,29 @@ module rcal_clock_reset (
     .clk_out (clk_root)
   );
 
-  // synchronize rst_dp_n
+  // synchronize the reset pins on the root clock, which always runs
   rcal_reset_sync u_dp_sync (
     .clk       (clk_root),
     .rst_in_n  (rst_dp_n),
-    .rst_out_n (rst_dp_sync_n)
+    .rst_out_n (dp_sync_n)
+  );
+
+  rcal_reset_sync u_half_sync (
+    .clk       (clk_root),
+    .rst_in_n  (rst_half_n),
+    .rst_out_n (half_sync_n)
+  );
+
+  rcal_reset_sync u_qtr_sync (
+    .clk       (clk_root),
+    .rst_in_n  (rst_qtr_n),
+    .rst_out_n (qtr_sync_n)
   );
 
   // One register feeds the chains' rst_dp_n ports and the top's dividers, so
   // every divider of the block leaves reset on the same clk_dp edge.
   always_ff @(posedge clk_root) begin
-    divider_rst_n <= rst_dp_sync_n;
+    divider_rst_n <= dp_sync_n;
   end
 
   // dividers
@@ -66,40 +80,48 @@ module rcal_clock_reset (
     .qtr_state  (qtr_state)
   );
 
-  // synchronize the divided-domain resets
-  // rst_dp_n holds both synchronizers, so their domains leave reset two of
-  // their own edges after the dividers restart.
-  assign half_sync_in_n = rst_half_n & rst_dp_sync_n;
-  assign qtr_sync_in_n = rst_qtr_n & rst_dp_sync_n;
-
-  rcal_reset_sync u_half_sync (
-    .clk       (clk_half),
-    .rst_in_n  (half_sync_in_n),
-    .rst_out_n (rst_half_sync_n)
-  );
-
-  rcal_reset_sync u_qtr_sync (
-    .clk       (clk_qtr),
-    .rst_in_n  (qtr_sync_in_n),
-    .rst_out_n (rst_qtr_sync_n)
-  );
-
-  // Re-register the clk_half reset for the chains only at edges that are not
-  // half edges, because the chains' clk_half registers capture it.
+  // derive the divided-domain resets
+  // These registers are read by clk_half and clk_qtr registers, so they load
+  // only at edges that are not half edges. Their clear acts only while the
+  // dividers are held, when there is no half edge either. restart_n keeps
+  // both domains in reset through the first two edges of their own clock
+  // after the dividers restart.
   always_ff @(posedge clk_root) begin
     if (!divider_rst_n) begin
-      chain_rst_half_n <= 1'b0;
+      restart_n <= 1'b0;
+      half_rst_n <= 1'b0;
+      qtr_request_n <= 1'b0;
     end else if (half_state) begin
-      chain_rst_half_n <= rst_half_sync_n;
+      restart_n <= 1'b1;
+      half_rst_n <= half_sync_n & restart_n;
+      qtr_request_n <= qtr_sync_n & restart_n;
+    end
+  end
+
+  // gate the streams one quarter edge ahead of the clk_qtr reset
+  // The gate is a clk_qtr register because cfg_ready and rpt_valid are timed
+  // on clk_qtr. qtr_rst_n copies it at the edge after each quarter edge, so
+  // both show the same value at every quarter edge, and no stream transfer
+  // completes at an edge at which the domain is in reset. Unlike the gate,
+  // qtr_rst_n is also cleared while the dividers are held.
+  always_ff @(posedge clk_qtr) begin
+    stream_enable <= qtr_request_n;
+  end
+
+  always_ff @(posedge clk_root) begin
+    if (!divider_rst_n) begin
+      qtr_rst_n <= 1'b0;
+    end else if (half_state && qtr_state) begin
+      qtr_rst_n <= qtr_request_n;
     end
   end
 
   // phase outputs
-  // Gating with the synchronized reset keeps the marks low from the first
-  // edge of a reset, before the dividers stop.
+  // Gating with the synchronizer output keeps the marks low from the edge
+  // before the dividers stop, so no edge is marked that does not come.
   always_ff @(posedge clk_root) begin
-    half_phase <= half_state & rst_dp_sync_n;
-    qtr_phase <= half_state & ~qtr_state & rst_dp_sync_n;
+    half_phase <= half_state & dp_sync_n;
+    qtr_phase <= half_state & ~qtr_state & dp_sync_n;
   end
 
   // compare the chains' dividers with the top's

@@ -12,6 +12,7 @@ module rcal_fitter
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic         start,
   input  logic [3:0]   chain_mask,
+  input  logic [3:0]   stats_valid,
   input  logic [31:0]  lambda,
   input  logic [31:0]  mu,
   input  logic [31:0]  gain,
@@ -70,6 +71,7 @@ module rcal_fitter
     .rst_n          (rst_qtr_n),
     .start          (start),
     .chain_mask     (chain_mask),
+    .stats_valid    (stats_valid),
     .busy           (busy),
     .accept         (accept),
     .fit_status     (fit_status),
@@ -100,6 +102,7 @@ module rcal_fitter
   lane0_operands_t  lane0;
   lane1_operands_t  lane1;
   writeback_t       writeback;
+  logic             keep;
   check_t           reciprocal_check;
   logic             clear;
   logic             scale;
@@ -108,6 +111,7 @@ module rcal_fitter
   logic             acc_slot;
   logic             table_valid;
   logic             table_slot;
+  logic [NUM_KNOTS-1:0] has_data [2];
 
   rcal_fitter_issue u_issue (
     .clk             (clk_qtr),
@@ -118,6 +122,7 @@ module rcal_fitter
     .slot_valid      (present[slot]),
     .index           (index),
     .operation       (operation),
+    .has_data        (has_data),
     .memory0_read    (memory0_read),
     .memory1_read    (memory1_read),
     .memory0_address (memory0_address),
@@ -125,6 +130,7 @@ module rcal_fitter
     .lane0           (lane0),
     .lane1           (lane1),
     .writeback       (writeback),
+    .keep            (keep),
     .reciprocal_check (reciprocal_check),
     .clear           (clear),
     .scale           (scale),
@@ -146,6 +152,8 @@ module rcal_fitter
   logic [31:0] corr_im [2];
   logic [31:0] table_re [2];
   logic [31:0] table_im [2];
+  logic [31:0] last_re [2];
+  logic [31:0] last_im [2];
   logic        empty;
   logic        empty_slot;
 
@@ -153,6 +161,7 @@ module rcal_fitter
     .clk          (clk_qtr),
     .rst_n        (rst_qtr_n),
     .acc_rd_en    (acc_rd_en),
+    .acc_rd_bin   (acc_rd_bin),
     .acc_scan     (acc_scan),
     .acc_field    (acc_field),
     .acc_slot     (acc_slot),
@@ -168,6 +177,9 @@ module rcal_fitter
     .corr_im      (corr_im),
     .table_re     (table_re),
     .table_im     (table_im),
+    .last_re      (last_re),
+    .last_im      (last_im),
+    .has_data     (has_data),
     .empty        (empty),
     .empty_slot   (empty_slot)
   );
@@ -190,6 +202,7 @@ module rcal_fitter
     .lane0          (lane0),
     .lane1          (lane1),
     .control        (writeback),
+    .keep           (keep),
     .reciprocal_check (reciprocal_check),
     .clear          (clear),
     .lambda         (lambda_value),
@@ -202,6 +215,8 @@ module rcal_fitter
     .corr_im        (corr_im),
     .table_re       (table_re),
     .table_im       (table_im),
+    .last_re        (last_re),
+    .last_im        (last_im),
     .empty          (empty),
     .empty_slot     (empty_slot),
     .read_data0     (read_data0),

@@ -9,6 +9,7 @@ module rcal_fitter_datapath
   input  lane0_operands_t  lane0,
   input  lane1_operands_t  lane1,
   input  writeback_t       control,
+  input  logic             keep,
   input  check_t           reciprocal_check,
   input  logic             clear,
 
@@ -23,6 +24,8 @@ module rcal_fitter_datapath
   input  logic [31:0]      corr_im [2],
   input  logic [31:0]      table_re [2],
   input  logic [31:0]      table_im [2],
+  input  logic [31:0]      last_re [2],
+  input  logic [31:0]      last_im [2],
   input  logic             empty,
   input  logic             empty_slot,
 
@@ -190,7 +193,8 @@ module rcal_fitter_datapath
 
   // Zero the operands of an absent term, then apply the signs. A zeroed
   // product is then -0 when negated, and adding -0 leaves the addend as it
-  // was, so the term is absent bit for bit.
+  // was, so the term is absent bit for bit. A kept knot is its old value
+  // times one plus -0, which is that value exactly.
   logic [31:0] operand_a0;
   logic [31:0] operand_b0;
   logic [31:0] operand_c0;
@@ -200,12 +204,21 @@ module rcal_fitter_datapath
   logic [31:0] operand_r;
 
   always_ff @(posedge clk) begin
-    operand_a0 <= lane0.a_zero ? FP_PLUS_ZERO : {a0[31] ^ lane0.negate_product, a0[30:0]};
-    operand_b0 <= lane0.b_zero ? FP_PLUS_ZERO : b0;
-    operand_c0 <= {c0[31] ^ lane0.negate_c, c0[30:0]};
-    operand_a1 <= lane1.a_zero ? FP_PLUS_ZERO : {a1[31] ^ lane1.negate_product, a1[30:0]};
-    operand_b1 <= lane1.b_zero ? FP_PLUS_ZERO : b1;
-    operand_c1 <= {c1[31] ^ lane1.negate_c, c1[30:0]};
+    if (keep) begin
+      operand_a0 <= last_re[slot];
+      operand_b0 <= FP_ONE;
+      operand_c0 <= FP_MINUS_ZERO;
+      operand_a1 <= last_im[slot];
+      operand_b1 <= FP_ONE;
+      operand_c1 <= FP_MINUS_ZERO;
+    end else begin
+      operand_a0 <= lane0.a_zero ? FP_PLUS_ZERO : {a0[31] ^ lane0.negate_product, a0[30:0]};
+      operand_b0 <= lane0.b_zero ? FP_PLUS_ZERO : b0;
+      operand_c0 <= {c0[31] ^ lane0.negate_c, c0[30:0]};
+      operand_a1 <= lane1.a_zero ? FP_PLUS_ZERO : {a1[31] ^ lane1.negate_product, a1[30:0]};
+      operand_b1 <= lane1.b_zero ? FP_PLUS_ZERO : b1;
+      operand_c1 <= {c1[31] ^ lane1.negate_c, c1[30:0]};
+    end
     operand_r <= view[3];
   end
 

@@ -3,12 +3,14 @@
 // The program reads a bin once for each sum it needs, so that one
 // converter serves all three.
 module rcal_fitter_inputs
+  import rcal_pkg::*;
   import rcal_fitter_pkg::*;
 (
   input  logic          clk,
   input  logic          rst_n,
 
   input  logic          acc_rd_en,
+  input  logic [5:0]    acc_rd_bin,
   input  logic          acc_scan,
   input  acc_field_t    acc_field,
   input  logic          acc_slot,
@@ -30,6 +32,9 @@ module rcal_fitter_inputs
   output logic [31:0]   corr_im [2],
   output logic [31:0]   table_re [2],
   output logic [31:0]   table_im [2],
+  output logic [31:0]   last_re [2],
+  output logic [31:0]   last_im [2],
+  output logic [NUM_KNOTS-1:0] has_data [2],
   output logic          empty,
   output logic          empty_slot
 );
@@ -39,10 +44,12 @@ module rcal_fitter_inputs
   logic       pending_scan;
   acc_field_t pending_field;
   logic       pending_slot;
+  logic [5:0] pending_bin;
   logic       arrived;
   logic       arrived_scan;
   acc_field_t arrived_field;
   logic       arrived_slot;
+  logic [5:0] arrived_bin;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -58,9 +65,11 @@ module rcal_fitter_inputs
     pending_scan <= acc_scan;
     pending_field <= acc_field;
     pending_slot <= acc_slot;
+    pending_bin <= acc_rd_bin;
     arrived_scan <= pending_scan;
     arrived_field <= pending_field;
     arrived_slot <= pending_slot;
+    arrived_bin <= pending_bin;
   end
 
   // capture the requested sum
@@ -84,6 +93,32 @@ module rcal_fitter_inputs
       largest[control_slot] <= '0;
     end else if (arrived && arrived_scan && sum[39:0] > largest[arrived_slot]) begin
       largest[arrived_slot] <= sum[39:0];
+    end
+  end
+
+  // Mark both knots of each scanned bin with a power sum. A knot left
+  // unmarked keeps its old value.
+  logic [4:0] bin_knot;
+  logic       counted;
+
+  assign bin_knot = 5'((12'({arrived_bin, 1'b1}) * 12'(NUM_KNOTS - 1)) >> 7);
+  assign counted = arrived && arrived_scan && sum[39:0] != '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      has_data[0] <= '0;
+      has_data[1] <= '0;
+    end else begin
+      for (int position = 0; position < 2; position++) begin
+        for (int knot = 0; knot < NUM_KNOTS; knot++) begin
+          if (clear && control_slot == 1'(position)) begin
+            has_data[position][knot] <= 1'b0;
+          end else if (counted && arrived_slot == 1'(position)
+                       && (bin_knot == 5'(knot) || bin_knot + 5'd1 == 5'(knot))) begin
+            has_data[position][knot] <= 1'b1;
+          end
+        end
+      end
     end
   end
 
@@ -174,10 +209,13 @@ module rcal_fitter_inputs
     .result    (knot_im)
   );
 
+  // keep the knot before the current one for a knot without data
   always_ff @(posedge clk) begin
     if (knot_arrived) begin
       table_re[knot_slot] <= knot_re;
       table_im[knot_slot] <= knot_im;
+      last_re[knot_slot] <= table_re[knot_slot];
+      last_im[knot_slot] <= table_im[knot_slot];
     end
   end
 

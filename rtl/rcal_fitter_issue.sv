@@ -12,6 +12,7 @@ module rcal_fitter_issue
   input  logic                   slot_valid,
   input  logic [INDEX_BITS-1:0]  index,
   input  operation_t             operation,
+  input  logic [NUM_KNOTS-1:0] has_data [2],
 
   output logic                   memory0_read,
   output logic                   memory1_read,
@@ -21,6 +22,7 @@ module rcal_fitter_issue
   output lane0_operands_t        lane0,
   output lane1_operands_t        lane1,
   output writeback_t             writeback,
+  output logic                   keep,
   output check_t                 reciprocal_check,
   output logic                   clear,
   output logic                   scale,
@@ -157,6 +159,31 @@ module rcal_fitter_issue
   assign memory0_address = {slot, index0[4:0]};
   assign memory1_address = {slot, index1[4:0]};
 
+  // Look up whether knot i and knot i-1 have data. An index outside the
+  // knots counts as having data, so that nothing changes there.
+  logic [NUM_KNOTS-1:0] slot_data;
+  logic                 data_here;
+  logic                 data_before;
+  logic                 keep_next;
+
+  assign slot_data = slot ? has_data[1] : has_data[0];
+
+  always_comb begin
+    data_here = 1'b1;
+    data_before = 1'b1;
+    for (int knot = 0; knot < NUM_KNOTS; knot++) begin
+      if (index == INDEX_BITS'(knot)) begin
+        data_here = slot_data[knot];
+      end
+      if (index == INDEX_BITS'(knot + 1)) begin
+        data_before = slot_data[knot];
+      end
+    end
+  end
+
+  // store the old knot i-1 and skip its check where it has no data
+  assign keep_next = operation.keep && !data_before;
+
   // stores outside the system's knots are dropped
   function automatic store_t store_gate(input store_t store, input logic enable, input logic inside_m0,
                                        input logic inside_m1);
@@ -209,11 +236,13 @@ module rcal_fitter_issue
     writeback_next.lane0.write = running && operation.lane0.write;
     writeback_next.lane0.row = operation.lane0.row ^ 4'(operation.lane0.row_rotate & parity);
     writeback_next.lane0.store = store_gate(operation.lane0.store, running, inside0, inside1);
-    writeback_next.lane0.check = operation.lane0.check && store_gate(operation.lane0.store, running, inside0, inside1) != STORE_NONE;
+    writeback_next.lane0.check = operation.lane0.check && !keep_next
+                                 && store_gate(operation.lane0.store, running, inside0, inside1) != STORE_NONE;
     writeback_next.lane1.write = running && operation.lane1.write;
     writeback_next.lane1.row = operation.lane1.row ^ 4'(operation.lane1.row_rotate & parity);
     writeback_next.lane1.store = store_gate(operation.lane1.store, running, inside0, inside1);
-    writeback_next.lane1.check = operation.lane1.check && store_gate(operation.lane1.store, running, inside0, inside1) != STORE_NONE;
+    writeback_next.lane1.check = operation.lane1.check && !keep_next
+                                 && store_gate(operation.lane1.store, running, inside0, inside1) != STORE_NONE;
     writeback_next.address0 = memory0_address;
     writeback_next.address1 = memory1_address;
     writeback_next.reciprocal = running && operation.reciprocal;
@@ -222,6 +251,7 @@ module rcal_fitter_issue
   always_ff @(posedge clk) begin
     lane0 <= lane0_next;
     lane1 <= lane1_next;
+    keep <= keep_next;
   end
 
   always_ff @(posedge clk) begin
@@ -232,7 +262,8 @@ module rcal_fitter_issue
       scale <= 1'b0;
     end else begin
       writeback <= writeback_next;
-      if (running && index <= INDEX_BITS'(LAST_KNOT)) begin
+      if (running && index <= INDEX_BITS'(LAST_KNOT)
+          && (operation.reciprocal_check != CHECK_H_FLOOR || data_here)) begin
         reciprocal_check <= operation.reciprocal_check;
       end else begin
         reciprocal_check <= CHECK_NONE;
@@ -273,7 +304,8 @@ module rcal_fitter_issue
     end
   end
 
-  // old knot reads
+  // Read the old knots. The read after the last knot takes the last one
+  // again, so that the knot before the current one moves on there too.
   logic [5:0] knot;
 
   assign knot = operation.table_read == TABLE_NEXT ? index + 6'd1 : index;
@@ -286,8 +318,8 @@ module rcal_fitter_issue
       table_slot <= 1'b0;
     end else begin
       tbl_rd_chain <= slot_chain;
-      tbl_rd_knot <= knot[4:0];
-      table_valid <= running && slot_valid && operation.table_read != TABLE_NONE && knot <= 6'(LAST_KNOT);
+      tbl_rd_knot <= knot <= 6'(LAST_KNOT) ? knot[4:0] : 5'(LAST_KNOT);
+      table_valid <= running && slot_valid && operation.table_read != TABLE_NONE;
       table_slot <= slot;
     end
   end

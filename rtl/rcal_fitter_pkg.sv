@@ -12,6 +12,7 @@ package rcal_fitter_pkg;
   // single-precision constants
   localparam logic [31:0] FP_PLUS_ZERO = 32'h0000_0000;
   localparam logic [31:0] FP_MINUS_ZERO = 32'h8000_0000;
+  localparam logic [31:0] FP_ONE = 32'h3F80_0000;
 
   typedef enum logic [1:0] {
     FLOW_NEXT,
@@ -240,6 +241,7 @@ package rcal_fitter_pkg;
     memory_access_t  memory1;
     logic            reciprocal;
     check_t          reciprocal_check;
+    logic            keep;
     lane0_t          lane0;
     lane1_t          lane1;
   } operation_t;

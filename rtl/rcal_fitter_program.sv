@@ -553,10 +553,12 @@ module rcal_fitter_program
         operation.lane0.row_rotate = 1'b1;
       end
 
-      // check m, take its reciprocal, store knot k-1 and read the next old knot
+      // check m, take its reciprocal, store knot k-1 (its old value if it
+      // has no data) and read the next old knot
       PC_KNOTS + 6'd4: begin
         operation.reciprocal = 1'b1;
         operation.reciprocal_check = CHECK_H_FLOOR;
+        operation.keep = 1'b1;
         operation.table_read = TABLE_NEXT;
         operation.memory0.source = INDEX_LOOP;
         operation.memory0.offset = OFFSET_MINUS_ONE;

@@ -2,7 +2,8 @@
 
 // Chains are fitted in pairs, lowest numbers first, the lower one in slot
 // 0. A pair's codes are written when its program ends, before the
-// hand-over of its tables.
+// hand-over of its tables. A chain whose statistics are no longer valid at
+// that point fails with code 5, whatever its fit gave.
 module rcal_fitter_sequencer
   import rcal_fitter_pkg::*;
 (
@@ -11,6 +12,7 @@ module rcal_fitter_sequencer
 
   input  logic                   start,
   input  logic [3:0]             chain_mask,
+  input  logic [3:0]             stats_valid,
   output logic                   busy,
   output logic                   accept,
   output logic [15:0]            fit_status,
@@ -64,6 +66,19 @@ module rcal_fitter_sequencer
       end
     end
     has_second = rest != '0;
+  end
+
+  // final code of each slot
+  logic [2:0] outcome [2];
+
+  always_comb begin
+    for (int position = 0; position < 2; position++) begin
+      if (!stats_valid[chain[position]]) begin
+        outcome[position] = 3'd5;
+      end else begin
+        outcome[position] = code[position];
+      end
+    end
   end
 
   // pairs, program and hand-over
@@ -134,13 +149,18 @@ module rcal_fitter_sequencer
             endcase
           end
         end
+        // Write each field with a constant select. Yosys turns a select
+        // at 4 * chain into a shift by a negative offset, which Verilator
+        // reads as no shift at all.
         FINISH: begin
           for (int position = 0; position < 2; position++) begin
-            if (present[position]) begin
-              fit_status[4 * chain[position] +: 4] <= {1'b0, code[position]};
+            for (int target = 0; target < 4; target++) begin
+              if (present[position] && chain[position] == 2'(target)) begin
+                fit_status[4 * target +: 4] <= {1'b0, outcome[position]};
+              end
             end
           end
-          send <= {present[1] && code[1] == '0, code[0] == '0};
+          send <= {present[1] && outcome[1] == '0, outcome[0] == '0};
           handover_start <= 1'b1;
           state <= HANDOVER;
         end

@@ -5,6 +5,7 @@ module rcal_loader
 (
   input  logic                       clk_dp,
   input  logic                       clk_qtr,
+  input  logic                       rst_dp_n,
   input  logic                       rst_qtr_n,
   input  logic                       half_state,
   input  logic                       qtr_state,
@@ -41,7 +42,6 @@ module rcal_loader
   logic       word_valid;
   logic [1:0] word_chain;
   logic [3:0] pending;
-  logic [3:0] ld_pulse;
   logic       pulse_edge;
   logic [1:0] read_chain;
 
@@ -69,14 +69,18 @@ module rcal_loader
 
   // Pulse ld_valid for one clk_dp cycle from the half edge in the middle of
   // the clk_qtr cycle, so that a chain sees each word once and ld_addr and
-  // ld_data are stable around it.
+  // ld_data are stable around it. The pulse leaves this register ungated: a
+  // clk_qtr reset clears pending only at a quarter edge, so it never cuts a
+  // pulse short.
   assign pulse_edge = ~half_state & qtr_state;
 
   always_ff @(posedge clk_dp) begin
-    ld_pulse <= pending & {4{pulse_edge}};
+    if (!rst_dp_n) begin
+      ld_valid <= 4'd0;
+    end else begin
+      ld_valid <= pending & {4{pulse_edge}};
+    end
   end
-
-  assign ld_valid = ld_pulse & {4{rst_qtr_n}};
 
   // The read address stays combinational from the fitter's table address, so
   // that its knot returns one quarter edge later.

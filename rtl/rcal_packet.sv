@@ -5,6 +5,7 @@ module rcal_packet
 (
   input  logic                       clk_qtr,
   input  logic                       rst_qtr_n,
+  input  logic                       stream_enable,
 
   // configuration and report streams
   input  logic [31:0]                cfg_data,
@@ -20,6 +21,11 @@ module rcal_packet
   input  logic                       phase_error,
   output logic                       window_start,
   output logic [COUNT_BITS-1:0]      window_length,
+
+  // statistics validity
+  input  logic [3:0]                 recent_swap,
+  input  logic                       stats_intact,
+  output logic [3:0]                 stats_valid,
 
   // fitter
   output logic                       refit_mode,
@@ -64,7 +70,7 @@ module rcal_packet
   localparam logic [11:0] GLOBAL_LAST = 12'h009;
   localparam logic [11:0] KNOT_LAST = 12'(2 * NUM_KNOTS - 1);
   localparam logic [11:0] SHADOW_FIRST = 12'h080;
-  localparam logic [11:0] SHADOW_LAST = 12'(12'h080 + 2 * NUM_KNOTS - 1);
+  localparam logic [11:0] SHADOW_LAST = SHADOW_FIRST + 12'(2 * NUM_KNOTS - 1);
   localparam logic [11:0] SETTINGS_FIRST = 12'h040;
   localparam logic [11:0] SETTINGS_LAST = 12'h044;
   localparam logic [11:0] BINS_FIRST = 12'h100;
@@ -87,6 +93,7 @@ module rcal_packet
   logic                  cfg_take;
   logic                  rpt_take;
   logic                  report_valid;
+  logic                  window_opens;
 
   // command header
   logic [3:0]            hdr_opcode;
@@ -123,8 +130,9 @@ module rcal_packet
   logic [15:0]           refit_cycles;
   logic [15:0]           fit_result;
 
-  assign cfg_ready = ((state == IDLE) || (state == WRITE_DATA)) & rst_qtr_n;
-  assign rpt_valid = report_valid & rst_qtr_n;
+  // gate the streams with a register of the clk_qtr domain
+  assign cfg_ready = ((state == IDLE) || (state == WRITE_DATA)) & stream_enable;
+  assign rpt_valid = report_valid & stream_enable;
   assign cfg_take = cfg_valid & cfg_ready;
   assign rpt_take = rpt_valid & rpt_ready;
 
@@ -190,7 +198,7 @@ module rcal_packet
     if (word_region == 4'd0) begin
       case (word_offset[3:0])
         4'd0: read_word = BLOCK_ID;
-        4'd1: read_word = {29'd0, phase_error, fit_busy, window_active};
+        4'd1: read_word = {24'd0, stats_valid, 1'b0, phase_error, fit_busy, window_active};
         4'd2: read_word = {8'd0, window_length};
         4'd3: read_word = lambda;
         4'd4: read_word = mu;
@@ -383,6 +391,24 @@ module rcal_packet
       pivot_floor <= 32'h3580_0000;
       h_floor <= 32'h3B80_0000;
       knot_i_hold <= GAIN_BITS'(GAIN_UNITY);
+    end
+  end
+
+  // keep the statistics valid flags
+  // A window sets the flag of each chain without a recent swap. A later swap
+  // clears it, and so does a clk_half reset after the window start, which
+  // stats_intact shows from the second half edge after this one.
+  assign window_opens = (state == CHECK) && (hdr_opcode == OP_WINDOW) && half_running;
+
+  always_ff @(posedge clk_qtr) begin
+    if (rst_qtr_n) begin
+      if (window_opens) begin
+        stats_valid <= ~recent_swap;
+      end else begin
+        stats_valid <= stats_valid & ~recent_swap & {4{stats_intact}};
+      end
+    end else begin
+      stats_valid <= 4'd0;
     end
   end
 

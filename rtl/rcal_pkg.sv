@@ -3,7 +3,7 @@
 package rcal_pkg;
 
   // knot table size, set after the first synthesis
-  localparam int NUM_KNOTS = 16;
+  localparam int NUM_KNOTS = 12;
   localparam int KNOT_BITS = 5;
 
   // gain words are signed Q2.16, so unity is 2^16

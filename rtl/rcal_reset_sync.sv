@@ -1,8 +1,8 @@
 // Reset synchronizer
 
-// Asserts at once and releases on the second clock edge after the input
-// rises. Both stages have an asynchronous clear and stay out of the scan
-// chains.
+// Two plain stages with no reset of their own, so that both the assertion
+// and the release of the pin reach the logic on clock edges. The flow keeps
+// both stages out of the scan chains.
 module rcal_reset_sync (
   input  logic clk,
   input  logic rst_in_n,
@@ -11,14 +11,9 @@ module rcal_reset_sync (
 
   logic stage_n;
 
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
-      stage_n <= 1'b0;
-      rst_out_n <= 1'b0;
-    end else begin
-      stage_n <= 1'b1;
-      rst_out_n <= stage_n;
-    end
+  always_ff @(posedge clk) begin
+    stage_n <= rst_in_n;
+    rst_out_n <= stage_n;
   end
 
 endmodule

@@ -11,6 +11,7 @@ module rcal_stat_front
 
   input  logic [2*SAMPLE_BITS-1:0]       reference_data,
   input  logic [BIN_BITS-1:0]            reference_bin,
+  input  logic                           reference_valid,
   input  logic [31:0]                    orx_data,
   input  logic                           orx_valid,
   input  logic [4:0]                     loop_delay,
@@ -27,7 +28,9 @@ module rcal_stat_front
   localparam int ENTRY_BITS = BIN_BITS + 2 * SAMPLE_BITS;
 
   logic [LINE_LENGTH-1:0][ENTRY_BITS-1:0]     reference_line;
+  logic [LINE_LENGTH-1:0]                     reference_valid_line;
   logic [ENTRY_BITS-1:0]                      reference_pick;
+  logic                                       reference_pick_valid;
   logic [31:0]                                observed;
   logic                                       observed_valid;
   logic                                       half_reset_n;
@@ -43,9 +46,17 @@ module rcal_stat_front
     observed_valid <= orx_valid;
   end
 
-  // delay the reference and its bin by up to LINE_LENGTH samples
+  // delay the reference, its bin and its valid bit by up to LINE_LENGTH samples
   always_ff @(posedge clk_dp) begin
     reference_line <= {reference_line[LINE_LENGTH-2:0], reference_bin, reference_data};
+  end
+
+  always_ff @(posedge clk_dp) begin
+    if (!rst_dp_n) begin
+      reference_valid_line <= '0;
+    end else begin
+      reference_valid_line <= {reference_valid_line[LINE_LENGTH-2:0], reference_valid};
+    end
   end
 
   // The clk_dp registers below feed or follow clk_half registers, so they
@@ -56,6 +67,14 @@ module rcal_stat_front
   always_ff @(posedge clk_dp) begin
     if (half_state) begin
       reference_pick <= reference_line[loop_delay + 5'd1];
+    end
+  end
+
+  always_ff @(posedge clk_dp) begin
+    if (!rst_dp_n) begin
+      reference_pick_valid <= 1'b0;
+    end else if (half_state) begin
+      reference_pick_valid <= reference_valid_line[loop_delay + 5'd1];
     end
   end
 
@@ -74,6 +93,7 @@ module rcal_stat_front
     .observed_valid  (observed_valid),
     .reference       (reference_pick[2*SAMPLE_BITS-1:0]),
     .reference_bin   (reference_pick[ENTRY_BITS-1:2*SAMPLE_BITS]),
+    .reference_valid (reference_pick_valid),
     .stat_shift      (stat_shift),
     .record_valid    (record_valid),
     .record_bin      (record_bin),

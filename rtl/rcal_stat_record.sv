@@ -10,6 +10,7 @@ module rcal_stat_record
   input  logic                                observed_valid,
   input  logic [2*SAMPLE_BITS-1:0]            reference,
   input  logic [BIN_BITS-1:0]                 reference_bin,
+  input  logic                                reference_valid,
   input  logic [4:0]                          stat_shift,
 
   output logic                                record_valid,
@@ -34,12 +35,13 @@ module rcal_stat_record
   logic [POWER_RECORD_BITS-1:0]         power;
 
   // Capture the pair and the settings before any arithmetic, because the
-  // clk_dp registers that feed them leave only one clk_dp period.
+  // clk_dp registers that feed them leave only one clk_dp period. A pair
+  // makes a record only when both of its samples are valid.
   always_ff @(posedge clk_half) begin
     if (!half_reset_n) begin
       capture_valid <= 1'b0;
     end else begin
-      capture_valid <= observed_valid;
+      capture_valid <= observed_valid & reference_valid;
     end
   end
 

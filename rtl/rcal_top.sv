@@ -59,10 +59,10 @@ module rcal_top
   logic                               clk_qtr;
   logic                               half_state;
   logic                               qtr_state;
-  logic                               rst_half_sync_n;
-  logic                               rst_qtr_sync_n;
   logic                               divider_rst_n;
-  logic                               chain_rst_half_n;
+  logic                               half_rst_n;
+  logic                               qtr_rst_n;
+  logic                               stream_enable;
   logic                               phase_error;
   logic                               chain_strobe;
 
@@ -80,15 +80,15 @@ module rcal_top
   logic [7:0]                         ld_raddr;
   logic [3:0][2*GAIN_BITS-1:0]        sts_rdata;
   logic [3:0][4:0]                    sts_shift;
+  logic [3:0]                         sts_active_bank;
   logic [3:0]                         sts_half_phase;
 
-  // The records' sign bits above the 32-bit sums and the chains' table state
-  // bits (read through sts_rdata) are not used. The top's own scan ports are
-  // stitched by the flow.
+  // The records' sign bits above the 32-bit sums and the chains' shadow
+  // complete bits (read through sts_rdata) are not used. The top's own scan
+  // ports are stitched by the flow.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0][CORR_RECORD_BITS-1:0]   stat_corr_re;
   logic [3:0][CORR_RECORD_BITS-1:0]   stat_corr_im;
-  logic [3:0]                         sts_active_bank;
   logic [3:0]                         sts_shadow_complete;
   logic [TOP_SCAN_CHAINS-1:0]         top_scan_in;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -99,6 +99,9 @@ module rcal_top
   logic                               window_active;
   logic                               window_clear;
   logic                               count_enable;
+  logic                               stats_intact;
+  logic [3:0]                         recent_swap;
+  logic [3:0]                         stats_valid;
   logic                               bin_read_enable;
   logic [BIN_BITS-1:0]                bin_read;
   logic [3:0][127:0]                  bin_data;
@@ -151,20 +154,24 @@ module rcal_top
     .clk_qtr          (clk_qtr),
     .half_state       (half_state),
     .qtr_state        (qtr_state),
-    .rst_half_sync_n  (rst_half_sync_n),
-    .rst_qtr_sync_n   (rst_qtr_sync_n),
     .divider_rst_n    (divider_rst_n),
-    .chain_rst_half_n (chain_rst_half_n),
+    .half_rst_n       (half_rst_n),
+    .qtr_rst_n        (qtr_rst_n),
+    .stream_enable    (stream_enable),
     .half_phase       (half_phase),
     .qtr_phase        (qtr_phase),
     .phase_error      (phase_error)
   );
 
-  // slot strobe
+  // slot strobe and swap tracking
   rcal_strobe_pipe u_strobe_pipe (
-    .clk_dp       (clk_root),
-    .slot_strobe  (slot_strobe),
-    .chain_strobe (chain_strobe)
+    .clk_dp            (clk_root),
+    .rst_dp_n          (divider_rst_n),
+    .half_state        (half_state),
+    .slot_strobe       (slot_strobe),
+    .chain_strobe      (chain_strobe),
+    .chain_active_bank (sts_active_bank),
+    .recent_swap       (recent_swap)
   );
 
   // scan ports
@@ -178,7 +185,7 @@ module rcal_top
   // chain 0
   rcal_orx_capture u_orx_capture0 (
     .clk_half      (clk_half),
-    .rst_half_n    (rst_half_sync_n),
+    .rst_half_n    (half_rst_n),
     .orx_pin_data  (orx_pin_data[0]),
     .orx_pin_valid (orx_pin_valid[0]),
     .orx_data      (orx_data[0]),
@@ -188,7 +195,7 @@ module rcal_top
   rcal_chain u_chain0 (
     .clk_dp              (clk_root),
     .rst_dp_n            (divider_rst_n),
-    .rst_half_n          (chain_rst_half_n),
+    .rst_half_n          (half_rst_n),
     .test_mode           (test_mode),
     .scan_en             (scan_en),
     .scan_in             (scan_in[3:0]),
@@ -218,7 +225,7 @@ module rcal_top
 
   rcal_accumulator u_accumulator0 (
     .clk_half     (clk_half),
-    .rst_half_n   (rst_half_sync_n),
+    .rst_half_n   (half_rst_n),
     .count_enable (count_enable),
     .window_clear (window_clear),
     .stat_valid   (stat_valid[0]),
@@ -234,7 +241,7 @@ module rcal_top
   // chain 1
   rcal_orx_capture u_orx_capture1 (
     .clk_half      (clk_half),
-    .rst_half_n    (rst_half_sync_n),
+    .rst_half_n    (half_rst_n),
     .orx_pin_data  (orx_pin_data[1]),
     .orx_pin_valid (orx_pin_valid[1]),
     .orx_data      (orx_data[1]),
@@ -244,7 +251,7 @@ module rcal_top
   rcal_chain u_chain1 (
     .clk_dp              (clk_root),
     .rst_dp_n            (divider_rst_n),
-    .rst_half_n          (chain_rst_half_n),
+    .rst_half_n          (half_rst_n),
     .test_mode           (test_mode),
     .scan_en             (scan_en),
     .scan_in             (scan_in[7:4]),
@@ -274,7 +281,7 @@ module rcal_top
 
   rcal_accumulator u_accumulator1 (
     .clk_half     (clk_half),
-    .rst_half_n   (rst_half_sync_n),
+    .rst_half_n   (half_rst_n),
     .count_enable (count_enable),
     .window_clear (window_clear),
     .stat_valid   (stat_valid[1]),
@@ -290,7 +297,7 @@ module rcal_top
   // chain 2
   rcal_orx_capture u_orx_capture2 (
     .clk_half      (clk_half),
-    .rst_half_n    (rst_half_sync_n),
+    .rst_half_n    (half_rst_n),
     .orx_pin_data  (orx_pin_data[2]),
     .orx_pin_valid (orx_pin_valid[2]),
     .orx_data      (orx_data[2]),
@@ -300,7 +307,7 @@ module rcal_top
   rcal_chain u_chain2 (
     .clk_dp              (clk_root),
     .rst_dp_n            (divider_rst_n),
-    .rst_half_n          (chain_rst_half_n),
+    .rst_half_n          (half_rst_n),
     .test_mode           (test_mode),
     .scan_en             (scan_en),
     .scan_in             (scan_in[11:8]),
@@ -330,7 +337,7 @@ module rcal_top
 
   rcal_accumulator u_accumulator2 (
     .clk_half     (clk_half),
-    .rst_half_n   (rst_half_sync_n),
+    .rst_half_n   (half_rst_n),
     .count_enable (count_enable),
     .window_clear (window_clear),
     .stat_valid   (stat_valid[2]),
@@ -346,7 +353,7 @@ module rcal_top
   // chain 3
   rcal_orx_capture u_orx_capture3 (
     .clk_half      (clk_half),
-    .rst_half_n    (rst_half_sync_n),
+    .rst_half_n    (half_rst_n),
     .orx_pin_data  (orx_pin_data[3]),
     .orx_pin_valid (orx_pin_valid[3]),
     .orx_data      (orx_data[3]),
@@ -356,7 +363,7 @@ module rcal_top
   rcal_chain u_chain3 (
     .clk_dp              (clk_root),
     .rst_dp_n            (divider_rst_n),
-    .rst_half_n          (chain_rst_half_n),
+    .rst_half_n          (half_rst_n),
     .test_mode           (test_mode),
     .scan_en             (scan_en),
     .scan_in             (scan_in[15:12]),
@@ -386,7 +393,7 @@ module rcal_top
 
   rcal_accumulator u_accumulator3 (
     .clk_half     (clk_half),
-    .rst_half_n   (rst_half_sync_n),
+    .rst_half_n   (half_rst_n),
     .count_enable (count_enable),
     .window_clear (window_clear),
     .stat_valid   (stat_valid[3]),
@@ -401,14 +408,17 @@ module rcal_top
 
   // window control
   rcal_window u_window (
+    .clk_dp        (clk_root),
     .clk_half      (clk_half),
-    .rst_half_n    (rst_half_sync_n),
+    .rst_half_n    (half_rst_n),
+    .half_state    (half_state),
     .window_start  (window_start),
     .window_length (window_length),
-    .stat_shift    (sts_shift),
+    .chain_shift   (sts_shift),
     .window_active (window_active),
     .window_clear  (window_clear),
-    .count_enable  (count_enable)
+    .count_enable  (count_enable),
+    .stats_intact  (stats_intact)
   );
 
   // accumulator reads
@@ -431,7 +441,8 @@ module rcal_top
   rcal_loader u_loader (
     .clk_dp            (clk_root),
     .clk_qtr           (clk_qtr),
-    .rst_qtr_n         (rst_qtr_sync_n),
+    .rst_dp_n          (divider_rst_n),
+    .rst_qtr_n         (qtr_rst_n),
     .half_state        (half_state),
     .qtr_state         (qtr_state),
     .refit_mode        (refit_mode),
@@ -459,18 +470,22 @@ module rcal_top
   // packet handler and global registers
   rcal_packet u_packet (
     .clk_qtr        (clk_qtr),
-    .rst_qtr_n      (rst_qtr_sync_n),
+    .rst_qtr_n      (qtr_rst_n),
+    .stream_enable  (stream_enable),
     .cfg_data       (cfg_data),
     .cfg_valid      (cfg_valid),
     .cfg_ready      (cfg_ready),
     .rpt_data       (rpt_data),
     .rpt_valid      (rpt_valid),
     .rpt_ready      (rpt_ready),
-    .half_running   (rst_half_sync_n),
+    .half_running   (half_rst_n),
     .window_active  (window_active),
     .phase_error    (phase_error),
     .window_start   (window_start),
     .window_length  (window_length),
+    .recent_swap    (recent_swap),
+    .stats_intact   (stats_intact),
+    .stats_valid    (stats_valid),
     .refit_mode     (refit_mode),
     .fit_start      (fit_start),
     .fit_mask       (fit_mask),
@@ -497,10 +512,11 @@ module rcal_top
   // fitter
   rcal_fitter u_fitter (
     .clk_qtr      (clk_qtr),
-    .rst_qtr_n    (rst_qtr_sync_n),
+    .rst_qtr_n    (qtr_rst_n),
     .scan_en      (scan_en),
     .start        (fit_start),
     .chain_mask   (fit_mask),
+    .stats_valid  (stats_valid),
     .lambda       (lambda),
     .mu           (mu),
     .gain         (gain),

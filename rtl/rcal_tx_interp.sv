@@ -13,40 +13,98 @@ module rcal_tx_interp
   output logic signed [GAIN_BITS-1:0]  gain_q
 );
 
-  localparam int PART_BITS = GAIN_BITS + 9;
-  localparam int SUM_BITS = GAIN_BITS + 18;
+  // The sum base * 2^16 + fraction * step is formed modulo 2^WIDTH, which
+  // keeps every bit of the gain.
+  localparam int WIDTH = GAIN_BITS + 16;
+  localparam int ROWS = 18;
+  localparam int KEPT_ROWS = 4;
 
-  logic signed [8:0]            fraction_high;
-  logic signed [8:0]            fraction_low;
-  logic signed [PART_BITS-1:0]  high_i;
-  logic signed [PART_BITS-1:0]  high_q;
-  logic signed [PART_BITS-1:0]  low_i;
-  logic signed [PART_BITS-1:0]  low_q;
-  logic signed [GAIN_BITS-1:0]  base_delay_i;
-  logic signed [GAIN_BITS-1:0]  base_delay_q;
-  logic signed [SUM_BITS-1:0]   sum_i;
-  logic signed [SUM_BITS-1:0]   sum_q;
+  typedef logic [WIDTH-1:0] row_t;
 
-  assign fraction_high = {1'b0, fraction[15:8]};
-  assign fraction_low = {1'b0, fraction[7:0]};
+  logic [1:0][GAIN_BITS:0]              step;
+  logic [1:0][GAIN_BITS-1:0]            base;
+  logic [1:0][ROWS-1:0][WIDTH-1:0]      rows;
+  logic [1:0][11:0][WIDTH-1:0]          level1;
+  logic [1:0][7:0][WIDTH-1:0]           level2;
+  logic [1:0][5:0][WIDTH-1:0]           level3;
+  logic [1:0][KEPT_ROWS-1:0][WIDTH-1:0] level4;
+  logic [1:0][KEPT_ROWS-1:0][WIDTH-1:0] kept;
+  logic [1:0][2:0][WIDTH-1:0]           level5;
+  logic [1:0][1:0][WIDTH-1:0]           level6;
+  logic [1:0][WIDTH-1:0]                total;
 
-  // multiply the step by each byte of the fraction
-  always_ff @(posedge clk) begin
-    high_i <= fraction_high * step_i;
-    high_q <= fraction_high * step_q;
-    low_i <= fraction_low * step_i;
-    low_q <= fraction_low * step_q;
-    base_delay_i <= base_i;
-    base_delay_q <= base_q;
+  // add three rows without carry propagation, carry row first
+  function automatic logic [1:0][WIDTH-1:0] compress(input row_t a, input row_t b, input row_t c);
+    return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
+  endfunction
+
+  // Add two rows with a Kogge-Stone carry tree, six levels deep. The default
+  // Brent-Kung adder takes eleven, which left this stage short after placement.
+  function automatic row_t prefix_add(input row_t a, input row_t b);
+    row_t carry_generate;
+    row_t carry_propagate;
+    carry_generate = a & b;
+    carry_propagate = a ^ b;
+    for (int distance = 1; distance < WIDTH; distance = distance * 2) begin
+      for (int bit_index = WIDTH - 1; bit_index >= distance; bit_index--) begin
+        carry_generate[bit_index] = carry_generate[bit_index] | (carry_propagate[bit_index] & carry_generate[bit_index - distance]);
+        carry_propagate[bit_index] = carry_propagate[bit_index] & carry_propagate[bit_index - distance];
+      end
+    end
+    return a ^ b ^ (carry_generate << 1);
+  endfunction
+
+  assign step[0] = step_i;
+  assign step[1] = step_q;
+  assign base[0] = base_i;
+  assign base[1] = base_q;
+
+  // Form one row per fraction bit, the base row and a constant row. The sign
+  // bit of each product row is inverted and its weight -2^(18+j) is folded,
+  // for all 16 rows together, into the constant 2^18, so that no row needs
+  // sign extension. The base row needs none modulo 2^WIDTH.
+  for (genvar p = 0; p < 2; p++) begin : g_part
+    for (genvar j = 0; j < 16; j++) begin : g_product
+      assign rows[p][j] = row_t'({~(fraction[j] & step[p][GAIN_BITS]), {GAIN_BITS{fraction[j]}} & step[p][GAIN_BITS-1:0]}) << j;
+    end
+    assign rows[p][16] = {base[p], 16'd0};
+    assign rows[p][17] = row_t'(1) << GAIN_BITS;
+
+    // reduce the 18 rows to 4 in carry-save form
+    for (genvar g = 0; g < 6; g++) begin : g_level1
+      assign level1[p][2*g +: 2] = compress(rows[p][3*g], rows[p][3*g+1], rows[p][3*g+2]);
+    end
+
+    for (genvar g = 0; g < 4; g++) begin : g_level2
+      assign level2[p][2*g +: 2] = compress(level1[p][3*g], level1[p][3*g+1], level1[p][3*g+2]);
+    end
+
+    for (genvar g = 0; g < 2; g++) begin : g_level3
+      assign level3[p][2*g +: 2] = compress(level2[p][3*g], level2[p][3*g+1], level2[p][3*g+2]);
+    end
+    assign level3[p][5:4] = level2[p][7:6];
+
+    for (genvar g = 0; g < 2; g++) begin : g_level4
+      assign level4[p][2*g +: 2] = compress(level3[p][3*g], level3[p][3*g+1], level3[p][3*g+2]);
+    end
   end
 
-  // add the base knot and drop the fraction bits, rounding down
-  assign sum_i = (SUM_BITS'(base_delay_i) <<< 16) + (SUM_BITS'(high_i) <<< 8) + SUM_BITS'(low_i);
-  assign sum_q = (SUM_BITS'(base_delay_q) <<< 16) + (SUM_BITS'(high_q) <<< 8) + SUM_BITS'(low_q);
-
   always_ff @(posedge clk) begin
-    gain_i <= GAIN_BITS'(sum_i >>> 16);
-    gain_q <= GAIN_BITS'(sum_q >>> 16);
+    kept <= level4;
+  end
+
+  // reduce the kept rows to 2 and add them
+  for (genvar p = 0; p < 2; p++) begin : g_sum
+    assign level5[p][1:0] = compress(kept[p][0], kept[p][1], kept[p][2]);
+    assign level5[p][2] = kept[p][3];
+    assign level6[p] = compress(level5[p][0], level5[p][1], level5[p][2]);
+    assign total[p] = prefix_add(level6[p][0], level6[p][1]);
+  end
+
+  // drop the 16 fraction bits
+  always_ff @(posedge clk) begin
+    gain_i <= total[0][WIDTH-1:16];
+    gain_q <= total[1][WIDTH-1:16];
   end
 
 endmodule

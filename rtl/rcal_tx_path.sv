@@ -12,6 +12,7 @@ module rcal_tx_path
   output logic                         tx_out_valid,
   output logic [2*SAMPLE_BITS-1:0]     reference_data,
   output logic [BIN_BITS-1:0]          reference_bin,
+  output logic                         reference_valid,
 
   input  logic [15:0]                  power_scale,
 
@@ -22,9 +23,10 @@ module rcal_tx_path
   input  logic signed [GAIN_BITS:0]    step_q
 );
 
-  // Stages 1 to 11 carry the input sample, and stages 6 to 11 the bin of its
-  // drive level, so that both leave with the corrected sample as the
-  // statistics reference. The multiplier takes the copy of stage 8.
+  // Stages 1 to 11 carry the input sample and its valid bit, and stages 6 to
+  // 11 the bin of its drive level, so that all three leave with the corrected
+  // sample as the statistics reference. The multiplier takes the sample copy
+  // of stage 8.
   localparam int SAMPLE_STAGES = 11;
   localparam int MULTIPLY_STAGE = 8;
   localparam int BIN_STAGES = 6;
@@ -116,8 +118,10 @@ module rcal_tx_path
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tx_out_valid <= 1'b0;
+      reference_valid <= 1'b0;
     end else begin
       tx_out_valid <= valid_pipe[VALID_STAGES-1];
+      reference_valid <= valid_pipe[VALID_STAGES-1];
     end
   end
 

@@ -3,14 +3,17 @@
 module rcal_window
   import rcal_pkg::*;
 (
+  input  logic                  clk_dp,
   input  logic                  clk_half,
   input  logic                  rst_half_n,
+  input  logic                  half_state,
   input  logic                  window_start,
   input  logic [COUNT_BITS-1:0] window_length,
-  input  logic [3:0][4:0]       stat_shift,
+  input  logic [3:0][4:0]       chain_shift,
   output logic                  window_active,
   output logic                  window_clear,
-  output logic                  count_enable
+  output logic                  count_enable,
+  output logic                  stats_intact
 );
 
   typedef enum logic [1:0] {
@@ -24,6 +27,7 @@ module rcal_window
   logic                  start_seen;
   logic                  start_edge;
   logic [1:0]            timer;
+  logic [3:0][4:0]       stat_shift;
   logic [4:0]            shift_low;
   logic [4:0]            shift_high;
   logic [4:0]            shift_min;
@@ -32,6 +36,15 @@ module rcal_window
   logic [COUNT_BITS-1:0] length_limit;
   logic [COUNT_BITS-1:0] window_records;
   logic [COUNT_BITS-1:0] records_left;
+
+  // take the chains' shifts at edges that are not half edges
+  // The chains' settings change only at such edges, and this boundary
+  // register keeps the minimum below out of the path from the chains.
+  always_ff @(posedge clk_dp) begin
+    if (half_state) begin
+      stat_shift <= chain_shift;
+    end
+  end
 
   // find the smallest shift of the four chains
   assign shift_low = (stat_shift[0] < stat_shift[1]) ? stat_shift[0] : stat_shift[1];
@@ -56,6 +69,19 @@ module rcal_window
     if (start_edge) begin
       shift_taken <= shift_min;
       length_taken <= window_length;
+    end
+  end
+
+  // mark the statistics of the last window intact
+  // A clk_half reset clears the flag, and only the next window start sets it
+  // again, so the statistics valid flags can tell an interrupted window.
+  always_ff @(posedge clk_half) begin
+    if (rst_half_n) begin
+      if (start_edge) begin
+        stats_intact <= 1'b1;
+      end
+    end else begin
+      stats_intact <= 1'b0;
     end
   end
 

@@ -4,7 +4,17 @@ module rcal_tb;
   import rcal_pkg::*;
 
   localparam int K = NUM_KNOTS;
-  localparam int LATENCY = 12;
+  localparam int LATENCY = TX_LATENCY;
+  localparam int LATENCY_LIMIT = 15;
+  localparam int STROBE_GUARD = 32;
+
+  // Edges from the first edge that sees a reset pin low to the first edge at which the domain is certainly in
+  // reset. The pin passes two clk_dp synchronizer stages and a register timed to the domain. For a divided
+  // domain that is a clk_dp register loaded at an edge that is not a half edge, then a register of its own
+  // clock. Transfers before that edge may still complete.
+  localparam int DP_RESET_REACH = 3;
+  localparam int HALF_RESET_REACH = 5;
+  localparam int QTR_RESET_REACH = 7;
   localparam int RING = 16384;
   localparam int EPOCHS = 1024;
   localparam int CHAIN_WORDS = 1024;
@@ -45,6 +55,8 @@ module rcal_tb;
   // Clock, resets and ports
   real period_ns = 0.8138;
   real drive_ns = 0.12;
+  real reset_delay_ns = 0.0;
+  realtime edge_time = 0;
   logic clk_dp = 1'b0;
   logic scan_clk = 1'b0;
   logic rst_dp_n = 1'b1;
@@ -142,6 +154,7 @@ module rcal_tb;
   logic half_prev = 1'b0;
   logic qtr_prev = 1'b0;
   bit phase_locked = 1'b0;
+  longint last_quarter_cycle = 0;
   longint phase_origin = 0;
   bit qtr_origin_known = 1'b0;
   longint qtr_origin = 0;
@@ -150,7 +163,11 @@ module rcal_tb;
 
   // Reset pins seen at each edge
   logic dp_pin_ring [RING];
+  logic half_pin_ring [RING];
+  logic qtr_pin_ring [RING];
   logic dp_reset_ring [RING];
+  longint qtr_reach_cycle = 0;
+  longint half_reach_cycle = 0;
   logic dp_pin_last = 1'b1;
   logic half_pin_last = 1'b1;
   logic qtr_pin_last = 1'b1;
@@ -196,6 +213,12 @@ module rcal_tb;
   logic [15:0] fit_status_reg;
   bit fit_status_known;
   bit refit_cycles_zero;
+
+  // Statistics valid flags
+  bit stats_valid [4];
+  bit stats_known [4];
+  longint swap_cycle [4];
+  longint ambiguous_cycle [4];
 
   // Accumulator model
   longint acc_re [4][64];
@@ -252,6 +275,7 @@ module rcal_tb;
 
   // Case file
   logic [31:0] case_mem [CASE_WORDS];
+  int refit_code [4];
 
   // Helpers
 
@@ -271,6 +295,10 @@ module rcal_tb;
 
   function automatic int ring(longint index);
     return int'(index & (RING - 1));
+  endfunction
+
+  function automatic bit pin_fell(ref logic pins [RING], input longint at);
+    return !pins[ring(at)] && pins[ring(at - 1)];
   endfunction
 
   function automatic longint sext(longint value, int bits);
@@ -476,8 +504,12 @@ module rcal_tb;
     refit_header_cycle = -1;
   endfunction
 
-  // Effects of a reset pin as it goes low, seen at the first edge in reset
+  // Effects of a reset pin as it goes low, applied once the synchronizers have passed it on
   function automatic void reset_effects(bit dp, bit half, bit qtr);
+    for (int c = 0; c < 4; c++) begin
+      stats_valid[c] = 1'b0;
+      stats_known[c] = 1'b1;
+    end
     if (dp) begin
       for (int c = 0; c < 4; c++) begin
         reset_tables(c);
@@ -486,7 +518,7 @@ module rcal_tb;
         power_scale_reg[c] = 32'h8000;
       end
     end
-    if (dp || qtr) begin
+    if (qtr) begin
       // an abandoned load leaves the shadow's content open, never its completeness
       for (int c = 0; c < 4; c++) begin
         if (load_pending[c]) begin
@@ -497,7 +529,7 @@ module rcal_tb;
       reset_qtr_registers();
       drop_host_state();
     end
-    if (dp || half) begin
+    if (half) begin
       clear_accumulators();
       window_state = 0;
       foreach (exp_header[n]) begin
@@ -561,6 +593,10 @@ module rcal_tb;
             value[0] = 1'b1;
           end else if (window_state != 0) begin
             mask[0] = 1'b0;
+          end
+          for (int c = 0; c < 4; c++) begin
+            value[4 + c] = stats_valid[c];
+            mask[4 + c] = stats_known[c];
           end
         end
         4'h2: value = {8'h00, window_length_reg[23:0]};
@@ -707,9 +743,9 @@ module rcal_tb;
         end
       end
       if (status == ST_OK && opcode == OP_READ && any_bins) begin
-        if (!rst_half_n) begin
+        if (!rst_half_n && cycle >= half_reach_cycle) begin
           status = ST_BUSY;
-        end else if (cycle - half_rise_cycle < 16) begin
+        end else if (!rst_half_n || cycle - half_rise_cycle < 16) begin
           busy_allowed = 1'b1;
         end else if (window_state == 1) begin
           status = ST_BUSY;
@@ -718,9 +754,9 @@ module rcal_tb;
         end
       end
     end else if (opcode == OP_WINDOW) begin
-      if (!rst_half_n) begin
+      if (!rst_half_n && cycle >= half_reach_cycle) begin
         status = ST_BUSY;
-      end else if (cycle - half_rise_cycle < 16) begin
+      end else if (!rst_half_n || cycle - half_rise_cycle < 16) begin
         busy_allowed = 1'b1;
       end
     end else if (opcode == OP_REFIT) begin
@@ -749,6 +785,14 @@ module rcal_tb;
         end
         OP_WINDOW: begin
           clear_accumulators();
+          for (int c = 0; c < 4; c++) begin
+            if (busy_allowed) begin
+              stats_known[c] = stats_known[c] && stats_valid[c] == (cycle - swap_cycle[c] > STROBE_GUARD);
+            end else begin
+              stats_known[c] = cycle - ambiguous_cycle[c] > STROBE_GUARD;
+            end
+            stats_valid[c] = cycle - swap_cycle[c] > STROBE_GUARD;
+          end
           window_records = effective_window();
           window_start = cycle + 4;
           window_end = cycle + 4 + 2 * (window_records - 1);
@@ -875,8 +919,10 @@ module rcal_tb;
   function automatic void host_edge();
     bit cfg_taken;
     bit in_reset;
+    bit reach_passed;
     int tag_index;
-    in_reset = qtr_block > 0 || !rst_qtr_n || !rst_dp_n;
+    reach_passed = cycle >= qtr_reach_cycle;
+    in_reset = (qtr_block > 0 || !rst_qtr_n || !rst_dp_n) && reach_passed;
     cfg_taken = cfg_valid && hs_cfg_ready;
     if (cfg_taken) begin
       if (in_reset) begin
@@ -905,7 +951,7 @@ module rcal_tb;
       take_rpt_word(hs_rpt_data);
     end
     // A host that waits through a reset is served at the first edge its domain runs
-    if (!in_reset && qtr_waking) begin
+    if (!in_reset && reach_passed && qtr_waking) begin
       if (cfg_valid && !hs_cfg_ready) begin
         fail("first configuration word after a reset refused at the first edge the clk_qtr domain runs");
       end
@@ -949,7 +995,8 @@ module rcal_tb;
     if (dp_reset_ring[ring(cycle)]) begin
       phase_locked = 1'b0;
       qtr_origin_known = 1'b0;
-      if (dp_reset_ring[ring(cycle - 1)] && dp_reset_ring[ring(cycle - 2)] && (half_now || qtr_now)) begin
+      if (!dp_pin_ring[ring(cycle - DP_RESET_REACH)] && !dp_pin_ring[ring(cycle - DP_RESET_REACH - 1)]
+          && !dp_pin_ring[ring(cycle - DP_RESET_REACH - 2)] && (half_now || qtr_now)) begin
         fail("half_phase or qtr_phase high while the dividers are held");
       end
       return;
@@ -1034,10 +1081,10 @@ module rcal_tb;
       endcase
       orx_valid[c] = launch;
       orx_data[c] = launch ? y : rnd();
-      // Pair y with the input sample of the corrected sample that left L edges earlier
-      if (counted && launch) begin
-        index = cycle - loop_delay_reg[c] - LATENCY;
-        add_record(c, y, in_valid_ring[c][ring(index)] ? in_data_ring[c][ring(index)] : 32'd0);
+      // Pair y with the input sample of the corrected sample that left L edges earlier, if that sample was valid
+      index = cycle - loop_delay_reg[c] - LATENCY;
+      if (counted && launch && in_valid_ring[c][ring(index)]) begin
+        add_record(c, y, in_data_ring[c][ring(index)]);
       end
     end
     if (window_state == 1 && cycle >= window_end) begin
@@ -1094,10 +1141,11 @@ module rcal_tb;
     end
   endfunction
 
-  // Dropped by a clk_dp reset, which reaches the TX paths one staged edge late
+  // Drop a sample when the TX registers are in reset at any edge on its way, which lags the pin by
+  // DP_RESET_REACH edges at both its fall and its rise
   function automatic int drop_state(longint at);
     for (longint e = at + 1; e <= at + LATENCY; e++) begin
-      if (dp_reset_ring[ring(e - 1)]) begin
+      if (!dp_pin_ring[ring(e - DP_RESET_REACH)]) begin
         return 1;
       end
     end
@@ -1111,6 +1159,10 @@ module rcal_tb;
       if (strobe_ambiguous[c]) begin
         active_epoch[c] = new_epoch(c);
         parity_known[c] = 1'b0;
+        ambiguous_cycle[c] = cycle;
+        if (stats_valid[c]) begin
+          stats_known[c] = 1'b0;
+        end
       end else if (load_pending[c]) begin
         fail($sformatf("bench: strobe while a load of chain %0d is in flight", c));
       end else if (shadow_complete[c] == 1) begin
@@ -1127,6 +1179,8 @@ module rcal_tb;
         active_parity[c] ^= 1;
         shadow_mask[c] = 0;
         shadow_complete[c] = 0;
+        stats_valid[c] = 1'b0;
+        swap_cycle[c] = cycle;
       end else if (shadow_complete[c] == 2) begin
         fail($sformatf("bench: strobe with chain %0d shadow state open", c));
       end
@@ -1189,17 +1243,32 @@ module rcal_tb;
     half_edge = half_prev;
     qtr_edge = qtr_prev;
 
-    // Reset pins at this edge
+    // Reset pins at this edge, applied once each domain is certainly in reset
     dp_pin_ring[ring(cycle)] = rst_dp_n;
+    half_pin_ring[ring(cycle)] = rst_half_n;
+    qtr_pin_ring[ring(cycle)] = rst_qtr_n;
     dp_reset_ring[ring(cycle)] = !rst_dp_n || !dp_pin_ring[ring(cycle - 1)] || !dp_pin_ring[ring(cycle - 2)];
     if (!rst_dp_n && dp_pin_last) begin
-      reset_effects(1'b1, 1'b1, 1'b1);
+      qtr_reach_cycle = cycle + QTR_RESET_REACH;
+      half_reach_cycle = cycle + HALF_RESET_REACH;
     end
     if (!rst_half_n && half_pin_last) begin
-      reset_effects(1'b0, 1'b1, 1'b0);
+      half_reach_cycle = cycle + HALF_RESET_REACH;
     end
     if (!rst_qtr_n && qtr_pin_last) begin
+      qtr_reach_cycle = cycle + QTR_RESET_REACH;
+    end
+    if (pin_fell(dp_pin_ring, cycle - DP_RESET_REACH)) begin
+      reset_effects(1'b1, 1'b0, 1'b0);
+    end
+    if (pin_fell(dp_pin_ring, cycle - HALF_RESET_REACH) || pin_fell(half_pin_ring, cycle - HALF_RESET_REACH)) begin
+      reset_effects(1'b0, 1'b1, 1'b0);
+    end
+    if (pin_fell(dp_pin_ring, cycle - QTR_RESET_REACH) || pin_fell(qtr_pin_ring, cycle - QTR_RESET_REACH)) begin
       reset_effects(1'b0, 1'b0, 1'b1);
+    end
+    if (verbose && {rst_dp_n, rst_half_n, rst_qtr_n} != {dp_pin_last, half_pin_last, qtr_pin_last}) begin
+      $display("cycle %0d: pins rst_dp_n %0d rst_half_n %0d rst_qtr_n %0d", cycle, rst_dp_n, rst_half_n, rst_qtr_n);
     end
     if (rst_dp_n && !dp_pin_last) begin
       dp_release_cycle = cycle;
@@ -1210,7 +1279,7 @@ module rcal_tb;
     dp_pin_last = rst_dp_n;
     half_pin_last = rst_half_n;
     qtr_pin_last = rst_qtr_n;
-    if (checks_from >= 0 && (!rst_qtr_n || !rst_dp_n) && (hs_cfg_ready || hs_rpt_valid)) begin
+    if (checks_from >= 0 && (!rst_qtr_n || !rst_dp_n) && cycle >= qtr_reach_cycle && (hs_cfg_ready || hs_rpt_valid)) begin
       fail("cfg_ready or rpt_valid high while the clk_qtr domain is in reset");
     end
 
@@ -1236,6 +1305,7 @@ module rcal_tb;
       orx_edge();
     end
     if (qtr_edge) begin
+      last_quarter_cycle = cycle;
       host_edge();
     end
 
@@ -1303,6 +1373,27 @@ module rcal_tb;
     hs_rpt_valid = rpt_valid;
     hs_rpt_data = rpt_data;
   end
+
+  // Outputs may change only in the bench's output-delay window after a rising edge of clk_dp
+  wire [131:0] tx_outputs = {tx_out_valid[3], tx_out_data[3], tx_out_valid[2], tx_out_data[2],
+                             tx_out_valid[1], tx_out_data[1], tx_out_valid[0], tx_out_data[0]};
+
+  always @(posedge clk_dp) begin
+    edge_time = $realtime;
+  end
+
+  // The window ends well before the inputs change, so that a path from an input pin to an output shows too
+  function automatic void output_moved(string name);
+    if (checks_from >= 0 && $realtime - edge_time >= drive_ns / 2.0) begin
+      fail($sformatf("%s changed %0.3f ns after the last rising edge of clk_dp", name, $realtime - edge_time));
+    end
+  endfunction
+
+  always @(tx_outputs) output_moved("tx_out");
+  always @(cfg_ready) output_moved("cfg_ready");
+  always @(rpt_valid or rpt_data) output_moved("rpt_valid or rpt_data");
+  always @(half_phase or qtr_phase) output_moved("half_phase or qtr_phase");
+  always @(scan_out) output_moved("scan_out");
 
   // Cycle engine
   initial begin
@@ -1487,16 +1578,22 @@ module rcal_tb;
     end
   endtask
 
-  // Reset pins: assert, hold for the given clk_dp cycles, release
+  // Reset pins: assert, hold for the given clk_dp cycles, release, each change reset_delay_ns after the inputs
   task automatic pulse_resets(int dp_cycles, int half_cycles, int qtr_cycles);
     int longest;
     longest = dp_cycles > half_cycles ? dp_cycles : half_cycles;
     longest = qtr_cycles > longest ? qtr_cycles : longest;
+    if (reset_delay_ns > 0.0) begin
+      #(reset_delay_ns);
+    end
     rst_dp_n = dp_cycles == 0;
     rst_half_n = half_cycles == 0;
     rst_qtr_n = qtr_cycles == 0;
     for (int n = 1; n <= longest; n++) begin
       cycles(1);
+      if (reset_delay_ns > 0.0) begin
+        #(reset_delay_ns);
+      end
       if (n == dp_cycles) begin
         rst_dp_n = 1'b1;
       end
@@ -1532,7 +1629,15 @@ module rcal_tb;
     clear_accumulators();
     for (int n = 0; n < RING; n++) begin
       dp_pin_ring[n] = 1'b1;
+      half_pin_ring[n] = 1'b1;
+      qtr_pin_ring[n] = 1'b1;
       dp_reset_ring[n] = 1'b0;
+    end
+    for (int c = 0; c < 4; c++) begin
+      stats_valid[c] = 1'b0;
+      stats_known[c] = 1'b1;
+      swap_cycle[c] = -1000;
+      ambiguous_cycle[c] = -1000;
     end
     cycles(3);
     checks_from = cycle + 1;
@@ -1644,27 +1749,44 @@ module rcal_tb;
     end
   endtask
 
-  // Refit of the case's mask, then its tables put in use and compared
-  task automatic run_case_refit();
+  // Compare a knot with the model's fit, exactly for a knot without data
+  function automatic void check_fitted_knot(int chain, int knot, logic [31:0] word_i, logic [31:0] word_q, string where);
+    int tolerance;
+    tolerance = (case_word(chain, 9) >> knot) & 1 ? 0 : FIT_TOLERANCE;
+    if (distance(int'(sext(longint'(word_i), 18)), case_word(chain, 64 + 2 * knot)) > tolerance
+        || distance(int'(sext(longint'(word_q), 18)), case_word(chain, 65 + 2 * knot)) > tolerance) begin
+      fail($sformatf("chain %0d %s knot %0d (%0d, %0d), model (%0d, %0d)%s", chain, where, knot,
+                     sext(longint'(word_i), 18), sext(longint'(word_q), 18), case_word(chain, 64 + 2 * knot),
+                     case_word(chain, 65 + 2 * knot), tolerance == 0 ? ", a knot without data" : ""));
+    end
+  endfunction
+
+  // Refit the case's window, expecting code 5 and no hand-over from every stale chain
+  task automatic case_refit(int mask);
     logic [31:0] words [$];
     int code;
-    int mask;
-    mask = int'(case_mem[7]);
+    int expected;
     words.push_back({OP_REFIT, 4'h0, 8'h00, 16'(mask)});
     command(words);
     expect_status(ST_OK);
-    $display("cycle %0d: refit took %0d clk_qtr cycles at the ports, model bound %0d", cycle, refit_qtr_cycles,
-             case_mem[8]);
+    $display("cycle %0d: refit of mask %0x took %0d clk_qtr cycles at the ports, model bound %0d", cycle, mask,
+             refit_qtr_cycles, case_mem[8]);
     read_regs(16'h0008, 2);
     if (last_data[0][15:0] > 4000 || last_data[0][15:0] == 0) begin
       fail($sformatf("REFIT_CYCLES %0d", last_data[0][15:0]));
     end
     for (int c = 0; c < 4; c++) begin
+      refit_code[c] = case_word(c, 8);
       if ((mask >> c) & 1) begin
         code = int'(last_data[1][4*c +: 4]);
-        if (code != case_word(c, 8)) begin
-          fail($sformatf("chain %0d fit code %0d, model %0d", c, code, case_word(c, 8)));
+        expected = stats_valid[c] ? case_word(c, 8) : 5;
+        if (!stats_known[c]) begin
+          fail($sformatf("bench: chain %0d statistics flag unknown at a refit", c));
+        end else if (code != expected) begin
+          fail($sformatf("chain %0d fit code %0d, model %0d (statistics %s)", c, code, expected,
+                         stats_valid[c] ? "valid" : "stale"));
         end
+        refit_code[c] = code;
         if (code == 0) begin
           shadow_complete[c] = 1;
           shadow_known[c] = 1'b0;
@@ -1674,19 +1796,24 @@ module rcal_tb;
     end
     fit_status_reg = last_data[1][15:0];
     fit_status_known = 1'b1;
+
+    // Check the handed-over tables and take them into the shadow model
     for (int c = 0; c < 4; c++) begin
       read_regs(16'h1000 * (c + 1) + 16'h044, 1);
       if (shadow_complete[c] == 1 && !shadow_known[c]) begin
         read_regs(16'h1000 * (c + 1) + 16'h080, 2 * K);
         for (int k = 0; k < K; k++) begin
-          if (distance(int'(sext(longint'(last_data[2 * k]), 18)), case_word(c, 64 + 2 * k)) > FIT_TOLERANCE
-              || distance(int'(sext(longint'(last_data[2 * k + 1]), 18)), case_word(c, 65 + 2 * k)) > FIT_TOLERANCE) begin
-            fail($sformatf("chain %0d shadow knot %0d after the refit (%08x, %08x), model (%0d, %0d)", c, k,
-                           last_data[2 * k], last_data[2 * k + 1], case_word(c, 64 + 2 * k), case_word(c, 65 + 2 * k)));
-          end
+          check_fitted_knot(c, k, last_data[2 * k], last_data[2 * k + 1], "shadow");
+          shadow_i[c][k] = int'(sext(longint'(last_data[2 * k]), 18));
+          shadow_q[c][k] = int'(sext(longint'(last_data[2 * k + 1]), 18));
         end
+        shadow_known[c] = 1'b1;
       end
     end
+  endtask
+
+  // Strobe the fitted tables into use and compare every chain that was not stale
+  task automatic case_tables_in_use();
     strobe();
     for (int c = 0; c < 4; c++) begin
       if (!epoch_known[c][active_epoch[c]]) begin
@@ -1694,15 +1821,17 @@ module rcal_tb;
       end else begin
         read_regs(16'h1000 * (c + 1), 2 * K);
       end
-      for (int k = 0; k < K; k++) begin
-        if (distance(epoch_i[c][active_epoch[c]][k], case_word(c, 64 + 2 * k)) > FIT_TOLERANCE
-            || distance(epoch_q[c][active_epoch[c]][k], case_word(c, 65 + 2 * k)) > FIT_TOLERANCE) begin
-          fail($sformatf("chain %0d knot %0d in use (%0d, %0d), model (%0d, %0d)", c, k,
-                         epoch_i[c][active_epoch[c]][k], epoch_q[c][active_epoch[c]][k],
-                         case_word(c, 64 + 2 * k), case_word(c, 65 + 2 * k)));
+      if (refit_code[c] != 5) begin
+        for (int k = 0; k < K; k++) begin
+          check_fitted_knot(c, k, 32'(epoch_i[c][active_epoch[c]][k]), 32'(epoch_q[c][active_epoch[c]][k]), "in use");
         end
       end
     end
+  endtask
+
+  task automatic run_case_refit();
+    case_refit(int'(case_mem[7]));
+    case_tables_in_use();
   endtask
 
   // Runs
@@ -1748,6 +1877,9 @@ module rcal_tb;
     if (first_valid_out - first_valid_in != longint'(case_mem[10])) begin
       fail($sformatf("TX latency %0d cycles, model %0d", first_valid_out - first_valid_in, case_mem[10]));
     end
+    if (first_valid_out - first_valid_in > LATENCY_LIMIT) begin
+      fail($sformatf("TX latency %0d cycles, limit %0d", first_valid_out - first_valid_in, LATENCY_LIMIT));
+    end
     $display("FIGURE refit_cycles %0d", refit_qtr_cycles);
     $display("FIGURE tx_latency_cycles %0d", first_valid_out - first_valid_in);
     $display("FIGURE tx_missed_samples %0d", tx_missed);
@@ -1764,7 +1896,76 @@ module rcal_tb;
     end
     run_case_refit();
     cycles(200);
+    run_stale_statistics();
+    cycles(200);
     final_status();
+  endtask
+
+  // Knots without data, repeated refits, and refits after a swap
+  task automatic run_stale_statistics();
+    int first_i [4][K];
+    int first_q [4][K];
+    logic [31:0] values [$];
+    $display("cycle %0d: lambda 1, mu 0.01, data in the lower bins only", cycle);
+    load_case("empty_knots");
+    run_case_window();
+    check_case_bins();
+    for (int c = 0; c < 4; c++) begin
+      tx_mode[c] = TX_RANDOM;
+    end
+    read_regs(16'h0001, 1);
+    if (last_data[0][7:4] != 4'hF) begin
+      fail($sformatf("STATUS statistics valid %x after a window, expected f", last_data[0][7:4]));
+    end
+    case_refit(4'hF);
+    for (int c = 0; c < 4; c++) begin
+      for (int k = 0; k < K; k++) begin
+        first_i[c][k] = shadow_i[c][k];
+        first_q[c][k] = shadow_q[c][k];
+      end
+    end
+
+    // Repeat the refit without a strobe
+    $display("cycle %0d: the same refit again, no strobe between", cycle);
+    case_refit(4'hF);
+    for (int c = 0; c < 4; c++) begin
+      for (int k = 0; k < K; k++) begin
+        if (shadow_i[c][k] != first_i[c][k] || shadow_q[c][k] != first_q[c][k]) begin
+          fail($sformatf("chain %0d knot %0d (%0d, %0d) differs from the first refit of the window (%0d, %0d)", c, k,
+                         shadow_i[c][k], shadow_q[c][k], first_i[c][k], first_q[c][k]));
+        end
+      end
+    end
+
+    // Keep chain 3 out of the swap by rewriting one knot of its shadow with its own value
+    $display("cycle %0d: chains 0 to 2 swapped, then a third refit of the window", cycle);
+    values.push_back(32'(first_i[3][0]));
+    values.push_back(32'(first_q[3][0]));
+    write_regs(16'h4000, values);
+    read_regs(16'h4044, 1);
+    strobe();
+    read_regs(16'h0001, 1);
+    if (last_data[0][7:4] != 4'h8) begin
+      fail($sformatf("STATUS statistics valid %x after chains 0 to 2 swapped, expected 8", last_data[0][7:4]));
+    end
+    case_refit(4'hF);
+    for (int k = 0; k < K; k++) begin
+      if (shadow_i[3][k] != first_i[3][k] || shadow_q[3][k] != first_q[3][k]) begin
+        fail($sformatf("chain 3 knot %0d (%0d, %0d) differs from the first refit of the window (%0d, %0d)", k,
+                       shadow_i[3][k], shadow_q[3][k], first_i[3][k], first_q[3][k]));
+      end
+    end
+
+    // Check that the stale chains kept both tables
+    for (int c = 0; c < 3; c++) begin
+      read_regs(16'h1000 * (c + 1) + 16'h080, 2 * K);
+      read_regs(16'h1000 * (c + 1), 2 * K);
+    end
+    case_tables_in_use();
+    read_regs(16'h0001, 1);
+    for (int c = 0; c < 4; c++) begin
+      read_regs(16'h1000 * (c + 1) + 16'h044, 1);
+    end
   endtask
 
   task automatic run_loop_delay();
@@ -1792,6 +1993,12 @@ module rcal_tb;
         fail($sformatf("chain %0d measured gain far from its loop", c));
       end
     end
+
+    // Invalid TX samples make no record, whatever data they hold
+    $display("cycle %0d: tx_in valid low for 200 of every 256 cycles, ORX valid throughout", cycle);
+    load_case("tx_gap");
+    run_case_window();
+    check_case_bins();
     final_status();
   endtask
 
@@ -1800,6 +2007,8 @@ module rcal_tb;
     int bins_a [4] = '{5, 17, 40, 63};
     int bins_b [4] = '{6, 9, 41, 0};
     int sequence_bins [16] = '{0, 0, 0, 1, 0, 1, 0, 1, 0, 1, 1, 0, 0, 1, 1, 1};
+    int restart_bins [4] = '{3, 22, 47, 60};
+    int restart_delays [6] = '{0, 1, 4, 9, 40, 170};
     longint level;
     longint amplitude;
     power_up_reset();
@@ -1909,6 +2118,36 @@ module rcal_tb;
       end
     end
 
+    // Restarts while every clk_half cycle brings a record to the same bin, on chain 2 with gaps
+    $display("cycle %0d: window restarts with back-to-back records to one bin", cycle);
+    for (int c = 0; c < 4; c++) begin
+      tx_mode[c] = TX_IDLE;
+      orx_mode[c] = ORX_IDLE;
+    end
+    cycles(2 * LATENCY);
+    for (int c = 0; c < 4; c++) begin
+      level = restart_bins[c];
+      amplitude = longint'($sqrt(real'((2 * level + 1) * (longint'(1) << 23))));
+      pattern_pairs[c] = 1;
+      pattern_data[c][0] = pack_sample(amplitude, amplitude);
+      pattern_data[c][1] = pack_sample(-amplitude, amplitude);
+      pattern_valid[c][0] = 1'b1;
+      pattern_valid[c][1] = 1'b1;
+      start_pattern(c);
+      orx_mode[c] = c == 2 ? ORX_SPARSE : ORX_LOOP;
+    end
+    write_reg(16'h0002, 32'd100);
+    cycles(2 * LATENCY + 8);
+    foreach (restart_delays[n]) begin
+      open_window();
+      cycles(restart_delays[n]);
+      open_window();
+      wait_window_closed();
+      for (int c = 0; c < 4; c++) begin
+        check_bins(c);
+      end
+    end
+
     // Sparse ORX and sparse TX in a window
     for (int c = 0; c < 4; c++) begin
       tx_mode[c] = TX_SPARSE;
@@ -1965,6 +2204,12 @@ module rcal_tb;
     swapped = last_data[0][0] != old_parity[0];
     strobe_ambiguous[chain] = 1'b0;
     parity_known[chain] = 1'b1;
+    if (swapped) begin
+      stats_valid[chain] = 1'b0;
+      swap_cycle[chain] = strobe_cycle;
+    end
+    stats_known[chain] = 1'b1;
+    ambiguous_cycle[chain] = -1000;
     if (swapped) begin
       for (int k = 0; k < K; k++) begin
         epoch_i[chain][active_epoch[chain]][k] = table_i[k];
@@ -2041,7 +2286,81 @@ module rcal_tb;
         fail($sformatf("strobe outcome not monotonic in its gap to the last word (sweep %0d)", kind));
       end
     end
+    run_stale_flags();
     final_status();
+  endtask
+
+  // Slot strobe at a planned distance from the quarter edge that transfers a WINDOW header
+  task automatic flag_trial(int chain, int gap);
+    int table_i [K];
+    int table_q [K];
+    longint transfer;
+    longint measured;
+    random_table(table_i, table_q, 30000);
+    load_table(chain, table_i, table_q, 1'b1);
+
+    // The host launches a queued word at the next quarter edge, and the block takes it one quarter later
+    transfer = last_quarter_cycle + 4 * ((56 + (gap < 0 ? -gap : 0)) / 4);
+    strobe_cycle = transfer + gap;
+    while (cycle < transfer - 8) begin
+      cycles(1);
+    end
+    tagged_transfer = -1;
+    cfg_words.push_back({OP_WINDOW, 4'h0, 8'h00, 16'h0000});
+    cfg_tags.push_back(1);
+    wait_idle(4000);
+    expect_status(ST_OK);
+    while (cycle <= strobe_cycle + 1) begin
+      cycles(1);
+    end
+
+    // Check the flag of the chain that swapped
+    measured = strobe_cycle - tagged_transfer;
+    read_regs(16'h0001, 1);
+    if (last_data[0][4 + chain]) begin
+      $display("  strobe %0d cycles from the WINDOW header: chain %0d statistics valid", measured, chain);
+    end else begin
+      $display("  strobe %0d cycles from the WINDOW header: chain %0d statistics not valid", measured, chain);
+    end
+    if (last_data[0][4 + chain] != (measured < -STROBE_GUARD)) begin
+      fail($sformatf("chain %0d statistics valid %0d after a swap %0d cycles from the WINDOW header", chain,
+                     last_data[0][4 + chain], measured));
+    end
+    wait_window_closed();
+  endtask
+
+  // Statistics valid flags against swaps before, during and after a window
+  task automatic run_stale_flags();
+    int gaps [10] = '{-48, -34, -33, -32, -31, -16, -1, 0, 1, 8};
+    int table_i [K];
+    int table_q [K];
+    $display("cycle %0d: strobe around the WINDOW header, statistics valid flags", cycle);
+    write_reg(16'h0002, 32'd16);
+    foreach (gaps[n]) begin
+      flag_trial(n % 4, gaps[n]);
+    end
+
+    // A swap inside a window, and one after it
+    $display("cycle %0d: swaps inside and after a window", cycle);
+    write_reg(16'h0002, 32'd1500);
+    cycles(48);
+    open_window();
+    read_regs(16'h0001, 1);
+    random_table(table_i, table_q, 30000);
+    load_table(1, table_i, table_q, 1'b1);
+    strobe();
+    read_regs(16'h0001, 1);
+    if (last_data[0][4 + 1] || !last_data[0][4 + 2]) begin
+      fail($sformatf("STATUS %02x after chain 1 swapped inside a window", last_data[0][7:0]));
+    end
+    wait_window_closed();
+    random_table(table_i, table_q, 30000);
+    load_table(2, table_i, table_q, 1'b1);
+    strobe();
+    read_regs(16'h0001, 1);
+    if (last_data[0][4 + 2]) begin
+      fail($sformatf("STATUS %02x after chain 2 swapped after a window", last_data[0][7:0]));
+    end
   endtask
 
   task automatic run_packets();
@@ -2357,7 +2676,84 @@ module rcal_tb;
     end
     strobe();
     cycles(40);
+
+    // clk_half reset while the fitter reads the bins, then later in a refit
+    half_reset_in_refit(8, 1'b1);
+    half_reset_in_refit(1100, 1'b0);
+    half_reset_in_refit(2300, 1'b0);
+    half_reset_in_refit(2380, 1'b0);
+    half_reset_in_refit(2420, 1'b0);
+    cycles(40);
     final_status();
+  endtask
+
+  // rst_half_n at its minimum length, a given count of clk_qtr cycles after the REFIT header
+  task automatic half_reset_in_refit(int delay, bit reading_bins);
+    int table_i [K];
+    int table_q [K];
+    logic [31:0] words [$];
+    int code;
+    $display("cycle %0d: rst_half_n alone, %0d clk_qtr cycles into a refit", cycle, delay);
+
+    // Known, incomplete shadow tables, and a window of valid statistics
+    for (int c = 0; c < 4; c++) begin
+      random_table(table_i, table_q, 20000);
+      load_table(c, table_i, table_q, 1'b0);
+      orx_mode[c] = ORX_LOOP;
+    end
+    write_reg(16'h0002, 32'd400);
+    open_window();
+    wait_window_closed();
+    for (int c = 0; c < 4; c++) begin
+      orx_mode[c] = ORX_IDLE;
+    end
+    read_regs(16'h0001, 1);
+
+    // The reset lands at a point off the clk_dp edges
+    words = '{{OP_REFIT, 4'h0, 8'h00, 16'h000F}};
+    refit_header_cycle = -1;
+    send(words);
+    while (refit_header_cycle < 0) begin
+      cycles(1);
+    end
+    while (cycle < refit_header_cycle + 4 * delay) begin
+      cycles(1);
+    end
+    reset_delay_ns = 0.3 - drive_ns;
+    pulse_resets(0, 4, 0);
+    reset_delay_ns = 0.0;
+    wait_idle(40000);
+    expect_status(ST_OK);
+
+    // Expect code 0 from chains handed over before the reset, and 5 from the others
+    read_regs(16'h0009, 1);
+    for (int c = 0; c < 4; c++) begin
+      code = int'(last_data[0][4*c +: 4]);
+      if (reading_bins && code != 5) begin
+        fail($sformatf("chain %0d fit code %0d after rst_half_n while the fitter read the bins, expected 5", c, code));
+      end else if (code != 0 && code != 5) begin
+        fail($sformatf("chain %0d fit code %0d after rst_half_n in a refit, expected 0 or 5", c, code));
+      end
+      if (code == 0) begin
+        shadow_complete[c] = 1;
+        shadow_known[c] = 1'b0;
+        shadow_mask[c] = (1 << K) - 1;
+      end
+    end
+    $display("  FIT_STATUS %04x, refit of %0d clk_qtr cycles", last_data[0][15:0], refit_qtr_cycles);
+    fit_status_reg = last_data[0][15:0];
+    fit_status_known = 1'b1;
+    for (int c = 0; c < 4; c++) begin
+      read_regs(16'h1000 * (c + 1) + 16'h044, 1);
+      read_regs(16'h1000 * (c + 1) + 16'h080, 2 * K);
+      read_regs(16'h1000 * (c + 1), 2 * K);
+    end
+    strobe();
+    for (int c = 0; c < 4; c++) begin
+      if (!epoch_known[c][active_epoch[c]]) begin
+        learn_active_table(c);
+      end
+    end
   endtask
 
   // Minimum-length resets, alone and together, swept over a clk_qtr period
@@ -2445,13 +2841,109 @@ module rcal_tb;
       strobe();
       read_regs(16'h1000 * (chain + 1), 2 * K);
     end
+
+    // Each reset off the clk_dp edges, in mid-load and mid-report
+    for (int trial = 0; trial < 18; trial++) begin
+      off_edge_trial(trial / 6, trial % 6, trial % 4, (trial % 2) ? 0.65 : 0.30);
+    end
     for (int c = 0; c < 4; c++) begin
       orx_mode[c] = ORX_IDLE;
     end
     final_status();
   endtask
 
+  // One reset pin falls between clk_dp edges during a table load, and the load is whole or not complete
+  task automatic off_edge_trial(int which, int point, int chain, real offset_ns);
+    int table_i [K];
+    int table_q [K];
+    logic [31:0] words [$];
+    int tag_word [5] = '{3, 2 * K, 2 * K + 1, 2 * K + 2, 2 * K + 2};
+    int tag_delay [5] = '{2, 1, 0, 0, 5};
+    bit complete;
+    string names [3] = '{"rst_dp_n", "rst_half_n", "rst_qtr_n"};
+
+    // Start from a shadow table that is not complete
+    read_regs(16'h1000 * (chain + 1) + 16'h044, 1);
+    if (last_data[0][1]) begin
+      strobe();
+    end
+    random_table(table_i, table_q, 30000);
+    words.push_back({OP_WRITE, 4'h0, 8'(2 * K), 16'(16'h1000 * (chain + 1))});
+    for (int k = 0; k < K; k++) begin
+      words.push_back(32'(table_i[k]));
+      words.push_back(32'(table_q[k]));
+    end
+    words.push_back({OP_WRITE, 4'h0, 8'h01, 16'(16'h1000 * (chain + 1) + 16'h040)});
+    words.push_back(32'h1);
+    if (point == 5) begin
+      words.push_back({OP_READ, 4'h0, 8'(2 * K), 16'(16'h1000 * (chain + 1))});
+    end
+
+    // Wait for the chosen word, or for the middle of the READ report
+    tagged_transfer = -1;
+    foreach (words[n]) begin
+      cfg_words.push_back(words[n]);
+      cfg_tags.push_back(point < 5 && n == tag_word[point]);
+    end
+    if (point < 5) begin
+      while (tagged_transfer < 0) begin
+        cycles(1);
+      end
+      while (cycle < tagged_transfer + tag_delay[point]) begin
+        cycles(1);
+      end
+    end else begin
+      while (!(rpt_remaining == K && exp_header.size() == 0)) begin
+        cycles(1);
+      end
+    end
+    $display("cycle %0d: %s falls %0.2f ns after the edge, %s", cycle, names[which], offset_ns,
+             point == 5 ? "in mid-report" : $sformatf("%0d cycles after load word %0d", tag_delay[point],
+             tag_word[point]));
+    reset_delay_ns = offset_ns - drive_ns;
+    case (which)
+      0: pulse_resets(2, 0, 0);
+      1: pulse_resets(0, 4, 0);
+      default: pulse_resets(0, 0, 8);
+    endcase
+    reset_delay_ns = 0.0;
+    wait_idle(4000);
+    first_access();
+
+    // Accept a complete shadow table only when it is the whole new one
+    if (which == 2) begin
+      shadow_complete[chain] = 2;
+    end
+    read_regs(16'h1000 * (chain + 1) + 16'h044, 1);
+    complete = last_data[0][1];
+    if (which == 2) begin
+      read_regs(16'h1000 * (chain + 1) + 16'h080, 2 * K);
+      if (complete) begin
+        for (int k = 0; k < K; k++) begin
+          if (sext(longint'(last_data[2 * k]), 18) != table_i[k] || sext(longint'(last_data[2 * k + 1]), 18) != table_q[k]) begin
+            fail($sformatf("chain %0d shadow complete after %s in mid-load, knot %0d (%0d, %0d) not the loaded (%0d, %0d)",
+                           chain, names[which], k, sext(longint'(last_data[2 * k]), 18),
+                           sext(longint'(last_data[2 * k + 1]), 18), table_i[k], table_q[k]));
+          end
+          shadow_i[chain][k] = table_i[k];
+          shadow_q[chain][k] = table_q[k];
+        end
+        shadow_known[chain] = 1'b1;
+        shadow_mask[chain] = (1 << K) - 1;
+      end
+      shadow_complete[chain] = complete;
+    end
+    strobe();
+    read_regs(16'h1000 * (chain + 1), 2 * K);
+    read_regs(16'h1000 * (chain + 1) + 16'h044, 1);
+  endtask
+
   // Main sequence
+  // Give each run its own process. Verilator compiles a process as one routine, and one routine holding
+  // every run took minutes to compile.
+  string runs [8] = '{"workload", "fitter", "loop_delay", "accumulators", "strobe", "packets", "resets", "reset_sweep"};
+  bit started = 1'b0;
+
   initial begin
     int seed;
     for (int c = 0; c < 4; c++) begin
@@ -2467,19 +2959,76 @@ module rcal_tb;
     if ($value$plusargs("seed=%d", seed)) begin
       prng_state = prng_state ^ longint'(seed) * 64'h2545_F491_4F6C_DD1D;
     end
+    if (!(test_name inside {runs})) begin
+      fail({"unknown test ", test_name});
+      finish_run();
+    end
     $display("run %s starts", test_name);
-    case (test_name)
-      "workload": run_workload();
-      "fitter": run_fitter();
-      "loop_delay": run_loop_delay();
-      "accumulators": run_accumulators();
-      "strobe": run_strobe();
-      "packets": run_packets();
-      "resets": run_resets();
-      "reset_sweep": run_reset_sweep();
-      default: fail({"unknown test ", test_name});
-    endcase
-    finish_run();
+    started = 1'b1;
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "workload") begin
+      run_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "fitter") begin
+      run_fitter();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "loop_delay") begin
+      run_loop_delay();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "accumulators") begin
+      run_accumulators();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "strobe") begin
+      run_strobe();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "packets") begin
+      run_packets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "resets") begin
+      run_resets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_sweep") begin
+      run_reset_sweep();
+      finish_run();
+    end
   end
 
 endmodule

@@ -168,13 +168,16 @@ module rcal_chain_unit_tb;
   int tx_checks = 0;
   int stat_checks = 0;
   int read_checks = 0;
+  int gap_checks = 0;
   logic [31:0] input_history [CHECK_DEPTH];
   logic [32:0] expected_out [CHECK_DEPTH];
   bit          expected_out_known [CHECK_DEPTH];
   logic [31:0] source_sample [CHECK_DEPTH];
+  bit          source_valid [CHECK_DEPTH];
   longint      source_bin [CHECK_DEPTH];
   logic [31:0] expected_orx [CHECK_DEPTH];
   bit          expected_orx_valid [CHECK_DEPTH];
+  bit          expected_gap [CHECK_DEPTH];
   logic [31:0] expected_ref [CHECK_DEPTH];
   longint      expected_bin [CHECK_DEPTH];
   bit          expected_stat_known [CHECK_DEPTH];
@@ -247,6 +250,7 @@ module rcal_chain_unit_tb;
         expected_out[(c + k) % CHECK_DEPTH] = '0;
         expected_out_known[(c + k) % CHECK_DEPTH] = 1'b1;
         source_sample[(c + k) % CHECK_DEPTH] = '0;
+        source_valid[(c + k) % CHECK_DEPTH] = 1'b0;
         source_bin[(c + k) % CHECK_DEPTH] = 0;
       end
     end else begin
@@ -265,6 +269,7 @@ module rcal_chain_unit_tb;
       if (c >= 2) begin
         expected_out[(c + 10) % CHECK_DEPTH] = {tx_in_valid_history(c - 2), correct(input_history[(c - 2) % CHECK_DEPTH], model_bank[model_active], model_scale)};
         source_sample[(c + 10) % CHECK_DEPTH] = input_history[(c - 2) % CHECK_DEPTH];
+        source_valid[(c + 10) % CHECK_DEPTH] = tx_in_valid_history(c - 2);
         source_bin[(c + 10) % CHECK_DEPTH] = drive_level(input_history[(c - 2) % CHECK_DEPTH], model_scale) >>> 10;
         if (!tx_in_valid_history(c - 2)) begin
           expected_out[(c + 10) % CHECK_DEPTH] = '0;
@@ -277,10 +282,12 @@ module rcal_chain_unit_tb;
     valid_history[slot] = rst_dp_n && tx_in_valid;
 
     // The ORX word launched at half edge c - 1 pairs with the input sample
-    // of the tx_out word launched at edge c - 3 - L.
+    // of the tx_out word launched at edge c - 3 - L. Only a pair of two
+    // valid samples makes a record.
     if (half_edge_now && rst_dp_n && rst_half_n) begin
       expected_orx[(c + 7) % CHECK_DEPTH] = orx_data;
-      expected_orx_valid[(c + 7) % CHECK_DEPTH] = orx_valid;
+      expected_orx_valid[(c + 7) % CHECK_DEPTH] = orx_valid && source_valid[(c - 2 - model_loop_delay) % CHECK_DEPTH];
+      expected_gap[(c + 7) % CHECK_DEPTH] = orx_valid && !source_valid[(c - 2 - model_loop_delay) % CHECK_DEPTH];
       expected_ref[(c + 7) % CHECK_DEPTH] = source_sample[(c - 2 - model_loop_delay) % CHECK_DEPTH];
       expected_bin[(c + 7) % CHECK_DEPTH] = source_bin[(c - 2 - model_loop_delay) % CHECK_DEPTH];
       expected_stat_known[(c + 7) % CHECK_DEPTH] = 1'b1;
@@ -330,6 +337,9 @@ module rcal_chain_unit_tb;
     x = expected_ref[slot];
     y = expected_orx[slot];
     stat_checks++;
+    if (expected_gap[slot]) begin
+      gap_checks++;
+    end
     if (stat_valid !== expected_orx_valid[slot]) begin
       report_error($sformatf("stat_valid %0d, expected %0d", stat_valid, expected_orx_valid[slot]));
       return;
@@ -372,9 +382,11 @@ module rcal_chain_unit_tb;
   end
 
   // ORX stimulus, launched on the bench's own half edges like the top's capture register
+  int orx_percent = 90;
+
   always @(posedge bench_half) begin
     orx_data <= $urandom;
-    orx_valid <= ($urandom_range(0, 9) != 0);
+    orx_valid <= ($urandom_range(0, 99) < orx_percent);
   end
 
   // strobes on planned cycles, or at random
@@ -420,6 +432,21 @@ module rcal_chain_unit_tb;
   task automatic load_table(input int spread);
     for (int j = 0; j < NUM_KNOTS; j++) begin
       load_word(LD_KNOT_BASE + 8'(j), random_knot(spread));
+    end
+  endtask
+
+  // knots alternating between two values, in I and Q opposite
+  task automatic load_alternating_table(input int offset, input int high_value, input int low_value);
+    logic [GAIN_BITS-1:0] high;
+    logic [GAIN_BITS-1:0] low;
+    high = GAIN_BITS'(high_value);
+    low = GAIN_BITS'(low_value);
+    for (int j = 0; j < NUM_KNOTS; j++) begin
+      if ((j + offset) % 2 == 0) begin
+        load_word(LD_KNOT_BASE + 8'(j), {high, low});
+      end else begin
+        load_word(LD_KNOT_BASE + 8'(j), {low, high});
+      end
     end
   endtask
 
@@ -477,8 +504,10 @@ module rcal_chain_unit_tb;
   initial begin
     int unsigned commit_cycle;
     int loop_delays [7];
+    int gap_delays [3];
 
     loop_delays = '{0, 1, 15, 16, 7, 17, 31};
+    gap_delays = '{0, 5, 16};
 
     $display("chain unit bench, NUM_KNOTS %0d", NUM_KNOTS);
     model_reset();
@@ -506,6 +535,22 @@ module rcal_chain_unit_tb;
     end
     check_status();
     $display("random tables: %0d swaps, %0d TX checks, %0d records", swaps_seen, tx_checks, stat_checks);
+
+    // Full-scale steps between neighbouring knots, then gains that cross
+    // zero, where a carry runs through every bit of the interpolation sum
+    for (int offset = 0; offset < 4; offset++) begin
+      load_word(LD_POWER_SCALE, KNOT_WIDTH'($urandom_range(16'h4000, 16'hFFFF)));
+      if (offset < 2) begin
+        load_alternating_table(offset, (1 << (GAIN_BITS - 1)) - 1, -(1 << (GAIN_BITS - 1)));
+      end else begin
+        load_alternating_table(offset, 1 + offset, -1);
+      end
+      load_word(LD_COMMIT, '0);
+      plan_strobe_in(4);
+      wait_cycles(300);
+    end
+    check_status();
+    $display("alternating tables: %0d swaps, %0d TX checks", swaps_seen, tx_checks);
 
     // strobe in each cycle around the commit word
     for (int offset = -8; offset <= 8; offset++) begin
@@ -568,6 +613,23 @@ module rcal_chain_unit_tb;
       $display("loop delay %0d: %0d records checked", loop_delays[n], stat_checks);
     end
 
+    // gaps in the TX samples while ORX stays valid
+    orx_percent = 100;
+    foreach (gap_delays[n]) begin
+      load_word(LD_LOOP_DELAY, KNOT_WIDTH'(gap_delays[n]));
+      wait_cycles(40);
+      for (int gap = 0; gap < 16; gap++) begin
+        tx_valid_percent = 0;
+        wait_cycles($urandom_range(1, 30));
+        tx_valid_percent = 100;
+        wait_cycles($urandom_range(1, 30));
+      end
+    end
+    tx_valid_percent = 90;
+    orx_percent = 90;
+    wait_cycles(40);
+    $display("TX gaps: %0d half edges with ORX valid and the reference invalid", gap_checks);
+
     // readback
     load_table(131071);
     load_word(LD_POWER_SCALE, KNOT_WIDTH'($urandom));
@@ -608,7 +670,7 @@ module rcal_chain_unit_tb;
     wait_cycles(200);
     $display("after resets: %0d TX checks, %0d records, %0d reads", tx_checks, stat_checks, read_checks);
 
-    if (errors == 0 && tx_checks > 10000 && stat_checks > 2000) begin
+    if (errors == 0 && tx_checks > 10000 && stat_checks > 2000 && gap_checks > 200) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL: %0d errors", errors);

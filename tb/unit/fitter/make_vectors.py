@@ -222,8 +222,23 @@ def bits_float(bits):
 
 # the fit, in the order of the specification
 
-def fit_chain(power, corr_re, corr_im, table_i, table_q, params, knots, reciprocal):
-    """Returns the code, the knots of a passed fit and where the fit ended."""
+def knots_with_data(power, knots):
+    """Knots weighted by at least one bin with a power sum."""
+    found = [False] * knots
+    for b in range(NUM_BINS):
+        if power[b] != 0:
+            k = ((2 * b + 1) * (knots - 1)) >> 7
+            found[k] = True
+            found[k + 1] = True
+    return found
+
+
+def fit_chain(power, corr_re, corr_im, table_i, table_q, params, knots, reciprocal, keep_empty=True):
+    """Returns the code, the knots of a passed fit and where the fit ended.
+
+    With keep_empty, a knot without data keeps its old value and skips its
+    checks; without it, every knot is computed (for reporting only).
+    """
     lam, mu, gain = params["lambda"], params["mu"], params["gain"]
     pivot_floor = flush(params["pivot_floor"])
     h_floor = flush(params["h_floor"])
@@ -308,8 +323,12 @@ def fit_chain(power, corr_re, corr_im, table_i, table_q, params, knots, reciproc
         h.append(x)
 
     # new knots
+    found = knots_with_data(power, knots)
     result = []
     for k in range(knots):
+        if keep_empty and not found[k]:
+            result.append((table_i[k], table_q[k]))
+            continue
         h_re, h_im = h[0][k], h[1][k]
         m = fma(h_re, h_re, mul(h_im, h_im))
         if not is_finite(m):
@@ -376,9 +395,12 @@ def make_cases(knots):
     rng = np.random.default_rng(20240613)
     cases = []
 
-    def case(name, chains, mask, params=None, ready=0):
+    # stats: statistics valid flags at the start; dropped: flags that the
+    # bench clears once the first commit has been accepted
+    def case(name, chains, mask, params=None, ready=0, stats=0xF, dropped=0x0):
         cases.append({"name": name, "chains": chains, "mask": mask,
-                      "params": dict(params or DEFAULT_PARAMS), "ready": ready})
+                      "params": dict(params or DEFAULT_PARAMS), "ready": ready,
+                      "stats": stats, "dropped": dropped})
 
     def random_chain(gain=0.0156, records=(50, 4000), **options):
         return {"window": window(rng, records, gain, **options), "table": random_table(rng, knots)}
@@ -454,15 +476,54 @@ def make_cases(knots):
     gain = threshold(last[1], "gain", float_bits(0.0156), 0x7F7FFFFF)
     case("overflow one step above the largest gain that passes", last, 0x3, dict(DEFAULT_PARAMS, gain=gain))
 
+    # knots without data: bins 24 to 39 alone, with a large lambda that
+    # would pull the outer knots towards their neighbours
+    middle = set(range(24, 40))
+    params = dict(DEFAULT_PARAMS, **{"lambda": float_bits(1.0), "mu": float_bits(0.01)})
+    case("knots without data, large lambda",
+         [random_chain(bins=middle), random_chain(bins=set(range(0, 8))), random_chain(bins={63}),
+          random_chain(bins=middle | {2})], 0xF, params)
+
+    # an h floor that only the knots without data fall below
+    sparse = [random_chain(gain=0.03, bins=middle, noise=0.0) for _ in range(4)]
+    params = dict(DEFAULT_PARAMS, h_floor=float_bits(4.0e-4))
+    case("h floor below the knots without data", sparse, 0xF, params)
+
+    # statistics flags at the start, and cleared during the refit
+    params = dict(DEFAULT_PARAMS, h_floor=float_bits(2.4e-4))
+    case("statistics invalid for chains 1 and 2", [random_chain(gain=0.025), empty, random_chain(gain=0.014), random_chain(gain=0.025)], 0xF,
+         params, stats=0x9)
+    case("statistics invalid for chain 0 alone", [random_chain() for _ in range(4)], 0x1, stats=0xE)
+    case("statistics cleared after the first commit", [random_chain() for _ in range(4)], 0xF, dropped=0xE)
+    case("no chains in the mask", [random_chain() for _ in range(4)], 0x0)
+
     for chosen in cases:
         expected = []
+        first_pair = [chain for chain in range(4) if chosen["mask"] >> chain & 1][:2]
+        committed = False
         for chain in range(4):
             power, corr_re, corr_im, _ = chosen["chains"][chain]["window"]
             table = chosen["chains"][chain]["table"]
             runs = [fit_chain(power, corr_re, corr_im, [t[0] for t in table], [t[1] for t in table],
                               chosen["params"], knots, reciprocal) for reciprocal in (reciprocal_hardware, reciprocal_exact)]
+            # the flag counts when the hand-over would begin, and a clear
+            # flag gives code 5 whatever the fit gave
+            valid = chosen["stats"] >> chain & 1
+            if chain not in first_pair and committed:
+                valid &= ~chosen["dropped"] >> chain & 1
+            if not valid:
+                runs = [(5, None, "statistics")] * 2
+            if chain in first_pair and chosen["mask"] >> chain & 1 and runs[0][0] == 0:
+                committed = True
             expected.append(runs)
         chosen["expected"] = expected
+        chosen["kept"] = [sum(1 << k for k, found in enumerate(knots_with_data(chosen["chains"][chain]["window"][0], knots))
+                              if not found) for chain in range(4)]
+        chosen["unkept"] = [fit_chain(*chosen["chains"][chain]["window"][:3],
+                                      [t[0] for t in chosen["chains"][chain]["table"]],
+                                      [t[1] for t in chosen["chains"][chain]["table"]],
+                                      chosen["params"], knots, reciprocal_hardware, keep_empty=False)[0]
+                            for chain in range(4)]
     return cases
 
 
@@ -476,7 +537,8 @@ def write_case(path, chosen, knots):
         code = chosen["expected"][chain][0][0] if chosen["mask"] >> chain & 1 else 0xF
         status |= code << (4 * chain)
     words.append(status)
-    words.append(0)
+    words.append(chosen["stats"] | (chosen["dropped"] << 4))
+    words.extend(chosen["kept"])
     for chain in range(4):
         power, corr_re, corr_im, count = chosen["chains"][chain]["window"]
         for b in range(NUM_BINS):
@@ -591,6 +653,11 @@ def main():
             if chosen["mask"] >> chain & 1:
                 (code, result, where), (code_exact, result_exact, _) = chosen["expected"][chain]
                 codes.append(str(code) if code == 0 else "%d (%s)" % (code, where))
+                if chosen["kept"][chain]:
+                    codes[-1] += " [%d kept" % bin(chosen["kept"][chain]).count("1")
+                    if chosen["unkept"][chain] != code and code != 5:
+                        codes[-1] += ", %d if computed" % chosen["unkept"][chain]
+                    codes[-1] += "]"
                 if code == 0 and code_exact == 0:
                     spread = max([spread] + [max(abs(x[0] - y[0]), abs(x[1] - y[1])) for x, y in zip(result, result_exact)])
                 elif code != code_exact:

@@ -6,7 +6,7 @@ module rcal_fitter_tb;
   import rcal_pkg::*;
 
   localparam int K = NUM_KNOTS;
-  localparam int HEADER = 8;
+  localparam int HEADER = 12;
   localparam int ACC_WORDS = 4 * NUM_BINS * 4;
   localparam int TABLE_BASE = HEADER + ACC_WORDS;
   localparam int EXPECT_BASE = TABLE_BASE + 4 * K * 2;
@@ -19,6 +19,7 @@ module rcal_fitter_tb;
   logic         rst_qtr_n = 1'b0;
   logic         start = 1'b0;
   logic [3:0]   chain_mask = '0;
+  logic [3:0]   stats_valid = '1;
   logic [31:0]  lambda = '0;
   logic [31:0]  mu = '0;
   logic [31:0]  gain = '0;
@@ -47,6 +48,7 @@ module rcal_fitter_tb;
     .scan_en      (1'b0),
     .start        (start),
     .chain_mask   (chain_mask),
+    .stats_valid  (stats_valid),
     .lambda       (lambda),
     .mu           (mu),
     .gain         (gain),
@@ -101,6 +103,15 @@ module rcal_fitter_tb;
     end
   end
 
+  // statistics flags, some cleared once the first commit is accepted
+  logic [3:0] dropped = '0;
+
+  always @(posedge clk_qtr) begin
+    if (ld_req_valid && ld_req_ready && ld_req_addr == LD_COMMIT) begin
+      stats_valid <= stats_valid & ~dropped;
+    end
+  end
+
   // loader
   logic        random_ready = 1'b0;
   int          received [4][K][2];
@@ -146,6 +157,18 @@ module rcal_fitter_tb;
     end
   end
 
+  // check that no knot beyond the table is addressed
+  int table_misses = 0;
+
+  always @(posedge clk_qtr) begin
+    if (rst_qtr_n && int'(tbl_rd_knot) >= K) begin
+      if (table_misses < 5) begin
+        $display("ERROR: table read of knot %0d at cycle %0d", tbl_rd_knot, cycle);
+      end
+      table_misses <= table_misses + 1;
+    end
+  end
+
   // no output may be unknown once reset has been applied
   int          unknowns = 0;
   logic [79:0] outputs;
@@ -174,6 +197,7 @@ module rcal_fitter_tb;
     int          worst_exact;
     int          expected;
     int          code;
+    int          kept_wrong;
     logic [15:0] expected_status;
     logic        passed_last;
     int          pair_members;
@@ -189,6 +213,8 @@ module rcal_fitter_tb;
 
     // start, then try a second start while busy
     @(negedge clk_qtr);
+    stats_valid = words[7][3:0];
+    dropped = words[7][7:4];
     chain_mask = words[0][3:0];
     lambda = words[1];
     mu = words[2];
@@ -203,12 +229,15 @@ module rcal_fitter_tb;
       $display("ERROR: case %0d busy %0b status %h after start", number, busy, fit_status);
       failures++;
     end
+    // an empty mask ends at once, so a second start would begin a new refit
     chain_mask = 4'hF;
     lambda = 32'h7FC0_0000;
     repeat (7) @(negedge clk_qtr);
-    start = 1'b1;
-    @(negedge clk_qtr);
-    start = 1'b0;
+    if (words[0][3:0] != '0) begin
+      start = 1'b1;
+      @(negedge clk_qtr);
+      start = 1'b0;
+    end
 
     while (busy && cycle - started < TIMEOUT) begin
       @(negedge clk_qtr);
@@ -243,6 +272,7 @@ module rcal_fitter_tb;
     compared = 0;
     worst = 0;
     worst_exact = 0;
+    kept_wrong = 0;
     for (int chain = 0; chain < 4; chain++) begin
       code = int'(expected_status[4 * chain +: 4]);
       if (code != 0) begin
@@ -261,6 +291,9 @@ module rcal_fitter_tb;
         for (int part = 0; part < 2; part++) begin
           expected = int'(signed'(words[EXPECT_BASE + (chain * K + knot) * 2 + part][17:0]));
           compared++;
+          if (words[8 + chain][knot] && received[chain][knot][part] != int'(signed'(words[TABLE_BASE + (chain * K + knot) * 2 + part][17:0]))) begin
+            kept_wrong++;
+          end
           if (received[chain][knot][part] == expected) begin
             exact++;
           end
@@ -276,6 +309,10 @@ module rcal_fitter_tb;
     end
     if (worst > TOLERANCE || worst_exact > TOLERANCE) begin
       $display("ERROR: case %0d knots off by %0d LSB (%0d against the exact reciprocal)", number, worst, worst_exact);
+      failures++;
+    end
+    if (kept_wrong != 0) begin
+      $display("ERROR: case %0d changed %0d knot words without data", number, kept_wrong);
       failures++;
     end
     $display("case %02d: status %h, %0d of %0d knot words exact, worst %0d LSB (%0d against the exact reciprocal), %0d cycles",
@@ -307,7 +344,7 @@ module rcal_fitter_tb;
     for (int number = 0; number < cases; number++) begin
       run_case(number, directory);
     end
-    failures += protocol_errors + unknowns;
+    failures += protocol_errors + unknowns + table_misses;
     if (failures == 0) begin
       $display("fitter bench: PASS");
     end else begin

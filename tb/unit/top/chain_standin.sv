@@ -52,6 +52,7 @@ module rcal_chain
   logic [15:0]                  power_scale;
   logic [32:0]                  stage_word [3];
   logic [23:0]                  magnitude;
+  logic [1:0]                   strobe_delay;
   logic                         swap;
 
   assign scan_out = scan_in & {CHAIN_SCAN_CHAINS{scan_en & test_mode}};
@@ -70,8 +71,18 @@ module rcal_chain
     tx_out_valid <= tx_in_valid;
   end
 
-  // swap first, so that a load goes to the shadow table after the swap
-  assign swap = slot_strobe & complete;
+  // Delay the strobe by two edges, as the chain does, so that the bank
+  // changes five edges after the strobe is presented. The swap acts first,
+  // so that a load goes to the shadow table after the swap.
+  always_ff @(posedge clk_dp) begin
+    if (!rst_dp_n) begin
+      strobe_delay <= 2'd0;
+    end else begin
+      strobe_delay <= {strobe_delay[0], slot_strobe};
+    end
+  end
+
+  assign swap = strobe_delay[1] & complete;
 
   always_ff @(posedge clk_dp) begin
     if (!rst_dp_n) begin
@@ -121,10 +132,21 @@ module rcal_chain
   end
 
   // readback
+  // The settings and the table state change only at edges that are not half
+  // edges, as in the chain.
+  assign sts_shift = stat_shift;
+
   always_ff @(posedge clk_dp) begin
-    sts_shift <= stat_shift;
-    sts_active_bank <= bank;
-    sts_shadow_complete <= complete;
+    if (!rst_dp_n) begin
+      sts_active_bank <= 1'b0;
+      sts_shadow_complete <= 1'b0;
+    end else if (half_state) begin
+      sts_active_bank <= bank;
+      sts_shadow_complete <= complete;
+    end
+  end
+
+  always_ff @(posedge clk_dp) begin
     if (ld_raddr < 8'(NUM_KNOTS)) begin
       sts_rdata <= active_table[ld_raddr];
     end else if (ld_raddr >= LD_SHADOW_BASE && ld_raddr < LD_SHADOW_BASE + 8'(NUM_KNOTS)) begin

@@ -156,19 +156,40 @@ module rcal_top_unit_tb;
     end
   end
 
-  // no transfer while a domain is in reset
-  always @(posedge clk_dp) begin
-    if (dut.rst_qtr_sync_n !== 1'b1) begin
-      if (cfg_ready !== 1'b0 || rpt_valid !== 1'b0 || dut.ld_valid !== 4'd0) begin
-        errors++;
-        $display("FAIL %0t ns: transfer offered during clk_qtr reset", $realtime);
-      end
+  // The streams change only at quarter edges, and refuse every marked
+  // quarter edge at which the clk_qtr domain is in reset.
+  logic qtr_reset_mark = 1'b0;
+  logic cfg_ready_last = 1'b0;
+  logic rpt_valid_last = 1'b0;
+  bit   qtr_rose = 1'b0;
+  int   stream_checks = 0;
+
+  always @(posedge dut.clk_qtr) begin
+    qtr_rose = 1'b1;
+  end
+
+  always @(negedge clk_dp) begin
+    qtr_reset_mark = dut.qtr_rst_n;
+    if ($realtime > 1.0 && !qtr_rose && (cfg_ready !== cfg_ready_last || rpt_valid !== rpt_valid_last)) begin
+      errors++;
+      $display("FAIL %0t ns: cfg_ready or rpt_valid changed between quarter edges", $realtime);
+    end
+    cfg_ready_last = cfg_ready;
+    rpt_valid_last = rpt_valid;
+    qtr_rose = 1'b0;
+  end
+
+  always @(qtr_edge) begin
+    stream_checks++;
+    if (qtr_reset_mark !== 1'b1 && (cfg_ready_mark !== 1'b0 || rpt_valid_mark !== 1'b0)) begin
+      errors++;
+      $display("FAIL %0t ns: stream transfer offered at a quarter edge in clk_qtr reset", $realtime);
     end
   end
 
   // no record or ORX sample taken while clk_half is in reset
   always @(posedge dut.clk_half) begin
-    if (dut.rst_half_sync_n === 1'b0 && $realtime > 1.0) begin
+    if (dut.half_rst_n === 1'b0 && $realtime > 1.0) begin
       #(DRIVE_NS);
       if (dut.orx_valid !== 4'd0 || dut.u_accumulator0.record_valid !== 1'b0) begin
         errors++;
@@ -690,7 +711,7 @@ module rcal_top_unit_tb;
     orx_on = 1'b1;
     open_window();
     read_regs(16'h0001, 1, status, words);
-    check(read_reg_value(words) == 32'd1, "STATUS.window_open during the window");
+    check((read_reg_value(words) & 32'hF) == 32'd1, "STATUS.window_open during the window");
     read_regs(16'h1100, 4, status, words);
     check(status == 8'd1 && words.size() == 0, "READ of bins during a window is BUSY");
     simple(OP_REFIT, 16'h000F, status);
@@ -768,11 +789,376 @@ module rcal_top_unit_tb;
     orx_mode_zero = 1'b0;
   endtask
 
+  // reset pins
+  function automatic void set_pin(input int which, input logic value);
+    case (which)
+      0: rst_dp_n = value;
+      1: rst_half_n = value;
+      default: rst_qtr_n = value;
+    endcase
+  endfunction
+
+  // drive one pin low for a number of clk_dp cycles
+  task automatic pulse_pin(input int which, input int cycles);
+    @(posedge clk_dp);
+    #(DRIVE_NS);
+    set_pin(which, 1'b0);
+    repeat (cycles) @(posedge clk_dp);
+    #(DRIVE_NS);
+    set_pin(which, 1'b1);
+  endtask
+
+  // reset state after each of the 24 clk_dp edges that follow a pin change
+  logic tr_divider [25];
+  logic tr_half_edge [25];
+  logic tr_qtr_edge [25];
+  logic tr_half_rst [25];
+  logic tr_qtr_rst [25];
+  logic tr_stream [25];
+  logic tr_half_mark [25];
+
+  task automatic record_trace();
+    logic half_before;
+    logic qtr_before;
+    for (int i = 0; i <= 24; i++) begin
+      half_before = dut.clk_half;
+      qtr_before = dut.clk_qtr;
+      if (i > 0) begin
+        @(posedge clk_dp);
+        #(DRIVE_NS);
+      end
+      tr_divider[i] = dut.divider_rst_n;
+      tr_half_edge[i] = (i > 0) && !half_before && dut.clk_half;
+      tr_qtr_edge[i] = (i > 0) && !qtr_before && dut.clk_qtr;
+      tr_half_rst[i] = dut.half_rst_n;
+      tr_qtr_rst[i] = dut.qtr_rst_n;
+      tr_stream[i] = dut.stream_enable;
+      tr_half_mark[i] = half_phase;
+    end
+  endtask
+
+  // check a trace against the release and assertion tables
+  task automatic check_dp_trace(input logic level, input int phase);
+    string what;
+    what = $sformatf("rst_dp_n %s, phase %0d", level ? "release" : "assertion", phase);
+    for (int i = 1; i <= 24; i++) begin
+      check(tr_divider[i] === (i >= 3 ? level : !level), $sformatf("%s: divider reset after E%0d", what, i));
+      if (level) begin
+        check(tr_half_edge[i] === (i >= 4 && i % 2 == 0), $sformatf("%s: half edge at E%0d", what, i));
+        check(tr_qtr_edge[i] === (i >= 4 && i % 4 == 0), $sformatf("%s: quarter edge at E%0d", what, i));
+        check(tr_half_rst[i] === (i >= 7), $sformatf("%s: half_rst_n after E%0d", what, i));
+        check(tr_qtr_rst[i] === (i >= 9), $sformatf("%s: qtr_rst_n after E%0d", what, i));
+        if (i >= 4) begin
+          check(tr_stream[i] === (i >= 8), $sformatf("%s: stream gate after E%0d", what, i));
+        end
+      end else begin
+        if (i >= 4) begin
+          check(!tr_half_edge[i] && !tr_qtr_edge[i], $sformatf("%s: no divided edge at E%0d", what, i));
+        end
+        if (i >= 3) begin
+          check(tr_half_mark[i] === 1'b0, $sformatf("%s: half_phase low after E%0d", what, i));
+        end
+        check(tr_half_rst[i] === (i < 4), $sformatf("%s: half_rst_n after E%0d", what, i));
+        check(tr_qtr_rst[i] === (i < 4), $sformatf("%s: qtr_rst_n after E%0d", what, i));
+      end
+    end
+    if (level) begin
+      check(tr_half_mark[3] === 1'b0 && tr_half_mark[5] === 1'b1, $sformatf("%s: E4 unmarked, E6 marked", what));
+    end
+  endtask
+
+  task automatic check_half_trace(input logic level, input int phase);
+    string what;
+    int    change;
+    what = $sformatf("rst_half_n %s, phase %0d", level ? "release" : "assertion", phase);
+    change = tr_half_edge[3] ? 4 : 3;
+    check(tr_half_edge[change + 1], $sformatf("%s: half edge after the change", what));
+    for (int i = 1; i <= 24; i++) begin
+      check(tr_half_rst[i] === (i >= change ? level : !level), $sformatf("%s: half_rst_n after E%0d", what, i));
+      check(tr_qtr_rst[i] === 1'b1 && tr_divider[i] === 1'b1, $sformatf("%s: other domains run after E%0d", what, i));
+    end
+  endtask
+
+  task automatic check_qtr_trace(input logic level, input int phase);
+    string what;
+    int    change;
+    int    gate;
+    what = $sformatf("rst_qtr_n %s, phase %0d", level ? "release" : "assertion", phase);
+    change = tr_half_edge[3] ? 4 : 3;
+    gate = change + 1;
+    while (!tr_qtr_edge[gate]) begin
+      gate++;
+    end
+    check(gate >= 4 && gate <= 7, $sformatf("%s: stream gate at E%0d", what, gate));
+    for (int i = 1; i <= 24; i++) begin
+      check(tr_stream[i] === (i >= gate ? level : !level), $sformatf("%s: stream gate after E%0d", what, i));
+      check(tr_qtr_rst[i] === (i > gate ? level : !level), $sformatf("%s: qtr_rst_n after E%0d", what, i));
+      check(tr_half_rst[i] === 1'b1 && tr_divider[i] === 1'b1, $sformatf("%s: other domains run after E%0d", what, i));
+    end
+  endtask
+
+  task automatic test_release();
+    $display("test: reset assertion and release edges");
+    for (int phase = 0; phase < 4; phase++) begin
+      @(qtr_edge);
+      repeat (phase) @(posedge clk_dp);
+      #(DRIVE_NS);
+      rst_dp_n = 1'b0;
+      record_trace();
+      check_dp_trace(1'b0, phase);
+      rst_dp_n = 1'b1;
+      record_trace();
+      check_dp_trace(1'b1, phase);
+      @(qtr_edge);
+      repeat (phase) @(posedge clk_dp);
+      #(DRIVE_NS);
+      rst_half_n = 1'b0;
+      record_trace();
+      check_half_trace(1'b0, phase);
+      rst_half_n = 1'b1;
+      record_trace();
+      check_half_trace(1'b1, phase);
+      @(qtr_edge);
+      repeat (phase) @(posedge clk_dp);
+      #(DRIVE_NS);
+      rst_qtr_n = 1'b0;
+      record_trace();
+      check_qtr_trace(1'b0, phase);
+      rst_qtr_n = 1'b1;
+      record_trace();
+      check_qtr_trace(1'b1, phase);
+    end
+    repeat (16) @(posedge clk_dp);
+    reports.delete();
+  endtask
+
+  // Minimum-length pulses at each phase of the quarter cycle
+  task automatic test_min_pulses();
+    logic [7:0]  status;
+    logic [31:0] words [$];
+    $display("test: minimum-length reset pulses");
+    pattern = '{0, 1, 2, 3};
+    valid_percent = 100;
+    for (int phase = 0; phase < 8; phase++) begin
+      // rst_qtr_n for 2 clk_qtr cycles
+      write_reg(16'h0002, 32'd77);
+      @(qtr_edge);
+      repeat (phase) @(posedge clk_dp);
+      pulse_pin(2, 8);
+      repeat (16) @(posedge clk_dp);
+      reports.delete();
+      expect_reg(16'h0002, 32'h400);
+
+      // rst_half_n for 2 clk_half cycles in a window
+      write_reg(16'h0002, 32'd3000);
+      orx_on = 1'b1;
+      open_window();
+      @(qtr_edge);
+      repeat (phase) @(posedge clk_dp);
+      pulse_pin(1, 4);
+      repeat (8) @(posedge clk_dp);
+      read_regs(16'h0001, 1, status, words);
+      check(read_reg_value(words) == 32'd0, $sformatf("rst_half_n of 4 cycles at phase %0d closes the window and clears the flags (STATUS %h)", phase, read_reg_value(words)));
+      orx_on = 1'b0;
+
+      // rst_dp_n for 2 clk_dp cycles
+      write_reg(16'h0002, 32'd77);
+      write_reg(16'h1042, 32'd12);
+      @(qtr_edge);
+      repeat (phase) @(posedge clk_dp);
+      pulse_pin(0, 2);
+      repeat (16) @(posedge clk_dp);
+      reports.delete();
+      expect_reg(16'h0002, 32'h400);
+      expect_reg(16'h1042, 32'd16);
+    end
+    for (int k = 0; k < 4; k++) begin
+      shift_setting[k] = 16;
+    end
+    length_setting = 1024;
+  endtask
+
+  // write a full shadow table and commit it
+  task automatic load_table(input int chain);
+    logic [31:0] words [$];
+    for (int j = 0; j < NUM_KNOTS; j++) begin
+      words.push_back(32'(GAIN_UNITY - 64 * j));
+      words.push_back(32'(16 * j));
+    end
+    write_regs(16'(16'h1000 * (chain + 1)), words, 8'd0);
+    write_reg(16'(16'h1000 * (chain + 1) + 16'h0040), 32'd0);
+  endtask
+
+  // A WINDOW header transferred at edge Qh, and a slot strobe presented in
+  // the cycle after edge Qh - offset. Edges are counted from the negedge
+  // before a quarter edge, so Qh is the 49th edge from there.
+  task automatic window_around_strobe(input int offset);
+    logic [31:0] report;
+    @(negedge clk_dp);
+    while (!qtr_phase) begin
+      @(negedge clk_dp);
+    end
+    reports.delete();
+    window_pending = 1'b1;
+    fork
+      begin
+        repeat (49 - offset) @(posedge clk_dp);
+        #(DRIVE_NS);
+        slot_strobe = 1'b1;
+        @(posedge clk_dp);
+        #(DRIVE_NS);
+        slot_strobe = 1'b0;
+      end
+      begin
+        repeat (45) @(posedge clk_dp);
+        #(DRIVE_NS);
+        cfg_data = header(OP_WINDOW, 8'd0, 16'd0);
+        cfg_valid = 1'b1;
+        repeat (4) @(posedge clk_dp);
+        check(cfg_ready_mark === 1'b1 && qtr_mark === 1'b1, "WINDOW header transferred at the planned edge");
+        #(DRIVE_NS);
+        cfg_valid = 1'b0;
+      end
+    join
+    wait_reports(1);
+    report = reports[0];
+    check(report[15:8] == 8'd0, "WINDOW report status");
+  endtask
+
+  function automatic logic [3:0] status_flags(input logic [31:0] words [$]);
+    return read_reg_value(words) >> 4;
+  endfunction
+
+  task automatic test_stats_valid();
+    logic [7:0]  status;
+    logic [31:0] words [$];
+    int          offsets [12];
+    int          chain;
+    logic [3:0]  expected;
+    $display("test: statistics valid flags");
+    offsets = '{45, 34, 33, 32, 31, 17, 2, 1, 0, -1, -6, -20};
+    write_reg(16'h0002, 32'd8);
+    length_setting = 8;
+    strobe();
+    repeat (40) @(posedge clk_dp);
+
+    // a swap close before the header, or after it, leaves the flag clear
+    foreach (offsets[n]) begin
+      chain = n % 4;
+      $display("  chain %0d swapped by a strobe %0d cycles before the header", chain, offsets[n]);
+      load_table(chain);
+      window_around_strobe(offsets[n]);
+      wait_window_closed();
+      read_regs(16'h0001, 1, status, words);
+      expected = 4'hF;
+      expected[chain] = (offsets[n] >= 33);
+      check(status_flags(words) == expected, $sformatf("strobe %0d cycles before the header, chain %0d swapped: flags %b, expected %b", offsets[n], chain, status_flags(words), expected));
+    end
+
+    // a swap after the window clears its chain's flag only
+    window_around_strobe(200);
+    wait_window_closed();
+    expect_reg(16'h0001, 32'hF0);
+    load_table(2);
+    strobe();
+    repeat (40) @(posedge clk_dp);
+    expect_reg(16'h0001, 32'hB0);
+
+    // every reset clears every flag
+    for (int which = 0; which < 3; which++) begin
+      window_around_strobe(200);
+      wait_window_closed();
+      expect_reg(16'h0001, 32'hF0);
+      pulse_pin(which, 8);
+      repeat (16) @(posedge clk_dp);
+      reports.delete();
+      read_regs(16'h0001, 1, status, words);
+      check(status_flags(words) == 4'd0, $sformatf("reset %0d clears the flags (%b)", which, status_flags(words)));
+      write_reg(16'h0002, 32'd8);
+    end
+    for (int k = 0; k < 4; k++) begin
+      shift_setting[k] = 16;
+    end
+  endtask
+
+  // A refit fails a chain with code 5 when its statistics are not valid
+  task automatic test_refit_validity();
+    logic [7:0]  status;
+    logic [31:0] words [$];
+    int          shifts [4];
+    $display("test: refit against the statistics valid flags");
+    shifts = '{16, 16, 16, 16};
+    pattern = '{3, 3, 3, 3};
+    orx_mode_zero = 1'b1;
+
+    // a swap between the window and the refit
+    test_window("before a swap", 400, shifts, 100);
+    load_table(1);
+    strobe();
+    repeat (40) @(posedge clk_dp);
+    simple(OP_REFIT, 16'h0003, status);
+    check(status == 8'd0, "REFIT report OK");
+    read_regs(16'h0009, 1, status, words);
+    $display("  FIT_STATUS %h", read_reg_value(words));
+    check(read_reg_value(words) == 32'hFF50, "chain 0 passes, chain 1 fails with code 5");
+    strobe();
+    repeat (40) @(posedge clk_dp);
+
+    // rst_half_n while the fitter reads the bins: the refit still ends
+    test_window("before a clk_half reset", 400, shifts, 100);
+    fork
+      simple(OP_REFIT, 16'h000F, status);
+      begin
+        wait (dut.acc_rd_en === 1'b1);
+        repeat (40) @(posedge clk_dp);
+        check(dut.acc_rd_en === 1'b1 || dut.fit_busy === 1'b1, "refit still reading when rst_half_n hits");
+        pulse_pin(1, 4);
+      end
+    join
+    check(status == 8'd0, "REFIT with rst_half_n report OK");
+    read_regs(16'h0009, 1, status, words);
+    $display("  FIT_STATUS %h", read_reg_value(words));
+    // A chain whose bins were all read after the reset fails earlier, with
+    // code 1, and every other one with code 5.
+    for (int k = 0; k < 4; k++) begin
+      logic [3:0] code;
+      code = read_reg_value(words) >> (4 * k);
+      check(code == 4'd5 || code == 4'd1, $sformatf("chain %0d fails with code %0d after rst_half_n, expected 5 or 1", k, code));
+    end
+    for (int k = 0; k < 4; k++) begin
+      read_regs(16'(16'h1044 + 16'h1000 * k), 1, status, words);
+      check((read_reg_value(words) & 32'd2) == 0, $sformatf("chain %0d handed nothing over", k));
+    end
+    orx_mode_zero = 1'b0;
+  endtask
+
+  // Window restarts with records to one bin in every clk_half cycle
+  task automatic test_restart();
+    int delays [7];
+    $display("test: window restarts with back-to-back records to one bin");
+    delays = '{0, 1, 2, 3, 4, 7, 20};
+    pattern = '{0, 1, 2, 0};
+    valid_percent = 100;
+    write_reg(16'h0002, 32'd600);
+    length_setting = 600;
+    orx_on = 1'b1;
+    foreach (delays[n]) begin
+      open_window();
+      repeat (delays[n]) @(qtr_edge);
+      open_window();
+      wait_window_closed();
+      for (int k = 0; k < 4; k++) begin
+        check_bins(k, $sformatf("restart after %0d quarter edges", delays[n]));
+      end
+    end
+    orx_on = 1'b0;
+  endtask
+
   task automatic test_resets();
     logic [7:0]  status;
     logic [31:0] words [$];
     int          shifts [4];
-    $display("test: resets");
+    $display("test: resets in traffic");
     // rst_qtr_n alone in the middle of a READ report
     write_reg(16'h0002, 32'd77);
     reports.delete();
@@ -780,12 +1166,11 @@ module rcal_top_unit_tb;
     wait_reports(3);
     #(0.3);
     rst_qtr_n = 1'b0;
-    #(0.05);
-    check(cfg_ready === 1'b0 && rpt_valid === 1'b0, "rst_qtr_n drops cfg_ready and rpt_valid at once");
     repeat (8) @(posedge clk_dp);
     #(DRIVE_NS);
+    check(cfg_ready === 1'b0 && rpt_valid === 1'b0, "rst_qtr_n stops both streams within 8 cycles");
     rst_qtr_n = 1'b1;
-    repeat (10) @(posedge clk_dp);
+    repeat (16) @(posedge clk_dp);
     reports.delete();
     expect_reg(16'h0002, 32'h400);
     expect_reg(16'h0000, 32'h52430100);
@@ -798,7 +1183,7 @@ module rcal_top_unit_tb;
     repeat (10) @(posedge clk_dp);
     #(DRIVE_NS);
     rst_qtr_n = 1'b1;
-    repeat (10) @(posedge clk_dp);
+    repeat (16) @(posedge clk_dp);
     reports.delete();
     write_reg(16'h3040, 32'd0);
     read_regs(16'h3044, 1, status, words);
@@ -821,9 +1206,11 @@ module rcal_top_unit_tb;
     window_first = -1;
     simple(OP_WINDOW, 16'h0000, status);
     check(status == 8'd1, "WINDOW while clk_half is in reset is BUSY");
-    check_bins(0, "during rst_half_n");
+    read_regs(16'h1100, 4, status, words);
+    check(status == 8'd1 && words.size() == 0, "READ of bins while clk_half is in reset is BUSY");
     #(DRIVE_NS);
     rst_half_n = 1'b1;
+    repeat (16) @(posedge clk_dp);
     expect_reg(16'h0001, 32'd0);
     for (int k = 0; k < 4; k++) begin
       check_bins(k, "after rst_half_n");
@@ -838,8 +1225,6 @@ module rcal_top_unit_tb;
     // rst_dp_n alone: tables back to unity, every domain reset
     #(0.3);
     rst_dp_n = 1'b0;
-    #(0.05);
-    check(cfg_ready === 1'b0 && rpt_valid === 1'b0, "rst_dp_n drops cfg_ready and rpt_valid at once");
     repeat (3) @(posedge clk_dp);
     #(DRIVE_NS);
     rst_dp_n = 1'b1;
@@ -859,19 +1244,26 @@ module rcal_top_unit_tb;
     pattern = '{0, 0, 0, 0};
     reset_all();
     check(cfg_ready === 1'b1, "cfg_ready after reset");
+    test_release();
     test_globals();
     test_errors();
     test_chains();
     if ($test$plusargs("real_chain")) begin
       $display("real chain: record tests left out");
+      test_stats_valid();
+      test_min_pulses();
     end else begin
       test_accumulators();
+      test_restart();
       test_collisions();
       test_refit();
+      test_stats_valid();
+      test_refit_validity();
+      test_min_pulses();
       test_resets();
     end
     expect_reg(16'h0001, 32'd0);
-    $display("%0d checks, %0d phase checks, %0d errors", checks, phase_checks, errors);
+    $display("%0d checks, %0d phase checks, %0d stream checks, %0d errors", checks, phase_checks, stream_checks, errors);
     if (errors == 0) begin
       $display("UNIT PASS");
     end else begin
