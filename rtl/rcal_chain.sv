@@ -39,6 +39,7 @@ module rcal_chain
 );
 
   logic                         clk_half;
+  logic                         dp_reset_n;
   logic                         half_state;
   logic                         knot_write;
   logic [KNOT_BITS-1:0]         knot_select;
@@ -61,10 +62,17 @@ module rcal_chain
   logic                         active_bank;
   logic                         shadow_complete;
 
+  // register the clk_dp reset at the port
+  // The top drives rst_dp_n one edge ahead of its own divider reset, so this
+  // register and the top's divider reset load the same value on the same edge.
+  always_ff @(posedge clk_dp) begin
+    dp_reset_n <= rst_dp_n;
+  end
+
   // clocks
   rcal_clock_div2 u_divider (
     .clk_dp      (clk_dp),
-    .rst_dp_n    (rst_dp_n),
+    .rst_dp_n    (dp_reset_n),
     .test_mode   (test_mode),
     .clk_half    (clk_half),
     .half_state  (half_state)
@@ -76,7 +84,7 @@ module rcal_chain
   // load words and settings
   rcal_chain_settings u_settings (
     .clk          (clk_dp),
-    .rst_n        (rst_dp_n),
+    .rst_n        (dp_reset_n),
     .ld_valid     (ld_valid),
     .ld_addr      (ld_addr),
     .ld_data      (ld_data),
@@ -94,7 +102,7 @@ module rcal_chain
   // knot table
   rcal_knot_table u_table (
     .clk              (clk_dp),
-    .rst_n            (rst_dp_n),
+    .rst_n            (dp_reset_n),
     .slot_strobe      (slot_strobe),
     .knot_write       (knot_write),
     .knot_select      (knot_select),
@@ -115,7 +123,7 @@ module rcal_chain
   // TX path
   rcal_tx_path u_tx (
     .clk             (clk_dp),
-    .rst_n           (rst_dp_n),
+    .rst_n           (dp_reset_n),
     .tx_in_data      (tx_in_data),
     .tx_in_valid     (tx_in_valid),
     .tx_out_data     (tx_out_data),
@@ -135,7 +143,7 @@ module rcal_chain
   rcal_stat_front u_stat (
     .clk_dp          (clk_dp),
     .clk_half        (clk_half),
-    .rst_dp_n        (rst_dp_n),
+    .rst_dp_n        (dp_reset_n),
     .rst_half_n      (rst_half_n),
     .half_state      (half_state),
     .reference_data  (reference_data),
@@ -155,7 +163,7 @@ module rcal_chain
   // status
   rcal_chain_status u_status (
     .clk                  (clk_dp),
-    .rst_n                (rst_dp_n),
+    .rst_n                (dp_reset_n),
     .half_state           (half_state),
     .ld_raddr             (ld_raddr),
     .readback_index       (readback_index),

@@ -15,6 +15,7 @@ module rcal_clock_reset (
   output logic       half_state,
   output logic       qtr_state,
   output logic       divider_rst_n,
+  output logic       chain_rst_dp_n,
   output logic       half_rst_n,
   output logic       qtr_rst_n,
   output logic       stream_enable,
@@ -56,11 +57,15 @@ module rcal_clock_reset (
     .rst_out_n (qtr_sync_n)
   );
 
-  // One register feeds the chains' rst_dp_n ports and the top's dividers, so
-  // every divider of the block leaves reset on the same clk_dp edge.
+  // One register resets the top's dividers and clk_dp logic. The chains take
+  // the synchronizer output and register it once at their ports, so every
+  // divider of the block still leaves reset on the same clk_dp edge, and the
+  // long wire to each chain has a whole cycle.
   always_ff @(posedge clk_root) begin
     divider_rst_n <= dp_sync_n;
   end
+
+  assign chain_rst_dp_n = dp_sync_n;
 
   // dividers
   rcal_clock_div2 u_half_divider (

@@ -60,6 +60,7 @@ module rcal_top
   logic                               half_state;
   logic                               qtr_state;
   logic                               divider_rst_n;
+  logic                               chain_rst_dp_n;
   logic                               half_rst_n;
   logic                               qtr_rst_n;
   logic                               stream_enable;
@@ -155,6 +156,7 @@ module rcal_top
     .half_state       (half_state),
     .qtr_state        (qtr_state),
     .divider_rst_n    (divider_rst_n),
+    .chain_rst_dp_n   (chain_rst_dp_n),
     .half_rst_n       (half_rst_n),
     .qtr_rst_n        (qtr_rst_n),
     .stream_enable    (stream_enable),
@@ -194,7 +196,7 @@ module rcal_top
 
   rcal_chain u_chain0 (
     .clk_dp              (clk_root),
-    .rst_dp_n            (divider_rst_n),
+    .rst_dp_n            (chain_rst_dp_n),
     .rst_half_n          (half_rst_n),
     .test_mode           (test_mode),
     .scan_en             (scan_en),
@@ -250,7 +252,7 @@ module rcal_top
 
   rcal_chain u_chain1 (
     .clk_dp              (clk_root),
-    .rst_dp_n            (divider_rst_n),
+    .rst_dp_n            (chain_rst_dp_n),
     .rst_half_n          (half_rst_n),
     .test_mode           (test_mode),
     .scan_en             (scan_en),
@@ -306,7 +308,7 @@ module rcal_top
 
   rcal_chain u_chain2 (
     .clk_dp              (clk_root),
-    .rst_dp_n            (divider_rst_n),
+    .rst_dp_n            (chain_rst_dp_n),
     .rst_half_n          (half_rst_n),
     .test_mode           (test_mode),
     .scan_en             (scan_en),
@@ -362,7 +364,7 @@ module rcal_top
 
   rcal_chain u_chain3 (
     .clk_dp              (clk_root),
-    .rst_dp_n            (divider_rst_n),
+    .rst_dp_n            (chain_rst_dp_n),
     .rst_half_n          (half_rst_n),
     .test_mode           (test_mode),
     .scan_en             (scan_en),

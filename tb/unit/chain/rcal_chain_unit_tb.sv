@@ -13,6 +13,7 @@ module rcal_chain_unit_tb;
 
   // clock, resets and ports
   logic                          clk_dp = 1'b0;
+  logic                          rst_dp_port_n = 1'b0;
   logic                          rst_dp_n = 1'b0;
   logic                          rst_half_n = 1'b0;
   logic [CHAIN_SCAN_CHAINS-1:0]  scan_out;
@@ -40,9 +41,14 @@ module rcal_chain_unit_tb;
 
   always #(HALF_PERIOD_PS) clk_dp = ~clk_dp;
 
+  // the chain registers its rst_dp_n port once, and so does the bench
+  always_ff @(posedge clk_dp) begin
+    rst_dp_n <= rst_dp_port_n;
+  end
+
   rcal_chain dut (
     .clk_dp               (clk_dp),
-    .rst_dp_n             (rst_dp_n),
+    .rst_dp_n             (rst_dp_port_n),
     .rst_half_n           (rst_half_n),
     .test_mode            (1'b0),
     .scan_en              (1'b0),
@@ -182,7 +188,8 @@ module rcal_chain_unit_tb;
   longint      expected_bin [CHECK_DEPTH];
   bit          expected_stat_known [CHECK_DEPTH];
   bit          valid_history [CHECK_DEPTH];
-  int          tx_quiet_until = 0;
+  // The chain's port reset register holds no value before the first edge.
+  int          tx_quiet_until = 2;
   int          stat_quiet_until = 0;
   bit          half_edge_now = 1'b0;
   bit          previous_half_state = 1'b0;
@@ -513,7 +520,7 @@ module rcal_chain_unit_tb;
     model_reset();
     wait_cycles(5);
     @(posedge clk_dp);
-    rst_dp_n <= 1'b1;
+    rst_dp_port_n <= 1'b1;
     wait_cycles(6);
     @(posedge clk_dp);
     rst_half_n <= 1'b1;
@@ -651,11 +658,11 @@ module rcal_chain_unit_tb;
     rst_half_n <= 1'b1;
     wait_cycles(100);
     @(posedge clk_dp);
-    rst_dp_n <= 1'b0;
+    rst_dp_port_n <= 1'b0;
     rst_half_n <= 1'b0;
     wait_cycles(2);
     @(posedge clk_dp);
-    rst_dp_n <= 1'b1;
+    rst_dp_port_n <= 1'b1;
     wait_cycles(4);
     @(posedge clk_dp);
     rst_half_n <= 1'b1;

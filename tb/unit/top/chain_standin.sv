@@ -38,6 +38,13 @@ module rcal_chain
   output logic                          sts_half_phase
 );
 
+  logic                         dp_reset_n;
+
+  // register the port reset as the chain does
+  always_ff @(posedge clk_dp) begin
+    dp_reset_n <= rst_dp_n;
+  end
+
   localparam logic [2*GAIN_BITS-1:0] UNITY = {GAIN_BITS'(GAIN_UNITY), GAIN_BITS'(0)};
 
   logic                         clk_half;
@@ -59,7 +66,7 @@ module rcal_chain
 
   rcal_clock_div2 u_divider (
     .clk_dp     (clk_dp),
-    .rst_dp_n   (rst_dp_n),
+    .rst_dp_n   (dp_reset_n),
     .test_mode  (test_mode),
     .clk_half   (clk_half),
     .half_state (half_state)
@@ -75,7 +82,7 @@ module rcal_chain
   // changes five edges after the strobe is presented. The swap acts first,
   // so that a load goes to the shadow table after the swap.
   always_ff @(posedge clk_dp) begin
-    if (!rst_dp_n) begin
+    if (!dp_reset_n) begin
       strobe_delay <= 2'd0;
     end else begin
       strobe_delay <= {strobe_delay[0], slot_strobe};
@@ -85,7 +92,7 @@ module rcal_chain
   assign swap = strobe_delay[1] & complete;
 
   always_ff @(posedge clk_dp) begin
-    if (!rst_dp_n) begin
+    if (!dp_reset_n) begin
       for (int j = 0; j < NUM_KNOTS; j++) begin
         active_table[j] <= UNITY;
         shadow_table[j] <= UNITY;
@@ -137,7 +144,7 @@ module rcal_chain
   assign sts_shift = stat_shift;
 
   always_ff @(posedge clk_dp) begin
-    if (!rst_dp_n) begin
+    if (!dp_reset_n) begin
       sts_active_bank <= 1'b0;
       sts_shadow_complete <= 1'b0;
     end else if (half_state) begin
