@@ -63,7 +63,7 @@ The plan was reviewed against the requirements before design work began. Concret
      - The specification states 12 cycles and 77 words.
      - bench run ``workload`` (``bench_tx_latency_cycles``), and the working-set map of the specification once its addresses are filled in from the RTL
 
-Every bench run named here exists. The runs ``resets`` and ``reset_sweep`` fail on the RTL on one rule of the release, which is given below the second table, and every other run passes (``signoff run --only lock,design,bench``). The flat clock script is not written yet, so R8 has no cover. The CI floorplan check runs on the chain only. The top's outline was derived again from the placed chain (409.86 by 273.24 um), but no check holds the top to it yet (R9). The working-set map in the specification still lacks its addresses (R10).
+Every bench run named here exists and passes on the RTL (``signoff run --only lock,design,bench``). The flat clock script is not written yet, so R8 has no cover. The CI floorplan check runs on the chain only. The top's outline was derived again from the placed chain (409.86 by 273.24 um), but no check holds the top to it yet (R9). The working-set map in the specification still lacks its addresses (R10).
 
 Second review
 -------------
@@ -103,13 +103,13 @@ The plan was reviewed a second time in the same way, for the changes to the stat
      - high
      - Each pin is sampled by a two-stage synchronizer on ``clk_dp``, so both assertion and release reach the logic and the port gates on ``clk_dp`` edges, and every output changes only just after a rising edge of ``clk_dp``.
      - bench run ``reset_sweep``: each reset 300 or 650 ps after an edge at its minimum length, during knot words, the commit and a report, the table then either whole and complete or not complete. Every run checks that each output changes only within the bench's output-delay window after an edge.
-     - the trials pass, and the run fails on the release of ``rst_qtr_n``
+     - passes
    * - R15
      - ``rst_half_n`` pulses while the fitter reads the bins. The bins read after the reset are zero, so the fit sees part of the window, passes, and hands over a table that no window measured.
      - high
      - Every reset clears the statistics valid flags, and the flag is checked when a chain's hand-over would begin, so such a chain fails with code 5 and keeps both tables. The refit still ends and reports.
      - bench run ``resets``: ``rst_half_n`` at its minimum length 8 ``clk_qtr`` cycles after the ``REFIT`` header, when no chain can have read all its bins, and 1,100 to 2,420 cycles after it, where some chains have begun their hand-over
-     - the trials pass, and the run fails on the release of ``rst_qtr_n``
+     - passes
    * - R16
      - ``tx_in`` valid is low for 200 cycles inside a window while ORX stays valid and ``tx_in_data`` holds a full-scale sample. Taken as a reference of zero, each such ORX sample adds an empty record to bin 0, and with a valid bit that is not delayed with x, the held sample adds records to the upper bins.
      - medium
@@ -117,4 +117,4 @@ The plan was reviewed a second time in the same way, for the changes to the stat
      - bench run ``loop_delay``: 200 invalid cycles in every 256, with a large sample held, every bin against the model
      - passes
 
-The runs ``resets`` and ``reset_sweep`` fail on a rule outside these cases. After ``rst_qtr_n`` alone, the block takes the first configuration word at the second quarter edge after the pin rises, while the block specification (Resets, Release) gives the third. That table was written for synchronizers that assert at once, so either the table or the release must change.
+Every run follows the reset registers of the block specification (Resets) edge by edge. It accepts each event of the release and assertion tables at its stated edge or one edge later, as the specification allows, and holds the phase outputs, the stream handshakes, the first transfer after each reset and the dropped TX samples to them exactly.

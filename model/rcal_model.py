@@ -627,12 +627,31 @@ def case_tx_gap():
     return chains, 1024, 0x0, dict(DEFAULT_PARAMS), "TX valid low for 200 cycles of each 256 with a large sample held"
 
 
+def case_floors():
+    # With LAMBDA 0, a knot that no bin weights has MU as its pivot exactly, which lies 16 ulps below PIVOT_FLOOR.
+    # Both are negative, so the floor check compares two negative numbers that differ only in their low bits.
+    rng = np.random.default_rng(2048)
+    chains = []
+    spans = [(12, 40), (0, 63), (0, 20), (20, 50)]
+    for index, (low_bin, high_bin) in enumerate(spans):
+        pattern = [level_sample(rng, 0x8000, low_bin, high_bin) for _ in range(128)]
+        g0 = q15_gain(0.85, 10 * index)
+        chains.append(ChainCase(3 + index, 14, 0x8000, pattern, [1] * 128, [1] * 64,
+                                (g0[0], g0[1], 0, 0), random_table(rng, 5000, 4000)))
+    params = dict(DEFAULT_PARAMS)
+    params["lambda"] = 0x00000000
+    params["mu"] = 0xBA800020
+    params["pivot_floor"] = 0xBA800010
+    return chains, 256, 0xF, params, "LAMBDA 0, negative MU just below a negative PIVOT_FLOOR"
+
+
 CASES = {
     "workload": case_workload,
     "fitter": case_fitter,
     "loop_delay": case_loop_delay,
     "empty_knots": case_empty_knots,
     "tx_gap": case_tx_gap,
+    "floors": case_floors,
 }
 
 

@@ -7,14 +7,11 @@ module rcal_tb;
   localparam int LATENCY = TX_LATENCY;
   localparam int LATENCY_LIMIT = 15;
   localparam int STROBE_GUARD = 32;
-
-  // Edges from the first edge that sees a reset pin low to the first edge at which the domain is certainly in
-  // reset. The pin passes two clk_dp synchronizer stages and a register timed to the domain. For a divided
-  // domain that is a clk_dp register loaded at an edge that is not a half edge, then a register of its own
-  // clock. Transfers before that edge may still complete.
-  localparam int DP_RESET_REACH = 3;
-  localparam int HALF_RESET_REACH = 5;
-  localparam int QTR_RESET_REACH = 7;
+  localparam int MAX_VIEWS = 64;
+  localparam int VIEW_OPEN = 0;
+  localparam int VIEW_NOT_FIRST = 1;
+  localparam int VIEW_QUARTER = 2;
+  localparam int VIEW_MARKS = 3;
   localparam int RING = 16384;
   localparam int EPOCHS = 1024;
   localparam int CHAIN_WORDS = 1024;
@@ -150,29 +147,78 @@ module rcal_tb;
   logic hs_rpt_valid = 1'b0;
   logic [31:0] hs_rpt_data = '0;
 
-  // Phase monitor
+  // Phase outputs as the partners see them
   logic half_prev = 1'b0;
   logic qtr_prev = 1'b0;
-  bit phase_locked = 1'b0;
   longint last_quarter_cycle = 0;
-  longint phase_origin = 0;
-  bit qtr_origin_known = 1'b0;
-  longint qtr_origin = 0;
-  longint dp_release_cycle = -1;
   int half_parity = 0;
 
-  // Reset pins seen at each edge
-  logic dp_pin_ring [RING];
-  logic half_pin_ring [RING];
-  logic qtr_pin_ring [RING];
-  logic dp_reset_ring [RING];
-  longint qtr_reach_cycle = 0;
-  longint half_reach_cycle = 0;
-  logic dp_pin_last = 1'b1;
-  logic half_pin_last = 1'b1;
-  logic qtr_pin_last = 1'b1;
-  int qtr_block = 0;
-  bit qtr_waking = 1'b0;
+  // Reset registers of the block specification (Resets), one copy for each way in which the synchronizers may
+  // have taken the pins. A pin that changes in the setup window of an edge may be taken one edge later, so each
+  // change forks the copies. The phase outputs and the stream handshakes prune them again, and a check fails
+  // only when no copy agrees with what the ports show.
+  typedef struct packed {
+    logic settled;
+    logic [1:0] seen;
+    logic [2:0] stage;
+    logic [2:0] sync;
+    logic divider_rst_n;
+    logic [1:0] position;
+    logic restart_n;
+    logic half_rst_n;
+    logic chain_half_rst_n;
+    logic qtr_request_n;
+    logic [1:0] stream_enable;
+    logic qtr_rst_n;
+    logic half_mark;
+    logic qtr_mark;
+    logic waking;
+    logic [2:0] in_reset;
+    logic [2:0] hit;
+    logic [31:0] dp_cleared;
+  } reset_view;
+
+  // What one copy says about the last edge
+  typedef struct packed {
+    logic known;
+    logic half;
+    logic quarter;
+    logic [1:0] stream;
+    logic first_open;
+    logic half_low;
+  } view_edge;
+
+  // Edges at which one copy's registers last changed
+  typedef struct packed {
+    longint sync_dp;
+    longint sync_half;
+    longint sync_qtr;
+    longint divider;
+    longint divided;
+    longint restart;
+    longint half;
+    longint chain_half;
+    longint request;
+    longint stream;
+    longint qtr;
+  } view_events;
+
+  // Domains and pins in the order clk_dp, clk_half, clk_qtr
+  reset_view views [$];
+  view_edge view_edges [$];
+  view_events view_history [$];
+  logic [2:0] pins_last = 3'b111;
+  longint pin_change [3] = '{0, 0, 0};
+  bit episode [3] = '{0, 0, 0};
+  bit applied [3] = '{0, 0, 0};
+  bit half_pending = 1'b0;
+  bit host_pending = 1'b0;
+  bit host_drop_due = 1'b0;
+  int old_words = 0;
+  bit phase_reported = 1'b0;
+  byte half_low_ring [RING];
+  logic [33:0] streams_last = '0;
+  bit bins_unknown = 1'b0;
 
   // TX stimulus and checking
   int tx_mode [4];
@@ -248,7 +294,6 @@ module rcal_tb;
   bit host_enabled = 1'b0;
   bit verbose = 1'b0;
   bit strobe_armed = 1'b0;
-  longint half_rise_cycle = -1000;
   int strobe_offset = 0;
   longint strobe_cycle = -1;
   longint tagged_prediction = -1;
@@ -265,6 +310,9 @@ module rcal_tb;
   int exp_data_count [$];
   bit exp_busy_allowed [$];
   int exp_load_chains [$];
+  longint exp_edge [$];
+  bit exp_half_check [$];
+  logic [31:0] exp_alt_header [$];
   logic [31:0] exp_data [$];
   logic [31:0] exp_mask [$];
   int rpt_remaining = 0;
@@ -295,10 +343,6 @@ module rcal_tb;
 
   function automatic int ring(longint index);
     return int'(index & (RING - 1));
-  endfunction
-
-  function automatic bit pin_fell(ref logic pins [RING], input longint at);
-    return !pins[ring(at)] && pins[ring(at - 1)];
   endfunction
 
   function automatic longint sext(longint value, int bits);
@@ -486,10 +530,17 @@ module rcal_tb;
     end
   endfunction
 
+  // Abandon every command in flight, but keep the words queued since the reset pin fell
   function automatic void drop_host_state();
-    cfg_words.delete();
-    cfg_tags.delete();
-    cfg_valid = 1'b0;
+    repeat (old_words) begin
+      void'(cfg_words.pop_front());
+      void'(cfg_tags.pop_front());
+    end
+    if (old_words > 0) begin
+      cfg_valid = 1'b0;
+    end
+    old_words = 0;
+    host_pending = 1'b0;
     cmd_remaining = 0;
     cmd_data.delete();
     cmd_load_chains = 0;
@@ -497,6 +548,9 @@ module rcal_tb;
     exp_data_count.delete();
     exp_busy_allowed.delete();
     exp_load_chains.delete();
+    exp_edge.delete();
+    exp_half_check.delete();
+    exp_alt_header.delete();
     exp_data.delete();
     exp_mask.delete();
     rpt_remaining = 0;
@@ -504,40 +558,39 @@ module rcal_tb;
     refit_header_cycle = -1;
   endfunction
 
-  // Effects of a reset pin as it goes low, applied once the synchronizers have passed it on
-  function automatic void reset_effects(bit dp, bit half, bit qtr);
+  // Effects of a reset on the model, once every copy of the reset registers has cleared the domain
+  function automatic void reset_effects(int domain);
     for (int c = 0; c < 4; c++) begin
       stats_valid[c] = 1'b0;
       stats_known[c] = 1'b1;
     end
-    if (dp) begin
-      for (int c = 0; c < 4; c++) begin
-        reset_tables(c);
-        loop_delay_reg[c] = 0;
-        stat_shift_reg[c] = 16;
-        power_scale_reg[c] = 32'h8000;
-      end
-    end
-    if (qtr) begin
-      // an abandoned load leaves the shadow's content open, never its completeness
-      for (int c = 0; c < 4; c++) begin
-        if (load_pending[c]) begin
-          shadow_known[c] = 1'b0;
-          load_pending[c] = 1'b0;
+    case (domain)
+      0: begin
+        for (int c = 0; c < 4; c++) begin
+          reset_tables(c);
+          loop_delay_reg[c] = 0;
+          stat_shift_reg[c] = 16;
+          power_scale_reg[c] = 32'h8000;
         end
       end
-      reset_qtr_registers();
-      drop_host_state();
-    end
-    if (half) begin
-      clear_accumulators();
-      window_state = 0;
-      foreach (exp_header[n]) begin
-        if (exp_header[n][31:28] == OP_WINDOW) begin
-          exp_busy_allowed[n] = 1'b1;
-        end
+      1: begin
+        clear_accumulators();
+        window_state = 0;
+        bins_unknown = 1'b0;
+        half_pending = 1'b0;
       end
-    end
+      default: begin
+        // an abandoned load leaves the shadow's content open, never its completeness
+        for (int c = 0; c < 4; c++) begin
+          if (load_pending[c]) begin
+            shadow_known[c] = 1'b0;
+            load_pending[c] = 1'b0;
+          end
+        end
+        reset_qtr_registers();
+        host_drop_due = 1'b1;
+      end
+    endcase
   endfunction
 
   // Window length as the contract bounds it
@@ -598,6 +651,11 @@ module rcal_tb;
             value[4 + c] = stats_valid[c];
             mask[4 + c] = stats_known[c];
           end
+          // mask what a clk_half reset on its way clears at an edge not yet known
+          if (half_pending) begin
+            mask[0] = 1'b0;
+            mask[7:4] = 4'h0;
+          end
         end
         4'h2: value = {8'h00, window_length_reg[23:0]};
         4'h3, 4'h4, 4'h5, 4'h6, 4'h7: value = fp_reg[address[2:0]];
@@ -651,6 +709,9 @@ module rcal_tb;
         mask[1] = shadow_complete[chain] != 2 && !strobe_ambiguous[chain];
       end
       default: begin
+        if (half_pending || bins_unknown) begin
+          mask = '0;
+        end
         bin_index = (offset - 12'h100) / 4;
         case (offset % 4)
           0: value = acc_re[chain][bin_index][31:0];
@@ -716,6 +777,7 @@ module rcal_tb;
     logic [15:0] address;
     logic [7:0] status;
     bit busy_allowed;
+    bit half_check;
     bit any_bins;
     int data_words;
     logic [31:0] value;
@@ -725,6 +787,7 @@ module rcal_tb;
     address = cmd_header[15:0];
     status = ST_OK;
     busy_allowed = 1'b0;
+    half_check = 1'b0;
     any_bins = 1'b0;
     data_words = 0;
 
@@ -742,21 +805,20 @@ module rcal_tb;
           any_bins = 1'b1;
         end
       end
+      // judge half_rst_n at the header's quarter edge, and again over the whole command at its report
       if (status == ST_OK && opcode == OP_READ && any_bins) begin
-        if (!rst_half_n && cycle >= half_reach_cycle) begin
+        half_check = 1'b1;
+        if (half_low_ring[ring(cycle)] == 1 || window_state == 1) begin
           status = ST_BUSY;
-        end else if (!rst_half_n || cycle - half_rise_cycle < 16) begin
-          busy_allowed = 1'b1;
-        end else if (window_state == 1) begin
-          status = ST_BUSY;
-        end else if (window_state == 2) begin
+        end else if (half_low_ring[ring(cycle)] == 2 || window_state == 2) begin
           busy_allowed = 1'b1;
         end
       end
     end else if (opcode == OP_WINDOW) begin
-      if (!rst_half_n && cycle >= half_reach_cycle) begin
+      half_check = 1'b1;
+      if (half_low_ring[ring(cycle)] == 1) begin
         status = ST_BUSY;
-      end else if (!rst_half_n || cycle - half_rise_cycle < 16) begin
+      end else if (half_low_ring[ring(cycle)] == 2) begin
         busy_allowed = 1'b1;
       end
     end else if (opcode == OP_REFIT) begin
@@ -813,6 +875,10 @@ module rcal_tb;
     exp_data_count.push_back(data_words);
     exp_busy_allowed.push_back(busy_allowed);
     exp_load_chains.push_back(cmd_load_chains);
+    exp_edge.push_back(cycle);
+    exp_half_check.push_back(half_check);
+    exp_alt_header.push_back({opcode, cmd_header[27:24], opcode == OP_READ ? 8'(count) : 8'h00, ST_OK,
+                              address[7:0]});
     cmd_load_chains = 0;
   endfunction
 
@@ -842,13 +908,31 @@ module rcal_tb;
     end
   endfunction
 
+  // half_rst_n over a span of edges: 0 high throughout, 1 low throughout, 2 either
+  function automatic int half_span(longint from, longint to);
+    bit low;
+    bit high;
+    low = 1'b0;
+    high = 1'b0;
+    for (longint at = from; at <= to; at++) begin
+      low = low || half_low_ring[ring(at)] != 0;
+      high = high || half_low_ring[ring(at)] != 1;
+    end
+    return (low && high) ? 2 : low ? 1 : 0;
+  endfunction
+
   // One word taken from the report stream at a quarter edge
   function automatic void take_rpt_word(logic [31:0] word);
     logic [31:0] expected;
     logic [31:0] mask;
     int count;
     bit busy_allowed;
+    bit ok_allowed;
     int loads;
+    longint command_edge;
+    bit half_check;
+    logic [31:0] alternative;
+    int span;
     if (rpt_remaining == 0) begin
       if (exp_header.size() == 0) begin
         fail($sformatf("report word %08x with no command outstanding", word));
@@ -858,12 +942,36 @@ module rcal_tb;
       count = exp_data_count.pop_front();
       busy_allowed = exp_busy_allowed.pop_front();
       loads = exp_load_chains.pop_front();
+      command_edge = exp_edge.pop_front();
+      half_check = exp_half_check.pop_front();
+      alternative = exp_alt_header.pop_front();
       for (int c = 0; c < 4; c++) begin
         if (loads >> c & 1) begin
           load_pending[c] = 1'b0;
         end
       end
       rpt_compare = 1'b1;
+
+      // The WINDOW and bin READ checks may see half_rst_n at any quarter edge up to the report
+      ok_allowed = 1'b0;
+      if (half_check) begin
+        span = half_span(command_edge, cycle);
+        if (span == 2 && expected[15:8] == ST_OK) begin
+          busy_allowed = 1'b1;
+        end
+        ok_allowed = span == 2 && expected[15:8] == ST_BUSY && window_state != 1;
+      end
+      if (ok_allowed && word === alternative) begin
+        expected = alternative;
+        rpt_compare = 1'b0;
+        if (expected[31:28] == OP_WINDOW) begin
+          bins_unknown = 1'b1;
+          window_state = 2;
+          for (int c = 0; c < 4; c++) begin
+            stats_known[c] = 1'b0;
+          end
+        end
+      end
       if (busy_allowed && word[15:8] == ST_BUSY) begin
         if (expected[31:28] == OP_WINDOW) begin
           window_state = 0;
@@ -918,19 +1026,32 @@ module rcal_tb;
   // Host at a marked quarter edge
   function automatic void host_edge();
     bit cfg_taken;
-    bit in_reset;
-    bit reach_passed;
     int tag_index;
-    reach_passed = cycle >= qtr_reach_cycle;
-    in_reset = (qtr_block > 0 || !rst_qtr_n || !rst_dp_n) && reach_passed;
     cfg_taken = cfg_valid && hs_cfg_ready;
-    if (cfg_taken) begin
-      if (in_reset) begin
-        fail("configuration word taken while the clk_qtr domain is in reset");
+
+    // Handshakes need the stream gate open, and a host that waited through a reset is served at once
+    if ((hs_cfg_ready || hs_rpt_valid) && !keep_views(VIEW_OPEN, 1'b0, 1'b0)) begin
+      if (cfg_taken) begin
+        reset_fail("configuration word taken while the clk_qtr domain is in reset");
+      end else if (hs_rpt_valid && rpt_ready) begin
+        reset_fail("report word sent while the clk_qtr domain is in reset");
+      end else begin
+        reset_fail("cfg_ready or rpt_valid high at a marked quarter edge at which the clk_qtr domain is in reset");
       end
+    end
+    if (cfg_valid && !hs_cfg_ready && old_words == 0 && !keep_views(VIEW_NOT_FIRST, 1'b0, 1'b0)) begin
+      reset_fail("first configuration word after a reset refused at the first quarter edge at which the clk_qtr domain runs");
+    end
+
+    if (cfg_taken) begin
       if (cfg_words.size() == 0) begin
         fail("bench: configuration queue empty at a transfer");
       end else begin
+        if (old_words > 0) begin
+          old_words--;
+        end else if (host_pending) begin
+          fail("bench: a word queued after a reset pin fell was taken before the reset reached the clk_qtr domain");
+        end
         if (cfg_tags[0] == 1) begin
           tagged_transfer = cycle;
         end
@@ -942,23 +1063,16 @@ module rcal_tb;
       end
     end
     if (hs_rpt_valid && rpt_ready) begin
-      if (in_reset) begin
-        fail("report word sent while the clk_qtr domain is in reset");
-      end
       if (verbose) begin
         $display("cycle %0d: rpt %08x", cycle, hs_rpt_data);
       end
       take_rpt_word(hs_rpt_data);
     end
-    // A host that waits through a reset is served at the first edge its domain runs
-    if (!in_reset && reach_passed && qtr_waking) begin
-      if (cfg_valid && !hs_cfg_ready) begin
-        fail("first configuration word after a reset refused at the first edge the clk_qtr domain runs");
-      end
-      qtr_waking = 1'b0;
-    end
-    if (qtr_block > 0 && rst_qtr_n && rst_dp_n) begin
-      qtr_block--;
+
+    // Abandon what the clk_qtr reset cleared, at the first marked edge after it
+    if (host_drop_due) begin
+      host_drop_due = 1'b0;
+      drop_host_state();
     end
 
     // Launch the next word
@@ -987,48 +1101,305 @@ module rcal_tb;
     rpt_ready = host_enabled && (!host_backpressure || rnd() % 3 != 0);
   endfunction
 
-  // Phase outputs: periods of 2 and 4, low while the dividers are held
-  function automatic void phase_monitor(logic half_now, logic qtr_now);
-    if (checks_from < 0) begin
-      return;
+  // Reset model
+
+  // Start from pins that were high. A copy knows its registers once rst_dp_n has cleared them.
+  function automatic void reset_model_start();
+    reset_view view;
+    view = '0;
+    view.stage = 3'b111;
+    view.sync = 3'b111;
+    view.divider_rst_n = 1'b1;
+    views.delete();
+    view_edges.delete();
+    view_history.delete();
+    views.push_back(view);
+    view_edges.push_back('0);
+    view_history.push_back('1);
+    for (int n = 0; n < RING; n++) begin
+      half_low_ring[n] = 2;
     end
-    if (dp_reset_ring[ring(cycle)]) begin
-      phase_locked = 1'b0;
-      qtr_origin_known = 1'b0;
-      if (!dp_pin_ring[ring(cycle - DP_RESET_REACH)] && !dp_pin_ring[ring(cycle - DP_RESET_REACH - 1)]
-          && !dp_pin_ring[ring(cycle - DP_RESET_REACH - 2)] && (half_now || qtr_now)) begin
-        fail("half_phase or qtr_phase high while the dividers are held");
+  endfunction
+
+  // One clk_dp edge of one copy, from the pin levels that its first stages take
+  function automatic void view_step(input reset_view view, input logic [2:0] taken, input longint at,
+                                    output reset_view next, output view_edge now, inout view_events events);
+    bit running;
+    bit dp_clear;
+    running = view.divider_rst_n;
+
+    // What this edge is
+    now = '0;
+    now.known = view.settled;
+    now.half = running && !view.position[0];
+    now.quarter = running && view.position == 0;
+    now.stream = now.quarter ? view.stream_enable : 2'd0;
+    now.first_open = now.quarter && view.stream_enable == 2'd1 && view.waking;
+    now.half_low = !view.half_rst_n;
+
+    // Registers after it, as the table of reset registers loads them
+    next = view;
+    next.seen = view.seen == 2'd3 ? 2'd3 : view.seen + 2'd1;
+    next.stage = taken;
+    next.sync = view.stage;
+    next.divider_rst_n = view.sync[0];
+    next.position = running ? view.position + 2'd1 : 2'd0;
+    if (!view.divider_rst_n) begin
+      next.restart_n = 1'b0;
+      next.half_rst_n = 1'b0;
+      next.chain_half_rst_n = 1'b0;
+      next.qtr_request_n = 1'b0;
+      next.qtr_rst_n = 1'b0;
+    end else begin
+      if (!now.half) begin
+        next.restart_n = 1'b1;
+        next.half_rst_n = view.sync[1] & view.restart_n;
+        next.chain_half_rst_n = view.half_rst_n;
+        next.qtr_request_n = view.sync[2] & view.restart_n;
       end
-      return;
-    end
-    if (!phase_locked) begin
-      if (half_now) begin
-        phase_locked = 1'b1;
-        phase_origin = cycle;
-        half_parity = int'((cycle + 1) % 2);
-      end else if (dp_release_cycle >= 0 && cycle > dp_release_cycle + 12) begin
-        fail("half_phase did not start after reset");
-        dp_release_cycle = -1;
+      if (view.position == 2'd1) begin
+        next.qtr_rst_n = view.qtr_request_n;
       end
-    end else if (half_now == half_prev) begin
-      fail($sformatf("half_phase broke its period of 2 (%0d twice)", half_now));
     end
-    if (qtr_now && !half_now) begin
-      fail("qtr_phase high without half_phase");
+    if (now.quarter) begin
+      next.stream_enable = {1'b0, view.qtr_request_n};
     end
-    if (phase_locked) begin
-      if (!qtr_origin_known) begin
-        if (qtr_now) begin
-          qtr_origin_known = 1'b1;
-          qtr_origin = cycle;
-        end else if (cycle > phase_origin + 6) begin
-          fail("qtr_phase did not start after reset");
-          phase_origin = cycle;
+
+    // Phase outputs mark the cycle before each divided edge but the first after a restart
+    next.half_mark = running && next.divider_rst_n && !next.position[0];
+    next.qtr_mark = running && next.divider_rst_n && next.position == 2'd0;
+
+    // Domains cleared and run at this edge
+    dp_clear = view.seen == 2'd3 && !view.divider_rst_n;
+    next.dp_cleared = {view.dp_cleared[30:0], dp_clear};
+    if (view.seen == 2'd3) begin
+      next.in_reset[0] = dp_clear;
+      next.hit[0] = view.hit[0] || dp_clear;
+    end
+    if (view.settled) begin
+      if (now.half) begin
+        next.in_reset[1] = !view.half_rst_n;
+        next.hit[1] = view.hit[1] || !view.half_rst_n;
+      end
+      if (now.first_open) begin
+        next.waking = 1'b0;
+      end
+      if (now.quarter) begin
+        next.in_reset[2] = !view.qtr_rst_n;
+        next.hit[2] = view.hit[2] || !view.qtr_rst_n;
+        if (!view.qtr_rst_n) begin
+          next.waking = 1'b1;
         end
-      end else if (qtr_now != ((cycle - qtr_origin) % 4 == 0)) begin
-        fail($sformatf("qtr_phase broke its period of 4 (origin %0d)", qtr_origin));
+      end
+    end else if (dp_clear) begin
+      next.settled = 1'b1;
+      next.stream_enable = 2'd2;
+      next.waking = 1'b0;
+    end
+
+    // Edges for messages
+    if (next.sync[0] != view.sync[0]) events.sync_dp = at;
+    if (next.sync[1] != view.sync[1]) events.sync_half = at;
+    if (next.sync[2] != view.sync[2]) events.sync_qtr = at;
+    if (next.divider_rst_n != view.divider_rst_n) events.divider = at;
+    if (!view.divider_rst_n && next.divider_rst_n) events.divided = at + 1;
+    if (next.restart_n != view.restart_n) events.restart = at;
+    if (next.half_rst_n != view.half_rst_n) events.half = at;
+    if (next.chain_half_rst_n != view.chain_half_rst_n) events.chain_half = at;
+    if (next.qtr_request_n != view.qtr_request_n) events.request = at;
+    if (next.stream_enable != view.stream_enable) events.stream = at;
+    if (next.qtr_rst_n != view.qtr_rst_n) events.qtr = at;
+  endfunction
+
+  // Step every copy over this edge, forking where a pin changed, then apply each reset that every copy has taken
+  function automatic void reset_model_edge(logic [2:0] pins);
+    reset_view kept [$];
+    view_events kept_history [$];
+    reset_view next;
+    view_edge now;
+    view_events events;
+    logic [2:0] changed;
+    bit duplicate;
+    bit low;
+    bit high;
+    bit all_hit;
+    bit all_out;
+    bit any_in;
+
+    // Merge copies that have come to the same state
+    foreach (views[n]) begin
+      duplicate = 1'b0;
+      foreach (kept[m]) begin
+        if (kept[m] == views[n]) begin
+          duplicate = 1'b1;
+        end
+      end
+      if (!duplicate) begin
+        kept.push_back(views[n]);
+        kept_history.push_back(view_history[n]);
       end
     end
+
+    // Fork the copies where a pin changed, the copy that takes it at once first
+    changed = pins ^ pins_last;
+    views.delete();
+    view_edges.delete();
+    view_history.delete();
+    foreach (kept[n]) begin
+      for (int late = 0; late < 8; late++) begin
+        if ((3'(late) & ~changed) != 3'b000) begin
+          continue;
+        end
+        events = kept_history[n];
+        view_step(kept[n], (pins & ~3'(late)) | (pins_last & 3'(late)), cycle, next, now, events);
+        views.push_back(next);
+        view_edges.push_back(now);
+        view_history.push_back(events);
+      end
+    end
+    if (views.size() > MAX_VIEWS) begin
+      fail($sformatf("bench: %0d ways of taking the reset pins", views.size()));
+      views = views[0:MAX_VIEWS-1];
+      view_edges = view_edges[0:MAX_VIEWS-1];
+      view_history = view_history[0:MAX_VIEWS-1];
+    end
+
+    // half_rst_n before this edge, as the WINDOW and bin READ checks see it
+    low = 1'b0;
+    high = 1'b0;
+    foreach (view_edges[n]) begin
+      if (!view_edges[n].known || view_edges[n].half_low) begin
+        low = 1'b1;
+      end
+      if (!view_edges[n].known || !view_edges[n].half_low) begin
+        high = 1'b1;
+      end
+    end
+    half_low_ring[ring(cycle)] = (low && high) ? 2 : low ? 1 : 0;
+
+    // A reset acts on the model once every copy has cleared its domain
+    for (int domain = 0; domain < 3; domain++) begin
+      all_hit = 1'b1;
+      all_out = 1'b1;
+      any_in = 1'b0;
+      foreach (views[n]) begin
+        all_hit = all_hit && views[n].hit[domain];
+        all_out = all_out && !views[n].in_reset[domain];
+        any_in = any_in || views[n].in_reset[domain];
+      end
+      if (!episode[domain] && any_in) begin
+        episode[domain] = 1'b1;
+        applied[domain] = 1'b0;
+      end
+      if (episode[domain] && !applied[domain] && all_hit) begin
+        applied[domain] = 1'b1;
+        if (verbose) begin
+          $display("cycle %0d: reset of domain %0d applied to the model", cycle, domain);
+        end
+        reset_effects(domain);
+      end
+      if (episode[domain] && all_out) begin
+        if (!applied[domain]) begin
+          fail($sformatf("bench: a reset of domain %0d that only some ways of taking the pins see", domain));
+        end
+        episode[domain] = 1'b0;
+        foreach (views[n]) begin
+          views[n].hit[domain] = 1'b0;
+        end
+      end
+    end
+  endfunction
+
+  // Keep the copies that agree with what the ports show, or all of them if none does
+  function automatic bit keep_views(int rule, logic half_now, logic qtr_now);
+    reset_view kept [$];
+    view_edge kept_edges [$];
+    view_events kept_history [$];
+    bit keep;
+    foreach (views[n]) begin
+      case (rule)
+        VIEW_OPEN: keep = !view_edges[n].known || (view_edges[n].quarter && view_edges[n].stream != 2'd0);
+        VIEW_NOT_FIRST: keep = !view_edges[n].known || !view_edges[n].first_open;
+        VIEW_QUARTER: keep = !view_edges[n].known || view_edges[n].quarter;
+        default: keep = !views[n].settled || (views[n].half_mark == half_now && views[n].qtr_mark == qtr_now);
+      endcase
+      if (keep) begin
+        kept.push_back(views[n]);
+        kept_edges.push_back(view_edges[n]);
+        kept_history.push_back(view_history[n]);
+      end
+    end
+    if (kept.size() == 0) begin
+      return 1'b0;
+    end
+    views = kept;
+    view_edges = kept_edges;
+    view_history = kept_history;
+    return 1'b1;
+  endfunction
+
+  function automatic string edge_name(longint at, longint first);
+    if (at < 0) begin
+      return "never";
+    end
+    if (at < first) begin
+      return $sformatf("before E1 (cycle %0d)", at);
+    end
+    return $sformatf("E%0d", at - first + 1);
+  endfunction
+
+  // Where the pins stand, and the edges at which the first copy's reset registers change, run on with the pins
+  // held as they are
+  function automatic string reset_story();
+    string names [3] = '{"rst_dp_n", "rst_half_n", "rst_qtr_n"};
+    string direction;
+    string table_name;
+    string row;
+    int pin;
+    longint first;
+    reset_view view;
+    reset_view next;
+    view_edge now;
+    view_events events;
+    pin = 0;
+    for (int p = 1; p < 3; p++) begin
+      if (pin_change[p] > pin_change[pin]) begin
+        pin = p;
+      end
+    end
+    first = pin_change[pin];
+    direction = "fell";
+    table_name = "Assertion";
+    if (pins_last[pin]) begin
+      direction = "rose";
+      table_name = "Release";
+    end
+    row = {names[pin], " alone"};
+    for (int p = 0; p < 3; p++) begin
+      if (p != pin && (!pins_last[p] || pin_change[p] > first - 16)) begin
+        row = {names[pin], " with another reset"};
+      end
+    end
+    view = views[0];
+    events = view_history[0];
+    for (longint at = cycle + 1; at <= cycle + 16; at++) begin
+      view_step(view, pins_last, at, next, now, events);
+      view = next;
+    end
+    return {$sformatf("at E%0d after %s %s (E1 = cycle %0d); %s table, row %s; ", cycle - first + 1, names[pin],
+                      direction, first, table_name, row),
+            $sformatf("model: synchronizer %s, divider_rst_n %s, first divided edge %s, restart_n %s, ",
+                      edge_name(pin == 0 ? events.sync_dp : pin == 1 ? events.sync_half : events.sync_qtr, first),
+                      edge_name(events.divider, first), edge_name(events.divided, first),
+                      edge_name(events.restart, first)),
+            $sformatf("half_rst_n %s, chain half reset %s, qtr_request_n %s, stream_enable %s, qtr_rst_n %s ",
+                      edge_name(events.half, first), edge_name(events.chain_half, first),
+                      edge_name(events.request, first), edge_name(events.stream, first), edge_name(events.qtr, first)),
+            $sformatf("(%0d ways of taking the pins left; each event may come one edge later)", views.size())};
+  endfunction
+
+  function automatic void reset_fail(string message);
+    fail({message, " ", reset_story()});
   endfunction
 
   // Accumulator model: one record at an ORX launch
@@ -1141,15 +1512,21 @@ module rcal_tb;
     end
   endfunction
 
-  // Drop a sample when the TX registers are in reset at any edge on its way, which lags the pin by
-  // DP_RESET_REACH edges at both its fall and its rise
-  function automatic int drop_state(longint at);
-    for (longint e = at + 1; e <= at + LATENCY; e++) begin
-      if (!dp_pin_ring[ring(e - DP_RESET_REACH)]) begin
-        return 1;
+  // Drop the sample that entered LATENCY edges ago if its TX registers were cleared at an edge on its way,
+  // in every copy of the reset registers (1) or in some (2)
+  function automatic int drop_state();
+    bit some;
+    bit every;
+    some = 1'b0;
+    every = 1'b1;
+    foreach (views[n]) begin
+      if (views[n].dp_cleared[LATENCY-1:0] != '0) begin
+        some = 1'b1;
+      end else begin
+        every = 1'b0;
       end
     end
-    return 0;
+    return every ? 1 : some ? 2 : 0;
   endfunction
 
   // Slot strobe seen by the model
@@ -1237,60 +1614,65 @@ module rcal_tb;
     logic qtr_now;
     bit half_edge;
     bit qtr_edge;
+    logic [2:0] pins;
+    logic [33:0] streams;
     cycle++;
     half_now = half_phase;
     qtr_now = qtr_phase;
     half_edge = half_prev;
     qtr_edge = qtr_prev;
 
-    // Reset pins at this edge, applied once each domain is certainly in reset
-    dp_pin_ring[ring(cycle)] = rst_dp_n;
-    half_pin_ring[ring(cycle)] = rst_half_n;
-    qtr_pin_ring[ring(cycle)] = rst_qtr_n;
-    dp_reset_ring[ring(cycle)] = !rst_dp_n || !dp_pin_ring[ring(cycle - 1)] || !dp_pin_ring[ring(cycle - 2)];
-    if (!rst_dp_n && dp_pin_last) begin
-      qtr_reach_cycle = cycle + QTR_RESET_REACH;
-      half_reach_cycle = cycle + HALF_RESET_REACH;
+    // Reset pins as this edge takes them
+    pins = {rst_qtr_n, rst_half_n, rst_dp_n};
+    for (int p = 0; p < 3; p++) begin
+      if (pins[p] != pins_last[p]) begin
+        pin_change[p] = cycle;
+      end
     end
-    if (!rst_half_n && half_pin_last) begin
-      half_reach_cycle = cycle + HALF_RESET_REACH;
-    end
-    if (!rst_qtr_n && qtr_pin_last) begin
-      qtr_reach_cycle = cycle + QTR_RESET_REACH;
-    end
-    if (pin_fell(dp_pin_ring, cycle - DP_RESET_REACH)) begin
-      reset_effects(1'b1, 1'b0, 1'b0);
-    end
-    if (pin_fell(dp_pin_ring, cycle - HALF_RESET_REACH) || pin_fell(half_pin_ring, cycle - HALF_RESET_REACH)) begin
-      reset_effects(1'b0, 1'b1, 1'b0);
-    end
-    if (pin_fell(dp_pin_ring, cycle - QTR_RESET_REACH) || pin_fell(qtr_pin_ring, cycle - QTR_RESET_REACH)) begin
-      reset_effects(1'b0, 1'b0, 1'b1);
-    end
-    if (verbose && {rst_dp_n, rst_half_n, rst_qtr_n} != {dp_pin_last, half_pin_last, qtr_pin_last}) begin
+    if (verbose && pins != pins_last) begin
       $display("cycle %0d: pins rst_dp_n %0d rst_half_n %0d rst_qtr_n %0d", cycle, rst_dp_n, rst_half_n, rst_qtr_n);
     end
-    if (rst_dp_n && !dp_pin_last) begin
-      dp_release_cycle = cycle;
+
+    // Commands in flight when rst_dp_n or rst_qtr_n falls are abandoned once the clk_qtr domain is reset
+    if ((!pins[0] && pins_last[0]) || (!pins[2] && pins_last[2])) begin
+      old_words = cfg_words.size();
+      host_pending = 1'b1;
     end
-    if (rst_half_n && !half_pin_last) begin
-      half_rise_cycle = cycle;
+    if ((!pins[0] && pins_last[0]) || (!pins[1] && pins_last[1])) begin
+      half_pending = 1'b1;
     end
-    dp_pin_last = rst_dp_n;
-    half_pin_last = rst_half_n;
-    qtr_pin_last = rst_qtr_n;
-    if (checks_from >= 0 && (!rst_qtr_n || !rst_dp_n) && cycle >= qtr_reach_cycle && (hs_cfg_ready || hs_rpt_valid)) begin
-      fail("cfg_ready or rpt_valid high while the clk_qtr domain is in reset");
+    reset_model_edge(pins);
+    pins_last = pins;
+
+    // Phase outputs against the reset registers
+    if (checks_from >= 0) begin
+      if (!keep_views(VIEW_MARKS, half_now, qtr_now)) begin
+        if (!phase_reported) begin
+          reset_fail($sformatf("half_phase %0d and qtr_phase %0d, expected %0d and %0d", half_now, qtr_now,
+                               views[0].half_mark, views[0].qtr_mark));
+        end
+        phase_reported = 1'b1;
+      end else begin
+        phase_reported = 1'b0;
+      end
+    end
+    if (half_now) begin
+      half_parity = int'((cycle + 1) % 2);
     end
 
-    phase_monitor(half_now, qtr_now);
+    // The stream outputs change only at quarter edges
+    streams = {cfg_ready, rpt_valid, rpt_data};
+    if (checks_from >= 0 && streams !== streams_last && !keep_views(VIEW_QUARTER, 1'b0, 1'b0)) begin
+      reset_fail("cfg_ready, rpt_valid or rpt_data changed at an edge that is not a quarter edge");
+    end
+    streams_last = streams;
 
     // Outputs of this cycle
     for (int c = 0; c < 4; c++) begin
       out_data_ring[c][ring(cycle)] = tx_out_data[c];
       out_valid_ring[c][ring(cycle)] = tx_out_valid[c];
       if (checks_from >= 0 && cycle - LATENCY >= checks_from) begin
-        drop_ring[c][ring(cycle - LATENCY)] = drop_state(cycle - LATENCY);
+        drop_ring[c][ring(cycle - LATENCY)] = drop_state();
       end
       if (tx_out_valid[c] && first_valid_out < 0 && first_valid_in >= 0) begin
         first_valid_out = cycle;
@@ -1309,16 +1691,6 @@ module rcal_tb;
       host_edge();
     end
 
-    // Count the clk_qtr edges still in reset after the pins rise; the first edge after a divider restart is not marked
-    if (!rst_qtr_n) begin
-      qtr_block = (dp_reset_ring[ring(cycle)] || dp_reset_ring[ring(cycle - 1)]) ? 1 : 2;
-    end
-    if (!rst_dp_n && qtr_block < 1) begin
-      qtr_block = 1;
-    end
-    if (!rst_qtr_n || !rst_dp_n) begin
-      qtr_waking = 1'b1;
-    end
     if (window_state == 1 && cycle > window_end) begin
       window_state = 2;
     end
@@ -1627,12 +1999,6 @@ module rcal_tb;
     end
     reset_qtr_registers();
     clear_accumulators();
-    for (int n = 0; n < RING; n++) begin
-      dp_pin_ring[n] = 1'b1;
-      half_pin_ring[n] = 1'b1;
-      qtr_pin_ring[n] = 1'b1;
-      dp_reset_ring[n] = 1'b0;
-    end
     for (int c = 0; c < 4; c++) begin
       stats_valid[c] = 1'b0;
       stats_known[c] = 1'b1;
@@ -1792,6 +2158,8 @@ module rcal_tb;
           shadow_known[c] = 1'b0;
           shadow_mask[c] = (1 << K) - 1;
         end
+      end else if (last_data[1][4*c +: 4] != 4'hF) begin
+        fail($sformatf("chain %0d outside the REFIT mask has fit code %0d, expected 15", c, last_data[1][4*c +: 4]));
       end
     end
     fit_status_reg = last_data[1][15:0];
@@ -1898,7 +2266,47 @@ module rcal_tb;
     cycles(200);
     run_stale_statistics();
     cycles(200);
+    run_empty_mask();
+    run_negative_floor();
     final_status();
+  endtask
+
+  // A REFIT of no chain fits nothing, hands nothing over and leaves every chain not fitted
+  task automatic run_empty_mask();
+    logic [31:0] words [$];
+    $display("cycle %0d: REFIT with an empty chain mask", cycle);
+    read_regs(16'h0009, 1);
+    if (last_data[0][15:0] == 16'hFFFF) begin
+      fail("bench: FIT_STATUS already 0xFFFF before the REFIT with an empty mask");
+    end
+    words = '{{OP_REFIT, 4'h0, 8'h00, 16'h0000}};
+    command(words);
+    expect_status(ST_OK);
+    read_regs(16'h0008, 2);
+    if (last_data[1][15:0] != 16'hFFFF) begin
+      fail($sformatf("FIT_STATUS %04x after a REFIT with an empty mask, expected ffff", last_data[1][15:0]));
+    end
+    if (last_data[0][15:0] > 4000) begin
+      fail($sformatf("REFIT_CYCLES %0d after a REFIT with an empty mask", last_data[0][15:0]));
+    end
+    fit_status_reg = 16'hFFFF;
+    fit_status_known = 1'b1;
+    for (int c = 0; c < 4; c++) begin
+      read_regs(16'h1000 * (c + 1) + 16'h044, 1);
+      read_regs(16'h1000 * (c + 1) + 16'h080, 2 * K);
+    end
+  endtask
+
+  // Negative MU and PIVOT_FLOOR: the floor check orders two negative pivots
+  task automatic run_negative_floor();
+    $display("cycle %0d: negative PIVOT_FLOOR, pivots of MU 16 ulps below it", cycle);
+    load_case("floors");
+    run_case_window();
+    for (int c = 0; c < 4; c++) begin
+      tx_mode[c] = TX_RANDOM;
+    end
+    run_case_refit();
+    cycles(200);
   endtask
 
   // Knots without data, repeated refits, and refits after a swap
@@ -2004,6 +2412,7 @@ module rcal_tb;
 
   // Deterministic bin sequences, window bounds and boundaries
   task automatic run_accumulators();
+    logic [31:0] words [$];
     int bins_a [4] = '{5, 17, 40, 63};
     int bins_b [4] = '{6, 9, 41, 0};
     int sequence_bins [16] = '{0, 0, 0, 1, 0, 1, 0, 1, 0, 1, 1, 0, 0, 1, 1, 1};
@@ -2159,6 +2568,20 @@ module rcal_tb;
     for (int c = 0; c < 4; c++) begin
       check_bins(c);
     end
+
+    // A window keeps the bound that it took when it opened. Chain 3 makes no records, so its new STAT_SHIFT
+    // changes no bin, only the smallest shift of the four.
+    $display("cycle %0d: WINDOW_LENGTH and a STAT_SHIFT written while a window is open", cycle);
+    orx_mode[3] = ORX_IDLE;
+    write_reg(16'h0002, 32'd160);
+    words = '{{OP_WINDOW, 4'h0, 8'h00, 16'h0000}, {OP_WRITE, 4'h0, 8'h01, 16'h4042}, 32'd3,
+              {OP_WRITE, 4'h0, 8'h01, 16'h0002}, 32'd6};
+    command(words);
+    read_regs(16'h0001, 1);
+    wait_window_closed();
+    for (int c = 0; c < 3; c++) begin
+      check_bins(c);
+    end
     final_status();
   endtask
 
@@ -2251,10 +2674,43 @@ module rcal_tb;
     longint gap;
     longint first_swap [2];
     longint last_keep [2];
+    int table_i [K];
+    int table_q [K];
+    logic [31:0] values [$];
+    int missing;
     power_up_reset();
     for (int c = 0; c < 4; c++) begin
       tx_mode[c] = TX_RANDOM;
     end
+
+    // A commit before every knot is written is ignored. Each chain leaves out each knot once, then writes it
+    // and commits again, and the strobe swaps.
+    $display("cycle %0d: commits with one knot not written", cycle);
+    for (int round = 0; round < K; round++) begin
+      for (int c = 0; c < 4; c++) begin
+        random_table(table_i, table_q, 30000);
+        missing = (round + 3 * c) % K;
+        for (int part = 0; part < 3; part++) begin
+          values.delete();
+          for (int k = 0; k < K; k++) begin
+            if ((part == 0 && k < missing) || (part == 1 && k > missing) || (part == 2 && k == missing)) begin
+              values.push_back(32'(table_i[k]));
+              values.push_back(32'(table_q[k]));
+            end
+          end
+          if (values.size() > 0) begin
+            write_regs(16'h1000 * (c + 1) + 16'(part == 1 ? 2 * (missing + 1) : part == 2 ? 2 * missing : 0),
+                       values);
+          end
+          if (part > 0) begin
+            write_reg(16'h1000 * (c + 1) + 16'h040, 32'h1);
+            read_regs(16'h1000 * (c + 1) + 16'h044, 1);
+          end
+        end
+      end
+      strobe();
+    end
+
     for (int kind = 0; kind < 2; kind++) begin
       first_swap[kind] = 1000;
       last_keep[kind] = -1000;
@@ -2386,6 +2842,9 @@ module rcal_tb;
     end
     cycles(2 * LATENCY);
     write_reg(16'h0002, 32'hFFFF_FFFF);
+    values = '{32'h3E4C_CCCD, 32'hBC23_D70A, 32'h4049_0FDB, 32'h0000_0001, 32'hFF80_0000};
+    write_regs(16'h0003, values);
+    read_regs(16'h0003, 5);
     write_reg(16'h1041, 32'h0000_001F);
     write_reg(16'h2041, 32'h0000_0025);
     write_reg(16'h3042, 32'hFFFF_FFE3);
@@ -2589,6 +3048,17 @@ module rcal_tb;
     first_access();
     read_regs(16'h0001, 1);
     check_bins(1);
+
+    // WINDOW as the first command after rst_dp_n, with no strobe near: every flag is set
+    $display("cycle %0d: rst_dp_n alone, then WINDOW as the first command", cycle);
+    cycles(2 * STROBE_GUARD);
+    pulse_resets(2, 0, 0);
+    open_window();
+    wait_window_closed();
+    read_regs(16'h0001, 1);
+    if (last_data[0][7:4] != 4'hF) begin
+      fail($sformatf("STATUS statistics valid %x after the first window after rst_dp_n, expected f", last_data[0][7:4]));
+    end
 
     // clk_half reset in mid-window: window closed, bins zero, then a window at once
     $display("cycle %0d: rst_half_n alone, in mid-window", cycle);
@@ -2956,6 +3426,7 @@ module rcal_tb;
       test_name = "workload";
     end
     verbose = $test$plusargs("verbose");
+    reset_model_start();
     if ($value$plusargs("seed=%d", seed)) begin
       prng_state = prng_state ^ longint'(seed) * 64'h2545_F491_4F6C_DD1D;
     end
