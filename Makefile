@@ -11,11 +11,16 @@ THREADS := 4
 OPENROAD := openroad -threads $(THREADS) -exit -no_init -no_splash
 
 # Chain partition
-CHAIN_DIR := build/rcal_chain
+# The stage scripts find the build folder in CHAIN_BUILD_DIR, so either name
+# moves the whole flow.
+CHAIN_DIR ?= $(or $(CHAIN_BUILD_DIR),build/rcal_chain)
+export CHAIN_BUILD_DIR := $(CHAIN_DIR)
 CHAIN_LOGS := $(CHAIN_DIR)/logs
-CHAIN_SETTINGS := flow/common/kit.tcl flow/common/dividers.tcl flow/rcal_chain/settings.tcl \
-                  constraints/rcal_chain.func.sdc
-CHAIN_RTL := $(wildcard rtl/*.sv) flow/common/rcal_clock_mux.v flow/common/rcal_clock_gate.v
+CHAIN_SETTINGS := flow/common/kit.tcl flow/common/dividers.tcl flow/common/clocks.tcl \
+                  flow/rcal_chain/settings.tcl constraints/rcal_chain.func.sdc
+CHAIN_SHIFT_SDC := constraints/rcal_chain.shift.sdc
+CHAIN_RTL := $(wildcard $(addprefix rtl/,rcal_pkg.sv rcal_chain*.sv rcal_tx_*.sv rcal_knot_*.sv \
+               rcal_stat_*.sv rcal_clock_div2.sv)) flow/common/rcal_clock_mux.v flow/common/rcal_clock_gate.v
 
 # The platform sets DONT_USE_CELLS itself, so the flow's list goes on the
 # command line. DFFHQx4 has no scan twin.
@@ -40,7 +45,8 @@ define chain_stage
 endef
 
 .PHONY: chain-synth chain-floorplan chain-place chain-report chain-early ci-flow \
-        check-floorplan check-floorplan-selftest clean-chain
+        check-floorplan check-floorplan-selftest clean-chain chain-cts chain-route chain-all \
+        chain-views chain-final chain-picture chain-signoff
 
 chain-synth: $(CHAIN_DIR)/1_synth.odb $(CHAIN_DIR)/reports/1_synth_summary.txt
 
@@ -76,6 +82,91 @@ chain-place: chain-synth $(CHAIN_DIR)/3_3_place.odb $(CHAIN_DIR)/reports/3_3_pla
 
 chain-report: $(CHAIN_DIR)/reports/3_3_place_summary.txt
 
+# Clock tree, then hold in each mode
+chain-cts: $(CHAIN_DIR)/4_3_hold_shift.odb
+
+$(CHAIN_DIR)/4_1_cts.odb: $(CHAIN_DIR)/3_3_place.odb flow/rcal_chain/clock_tree.tcl $(CHAIN_SETTINGS)
+	$(call chain_stage,flow/rcal_chain/clock_tree.tcl,4_1_cts)
+
+$(CHAIN_DIR)/4_2_hold_func.odb: $(CHAIN_DIR)/4_1_cts.odb flow/rcal_chain/hold.tcl $(CHAIN_SETTINGS)
+	$(call chain_stage,flow/rcal_chain/hold.tcl,4_2_hold_func,HOLD_MODE=func)
+
+$(CHAIN_DIR)/4_3_hold_shift.odb: $(CHAIN_DIR)/4_2_hold_func.odb flow/rcal_chain/hold.tcl $(CHAIN_SHIFT_SDC) $(CHAIN_SETTINGS)
+	$(call chain_stage,flow/rcal_chain/hold.tcl,4_3_hold_shift,HOLD_MODE=shift)
+
+# Routing
+chain-route: $(CHAIN_DIR)/5_2_route.odb
+
+$(CHAIN_DIR)/5_1_grt.odb: $(CHAIN_DIR)/4_3_hold_shift.odb flow/rcal_chain/global_route.tcl $(CHAIN_SETTINGS)
+	$(call chain_stage,flow/rcal_chain/global_route.tcl,5_1_grt)
+
+$(CHAIN_DIR)/5_2_route.odb: $(CHAIN_DIR)/5_1_grt.odb flow/rcal_chain/detail_route.tcl $(CHAIN_SETTINGS)
+	$(call chain_stage,flow/rcal_chain/detail_route.tcl,5_2_route)
+
+# ECO on the extracted block, for what routing left
+$(CHAIN_DIR)/5_3_eco.odb: $(CHAIN_DIR)/5_2_route.odb flow/rcal_chain/eco.tcl $(CHAIN_SETTINGS)
+	$(call chain_stage,flow/rcal_chain/eco.tcl,5_3_eco)
+
+# Final database and GDS
+# The GDS is streamed by the platform's own step from the DEF in the build
+# folder, where the generated layer file finds its LEFs.
+chain-final: $(CHAIN_DIR)/6_final.gds
+
+$(CHAIN_DIR)/6_final.odb $(CHAIN_DIR)/6_final.def $(CHAIN_DIR)/6_final.v &: $(CHAIN_DIR)/5_3_eco.odb flow/rcal_chain/final.tcl
+	$(call chain_stage,flow/rcal_chain/final.tcl,6_final)
+
+$(CHAIN_DIR)/6_final.gds: $(CHAIN_DIR)/6_final.def
+	/usr/bin/time -f "6_gds took %e s" $(CHAIN_ORFS) do-gds 2>&1 | tee $(CHAIN_LOGS)/6_gds.make.log
+
+# Hand-off views
+# Each corner's timing view comes from a session of its own, and from the
+# functional SDC without set_driving_cell.
+CHAIN_HANDOFF := $(CHAIN_DIR)/views
+chain-views: $(addprefix $(CHAIN_HANDOFF)/,rcal_chain.lef rcal_chain_slow.lib rcal_chain_typ.lib \
+  rcal_chain_fast.lib rcal_chain.v rcal_chain.gds rcal_chain.func.sdc rcal_chain.shift.sdc)
+
+$(CHAIN_HANDOFF)/rcal_chain.views.sdc: constraints/rcal_chain.func.sdc
+	@mkdir -p $(dir $@)
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(CHAIN_HANDOFF)/rcal_chain.%.sdc: constraints/rcal_chain.%.sdc
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(CHAIN_HANDOFF)/rcal_chain.v: $(CHAIN_DIR)/6_final.v
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(CHAIN_HANDOFF)/rcal_chain.gds: $(CHAIN_DIR)/6_final.gds
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+CHAIN_HANDOFF_INPUTS := $(CHAIN_DIR)/6_final.odb $(CHAIN_HANDOFF)/rcal_chain.views.sdc flow/rcal_chain/views.tcl $(CHAIN_SETTINGS)
+
+$(CHAIN_HANDOFF)/rcal_chain.lef $(CHAIN_HANDOFF)/rcal_chain_slow.lib &: $(CHAIN_HANDOFF_INPUTS)
+	$(call chain_stage,flow/rcal_chain/views.tcl,7_views_slow,VIEW_CORNER=SS)
+
+$(CHAIN_HANDOFF)/rcal_chain_typ.lib: $(CHAIN_HANDOFF_INPUTS)
+	$(call chain_stage,flow/rcal_chain/views.tcl,7_views_typ,VIEW_CORNER=TT)
+
+$(CHAIN_HANDOFF)/rcal_chain_fast.lib: $(CHAIN_HANDOFF_INPUTS)
+	$(call chain_stage,flow/rcal_chain/views.tcl,7_views_fast,VIEW_CORNER=FF)
+
+# Picture of the routed block
+# The picture needs the GUI's renderer, which runs here without a display.
+chain-picture: $(CHAIN_DIR)/routed.png
+
+$(CHAIN_DIR)/routed.png: $(CHAIN_DIR)/6_final.odb flow/rcal_chain/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -log $(CHAIN_LOGS)/picture.log flow/rcal_chain/picture.tcl
+
+# The chain from synthesis to its hand-off, with each stage's run time
+chain-all: chain-synth chain-report chain-final chain-views chain-picture
+	@cat $(CHAIN_LOGS)/*.time
+
+# Sign-off of the routed block, in a folder of its own
+chain-signoff: $(CHAIN_DIR)/6_final.gds $(CHAIN_DIR)/6_final.odb
+	signoff run signoff/rcal_chain.toml -D build=$(CHAIN_DIR) --out $(CHAIN_DIR)/signoff-full
+
 # Early sign-off on the placed block
 EARLY_ODB ?= $(CHAIN_DIR)/3_3_place.odb
 chain-early: $(EARLY_ODB)
@@ -110,3 +201,6 @@ include flow/rcal_top/top.mk
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# The project's own checks and the full sign-off
+include scripts/scripts.mk

@@ -49,9 +49,41 @@ signoff_check() {
   [ $status -eq 0 ] && grep -qE '^SIGNOFF (PARTIAL|PASS)' "$log"
 }
 
-# function at both levels
-check top-function signoff_check build/ci/top-function.out signoff/rcal_top.toml --only lock,design,bench --out build/ci/signoff-top-function
-check chain-function signoff_check build/ci/chain-function.out signoff/rcal_chain.toml --only lock,design,bench --out build/ci/signoff-chain-function
+# start a check in the background; finish_background counts it
+started=()
+start_background() {
+  local name=$1
+  shift
+  echo "ci: starting $name in the background"
+  ( local start=$SECONDS
+    if "$@" > "build/ci/$name.log" 2>&1; then
+      echo "passed in $((SECONDS - start)) s" > "build/ci/$name.status"
+    else
+      echo "FAILED in $((SECONDS - start)) s" > "build/ci/$name.status"
+    fi ) &
+  started+=("$name")
+}
+
+finish_background() {
+  wait
+  local name
+  for name in "${started[@]}"; do
+    if grep -q '^passed' "build/ci/$name.status" 2>/dev/null; then
+      passed=$((passed + 1))
+      echo "ci: $name $(cat "build/ci/$name.status")"
+    else
+      failed=$((failed + 1))
+      failures+=("$name")
+      echo "ci: $name FAILED ($(cat "build/ci/$name.status" 2>/dev/null || echo "no status")), last lines:"
+      tail -n 20 "build/ci/$name.log"
+    fi
+  done
+}
+
+# function and mutants at both levels, side by side with the rest
+rm -f build/ci/*.status
+start_background top-function signoff_check build/ci/top-function.out signoff/rcal_top.toml --only lock,design,bench,mutants --out build/ci/signoff-top-function
+start_background chain-function signoff_check build/ci/chain-function.out signoff/rcal_chain.toml --only lock,design,bench,mutants --out build/ci/signoff-chain-function
 
 # own simulations
 check fourstate tests/fourstate/run.sh
@@ -67,6 +99,8 @@ check chain-early signoff_check build/ci/chain-early.out signoff/rcal_chain.toml
 # top synthesis and early sign-off on its netlist
 check top-synth make top-synth
 check top-early signoff_check build/ci/top-early.out signoff/rcal_top.toml --early build/rcal_top/synth.v --out build/ci/signoff-top-early
+
+finish_background
 
 if [ $failed -ne 0 ]; then
   echo "ci: failed: ${failures[*]}"

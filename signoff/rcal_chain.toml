@@ -9,10 +9,14 @@ sdc = ["constraints/rcal_chain.func.sdc"]
 name = "shift"
 sdc = ["constraints/rcal_chain.shift.sdc"]
 
+# The build folder; -D build=FOLDER judges another run of the flow
+[vars]
+build = "build/rcal_chain"
+
 [files]
-synth = "build/rcal_chain/1_2_yosys.v"
-odb = "build/rcal_chain/6_final.odb"
-gds = "build/rcal_chain/6_final.gds"
+synth = "$build/1_2_yosys.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 [[inserted]]
 hold = { scan_en = 0 }

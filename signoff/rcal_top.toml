@@ -1,8 +1,10 @@
 include = "signoff/rcal_top.limits.toml"
 design = "design.json"
 
+# The chain flow hands off its abstract, timing views and layout here. A
+# run on views written elsewhere names their folder with -D chain_views=.
 [vars]
-chain_views = "build/rcal_chain"
+chain_views = "build/rcal_chain/views"
 
 [files]
 synth = "build/rcal_top/synth.v"
@@ -18,19 +20,9 @@ name = "shift"
 sdc = ["constraints/rcal_top.shift.sdc"]
 
 # Test ports
-# The specification budgets only the functional ports. In function, scan
-# ports are timed like the other clk_dp pins; in shift, the tester keeps
-# 2 ns each way of the 10 ns period.
-[[timing.port]]
-name = ["scan_in*"]
-modes = ["func"]
-input_ns = [0.0, 0.330]
-
-[[timing.port]]
-name = ["scan_out*"]
-modes = ["func"]
-output_ns = [0.0, 0.410]
-
+# The specification budgets only the functional ports. In function, the scan
+# ports are bounded to one clk_dp period without a budget; in shift, the
+# tester keeps 2 ns each way of the 10 ns period.
 [[timing.port]]
 name = ["scan_in*", "tx_in*", "orx*", "slot_strobe", "cfg_data*", "cfg_valid", "rpt_ready"]
 modes = ["shift"]
@@ -41,6 +33,13 @@ name = ["scan_out*", "tx_out*", "half_phase", "qtr_phase", "cfg_ready", "rpt_dat
 modes = ["shift"]
 output_ns = [0.0, 2.0]
 
+# Reset pins
+# Each pin is sampled by its own two-stage synchronizer on the root clock.
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_dp_n", "rst_half_n", "rst_qtr_n"]
+reason = "asynchronous reset pins, each into its own two-stage clk_dp synchronizer"
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/model/fakeregfile_64x64.sv"]
@@ -48,7 +47,7 @@ model = ["rtl/model/fakeregfile_64x64.sv"]
 [[macro]]
 name = "rcal_chain"
 lef = "$chain_views/rcal_chain.lef"
-gds = "build/rcal_chain/rcal_chain.gds"
+gds = "$chain_views/rcal_chain.gds"
 lib = { slow = "$chain_views/rcal_chain_slow.lib", typical = "$chain_views/rcal_chain_typ.lib", fast = "$chain_views/rcal_chain_fast.lib" }
 
 [[inserted]]

@@ -7,7 +7,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout
+# Case analysis holds scan_en and test_mode constant, which keeps their nets
+# out of the repair, though scan_en reaches every scan flop. Both are freed
+# for it, and the constraints are read again after.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -verbose
+read_constraints $func_sdc
 
 # Repair setup
 # The margin is held back for the clock tree's skew and the routed wires.

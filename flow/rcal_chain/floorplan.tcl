@@ -24,14 +24,15 @@ set start_area [expr {$cell_area + $flop_count * $scan_extra}]
 puts [format "Synthesized area %.1f um2, %d flip-flops, %.1f um2 with scan" $cell_area $flop_count $start_area]
 
 # Size the core
-# The height is set by the top, which stacks the four chains with their
-# channels in its 156 um outline: 122 rows of 0.27 um, plus 0.54 um on each
-# side, make a 34.02 um high block. The width gives 60% utilization.
+# The top stacks the four chains with channels of at most 12 um in its 3:2
+# outline, which fills every row with chains of about 47.6 um. 172 rows of
+# 0.27 um, plus 0.54 um on each side, make a 47.52 um high block, and the
+# width gives 60% utilization.
 set utilization 0.60
 set row_height 0.27
 set site_width 0.054
 set margin 0.54
-set core_height [expr {122 * $row_height}]
+set core_height [expr {172 * $row_height}]
 set core_width [expr {ceil($start_area / ($utilization * $core_height) / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
@@ -48,5 +49,11 @@ odb::dbDoubleProperty_create $block start_utilization [expr {$start_area / ($cor
 # Give each tie cell its own load
 repair_tie_fanout -separation 0 [lindex [get_lib_pins */TIELOx1_ASAP7_75t_L/L] 0]
 repair_tie_fanout -separation 0 [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_L/H] 0]
+
+# Remove the synthesis buffers
+# ABC's fanout trees of weak buffers, five levels deep on the table's bank
+# select, cost 25 ps after routing. Placement builds its own trees, and the
+# core keeps the size measured above.
+remove_buffers
 
 save_stage $build_dir/2_1_floorplan.odb

@@ -36,3 +36,41 @@ set setup_margin 20
 
 # SLVT cells with at least this much setup slack (ps) return to LVT
 set slvt_slack_floor 200
+
+# Clock tree
+# LVT buffers, like the flops.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set divider_inverter INVx3_ASAP7_75t_L
+
+# Tree budgets at SS from the clk_dp pin (ps)
+set skew_limit 80
+set insertion_limit {clk_dp 595 clk_half 714}
+
+# Timing repair after the tree
+# Hold is repaired 10 ps beyond the 8 ps of uncertainty, for the top's flat
+# timing, which reads hold inside a block a few ps worse than alone.
+set tree_setup_margin 10
+set hold_margin 10
+
+# The ECO on the extracted block keeps 5 ps of setup for the sign-off
+# extraction, which is the same but for the cells that the ECO moved.
+set eco_setup_margin 5
+
+# Routing
+# Fill and decap cells go in before detailed routing, so that the router
+# keeps its wires clear of their shapes.
+set route_adjustment 0.25
+set filler_cells {}
+foreach vt {L R SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend filler_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+
+# Extraction
+# The technology LEF gives the cuts no resistance, so they take the
+# platform's estimates, as the sign-off extraction does.
+set rcx_rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+set cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8}

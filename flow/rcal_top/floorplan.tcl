@@ -280,9 +280,11 @@ place_pins -hor_layers M4 -ver_layers M5 \
   -exclude top:* \
   -exclude right:[edge_range [expr { $die_height - $keepout - 1 }] $die_height]
 
-# Report the utilization of the column
+# Report and record the utilization of the column
 set column_area [expr { $column_width * $die_height - $keepout * $keepout }]
+set column_utilization [expr { ($cell_area + $sram_area) / $column_area }]
 puts [format "Column utilization %.1f%% (%.0f um2 of cells and SRAMs in %.0f um2)" \
-  [expr { 100 * ($cell_area + $sram_area) / $column_area }] [expr { $cell_area + $sram_area }] $column_area]
+  [expr { 100 * $column_utilization }] [expr { $cell_area + $sram_area }] $column_area]
+odb::dbDoubleProperty_create $block start_utilization $column_utilization
 
 write_db $::env(TOP_BUILD)/floorplan.odb

@@ -59,11 +59,49 @@ foreach inst [$block getInsts] {
 }
 puts "Fixed [llength $root_cells] clock root cells beside clk_dp"
 
+# Keep the phase registers beside their pins
+# Their output budget of 410 ps leaves no room for a wire across the
+# column.
+foreach {register port} {u_clock_reset.half_phase$* half_phase u_clock_reset.qtr_phase$* qtr_phase} {
+  set inst [lindex [lmap candidate [$block getInsts] {
+    expr { [string match $register [$candidate getName]] ? $candidate : [continue] }
+  }] 0]
+  if { $inst eq "" } {
+    error "no register $register"
+  }
+  set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+  set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+  set best ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if { $pin_x < [$box xMin] || $pin_x > [$box xMax] + 4000 } {
+      continue
+    }
+    set distance [expr { abs([$box yMin] - $pin_y) }]
+    if { $best eq "" || $distance < [lindex $best 0] } {
+      set best [list $distance $row]
+    }
+  }
+  set row_box [[lindex $best 1] getBBox]
+  set site_width [[[lindex $best 1] getSite] getWidth]
+  set width [[$inst getMaster] getWidth]
+  set x [expr { min(max($pin_x, [$row_box xMin] + 20 * $site_width), [$row_box xMax] - 20 * $site_width - $width) }]
+  set x [expr { [$row_box xMin] + ($x - [$row_box xMin]) / $site_width * $site_width }]
+  $inst setOrient [[lindex $best 1] getOrient]
+  $inst setLocation $x [$row_box yMin]
+  $inst setPlacementStatus FIRM
+  lappend root_cells $inst
+  puts "Fixed [$inst getName] beside $port"
+}
+
 # Place with congestion in view
 # Timing-driven placement aborts here in OpenSTA's required-time search (an
 # out-of-range index in RequiredCmp::requiredsSave), so timing is left to
 # the repair that follows.
+set channel_blockages [block_channels 80]
 global_placement -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+unblock_channels $channel_blockages
 estimate_parasitics -placement
 report_worst_slack -max
 

@@ -10,7 +10,15 @@ set_dont_use $dont_use_cells
 
 # Spread the cells
 # The chains are stitched in placement order, so the cells need positions.
-global_placement -skip_io -density 0.60
+# The placer can diverge on this rough pass (GPL-0305: the HPWL jumps
+# forty times near iteration 600 and the overflow climbs back to 0.99), so a
+# second try uses the final placement's settings.
+set channel_blockages [block_channels 80]
+if { [catch { global_placement -skip_io -density 0.60 } message] } {
+  puts "Global placement stopped ($message), trying again as the placement stage does"
+  global_placement -skip_io -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+}
+unblock_channels $channel_blockages
 
 # Find the divider flip-flops
 # Both stay plain flip-flops outside the chains. The chains' own
@@ -27,7 +35,7 @@ foreach divider $dividers {
 }
 
 # Replace every other DFFHQN by its scan twin
-# Reset synchronizer stages are DFFASRHQN and are never candidates.
+# The reset synchronizers' stages stay plain flip-flops outside the chains.
 set flops {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
@@ -35,6 +43,9 @@ foreach inst [$block getInsts] {
     continue
   }
   if { $inst in $dividers } {
+    continue
+  }
+  if { [string match *u_clock_reset.u_*_sync.* [$inst getName]] } {
     continue
   }
   set name [$inst getName]

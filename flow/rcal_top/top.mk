@@ -1,4 +1,4 @@
-# rcal_top flow through placement
+# rcal_top flow
 
 TOP_DIR := build/rcal_top
 TOP_LOGS := $(TOP_DIR)/logs
@@ -7,13 +7,19 @@ TOP_RTL := $(wildcard rtl/*.sv) flow/common/rcal_clock_mux.v flow/common/rcal_cl
 TOP_SCRIPTS := flow/rcal_top/views.tcl flow/common/kit.tcl flow/common/dividers.tcl
 
 # Chain views
-# Until the chain flow hands off its own views, the abstract and the timing
-# models are written here from the chain's placed database.
+# By default the abstract, the timing models and a stand-in GDS are written
+# here from the chain's database (CHAIN_ODB). Once the chain flow hands off
+# its own views, CHAIN_VIEWS=build/rcal_chain/views takes them instead.
 CHAIN_ODB ?= build/rcal_chain/3_3_place.odb
-CHAIN_LEF ?= $(TOP_DIR)/chain/rcal_chain.lef
-CHAIN_LIB_SLOW ?= $(TOP_DIR)/chain/rcal_chain_slow.lib
+CHAIN_VIEWS ?= $(TOP_DIR)/chain
+CHAIN_LEF ?= $(CHAIN_VIEWS)/rcal_chain.lef
+CHAIN_LIB_SLOW ?= $(CHAIN_VIEWS)/rcal_chain_slow.lib
+CHAIN_LIB_TYP ?= $(CHAIN_VIEWS)/rcal_chain_typ.lib
+CHAIN_LIB_FAST ?= $(CHAIN_VIEWS)/rcal_chain_fast.lib
+CHAIN_GDS ?= $(CHAIN_VIEWS)/rcal_chain.gds
+CHAIN_VIEW_FILES := $(CHAIN_LEF) $(CHAIN_LIB_SLOW) $(CHAIN_LIB_TYP) $(CHAIN_LIB_FAST)
 
-export CHAIN_LEF CHAIN_LIB_SLOW TOP_SDC
+export CHAIN_LEF CHAIN_LIB_SLOW CHAIN_LIB_TYP CHAIN_LIB_FAST TOP_SDC
 export TOP_BUILD := $(TOP_DIR)
 export TOP_NETLIST := $(TOP_DIR)/synth.v
 
@@ -41,7 +47,8 @@ define top_stage
 endef
 
 .PHONY: top-chain-views top-synth top-floorplan top-scan top-place top-picture top-bumps top-early \
-        clean-top
+        top-cts top-grt top-route top-eco top-final top-gds top-report top-routed-picture top-signoff \
+        top-times clean-top
 
 # Write the chain's views
 # write_timing_model counts an input's driving cell into every arc, the
@@ -64,7 +71,8 @@ endef
 
 CHAIN_VIEW_INPUTS := $(CHAIN_ODB) $(TOP_DIR)/chain/rcal_chain.views.sdc flow/rcal_top/chain_views.tcl
 
-$(TOP_DIR)/chain/rcal_chain.lef $(TOP_DIR)/chain/rcal_chain_slow.lib &: $(CHAIN_VIEW_INPUTS)
+$(TOP_DIR)/chain/rcal_chain.lef $(TOP_DIR)/chain/rcal_chain_slow.lib $(TOP_DIR)/chain/rcal_chain.def &: \
+  $(CHAIN_VIEW_INPUTS)
 	$(call chain_view,SS,slow)
 
 $(TOP_DIR)/chain/rcal_chain_typ.lib: $(CHAIN_VIEW_INPUTS)
@@ -72,6 +80,28 @@ $(TOP_DIR)/chain/rcal_chain_typ.lib: $(CHAIN_VIEW_INPUTS)
 
 $(TOP_DIR)/chain/rcal_chain_fast.lib: $(CHAIN_VIEW_INPUTS)
 	$(call chain_view,FF,fast)
+
+# Stream a DEF with the kit's cells and the given macros
+# $(1) DEF, $(2) top cell, $(3) macro LEFs, $(4) macro GDS, $(5) GDS, $(6) log name
+# The fakeregfile has no layout, so its cell may stay empty.
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS := $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+define stream_gds
+	@mkdir -p $(TOP_DIR)/objects $(TOP_LOGS)
+	/opt/eda/bin/python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt \
+	  --output $(TOP_DIR)/objects/$(6).lyt --reference-dir $(dir $(1)) \
+	  --lef-files $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_LEFS) $(3)
+	GDS_ALLOW_EMPTY='fakeregfile_64x64' /usr/bin/time -f "$(6) took %e s" klayout -zz -rd design_name=$(2) \
+	  -rd in_def=$(1) -rd in_files="$(KIT_GDS) $(4)" -rd seal_file="" -rd out_file=$(5) \
+	  -rd tech_file=$(TOP_DIR)/objects/$(6).lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_LOGS)/$(6).log 2> >(tee $(TOP_LOGS)/$(6).time >&2)
+	@grep -E '^\[(ERROR|WARNING)\]' $(TOP_LOGS)/$(6).log || true
+endef
+
+# Stand-in layout of the chain from its database
+$(TOP_DIR)/chain/rcal_chain.gds: $(TOP_DIR)/chain/rcal_chain.def
+	$(call stream_gds,$<,rcal_chain,,,$@,chain_gds)
 
 top-synth: $(TOP_DIR)/synth.v
 
@@ -100,11 +130,75 @@ top-place: $(TOP_DIR)/placed.odb
 $(TOP_DIR)/placed.odb: $(TOP_DIR)/scan.odb flow/rcal_top/place.tcl $(TOP_SDC)
 	$(call top_stage,flow/rcal_top/place.tcl,3_2_place)
 
+# Clock tree, then setup repair at the slow corner and hold at the fast one
+top-cts: $(TOP_DIR)/cts.odb
+
+$(TOP_DIR)/clock_tree.odb: $(TOP_DIR)/placed.odb flow/rcal_top/clock_tree.tcl $(TOP_SCRIPTS) $(TOP_SDC) \
+  $(CHAIN_LIB_SLOW)
+	$(call top_stage,flow/rcal_top/clock_tree.tcl,4_1_clock_tree)
+
+$(TOP_DIR)/cts_setup.odb: $(TOP_DIR)/clock_tree.odb flow/rcal_top/cts_repair.tcl
+	$(call top_stage,flow/rcal_top/cts_repair.tcl,4_2_cts_setup)
+
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/cts_setup.odb flow/rcal_top/cts_hold.tcl $(CHAIN_LIB_FAST)
+	$(call top_stage,flow/rcal_top/cts_hold.tcl,4_3_cts_hold)
+
+# Routing
+top-grt: $(TOP_DIR)/grt.odb
+
+$(TOP_DIR)/grt.odb: $(TOP_DIR)/cts.odb flow/rcal_top/global_route.tcl
+	$(call top_stage,flow/rcal_top/global_route.tcl,5_1_grt)
+
+top-route: $(TOP_DIR)/routed.odb
+
+$(TOP_DIR)/routed.odb: $(TOP_DIR)/grt.odb flow/rcal_top/detail_route.tcl
+	$(call top_stage,flow/rcal_top/detail_route.tcl,5_2_route)
+
+# ECO on the routed database
+top-eco: $(TOP_DIR)/eco.odb
+
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/routed.odb flow/rcal_top/eco.tcl $(CHAIN_LIB_FAST)
+	$(call top_stage,flow/rcal_top/eco.tcl,5_3_eco)
+
+# Final database and layout
+top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
+
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def &: $(TOP_DIR)/eco.odb flow/rcal_top/final.tcl
+	$(call top_stage,flow/rcal_top/final.tcl,6_1_final)
+
+top-gds: $(TOP_DIR)/final.gds
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(CHAIN_GDS) $(CHAIN_LEF)
+	$(call stream_gds,$(TOP_DIR)/final.def,rcal_top,$(KIT_DIR)/lef/fakeregfile_64x64.lef $(CHAIN_LEF),$(CHAIN_GDS),$@,6_2_gds)
+
+# Figures at each corner, one corner a session
+top-report: $(TOP_DIR)/reports/6_final_slow_summary.txt $(TOP_DIR)/reports/6_final_fast_summary.txt
+
+$(TOP_DIR)/reports/6_final_%_summary.txt: $(TOP_DIR)/final.odb flow/rcal_top/report.tcl
+	@mkdir -p $(TOP_LOGS)
+	REPORT_CORNER=$* $(OPENROAD) -log $(TOP_LOGS)/6_report_$*.log flow/rcal_top/report.tcl > /dev/null
+	@cat $@
+
+# Run times of the stages
+top-times:
+	@cat $(TOP_LOGS)/*.time
+
+# Full sign-off on the final layout
+top-signoff: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
+	signoff run signoff/rcal_top.toml -D chain_views=$(CHAIN_VIEWS) --out build/signoff-top-full
+
 # The picture needs the GUI's renderer, which runs here without a display
 top-picture: $(TOP_DIR)/placed.png
 
 $(TOP_DIR)/placed.png: $(TOP_DIR)/placed.odb flow/rcal_top/picture.tcl
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -log $(TOP_LOGS)/picture.log flow/rcal_top/picture.tcl
+	PICTURE_STAGE=placed QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -log $(TOP_LOGS)/picture.log \
+	  flow/rcal_top/picture.tcl
+
+top-routed-picture: $(TOP_DIR)/final.png
+
+$(TOP_DIR)/final.png: $(TOP_DIR)/final.odb flow/rcal_top/picture.tcl
+	PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -log $(TOP_LOGS)/picture_final.log \
+	  flow/rcal_top/picture.tcl
 
 # Bump feed points for signoff/rcal_top.toml
 top-bumps: $(TOP_DIR)/bumps.toml

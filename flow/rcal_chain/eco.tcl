@@ -1,0 +1,104 @@
+# rcal_chain timing ECO on the routed block
+
+source flow/rcal_chain/settings.tcl
+set ::clock_tree_built 1
+open_stage $build_dir/5_2_route.odb $func_sdc $vt_list {SS FF}
+set block [ord::get_db_block]
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach corner {SS FF} {
+  read_spef -corner $corner $build_dir/5_2_route.spef
+}
+
+# Count what is left: setup, hold, slew and capacitance
+# Neither Liberty nor the SDC limits fanout here, and counting it crashes
+# the timer.
+proc violations {} {
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts [format "Extracted: setup %.1f ps, hold %.1f ps, %d slew or capacitance violations" \
+    $setup $hold $electrical]
+  return [expr {$setup < 0 || $hold < 0 || $electrical > 0}]
+}
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end
+if {![violations]} {
+  puts "No ECO needed"
+  file copy -force $build_dir/5_2_route.spef $build_dir/5_3_eco.spef
+  save_stage $build_dir/5_3_eco.odb
+  exit
+}
+
+# Note every cell's footprint and place
+# Only new and resized cells may move, and the nets on them lose their
+# wires, so that the router connects them afresh. A cell that only changes
+# its threshold voltage keeps its footprint and its wires.
+proc footprint {inst} {
+  regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} base
+  return [list $base [$inst getLocation]]
+}
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [footprint $inst]
+}
+
+# Repair with the extracted wires
+# The resizer estimates the nets that it changes from placement and keeps
+# the extraction on the rest. Global routing then follows the changes.
+global_route -start_incremental
+estimate_parasitics -placement
+foreach corner {SS FF} {
+  read_spef -corner $corner $build_dir/5_2_route.spef
+}
+repair_design -verbose
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
+violations
+
+# Legalize the new and resized cells only
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [footprint $inst]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Drop the wires of the nets whose pins changed or moved
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [footprint $inst]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "[dict size $changed] nets rerouted"
+global_route -end_incremental -congestion_report_file $report_dir/5_3_congestion.rpt
+
+# Fill again and route the changes
+filler_placement $filler_cells
+check_placement -verbose
+detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -verbose 1
+
+save_stage $build_dir/5_3_eco.odb
+extract_routed $rcx_rules $cut_resistance $build_dir/5_3_eco.spef

@@ -1,0 +1,29 @@
+# Top global route
+
+source [file dirname [info script]]/views.tcl
+open_clocked_stage $::env(TOP_BUILD)/cts.odb -placement
+derate_register_file_checks
+set report_dir $::env(TOP_BUILD)/reports
+
+# Route signals on M2 to M7 and clocks on M4 to M7
+# M8 and M9 carry only the grid. The chains' abstracts block M1 to M5, so
+# the nets across them take M6 and M7.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+pin_access
+global_route -congestion_report_file $report_dir/congestion.rpt -verbose
+estimate_parasitics -global_routing
+write_summary 5_1_grt_before_repair
+
+# Repair setup on the routed estimates at the slow corner
+# Hold is left to the ECO on the extracted wires.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+estimate_parasitics -global_routing
+check_placement -verbose
+report_design_area
+write_summary 5_1_grt
+save_stage $::env(TOP_BUILD)/grt.odb

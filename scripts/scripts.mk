@@ -1,0 +1,70 @@
+# The project's own checks on the final netlists, and the full sign-off
+
+# Netlists and parasitics of both levels
+SIM_CHAIN_NETLIST ?= $(CHAIN_HANDOFF)/rcal_chain.v
+SIM_TOP_NETLIST ?= $(TOP_DIR)/final.v
+FLAT_CHAIN_SPEF_SS ?= $(CHAIN_HANDOFF)/rcal_chain_slow.spef
+FLAT_CHAIN_SPEF_FF ?= $(CHAIN_HANDOFF)/rcal_chain_fast.spef
+FLAT_TOP_SPEF_SS ?= $(TOP_DIR)/rcal_top_slow.spef
+FLAT_TOP_SPEF_FF ?= $(TOP_DIR)/rcal_top_fast.spef
+FLAT_INPUTS := FLAT_TOP_NETLIST=$(SIM_TOP_NETLIST) FLAT_CHAIN_NETLIST=$(SIM_CHAIN_NETLIST) \
+  FLAT_TOP_SPEF_SS=$(FLAT_TOP_SPEF_SS) FLAT_TOP_SPEF_FF=$(FLAT_TOP_SPEF_FF) \
+  FLAT_CHAIN_SPEF_SS=$(FLAT_CHAIN_SPEF_SS) FLAT_CHAIN_SPEF_FF=$(FLAT_CHAIN_SPEF_FF)
+STA := sta -no_splash -exit
+
+.PHONY: divider-sim divider-sim-selftest scan-sim scan-sim-selftest flat-timing flat-timing-selftest \
+        flat-clock flat-clock-selftest own-checks signoff
+
+# Every divider output in phase after each reset, on the gate netlists
+divider-sim:
+	TOP_NETLIST=$(SIM_TOP_NETLIST) CHAIN_NETLIST=$(SIM_CHAIN_NETLIST) scripts/divider_sim/run.sh
+
+divider-sim-selftest:
+	TOP_NETLIST=$(SIM_TOP_NETLIST) CHAIN_NETLIST=$(SIM_CHAIN_NETLIST) scripts/divider_sim/run.sh --selftest
+
+# A pattern through every scan chain, at the chain level and through the top
+scan-sim:
+	SCAN_LEVEL=chain CHAIN_NETLIST=$(SIM_CHAIN_NETLIST) scripts/scan_sim/run.sh
+	SCAN_LEVEL=top TOP_NETLIST=$(SIM_TOP_NETLIST) CHAIN_NETLIST=$(SIM_CHAIN_NETLIST) scripts/scan_sim/run.sh
+
+scan-sim-selftest:
+	CHAIN_NETLIST=$(SIM_CHAIN_NETLIST) scripts/scan_sim/run.sh --selftest
+
+# Slack by launch and capture clock pair across the hierarchy
+flat-timing:
+	$(FLAT_INPUTS) $(STA) scripts/flat_timing.tcl
+
+# The timing must fail on a chain netlist that does not define rcal_chain
+flat-timing-selftest:
+	@if FLAT_TOP_NETLIST=$(SIM_TOP_NETLIST) FLAT_CHAIN_NETLIST=$(SIM_TOP_NETLIST) FLAT_SPEF=none FLAT_MODES=func \
+	  FLAT_TIMING_OUT=build/scripts/flat_timing_selftest $(STA) scripts/flat_timing.tcl; then \
+	  echo "flat_timing passed a black-box chain"; exit 1; \
+	else \
+	  echo "flat_timing failed the black-box chain, as it must"; \
+	fi
+
+# Insertion delay and skew on the flat layout
+flat-clock:
+	$(FLAT_INPUTS) $(STA) scripts/flat_clock.tcl
+
+# The measurement must fail on a chain SPEF that does not match the chain netlist
+flat-clock-selftest:
+	@if $(FLAT_INPUTS) FLAT_CHAIN_SPEF_SS=$(FLAT_TOP_SPEF_SS) FLAT_CLOCK_OUT=build/scripts/flat_clock_selftest \
+	  $(STA) scripts/flat_clock.tcl; then \
+	  echo "flat_clock passed a chain SPEF from another netlist"; exit 1; \
+	else \
+	  echo "flat_clock failed the mismatched SPEF, as it must"; \
+	fi
+
+own-checks: divider-sim scan-sim flat-timing flat-clock
+
+# Every level from a clean checkout to its hand-off, its sign-off run and the
+# project's own checks. The top takes the chain's hand-off views. Every step
+# runs even when an earlier one fails, and the target fails if any did.
+signoff:
+	@status=0; \
+	$(MAKE) chain-all || status=1; \
+	$(MAKE) chain-signoff || status=1; \
+	$(MAKE) top-final top-signoff CHAIN_VIEWS=$(CHAIN_HANDOFF) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
