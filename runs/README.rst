@@ -2,10 +2,11 @@ Runs
 ====
 
 Each row is one run of the flow that decided something. Slack is at the
-slow corner (SS, 0.63 V, 100 C) with 5% derates, 25 ps setup uncertainty,
-scan flops in and placement parasitics, before the clock tree. Hold,
-overflow and DRC count come only after the clock tree and routing, so they
-are not yet measured.
+slow corner (SS, 0.63 V, 100 C) with 5% derates, 25 ps setup uncertainty
+and scan flops in. Up to placement it uses placement parasitics before the
+clock tree; for a routed run it uses the extracted wires with the clock tree
+propagated. Hold is at the fast corner and only measured once a clock tree
+is built; overflow and DRC count only once routed.
 
 .. list-table::
    :header-rows: 1
@@ -80,8 +81,49 @@ are not yet measured.
      - not run
      -
      -
+   * - chain-4
+     - ``rcal_chain``
+     - detailed placement
+     - +20.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 51,422
+     - 6,266
+   * - chain-5
+     - ``rcal_chain``
+     - detailed routing (ECO stopped)
+     - -36.4
+     - not read
+     - -0.1
+     - 0
+     - 0
+     - 53,585 (before fill)
+     - not read
+   * - top-4
+     - ``rcal_top``
+     - detailed placement
+     - -173.7
+     - -749.4
+     - not run
+     - not run
+     - not run
+     - 46,491 (synthesis, own cells)
+     - 8,051 with SRAMs
+   * - top-5
+     - ``rcal_top``
+     - scan stage (stopped)
+     -
+     -
+     - not run
+     - not run
+     - not run
+     - 46,505 (synthesis)
+     -
 
 The records:
 
-* `chain placement <chain_placement.rst>`_ (chain-1 to chain-3)
-* `top placement <top_placement.rst>`_ (top-1 to top-3)
+* `chain placement <chain_placement.rst>`_ (chain-1 to chain-4)
+* `chain routing on the final RTL <chain_final.rst>`_ (chain-5)
+* `top placement <top_placement.rst>`_ (top-1 to top-5)

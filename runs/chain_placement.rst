@@ -62,3 +62,43 @@ checked, since no clock tree is built yet.
 The chain holds 52,368 cells at 16 knots, twice the estimate of 26,000.
 The block's outline therefore follows the placed chain (323.4 by 34.0 um
 at 60%) rather than the first size of 160 by 34 um.
+
+chain-4
+-------
+
+With ``NUM_KNOTS`` at 12, records gated on a valid reference and the
+interpolation rewritten, the chain was placed again (build folder
+``chain-dev``). The first interpolate cycle now compresses the fraction's
+partial products and the base into carry-save rows without a carry
+propagation, and the second adds them with a parallel-prefix adder::
+
+    Cells 51422, area 6266.0 um2, utilization 61.0%, SLVT 10.9%
+    clock        worst_ps     wns_ps       tns_ps    failing
+    clk_dp           20.2        0.0          0.0          0
+    clk_half        319.6        0.0          0.0          0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - chain-3
+     - chain-4
+   * - synthesized cells
+     - 52,368 (K = 16)
+     - 50,710 (K = 12)
+   * - interpolate cycle 1, slack (ps)
+     - -3.6
+     - +84.3
+   * - interpolate cycle 2, slack (ps)
+     - not split
+     - +55.6
+   * - WNS on ``clk_dp`` (ps)
+     - -3.6
+     - +20.2, the repair margin
+
+The worst endpoints now sit at the 20 ps margin that repair aims for, spread
+over the output port, the table stage and the multiply. Setting
+``NUM_KNOTS`` from 16 to 12 removed only about 1,000 cells, because the
+knot table is a small part of the chain: the TX and statistics multipliers,
+mapped for delay at 1228.8 MHz, are most of it. The chain therefore stays
+about twice its estimate at every allowed K.

@@ -78,3 +78,62 @@ the chains stopped in global placement::
 The placer diverged, so the channels are left open and some of the top's
 logic lies in them (visible in the picture). Hold, the clock tree and the
 IR drop were not run in any top run.
+
+top-4
+-----
+
+The top RTL of commit ``99eccad`` (reset pins on plain ``clk_dp``
+synchronizers, the statistics valid flags, ``sts_shift`` registered before
+the window bound, ``ld_valid`` without a gate) was placed against the
+resized chain (222.05 by 47.52 um, views written from its placed database)
+in build folder ``top-final``::
+
+    Outline 311.850 x 207.900 um, column 80.84 um wide from x = 231.01 (at least 59.28)
+    Channels 4.43 outer, 6.59 middle; stack needs 207.36 um, area needs 205.53 um
+    Column utilization 49.1% (8051 um2 of cells and SRAMs in 16406 um2)
+
+    launch    capture      wns_ps     tns_ps  worst path
+    clk_dp    clk_dp       -173.7     -749.4  u_clock_reset.divider_rst_n$_DFF_P_/QN -> u_chain3/rst_dp_n
+    clk_dp    clk_half       23.3        0.0  u_window.stat_shift[6]$_DFFE_PP_/QN -> u_window.shift_taken[3]$_DFFE_PP_/D
+    clk_dp    clk_qtr        19.6        0.0  u_chain0/sts_rdata[13] -> u_packet.rpt_data[13]$_SDFFCE_PN0P_/D
+    clk_qtr   clk_dp        194.7        0.0  u_packet.refit_mode$_SDFFE_PN0P_/QN -> u_chain3/ld_raddr[1]
+
+The three causes of top-2 are gone: ``clk_dp`` to ``clk_half`` went from
+-149.6 to +23.3 ps, ``clk_qtr`` to ``clk_dp`` from -13.8 to +194.7 ps, and
+the scan outputs are no longer budgeted in the functional mode. A new one
+took their place. The chain's timing view gives its ``rst_dp_n`` port 407 ps
+of setup, because that reset reached every register of the chain through
+its buffer tree, and the top's ``divider_rst_n`` drove all four chains from
+the column::
+
+      509.0 v rebuffer1542/Y (BUFx24_ASAP7_75t_SL)
+      555.3 v u_chain3/rst_dp_n (rcal_chain)
+     -407.2  381.6   library setup time
+     -173.7   slack (VIOLATED)
+
+Commit ``6def47f`` registers the reset once at each chain's port and
+drives the ports from the synchronizer one edge earlier, so every divider
+still leaves reset on the same edge and the long wire to each chain gets a
+whole cycle.
+
+top-5
+-----
+
+The top RTL of ``6def47f``, against the chain of chain-5, stopped in the
+scan stage's rough placement, which only spreads the cells so that the scan
+chains can be stitched by location::
+
+    [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid step length (Inf or NaN).
+
+The overflow fell to 0.56 near iteration 300, the wirelength then jumped
+forty times near iteration 600, and the overflow climbed back to 0.99 while
+the density penalty grew without bound. A second try in the same session,
+with the channels open or with the placement stage's settings, diverged at
+once, which is expected when the first try leaves positions that are not
+numbers. The same netlist against the older chain views (top-test) diverged
+the same way, so the cause lies in the new netlist, whose only change is
+the reset net to the chains. That net now joins the synchronizer to the four
+chains' ``rst_dp_n`` pins at their west ends and to ``divider_rst_n``. It is
+not yet known why this stops the placer; the cause must be found before the
+top can be placed on the final RTL. The placed figures of the top therefore
+stay those of top-4.

@@ -10,14 +10,8 @@ set_dont_use $dont_use_cells
 
 # Spread the cells
 # The chains are stitched in placement order, so the cells need positions.
-# The placer can diverge on this rough pass (GPL-0305: the HPWL jumps
-# forty times near iteration 600 and the overflow climbs back to 0.99), so a
-# second try uses the final placement's settings.
 set channel_blockages [block_channels 80]
-if { [catch { global_placement -skip_io -density 0.60 } message] } {
-  puts "Global placement stopped ($message), trying again as the placement stage does"
-  global_placement -skip_io -routability_driven -density 0.60 -pad_left 1 -pad_right 1
-}
+global_placement -skip_io -density 0.60
 unblock_channels $channel_blockages
 
 # Find the divider flip-flops

@@ -4,31 +4,39 @@ fellbach-rcal is a four-chain transmit AM-AM/AM-PM reciprocity calibrator for a 
 
 ![rcal_top after placement](runs/rcal_top_placed.png)
 
-The top after detailed placement (run top-2): the four chains in red, the SRAMs in green, the top's logic in the east column.
+The top after detailed placement (run top-4): the four chains in red, the SRAMs in green, the top's logic in the east column and the keep-out in its north-east corner.
 
 ## Status
 
-The RTL is complete at full size and the testbench passes. Both levels are placed. The chain meets the placed-timing bound of -41 ps at the slow corner, and the top does not yet. Nothing is routed, so no level is signed off. The bench figures below come from commit `189b58e`. The placement figures come from the runs named in [runs/](runs/README.rst): chain-3 on the chain RTL of commit `f001e03`, and top-2 on the top RTL of commit `6a896e0`, which differs from `189b58e` only in the packet handler's shadow-table reads and BUSY rule. `make ci` passed in a clean checkout of commit `f2a8a60` in 11 minutes.
+The RTL is complete at full size, with the six cases of the plan's second review handled, and the testbench passes all 8 runs. The mutant bars are met at both levels. The chain is routed with no DRC violation, but its timing ECO stopped in detailed routing, so it has no final database and no sign-off run. The top is placed on the previous RTL and is not routed on the final chain. No level is signed off. RTL freeze is not declared.
+
+The bench and mutant figures come from commit `d255d2b`. `make ci` passed on a clean checkout of commit `46240ed` in 12.5 minutes (11 passed, 0 failed). Run chain-5 used the chain RTL of `6def47f`, and run top-4 the top RTL of `99eccad`, which differs from `6def47f` only in the reset net to the chains; the runs are described in [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Refit of four chains | 4,000 `clk_qtr` cycles | 2,766 (16 knots) | bench workload | met |
+| Refit of four chains | 4,000 `clk_qtr` cycles at 16 knots | 2,446 at 12 knots; 2,763 at 16 (fitter unit bench) | bench workload | met |
 | TX latency | 15 `clk_dp` cycles | 12 | bench workload | met |
 | Missed TX samples | 0 | 0 | bench workload | met |
-| Chain placed slack, `clk_dp` | -41 ps | -3.6 ps | chain-3 | met, no margin |
-| Top placed slack, `clk_dp` | -41 ps | -101.0 ps | top-2 | open |
-| Top placed slack, `clk_dp` to `clk_half` | -41 ps | -149.6 ps | top-2 | open |
-| Chain cells | about 26,000 | 52,368 (synthesis) | chain-3 | open |
-| Top cells | about 17,000 | 45,254 (synthesis, own cells) | top-2 | open |
-| SLVT share | 35% | 17.3% (chain, placed) | chain-3 | met at the chain |
-| Chain starting utilization | 60% | 61.9% | chain-3 | met |
-| Setup and hold at SS and FF, routed | 0 ps | not run | | open |
-| Insertion delay and skew | 595/714 ps, 80/100 ps | not run | | open |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 27 and 17, chain 30 and 17 | signoff mutants | met |
+| Chain placed slack, `clk_dp` | -41 ps | +20.2 ps | chain-4 | met |
+| Chain routed slack at SS, before ECO | 0 ps | -36.4 ps | chain-5 | open |
+| Chain routed hold, before ECO | 0 ps | -0.1 ps | chain-5 | open |
+| Chain DRC and antennas after routing | 0 | 0 and 0 | chain-5 | met, not signed off |
+| Chain skew and insertion at SS, placed | 80 ps, 595/714 ps | 32.4 ps, 324.5/317.3 ps | chain-5 | met before routing |
+| Top placed slack, `clk_dp` | -41 ps | -173.7 ps (chain reset port, fixed in RTL since) | top-4 | open |
+| Top placed slack, other clock pairs | -41 ps | +19.6 ps worst | top-4 | met |
+| Chain cells | about 26,000 | 50,710 (synthesis, 12 knots) | chain-5 | open |
+| Top cells | about 17,000 | 46,491 (synthesis, own cells) | top-4 | open |
+| SLVT share | 35% | 10.9% (chain, placed), 18.5% (top, synthesis) | chain-4, top-4 | met |
+| Chain starting utilization | 60% | 61.0% | chain-4 | met |
+| Top starting utilization | 52% | 49.1% (column less the keep-out) | top-4 | open |
+| Setup and hold at SS and FF, signed off | 0 ps | not run | | open |
 | Static IR drop | 1% chain, 2% top | not run | | open |
-| Flat clock-pair table | every pair positive | not written | | open |
-| Divider netlist simulation | in phase | not written | | open |
+| Flat clock-pair table | every pair positive | script ready, not run on routed data | | open |
+| Divider netlist simulation | in phase | passes on synthesized and scan netlists, not run on routed ones | | open |
+| Scan shift simulation | every chain | passes on scan netlists, not run on routed ones | | open |
 
-`signoff/pending` lists every open item with its figure. The mutant check fails before it draws a mutant, because the fitter run gives another result on the RTL as Yosys reads it than in Verilator on the sources. That is not diagnosed yet. The chain and the top are both about twice their cell estimates, so the outline (409.86 by 273.24 um) follows the placed chain (341.2 by 34.02 um at 60%) and `NUM_KNOTS` is still 16.
+`signoff/pending` lists every open item with its figure. The chain and the top are both about twice their cell estimates. `NUM_KNOTS` is 12, the allowed value nearest the chain's estimate, because the knot table is a small part of the chain. The refit budget of the requirements is stated at 16 knots, so it is also measured there by the fitter's unit bench.
 
 ## Layout of the repository
 
@@ -40,7 +48,7 @@ The RTL is complete at full size and the testbench passes. Both levels are place
 | `tests/` | case files in `tests/cases/` (generated, see `tests/cases/generate.sh`) and the four-state reset check |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | ORFS synthesis settings and the Tcl stages for each level |
-| `scripts/` | the floorplan and scan check and the CI script |
+| `scripts/` | the floorplan and scan check, the CI script, and the divider, scan and flat timing checks of the final netlists |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | the specification, the interface and the design review table |
 | `runs/` | the run table and records |
@@ -53,11 +61,15 @@ The project needs the `signoff` command, OpenROAD with ORFS in `$FLOW_HOME`, Yos
 
 ```
 make ci                 # the test command: what CI runs
-make chain-place        # the chain from synthesis to detailed placement
+make chain-all          # the chain from synthesis to GDS and its hand-off views
 make top-place          # the top through placement (needs the chain's placed database)
+make top-final          # the top to GDS
+make signoff            # every level to its hand-off, sign-off runs and the project's own checks
 tb/run_bench.sh         # every bench run in Verilator
 ```
 
-The test command is `make ci`. It runs the bench through `signoff run --only lock,design,bench` at both levels, the four-state reset check and its failing case, the chain and fitter unit benches, the chain's flow through global placement with the floorplan check and its failing case, the top's synthesis, and `signoff run --early` at both levels. It closes with a line of the form `ci: N passed, N failed`.
+The test command is `make ci`. It runs `signoff run --only lock,design,bench,mutants` at both levels, the four-state reset check and its failing case, the chain and fitter unit benches, the chain's flow through global placement with the floorplan check and its failing case, the top's synthesis, and `signoff run --early` at both levels. It closes with a line of the form `ci: N passed, N failed`. Coverage joins CI at RTL freeze.
 
-The top's unit bench (`tb/unit/top/run.sh`) stays out of CI, because its Verilator build took over 15 minutes here. Mutants are not in CI yet, because the mutant check fails before it draws a mutant (see Status).
+`make signoff` takes hours and stays outside CI. It has not yet run to its end: the chain's ECO and the top's placement on the final RTL stop it (see Status).
+
+The top's unit bench (`tb/unit/top/run.sh`) stays out of CI, because its Verilator build takes over 20 minutes here.
