@@ -83,7 +83,7 @@ The plan was reviewed a second time in the same way, for the changes to the stat
    * - R11
      - A window is measured while chain 1 uses table A, and a refit hands over table B. The strobe puts B in use, and a second refit of the same window computes B G / h with an h that was measured through A, so the loop's error is corrected twice. A swap shortly before a window starts has the same effect, because samples corrected with the old table are still in the loop.
      - high
-     - Each chain has a statistics valid flag in ``STATUS`` bits 7:4. A window sets it unless the chain swapped in the 32 ``clk_dp`` cycles before the header, and a later swap or any reset clears it. A chain whose flag is clear when its hand-over would begin fails with code 5 and keeps both tables. A refit repeated without a swap is valid.
+     - Each chain has a statistics valid flag in ``STATUS`` bits 7:4. A window sets it unless the chain swapped in the 32 ``clk_dp`` cycles before the header, and a later swap or any reset clears it. A chain whose flag is clear when its fit ends gets code 5 in place of any other code and keeps both tables. A refit repeated without a swap is valid.
      - bench run ``fitter``: a refit repeated without a strobe, then three chains swapped and a third refit. Bench run ``strobe``: a swap from 48 cycles before the ``WINDOW`` header to 8 after it, one inside a window and one after it.
      - passes
    * - R12
@@ -107,7 +107,7 @@ The plan was reviewed a second time in the same way, for the changes to the stat
    * - R15
      - ``rst_half_n`` pulses while the fitter reads the bins. The bins read after the reset are zero, so the fit sees part of the window, passes, and hands over a table that no window measured.
      - high
-     - Every reset clears the statistics valid flags, and the flag is checked when a chain's hand-over would begin, so such a chain fails with code 5 and keeps both tables. The refit still ends and reports.
+     - Every reset clears the statistics valid flags, and the flag is checked when a chain's fit ends, so such a chain gets code 5 and keeps both tables. The refit still ends and reports.
      - bench run ``resets``: ``rst_half_n`` at its minimum length 8 ``clk_qtr`` cycles after the ``REFIT`` header, when no chain can have read all its bins, and 1,100 to 2,420 cycles after it, where some chains have begun their hand-over
      - passes
    * - R16
