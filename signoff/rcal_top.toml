@@ -1,6 +1,10 @@
 include = "signoff/rcal_top.limits.toml"
 design = "design.json"
 
+# The top's layout holds about 50,000 cells of its own and the stand-in
+# layouts of four chains, so every tool gets three times its usual time.
+patience = 3
+
 # The chain flow hands off its abstract, timing views and layout here. A
 # run on views written elsewhere names their folder with -D chain_views=.
 [vars]

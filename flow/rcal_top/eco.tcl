@@ -8,12 +8,8 @@ derate_register_file_checks
 set block [ord::get_db_block]
 set report_dir $::env(TOP_BUILD)/reports
 
-# Extract the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set spef $::env(TOP_BUILD)/eco_routed.spef
-write_spef $spef
-read_spef $spef
+# Read the routed wires' parasitics
+read_spef $::env(TOP_BUILD)/routed.spef
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 write_summary 5_3_eco_before
@@ -26,10 +22,24 @@ foreach inst [$block getInsts] {
 
 # Repair the last hold violations
 # Fillers make room for the new cells and go back in after legalizing.
+# Every cell that was there before is locked while the new ones are
+# legalized, because moved neighbours broke the wiring of 11,000 nets.
 remove_fillers
 global_route -start_incremental
 repair_timing -hold -hold_margin 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] \
+    && [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+  }
+}
 detailed_placement
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "LOCKED" } {
+    $inst setPlacementStatus PLACED
+  }
+}
 
 # Find the nets whose pins were added, resized or moved
 set touched_nets {}

@@ -157,7 +157,10 @@ $(TOP_DIR)/routed.odb: $(TOP_DIR)/grt.odb flow/rcal_top/detail_route.tcl
 # ECO on the routed database
 top-eco: $(TOP_DIR)/eco.odb
 
-$(TOP_DIR)/eco.odb: $(TOP_DIR)/routed.odb flow/rcal_top/eco.tcl $(CHAIN_LIB_FAST)
+$(TOP_DIR)/routed.spef: $(TOP_DIR)/routed.odb flow/rcal_top/extract.tcl
+	$(call top_stage,flow/rcal_top/extract.tcl,5_3_extract)
+
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/routed.odb $(TOP_DIR)/routed.spef flow/rcal_top/eco.tcl $(CHAIN_LIB_FAST)
 	$(call top_stage,flow/rcal_top/eco.tcl,5_3_eco)
 
 # Final database and layout

@@ -10,7 +10,7 @@ The top after detailed placement (run top-4): the four chains in red, the SRAMs 
 
 The RTL is complete at full size, with the six cases of the plan's second review handled, and the testbench passes all 8 runs. The mutant bars are met at both levels. The chain is routed with no DRC violation, but its timing ECO stopped in detailed routing, so it has no final database and no sign-off run. The top is placed on the previous RTL and is not routed on the final chain. No level is signed off. RTL freeze is not declared.
 
-The bench and mutant figures come from commit `d255d2b`. `make ci` passed on a clean checkout of commit `46240ed` in 12.5 minutes (11 passed, 0 failed). Run chain-5 used the chain RTL of `6def47f`, and run top-4 the top RTL of `99eccad`, which differs from `6def47f` only in the reset net to the chains; the runs are described in [runs/](runs/README.rst).
+The bench and mutant figures come from commit `d255d2b`. `make ci` passed on clean checkouts of commits `46240ed` (12.5 minutes) and `cb8cee8` (11 passed, 0 failed). Run chain-5 used the chain RTL of `6def47f`, and run top-4 the top RTL of `99eccad`, which differs from `6def47f` only in the reset net to the chains; the runs are described in [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
