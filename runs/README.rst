@@ -121,9 +121,19 @@ is built; overflow and DRC count only once routed.
      - not run
      - 46,505 (synthesis)
      -
+   * - top-6
+     - ``rcal_top``
+     - detailed placement
+     - +20.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 48,358 (placed, own cells)
+     - 51,048 with chains and SRAMs
 
 The records:
 
 * `chain placement <chain_placement.rst>`_ (chain-1 to chain-4)
 * `chain routing on the final RTL <chain_final.rst>`_ (chain-5)
-* `top placement <top_placement.rst>`_ (top-1 to top-5)
+* `top placement <top_placement.rst>`_ (top-1 to top-6)

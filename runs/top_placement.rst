@@ -137,3 +137,46 @@ chains' ``rst_dp_n`` pins at their west ends and to ``divider_rst_n``. It is
 not yet known why this stops the placer; the cause must be found before the
 top can be placed on the final RTL. The placed figures of the top therefore
 stay those of top-4.
+
+top-6
+-----
+
+The scan stage's rough placement of top-5 was run again on the same
+netlist and floorplan (build folder ``top-final``, chain views from the
+placed chain) in three ways, each stopped or finished by its own outcome:
+
+* channels blocked, stopped at an overflow of 0.30: converged, every cell
+  in the column or the channels' mouths;
+* channels open, to the stock overflow of 0.10: converged, 18 of 47,010
+  cells in the channels and none in the west strip;
+* channels blocked, to 0.10 (the committed stage): diverged (GPL-0305) at
+  an overflow of 0.22, as in top-5.
+
+So the divergence comes from the hard channel blockages in the last part of
+the spreading, not from the reset net. The scan stage only needs positions
+to stitch the chains by, so it now places with the channels open. The
+placement stage keeps its blockages (it pads the cells and is routability
+driven) and converged with them. A variant of the placement stage with the
+channels open also converged; it was not taken further.
+
+The scan stage then stitched 5,449 flip-flops into eight chains of 681 or
+682. The placement stage gave, at the slow corner before the clock tree::
+
+    Placed cells 48358, SLVT 18.1%
+
+    launch    capture      wns_ps     tns_ps  worst path
+    clk_dp    clk_dp         20.3        0.0  u_chain0/tx_out_data[8] -> tx_out0_data[8]
+    clk_dp    clk_half       35.1        0.0  u_window.stat_shift[6]$_DFFE_PP_/QN -> u_window.shift_taken[0]$_DFFE_PP_/D
+    clk_dp    clk_qtr        21.1        0.0  u_chain0/sts_rdata[30] -> u_packet.rpt_data[30]$_DFFE_PP_/D
+    clk_half  clk_dp        477.0        0.0  u_orx_capture0.orx_data[8]$_DFF_P_/QN -> u_chain0/orx_data[8]
+    clk_half  clk_half      227.6        0.0  u_accumulator3.u_corr_sram.u_macro/rdata_out[32] -> u_accumulator3.u_corr_sram.u_macro/wdata_in[63]
+    clk_half  clk_qtr       356.2        0.0  u_accumulator2.read_written$_SDFFE_PN0P_/QN -> u_fitter.u_inputs.sum[23]$_DFFE_PP_/D
+    clk_qtr   clk_dp        240.7        0.0  u_packet.refit_mode$_SDFFE_PN0P_/QN -> u_chain3/ld_raddr[4]
+    clk_qtr   clk_half     1051.6        0.0  u_packet.window_start$_SDFF_PP0_/QN -> u_window.records_left[12]$_SDFFE_PN0P_/D
+    clk_qtr   clk_qtr       180.6        0.0  u_fitter.u_datapath.operand_b0[10]$_SDFF_PP0_/QN -> u_fitter.u_datapath.u_lane0.product_1[46]$_DFF_P_/D
+
+Every clock pair has positive slack, the worst +20.3 ps on ``clk_dp``. The
+reset into the chains' ``rst_dp_n`` ports, -173.7 ps in top-4, is no longer
+among the worst paths. The floorplan is that of top-4: outline 311.850 x
+207.900 um, column 80.95 um wide, column utilization 49.0% at the start.
+The picture is ``rcal_top_placed.png``.

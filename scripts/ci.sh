@@ -80,10 +80,10 @@ finish_background() {
   done
 }
 
-# function and mutants at both levels, side by side with the rest
+# function, mutants and coverage at both levels, side by side with the rest
 rm -f build/ci/*.status
-start_background top-function signoff_check build/ci/top-function.out signoff/rcal_top.toml --only lock,design,bench,mutants --out build/ci/signoff-top-function
-start_background chain-function signoff_check build/ci/chain-function.out signoff/rcal_chain.toml --only lock,design,bench,mutants --out build/ci/signoff-chain-function
+start_background top-function signoff_check build/ci/top-function.out signoff/rcal_top.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff-top-function
+start_background chain-function signoff_check build/ci/chain-function.out signoff/rcal_chain.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff-chain-function
 
 # own simulations
 check fourstate tests/fourstate/run.sh

@@ -51,7 +51,10 @@ estimate_parasitics -placement
 foreach corner {SS FF} {
   read_spef -corner $corner $build_dir/5_2_route.spef
 }
-repair_design -verbose
+# repair_design judges slew on the placement estimate, which on 5_2_route
+# found 9 slew violations where the extracted wires gave 95, the worst at
+# 388 ps against 320 (21% over). The margins bring those nets into its view.
+repair_design -slew_margin 25 -cap_margin 25 -verbose
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
 violations
@@ -86,6 +89,42 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Add the nets of the cells beside them
+# A new or moved cell can take the access points of a neighbour's pins, and
+# the router then stopped on such a pin (DRT-1231) whose old wire was still
+# in place.
+set moved_boxes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [footprint $inst]} {
+    set box [$inst getBBox]
+    lappend moved_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set reach [expr {2 * [$block getDefUnits]}]
+set neighbours 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set y0 [expr {[$box yMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  set y1 [expr {[$box yMax] + $reach}]
+  foreach moved $moved_boxes {
+    lassign $moved mx0 my0 mx1 my1
+    if {$x1 < $mx0 || $x0 > $mx1 || $y1 < $my0 || $y0 > $my1} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $changed [$net getName]]} {
+        dict set changed [$net getName] $net
+        incr neighbours
+      }
+    }
+    break
+  }
+}
+puts "$neighbours nets of neighbouring cells added"
 dict for {name net} $changed {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -96,9 +135,33 @@ puts "[dict size $changed] nets rerouted"
 global_route -end_incremental -congestion_report_file $report_dir/5_3_congestion.rpt
 
 # Fill again and route the changes
+# The router can stop on a pin that it finds no access to, on a net that
+# the ECO did not touch. That net then loses its wire too, and the routing
+# runs again.
 filler_placement $filler_cells
 check_placement -verbose
-detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -verbose 1
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$attempt == 4 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $output -> inst_name]} {
+    error $message
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      puts "Rerouting [$net getName] at [$inst getName]"
+    }
+  }
+}
 
 save_stage $build_dir/5_3_eco.odb
 extract_routed $rcx_rules $cut_resistance $build_dir/5_3_eco.spef

@@ -52,7 +52,9 @@ proc net_loads { net } {
 proc add_buffer { master name loads xy } {
   set net [[lindex $loads 0] getNet]
   set inst [odb::dbInst_create $::block $master $name]
-  set out_net [odb::dbNet_create $::block $name]
+  # The net takes a name of its own: a Verilog module has one name space
+  # for cells and nets, and the netlist simulation stopped on the clash.
+  set out_net [odb::dbNet_create $::block ${name}_y]
   $out_net setSigType CLOCK
   [$inst findITerm A] connect $net
   foreach load $loads {
@@ -117,7 +119,7 @@ foreach mux [list $half_mux $qtr_mux] toggle $dividers {
   set state_net [[$toggle findITerm QN] getNet]
 
   set inverter [odb::dbInst_create $block $inverter_master ${name}_clock_inverter]
-  set clock_net [odb::dbNet_create $block ${name}_clock_inverter]
+  set clock_net [odb::dbNet_create $block ${name}_clock_inverted]
   [$inverter findITerm A] connect $state_net
   [$inverter findITerm Y] connect $clock_net
   $clock_input disconnect

@@ -56,6 +56,36 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Add the nets of the new cells' neighbours
+# A new cell can take the access points of a neighbour's pins, and the
+# router then stopped on such a pin (DRT-1231) with its old wire in place.
+set new_boxes {}
+foreach inst [$block getInsts] {
+  if { ![dict exists $before [$inst getName]] } {
+    lappend new_boxes [$inst getBBox]
+  }
+}
+set reach [expr { 2 * [$block getDefUnits] }]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach new_box $new_boxes {
+    if { [$box xMax] + $reach < [$new_box xMin] || [$box xMin] - $reach > [$new_box xMax] \
+      || [$box yMax] + $reach < [$new_box yMin] || [$box yMin] - $reach > [$new_box yMax] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
+        dict set touched_nets [$net getName] $net
+      }
+    }
+    break
+  }
+}
 puts "ECO touched [dict size $touched_nets] nets"
 
 # Reroute the touched nets
@@ -71,10 +101,29 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FI
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
+# Route, and on a pin without access point clear that net and route again
 if { [dict size $touched_nets] > 0 } {
-  detailed_route \
-    -output_drc $report_dir/5_3_eco_drc.rpt \
-    -verbose 1
+  for { set attempt 1 } { 1 } { incr attempt } {
+    utl::teeStringBegin
+    set failed [catch { detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -verbose 1 } message]
+    set route_log [utl::teeStringEnd]
+    if { !$failed } {
+      break
+    }
+    if { $attempt == 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $route_log -> inst_name pin_name] } {
+      error $message
+    }
+    set inst [$block findInst $inst_name]
+    if { $inst eq "NULL" } {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    puts "Routing again without the wire of [$net getName] ($message)"
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
 }
 check_antennas -report_file $report_dir/5_3_eco_antennas.rpt
 save_stage $::env(TOP_BUILD)/eco.odb

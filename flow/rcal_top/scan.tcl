@@ -10,9 +10,10 @@ set_dont_use $dont_use_cells
 
 # Spread the cells
 # The chains are stitched in placement order, so the cells need positions.
-set channel_blockages [block_channels 80]
+# The channels stay open here: with them blocked, this placement diverged
+# (GPL-0305) on the netlist of 6def47f, at an overflow of 0.22, while it
+# converged with them open and left 18 of 47,010 cells in the channels.
 global_placement -skip_io -density 0.60
-unblock_channels $channel_blockages
 
 # Find the divider flip-flops
 # Both stay plain flip-flops outside the chains. The chains' own
