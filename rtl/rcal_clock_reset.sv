@@ -143,10 +143,30 @@ module rcal_clock_reset (
   end
 
   // stop any simulation at once on a divider out of phase
+  // The check starts once divider_rst_n has been low on three edges in a
+  // row. Before the first reset every register may start at any value (the
+  // netlist simulations start them all at one, or at random). The first low
+  // edge can then come from divider_rst_n's own start value while the
+  // chains' reset registers start high, and the second from the
+  // synchronizer's start value, after which the phase registers still hold
+  // values from before that reset. A third comes from the synchronizer
+  // after both have been flushed, and from then on every divider has been
+  // reset on the same edges.
+`ifndef SYNTHESIS
+  bit [1:0] divider_reset_edges = 2'd0;
+
   always_ff @(posedge clk_root) begin
-    if (divider_rst_n && !test_mode) begin
+    if (!divider_rst_n) begin
+      if (divider_reset_edges != 2'd3) begin
+        divider_reset_edges <= divider_reset_edges + 2'd1;
+      end
+    end else if (divider_reset_edges != 2'd3) begin
+      divider_reset_edges <= 2'd0;
+    end
+    if (divider_reset_edges == 2'd3 && divider_rst_n && !test_mode) begin
       assert (chain_half_phase == {4{half_phase}});
     end
   end
+`endif
 
 endmodule

@@ -5,8 +5,8 @@ SIM_CHAIN_NETLIST ?= $(CHAIN_HANDOFF)/rcal_chain.v
 SIM_TOP_NETLIST ?= $(TOP_DIR)/final.v
 FLAT_CHAIN_SPEF_SS ?= $(CHAIN_HANDOFF)/rcal_chain_slow.spef
 FLAT_CHAIN_SPEF_FF ?= $(CHAIN_HANDOFF)/rcal_chain_fast.spef
-FLAT_TOP_SPEF_SS ?= $(TOP_DIR)/rcal_top_slow.spef
-FLAT_TOP_SPEF_FF ?= $(TOP_DIR)/rcal_top_fast.spef
+FLAT_TOP_SPEF_SS ?= $(TOP_DIR)/final_slow.spef
+FLAT_TOP_SPEF_FF ?= $(TOP_DIR)/final_fast.spef
 FLAT_INPUTS := FLAT_TOP_NETLIST=$(SIM_TOP_NETLIST) FLAT_CHAIN_NETLIST=$(SIM_CHAIN_NETLIST) \
   FLAT_TOP_SPEF_SS=$(FLAT_TOP_SPEF_SS) FLAT_TOP_SPEF_FF=$(FLAT_TOP_SPEF_FF) \
   FLAT_CHAIN_SPEF_SS=$(FLAT_CHAIN_SPEF_SS) FLAT_CHAIN_SPEF_FF=$(FLAT_CHAIN_SPEF_FF)
@@ -65,6 +65,6 @@ signoff:
 	@status=0; \
 	$(MAKE) chain-all || status=1; \
 	$(MAKE) chain-signoff || status=1; \
-	$(MAKE) top-final top-signoff CHAIN_VIEWS=$(CHAIN_HANDOFF) || status=1; \
+	$(MAKE) top-final top-report top-signoff CHAIN_VIEWS=$(CHAIN_HANDOFF) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status

@@ -57,6 +57,9 @@ set hold_margin 10
 # The ECO on the extracted block keeps 5 ps of setup for the sign-off
 # extraction, which is the same but for the cells that the ECO moved.
 set eco_setup_margin 5
+# The second round's setup margin: the first round's own estimate read
+# +5.0 ps where the sign-off extraction gave -24.4 ps.
+set eco2_setup_margin 30
 
 # Routing
 # Fill and decap cells go in before detailed routing, so that the router

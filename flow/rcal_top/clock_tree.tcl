@@ -86,7 +86,12 @@ puts [format "Column from x = %.2f, middle channel %.2f to %.2f um" $column_x $c
 
 # Read the chain's insertion delay from its slow view
 lassign [chain_insertion $::env(CHAIN_LIB_SLOW)] chain_min chain_max
-set chain_insertion [expr { ($chain_min + $chain_max) / 2 }]
+# The chain's registers lie at the view's longest clock tree path, less
+# the chain's skew (32 ps before routing). The shortest path is that of the
+# chain's divider flip-flop at the clock pin, so the mean of the two, used
+# until top-8, put the chains' registers 150 ps early in the estimate and
+# 90 ps late in fact, which cost TX out 37 ps after the tree.
+set chain_insertion $chain_max
 puts [format "Chain insertion delay %.1f ps (slow view)" $chain_insertion]
 
 # Find the root mux, the dividers and their nets
@@ -104,6 +109,14 @@ set root_net [[$root_mux findITerm Y] getNet]
 set half_net [[$half_mux findITerm Y] getNet]
 set qtr_net [[$qtr_mux findITerm Y] getNet]
 set dividers [list [divider_register $half_mux] [divider_register $qtr_mux]]
+
+# The register that releases the dividers stays on the root with them
+# Its path runs to the column's logic and back into both dividers' next
+# state (about 400 ps of gates and wire). Delayed with the other west
+# registers, it launched 487 ps after the dividers' clock and missed by
+# 124 ps after repair (top-7). On the root, its paths into the column's
+# registers get hold buffers instead.
+set divider_release [cell_named *u_clock_reset.divider_rst_n*]
 lassign [inst_xy $root_mux] root_x root_y
 puts [format "Root mux at (%.2f, %.2f)" $root_x $root_y]
 
@@ -226,7 +239,7 @@ foreach iterm [$root_net getITerms] {
   set master_name [[$inst getMaster] getName]
   if { $master_name eq "rcal_chain" } {
     lappend spine_loads $iterm
-  } elseif { $inst in $dividers || $inst eq $half_mux || $inst eq $qtr_mux } {
+  } elseif { $inst in $dividers || $inst eq $half_mux || $inst eq $qtr_mux || $inst eq $divider_release } {
     lappend root_loads $iterm
   } elseif { $inst in $port_registers } {
     lappend port_loads $iterm
@@ -496,7 +509,7 @@ dict for {name group} $groups {
 # The mean counts the divider toggles, so the port registers sit below the
 # other branches by the toggles' share. They are aimed 5 ps above the mean.
 if { $port_head ne "" } {
-  set others [concat [lmap toggle $dividers { $toggle findITerm CLK }] \
+  set others [concat [lmap toggle [concat $dividers [list $divider_release]] { $toggle findITerm CLK }] \
     [lindex [dict get $groups clk_dp] 1] [expr { $branch ne "" ? $west_loads : {} }]]
   set other_sum [expr { [mean_arrival $others] * [llength $others] }]
   set total [expr { [llength $others] + [llength $port_loads] }]

@@ -6,7 +6,9 @@
 # missed the TX inputs' hold that a fast-corner session shows.
 set view_corners fast
 source [file dirname [info script]]/views.tcl
-open_clocked_stage $::env(TOP_BUILD)/cts_setup.odb -placement
+# The mode comes with TOP_SDC: the functional mode first, then the shift
+# mode, whose scan paths the functional constraints hold constant.
+open_clocked_stage $::env(TOP_BUILD)/$::env(HOLD_INPUT) -placement
 derate_register_file_checks
 
 # Repair hold with 2 ps to spare
@@ -17,5 +19,5 @@ report_design_area
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-write_summary 4_3_hold
-save_stage $::env(TOP_BUILD)/cts.odb
+write_summary $::env(HOLD_STAGE)
+save_stage $::env(TOP_BUILD)/$::env(HOLD_OUTPUT)

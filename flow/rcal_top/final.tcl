@@ -10,6 +10,20 @@ check_placement -verbose
 write_db $::env(TOP_BUILD)/final.odb
 puts "Wrote $::env(TOP_BUILD)/final.odb"
 
+# Write the netlist without fill, decap and taps, for the netlist
+# simulations and the flat timing
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if { [$master isFiller] || [$master isEndCap] || [string match TAPCELL* [$master getName]] \
+      || [string match DECAP* [$master getName]] } {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $::env(TOP_BUILD)/final.v
+puts "Wrote $::env(TOP_BUILD)/final.v"
+
 # Write the DEF for the layout without the keep-out's obstructions
 # They only steer the tools, and the stream would draw them as metal.
 foreach obstruction [$block getObstructions] {

@@ -112,7 +112,13 @@ foreach inst $root_cells {
 }
 
 # Repair slew, load and setup
+# Case analysis holds scan_en and test_mode constant, which keeps their nets
+# out of the repair, though scan_en reaches every scan flop (5,401 loads
+# on one buffer in the development route). Both are freed for it, and the
+# constraints are read again after.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+read_sdc $::env(TOP_SDC)
 # Setup is repaired 20 ps beyond zero, for the clock tree and the routed
 # wires that come later.
 repair_timing -setup -setup_margin 20 -repair_tns 100

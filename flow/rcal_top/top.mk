@@ -36,11 +36,11 @@ TOP_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 
 # Run one Tcl stage with its log and run time
-# $(1) script, $(2) log name
+# $(1) script, $(2) log name, $(3) environment
 define top_stage
 	@mkdir -p $(TOP_LOGS)
 	@echo "Running $(1)"
-	/usr/bin/time -f "$(2) took %e s" $(OPENROAD) -log $(TOP_LOGS)/$(2).log $(1) \
+	$(3) /usr/bin/time -f "$(2) took %e s" $(OPENROAD) -log $(TOP_LOGS)/$(2).log $(1) \
 	  > $(TOP_LOGS)/$(2).stdout 2> >(tee $(TOP_LOGS)/$(2).time >&2) \
 	  || { grep -m 1 '^Error' $(TOP_LOGS)/$(2).stdout; exit 1; }
 	@tail -n 12 $(TOP_LOGS)/$(2).log
@@ -140,8 +140,13 @@ $(TOP_DIR)/clock_tree.odb: $(TOP_DIR)/placed.odb flow/rcal_top/clock_tree.tcl $(
 $(TOP_DIR)/cts_setup.odb: $(TOP_DIR)/clock_tree.odb flow/rcal_top/cts_repair.tcl
 	$(call top_stage,flow/rcal_top/cts_repair.tcl,4_2_cts_setup)
 
-$(TOP_DIR)/cts.odb: $(TOP_DIR)/cts_setup.odb flow/rcal_top/cts_hold.tcl $(CHAIN_LIB_FAST)
-	$(call top_stage,flow/rcal_top/cts_hold.tcl,4_3_cts_hold)
+$(TOP_DIR)/cts_hold.odb: $(TOP_DIR)/cts_setup.odb flow/rcal_top/cts_hold.tcl $(CHAIN_LIB_FAST)
+	$(call top_stage,flow/rcal_top/cts_hold.tcl,4_3_cts_hold,HOLD_INPUT=cts_setup.odb HOLD_OUTPUT=cts_hold.odb HOLD_STAGE=4_3_hold)
+
+# Hold in the shift mode, on the scan paths that the functional mode holds
+# constant
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/cts_hold.odb flow/rcal_top/cts_hold.tcl constraints/rcal_top.shift.sdc
+	$(call top_stage,flow/rcal_top/cts_hold.tcl,4_4_cts_hold_shift,HOLD_INPUT=cts_hold.odb HOLD_OUTPUT=cts.odb HOLD_STAGE=4_4_hold_shift TOP_SDC=constraints/rcal_top.shift.sdc)
 
 # Routing
 top-grt: $(TOP_DIR)/grt.odb
@@ -160,13 +165,19 @@ top-eco: $(TOP_DIR)/eco.odb
 $(TOP_DIR)/routed.spef: $(TOP_DIR)/routed.odb flow/rcal_top/extract.tcl
 	$(call top_stage,flow/rcal_top/extract.tcl,5_3_extract)
 
-$(TOP_DIR)/eco.odb: $(TOP_DIR)/routed.odb $(TOP_DIR)/routed.spef flow/rcal_top/eco.tcl $(CHAIN_LIB_FAST)
-	$(call top_stage,flow/rcal_top/eco.tcl,5_3_eco)
+# Setup, slew and load at the slow corner first, then hold at the fast
+# corner and the routing of both sessions' changes
+$(TOP_DIR)/eco_setup.odb: $(TOP_DIR)/routed.odb $(TOP_DIR)/routed.spef flow/rcal_top/eco_setup.tcl \
+  flow/common/eco.tcl $(CHAIN_LIB_SLOW)
+	$(call top_stage,flow/rcal_top/eco_setup.tcl,5_3_eco_setup)
+
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/eco_setup.odb flow/rcal_top/eco.tcl flow/common/eco.tcl $(CHAIN_LIB_FAST)
+	$(call top_stage,flow/rcal_top/eco.tcl,5_4_eco)
 
 # Final database and layout
 top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
 
-$(TOP_DIR)/final.odb $(TOP_DIR)/final.def &: $(TOP_DIR)/eco.odb flow/rcal_top/final.tcl
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/eco.odb flow/rcal_top/final.tcl
 	$(call top_stage,flow/rcal_top/final.tcl,6_1_final)
 
 top-gds: $(TOP_DIR)/final.gds

@@ -118,7 +118,9 @@ proc write_summary { stage } {
   set out [open $file w]
   puts $out "Stage $stage, corners $::view_corners"
   puts $out [format "%-9s %-5s %9s %10s %9s" clock check wns_ps tns_ps failing]
-  foreach clock {clk_dp clk_half clk_qtr} {
+  # The mode's clocks: clk_dp and the divided ones, or scan_clk in shift
+  set clocks [lmap clock [all_clocks] { get_name $clock }]
+  foreach clock $clocks {
     foreach check {max min} {
       set wns ""
       set tns 0.0
@@ -144,7 +146,7 @@ proc write_summary { stage } {
   lassign [chain_insertion $::env($chain_lib)] chain_min chain_max
   set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
   puts $out [format "%-9s %-8s %8s %8s %8s %8s" clock corner min_ps mean_ps max_ps sinks]
-  foreach clock {clk_dp clk_half clk_qtr} {
+  foreach clock $clocks {
     if { ![dict exists $latencies $clock] } {
       continue
     }
