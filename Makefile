@@ -107,19 +107,26 @@ $(CHAIN_DIR)/5_2_route.odb: $(CHAIN_DIR)/5_1_grt.odb flow/rcal_chain/detail_rout
 $(CHAIN_DIR)/5_3_eco.odb: $(CHAIN_DIR)/5_2_route.odb flow/rcal_chain/eco.tcl $(CHAIN_SETTINGS)
 	$(call chain_stage,flow/rcal_chain/eco.tcl,5_3_eco)
 
-# Second ECO round: the functional mode, then shift hold and routing
+# Second and third ECO rounds: the functional mode, then shift hold and
+# routing, each on the extraction of the round before
 $(CHAIN_DIR)/5_4_eco_func.odb: $(CHAIN_DIR)/5_3_eco.odb flow/rcal_chain/eco_func.tcl flow/common/eco.tcl $(CHAIN_SETTINGS)
-	$(call chain_stage,flow/rcal_chain/eco_func.tcl,5_4_eco_func)
+	$(call chain_stage,flow/rcal_chain/eco_func.tcl,5_4_eco_func,ECO_SOURCE=5_3_eco ECO_STAGE=5_4_eco)
 
 $(CHAIN_DIR)/5_4_eco.odb: $(CHAIN_DIR)/5_4_eco_func.odb flow/rcal_chain/eco_shift.tcl $(CHAIN_SHIFT_SDC)
-	$(call chain_stage,flow/rcal_chain/eco_shift.tcl,5_4_eco_shift)
+	$(call chain_stage,flow/rcal_chain/eco_shift.tcl,5_4_eco_shift,ECO_SOURCE=5_3_eco ECO_STAGE=5_4_eco)
+
+$(CHAIN_DIR)/5_5_eco_func.odb: $(CHAIN_DIR)/5_4_eco.odb flow/rcal_chain/eco_func.tcl flow/common/eco.tcl $(CHAIN_SETTINGS)
+	$(call chain_stage,flow/rcal_chain/eco_func.tcl,5_5_eco_func,ECO_SOURCE=5_4_eco ECO_STAGE=5_5_eco)
+
+$(CHAIN_DIR)/5_5_eco.odb: $(CHAIN_DIR)/5_5_eco_func.odb flow/rcal_chain/eco_shift.tcl $(CHAIN_SHIFT_SDC)
+	$(call chain_stage,flow/rcal_chain/eco_shift.tcl,5_5_eco_shift,ECO_SOURCE=5_4_eco ECO_STAGE=5_5_eco)
 
 # Final database and GDS
 # The GDS is streamed by the platform's own step from the DEF in the build
 # folder, where the generated layer file finds its LEFs.
 chain-final: $(CHAIN_DIR)/6_final.gds
 
-$(CHAIN_DIR)/6_final.odb $(CHAIN_DIR)/6_final.def $(CHAIN_DIR)/6_final.v &: $(CHAIN_DIR)/5_4_eco.odb flow/rcal_chain/final.tcl
+$(CHAIN_DIR)/6_final.odb $(CHAIN_DIR)/6_final.def $(CHAIN_DIR)/6_final.v &: $(CHAIN_DIR)/5_5_eco.odb flow/rcal_chain/final.tcl
 	$(call chain_stage,flow/rcal_chain/final.tcl,6_final)
 
 $(CHAIN_DIR)/6_final.gds: $(CHAIN_DIR)/6_final.def

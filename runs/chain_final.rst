@@ -59,3 +59,73 @@ destroy the wires of such nets as well and route again; the ECO stage does
 not do that yet. So no final database, GDS or views were made from this
 run, and no full sign-off run of the chain was made. The remaining 51 slew
 or capacitance violations were not examined.
+
+chain-6: ECO, final block and first sign-off run
+------------------------------------------------
+
+The ECO stage was changed in two ways and run again on the routed database
+of chain-5 (8 threads):
+
+* The wires of every net on a new or changed cell, and of every net on a
+  cell within 2 um of one, are dropped and routed again (8,804 nets at
+  first, 18,815 with the next change), so that no pin keeps an old wire
+  whose access point a new neighbour took.
+* ``repair_design`` runs with 25% slew and load margins: on the placement
+  estimate it had found 9 slew violations where the extracted wires gave
+  95, the worst 388 ps against 320.
+
+Its detailed routing ended with 0 violations and no DRT-1231 (1,853 s for
+the stage). The final block, GDS and the three timing views followed::
+
+    Die 222.048 x 47.520 um, core 220.968 x 46.440 um
+    Cells 53772, area 6636.7 um2, utilization 64.7%, SLVT 11.9%
+
+``signoff run signoff/rcal_chain.toml`` on that layout (build folder
+``signoff-chain-full``) passed 23 checks and failed four:
+
+* slack: setup -24.4 ps at SS in the functional mode
+  (``u_table.active_bank`` to ``u_table.step_i[13]``, 80 of 7,229
+  endpoints); hold -3.3 ps (TT) and -11.6 ps (FF) in the shift mode
+  (``u_stat.u_record.record_power[1]`` to ``u_stat.stat_power[1]``, 5
+  endpoints). The ECO's own estimate had read +5.0 ps setup.
+* electrical: 18 scan enable pins over the 320 ps slew limit at SS (worst
+  324.3 ps), 44 at FF (worst 344.3 ps). The functional mode's case
+  analysis had kept the scan enable tree out of the ECO's repair.
+* gatesim: the divider phase assertion fired at the first edges, before
+  any reset, since the netlist simulations start every register at one or
+  at random. The assertion now starts after three low edges of
+  ``divider_rst_n``; ``--only bench,gatesim`` then passed 8 of 8 items.
+* record: no row in ``runs/signoff.csv`` yet.
+
+Passed, with their figures: DRC 0, LVS (metal traced to pins), routing 0
+violations, IR drop 0.31% (limit 1%), power 27.0 mW in the workload,
+clocks (clock slew 30.5 ps), mean ``clk_dp`` register arrival 294 ps at
+SS, hold at SS, TT and FF in the functional mode (+9.3 ps worst),
+coverage 100% lines and 97.8% branches, mutants 30 of 30 and 17 of 20.
+
+A second ECO round (chain-7) follows from these misses.
+
+chain-7: second ECO round
+-------------------------
+
+From chain-6's misses, a second round ran on its database in two sessions:
+the functional mode at SS and FF (``repair_design`` with the scan enable
+freed and 25% margins, setup to a 30 ps margin, hold), then the shift mode
+(hold) and routing. Its own estimate ended at +30.1 ps setup and +10.0 ps
+hold, and routing ended with 0 violations. ``signoff run --record`` on it
+passed 24 checks and failed two:
+
+* slack: setup -42.4 ps at SS (``u_tx.u_level.level[7]`` to
+  ``u_table.step_i[16]``, 14 endpoints); shift hold -1.4 ps (TT) and
+  -3.2 ps (FF), one endpoint.
+* electrical: 136 scan enable pins over the 320 ps slew limit at SS
+  (worst 372.4 ps), 198 at FF.
+
+The gap between the estimate and the sign-off extraction, 72 ps, comes from
+the 17,857 nets whose wires were dropped because a changed cell stood
+within 2 um: their new routes were not the ones that the repair had
+timed. The session also estimated every net from placement after reading
+the extraction, so the resizer judged the scan enable tree on that
+estimate. The third round (chain-8) drops only the changed cells' nets,
+clears a neighbour's only when the router stops on it (DRT-1231), and
+reads the extraction alone.

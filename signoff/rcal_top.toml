@@ -74,115 +74,64 @@ sources.VDD = [
   ["M9", 8.280, 102.000], ["M9", 8.280, 108.000], ["M9", 8.280, 114.000],
   ["M9", 8.280, 145.200], ["M9", 8.280, 151.200], ["M9", 8.280, 157.200],
   ["M9", 8.280, 188.400], ["M9", 8.280, 194.400], ["M9", 8.280, 200.400],
-  ["M9", 8.280, 231.600], ["M9", 8.280, 237.600], ["M9", 8.280, 243.600],
   ["M9", 51.480, 15.600], ["M9", 51.480, 21.600], ["M9", 51.480, 27.600],
   ["M9", 51.480, 58.800], ["M9", 51.480, 64.800], ["M9", 51.480, 70.800],
   ["M9", 51.480, 102.000], ["M9", 51.480, 108.000], ["M9", 51.480, 114.000],
   ["M9", 51.480, 145.200], ["M9", 51.480, 151.200], ["M9", 51.480, 157.200],
   ["M9", 51.480, 188.400], ["M9", 51.480, 194.400], ["M9", 51.480, 200.400],
-  ["M9", 51.480, 231.600], ["M9", 51.480, 237.600], ["M9", 51.480, 243.600],
   ["M9", 94.680, 15.600], ["M9", 94.680, 21.600], ["M9", 94.680, 27.600],
   ["M9", 94.680, 58.800], ["M9", 94.680, 64.800], ["M9", 94.680, 70.800],
   ["M9", 94.680, 102.000], ["M9", 94.680, 108.000], ["M9", 94.680, 114.000],
   ["M9", 94.680, 145.200], ["M9", 94.680, 151.200], ["M9", 94.680, 157.200],
   ["M9", 94.680, 188.400], ["M9", 94.680, 194.400], ["M9", 94.680, 200.400],
-  ["M9", 94.680, 231.600], ["M9", 94.680, 237.600], ["M9", 94.680, 243.600],
   ["M9", 137.880, 15.600], ["M9", 137.880, 21.600], ["M9", 137.880, 27.600],
   ["M9", 137.880, 58.800], ["M9", 137.880, 64.800], ["M9", 137.880, 70.800],
   ["M9", 137.880, 102.000], ["M9", 137.880, 108.000], ["M9", 137.880, 114.000],
   ["M9", 137.880, 145.200], ["M9", 137.880, 151.200], ["M9", 137.880, 157.200],
   ["M9", 137.880, 188.400], ["M9", 137.880, 194.400], ["M9", 137.880, 200.400],
-  ["M9", 137.880, 231.600], ["M9", 137.880, 237.600], ["M9", 137.880, 243.600],
   ["M9", 181.080, 15.600], ["M9", 181.080, 21.600], ["M9", 181.080, 27.600],
   ["M9", 181.080, 58.800], ["M9", 181.080, 64.800], ["M9", 181.080, 70.800],
   ["M9", 181.080, 102.000], ["M9", 181.080, 108.000], ["M9", 181.080, 114.000],
   ["M9", 181.080, 145.200], ["M9", 181.080, 151.200], ["M9", 181.080, 157.200],
   ["M9", 181.080, 188.400], ["M9", 181.080, 194.400], ["M9", 181.080, 200.400],
-  ["M9", 181.080, 231.600], ["M9", 181.080, 237.600], ["M9", 181.080, 243.600],
   ["M9", 224.280, 15.600], ["M9", 224.280, 21.600], ["M9", 224.280, 27.600],
   ["M9", 224.280, 58.800], ["M9", 224.280, 64.800], ["M9", 224.280, 70.800],
   ["M9", 224.280, 102.000], ["M9", 224.280, 108.000], ["M9", 224.280, 114.000],
   ["M9", 224.280, 145.200], ["M9", 224.280, 151.200], ["M9", 224.280, 157.200],
   ["M9", 224.280, 188.400], ["M9", 224.280, 194.400], ["M9", 224.280, 200.400],
-  ["M9", 224.280, 231.600], ["M9", 224.280, 237.600], ["M9", 224.280, 243.600],
   ["M9", 267.480, 15.600], ["M9", 267.480, 21.600], ["M9", 267.480, 27.600],
   ["M9", 267.480, 58.800], ["M9", 267.480, 64.800], ["M9", 267.480, 70.800],
   ["M9", 267.480, 102.000], ["M9", 267.480, 108.000], ["M9", 267.480, 114.000],
   ["M9", 267.480, 145.200], ["M9", 267.480, 151.200], ["M9", 267.480, 157.200],
   ["M9", 267.480, 188.400], ["M9", 267.480, 194.400], ["M9", 267.480, 200.400],
-  ["M9", 267.480, 231.600], ["M9", 267.480, 237.600], ["M9", 267.480, 243.600],
-  ["M9", 310.680, 15.600], ["M9", 310.680, 21.600], ["M9", 310.680, 27.600],
-  ["M9", 310.680, 58.800], ["M9", 310.680, 64.800], ["M9", 310.680, 70.800],
-  ["M9", 310.680, 102.000], ["M9", 310.680, 108.000], ["M9", 310.680, 114.000],
-  ["M9", 310.680, 145.200], ["M9", 310.680, 151.200], ["M9", 310.680, 157.200],
-  ["M9", 310.680, 188.400], ["M9", 310.680, 194.400], ["M9", 310.680, 200.400],
-  ["M9", 310.680, 231.600], ["M9", 310.680, 237.600], ["M9", 310.680, 243.600],
-  ["M9", 353.880, 15.600], ["M9", 353.880, 21.600], ["M9", 353.880, 27.600],
-  ["M9", 353.880, 58.800], ["M9", 353.880, 64.800], ["M9", 353.880, 70.800],
-  ["M9", 353.880, 102.000], ["M9", 353.880, 108.000], ["M9", 353.880, 114.000],
-  ["M9", 353.880, 145.200], ["M9", 353.880, 151.200], ["M9", 353.880, 157.200],
-  ["M9", 353.880, 188.400], ["M9", 353.880, 194.400], ["M9", 353.880, 200.400],
-  ["M9", 353.880, 231.600], ["M9", 353.880, 237.600], ["M9", 353.880, 243.600],
-  ["M9", 397.080, 15.600], ["M9", 397.080, 21.600], ["M9", 397.080, 27.600],
-  ["M9", 397.080, 58.800], ["M9", 397.080, 64.800], ["M9", 397.080, 70.800],
-  ["M9", 397.080, 102.000], ["M9", 397.080, 108.000], ["M9", 397.080, 114.000],
-  ["M9", 397.080, 145.200], ["M9", 397.080, 151.200], ["M9", 397.080, 157.200],
-  ["M9", 397.080, 188.400], ["M9", 397.080, 194.400], ["M9", 397.080, 200.400],
-  ["M9", 397.080, 231.600], ["M9", 397.080, 237.600], ["M9", 397.080, 243.600],
 ]
 sources.VSS = [
   ["M9", 26.680, 37.200], ["M9", 26.680, 43.200], ["M9", 26.680, 49.200],
   ["M9", 26.680, 80.400], ["M9", 26.680, 86.400], ["M9", 26.680, 92.400],
   ["M9", 26.680, 123.600], ["M9", 26.680, 129.600], ["M9", 26.680, 135.600],
   ["M9", 26.680, 166.800], ["M9", 26.680, 172.800], ["M9", 26.680, 178.800],
-  ["M9", 26.680, 210.000], ["M9", 26.680, 216.000], ["M9", 26.680, 222.000],
-  ["M9", 26.680, 253.200], ["M9", 26.680, 259.200], ["M9", 26.680, 265.200],
   ["M9", 69.880, 37.200], ["M9", 69.880, 43.200], ["M9", 69.880, 49.200],
   ["M9", 69.880, 80.400], ["M9", 69.880, 86.400], ["M9", 69.880, 92.400],
   ["M9", 69.880, 123.600], ["M9", 69.880, 129.600], ["M9", 69.880, 135.600],
   ["M9", 69.880, 166.800], ["M9", 69.880, 172.800], ["M9", 69.880, 178.800],
-  ["M9", 69.880, 210.000], ["M9", 69.880, 216.000], ["M9", 69.880, 222.000],
-  ["M9", 69.880, 253.200], ["M9", 69.880, 259.200], ["M9", 69.880, 265.200],
   ["M9", 113.080, 37.200], ["M9", 113.080, 43.200], ["M9", 113.080, 49.200],
   ["M9", 113.080, 80.400], ["M9", 113.080, 86.400], ["M9", 113.080, 92.400],
   ["M9", 113.080, 123.600], ["M9", 113.080, 129.600], ["M9", 113.080, 135.600],
   ["M9", 113.080, 166.800], ["M9", 113.080, 172.800], ["M9", 113.080, 178.800],
-  ["M9", 113.080, 210.000], ["M9", 113.080, 216.000], ["M9", 113.080, 222.000],
-  ["M9", 113.080, 253.200], ["M9", 113.080, 259.200], ["M9", 113.080, 265.200],
   ["M9", 156.280, 37.200], ["M9", 156.280, 43.200], ["M9", 156.280, 49.200],
   ["M9", 156.280, 80.400], ["M9", 156.280, 86.400], ["M9", 156.280, 92.400],
   ["M9", 156.280, 123.600], ["M9", 156.280, 129.600], ["M9", 156.280, 135.600],
   ["M9", 156.280, 166.800], ["M9", 156.280, 172.800], ["M9", 156.280, 178.800],
-  ["M9", 156.280, 210.000], ["M9", 156.280, 216.000], ["M9", 156.280, 222.000],
-  ["M9", 156.280, 253.200], ["M9", 156.280, 259.200], ["M9", 156.280, 265.200],
   ["M9", 199.480, 37.200], ["M9", 199.480, 43.200], ["M9", 199.480, 49.200],
   ["M9", 199.480, 80.400], ["M9", 199.480, 86.400], ["M9", 199.480, 92.400],
   ["M9", 199.480, 123.600], ["M9", 199.480, 129.600], ["M9", 199.480, 135.600],
   ["M9", 199.480, 166.800], ["M9", 199.480, 172.800], ["M9", 199.480, 178.800],
-  ["M9", 199.480, 210.000], ["M9", 199.480, 216.000], ["M9", 199.480, 222.000],
-  ["M9", 199.480, 253.200], ["M9", 199.480, 259.200], ["M9", 199.480, 265.200],
   ["M9", 242.680, 37.200], ["M9", 242.680, 43.200], ["M9", 242.680, 49.200],
   ["M9", 242.680, 80.400], ["M9", 242.680, 86.400], ["M9", 242.680, 92.400],
   ["M9", 242.680, 123.600], ["M9", 242.680, 129.600], ["M9", 242.680, 135.600],
   ["M9", 242.680, 166.800], ["M9", 242.680, 172.800], ["M9", 242.680, 178.800],
-  ["M9", 242.680, 210.000], ["M9", 242.680, 216.000], ["M9", 242.680, 222.000],
-  ["M9", 242.680, 253.200], ["M9", 242.680, 259.200], ["M9", 242.680, 265.200],
   ["M9", 285.880, 37.200], ["M9", 285.880, 43.200], ["M9", 285.880, 49.200],
   ["M9", 285.880, 80.400], ["M9", 285.880, 86.400], ["M9", 285.880, 92.400],
   ["M9", 285.880, 123.600], ["M9", 285.880, 129.600], ["M9", 285.880, 135.600],
   ["M9", 285.880, 166.800], ["M9", 285.880, 172.800], ["M9", 285.880, 178.800],
-  ["M9", 285.880, 210.000], ["M9", 285.880, 216.000], ["M9", 285.880, 222.000],
-  ["M9", 285.880, 253.200], ["M9", 285.880, 259.200], ["M9", 285.880, 265.200],
-  ["M9", 329.080, 37.200], ["M9", 329.080, 43.200], ["M9", 329.080, 49.200],
-  ["M9", 329.080, 80.400], ["M9", 329.080, 86.400], ["M9", 329.080, 92.400],
-  ["M9", 329.080, 123.600], ["M9", 329.080, 129.600], ["M9", 329.080, 135.600],
-  ["M9", 329.080, 166.800], ["M9", 329.080, 172.800], ["M9", 329.080, 178.800],
-  ["M9", 329.080, 210.000], ["M9", 329.080, 216.000], ["M9", 329.080, 222.000],
-  ["M9", 329.080, 253.200], ["M9", 329.080, 259.200], ["M9", 329.080, 265.200],
-  ["M9", 372.280, 37.200], ["M9", 372.280, 43.200], ["M9", 372.280, 49.200],
-  ["M9", 372.280, 80.400], ["M9", 372.280, 86.400], ["M9", 372.280, 92.400],
-  ["M9", 372.280, 123.600], ["M9", 372.280, 129.600], ["M9", 372.280, 135.600],
-  ["M9", 372.280, 166.800], ["M9", 372.280, 172.800], ["M9", 372.280, 178.800],
-  ["M9", 372.280, 210.000], ["M9", 372.280, 216.000], ["M9", 372.280, 222.000],
-  ["M9", 372.280, 253.200], ["M9", 372.280, 259.200], ["M9", 372.280, 265.200],
 ]

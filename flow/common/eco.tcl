@@ -48,11 +48,16 @@ proc eco_legalize { block before } {
   }
 }
 
-# Drop the wires of the nets on the given cells and on the cells beside them
+# Drop the wires of the nets on the given cells, and on the cells within
+# reach (um) of them
 # A new or resized cell can take the access points of a neighbour's pins,
 # and the router then stopped on such a pin (DRT-1231) whose old wire was
-# still in place. Returns the number of nets whose wires were dropped.
-proc eco_drop_wires { block cells } {
+# still in place. Dropping every neighbour's nets at once (2 um) rerouted a
+# third of the chain's nets, whose new routes cost up to 72 ps against the
+# extraction that the repair had used (chain-7). So the ECOs drop only the
+# changed cells' nets, and a cell's neighbours only when the router stops
+# on it. Returns the number of nets whose wires were dropped.
+proc eco_drop_wires { block cells { reach_um 0.0 } } {
   set nets [dict create]
   set boxes {}
   foreach inst $cells {
@@ -65,8 +70,8 @@ proc eco_drop_wires { block cells } {
       }
     }
   }
-  set reach [expr { 2 * [$block getDefUnits] }]
-  foreach inst [$block getInsts] {
+  set reach [expr { round($reach_um * [$block getDefUnits]) }]
+  foreach inst [expr { $reach > 0 ? [$block getInsts] : {} }] {
     if { [[$inst getMaster] isBlock] } {
       continue
     }

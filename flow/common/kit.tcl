@@ -18,7 +18,7 @@ proc kit_liberty_files {corner vt_list} {
 # Open a saved stage with its constraints, at the slow corner unless told
 # Corners are named as the kit's files end (SS, TT, FF). With several, each
 # gets its own Liberty, and the first is the one for setup.
-proc open_stage {odb sdc vt_list {corners SS}} {
+proc open_stage {odb sdc vt_list {corners SS} {spef ""}} {
   source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
   if {[llength $corners] > 1} {
     define_corners {*}$corners
@@ -44,7 +44,18 @@ proc open_stage {odb sdc vt_list {corners SS}} {
 
   # Once the tree is built, the port budgets count from the registers' mean
   # clock arrival, which needs the wires first.
-  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  # A routed stage reads its extraction instead of the estimate. The
+  # resizer then keeps the extracted wires of the nets that it does not
+  # change.
+  if {$spef ne ""} {
+    foreach corner $corners {
+      if {[llength $corners] > 1} {
+        read_spef -corner $corner $spef
+      } else {
+        read_spef $spef
+      }
+    }
+  } elseif {[info exists ::clock_tree_built] && $::clock_tree_built} {
     estimate_parasitics -placement
   }
   read_constraints $sdc

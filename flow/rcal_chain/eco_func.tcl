@@ -4,33 +4,32 @@
 # setup endpoints at SS (worst -24.4 ps, where its own estimate read
 # +5.0 ps), 18 scan enable pins over the slew limit (case analysis had kept
 # the scan enable out of its repair) and 5 hold endpoints in the shift
-# mode. This session repairs slew, load, setup and functional hold on the
-# extracted wires; the next one repairs shift hold and routes both.
+# mode. The second round (5_4_eco) then dropped the wires of every cell
+# beside a changed one and missed by 42.4 ps, with 136 scan enable pins over
+# the slew limit. This session repairs slew, load, setup and functional
+# hold on the extracted wires; the next one repairs shift hold and routes
+# both.
 source flow/rcal_chain/settings.tcl
 source flow/common/eco.tcl
 set ::clock_tree_built 1
-open_stage $build_dir/5_3_eco.odb $func_sdc $vt_list {SS FF}
+open_stage $build_dir/$::env(ECO_SOURCE).odb $func_sdc $vt_list {SS FF} $build_dir/$::env(ECO_SOURCE).spef
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach corner {SS FF} {
-  read_spef -corner $corner $build_dir/5_3_eco.spef
-}
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
 
 set before [eco_snapshot $block]
 remove_fillers
 global_route -start_incremental
-estimate_parasitics -placement
-foreach corner {SS FF} {
-  read_spef -corner $corner $build_dir/5_3_eco.spef
-}
 
 # Repair slew and load with the scan enable free
+# No placement estimate is made in this session, so the resizer reads the
+# extracted wires of every net that it has not changed; the margins are
+# small.
 # Case analysis holds scan_en constant, which keeps its tree out of the
 # repair; it is freed here and the constraints are read again after.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 25 -cap_margin 25 -verbose
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 read_constraints $func_sdc
 
 # Repair setup with the margin that the first round fell short by
@@ -42,10 +41,10 @@ eco_legalize $block $before
 set changed [eco_changed_cells $block $before]
 set dropped [eco_drop_wires $block $changed]
 puts "Functional ECO changed [llength $changed] cells; $dropped nets lose their wires"
-global_route -end_incremental -congestion_report_file $report_dir/5_4_congestion_func.rpt
-set stream [open $build_dir/5_4_eco_func_cells.txt w]
+global_route -end_incremental -congestion_report_file $report_dir/$::env(ECO_STAGE)_congestion_func.rpt
+set stream [open $build_dir/$::env(ECO_STAGE)_func_cells.txt w]
 foreach inst $changed {
   puts $stream [$inst getName]
 }
 close $stream
-save_stage $build_dir/5_4_eco_func.odb
+save_stage $build_dir/$::env(ECO_STAGE)_func.odb

@@ -3,17 +3,13 @@
 source flow/rcal_chain/settings.tcl
 source flow/common/eco.tcl
 set ::clock_tree_built 1
-open_stage $build_dir/5_4_eco_func.odb constraints/rcal_chain.shift.sdc $vt_list {SS FF}
+# The nets that the first session changed have no wires yet and no
+# parasitics; the others keep the extraction.
+open_stage $build_dir/$::env(ECO_STAGE)_func.odb constraints/rcal_chain.shift.sdc $vt_list {SS FF} \
+  $build_dir/$::env(ECO_SOURCE).spef
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
-
-# The nets that the first session changed have no wires yet and get the
-# placement estimate; the others keep the extraction.
-estimate_parasitics -placement
-foreach corner {SS FF} {
-  read_spef -corner $corner $build_dir/5_3_eco.spef
-}
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end
 
 set before [eco_snapshot $block]
@@ -23,7 +19,7 @@ eco_legalize $block $before
 
 # Drop the wires of the nets that either session changed
 set changed [eco_changed_cells $block $before]
-set stream [open $build_dir/5_4_eco_func_cells.txt]
+set stream [open $build_dir/$::env(ECO_STAGE)_func_cells.txt]
 foreach name [split [string trim [read $stream]] "\n"] {
   set inst [$block findInst $name]
   if {$name ne "" && $inst ne "NULL"} {
@@ -33,7 +29,7 @@ foreach name [split [string trim [read $stream]] "\n"] {
 close $stream
 set dropped [eco_drop_wires $block $changed]
 puts "ECO changed [llength $changed] cells in both sessions; $dropped nets lose their wires"
-global_route -end_incremental -congestion_report_file $report_dir/5_4_congestion.rpt
+global_route -end_incremental -congestion_report_file $report_dir/$::env(ECO_STAGE)_congestion.rpt
 
 # Fill and route; on a pin without access point, clear that cell's nets and
 # route again
@@ -41,7 +37,7 @@ filler_placement $filler_cells
 check_placement -verbose
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $report_dir/5_4_eco_drc.rpt -verbose 1} message]
+  set failed [catch {detailed_route -output_drc $report_dir/$::env(ECO_STAGE)_drc.rpt -verbose 1} message]
   set output [utl::teeStringEnd]
   if {!$failed} {
     break
@@ -53,9 +49,9 @@ for {set attempt 1} {1} {incr attempt} {
   if {$inst eq "NULL"} {
     set inst [$block findInst [string map {\\ {}} $inst_name]]
   }
-  puts "Routing again without the wires at [$inst getName]"
-  eco_drop_wires $block [list $inst]
+  puts "Routing again without the wires at [$inst getName] and its neighbours"
+  eco_drop_wires $block [list $inst] 2.0
 }
 
-save_stage $build_dir/5_4_eco.odb
-extract_routed $rcx_rules $cut_resistance $build_dir/5_4_eco.spef
+save_stage $build_dir/$::env(ECO_STAGE).odb
+extract_routed $rcx_rules $cut_resistance $build_dir/$::env(ECO_STAGE).spef
