@@ -121,12 +121,18 @@ $(CHAIN_DIR)/5_5_eco_func.odb: $(CHAIN_DIR)/5_4_eco.odb flow/rcal_chain/eco_func
 $(CHAIN_DIR)/5_5_eco.odb: $(CHAIN_DIR)/5_5_eco_func.odb flow/rcal_chain/eco_shift.tcl $(CHAIN_SHIFT_SDC)
 	$(call chain_stage,flow/rcal_chain/eco_shift.tcl,5_5_eco_shift,ECO_SOURCE=5_4_eco ECO_STAGE=5_5_eco)
 
+$(CHAIN_DIR)/5_6_eco_func.odb: $(CHAIN_DIR)/5_5_eco.odb flow/rcal_chain/eco_func.tcl flow/common/eco.tcl $(CHAIN_SETTINGS)
+	$(call chain_stage,flow/rcal_chain/eco_func.tcl,5_6_eco_func,ECO_SOURCE=5_5_eco ECO_STAGE=5_6_eco ECO_SETUP_MARGIN=60)
+
+$(CHAIN_DIR)/5_6_eco.odb: $(CHAIN_DIR)/5_6_eco_func.odb flow/rcal_chain/eco_shift.tcl $(CHAIN_SHIFT_SDC)
+	$(call chain_stage,flow/rcal_chain/eco_shift.tcl,5_6_eco_shift,ECO_SOURCE=5_5_eco ECO_STAGE=5_6_eco)
+
 # Final database and GDS
 # The GDS is streamed by the platform's own step from the DEF in the build
 # folder, where the generated layer file finds its LEFs.
 chain-final: $(CHAIN_DIR)/6_final.gds
 
-$(CHAIN_DIR)/6_final.odb $(CHAIN_DIR)/6_final.def $(CHAIN_DIR)/6_final.v &: $(CHAIN_DIR)/5_5_eco.odb flow/rcal_chain/final.tcl
+$(CHAIN_DIR)/6_final.odb $(CHAIN_DIR)/6_final.def $(CHAIN_DIR)/6_final.v &: $(CHAIN_DIR)/5_6_eco.odb flow/rcal_chain/final.tcl
 	$(call chain_stage,flow/rcal_chain/final.tcl,6_final)
 
 $(CHAIN_DIR)/6_final.gds: $(CHAIN_DIR)/6_final.def

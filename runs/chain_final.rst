@@ -129,3 +129,23 @@ the extraction, so the resizer judged the scan enable tree on that
 estimate. The third round (chain-8) drops only the changed cells' nets,
 clears a neighbour's only when the router stops on it (DRT-1231), and
 reads the extraction alone.
+
+chain-8: third ECO round
+------------------------
+
+Read on the extraction alone, the third round started from exactly the
+sign-off figure (-42.357 ps) and its own estimate ended at +23.7 ps, with
+82 changed cells and 142 nets rerouted; routing ended with 0 violations.
+Its sign-off run passed every check but two:
+
+* slack: setup -26.6 ps at SS (``u_table.active_bank`` to
+  ``u_table.step_i[14]``, 54 endpoints). Shift hold is met.
+* electrical: 157 scan enable pins over the slew limit at SS (worst
+  432.4 ps against 320). Three nets carry them, each driven by one
+  ``BUFx24`` that the resizer had put in as a long-wire buffer, with 68 to
+  74 scan enables spread over the block.
+
+The repair's new nets are timed without wires in this mode (EST-0027), so
+its estimate stays 50 ps optimistic. The fourth round (chain-9) splits the
+loads of every net over the slew limit into groups of 16 behind buffers at
+the groups' centres, and asks for 60 ps of setup margin.

@@ -104,3 +104,68 @@ proc eco_drop_wires { block cells { reach_um 0.0 } } {
   }
   return $dropped
 }
+
+# Split the nets that the extraction gives over the slew limit
+# The resizer buffered the chain's scan enable nets as long wires, so that
+# one BUFx24 still drove 74 scan enables spread over the block, at 432 ps
+# against 320 (chain-8). Each such net's loads are sorted west to east and
+# split into groups of at most group_size, each behind a buffer at the
+# group's centre. Returns the number of buffers added.
+proc eco_split_slow_nets { block buffer_cell group_size } {
+  set nets {}
+  set file [file join [pwd] build eco_slew_[pid].rpt]
+  report_check_types -max_slew -violators > $file
+  set stream [open $file]
+  foreach line [split [read $stream] "\n"] {
+    if { [regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name] } {
+      set net [get_nets -quiet -of_objects [get_pins $pin_name]]
+      if { $net ne "" } {
+        dict set nets [get_full_name $net] 1
+      }
+    }
+  }
+  close $stream
+  file delete $file
+  set added 0
+  dict for {net_name -} $nets {
+    set db_net [$block findNet $net_name]
+    if { $db_net eq "NULL" || [$db_net getSigType] eq "CLOCK" } {
+      continue
+    }
+    set loads {}
+    foreach iterm [$db_net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $x $y [$iterm getInst] [[$iterm getMTerm] getName]]
+      }
+    }
+    if { [llength $loads] <= $group_size } {
+      continue
+    }
+    set loads [lsort -integer -index 0 $loads]
+    set groups [expr { ([llength $loads] + $group_size - 1) / $group_size }]
+    for { set g 0 } { $g < $groups } { incr g } {
+      set group [lrange $loads [expr { $g * $group_size }] [expr { ($g + 1) * $group_size - 1 }]]
+      set pins {}
+      set sx 0
+      set sy 0
+      foreach load $group {
+        lassign $load x y inst mterm
+        lappend pins [get_pins "[$inst getName]/$mterm"]
+        incr sx $x
+        incr sy $y
+      }
+      set name "slew_split_${added}"
+      insert_buffer -buffer_cell $buffer_cell -net [get_nets $net_name] -load_pins $pins \
+        -buffer_name $name -net_name ${name}_net
+      set buffer [$block findInst $name]
+      if { $buffer ne "NULL" } {
+        $buffer setLocation [expr { $sx / [llength $group] }] [expr { $sy / [llength $group] }]
+        $buffer setPlacementStatus PLACED
+      }
+      incr added
+    }
+    puts "Split $net_name: [llength $loads] loads into $groups groups"
+  }
+  return $added
+}

@@ -29,12 +29,18 @@ global_route -start_incremental
 # Case analysis holds scan_en constant, which keeps its tree out of the
 # repair; it is freed here and the constraints are read again after.
 unset_case_analysis [get_ports {scan_en test_mode}]
+set split [eco_split_slow_nets $block BUFx6f_ASAP7_75t_L 16]
+puts "Added $split buffers to split slow nets"
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 read_constraints $func_sdc
 
 # Repair setup with the margin that the first round fell short by
 # Its estimate read 29.4 ps more slack than the sign-off extraction.
-repair_timing -setup -setup_margin $eco2_setup_margin -skip_buffer_removal -repair_tns 100 -verbose
+# The third round's estimate still read 50 ps more slack than the sign-off
+# extraction (its new nets are timed without wires), so the fourth round
+# asks for 60 ps (ECO_SETUP_MARGIN).
+set setup_margin_ps [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : $eco2_setup_margin}]
+repair_timing -setup -setup_margin $setup_margin_ps -skip_buffer_removal -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
 eco_legalize $block $before
 

@@ -1,7 +1,7 @@
 # rcal_chain final database, DEF and netlist
 
 source flow/rcal_chain/settings.tcl
-read_db $build_dir/5_5_eco.odb
+read_db $build_dir/5_6_eco.odb
 global_connect
 check_placement -verbose
 

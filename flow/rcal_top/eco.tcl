@@ -4,16 +4,12 @@
 set view_corners fast
 source [file dirname [info script]]/views.tcl
 source [file dirname [info script]]/../common/eco.tcl
-open_clocked_stage $::env(TOP_BUILD)/eco_setup.odb ""
+# The routed wires' extraction alone; the nets that the first session
+# changed have no wires yet and no parasitics
+open_clocked_stage $::env(TOP_BUILD)/eco_setup.odb $::env(TOP_BUILD)/routed.spef
 derate_register_file_checks
 set block [ord::get_db_block]
 set report_dir $::env(TOP_BUILD)/reports
-
-# Read the routed wires' parasitics
-# The nets that the first session changed have no wires yet and get the
-# placement estimate.
-estimate_parasitics -placement
-read_spef $::env(TOP_BUILD)/routed.spef
 write_summary 5_3_eco_before_hold
 
 set before [eco_snapshot $block]
@@ -59,8 +55,8 @@ for { set attempt 1 } { 1 } { incr attempt } {
   if { $inst eq "NULL" } {
     set inst [$block findInst [string map {\\ {}} $inst_name]]
   }
-  puts "Routing again without the wires at [$inst getName] ($message)"
-  eco_drop_wires $block [list $inst]
+  puts "Routing again without the wires at [$inst getName] and its neighbours ($message)"
+  eco_drop_wires $block [list $inst] 2.0
 }
 check_antennas -report_file $report_dir/5_3_eco_antennas.rpt
 save_stage $::env(TOP_BUILD)/eco.odb

@@ -4,28 +4,26 @@
 set view_corners slow
 source [file dirname [info script]]/views.tcl
 source [file dirname [info script]]/../common/eco.tcl
-open_clocked_stage $::env(TOP_BUILD)/routed.odb ""
+# The routed wires' extraction alone: the resizer then keeps it for every
+# net that it does not change
+open_clocked_stage $::env(TOP_BUILD)/routed.odb $::env(TOP_BUILD)/routed.spef
 derate_register_file_checks
 set block [ord::get_db_block]
 set report_dir $::env(TOP_BUILD)/reports
-
-# Read the routed wires' parasitics
-read_spef $::env(TOP_BUILD)/routed.spef
 write_summary 5_3_eco_before_setup
 report_check_types -max_slew -max_capacitance -violators > $report_dir/5_3_eco_electrical_before.rpt
 
 set before [eco_snapshot $block]
 
 # Repair slew, load and setup
-# The resizer judges the nets that it changes on the placement estimate,
-# which on the chain found 9 slew violations where the extracted wires gave
-# 95 (388 ps against 320). The margins bring those nets into its view.
-# New nets get the placement estimate, the others keep the extraction.
+# Case analysis holds scan_en and test_mode constant, which keeps their nets
+# out of the repair; they are freed for it and held again after, as the
+# functional SDC holds them.
 remove_fillers
 global_route -start_incremental
-estimate_parasitics -placement
-read_spef $::env(TOP_BUILD)/routed.spef
-repair_design -slew_margin 25 -cap_margin 25
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -setup_margin 5 -skip_buffer_removal -repair_tns 100
 eco_legalize $block $before
 
@@ -41,7 +39,5 @@ foreach inst $changed {
   puts $stream [$inst getName]
 }
 close $stream
-estimate_parasitics -placement
-read_spef $::env(TOP_BUILD)/routed.spef
 write_summary 5_3_eco_setup
 save_stage $::env(TOP_BUILD)/eco_setup.odb

@@ -98,8 +98,12 @@ proc open_clocked_stage { odb parasitics } {
   read_db $odb
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5
-  if { $parasitics ne "" } {
+  # -placement or -global_routing estimates the wires; a file name reads
+  # that extraction, ahead of the SDC whose port budgets need it
+  if { [string match -* $parasitics] } {
     estimate_parasitics $parasitics
+  } elseif { $parasitics ne "" } {
+    read_spef $parasitics
   }
   set ::clock_tree_built 1
   read_sdc $::env(TOP_SDC)
