@@ -131,9 +131,80 @@ is built; overflow and DRC count only once routed.
      - not run
      - 48,358 (placed, own cells)
      - 51,048 with chains and SRAMs
+   * - chain-6
+     - ``rcal_chain``
+     - ECO, final block, sign-off
+     - -24.4
+     - not read
+     - -11.6 (shift, FF)
+     - 0
+     - 0
+     - 53,772
+     - 6,636.7
+   * - chain-7
+     - ``rcal_chain``
+     - second ECO round, sign-off
+     - -42.4
+     - not read
+     - -3.2 (shift, FF)
+     - 0
+     - 0
+     - not read
+     - 6,661
+   * - chain-8
+     - ``rcal_chain``
+     - third ECO round, sign-off
+     - -26.6
+     - not read
+     - +10.0
+     - 0
+     - 0
+     - 53,966
+     - 6,670.5
+   * - chain-9
+     - ``rcal_chain``
+     - fourth ECO round, final block, sign-off
+     - -21.0
+     - -711
+     - +9.5
+     - 0
+     - 0
+     - 54,014
+     - 6,680.1
+   * - top-7
+     - ``rcal_top``
+     - clock tree, setup repair
+     - -124.1
+     - not read
+     - not run
+     - not run
+     - not run
+     - 48,433 (placed)
+     - 51,081 with chains and SRAMs
+   * - top-8
+     - ``rcal_top``
+     - clock tree, setup repair
+     - -36.9
+     - -683.3
+     - not run
+     - not run
+     - not run
+     - see top-7
+     - see top-7
+   * - top-9
+     - ``rcal_top``
+     - detailed routing, ECO, final
+     - TOP9_WNS
+     - TOP9_TNS
+     - TOP9_HOLD
+     - 0
+     - 0
+     - TOP9_CELLS
+     - TOP9_AREA
 
 The records:
 
 * `chain placement <chain_placement.rst>`_ (chain-1 to chain-4)
-* `chain routing on the final RTL <chain_final.rst>`_ (chain-5)
+* `chain routing on the final RTL <chain_final.rst>`_ (chain-5 to chain-9)
 * `top placement <top_placement.rst>`_ (top-1 to top-6)
+* `top on the routed chain views <top_final.rst>`_ (top-7 to top-9)

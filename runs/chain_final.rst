@@ -149,3 +149,34 @@ The repair's new nets are timed without wires in this mode (EST-0027), so
 its estimate stays 50 ps optimistic. The fourth round (chain-9) splits the
 loads of every net over the slew limit into groups of 16 behind buffers at
 the groups' centres, and asks for 60 ps of setup margin.
+
+chain-9: fourth ECO round, the chain's final block
+--------------------------------------------------
+
+The fourth round split the loads of the five nets over the slew limit
+(scan enable nets of 67 to 89 loads) into groups of 16, 26 buffers in all,
+and asked for 60 ps of setup margin; its own estimate ended at +18.2 ps
+(1,922 cells resized, mostly to a faster Vt) and routing ended with 0
+violations. ``signoff run --record`` on the final block (build folder
+``signoff-chain-full``) passed 25 checks and failed one:
+
+* slack: setup -21.0 ps at SS in the functional mode
+  (``u_table.active_bank`` to ``u_table.bank0[0][36]``, 127 of 7,229
+  endpoints, -711 ps in all). Hold is met in both modes at every corner
+  (+9.5 ps worst).
+
+Passed, with their figures: electrical (no slew or load over the limits),
+DRC 0, routing 0 violations, LVS (metal traced to the pins), IR drop 0.31%
+(limit 1%), power 27.2 mW in the workload, clock slew 31.0 ps, mean
+``clk_dp`` register arrival 297 ps and ``clk_half`` 301 ps at SS, port
+skew 66.8 ps, gatesim, equivalence, coverage, mutants. Block: 54,014
+cells, 6,680 um2, 65.4% of the core, 201,377 um of wire.
+
+The setup miss has now survived three differently built ECO rounds (2, 3
+and 4: -42.4, -26.6 and -21.0 ps). Its paths run from the knot table's
+``active_bank`` register to the D inputs of the bank registers, which it
+selects as their load source, and the ECO's estimate of its own new nets
+(timed without wires) stays 40 to 50 ps above the extraction. It stays in
+the pending list at -21.0 ps.
+
+The layout picture of this block is ``rcal_chain_routed.png``.

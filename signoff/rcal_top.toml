@@ -44,6 +44,13 @@ scheme = "synchroniser"
 from = ["rst_dp_n", "rst_half_n", "rst_qtr_n"]
 reason = "asynchronous reset pins, each into its own two-stage clk_dp synchronizer"
 
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_chain*.scan_in"]
+modes = ["func"]
+reason = "the chains' scan inputs pass straight from the top's pins to the chains' scan flops, which the functional mode's scan enable (held at 0) keeps from sampling them; they move only in the shift mode"
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/model/fakeregfile_64x64.sv"]

@@ -1,6 +1,8 @@
 # Top ECO, second session: hold on the extracted wires, then routing
 
 # Judge hold at the fast corner alone, as sign-off does
+# The nets on paths with little setup slack at SS (eco_critical.tcl) are
+# kept from the repair, which cannot see that corner here.
 set view_corners fast
 source [file dirname [info script]]/views.tcl
 source [file dirname [info script]]/../common/eco.tcl
@@ -16,7 +18,19 @@ set before [eco_snapshot $block]
 
 # Repair the last hold violations
 global_route -start_incremental
-repair_timing -hold -hold_margin 0
+set critical {}
+set stream [open $::env(TOP_BUILD)/eco_critical_nets.txt]
+foreach name [split [string trim [read $stream]] "\n"] {
+  set net [get_nets -quiet $name]
+  if { $net ne "" } {
+    lappend critical $net
+  }
+}
+close $stream
+set_dont_touch $critical
+puts "Kept [llength $critical] setup-critical nets from the hold repair"
+repair_timing -hold -hold_margin 2 -setup_margin 0
+unset_dont_touch $critical
 eco_legalize $block $before
 
 # Drop the wires of the nets that either session changed

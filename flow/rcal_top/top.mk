@@ -171,7 +171,11 @@ $(TOP_DIR)/eco_setup.odb: $(TOP_DIR)/routed.odb $(TOP_DIR)/routed.spef flow/rcal
   flow/common/eco.tcl $(CHAIN_LIB_SLOW)
 	$(call top_stage,flow/rcal_top/eco_setup.tcl,5_3_eco_setup)
 
-$(TOP_DIR)/eco.odb: $(TOP_DIR)/eco_setup.odb flow/rcal_top/eco.tcl flow/common/eco.tcl $(CHAIN_LIB_FAST)
+$(TOP_DIR)/eco_critical_nets.txt: $(TOP_DIR)/eco_setup.odb flow/rcal_top/eco_critical.tcl $(CHAIN_LIB_SLOW)
+	$(call top_stage,flow/rcal_top/eco_critical.tcl,5_3_eco_critical)
+
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/eco_setup.odb $(TOP_DIR)/eco_critical_nets.txt flow/rcal_top/eco.tcl flow/common/eco.tcl \
+  $(CHAIN_LIB_FAST)
 	$(call top_stage,flow/rcal_top/eco.tcl,5_4_eco)
 
 # Final database and layout

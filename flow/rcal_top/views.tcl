@@ -102,6 +102,10 @@ proc open_clocked_stage { odb parasitics } {
   # that extraction, ahead of the SDC whose port budgets need it
   if { [string match -* $parasitics] } {
     estimate_parasitics $parasitics
+  } elseif { $parasitics ne "" && [llength $::view_corners] > 1 } {
+    foreach corner $::view_corners {
+      read_spef -corner $corner $parasitics
+    }
   } elseif { $parasitics ne "" } {
     read_spef $parasitics
   }
