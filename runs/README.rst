@@ -193,14 +193,24 @@ is built; overflow and DRC count only once routed.
      - see top-7
    * - top-9
      - ``rcal_top``
-     - detailed routing, ECO, final
-     - TOP9_WNS
-     - TOP9_TNS
-     - TOP9_HOLD
+     - detailed routing, first ECO, final, sign-off
+     - -387.7
+     - -887.3
+     - -16.5 (FF)
      - 0
      - 0
-     - TOP9_CELLS
-     - TOP9_AREA
+     - not read
+     - 6,752 (own cells)
+   * - top-10
+     - ``rcal_top``
+     - second ECO, final, sign-off
+     - -50.8
+     - -120.8
+     - -52.2 (FF)
+     - 0
+     - 0
+     - 53,077 (own, placed)
+     - 6,778.7 (own cells)
 
 The records:
 

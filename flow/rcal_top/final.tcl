@@ -20,6 +20,18 @@ while { $again } {
     if { ![regexp {^(BUF|INV|TIE|HB)} $master_name] } {
       continue
     }
+    # The tree builder's dummy loads drive nothing by design, and their
+    # clock wires would be left as stubs (M1 minimum area, top-10)
+    set on_clock 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { [$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK" } {
+        set on_clock 1
+      }
+    }
+    if { $on_clock } {
+      continue
+    }
     set output ""
     foreach iterm [$inst getITerms] {
       if { [$iterm isOutputSignal] } {

@@ -2,15 +2,20 @@
 
 fellbach-rcal is a four-chain transmit AM-AM/AM-PM reciprocity calibrator for a TDD massive-MIMO radio unit, in ASAP7 at a 1228.8 MHz sample clock. Each chain multiplies every TX sample by a complex gain looked up from the sample's drive level. In guard periods the block pairs observation-receiver samples with the reference, bins them by drive level in SRAM accumulators, and an FP32 fitter turns the bins into new knot tables by regularized least squares. The block is four hardened `rcal_chain` partitions under `rcal_top`, with ten `fakeregfile_64x64` SRAMs.
 
-![rcal_top after placement](runs/rcal_top_placed.png)
+![rcal_top after routing](runs/rcal_top_routed.png)
 
-The top after detailed placement (run top-4): the four chains in red, the SRAMs in green, the top's logic in the east column and the keep-out in its north-east corner.
+The top after routing and its ECO (run top-10): the four chains, the SRAMs in the east column, the top's logic around them and the keep-out in the north-east corner. The chain's own layout is in [runs/rcal_chain_routed.png](runs/rcal_chain_routed.png) (run chain-9).
 
 ## Status
 
-The RTL is complete at full size, with the six cases of the plan's second review handled, and the testbench passes all 8 runs. The mutant bars are met at both levels. The chain is routed with no DRC violation, but its timing ECO stopped in detailed routing, so it has no final database and no sign-off run. The top is placed on the previous RTL and is not routed on the final chain. No level is signed off. RTL freeze is not declared.
+Both levels are routed to GDS with their hand-off views, and both have had a full `signoff run`. Neither is signed off.
 
-The bench and mutant figures come from commit `d255d2b`. `make ci` passed on clean checkouts of commits `46240ed` (12.5 minutes) and `cb8cee8` (11 passed, 0 failed). Run chain-5 used the chain RTL of `6def47f`, and run top-4 the top RTL of `99eccad`, which differs from `6def47f` only in the reset net to the chains; the runs are described in [runs/](runs/README.rst).
+- `rcal_chain` (run chain-9): SIGNOFF OPEN, 26 checks passed; the one open item is setup at SS, -21.0 ps on 127 endpoints from the knot table's bank select. Three ECO rounds built in different ways missed it (-42.4, -26.6, -21.0 ps), so it stays open with that figure.
+- `rcal_top` (run top-10): not signed off; its full run passed 22 checks, DRC, LVS trace, routing, structure, crossings, equivalence, gatesim and power among them. The failures are listed in `signoff/pending` with their figures; the main ones are setup at SS (-50.8 ps, five paths from the half divider into the column), hold (-52.2 ps at FF, -50.1 ps at SS in the shift mode), IR drop (4.93% against 2%), clock pin slew at TT (139.4 ps against 60), the chains' scan outputs left without an output delay, the `rtl` register check in the fitter, and the chain's open run under `levels`.
+- The RTL is frozen at commit `6def47f` with the outline derived in the specification (RTL freeze and outline); the one change since is a simulation-only assertion guard, with its reason.
+- Coverage is in CI: top 99.0% of lines and 97.0% of branches, chain 100% and 97.8%, with no exclusion.
+
+The figures come from the runs named in the table, made on commit `b2727e8` with the top's final stage as the next commit has it (it keeps the clock tree's dummy loads); the runs are described in [runs/](runs/README.rst). `make ci` passed on a clean checkout of commit `b2727e8` (11 passed, 0 failed).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -18,23 +23,28 @@ The bench and mutant figures come from commit `d255d2b`. `make ci` passed on cle
 | TX latency | 15 `clk_dp` cycles | 12 | bench workload | met |
 | Missed TX samples | 0 | 0 | bench workload | met |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 27 and 17, chain 30 and 17 | signoff mutants | met |
+| Coverage, lines and branches | 90% | top 99.0% and 97.0%, chain 100% and 97.8% | signoff coverage | met |
 | Chain placed slack, `clk_dp` | -41 ps | +20.2 ps | chain-4 | met |
-| Chain routed slack at SS, before ECO | 0 ps | -36.4 ps | chain-5 | open |
-| Chain routed hold, before ECO | 0 ps | -0.1 ps | chain-5 | open |
-| Chain DRC and antennas after routing | 0 | 0 and 0 | chain-5 | met, not signed off |
-| Chain skew and insertion at SS, placed | 80 ps, 595/714 ps | 32.4 ps, 324.5/317.3 ps | chain-5 | met before routing |
-| Top placed slack, `clk_dp` | -41 ps | -173.7 ps (chain reset port, fixed in RTL since) | top-4 | open |
-| Top placed slack, other clock pairs | -41 ps | +19.6 ps worst | top-4 | met |
-| Chain cells | about 26,000 | 50,710 (synthesis, 12 knots) | chain-5 | open |
-| Top cells | about 17,000 | 46,491 (synthesis, own cells) | top-4 | open |
-| SLVT share | 35% | 10.9% (chain, placed), 18.5% (top, synthesis) | chain-4, top-4 | met |
-| Chain starting utilization | 60% | 61.0% | chain-4 | met |
-| Top starting utilization | 52% | 49.1% (column less the keep-out) | top-4 | open |
-| Setup and hold at SS and FF, signed off | 0 ps | not run | | open |
-| Static IR drop | 1% chain, 2% top | not run | | open |
-| Flat clock-pair table | every pair positive | script ready, not run on routed data | | open |
-| Divider netlist simulation | in phase | passes on synthesized and scan netlists, not run on routed ones | | open |
-| Scan shift simulation | every chain | passes on scan netlists, not run on routed ones | | open |
+| Top placed slack, every clock pair | -41 ps | +20.3 ps (worst, `clk_dp`) | top-6 | met |
+| Chain setup at SS, signed off | 0 ps | -21.0 ps (127 endpoints) | chain-9 | open |
+| Chain hold, both modes, SS/TT/FF | 0 ps | +9.5 ps | chain-9 | met |
+| Chain slew, load, DRC, routing, LVS trace | 0 violations | 0 | chain-9 | met |
+| Chain static IR drop | 1% | 0.31% | chain-9 | met |
+| Chain power in the workload | (reported) | 27.2 mW | chain-9 | reported |
+| Chain clock slew at TT | 60 ps | 31.0 ps | chain-9 | met |
+| Top setup at SS, signed off | 0 ps | -50.8 ps (5 endpoints) | top-10 | open |
+| Top hold, signed off | 0 ps | -52.2 ps at FF (functional), -50.1 ps at SS (shift) | top-10 | open |
+| Top static IR drop | 2% | 4.93% (VDD at `u_fitter.u_sram1`) | top-10 | open |
+| Top clock slew at TT | 60 ps | 139.4 ps (162 of 5,457 pins) | top-10 | open |
+| Top DRC and routing | 0 | 0 (deck DRC and routing check) | top-10 | met |
+| Chain cells | about 26,000 | 50,438 (synthesis, 12 knots) | chain-9 | open |
+| Top cells | about 17,000 | 46,491 (synthesis, own cells) | top-10 | open |
+| SLVT share | 35% | 11.9% (chain, final), 18.1% (top, placed) | chain-6, top-7 | met |
+| Chain starting utilization | 60% | 60% of the core at the synthesized area with scan (65.4% final) | chain-9 | met |
+| Top starting utilization | 52% | 49.0% (column less the keep-out) | top-6 | open |
+| Flat clock-pair table, insertion and skew | every pair positive; 595/714 ps, 80/100 ps | not made: the scripts stop on 1,152 top drivers without parasitics in the top's SPEF (cause not found); per-stage figures give `clk_dp` insertion 621 ps at SS | | open |
+| Divider netlist simulation | in phase | 48 seeds passed on the final netlists of both levels, 17 of them starting out of phase | | met |
+| Scan shift simulation | every chain | chain level passes on the final chain netlist; the top-level run stops at its netlist trace (cause not found) | | open |
 
 `signoff/pending` lists every open item with its figure. The chain and the top are both about twice their cell estimates. `NUM_KNOTS` is 12, the allowed value nearest the chain's estimate, because the knot table is a small part of the chain. The refit budget of the requirements is stated at 16 knots, so it is also measured there by the fitter's unit bench.
 
@@ -51,7 +61,7 @@ The bench and mutant figures come from commit `d255d2b`. `make ci` passed on cle
 | `scripts/` | the floorplan and scan check, the CI script, and the divider, scan and flat timing checks of the final netlists |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | the specification, the interface and the design review table |
-| `runs/` | the run table and records |
+| `runs/` | the run table and records, layout pictures and the recorded sign-off figures (`runs/signoff.csv`) |
 
 ## Tools
 
@@ -62,14 +72,13 @@ The project needs the `signoff` command, OpenROAD with ORFS in `$FLOW_HOME`, Yos
 ```
 make ci                 # the test command: what CI runs
 make chain-all          # the chain from synthesis to GDS and its hand-off views
-make top-place          # the top through placement (needs the chain's placed database)
-make top-final          # the top to GDS
+make top-final          # the top to GDS (CHAIN_VIEWS=build/rcal_chain/views for the chain's hand-off)
 make signoff            # every level to its hand-off, sign-off runs and the project's own checks
 tb/run_bench.sh         # every bench run in Verilator
 ```
 
-The test command is `make ci`. It runs `signoff run --only lock,design,bench,mutants` at both levels, the four-state reset check and its failing case, the chain and fitter unit benches, the chain's flow through global placement with the floorplan check and its failing case, the top's synthesis, and `signoff run --early` at both levels. It closes with a line of the form `ci: N passed, N failed`. Coverage joins CI at RTL freeze.
+The test command is `make ci`. It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the four-state reset check and its failing case, the chain and fitter unit benches, the chain's flow through global placement with the floorplan check and its failing case, the top's synthesis, and `signoff run --early` at both levels. It closes with a line of the form `ci: N passed, N failed`.
 
-`make signoff` takes hours and stays outside CI. It has not yet run to its end: the chain's ECO and the top's placement on the final RTL stop it (see Status).
+`make signoff` takes hours and stays outside CI. The stages rebuild by file date, so a fresh checkout rebuilds everything; the runs of this session restarted later stages by hand on unchanged inputs, as each record says. The chain's flow ends with four ECO rounds (stages 5_3 to 5_6) and the top's with a setup session, a list of setup-critical nets and a hold session (5_3 and 5_4).
 
 The top's unit bench (`tb/unit/top/run.sh`) stays out of CI, because its Verilator build takes over 20 minutes here.
