@@ -164,3 +164,10 @@ dividers out of phase); the chain's scan shift simulation passed; the
 top's stopped at its netlist trace; the flat timing and clock scripts
 stopped, as they must, on 1,152 top drivers without parasitics in the top's
 final SPEF. The causes of the last three were not found in this session.
+
+Run again without ``--record`` once the pending rows were written (they had
+been added while the first run was going, after its slack and other checks
+had already been judged), the same layout gave SIGNOFF OPEN: 23 checks
+passed (``record`` among them, within 2% of ``runs/signoff.csv``) and
+rtl, ir, slack, clocks, electrical, constrained and levels open, with the
+same figures.

@@ -11,7 +11,7 @@ The top after routing and its ECO (run top-10): the four chains, the SRAMs in th
 Both levels are routed to GDS with their hand-off views, and both have had a full `signoff run`. Neither is signed off.
 
 - `rcal_chain` (run chain-9): SIGNOFF OPEN, 26 checks passed; the one open item is setup at SS, -21.0 ps on 127 endpoints from the knot table's bank select. Three ECO rounds built in different ways missed it (-42.4, -26.6, -21.0 ps), so it stays open with that figure.
-- `rcal_top` (run top-10): not signed off; its full run passed 22 checks, DRC, LVS trace, routing, structure, crossings, equivalence, gatesim and power among them. The failures are listed in `signoff/pending` with their figures; the main ones are setup at SS (-50.8 ps, five paths from the half divider into the column), hold (-52.2 ps at FF, -50.1 ps at SS in the shift mode), IR drop (4.93% against 2%), clock pin slew at TT (139.4 ps against 60), the chains' scan outputs left without an output delay, the `rtl` register check in the fitter, and the chain's open run under `levels`.
+- `rcal_top` (run top-10): SIGNOFF OPEN, 23 checks passed (DRC, LVS trace, routing, structure, crossings, equivalence, gatesim, power and record among them) and every failure on the pending list. The failures are listed in `signoff/pending` with their figures; the main ones are setup at SS (-50.8 ps, five paths from the half divider into the column), hold (-52.2 ps at FF, -50.1 ps at SS in the shift mode), IR drop (4.93% against 2%), clock pin slew at TT (139.4 ps against 60), the chains' scan outputs left without an output delay, the `rtl` register check in the fitter, and the chain's open run under `levels`.
 - The RTL is frozen at commit `6def47f` with the outline derived in the specification (RTL freeze and outline); the one change since is a simulation-only assertion guard, with its reason.
 - Coverage is in CI: top 99.0% of lines and 97.0% of branches, chain 100% and 97.8%, with no exclusion.
 
