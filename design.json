@@ -84,6 +84,7 @@
       "+test=loop_delay",
       "+test=accumulators",
       "+test=strobe",
+      "+test=swap_traffic",
       "+test=packets",
       "+test=resets",
       "+test=reset_sweep"

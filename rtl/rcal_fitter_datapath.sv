@@ -51,9 +51,12 @@ module rcal_fitter_datapath
   // rows always belong to the slot whose operands are being selected. A
   // result is written on an edge after which its own slot is in front
   // again, four cycles after its decode, so it goes into the front row.
-  logic [31:0] front [ROWS];
-  logic [31:0] back [ROWS];
-  logic [31:0] view [ROWS];
+  // Packed arrays: synthesis keeps them as registers, where an unpacked
+  // back was inferred as a memory whose bits the rtl check then paired
+  // with the wrong RTL registers.
+  logic [ROWS-1:0][31:0] front;
+  logic [ROWS-1:0][31:0] back;
+  logic [ROWS-1:0][31:0] view;
   logic        slot;
 
   assign slot = control.slot;

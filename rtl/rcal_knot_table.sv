@@ -44,6 +44,9 @@ module rcal_knot_table
   logic signed [GAIN_BITS-1:0]                  high_i;
   logic signed [GAIN_BITS-1:0]                  high_q;
   logic                                         readback_bank;
+  logic [NUM_KNOTS-1:0]                         write0;
+  logic [NUM_KNOTS-1:0]                         write1;
+  logic [2*GAIN_BITS-1:0]                       write_data;
 
   // Delay the strobe by the two stages that the load words take, so that a
   // strobe and a load word of the same port cycle meet here together, and the
@@ -87,21 +90,58 @@ module rcal_knot_table
     end
   end
 
-  // write the bank that is the shadow after any swap
+  // Register the write: one enable per knot and bank, and the data
+  // The bank select reaches every knot register through these enables, so
+  // that active_bank drives 24 flip-flops, not the select of each bank bit.
+  // A write lands one cycle after its load word, into the bank that is the
+  // shadow after any swap of the load word's cycle. No swap can follow in
+  // the next cycle, since a load word clears shadow_complete.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write0 <= '0;
+      write1 <= '0;
+    end else begin
+      for (int j = 0; j < NUM_KNOTS; j++) begin
+        write0[j] <= knot_write && knot_select == KNOT_BITS'(j) && next_active;
+        write1[j] <= knot_write && knot_select == KNOT_BITS'(j) && !next_active;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_data <= knot_data;
+  end
+
+  // write the bank that is the shadow
   always_ff @(posedge clk) begin
     for (int j = 0; j < NUM_KNOTS; j++) begin
       if (!rst_n) begin
         bank0[j] <= UNITY;
         bank1[j] <= UNITY;
-      end else if (knot_write && knot_select == KNOT_BITS'(j)) begin
-        if (next_active) begin
-          bank0[j] <= knot_data;
-        end else begin
-          bank1[j] <= knot_data;
+      end else begin
+        if (write0[j]) begin
+          bank0[j] <= write_data;
+        end
+        if (write1[j]) begin
+          bank1[j] <= write_data;
         end
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // A registered write never lands in the active bank, and at most one
+  // knot of one bank is written in a cycle.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ((write0 & {NUM_KNOTS{!active_bank}}) == '0 && (write1 & {NUM_KNOTS{active_bank}}) == '0)
+        else $error("knot table: registered write into the active bank (write0 %b, write1 %b, active %b)",
+                    write0, write1, active_bank);
+      assert ($onehot0({write0, write1}))
+        else $error("knot table: more than one registered knot write (write0 %b, write1 %b)", write0, write1);
+    end
+  end
+`endif
 
   // lowest drive level that places a sample at or above knot j
   function automatic logic [15:0] knot_level(input int j);

@@ -2585,6 +2585,26 @@ module rcal_tb;
     final_status();
   endtask
 
+  // Settle a strobe that the model left open for one chain, once its active bank has been read: the table in
+  // use is the loaded one if the chain swapped, else the one before the strobe
+  function automatic void settle_strobe(int chain, bit swapped, int old_epoch, int old_parity, int table_i [K],
+                                        int table_q [K]);
+    strobe_ambiguous[chain] = 1'b0;
+    parity_known[chain] = 1'b1;
+    if (swapped) begin
+      stats_valid[chain] = 1'b0;
+      swap_cycle[chain] = strobe_cycle;
+    end
+    stats_known[chain] = 1'b1;
+    ambiguous_cycle[chain] = -1000;
+    for (int k = 0; k < K; k++) begin
+      epoch_i[chain][active_epoch[chain]][k] = swapped ? table_i[k] : epoch_i[chain][old_epoch][k];
+      epoch_q[chain][active_epoch[chain]][k] = swapped ? table_q[k] : epoch_q[chain][old_epoch][k];
+    end
+    epoch_known[chain][active_epoch[chain]] = 1'b1;
+    active_parity[chain] = swapped ? old_parity ^ 1 : old_parity;
+  endfunction
+
   // Slot strobe in each cycle around the last load word
   task automatic strobe_trial(int chain, bit commit_last, int offset, output bit swapped, output longint gap);
     int table_i [K];
@@ -2625,22 +2645,12 @@ module rcal_tb;
     // The active bank tells whether the strobe swapped
     read_regs(16'h1000 * (chain + 1) + 16'h044, 1);
     swapped = last_data[0][0] != old_parity[0];
-    strobe_ambiguous[chain] = 1'b0;
-    parity_known[chain] = 1'b1;
-    if (swapped) begin
-      stats_valid[chain] = 1'b0;
-      swap_cycle[chain] = strobe_cycle;
-    end
-    stats_known[chain] = 1'b1;
-    ambiguous_cycle[chain] = -1000;
+    settle_strobe(chain, swapped, old_epoch, old_parity, table_i, table_q);
     if (swapped) begin
       for (int k = 0; k < K; k++) begin
-        epoch_i[chain][active_epoch[chain]][k] = table_i[k];
-        epoch_q[chain][active_epoch[chain]][k] = table_q[k];
         shadow_i[chain][k] = epoch_i[chain][old_epoch][k];
         shadow_q[chain][k] = epoch_q[chain][old_epoch][k];
       end
-      active_parity[chain] = old_parity ^ 1;
       shadow_complete[chain] = 0;
       shadow_mask[chain] = commit_last ? 0 : (1 << knot);
       shadow_known[chain] = 1'b1;
@@ -2649,13 +2659,8 @@ module rcal_tb;
         shadow_q[chain][knot] = int'(sext(longint'(words[2]), 18));
       end
     end else begin
-      for (int k = 0; k < K; k++) begin
-        epoch_i[chain][active_epoch[chain]][k] = epoch_i[chain][old_epoch][k];
-        epoch_q[chain][active_epoch[chain]][k] = epoch_q[chain][old_epoch][k];
-      end
       shadow_complete[chain] = commit_last ? 1 : 0;
     end
-    epoch_known[chain][active_epoch[chain]] = 1'b1;
     if (last_data[0][1] != (shadow_complete[chain] == 1)) begin
       fail($sformatf("chain %0d CHAIN_STATUS %0x after a strobe at gap %0d (swapped %0d)", chain,
                      last_data[0], gap, swapped));
@@ -2817,6 +2822,257 @@ module rcal_tb;
     if (last_data[0][4 + 2]) begin
       fail($sformatf("STATUS %02x after chain 2 swapped after a window", last_data[0][7:0]));
     end
+  endtask
+
+  // Tables by chain as the host wrote them: the last one loaded into the shadow, and the one in use
+  int written_i [4][K];
+  int written_q [4][K];
+  int in_use_i [4][K];
+  int in_use_q [4][K];
+  int bank_uses [4][2];
+
+  // Read a chain's shadow or active table and compare the chosen knots with a table that the host wrote
+  task automatic check_table(int chain, bit shadow, int table_i [K], int table_q [K], int knots);
+    string which;
+    which = shadow ? "shadow" : "active";
+    read_regs(16'h1000 * (chain + 1) + (shadow ? 16'h080 : 16'h000), 2 * K);
+    if (last_data.size() != 2 * K) begin
+      fail($sformatf("chain %0d %s table read returned %0d words", chain, which, last_data.size()));
+      return;
+    end
+    for (int k = 0; k < K; k++) begin
+      if ((knots >> k) & 1) begin
+        if (last_data[2 * k] != 32'(table_i[k]) || last_data[2 * k + 1] != 32'(table_q[k])) begin
+          fail($sformatf("chain %0d %s knot %0d read %08x %08x, written %08x %08x", chain, which, k,
+                         last_data[2 * k], last_data[2 * k + 1], 32'(table_i[k]), 32'(table_q[k])));
+        end
+      end
+    end
+  endtask
+
+  // Load a full table into a chain's shadow, read it back, then commit it
+  task automatic load_checked(int chain);
+    int table_i [K];
+    int table_q [K];
+    random_table(table_i, table_q, 40000);
+    load_table(chain, table_i, table_q, 1'b0);
+    written_i[chain] = table_i;
+    written_q[chain] = table_q;
+    check_table(chain, 1'b1, table_i, table_q, (1 << K) - 1);
+    write_reg(16'h1000 * (chain + 1) + 16'h040, 32'h1);
+  endtask
+
+  // After a strobe: each chain that swapped puts its loaded table in use; read back every status and active table
+  task automatic check_in_use(bit swapping [4]);
+    for (int c = 0; c < 4; c++) begin
+      if (swapping[c]) begin
+        in_use_i[c] = written_i[c];
+        in_use_q[c] = written_q[c];
+        bank_uses[c][active_parity[c]]++;
+      end
+      read_regs(16'h1000 * (c + 1) + 16'h044, 1);
+      check_table(c, 1'b0, in_use_i[c], in_use_q[c], (1 << K) - 1);
+    end
+  endtask
+
+  // Full loads into three chains and a partial one into the fourth, which the strobe leaves as it is
+  task automatic swap_round(int round);
+    int held;
+    int knot;
+    string how;
+    int table_i [K];
+    int table_q [K];
+    logic [31:0] values [$];
+    bit swapping [4];
+    held = round % 4;
+    knot = (5 * round + 3) % K;
+    how = "a write after the commit to";
+    if (round % 2 == 0) begin
+      how = "a commit without";
+    end
+    $display("cycle %0d: round %0d, chain %0d left incomplete by %s knot %0d", cycle, round, held, how, knot);
+    for (int c = 0; c < 4; c++) begin
+      if (c != held) begin
+        load_checked(c);
+        continue;
+      end
+
+      // Every knot but one, then a commit that is ignored
+      if (round % 2 == 0) begin
+        random_table(table_i, table_q, 40000);
+        for (int part = 0; part < 2; part++) begin
+          values.delete();
+          for (int k = 0; k < K; k++) begin
+            if ((part == 0 && k < knot) || (part == 1 && k > knot)) begin
+              values.push_back(32'(table_i[k]));
+              values.push_back(32'(table_q[k]));
+            end
+          end
+          if (values.size() > 0) begin
+            write_regs(16'h1000 * (c + 1) + 16'(part == 0 ? 0 : 2 * (knot + 1)), values);
+          end
+        end
+        write_reg(16'h1000 * (c + 1) + 16'h040, 32'h1);
+        check_table(c, 1'b1, table_i, table_q, ((1 << K) - 1) & ~(1 << knot));
+        written_i[c] = table_i;
+        written_q[c] = table_q;
+        continue;
+      end
+
+      // A full table and its commit, then one knot written again
+      load_checked(c);
+      values.delete();
+      written_i[c][knot] = GAIN_UNITY - written_i[c][knot] / 2;
+      written_q[c][knot] = -written_q[c][knot];
+      values.push_back(32'(written_i[c][knot]));
+      values.push_back(32'(written_q[c][knot]));
+      write_regs(16'h1000 * (c + 1) + 16'(2 * knot), values);
+      check_table(c, 1'b1, written_i[c], written_q[c], (1 << K) - 1);
+    end
+    for (int c = 0; c < 4; c++) begin
+      read_regs(16'h1000 * (c + 1) + 16'h044, 1);
+      swapping[c] = shadow_complete[c] == 1;
+    end
+    strobe();
+    check_in_use(swapping);
+
+    // The strobe leaves the incomplete shadow as it was
+    read_regs(16'h1000 * (held + 1) + 16'h080, 2 * K);
+  endtask
+
+  // The next load of one chain starts as a strobe swaps its complete shadow in, offset cycles from the predicted
+  // transfer of its first KNOT_Q word; the other chains swap their complete shadows at the same strobe
+  task automatic meeting_step(int target, int offset, output bit swapped, output longint gap);
+    int next_i [K];
+    int next_q [K];
+    int old_epoch;
+    int old_parity;
+    logic [31:0] words [$];
+    bit swapping [4];
+
+    // Complete shadow tables everywhere, read back before the strobe
+    for (int c = 0; c < 4; c++) begin
+      if (shadow_complete[c] == 1) begin
+        check_table(c, 1'b1, written_i[c], written_q[c], (1 << K) - 1);
+      end else begin
+        load_checked(c);
+      end
+    end
+    for (int c = 0; c < 4; c++) begin
+      read_regs(16'h1000 * (c + 1) + 16'h044, 1);
+      swapping[c] = c != target;
+    end
+
+    // The target's next table and its commit, tagged at the first KNOT_Q word
+    old_epoch = active_epoch[target];
+    old_parity = active_parity[target];
+    random_table(next_i, next_q, 40000);
+    words.push_back({OP_WRITE, 4'h0, 8'(2 * K), 16'(16'h1000 * (target + 1))});
+    for (int k = 0; k < K; k++) begin
+      words.push_back(32'(next_i[k]));
+      words.push_back(32'(next_q[k]));
+    end
+    words.push_back({OP_WRITE, 4'h0, 8'h01, 16'(16'h1000 * (target + 1) + 16'h040)});
+    words.push_back(32'h1);
+    strobe_ambiguous[target] = 1'b1;
+    strobe_offset = offset;
+    strobe_armed = 1'b1;
+    tagged_transfer = -1;
+    foreach (words[n]) begin
+      cfg_words.push_back(words[n]);
+      cfg_tags.push_back(n == 2);
+    end
+    wait_idle(4000);
+    while (cycle <= strobe_cycle + 2) begin
+      cycles(1);
+    end
+    gap = strobe_cycle - tagged_transfer;
+
+    // Whether or not it swapped, the target's shadow now holds the whole new table and is complete
+    read_regs(16'h1000 * (target + 1) + 16'h044, 1);
+    swapped = last_data[0][0] != old_parity[0];
+    if (!last_data[0][1]) begin
+      fail($sformatf("chain %0d shadow not complete after a full load and commit met by a strobe at gap %0d",
+                     target, gap));
+    end
+    settle_strobe(target, swapped, old_epoch, old_parity, written_i[target], written_q[target]);
+    tx_advance(target);
+    swapping[target] = swapped;
+    check_in_use(swapping);
+    written_i[target] = next_i;
+    written_q[target] = next_q;
+    check_table(target, 1'b1, next_i, next_q, (1 << K) - 1);
+  endtask
+
+  task automatic run_swap_traffic();
+    bit swapped;
+    longint gap;
+    string outcome;
+    longint last_swap [4];
+    longint first_keep [4];
+    power_up_reset();
+    for (int c = 0; c < 4; c++) begin
+      settings(c, 0, 16, 32'h4000 + 32'h3000 * c);
+      for (int k = 0; k < K; k++) begin
+        in_use_i[c][k] = GAIN_UNITY;
+        in_use_q[c][k] = 0;
+      end
+      bank_uses[c] = '{0, 0};
+      tx_mode[c] = TX_RANDOM;
+    end
+    cycles(40);
+
+    for (int round = 0; round < 4; round++) begin
+      swap_round(round);
+    end
+
+    // Sweep the strobe over the first knot write of the next load. The last gap that still swaps is the cycle
+    // in which the write meets the swap, and there the write must reach the new shadow, not the table in use.
+    $display("cycle %0d: strobe swept over the first knot write of the next load", cycle);
+    for (int c = 0; c < 4; c++) begin
+      last_swap[c] = -1000;
+      first_keep[c] = 1000;
+    end
+    for (int offset = 1; offset <= 8; offset++) begin
+      for (int c = 0; c < 4; c++) begin
+        meeting_step(c, offset, swapped, gap);
+        outcome = "kept";
+        if (swapped) begin
+          outcome = "swapped";
+        end
+        $display("  chain %0d, strobe at gap %0d from its first KNOT_Q word: %s", c, gap, outcome);
+        if (swapped && gap > last_swap[c]) last_swap[c] = gap;
+        if (!swapped && gap < first_keep[c]) first_keep[c] = gap;
+      end
+    end
+    for (int c = 0; c < 4; c++) begin
+      if (first_keep[c] < last_swap[c]) begin
+        fail($sformatf("chain %0d strobe outcome not monotonic in its gap to the first knot write", c));
+      end else if (first_keep[c] != last_swap[c] + 1) begin
+        fail($sformatf("bench: chain %0d sweep found no strobe in the cycle of the first knot write", c));
+      end else begin
+        $display("  chain %0d: write and swap meet at gap %0d", c, last_swap[c]);
+      end
+    end
+
+    // One last swap of every table, then the count of swaps into each bank
+    for (int c = 0; c < 4; c++) begin
+      if (shadow_complete[c] != 1) begin
+        load_checked(c);
+      end
+      read_regs(16'h1000 * (c + 1) + 16'h044, 1);
+    end
+    strobe();
+    check_in_use('{1'b1, 1'b1, 1'b1, 1'b1});
+    for (int c = 0; c < 4; c++) begin
+      $display("chain %0d: bank 0 loaded and put in use %0d times, bank 1 %0d times", c, bank_uses[c][0],
+               bank_uses[c][1]);
+      if (bank_uses[c][0] < 2 || bank_uses[c][1] < 2) begin
+        fail($sformatf("bench: chain %0d put bank 0 in use %0d times and bank 1 %0d times, not twice each", c,
+                       bank_uses[c][0], bank_uses[c][1]));
+      end
+    end
+    final_status();
   endtask
 
   task automatic run_packets();
@@ -3411,7 +3667,8 @@ module rcal_tb;
   // Main sequence
   // Give each run its own process. Verilator compiles a process as one routine, and one routine holding
   // every run took minutes to compile.
-  string runs [8] = '{"workload", "fitter", "loop_delay", "accumulators", "strobe", "packets", "resets", "reset_sweep"};
+  string runs [9] = '{"workload", "fitter", "loop_delay", "accumulators", "strobe", "swap_traffic", "packets", "resets",
+                      "reset_sweep"};
   bit started = 1'b0;
 
   initial begin
@@ -3474,6 +3731,14 @@ module rcal_tb;
     wait (started);
     if (test_name == "strobe") begin
       run_strobe();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "swap_traffic") begin
+      run_swap_traffic();
       finish_run();
     end
   end
