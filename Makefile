@@ -10,6 +10,18 @@ export FLOW_HOME
 THREADS := 4
 OPENROAD := openroad -threads $(THREADS) -exit -no_init -no_splash
 
+# Content stamps
+# A rule lists the stamps of its committed inputs, not the files: a checkout
+# gives every file a new date, but a stamp changes only with its file's
+# content. The + runs the check under make -n too, so that a dry run shows
+# only the stages whose inputs changed.
+STAMP_DIR := build/stamps
+stamp = $(patsubst %,$(STAMP_DIR)/%.sha,$(1))
+
+.PHONY: FORCE
+$(STAMP_DIR)/%.sha: % FORCE
+	+@scripts/stamp.sh $< $@
+
 # Chain partition
 # The stage scripts find the build folder in CHAIN_BUILD_DIR, so either name
 # moves the whole flow.
@@ -39,7 +51,7 @@ CHAIN_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 define chain_stage
 	@mkdir -p $(CHAIN_LOGS)
 	@echo "Running $(1)"
-	$(3) /usr/bin/time -f "$(2) took %e s" $(OPENROAD) -log $(CHAIN_LOGS)/$(2).log $(1) \
+	$(3) /usr/bin/time -f "$(2) took %e s with $(THREADS) threads" $(OPENROAD) -log $(CHAIN_LOGS)/$(2).log $(1) \
 	  > /dev/null 2> >(tee $(CHAIN_LOGS)/$(2).time >&2)
 	@tail -n 12 $(CHAIN_LOGS)/$(2).log
 endef
@@ -50,31 +62,33 @@ endef
 
 chain-synth: $(CHAIN_DIR)/1_synth.odb $(CHAIN_DIR)/reports/1_synth_summary.txt
 
-$(CHAIN_DIR)/1_synth.odb: $(CHAIN_RTL) flow/rcal_chain/config.mk constraints/rcal_chain.func.sdc
+$(CHAIN_DIR)/1_synth.odb: $(call stamp,$(CHAIN_RTL) flow/rcal_chain/config.mk constraints/rcal_chain.func.sdc)
 	@mkdir -p $(CHAIN_LOGS)
-	/usr/bin/time -f "1_synth took %e s" $(CHAIN_ORFS) synth 2>&1 | tee $(CHAIN_LOGS)/1_synth.make.log
+	/usr/bin/time -f "1_synth took %e s with $(THREADS) threads" $(CHAIN_ORFS) synth 2>&1 | tee $(CHAIN_LOGS)/1_synth.make.log
 
-$(CHAIN_DIR)/reports/1_synth_summary.txt: $(CHAIN_DIR)/1_synth.odb flow/rcal_chain/synth_report.tcl $(CHAIN_SETTINGS)
+$(CHAIN_DIR)/reports/1_synth_summary.txt: $(CHAIN_DIR)/1_synth.odb \
+  $(call stamp,flow/rcal_chain/synth_report.tcl $(CHAIN_SETTINGS))
 	$(call chain_stage,flow/rcal_chain/synth_report.tcl,1_synth_report)
 
 chain-floorplan: $(CHAIN_DIR)/2_2_pdn.odb
 
-$(CHAIN_DIR)/2_1_floorplan.odb: $(CHAIN_DIR)/1_synth.odb flow/rcal_chain/floorplan.tcl $(CHAIN_SETTINGS)
+$(CHAIN_DIR)/2_1_floorplan.odb: $(CHAIN_DIR)/1_synth.odb $(call stamp,flow/rcal_chain/floorplan.tcl $(CHAIN_SETTINGS))
 	$(call chain_stage,flow/rcal_chain/floorplan.tcl,2_1_floorplan)
 
-$(CHAIN_DIR)/2_2_pdn.odb: $(CHAIN_DIR)/2_1_floorplan.odb flow/rcal_chain/pdn.tcl $(CHAIN_SETTINGS)
+$(CHAIN_DIR)/2_2_pdn.odb: $(CHAIN_DIR)/2_1_floorplan.odb $(call stamp,flow/rcal_chain/pdn.tcl $(CHAIN_SETTINGS))
 	$(call chain_stage,flow/rcal_chain/pdn.tcl,2_2_pdn)
 
-$(CHAIN_DIR)/3_1_scan.odb: $(CHAIN_DIR)/2_2_pdn.odb flow/rcal_chain/scan.tcl $(CHAIN_SETTINGS)
+$(CHAIN_DIR)/3_1_scan.odb: $(CHAIN_DIR)/2_2_pdn.odb $(call stamp,flow/rcal_chain/scan.tcl $(CHAIN_SETTINGS))
 	$(call chain_stage,flow/rcal_chain/scan.tcl,3_1_scan)
 
-$(CHAIN_DIR)/3_2_global_place.odb: $(CHAIN_DIR)/3_1_scan.odb flow/rcal_chain/global_place.tcl $(CHAIN_SETTINGS)
+$(CHAIN_DIR)/3_2_global_place.odb: $(CHAIN_DIR)/3_1_scan.odb $(call stamp,flow/rcal_chain/global_place.tcl $(CHAIN_SETTINGS))
 	$(call chain_stage,flow/rcal_chain/global_place.tcl,3_2_global_place)
 
-$(CHAIN_DIR)/3_3_place.odb: $(CHAIN_DIR)/3_2_global_place.odb flow/rcal_chain/detail_place.tcl $(CHAIN_SETTINGS)
+$(CHAIN_DIR)/3_3_place.odb: $(CHAIN_DIR)/3_2_global_place.odb \
+  $(call stamp,flow/rcal_chain/detail_place.tcl $(CHAIN_SETTINGS))
 	$(call chain_stage,flow/rcal_chain/detail_place.tcl,3_3_place)
 
-$(CHAIN_DIR)/reports/%_summary.txt: $(CHAIN_DIR)/%.odb flow/rcal_chain/report.tcl $(CHAIN_SETTINGS)
+$(CHAIN_DIR)/reports/%_summary.txt: $(CHAIN_DIR)/%.odb $(call stamp,flow/rcal_chain/report.tcl $(CHAIN_SETTINGS))
 	$(call chain_stage,flow/rcal_chain/report.tcl,$*_report,REPORT_STAGE=$*)
 
 chain-place: chain-synth $(CHAIN_DIR)/3_3_place.odb $(CHAIN_DIR)/reports/3_3_place_summary.txt
@@ -85,46 +99,50 @@ chain-report: $(CHAIN_DIR)/reports/3_3_place_summary.txt
 # Clock tree, then hold in each mode
 chain-cts: $(CHAIN_DIR)/4_3_hold_shift.odb
 
-$(CHAIN_DIR)/4_1_cts.odb: $(CHAIN_DIR)/3_3_place.odb flow/rcal_chain/clock_tree.tcl $(CHAIN_SETTINGS)
+$(CHAIN_DIR)/4_1_cts.odb: $(CHAIN_DIR)/3_3_place.odb $(call stamp,flow/rcal_chain/clock_tree.tcl $(CHAIN_SETTINGS))
 	$(call chain_stage,flow/rcal_chain/clock_tree.tcl,4_1_cts)
 
-$(CHAIN_DIR)/4_2_hold_func.odb: $(CHAIN_DIR)/4_1_cts.odb flow/rcal_chain/hold.tcl $(CHAIN_SETTINGS)
+$(CHAIN_DIR)/4_2_hold_func.odb: $(CHAIN_DIR)/4_1_cts.odb $(call stamp,flow/rcal_chain/hold.tcl $(CHAIN_SETTINGS))
 	$(call chain_stage,flow/rcal_chain/hold.tcl,4_2_hold_func,HOLD_MODE=func)
 
-$(CHAIN_DIR)/4_3_hold_shift.odb: $(CHAIN_DIR)/4_2_hold_func.odb flow/rcal_chain/hold.tcl $(CHAIN_SHIFT_SDC) $(CHAIN_SETTINGS)
+$(CHAIN_DIR)/4_3_hold_shift.odb: $(CHAIN_DIR)/4_2_hold_func.odb \
+  $(call stamp,flow/rcal_chain/hold.tcl $(CHAIN_SHIFT_SDC) $(CHAIN_SETTINGS))
 	$(call chain_stage,flow/rcal_chain/hold.tcl,4_3_hold_shift,HOLD_MODE=shift)
 
 # Routing
 chain-route: $(CHAIN_DIR)/5_2_route.odb
 
-$(CHAIN_DIR)/5_1_grt.odb: $(CHAIN_DIR)/4_3_hold_shift.odb flow/rcal_chain/global_route.tcl $(CHAIN_SETTINGS)
+$(CHAIN_DIR)/5_1_grt.odb: $(CHAIN_DIR)/4_3_hold_shift.odb $(call stamp,flow/rcal_chain/global_route.tcl $(CHAIN_SETTINGS))
 	$(call chain_stage,flow/rcal_chain/global_route.tcl,5_1_grt)
 
-$(CHAIN_DIR)/5_2_route.odb: $(CHAIN_DIR)/5_1_grt.odb flow/rcal_chain/detail_route.tcl $(CHAIN_SETTINGS)
+$(CHAIN_DIR)/5_2_route.odb: $(CHAIN_DIR)/5_1_grt.odb $(call stamp,flow/rcal_chain/detail_route.tcl $(CHAIN_SETTINGS))
 	$(call chain_stage,flow/rcal_chain/detail_route.tcl,5_2_route)
 
 # ECO on the extracted block, for what routing left
-$(CHAIN_DIR)/5_3_eco.odb: $(CHAIN_DIR)/5_2_route.odb flow/rcal_chain/eco.tcl $(CHAIN_SETTINGS)
+$(CHAIN_DIR)/5_3_eco.odb: $(CHAIN_DIR)/5_2_route.odb $(call stamp,flow/rcal_chain/eco.tcl $(CHAIN_SETTINGS))
 	$(call chain_stage,flow/rcal_chain/eco.tcl,5_3_eco)
 
 # Second and third ECO rounds: the functional mode, then shift hold and
 # routing, each on the extraction of the round before
-$(CHAIN_DIR)/5_4_eco_func.odb: $(CHAIN_DIR)/5_3_eco.odb flow/rcal_chain/eco_func.tcl flow/common/eco.tcl $(CHAIN_SETTINGS)
+$(CHAIN_DIR)/5_4_eco_func.odb: $(CHAIN_DIR)/5_3_eco.odb \
+  $(call stamp,flow/rcal_chain/eco_func.tcl flow/common/eco.tcl $(CHAIN_SETTINGS))
 	$(call chain_stage,flow/rcal_chain/eco_func.tcl,5_4_eco_func,ECO_SOURCE=5_3_eco ECO_STAGE=5_4_eco)
 
-$(CHAIN_DIR)/5_4_eco.odb: $(CHAIN_DIR)/5_4_eco_func.odb flow/rcal_chain/eco_shift.tcl $(CHAIN_SHIFT_SDC)
+$(CHAIN_DIR)/5_4_eco.odb: $(CHAIN_DIR)/5_4_eco_func.odb $(call stamp,flow/rcal_chain/eco_shift.tcl flow/common/eco.tcl $(CHAIN_SHIFT_SDC) $(CHAIN_SETTINGS))
 	$(call chain_stage,flow/rcal_chain/eco_shift.tcl,5_4_eco_shift,ECO_SOURCE=5_3_eco ECO_STAGE=5_4_eco)
 
-$(CHAIN_DIR)/5_5_eco_func.odb: $(CHAIN_DIR)/5_4_eco.odb flow/rcal_chain/eco_func.tcl flow/common/eco.tcl $(CHAIN_SETTINGS)
+$(CHAIN_DIR)/5_5_eco_func.odb: $(CHAIN_DIR)/5_4_eco.odb \
+  $(call stamp,flow/rcal_chain/eco_func.tcl flow/common/eco.tcl $(CHAIN_SETTINGS))
 	$(call chain_stage,flow/rcal_chain/eco_func.tcl,5_5_eco_func,ECO_SOURCE=5_4_eco ECO_STAGE=5_5_eco)
 
-$(CHAIN_DIR)/5_5_eco.odb: $(CHAIN_DIR)/5_5_eco_func.odb flow/rcal_chain/eco_shift.tcl $(CHAIN_SHIFT_SDC)
+$(CHAIN_DIR)/5_5_eco.odb: $(CHAIN_DIR)/5_5_eco_func.odb $(call stamp,flow/rcal_chain/eco_shift.tcl flow/common/eco.tcl $(CHAIN_SHIFT_SDC) $(CHAIN_SETTINGS))
 	$(call chain_stage,flow/rcal_chain/eco_shift.tcl,5_5_eco_shift,ECO_SOURCE=5_4_eco ECO_STAGE=5_5_eco)
 
-$(CHAIN_DIR)/5_6_eco_func.odb: $(CHAIN_DIR)/5_5_eco.odb flow/rcal_chain/eco_func.tcl flow/common/eco.tcl $(CHAIN_SETTINGS)
+$(CHAIN_DIR)/5_6_eco_func.odb: $(CHAIN_DIR)/5_5_eco.odb \
+  $(call stamp,flow/rcal_chain/eco_func.tcl flow/common/eco.tcl $(CHAIN_SETTINGS))
 	$(call chain_stage,flow/rcal_chain/eco_func.tcl,5_6_eco_func,ECO_SOURCE=5_5_eco ECO_STAGE=5_6_eco ECO_SETUP_MARGIN=60)
 
-$(CHAIN_DIR)/5_6_eco.odb: $(CHAIN_DIR)/5_6_eco_func.odb flow/rcal_chain/eco_shift.tcl $(CHAIN_SHIFT_SDC)
+$(CHAIN_DIR)/5_6_eco.odb: $(CHAIN_DIR)/5_6_eco_func.odb $(call stamp,flow/rcal_chain/eco_shift.tcl flow/common/eco.tcl $(CHAIN_SHIFT_SDC) $(CHAIN_SETTINGS))
 	$(call chain_stage,flow/rcal_chain/eco_shift.tcl,5_6_eco_shift,ECO_SOURCE=5_5_eco ECO_STAGE=5_6_eco)
 
 # Final database and GDS
@@ -132,7 +150,8 @@ $(CHAIN_DIR)/5_6_eco.odb: $(CHAIN_DIR)/5_6_eco_func.odb flow/rcal_chain/eco_shif
 # folder, where the generated layer file finds its LEFs.
 chain-final: $(CHAIN_DIR)/6_final.gds
 
-$(CHAIN_DIR)/6_final.odb $(CHAIN_DIR)/6_final.def $(CHAIN_DIR)/6_final.v &: $(CHAIN_DIR)/5_6_eco.odb flow/rcal_chain/final.tcl
+$(CHAIN_DIR)/6_final.odb $(CHAIN_DIR)/6_final.def $(CHAIN_DIR)/6_final.v &: $(CHAIN_DIR)/5_6_eco.odb \
+  $(call stamp,flow/rcal_chain/final.tcl)
 	$(call chain_stage,flow/rcal_chain/final.tcl,6_final)
 
 $(CHAIN_DIR)/6_final.gds: $(CHAIN_DIR)/6_final.def
@@ -145,13 +164,13 @@ CHAIN_HANDOFF := $(CHAIN_DIR)/views
 chain-views: $(addprefix $(CHAIN_HANDOFF)/,rcal_chain.lef rcal_chain_slow.lib rcal_chain_typ.lib \
   rcal_chain_fast.lib rcal_chain.v rcal_chain.gds rcal_chain.func.sdc rcal_chain.shift.sdc)
 
-$(CHAIN_HANDOFF)/rcal_chain.views.sdc: constraints/rcal_chain.func.sdc
+$(CHAIN_HANDOFF)/rcal_chain.views.sdc: $(call stamp,constraints/rcal_chain.func.sdc)
 	@mkdir -p $(dir $@)
-	grep -v '^ *set_driving_cell' $< > $@
+	grep -v '^ *set_driving_cell' constraints/rcal_chain.func.sdc > $@
 
-$(CHAIN_HANDOFF)/rcal_chain.%.sdc: constraints/rcal_chain.%.sdc
+$(CHAIN_HANDOFF)/rcal_chain.%.sdc: $(call stamp,constraints/rcal_chain.%.sdc)
 	@mkdir -p $(dir $@)
-	cp $< $@
+	cp constraints/rcal_chain.$*.sdc $@
 
 $(CHAIN_HANDOFF)/rcal_chain.v: $(CHAIN_DIR)/6_final.v
 	@mkdir -p $(dir $@)
@@ -161,7 +180,8 @@ $(CHAIN_HANDOFF)/rcal_chain.gds: $(CHAIN_DIR)/6_final.gds
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-CHAIN_HANDOFF_INPUTS := $(CHAIN_DIR)/6_final.odb $(CHAIN_HANDOFF)/rcal_chain.views.sdc flow/rcal_chain/views.tcl $(CHAIN_SETTINGS)
+CHAIN_HANDOFF_INPUTS := $(CHAIN_DIR)/6_final.odb $(CHAIN_HANDOFF)/rcal_chain.views.sdc \
+  $(call stamp,flow/rcal_chain/views.tcl $(CHAIN_SETTINGS))
 
 $(CHAIN_HANDOFF)/rcal_chain.lef $(CHAIN_HANDOFF)/rcal_chain_slow.lib &: $(CHAIN_HANDOFF_INPUTS)
 	$(call chain_stage,flow/rcal_chain/views.tcl,7_views_slow,VIEW_CORNER=SS)
@@ -176,7 +196,7 @@ $(CHAIN_HANDOFF)/rcal_chain_fast.lib: $(CHAIN_HANDOFF_INPUTS)
 # The picture needs the GUI's renderer, which runs here without a display.
 chain-picture: $(CHAIN_DIR)/routed.png
 
-$(CHAIN_DIR)/routed.png: $(CHAIN_DIR)/6_final.odb flow/rcal_chain/picture.tcl
+$(CHAIN_DIR)/routed.png: $(CHAIN_DIR)/6_final.odb $(call stamp,flow/rcal_chain/picture.tcl)
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -log $(CHAIN_LOGS)/picture.log flow/rcal_chain/picture.tcl
 
 # The chain from synthesis to its hand-off, with each stage's run time

@@ -31,14 +31,18 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
 set_load 5 [all_inputs]
 set_load 5 [all_outputs]
 
-# Port budgets
-# The tester gets 2000 ps each way of the 10 ns shift period.
+# Port budgets from the tester's timing
+# The tester pulses scan_clk in the middle of its 10 ns cycle, drives every
+# input at the start of the cycle and strobes every output 2 ns before the
+# pulse, each within 1 ns. An input therefore changes 4 to 6 ns after a
+# rising edge, which leaves hold to the tester, and no functional input
+# needs hold buffers for the shift mode.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival scan_clk]
 
 set shift_inputs [get_ports {scan_in* tx_in* orx* slot_strobe cfg_data* cfg_valid rpt_ready}]
-set_input_delay {*}$outside -max 2000 $shift_inputs
-set_input_delay {*}$outside -min 0 $shift_inputs
+set_input_delay {*}$outside -max 6000 $shift_inputs
+set_input_delay {*}$outside -min 4000 $shift_inputs
 
 set shift_outputs [all_outputs]
 set_output_delay {*}$outside -max 2000 $shift_outputs

@@ -73,3 +73,7 @@ max = 15
 [[goal]]
 figure = "bench_tx_missed_samples"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 64250

@@ -25,12 +25,13 @@ sdc = ["constraints/rcal_top.shift.sdc"]
 
 # Test ports
 # The specification budgets only the functional ports. In function, the scan
-# ports are bounded to one clk_dp period without a budget; in shift, the
-# tester keeps 2 ns each way of the 10 ns period.
+# ports are bounded to one clk_dp period without a budget. In shift, the
+# tester drives every input 4 to 6 ns after a scan_clk edge and strobes
+# every output 2 ns before the next one.
 [[timing.port]]
 name = ["scan_in*", "tx_in*", "orx*", "slot_strobe", "cfg_data*", "cfg_valid", "rpt_ready"]
 modes = ["shift"]
-input_ns = [0.0, 2.0]
+input_ns = [4.0, 6.0]
 
 [[timing.port]]
 name = ["scan_out*", "tx_out*", "half_phase", "qtr_phase", "cfg_ready", "rpt_data*", "rpt_valid"]
@@ -69,76 +70,76 @@ stage = "layout"
 reason = "the top's own scan chains are stitched on the placed database, while the chains' scan ports pass straight through in the RTL"
 
 # Bumps
-# Bumps of 16 um stand on a staggered array over the M9 straps. VDD bumps
-# sit on every other strap pair and VSS bumps on the pairs between, each
-# rail's bumps 43.2 um apart in both directions, with the VSS rows shifted
-# by half a pitch. Each bump feeds its strap at three points under the pad.
+# Bumps of 16 um stand in columns 21.6 um apart, VDD and VSS columns
+# alternating from a VDD column at the east edge, each rail's bumps 43.2 um
+# apart in a column, with the VSS rows half a pitch from the VDD rows. Each
+# bump feeds every M9 strap of its rail under the pad at three points.
 # make top-bumps writes these lines from the grid.
 [power]
 sources.VDD = [
-  ["M9", 8.280, 15.600], ["M9", 8.280, 21.600], ["M9", 8.280, 27.600],
-  ["M9", 8.280, 58.800], ["M9", 8.280, 64.800], ["M9", 8.280, 70.800],
-  ["M9", 8.280, 102.000], ["M9", 8.280, 108.000], ["M9", 8.280, 114.000],
-  ["M9", 8.280, 145.200], ["M9", 8.280, 151.200], ["M9", 8.280, 157.200],
-  ["M9", 8.280, 188.400], ["M9", 8.280, 194.400], ["M9", 8.280, 200.400],
-  ["M9", 51.480, 15.600], ["M9", 51.480, 21.600], ["M9", 51.480, 27.600],
-  ["M9", 51.480, 58.800], ["M9", 51.480, 64.800], ["M9", 51.480, 70.800],
-  ["M9", 51.480, 102.000], ["M9", 51.480, 108.000], ["M9", 51.480, 114.000],
-  ["M9", 51.480, 145.200], ["M9", 51.480, 151.200], ["M9", 51.480, 157.200],
-  ["M9", 51.480, 188.400], ["M9", 51.480, 194.400], ["M9", 51.480, 200.400],
-  ["M9", 94.680, 15.600], ["M9", 94.680, 21.600], ["M9", 94.680, 27.600],
-  ["M9", 94.680, 58.800], ["M9", 94.680, 64.800], ["M9", 94.680, 70.800],
-  ["M9", 94.680, 102.000], ["M9", 94.680, 108.000], ["M9", 94.680, 114.000],
-  ["M9", 94.680, 145.200], ["M9", 94.680, 151.200], ["M9", 94.680, 157.200],
-  ["M9", 94.680, 188.400], ["M9", 94.680, 194.400], ["M9", 94.680, 200.400],
-  ["M9", 137.880, 15.600], ["M9", 137.880, 21.600], ["M9", 137.880, 27.600],
-  ["M9", 137.880, 58.800], ["M9", 137.880, 64.800], ["M9", 137.880, 70.800],
-  ["M9", 137.880, 102.000], ["M9", 137.880, 108.000], ["M9", 137.880, 114.000],
-  ["M9", 137.880, 145.200], ["M9", 137.880, 151.200], ["M9", 137.880, 157.200],
-  ["M9", 137.880, 188.400], ["M9", 137.880, 194.400], ["M9", 137.880, 200.400],
-  ["M9", 181.080, 15.600], ["M9", 181.080, 21.600], ["M9", 181.080, 27.600],
-  ["M9", 181.080, 58.800], ["M9", 181.080, 64.800], ["M9", 181.080, 70.800],
-  ["M9", 181.080, 102.000], ["M9", 181.080, 108.000], ["M9", 181.080, 114.000],
-  ["M9", 181.080, 145.200], ["M9", 181.080, 151.200], ["M9", 181.080, 157.200],
-  ["M9", 181.080, 188.400], ["M9", 181.080, 194.400], ["M9", 181.080, 200.400],
-  ["M9", 224.280, 15.600], ["M9", 224.280, 21.600], ["M9", 224.280, 27.600],
-  ["M9", 224.280, 58.800], ["M9", 224.280, 64.800], ["M9", 224.280, 70.800],
-  ["M9", 224.280, 102.000], ["M9", 224.280, 108.000], ["M9", 224.280, 114.000],
-  ["M9", 224.280, 145.200], ["M9", 224.280, 151.200], ["M9", 224.280, 157.200],
-  ["M9", 224.280, 188.400], ["M9", 224.280, 194.400], ["M9", 224.280, 200.400],
-  ["M9", 267.480, 15.600], ["M9", 267.480, 21.600], ["M9", 267.480, 27.600],
-  ["M9", 267.480, 58.800], ["M9", 267.480, 64.800], ["M9", 267.480, 70.800],
-  ["M9", 267.480, 102.000], ["M9", 267.480, 108.000], ["M9", 267.480, 114.000],
-  ["M9", 267.480, 145.200], ["M9", 267.480, 151.200], ["M9", 267.480, 157.200],
-  ["M9", 267.480, 188.400], ["M9", 267.480, 194.400], ["M9", 267.480, 200.400],
+  ["M9", 293.580, 6.000], ["M9", 293.580, 12.000], ["M9", 293.580, 18.000], ["M9", 300.780, 6.000], ["M9", 300.780, 12.000], ["M9", 300.780, 18.000],
+  ["M9", 293.580, 49.200], ["M9", 293.580, 55.200], ["M9", 293.580, 61.200], ["M9", 300.780, 49.200], ["M9", 300.780, 55.200], ["M9", 300.780, 61.200],
+  ["M9", 293.580, 92.400], ["M9", 293.580, 98.400], ["M9", 293.580, 104.400], ["M9", 300.780, 92.400], ["M9", 300.780, 98.400], ["M9", 300.780, 104.400],
+  ["M9", 293.580, 135.600], ["M9", 293.580, 141.600], ["M9", 293.580, 147.600], ["M9", 300.780, 135.600], ["M9", 300.780, 141.600], ["M9", 300.780, 147.600],
+  ["M9", 250.380, 6.000], ["M9", 250.380, 12.000], ["M9", 250.380, 18.000], ["M9", 257.580, 6.000], ["M9", 257.580, 12.000], ["M9", 257.580, 18.000],
+  ["M9", 250.380, 49.200], ["M9", 250.380, 55.200], ["M9", 250.380, 61.200], ["M9", 257.580, 49.200], ["M9", 257.580, 55.200], ["M9", 257.580, 61.200],
+  ["M9", 250.380, 92.400], ["M9", 250.380, 98.400], ["M9", 250.380, 104.400], ["M9", 257.580, 92.400], ["M9", 257.580, 98.400], ["M9", 257.580, 104.400],
+  ["M9", 250.380, 135.600], ["M9", 250.380, 141.600], ["M9", 250.380, 147.600], ["M9", 257.580, 135.600], ["M9", 257.580, 141.600], ["M9", 257.580, 147.600],
+  ["M9", 250.380, 178.800], ["M9", 250.380, 184.800], ["M9", 250.380, 190.800], ["M9", 257.580, 178.800], ["M9", 257.580, 184.800], ["M9", 257.580, 190.800],
+  ["M9", 207.180, 6.000], ["M9", 207.180, 12.000], ["M9", 207.180, 18.000], ["M9", 214.380, 6.000], ["M9", 214.380, 12.000], ["M9", 214.380, 18.000],
+  ["M9", 207.180, 49.200], ["M9", 207.180, 55.200], ["M9", 207.180, 61.200], ["M9", 214.380, 49.200], ["M9", 214.380, 55.200], ["M9", 214.380, 61.200],
+  ["M9", 207.180, 92.400], ["M9", 207.180, 98.400], ["M9", 207.180, 104.400], ["M9", 214.380, 92.400], ["M9", 214.380, 98.400], ["M9", 214.380, 104.400],
+  ["M9", 207.180, 135.600], ["M9", 207.180, 141.600], ["M9", 207.180, 147.600], ["M9", 214.380, 135.600], ["M9", 214.380, 141.600], ["M9", 214.380, 147.600],
+  ["M9", 207.180, 178.800], ["M9", 207.180, 184.800], ["M9", 207.180, 190.800], ["M9", 214.380, 178.800], ["M9", 214.380, 184.800], ["M9", 214.380, 190.800],
+  ["M9", 163.980, 6.000], ["M9", 163.980, 12.000], ["M9", 163.980, 18.000], ["M9", 171.180, 6.000], ["M9", 171.180, 12.000], ["M9", 171.180, 18.000],
+  ["M9", 163.980, 49.200], ["M9", 163.980, 55.200], ["M9", 163.980, 61.200], ["M9", 171.180, 49.200], ["M9", 171.180, 55.200], ["M9", 171.180, 61.200],
+  ["M9", 163.980, 92.400], ["M9", 163.980, 98.400], ["M9", 163.980, 104.400], ["M9", 171.180, 92.400], ["M9", 171.180, 98.400], ["M9", 171.180, 104.400],
+  ["M9", 163.980, 135.600], ["M9", 163.980, 141.600], ["M9", 163.980, 147.600], ["M9", 171.180, 135.600], ["M9", 171.180, 141.600], ["M9", 171.180, 147.600],
+  ["M9", 163.980, 178.800], ["M9", 163.980, 184.800], ["M9", 163.980, 190.800], ["M9", 171.180, 178.800], ["M9", 171.180, 184.800], ["M9", 171.180, 190.800],
+  ["M9", 120.780, 6.000], ["M9", 120.780, 12.000], ["M9", 120.780, 18.000], ["M9", 127.980, 6.000], ["M9", 127.980, 12.000], ["M9", 127.980, 18.000],
+  ["M9", 120.780, 49.200], ["M9", 120.780, 55.200], ["M9", 120.780, 61.200], ["M9", 127.980, 49.200], ["M9", 127.980, 55.200], ["M9", 127.980, 61.200],
+  ["M9", 120.780, 92.400], ["M9", 120.780, 98.400], ["M9", 120.780, 104.400], ["M9", 127.980, 92.400], ["M9", 127.980, 98.400], ["M9", 127.980, 104.400],
+  ["M9", 120.780, 135.600], ["M9", 120.780, 141.600], ["M9", 120.780, 147.600], ["M9", 127.980, 135.600], ["M9", 127.980, 141.600], ["M9", 127.980, 147.600],
+  ["M9", 120.780, 178.800], ["M9", 120.780, 184.800], ["M9", 120.780, 190.800], ["M9", 127.980, 178.800], ["M9", 127.980, 184.800], ["M9", 127.980, 190.800],
+  ["M9", 77.580, 6.000], ["M9", 77.580, 12.000], ["M9", 77.580, 18.000], ["M9", 84.780, 6.000], ["M9", 84.780, 12.000], ["M9", 84.780, 18.000],
+  ["M9", 77.580, 49.200], ["M9", 77.580, 55.200], ["M9", 77.580, 61.200], ["M9", 84.780, 49.200], ["M9", 84.780, 55.200], ["M9", 84.780, 61.200],
+  ["M9", 77.580, 92.400], ["M9", 77.580, 98.400], ["M9", 77.580, 104.400], ["M9", 84.780, 92.400], ["M9", 84.780, 98.400], ["M9", 84.780, 104.400],
+  ["M9", 77.580, 135.600], ["M9", 77.580, 141.600], ["M9", 77.580, 147.600], ["M9", 84.780, 135.600], ["M9", 84.780, 141.600], ["M9", 84.780, 147.600],
+  ["M9", 77.580, 178.800], ["M9", 77.580, 184.800], ["M9", 77.580, 190.800], ["M9", 84.780, 178.800], ["M9", 84.780, 184.800], ["M9", 84.780, 190.800],
+  ["M9", 34.380, 6.000], ["M9", 34.380, 12.000], ["M9", 34.380, 18.000], ["M9", 41.580, 6.000], ["M9", 41.580, 12.000], ["M9", 41.580, 18.000],
+  ["M9", 34.380, 49.200], ["M9", 34.380, 55.200], ["M9", 34.380, 61.200], ["M9", 41.580, 49.200], ["M9", 41.580, 55.200], ["M9", 41.580, 61.200],
+  ["M9", 34.380, 92.400], ["M9", 34.380, 98.400], ["M9", 34.380, 104.400], ["M9", 41.580, 92.400], ["M9", 41.580, 98.400], ["M9", 41.580, 104.400],
+  ["M9", 34.380, 135.600], ["M9", 34.380, 141.600], ["M9", 34.380, 147.600], ["M9", 41.580, 135.600], ["M9", 41.580, 141.600], ["M9", 41.580, 147.600],
+  ["M9", 34.380, 178.800], ["M9", 34.380, 184.800], ["M9", 34.380, 190.800], ["M9", 41.580, 178.800], ["M9", 41.580, 184.800], ["M9", 41.580, 190.800],
 ]
 sources.VSS = [
-  ["M9", 26.680, 37.200], ["M9", 26.680, 43.200], ["M9", 26.680, 49.200],
-  ["M9", 26.680, 80.400], ["M9", 26.680, 86.400], ["M9", 26.680, 92.400],
-  ["M9", 26.680, 123.600], ["M9", 26.680, 129.600], ["M9", 26.680, 135.600],
-  ["M9", 26.680, 166.800], ["M9", 26.680, 172.800], ["M9", 26.680, 178.800],
-  ["M9", 69.880, 37.200], ["M9", 69.880, 43.200], ["M9", 69.880, 49.200],
-  ["M9", 69.880, 80.400], ["M9", 69.880, 86.400], ["M9", 69.880, 92.400],
-  ["M9", 69.880, 123.600], ["M9", 69.880, 129.600], ["M9", 69.880, 135.600],
-  ["M9", 69.880, 166.800], ["M9", 69.880, 172.800], ["M9", 69.880, 178.800],
-  ["M9", 113.080, 37.200], ["M9", 113.080, 43.200], ["M9", 113.080, 49.200],
-  ["M9", 113.080, 80.400], ["M9", 113.080, 86.400], ["M9", 113.080, 92.400],
-  ["M9", 113.080, 123.600], ["M9", 113.080, 129.600], ["M9", 113.080, 135.600],
-  ["M9", 113.080, 166.800], ["M9", 113.080, 172.800], ["M9", 113.080, 178.800],
-  ["M9", 156.280, 37.200], ["M9", 156.280, 43.200], ["M9", 156.280, 49.200],
-  ["M9", 156.280, 80.400], ["M9", 156.280, 86.400], ["M9", 156.280, 92.400],
-  ["M9", 156.280, 123.600], ["M9", 156.280, 129.600], ["M9", 156.280, 135.600],
-  ["M9", 156.280, 166.800], ["M9", 156.280, 172.800], ["M9", 156.280, 178.800],
-  ["M9", 199.480, 37.200], ["M9", 199.480, 43.200], ["M9", 199.480, 49.200],
-  ["M9", 199.480, 80.400], ["M9", 199.480, 86.400], ["M9", 199.480, 92.400],
-  ["M9", 199.480, 123.600], ["M9", 199.480, 129.600], ["M9", 199.480, 135.600],
-  ["M9", 199.480, 166.800], ["M9", 199.480, 172.800], ["M9", 199.480, 178.800],
-  ["M9", 242.680, 37.200], ["M9", 242.680, 43.200], ["M9", 242.680, 49.200],
-  ["M9", 242.680, 80.400], ["M9", 242.680, 86.400], ["M9", 242.680, 92.400],
-  ["M9", 242.680, 123.600], ["M9", 242.680, 129.600], ["M9", 242.680, 135.600],
-  ["M9", 242.680, 166.800], ["M9", 242.680, 172.800], ["M9", 242.680, 178.800],
-  ["M9", 285.880, 37.200], ["M9", 285.880, 43.200], ["M9", 285.880, 49.200],
-  ["M9", 285.880, 80.400], ["M9", 285.880, 86.400], ["M9", 285.880, 92.400],
-  ["M9", 285.880, 123.600], ["M9", 285.880, 129.600], ["M9", 285.880, 135.600],
-  ["M9", 285.880, 166.800], ["M9", 285.880, 172.800], ["M9", 285.880, 178.800],
+  ["M9", 268.480, 27.600], ["M9", 268.480, 33.600], ["M9", 268.480, 39.600], ["M9", 275.680, 27.600], ["M9", 275.680, 33.600], ["M9", 275.680, 39.600],
+  ["M9", 268.480, 70.800], ["M9", 268.480, 76.800], ["M9", 268.480, 82.800], ["M9", 275.680, 70.800], ["M9", 275.680, 76.800], ["M9", 275.680, 82.800],
+  ["M9", 268.480, 114.000], ["M9", 268.480, 120.000], ["M9", 268.480, 126.000], ["M9", 275.680, 114.000], ["M9", 275.680, 120.000], ["M9", 275.680, 126.000],
+  ["M9", 268.480, 157.200], ["M9", 268.480, 163.200], ["M9", 268.480, 169.200], ["M9", 275.680, 157.200], ["M9", 275.680, 163.200], ["M9", 275.680, 169.200],
+  ["M9", 225.280, 27.600], ["M9", 225.280, 33.600], ["M9", 225.280, 39.600], ["M9", 232.480, 27.600], ["M9", 232.480, 33.600], ["M9", 232.480, 39.600],
+  ["M9", 225.280, 70.800], ["M9", 225.280, 76.800], ["M9", 225.280, 82.800], ["M9", 232.480, 70.800], ["M9", 232.480, 76.800], ["M9", 232.480, 82.800],
+  ["M9", 225.280, 114.000], ["M9", 225.280, 120.000], ["M9", 225.280, 126.000], ["M9", 232.480, 114.000], ["M9", 232.480, 120.000], ["M9", 232.480, 126.000],
+  ["M9", 225.280, 157.200], ["M9", 225.280, 163.200], ["M9", 225.280, 169.200], ["M9", 232.480, 157.200], ["M9", 232.480, 163.200], ["M9", 232.480, 169.200],
+  ["M9", 182.080, 27.600], ["M9", 182.080, 33.600], ["M9", 182.080, 39.600], ["M9", 189.280, 27.600], ["M9", 189.280, 33.600], ["M9", 189.280, 39.600],
+  ["M9", 182.080, 70.800], ["M9", 182.080, 76.800], ["M9", 182.080, 82.800], ["M9", 189.280, 70.800], ["M9", 189.280, 76.800], ["M9", 189.280, 82.800],
+  ["M9", 182.080, 114.000], ["M9", 182.080, 120.000], ["M9", 182.080, 126.000], ["M9", 189.280, 114.000], ["M9", 189.280, 120.000], ["M9", 189.280, 126.000],
+  ["M9", 182.080, 157.200], ["M9", 182.080, 163.200], ["M9", 182.080, 169.200], ["M9", 189.280, 157.200], ["M9", 189.280, 163.200], ["M9", 189.280, 169.200],
+  ["M9", 138.880, 27.600], ["M9", 138.880, 33.600], ["M9", 138.880, 39.600], ["M9", 146.080, 27.600], ["M9", 146.080, 33.600], ["M9", 146.080, 39.600],
+  ["M9", 138.880, 70.800], ["M9", 138.880, 76.800], ["M9", 138.880, 82.800], ["M9", 146.080, 70.800], ["M9", 146.080, 76.800], ["M9", 146.080, 82.800],
+  ["M9", 138.880, 114.000], ["M9", 138.880, 120.000], ["M9", 138.880, 126.000], ["M9", 146.080, 114.000], ["M9", 146.080, 120.000], ["M9", 146.080, 126.000],
+  ["M9", 138.880, 157.200], ["M9", 138.880, 163.200], ["M9", 138.880, 169.200], ["M9", 146.080, 157.200], ["M9", 146.080, 163.200], ["M9", 146.080, 169.200],
+  ["M9", 95.680, 27.600], ["M9", 95.680, 33.600], ["M9", 95.680, 39.600], ["M9", 102.880, 27.600], ["M9", 102.880, 33.600], ["M9", 102.880, 39.600],
+  ["M9", 95.680, 70.800], ["M9", 95.680, 76.800], ["M9", 95.680, 82.800], ["M9", 102.880, 70.800], ["M9", 102.880, 76.800], ["M9", 102.880, 82.800],
+  ["M9", 95.680, 114.000], ["M9", 95.680, 120.000], ["M9", 95.680, 126.000], ["M9", 102.880, 114.000], ["M9", 102.880, 120.000], ["M9", 102.880, 126.000],
+  ["M9", 95.680, 157.200], ["M9", 95.680, 163.200], ["M9", 95.680, 169.200], ["M9", 102.880, 157.200], ["M9", 102.880, 163.200], ["M9", 102.880, 169.200],
+  ["M9", 52.480, 27.600], ["M9", 52.480, 33.600], ["M9", 52.480, 39.600], ["M9", 59.680, 27.600], ["M9", 59.680, 33.600], ["M9", 59.680, 39.600],
+  ["M9", 52.480, 70.800], ["M9", 52.480, 76.800], ["M9", 52.480, 82.800], ["M9", 59.680, 70.800], ["M9", 59.680, 76.800], ["M9", 59.680, 82.800],
+  ["M9", 52.480, 114.000], ["M9", 52.480, 120.000], ["M9", 52.480, 126.000], ["M9", 59.680, 114.000], ["M9", 59.680, 120.000], ["M9", 59.680, 126.000],
+  ["M9", 52.480, 157.200], ["M9", 52.480, 163.200], ["M9", 52.480, 169.200], ["M9", 59.680, 157.200], ["M9", 59.680, 163.200], ["M9", 59.680, 169.200],
+  ["M9", 9.280, 27.600], ["M9", 9.280, 33.600], ["M9", 9.280, 39.600], ["M9", 16.480, 27.600], ["M9", 16.480, 33.600], ["M9", 16.480, 39.600],
+  ["M9", 9.280, 70.800], ["M9", 9.280, 76.800], ["M9", 9.280, 82.800], ["M9", 16.480, 70.800], ["M9", 16.480, 76.800], ["M9", 16.480, 82.800],
+  ["M9", 9.280, 114.000], ["M9", 9.280, 120.000], ["M9", 9.280, 126.000], ["M9", 16.480, 114.000], ["M9", 16.480, 120.000], ["M9", 16.480, 126.000],
+  ["M9", 9.280, 157.200], ["M9", 9.280, 163.200], ["M9", 9.280, 169.200], ["M9", 16.480, 157.200], ["M9", 16.480, 163.200], ["M9", 16.480, 169.200],
 ]
+

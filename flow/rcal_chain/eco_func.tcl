@@ -13,6 +13,13 @@ source flow/rcal_chain/settings.tcl
 source flow/common/eco.tcl
 set ::clock_tree_built 1
 open_stage $build_dir/$::env(ECO_SOURCE).odb $func_sdc $vt_list {SS FF} $build_dir/$::env(ECO_SOURCE).spef
+
+# Estimate the wires of changed nets at twice the platform's resistance
+# The nets that an ECO changes have no extraction until they are routed.
+# At the platform's value their estimate read 48 ps of wire delay too
+# little on the 20 worst paths of chain-9; at twice the resistance and 7%
+# more capacitance all 20 came within 9 ps (chain stage timing correlation).
+set_wire_rc -signal -resistance 6.46E-02 -capacitance 1.855E-01
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers

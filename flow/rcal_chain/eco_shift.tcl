@@ -7,6 +7,13 @@ set ::clock_tree_built 1
 # parasitics; the others keep the extraction.
 open_stage $build_dir/$::env(ECO_STAGE)_func.odb constraints/rcal_chain.shift.sdc $vt_list {SS FF} \
   $build_dir/$::env(ECO_SOURCE).spef
+# Estimate the wires of changed nets at twice the platform's resistance
+# The nets that an ECO changes have no extraction until they are routed.
+# At the platform's value their estimate read 48 ps of wire delay too
+# little on the 20 worst paths of chain-9; at twice the resistance and 7%
+# more capacitance all 20 came within 9 ps (chain stage timing correlation).
+set_wire_rc -signal -resistance 6.46E-02 -capacitance 1.855E-01
+
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -27,6 +34,14 @@ foreach name [split [string trim [read $stream]] "\n"] {
   }
 }
 close $stream
+# A round that changed nothing keeps the routed database of the round
+# before, with its extraction, and skips routing.
+if {[llength $changed] == 0} {
+  puts "ECO changed no cell in either session: $::env(ECO_STAGE) is $::env(ECO_SOURCE) unchanged"
+  file copy -force $build_dir/$::env(ECO_SOURCE).odb $build_dir/$::env(ECO_STAGE).odb
+  file copy -force $build_dir/$::env(ECO_SOURCE).spef $build_dir/$::env(ECO_STAGE).spef
+  exit
+}
 set dropped [eco_drop_wires $block $changed]
 puts "ECO changed [llength $changed] cells in both sessions; $dropped nets lose their wires"
 global_route -end_incremental -congestion_report_file $report_dir/$::env(ECO_STAGE)_congestion.rpt

@@ -24,15 +24,19 @@ set start_area [expr {$cell_area + $flop_count * $scan_extra}]
 puts [format "Synthesized area %.1f um2, %d flip-flops, %.1f um2 with scan" $cell_area $flop_count $start_area]
 
 # Size the core
-# The top stacks the four chains with channels of at most 12 um in its 3:2
-# outline, which fills every row with chains of about 47.6 um. 172 rows of
-# 0.27 um, plus 0.54 um on each side, make a 47.52 um high block, and the
-# width gives 60% utilization.
+# The top's 3:2 outline holds four stacked chains, three channels and a
+# column east of them sized for 52% utilization. With about 8,050 um2 of
+# top cells and SRAMs and a chain core of about 10,030 um2 at 60%, a chain
+# of 169 rows of 0.27 um, plus 0.54 um on each side, is 46.71 um high. The
+# outline is then about 307 x 205 um (62,900 um2), and the height that the
+# column needs leaves 15.6 um for the channels. The width gives 60%
+# utilization.
 set utilization 0.60
 set row_height 0.27
 set site_width 0.054
 set margin 0.54
-set core_height [expr {172 * $row_height}]
+set core_rows 169
+set core_height [expr {$core_rows * $row_height}]
 set core_width [expr {ceil($start_area / ($utilization * $core_height) / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

@@ -40,6 +40,108 @@ foreach port {test_mode scan_en} {
     -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
 
+# Place the output registers beside their pins
+# Placed freely, 75 of the 162 registers that drive an output port lay
+# 20 to 115 um from it (chain-9), and sts_rdata reached the top 600 ps
+# after the clock pin. Each one is fixed in the rows at the east edge
+# nearest its pin, west of a 2 um strip left for the port buffers.
+proc output_register {bterm} {
+  set net [$bterm getNet]
+  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match SDFH* $master] || [string match DFFHQN* $master]} {
+      return $driver
+    }
+    if {![regexp {^(BUF|INV|HB)} $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set rows {}
+foreach row [$block getRows] {
+  lappend rows [list [[$row getBBox] yMin] $row]
+}
+set rows [lsort -integer -index 0 $rows]
+set row_height [expr {[lindex $rows 1 0] - [lindex $rows 0 0]}]
+set fixed_boxes [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {FIRM LOCKED COVER} || [[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+    set box [$inst getBBox]
+    dict lappend fixed_boxes [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set cursor [dict create]
+foreach entry $rows {
+  set box [[lindex $entry 1] getBBox]
+  dict set cursor [lindex $entry 0] [expr {[$box xMax] - 2 * $dbu}]
+}
+set depth_limit [expr {12 * $dbu}]
+
+set placed 0
+set outputs {}
+set claimed [dict create]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set register [output_register $bterm]
+  if {$register eq "" || [dict exists $claimed $register]} {
+    continue
+  }
+  dict set claimed $register 1
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  lappend outputs [list [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}] $register [$bterm getName]]
+}
+foreach entry [lsort -integer -index 0 $outputs] {
+  lassign $entry pin_y register port
+  set width [[$register getMaster] getWidth]
+  set nearest [lsort -integer -index 0 [lmap row_entry $rows {
+    list [expr {abs([lindex $row_entry 0] + $row_height / 2 - $pin_y)}] {*}$row_entry
+  }]]
+  set done 0
+  foreach candidate $nearest {
+    lassign $candidate distance row_y row
+    set row_east [[$row getBBox] xMax]
+    set x [dict get $cursor $row_y]
+    set x [expr {(($x - $width - [[$row getBBox] xMin]) / $site_width) * $site_width + [[$row getBBox] xMin]}]
+    if {[dict exists $fixed_boxes $row_y]} {
+      foreach span [lsort -integer -decreasing -index 1 [dict get $fixed_boxes $row_y]] {
+        lassign $span low high
+        if {$x < $high && $x + $width > $low} {
+          set x [expr {(($low - $width - [[$row getBBox] xMin]) / $site_width) * $site_width + [[$row getBBox] xMin]}]
+        }
+      }
+    }
+    if {$row_east - $x > $depth_limit} {
+      continue
+    }
+    $register setOrient [$row getOrient]
+    $register setLocation $x $row_y
+    $register setPlacementStatus FIRM
+    dict set cursor $row_y $x
+    incr placed
+    set done 1
+    break
+  }
+  if {!$done} {
+    error "no room beside $port for [$register getName]"
+  }
+}
+puts "Fixed $placed output registers beside their pins"
+
 # Place with congestion in view
 # The divider is placed freely. Fixed beside the clk_dp pin, its half_state
 # output had to cross the block to the statistics front end, and placed

@@ -87,6 +87,21 @@ proc port_net {block name} {
 }
 set enable_net [port_net $block scan_en]
 
+# The flip-flops of the divided clock
+# all_registers finds them through the generated clock of the divider.
+set half_flops [dict create]
+foreach cell [all_registers -clock clk_half -cells] {
+  dict set half_flops [[sta::sta_to_db_inst $cell] getName] 1
+}
+if {[dict size $half_flops] == 0} {
+  error "found no clk_half flip-flops"
+}
+puts "[dict size $half_flops] flip-flops on clk_half"
+proc is_clk_dp {inst} {
+  global half_flops
+  expr {![dict exists $half_flops [$inst getName]]}
+}
+
 # Stitch each band
 # A chain runs west along the upper half of its band and back east along
 # the lower half, so both of its ends lie near its pins on the east edge.
@@ -100,8 +115,28 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set westward [lsort -integer -decreasing -index 1 [lrange $band 0 [expr {$half - 1}]]]
   set eastward [lsort -integer -increasing -index 1 [lrange $band $half end]]
 
+  # Start and end on clk_dp flip-flops
+  # The chain's timing views relate its ports to the clk_dp pin only, so a
+  # scan port on a clk_half flip-flop would have no arc at the top. The
+  # nearest clk_dp flop in stitching order moves to each end.
+  set order [concat $westward $eastward]
+  set head [lsearch -exact -index 3 [lmap entry $order { concat $entry [is_clk_dp [lindex $entry 2]] }] 1]
+  if {$head < 0} {
+    error "scan chain $chain has no clk_dp flip-flop"
+  }
+  set order [linsert [lreplace $order $head $head] 0 [lindex $order $head]]
+  set marks [lmap entry $order { is_clk_dp [lindex $entry 2] }]
+  set tail [expr {[llength $marks] - 1 - [lsearch -exact [lreverse $marks] 1]}]
+  if {$tail == 0} {
+    error "scan chain $chain has only one clk_dp flip-flop"
+  }
+  set order [concat [lreplace $order $tail $tail] [list [lindex $order $tail]]]
+  if {![is_clk_dp [lindex $order 0 2]] || ![is_clk_dp [lindex $order end 2]]} {
+    error "scan chain $chain does not start and end on clk_dp flip-flops"
+  }
+
   set previous [port_net $block "scan_in\[$chain\]"]
-  foreach entry [concat $westward $eastward] {
+  foreach entry $order {
     set inst [lindex $entry 2]
     [$inst findITerm SI] connect $previous
     [$inst findITerm SE] connect $enable_net
@@ -130,7 +165,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
   set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer$chain"]
-  $buffer setLocation {*}[[lindex $eastward end 2] getLocation]
+  $buffer setLocation {*}[[lindex $order end 2] getLocation]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $previous
   set out_net [odb::dbNet_create $block "scan_out_net$chain"]
@@ -139,7 +174,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
   set length [expr {$last - $first + 1}]
   puts "Chain $chain: $length flops, scan_in\[$chain\] to scan_out\[$chain\]"
-  puts $report "chain $chain length $length first [[lindex $westward 0 2] getName] last [[lindex $eastward end 2] getName]"
+  puts $report "chain $chain length $length first [[lindex $order 0 2] getName] last [[lindex $order end 2] getName] (both clk_dp)"
 }
 close $report
 global_connect

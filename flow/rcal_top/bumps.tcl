@@ -7,13 +7,16 @@ set die_width [ord::dbu_to_microns [$die xMax]]
 set die_height [ord::dbu_to_microns [$die yMax]]
 
 # Bump array
-# Bumps of 16 um stand on a staggered array over the M9 straps. Each strap
-# pair carries a column of bumps, VDD and VSS columns alternate, and odd
-# columns are shifted by half the 43.2 um row pitch. Each bump feeds its
-# rail at three points along the strap under the pad. No bump stands over
-# the monitor's corner.
+# Bumps of 16 um stand in columns 21.6 um apart, VDD and VSS columns
+# alternating, with the east column on VDD, since the column's logic draws
+# most of the top's own current. Each rail's bumps are 43.2 um apart in a
+# column, and VSS rows sit half a pitch from VDD rows, so neighbouring bumps
+# are 30.5 um apart. Each bump feeds every M9 strap of its rail under the
+# pad at three points. No bump stands over the monitor's corner.
 set pad 16.0
+set column_pitch 21.6
 set row_pitch 43.2
+set first_row 12.0
 set keepout 20.0
 
 # Find the strap centres of each rail
@@ -29,40 +32,38 @@ foreach net {VDD VSS} {
   dict set straps $net [lsort -real -unique $centres]
 }
 
-# Pair the straps into bump columns, west to east
-set columns {}
-foreach x [dict get $straps VDD] {
-  lappend columns [list $x VDD]
-}
-foreach x [dict get $straps VSS] {
-  lappend columns [list $x VSS]
-}
-set columns [lsort -real -index 0 $columns]
-
 set out [open $::env(TOP_BUILD)/bumps.toml w]
 set count [dict create VDD 0 VSS 0]
+set x [expr { $die_width - $pad / 2 - 4.0 }]
 set index 0
-foreach column $columns {
-  lassign $column x net
-  # Alternate rails between strap pairs
-  set pair [expr { $index / 2 }]
-  incr index
-  if { ($pair % 2 == 0) != ($net eq "VDD") } {
-    continue
+while { $x - $pad / 2 >= 0 } {
+  set net [expr { $index % 2 == 0 ? "VDD" : "VSS" }]
+  set under {}
+  foreach centre [dict get $straps $net] {
+    if { abs($centre - $x) < $pad / 2 - 1.0 } {
+      lappend under $centre
+    }
   }
-  set y [expr { $pair % 2 == 0 ? $row_pitch / 2 : $row_pitch }]
+  if { [llength $under] == 0 } {
+    error [format "no %s strap under the bump column at x = %.3f" $net $x]
+  }
+  set y [expr { $first_row + ($index % 2) * $row_pitch / 2 }]
   while { $y + $pad / 2 <= $die_height } {
     set in_keepout [expr { $x + $pad / 2 > $die_width - $keepout && $y + $pad / 2 > $die_height - $keepout }]
-    if { $y - $pad / 2 >= 0 && $x - $pad / 2 >= 0 && $x + $pad / 2 <= $die_width && !$in_keepout } {
+    if { $y - $pad / 2 >= 0 && !$in_keepout } {
       set bump {}
-      foreach offset {-6 0 6} {
-        lappend bump [format {["M9", %.3f, %.3f]} $x [expr { $y + $offset }]]
+      foreach centre $under {
+        foreach offset {-6 0 6} {
+          lappend bump [format {["M9", %.3f, %.3f]} $centre [expr { $y + $offset }]]
+        }
       }
       dict lappend points $net "  [join $bump {, }],"
       dict incr count $net
     }
     set y [expr { $y + $row_pitch }]
   }
+  set x [expr { $x - $column_pitch }]
+  incr index
 }
 foreach net {VDD VSS} {
   puts $out "sources.$net = \["

@@ -602,16 +602,14 @@ proc delay_branch { name head pins offset target } {
   return [list $head $count]
 }
 
-# The chains are aimed 40 ps early
-# The port budgets count from the mean arrival of the top's clk_dp
-# registers, which the two divider toggles at the root pull below the
-# branches. TX out leaves the chains, so they give up some of the setup
-# margin of the load words into them to TX out's.
-set chain_lead 40.0
+# Balance every branch to the latest
+# The chains are aimed at the same arrival as the top's registers. Aimed
+# 40 ps early for TX out (top-12), they broke the skew limit across the
+# hierarchy, which binds; port paths are closed by placement instead.
 set delay_count 0
 dict for {name group} $groups {
   lassign $group head pins offset
-  set branch_target [expr { $name eq "chains" ? $target - $chain_lead : $target }]
+  set branch_target $target
   lassign [delay_branch $name $head $pins $offset $branch_target] head count
   dict set groups $name [list $head $pins $offset]
   incr delay_count $count

@@ -61,8 +61,8 @@ puts [format "Top cell area %.0f um2, SRAMs %.0f um2, chain %.3f x %.3f um" \
 set edge 1.08
 set strip 6.48
 set column_gap 1.08
-set channel_outer 4.32
-set channel_middle 6.48
+set channel_outer 3.24
+set channel_middle 5.4
 set channel_limit 12.0
 set keepout 20.0
 set utilization 0.52
@@ -89,7 +89,9 @@ set column_width [expr { max($column_width, $column_min) }]
 set column_fit $column_width
 set height_area [expr { ($column_x0 + $column_width) / $aspect }]
 set height_stack [expr { 2 * $edge + 4 * $chain_height + 2 * $channel_outer + $channel_middle }]
-set die_height [snap [expr { max($height_area, $height_stack + 0.2) }] 0.54]
+# The height goes to the nearest row, which keeps the column within 0.1%
+# of its utilization target.
+set die_height [expr { round(max($height_area, $height_stack + 0.2) / 0.27) * 0.27 }]
 set die_width [expr { $aspect * $die_height }]
 set column_width [expr { $die_width - $column_x0 }]
 

@@ -12,6 +12,15 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 pin_access
 global_route -congestion_report_file $report_dir/congestion.rpt -verbose
+
+# Count each cut at twice the platform's resistance
+# Global routes have fewer vias than the detailed routes. On the chain's 20
+# worst paths the global-route estimate read 21 ps more slack than the
+# extraction, and 1 ps less with the cuts doubled (chain stage timing
+# correlation).
+foreach {via resistance} {V1 3.44E-02 V2 3.44E-02 V3 3.44E-02 V4 2.36E-02 V5 2.36E-02 V6 1.64E-02} {
+  set_layer_rc -via $via -resistance $resistance
+}
 estimate_parasitics -global_routing
 write_summary 5_1_grt_before_repair
 

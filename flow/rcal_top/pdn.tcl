@@ -19,8 +19,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+# M8 and M9 spread the bumps' current over the die. At 1.6 um every
+# 21.6 um a net's mesh had 5.4 ohm a square, and the column's corner far
+# from a bump dropped 5% (top-12). Straps of 1.9 um, under the kit's 2 um
+# limit, every 7.2 um give 1.5 ohm a square.
+add_pdn_stripe -grid core -layer M8 -width 1.9 -spacing 1.6 -pitch 7.2 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 1.9 -spacing 1.6 -pitch 7.2 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -29,8 +33,12 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Chains: their M5 supply pins take vias from the M6 straps above
+# The core's M5 straps stop 0.27 um short of a chain's north and south
+# edges. With 0.54 um, the rail of the channel's last row, 0.58 um from the
+# chain, got no via to its straps and was fed only along the rows, 223 um
+# of M1 and M2 (15.5% of drop in top-12).
 define_pdn_grid -macro -name chain -cells rcal_chain -voltage_domains CORE \
-  -grid_over_boundary -halo {0.54 0.54 0.54 0.54}
+  -grid_over_boundary -halo {0.54 0.27 0.54 0.27}
 add_pdn_connect -grid chain -layers {M5 M6}
 
 # SRAMs: M5 straps across their M4 supply bars

@@ -95,11 +95,84 @@ foreach {register port} {u_clock_reset.half_phase$* half_phase u_clock_reset.qtr
   puts "Fixed [$inst getName] beside $port"
 }
 
+# Keep the TX in buffers beside their pins
+# Each input buffer is fixed in the west strip, in the row nearest its pin,
+# so that the strip can be closed to the column's logic below.
+set core [$block getCoreArea]
+set chain_west ""
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "rcal_chain" } {
+    set chain_west [expr { $chain_west eq "" ? [[$inst getBBox] xMin] : min($chain_west, [[$inst getBBox] xMin]) }]
+  }
+}
+set strip_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if { [$box xMin] < $chain_west } {
+    lappend strip_rows [list [$box yMin] $row]
+  }
+}
+set strip_cursor [dict create]
+foreach entry $strip_rows {
+  set row [lindex $entry 1]
+  dict set strip_cursor [lindex $entry 0] [expr { [[$row getBBox] xMin] + 4 * [[$row getSite] getWidth] }]
+}
+foreach entry $root_cells {
+  set box [$entry getBBox]
+  if { [dict exists $strip_cursor [$box yMin]] } {
+    dict set strip_cursor [$box yMin] [expr { max([dict get $strip_cursor [$box yMin]], [$box xMax]) }]
+  }
+}
+set fixed_buffers 0
+foreach bterm [$block getBTerms] {
+  if { ![string match tx_in* [$bterm getName]] } {
+    continue
+  }
+  set buffer ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if { [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+      set buffer [$iterm getInst]
+    }
+  }
+  if { $buffer eq "" } {
+    error "no port buffer on [$bterm getName]"
+  }
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+  set width [[$buffer getMaster] getWidth]
+  set placed 0
+  foreach entry [lsort -integer -index 0 [lmap row_entry $strip_rows {
+    list [expr { abs([lindex $row_entry 0] - $pin_y) }] {*}$row_entry
+  }]] {
+    lassign $entry distance row_y row
+    set x [dict get $strip_cursor $row_y]
+    if { $x + $width > $chain_west - 2000 } {
+      continue
+    }
+    $buffer setOrient [$row getOrient]
+    $buffer setLocation $x $row_y
+    $buffer setPlacementStatus FIRM
+    dict set strip_cursor $row_y [expr { $x + $width }]
+    lappend root_cells $buffer
+    incr fixed_buffers
+    set placed 1
+    break
+  }
+  if { !$placed } {
+    error "no room in the west strip for the buffer of [$bterm getName]"
+  }
+}
+puts "Fixed $fixed_buffers TX in buffers beside their pins"
+
 # Place with congestion in view
 # Timing-driven placement aborts here in OpenSTA's required-time search (an
 # out-of-range index in RequiredCmp::requiredsSave), so timing is left to
 # the repair that follows.
+# The west strip is closed as well as the channels. Left open (top-13 at
+# first), it took whole counters of the packet handler, 225 um from the
+# rest of their clock tree, which then arrived 150 ps after its mean.
 set channel_blockages [block_channels 80]
+lappend channel_blockages [odb::dbBlockage_create $block [$core xMin] [$core yMin] [expr { $chain_west - 1000 }] [$core yMax]]
 global_placement -routability_driven -density 0.60 -pad_left 1 -pad_right 1
 unblock_channels $channel_blockages
 estimate_parasitics -placement

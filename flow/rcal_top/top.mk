@@ -40,7 +40,7 @@ TOP_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 define top_stage
 	@mkdir -p $(TOP_LOGS)
 	@echo "Running $(1)"
-	$(3) /usr/bin/time -f "$(2) took %e s" $(OPENROAD) -log $(TOP_LOGS)/$(2).log $(1) \
+	$(3) /usr/bin/time -f "$(2) took %e s with $(THREADS) threads" $(OPENROAD) -log $(TOP_LOGS)/$(2).log $(1) \
 	  > $(TOP_LOGS)/$(2).stdout 2> >(tee $(TOP_LOGS)/$(2).time >&2) \
 	  || { grep -m 1 '^Error' $(TOP_LOGS)/$(2).stdout; exit 1; }
 	@tail -n 12 $(TOP_LOGS)/$(2).log
@@ -57,9 +57,9 @@ endef
 top-chain-views: $(TOP_DIR)/chain/rcal_chain.lef $(TOP_DIR)/chain/rcal_chain_slow.lib \
   $(TOP_DIR)/chain/rcal_chain_typ.lib $(TOP_DIR)/chain/rcal_chain_fast.lib
 
-$(TOP_DIR)/chain/rcal_chain.views.sdc: constraints/rcal_chain.func.sdc
+$(TOP_DIR)/chain/rcal_chain.views.sdc: $(call stamp,constraints/rcal_chain.func.sdc)
 	@mkdir -p $(dir $@)
-	grep -v '^ *set_driving_cell' $< > $@
+	grep -v '^ *set_driving_cell' constraints/rcal_chain.func.sdc > $@
 
 # Run one corner's session
 # $(1) corner, $(2) view name
@@ -69,7 +69,7 @@ define chain_view
 	  $(OPENROAD) -log $(TOP_LOGS)/chain_views_$(2).log flow/rcal_top/chain_views.tcl > /dev/null
 endef
 
-CHAIN_VIEW_INPUTS := $(CHAIN_ODB) $(TOP_DIR)/chain/rcal_chain.views.sdc flow/rcal_top/chain_views.tcl
+CHAIN_VIEW_INPUTS := $(CHAIN_ODB) $(TOP_DIR)/chain/rcal_chain.views.sdc $(call stamp,flow/rcal_top/chain_views.tcl)
 
 $(TOP_DIR)/chain/rcal_chain.lef $(TOP_DIR)/chain/rcal_chain_slow.lib $(TOP_DIR)/chain/rcal_chain.def &: \
   $(CHAIN_VIEW_INPUTS)
@@ -105,79 +105,79 @@ $(TOP_DIR)/chain/rcal_chain.gds: $(TOP_DIR)/chain/rcal_chain.def
 
 top-synth: $(TOP_DIR)/synth.v
 
-$(TOP_DIR)/synth.v: $(TOP_RTL) flow/rcal_top/config.mk $(TOP_SDC)
+$(TOP_DIR)/synth.v: $(call stamp,$(TOP_RTL) flow/rcal_top/config.mk $(TOP_SDC))
 	@mkdir -p $(TOP_LOGS)
-	/usr/bin/time -f "1_synth took %e s" $(TOP_ORFS) $(CURDIR)/$(TOP_DIR)/orfs/1_2_yosys.v \
+	/usr/bin/time -f "1_synth took %e s with $(THREADS) threads" $(TOP_ORFS) $(CURDIR)/$(TOP_DIR)/orfs/1_2_yosys.v \
 	  2>&1 | tee $(TOP_LOGS)/1_synth.make.log
 	cp $(TOP_DIR)/orfs/1_2_yosys.v $@
 	@grep -m 1 ' cells$$' $(TOP_DIR)/reports/synth_stat.txt
 
 top-floorplan: $(TOP_DIR)/pdn.odb
 
-$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/synth.v flow/rcal_top/floorplan.tcl $(TOP_SCRIPTS) $(CHAIN_LEF)
+$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/synth.v $(call stamp,flow/rcal_top/floorplan.tcl $(TOP_SCRIPTS)) $(CHAIN_LEF)
 	$(call top_stage,flow/rcal_top/floorplan.tcl,2_1_floorplan)
 
-$(TOP_DIR)/pdn.odb: $(TOP_DIR)/floorplan.odb flow/rcal_top/pdn.tcl
+$(TOP_DIR)/pdn.odb: $(TOP_DIR)/floorplan.odb $(call stamp,$(TOP_SCRIPTS) flow/rcal_top/pdn.tcl)
 	$(call top_stage,flow/rcal_top/pdn.tcl,2_2_pdn)
 
 top-scan: $(TOP_DIR)/scan.odb
 
-$(TOP_DIR)/scan.odb: $(TOP_DIR)/pdn.odb flow/rcal_top/scan.tcl $(TOP_SDC) $(CHAIN_LIB_SLOW)
+$(TOP_DIR)/scan.odb: $(TOP_DIR)/pdn.odb $(call stamp,$(TOP_SCRIPTS) flow/rcal_top/scan.tcl $(TOP_SDC)) $(CHAIN_LIB_SLOW)
 	$(call top_stage,flow/rcal_top/scan.tcl,3_1_scan)
 
 top-place: $(TOP_DIR)/placed.odb
 
-$(TOP_DIR)/placed.odb: $(TOP_DIR)/scan.odb flow/rcal_top/place.tcl $(TOP_SDC)
+$(TOP_DIR)/placed.odb: $(TOP_DIR)/scan.odb $(call stamp,$(TOP_SCRIPTS) flow/rcal_top/place.tcl $(TOP_SDC))
 	$(call top_stage,flow/rcal_top/place.tcl,3_2_place)
 
 # Clock tree, then setup repair at the slow corner and hold at the fast one
 top-cts: $(TOP_DIR)/cts.odb
 
-$(TOP_DIR)/clock_tree.odb: $(TOP_DIR)/placed.odb flow/rcal_top/clock_tree.tcl $(TOP_SCRIPTS) $(TOP_SDC) \
+$(TOP_DIR)/clock_tree.odb: $(TOP_DIR)/placed.odb $(call stamp,flow/rcal_top/clock_tree.tcl $(TOP_SCRIPTS) $(TOP_SDC)) \
   $(CHAIN_LIB_SLOW)
 	$(call top_stage,flow/rcal_top/clock_tree.tcl,4_1_clock_tree)
 
-$(TOP_DIR)/cts_setup.odb: $(TOP_DIR)/clock_tree.odb flow/rcal_top/cts_repair.tcl
+$(TOP_DIR)/cts_setup.odb: $(TOP_DIR)/clock_tree.odb $(call stamp,$(TOP_SCRIPTS) flow/rcal_top/cts_repair.tcl)
 	$(call top_stage,flow/rcal_top/cts_repair.tcl,4_2_cts_setup)
 
-$(TOP_DIR)/cts_hold.odb: $(TOP_DIR)/cts_setup.odb flow/rcal_top/cts_hold.tcl $(CHAIN_LIB_FAST)
+$(TOP_DIR)/cts_hold.odb: $(TOP_DIR)/cts_setup.odb $(call stamp,$(TOP_SCRIPTS) flow/rcal_top/cts_hold.tcl) $(CHAIN_LIB_FAST)
 	$(call top_stage,flow/rcal_top/cts_hold.tcl,4_3_cts_hold,HOLD_INPUT=cts_setup.odb HOLD_OUTPUT=cts_hold.odb HOLD_STAGE=4_3_hold)
 
 # Hold in the shift mode, on the scan paths that the functional mode holds
 # constant
-$(TOP_DIR)/cts.odb: $(TOP_DIR)/cts_hold.odb flow/rcal_top/cts_hold.tcl constraints/rcal_top.shift.sdc
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/cts_hold.odb $(call stamp,$(TOP_SCRIPTS) flow/rcal_top/cts_hold.tcl constraints/rcal_top.shift.sdc)
 	$(call top_stage,flow/rcal_top/cts_hold.tcl,4_4_cts_hold_shift,HOLD_INPUT=cts_hold.odb HOLD_OUTPUT=cts.odb HOLD_STAGE=4_4_hold_shift TOP_SDC=constraints/rcal_top.shift.sdc)
 
 # Routing
 top-grt: $(TOP_DIR)/grt.odb
 
-$(TOP_DIR)/grt.odb: $(TOP_DIR)/cts.odb flow/rcal_top/global_route.tcl
+$(TOP_DIR)/grt.odb: $(TOP_DIR)/cts.odb $(call stamp,$(TOP_SCRIPTS) flow/rcal_top/global_route.tcl)
 	$(call top_stage,flow/rcal_top/global_route.tcl,5_1_grt)
 
 top-route: $(TOP_DIR)/routed.odb
 
-$(TOP_DIR)/routed.odb: $(TOP_DIR)/grt.odb flow/rcal_top/detail_route.tcl
+$(TOP_DIR)/routed.odb: $(TOP_DIR)/grt.odb $(call stamp,$(TOP_SCRIPTS) flow/rcal_top/detail_route.tcl)
 	$(call top_stage,flow/rcal_top/detail_route.tcl,5_2_route)
 
 # ECO on the routed database
 top-eco: $(TOP_DIR)/eco.odb
 
-$(TOP_DIR)/routed.spef: $(TOP_DIR)/routed.odb flow/rcal_top/extract.tcl
+$(TOP_DIR)/routed.spef: $(TOP_DIR)/routed.odb $(call stamp,flow/rcal_top/extract.tcl)
 	$(call top_stage,flow/rcal_top/extract.tcl,5_3_extract)
 
 # Setup, slew and load at the slow corner first, then hold in the shift
 # mode and in the functional mode, and the routing of every session's
 # changes
-$(TOP_DIR)/eco_setup.odb: $(TOP_DIR)/routed.odb $(TOP_DIR)/routed.spef flow/rcal_top/eco_setup.tcl \
-  flow/common/eco.tcl $(CHAIN_LIB_SLOW)
+$(TOP_DIR)/eco_setup.odb: $(TOP_DIR)/routed.odb $(TOP_DIR)/routed.spef \
+  $(call stamp,$(TOP_SCRIPTS) flow/rcal_top/eco_setup.tcl flow/common/eco.tcl) $(CHAIN_LIB_SLOW)
 	$(call top_stage,flow/rcal_top/eco_setup.tcl,5_3_eco_setup)
 
-$(TOP_DIR)/eco_critical_nets.txt: $(TOP_DIR)/eco_setup.odb flow/rcal_top/eco_critical.tcl $(CHAIN_LIB_SLOW)
+$(TOP_DIR)/eco_critical_nets.txt: $(TOP_DIR)/eco_setup.odb $(call stamp,$(TOP_SCRIPTS) flow/rcal_top/eco_critical.tcl) $(CHAIN_LIB_SLOW)
 	$(call top_stage,flow/rcal_top/eco_critical.tcl,5_3_eco_critical)
 
 # Hold in the shift mode, one corner a session
-ECO_SHIFT_INPUTS := $(TOP_DIR)/eco_critical_nets.txt flow/rcal_top/eco_hold_shift.tcl flow/common/eco.tcl \
-  constraints/rcal_top.shift.sdc
+ECO_SHIFT_INPUTS := $(TOP_DIR)/eco_critical_nets.txt \
+  $(call stamp,$(TOP_SCRIPTS) flow/rcal_top/eco_hold_shift.tcl flow/common/eco.tcl constraints/rcal_top.shift.sdc)
 
 $(TOP_DIR)/eco_shift_fast.odb: $(TOP_DIR)/eco_setup.odb $(ECO_SHIFT_INPUTS) $(CHAIN_LIB_FAST)
 	$(call top_stage,flow/rcal_top/eco_hold_shift.tcl,5_3_eco_shift_fast,ECO_CORNER=fast ECO_INPUT=eco_setup.odb ECO_OUTPUT=eco_shift_fast.odb ECO_CELLS=eco_shift_fast_cells.txt TOP_SDC=constraints/rcal_top.shift.sdc)
@@ -187,14 +187,23 @@ $(TOP_DIR)/eco_shift.odb: $(TOP_DIR)/eco_shift_fast.odb $(ECO_SHIFT_INPUTS) $(CH
 
 # Functional hold at the fast corner, then the routing of every session's
 # changes
-$(TOP_DIR)/eco.odb: $(TOP_DIR)/eco_shift.odb $(TOP_DIR)/eco_critical_nets.txt flow/rcal_top/eco.tcl flow/common/eco.tcl \
-  $(CHAIN_LIB_FAST)
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/eco_shift.odb $(TOP_DIR)/eco_critical_nets.txt \
+  $(call stamp,$(TOP_SCRIPTS) flow/rcal_top/eco.tcl flow/common/eco.tcl) $(CHAIN_LIB_FAST)
 	$(call top_stage,flow/rcal_top/eco.tcl,5_4_eco,ECO_INPUT=eco_shift.odb ECO_CELL_LISTS="eco_setup_cells.txt eco_shift_fast_cells.txt eco_shift_slow_cells.txt")
+
+# Slew and load once more on the routed ECO's wires, and the routing of
+# the changes
+$(TOP_DIR)/eco.spef: $(TOP_DIR)/eco.odb $(call stamp,flow/rcal_top/extract.tcl)
+	$(call top_stage,flow/rcal_top/extract.tcl,5_5_extract,EXTRACT_STAGE=eco)
+
+$(TOP_DIR)/eco_electrical.odb: $(TOP_DIR)/eco.odb $(TOP_DIR)/eco.spef \
+  $(call stamp,$(TOP_SCRIPTS) flow/rcal_top/eco_electrical.tcl flow/common/eco.tcl) $(CHAIN_LIB_SLOW)
+	$(call top_stage,flow/rcal_top/eco_electrical.tcl,5_5_eco_electrical)
 
 # Final database and layout
 top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
 
-$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/eco.odb flow/rcal_top/final.tcl
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/eco_electrical.odb $(call stamp,$(TOP_SCRIPTS) flow/rcal_top/final.tcl)
 	$(call top_stage,flow/rcal_top/final.tcl,6_1_final)
 
 top-gds: $(TOP_DIR)/final.gds
@@ -205,7 +214,7 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(CHAIN_GDS) $(CHAIN_LEF)
 # Figures at each corner, one corner a session
 top-report: $(TOP_DIR)/reports/6_final_slow_summary.txt $(TOP_DIR)/reports/6_final_fast_summary.txt
 
-$(TOP_DIR)/reports/6_final_%_summary.txt: $(TOP_DIR)/final.odb flow/rcal_top/report.tcl
+$(TOP_DIR)/reports/6_final_%_summary.txt: $(TOP_DIR)/final.odb $(call stamp,flow/rcal_top/report.tcl)
 	@mkdir -p $(TOP_LOGS)
 	REPORT_CORNER=$* $(OPENROAD) -log $(TOP_LOGS)/6_report_$*.log flow/rcal_top/report.tcl > /dev/null
 	@cat $@
@@ -221,20 +230,20 @@ top-signoff: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
 # The picture needs the GUI's renderer, which runs here without a display
 top-picture: $(TOP_DIR)/placed.png
 
-$(TOP_DIR)/placed.png: $(TOP_DIR)/placed.odb flow/rcal_top/picture.tcl
+$(TOP_DIR)/placed.png: $(TOP_DIR)/placed.odb $(call stamp,flow/rcal_top/picture.tcl)
 	PICTURE_STAGE=placed QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -log $(TOP_LOGS)/picture.log \
 	  flow/rcal_top/picture.tcl
 
 top-routed-picture: $(TOP_DIR)/final.png
 
-$(TOP_DIR)/final.png: $(TOP_DIR)/final.odb flow/rcal_top/picture.tcl
+$(TOP_DIR)/final.png: $(TOP_DIR)/final.odb $(call stamp,flow/rcal_top/picture.tcl)
 	PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -log $(TOP_LOGS)/picture_final.log \
 	  flow/rcal_top/picture.tcl
 
 # Bump feed points for signoff/rcal_top.toml
 top-bumps: $(TOP_DIR)/bumps.toml
 
-$(TOP_DIR)/bumps.toml: $(TOP_DIR)/pdn.odb flow/rcal_top/bumps.tcl
+$(TOP_DIR)/bumps.toml: $(TOP_DIR)/pdn.odb $(call stamp,flow/rcal_top/bumps.tcl)
 	$(OPENROAD) -log $(TOP_LOGS)/bumps.log flow/rcal_top/bumps.tcl > /dev/null
 	@tail -n 2 $(TOP_LOGS)/bumps.log
 

@@ -109,6 +109,13 @@ proc open_clocked_stage { odb parasitics } {
   } elseif { $parasitics ne "" } {
     read_spef $parasitics
   }
+  # Nets that an ECO changes have no extraction until they are routed, and
+  # the platform's resistance read 48 ps of wire delay too little on the
+  # chain's worst paths; twice it came within 9 ps (chain stage timing
+  # correlation).
+  if { $parasitics ne "" && ![string match -* $parasitics] } {
+    set_wire_rc -signal -resistance 6.46E-02 -capacitance 1.855E-01
+  }
   set ::clock_tree_built 1
   read_sdc $::env(TOP_SDC)
   set_propagated_clock [all_clocks]

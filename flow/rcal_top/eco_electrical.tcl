@@ -1,0 +1,65 @@
+# Top ECO, electrical session: slew and load on the routed wires
+
+# Repair at the slow corner alone, where slew is largest
+# The setup and hold sessions time the nets that they change without
+# wires, so slew and load are repaired once more here, on the extraction of
+# the routed ECO, and the changes are routed.
+set view_corners slow
+source [file dirname [info script]]/views.tcl
+source [file dirname [info script]]/../common/eco.tcl
+open_clocked_stage $::env(TOP_BUILD)/eco.odb $::env(TOP_BUILD)/eco.spef
+derate_register_file_checks
+set block [ord::get_db_block]
+set report_dir $::env(TOP_BUILD)/reports
+write_summary 5_5_electrical_before
+report_check_types -max_slew -max_capacitance -violators > $report_dir/5_5_electrical_before.rpt
+
+set before [eco_snapshot $block]
+
+# Repair slew and load with the test controls free
+remove_fillers
+global_route -start_incremental
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+eco_legalize $block $before
+
+set changed [eco_changed_cells $block $before]
+puts "Electrical ECO changed [llength $changed] cells"
+if { [llength $changed] == 0 } {
+  global_route -end_incremental
+  puts "No change: the electrical stage keeps the routed ECO"
+  file copy -force $::env(TOP_BUILD)/eco.odb $::env(TOP_BUILD)/eco_electrical.odb
+  exit
+}
+set dropped [eco_drop_wires $block $changed]
+puts "$dropped nets lose their wires"
+global_route -end_incremental -congestion_report_file $report_dir/congestion_electrical.rpt
+
+# Fill and route
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+check_placement -verbose
+global_connect
+
+# Route, and on a pin without access point clear that cell's nets and
+# route again
+for { set attempt 1 } { 1 } { incr attempt } {
+  utl::teeStringBegin
+  set failed [catch { detailed_route -output_drc $report_dir/5_5_electrical_drc.rpt -verbose 1 } message]
+  set route_log [utl::teeStringEnd]
+  if { !$failed } {
+    break
+  }
+  if { $attempt == 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $route_log -> inst_name pin_name] } {
+    error $message
+  }
+  set inst [$block findInst $inst_name]
+  if { $inst eq "NULL" } {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  puts "Routing again without the wires at [$inst getName] and its neighbours ($message)"
+  eco_drop_wires $block [list $inst] 2.0
+}
+check_antennas -report_file $report_dir/5_5_electrical_antennas.rpt
+save_stage $::env(TOP_BUILD)/eco_electrical.odb
