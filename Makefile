@@ -58,7 +58,7 @@ endef
 
 .PHONY: chain-synth chain-floorplan chain-place chain-report chain-early ci-flow \
         check-floorplan check-floorplan-selftest clean-chain chain-cts chain-route chain-all \
-        chain-views chain-final chain-picture chain-signoff
+        chain-views chain-routed-views chain-final chain-picture chain-signoff
 
 chain-synth: $(CHAIN_DIR)/1_synth.odb $(CHAIN_DIR)/reports/1_synth_summary.txt
 
@@ -192,6 +192,30 @@ $(CHAIN_HANDOFF)/rcal_chain_typ.lib: $(CHAIN_HANDOFF_INPUTS)
 $(CHAIN_HANDOFF)/rcal_chain_fast.lib: $(CHAIN_HANDOFF_INPUTS)
 	$(call chain_stage,flow/rcal_chain/views.tcl,7_views_fast,VIEW_CORNER=FF)
 
+# Views of the routed block before its ECO
+# The top's own flow starts from these while the chain's ECO rounds run:
+# the ECO changes neither the pins nor the abstract, and the top is signed
+# off against the final views.
+CHAIN_ROUTED_VIEWS := $(CHAIN_DIR)/views_routed
+chain-routed-views: $(addprefix $(CHAIN_ROUTED_VIEWS)/,rcal_chain.lef rcal_chain_slow.lib rcal_chain_typ.lib \
+  rcal_chain_fast.lib)
+
+$(CHAIN_ROUTED_VIEWS)/rcal_chain.views.sdc: $(call stamp,constraints/rcal_chain.func.sdc)
+	@mkdir -p $(dir $@)
+	grep -v '^ *set_driving_cell' constraints/rcal_chain.func.sdc > $@
+
+CHAIN_ROUTED_INPUTS := $(CHAIN_DIR)/5_2_route.odb $(CHAIN_ROUTED_VIEWS)/rcal_chain.views.sdc \
+  $(call stamp,flow/rcal_chain/views.tcl $(CHAIN_SETTINGS))
+
+$(CHAIN_ROUTED_VIEWS)/rcal_chain.lef $(CHAIN_ROUTED_VIEWS)/rcal_chain_slow.lib &: $(CHAIN_ROUTED_INPUTS)
+	$(call chain_stage,flow/rcal_chain/views.tcl,7_routed_views_slow,VIEW_CORNER=SS VIEW_SOURCE=5_2_route VIEW_DIR=views_routed)
+
+$(CHAIN_ROUTED_VIEWS)/rcal_chain_typ.lib: $(CHAIN_ROUTED_INPUTS)
+	$(call chain_stage,flow/rcal_chain/views.tcl,7_routed_views_typ,VIEW_CORNER=TT VIEW_SOURCE=5_2_route VIEW_DIR=views_routed)
+
+$(CHAIN_ROUTED_VIEWS)/rcal_chain_fast.lib: $(CHAIN_ROUTED_INPUTS)
+	$(call chain_stage,flow/rcal_chain/views.tcl,7_routed_views_fast,VIEW_CORNER=FF VIEW_SOURCE=5_2_route VIEW_DIR=views_routed)
+
 # Picture of the routed block
 # The picture needs the GUI's renderer, which runs here without a display.
 chain-picture: $(CHAIN_DIR)/routed.png
@@ -203,9 +227,9 @@ $(CHAIN_DIR)/routed.png: $(CHAIN_DIR)/6_final.odb $(call stamp,flow/rcal_chain/p
 chain-all: chain-synth chain-report chain-final chain-views chain-picture
 	@cat $(CHAIN_LOGS)/*.time
 
-# Sign-off of the routed block, in a folder of its own
+# Sign-off of the routed block, where the top's levels check finds it
 chain-signoff: $(CHAIN_DIR)/6_final.gds $(CHAIN_DIR)/6_final.odb
-	signoff run signoff/rcal_chain.toml -D build=$(CHAIN_DIR) --out $(CHAIN_DIR)/signoff-full
+	signoff run signoff/rcal_chain.toml -D build=$(CHAIN_DIR) --out build/signoff/rcal_chain
 
 # Early sign-off on the placed block
 EARLY_ODB ?= $(CHAIN_DIR)/3_3_place.odb

@@ -132,8 +132,16 @@ module rcal_knot_table
 `ifndef SYNTHESIS
   // A registered write never lands in the active bank, and at most one
   // knot of one bank is written in a cycle.
+  // The check starts after the first reset edge, because the netlist
+  // simulations start every register at one or at random, and rst_n can be
+  // high before the reset synchronizer has first pulled it low.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert ((write0 & {NUM_KNOTS{!active_bank}}) == '0 && (write1 & {NUM_KNOTS{active_bank}}) == '0)
         else $error("knot table: registered write into the active bank (write0 %b, write1 %b, active %b)",
                     write0, write1, active_bank);

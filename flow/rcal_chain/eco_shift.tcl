@@ -46,10 +46,14 @@ set dropped [eco_drop_wires $block $changed]
 puts "ECO changed [llength $changed] cells in both sessions; $dropped nets lose their wires"
 global_route -end_incremental -congestion_report_file $report_dir/$::env(ECO_STAGE)_congestion.rpt
 
-# Fill and route; on a pin without access point, clear that cell's nets and
-# route again
+# Fill
 filler_placement $filler_cells
 check_placement -verbose
+# Route; on pins without access points, clear the wires around each of
+# their cells and route again
+# Each attempt is a full detailed route, and one attempt can name several
+# pins: chain-10's last round failed on its third attempt at a pin that the
+# second had already named, when only the first pin of each was cleared.
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $report_dir/$::env(ECO_STAGE)_drc.rpt -verbose 1} message]
@@ -57,15 +61,21 @@ for {set attempt 1} {1} {incr attempt} {
   if {!$failed} {
     break
   }
-  if {$attempt == 3 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $output -> inst_name]} {
+  set blocked {}
+  foreach {match inst_name} [regexp -all -inline {Pin (\S+)/[^/\s]+ does not have access point} $output] {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst ne "NULL"} {
+      lappend blocked $inst
+    }
+  }
+  if {$attempt == 5 || [llength $blocked] == 0} {
     error $message
   }
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} $inst_name]]
-  }
-  puts "Routing again without the wires at [$inst getName] and its neighbours"
-  eco_drop_wires $block [list $inst] 2.0
+  puts "Routing again without the wires around [join [lmap inst $blocked {$inst getName}] {, }]"
+  eco_drop_wires $block $blocked 3.0
 }
 
 save_stage $build_dir/$::env(ECO_STAGE).odb

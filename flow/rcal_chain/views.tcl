@@ -6,14 +6,17 @@
 source flow/rcal_chain/settings.tcl
 set corner $::env(VIEW_CORNER)
 set view [dict get {SS slow TT typ FF fast} $corner]
-set view_dir $build_dir/views
+# VIEW_SOURCE names another routed stage, such as 5_2_route before the
+# ECO, and VIEW_DIR the folder for its views
+set source [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "6_final"}]
+set view_dir $build_dir/[expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "views"}]
 file mkdir $view_dir
 
 source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
 foreach file [kit_liberty_files $corner $vt_list] {
   read_liberty $file
 }
-read_db $build_dir/6_final.odb
+read_db $build_dir/$source.odb
 
 # Extract and read the parasitics
 # The kit has one set of extraction rules, so the corners differ only in

@@ -225,7 +225,7 @@ top-times:
 
 # Full sign-off on the final layout
 top-signoff: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
-	signoff run signoff/rcal_top.toml -D chain_views=$(CHAIN_VIEWS) --out build/signoff-top-full
+	signoff run signoff/rcal_top.toml -D chain_views=$(CHAIN_VIEWS) --out build/signoff/rcal_top
 
 # The picture needs the GUI's renderer, which runs here without a display
 top-picture: $(TOP_DIR)/placed.png
