@@ -135,7 +135,11 @@ module rcal_knot_table
   // The check starts after the first reset edge, because the netlist
   // simulations start every register at one or at random, and rst_n can be
   // high before the reset synchronizer has first pulled it low.
+  // The flag starts at zero by its declaration in every simulation, random
+  // starts included, so the lint rule against that is waived here.
+  /* verilator lint_off PROCASSINIT */
   bit reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
