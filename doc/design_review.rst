@@ -118,3 +118,63 @@ The plan was reviewed a second time in the same way, for the changes to the stat
      - passes
 
 Every run follows the reset registers of the block specification (Resets) edge by edge. It accepts each event of the release and assertion tables at its stated edge or one edge later, as the specification allows, and holds the phase outputs, the stream handshakes, the first transfer after each reset and the dropped TX samples to them exactly.
+
+Closure review
+--------------
+
+The sign-off runs of chain-9 and top-12 were reviewed class by class in the same way before the closure runs chain-10 and top-13. Each case below was traced to its cause in the reports or the layout. The outcome gives the result of the run or test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 27 20 21
+
+   * - Id
+     - Case
+     - Fix
+     - Cover
+     - Outcome
+   * - C1
+     - The chain of 172 rows made the stack of four chains taller than the column needed, so the 3:2 outline left the column at 49.0% against 52%.
+     - The chain has 169 rows, and the top's height is the one at which the column reaches 52%, to the nearest row (specification, RTL freeze and outline).
+     - floorplan log of top-13 and the sign-off goal ``die_area_um2``
+     - holds: 52.0%, 62,829 um2 against 64,250, chain 10,314 um2 against 10,600
+   * - C2
+     - The knot table's ``active_bank`` drove the write select of every bank bit; chain-9 missed setup by 21.0 ps at SS on 127 endpoints after three post-route repairs, whose estimates read 40 to 50 ps high.
+     - Registered per-knot write enables (RTL), assertions that no write reaches the active bank; ECO sessions estimate changed nets at twice the platform's wire resistance.
+     - bench run ``swap_traffic`` (fails on two mutants of the enables), the chain stage timing correlation, chain-10's sign-off
+     - holds in part: chain-9's 127 misses into the bank registers are gone; chain-10 misses by 20.0 ps on 7 endpoints from ``active_bank`` through the status readback into the output registers now fixed beside their pins (open)
+   * - C3
+     - The top's sinks spread over 123 ps (SS) and across the hierarchy over 181 ps; a development placement of top-13 put packet counters in the west strip, 150 ps after their tree's mean, and the chains were aimed 40 ps early.
+     - TX-in buffers fixed beside their pins and the west strip closed to global placement; chains balanced to the top's target.
+     - flat clock script at SS and FF, sign-off clock checks
+     - holds: across the hierarchy 92.6 ps (met), clock pin slew 44.7 ps (met); within the top 92.6 ps at SS (open against 80)
+   * - C4
+     - The shift mode timed functional inputs with a minimum delay of 0, so its hold repair put buffers into functional paths (``slot_strobe``, -88.2 ps); 75 of the chain's registered outputs lay far from their pins.
+     - Shift-mode budgets from the tester's times (specification, Test); chain output registers fixed beside their pins.
+     - top-13's sign-off, flat clock-pair table
+     - holds: ``slot_strobe`` and ``half_phase`` met; two chain status outputs into ``u_packet`` miss by 9.9 ps at SS, and one scan input misses shift hold by 51.1 ps after later functional sessions (open)
+   * - C5
+     - Two scan chains of each chain ended on ``clk_half`` flip-flops, which the chain's views cannot relate to a pin, so eight top scan outputs had no arc.
+     - Every chain scan chain starts and ends on a ``clk_dp`` flip-flop; the stitching stops otherwise.
+     - sign-off check ``constrained`` at the top
+     - holds: ``constrained`` passes with no exception added
+   * - C6
+     - One channel rail next to chain 1 had no via stacks (the core's M5 straps stopped at the chain's 0.54 um halo) and dropped 15.5%; the M8 and M9 mesh had 5.4 ohm a square.
+     - Chain grid halo of 0.27 um north and south, M8 and M9 at 1.9 um every 7.2 um, bumps from the east edge (specification, Power and IR drop).
+     - sign-off check ``ir`` at both levels
+     - holds: 1.20% VDD, 1.98% VSS at the top (power and IR run with the chains' power), 0.26% in the chain
+   * - C7
+     - The ECO's sessions timed the nets that they changed without wires, and left 30 pins over the slew limit.
+     - A scripted stage after the ECO repairs slew and load on the extracted routed wires and routes its changes.
+     - sign-off check ``electrical``
+     - holds: no electrical violation; its routing left one M3 spacing marker next to chain 1 (open)
+   * - C8
+     - Synthesis inferred the fitter's unpacked ``back`` as a memory, so the ``rtl`` check paired the wrong registers.
+     - Packed row arrays (RTL).
+     - sign-off check ``rtl``
+     - holds: ``rtl`` passes
+   * - C9
+     - The chain's run was OPEN, and judged stale after a top-only RTL change.
+     - Chain rebuilt (chain-10) and signed off before the top's run, with its run where the levels check finds it.
+     - sign-off check ``levels``
+     - holds in part: the chain's run (chain-10) is where ``levels`` finds it, but OPEN on setup, so ``levels`` stays open

@@ -231,6 +231,26 @@ is built; overflow and DRC count only once routed.
      - 0
      - 53,155 own cells in the final netlist (plus 4 chains, 10 SRAMs)
      - 6,741.5 (sign-off's cell area)
+   * - chain-10
+     - ``rcal_chain``
+     - 169 rows, registered knot writes, output registers at the pins, four ECO rounds, final, sign-off
+     - -20.0
+     - -89.6
+     - +9.3
+     - 0
+     - 0
+     - 48,524 (synthesis)
+     - 6,643.1 (sign-off's cell area)
+   * - top-13
+     - ``rcal_top``
+     - 52% outline, new grid, closed west strip, electrical ECO stage, final, sign-off
+     - -9.9
+     - -11.0
+     - -51.1 (SS, shift)
+     - 0
+     - 0 (1 routing marker)
+     - 46,169 (synthesis)
+     - 6,482.8 (sign-off's cell area)
 
 The records:
 
@@ -239,5 +259,7 @@ The records:
 * `top placement <top_placement.rst>`_ (top-1 to top-6)
 * `top on the routed chain views <top_final.rst>`_ (top-7 to top-10)
 * `top with copies of the divider states <top_copies.rst>`_ (top-11 and top-12)
-* flat tables of chain-9 with top-12: `clock pairs <flat_timing.rst>`_ and
+* `closure of chain-10 and top-13 <closure.rst>`_, with the `chain stage
+  timing correlation <chain_correlation.rst>`_
+* flat tables of chain-10 with top-13: `clock pairs <flat_timing.rst>`_ and
   `insertion and skew <flat_clock.rst>`_

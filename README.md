@@ -4,54 +4,55 @@ fellbach-rcal is a four-chain transmit AM-AM/AM-PM reciprocity calibrator for a 
 
 ![rcal_top after routing](runs/rcal_top_routed.png)
 
-The top after routing and its ECO (run top-12): the four chains, the SRAMs in the east column, the top's logic around them and the keep-out in the north-east corner. The chain's own layout is in [runs/rcal_chain_routed.png](runs/rcal_chain_routed.png) (run chain-9).
+The top after routing and its ECO (run top-13, 306.990 x 204.660 um): the four chains, the SRAMs in the east column, the top's logic around them and the keep-out in the north-east corner. The chain's own layout is in [runs/rcal_chain_routed.png](runs/rcal_chain_routed.png) (run chain-10).
 
 ## Status
 
-Both levels are routed to GDS with their hand-off views, and both have had a full `signoff run`. Neither is signed off.
+Both levels were rebuilt from synthesis in this session (chain-10, top-13), routed to GDS with their hand-off views, and have had a full `signoff run`. Neither is signed off.
 
-- `rcal_chain` (run chain-9): SIGNOFF OPEN, 26 checks passed; the one open item is setup at SS, -21.0 ps on 127 endpoints from the knot table's bank select. Three ECO rounds built in different ways missed it (-42.4, -26.6, -21.0 ps), so it stays open with that figure.
-- `rcal_top` (run top-12): SIGNOFF OPEN, 22 checks passed (DRC, LVS trace, routing, structure, crossings, equivalence, gatesim, power and mutants among them). Open, each with its figure and cause in `signoff/pending`: setup at SS (-88.2 ps on 2 endpoints; one is a port path on which the shift mode's hold and the functional setup conflict at the register's clock), hold at FF (-0.9 ps on 1 endpoint; the shift mode is met), IR drop (15.5% at two clock buffers in the middle channel, against 2%), clock pin slew at TT (213.0 ps on 6 pins, against 60), pin slew at SS (30 pins up to 333.4 ps, against 320), the eight chain scan outputs that have no arc in the chain's views, the `rtl` register check in the fitter (likely a naming difference: synthesis turns the array `back` into a memory), and the chain's open run under `levels`.
-- Compared with top-10 (the previous top, on the RTL before the divider-state copies): hold went from -52.2 ps at FF and -50.1 ps in the shift mode to -0.9 ps, the flat skew across the hierarchy from 570.5 to 180.8 ps and `clk_dp` insertion from 598.2 to 576.6 ps (met); setup went from -50.8 to -88.2 ps and IR drop from 4.93% to 15.5%, which are the next things to mend.
-- The RTL is frozen at commit `6def47f` with the outline derived in the specification (RTL freeze and outline). Two changes since, each with its reason there: a simulation-only assertion guard, and copies of the top's divider states with an assertion that they equal the dividers.
-- Coverage is in CI: top 99.0% of lines and 97.0% of branches, chain 100% and 97.8%, with no exclusion.
+- `rcal_chain` (chain-10): SIGNOFF OPEN, 26 checks passed. The one open item is setup at SS, -20.0 ps on 7 endpoints, now from the knot table's `active_bank` through the status readback into `u_status.sts_rdata`, whose registers this run fixes beside their pins. Chain-9's miss into the bank registers (-21.0 ps, 127 endpoints) is gone with the registered knot writes. IR drop 0.26%, hold +9.3 ps, DRC, LVS, routing and gatesim pass.
+- `rcal_top` (top-13): SIGNOFF FAIL as run, because five pending rows (`rtl`, IR, clock slew, pin slew, `constrained`) no longer fail and had to be removed; they are removed now. Met now and open in top-12: `rtl` (the packed fitter arrays), IR drop (1.20% VDD, 1.98% VSS, against 2%), clock pin slew (44.7 ps at TT against 60), pin slew, the chain scan outputs (`constrained`), and the column's 52% start in a 62,829 um2 outline (goal 64,250). Still open: setup at SS -9.9 ps (2 endpoints, a chain status output into `u_packet`), hold in the shift mode -51.1 ps at SS (3 endpoints, one scan input whose functional fan-out a later ECO session sped up), one M3 spacing marker next to chain 1, and `levels` (the chain's run is OPEN).
+- The top's full run found no chain run when it read the chains' power, so its `power` and `ir` figures (64.4 mW, 1.94%) leave the chains out. A second run of `power`, `ir` and `levels` alone, after the chain's run, gives 175.8 mW and 1.20% / 1.98%; those are the figures quoted. `runs/signoff.csv` holds the full run's record.
+- Flat, chain-10 with top-13: skew across the hierarchy 92.6 ps at SS (180.8 in top-12; limit 100), within the top 92.6 ps at SS (limit 80, open), insertion 495.0 ps (limit 595). Five of the 20 clock-pair rows are negative, the worst the shift-mode scan input above.
+- The RTL changes since the freeze, each with its reason in the specification (RTL freeze and outline): registered knot writes with their assertions, packed fitter arrays, and the earlier two.
+- The integration notes (`doc/integration.rst`) are a draft: their clock and scan figures wait for the release run.
 
-The top's figures come from run top-12 and the chain's from chain-9, built from the tree of the commit that adds this README text (the stages of top-12 were started by hand with make `-o` on unchanged earlier stages, as [runs/top_copies.rst](runs/top_copies.rst) says). The runs are described in [runs/](runs/README.rst). `make ci` passed on a clean checkout of commit `acc3341` (11 passed, 0 failed).
+The figures come from runs chain-10 and top-13, built from commit `74a8864` and its successors up to `c4e190a` (the commits between them change the knot table's simulation-only assertion guard, the chain's last ECO routing loop and the order of `make signoff`, as [runs/closure.rst](runs/closure.rst) says), with 4 threads a stage. The runs are described in [runs/](runs/README.rst). `make ci` passed on a clean checkout of commit `c4e190a` (11 passed, 0 failed).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Refit of four chains | 4,000 `clk_qtr` cycles at 16 knots | 2,446 at 12 knots; 2,763 at 16 (fitter unit bench) | bench workload | met |
 | TX latency | 15 `clk_dp` cycles | 12 | bench workload | met |
 | Missed TX samples | 0 | 0 | bench workload | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | passed at both levels (signoff mutants) | top-12, chain-9 | met |
-| Coverage, lines and branches | 90% | top 99.0% and 97.0%, chain 100% and 97.8% | signoff coverage | met |
-| Chain placed slack, `clk_dp` | -41 ps | +20.2 ps | chain-4 | met |
-| Top placed slack, every clock pair | -41 ps | +1.7 ps (worst, `clk_dp` to `clk_qtr`) | top-11 | met |
-| Chain setup at SS, signed off | 0 ps | -21.0 ps (127 endpoints) | chain-9 | open |
-| Chain hold, both modes, SS/TT/FF | 0 ps | +9.5 ps | chain-9 | met |
-| Chain slew, load, DRC, routing, LVS trace | 0 violations | 0 | chain-9 | met |
-| Chain static IR drop | 1% | 0.31% | chain-9 | met |
-| Chain power in the workload | (reported) | 27.2 mW | chain-9 | reported |
-| Chain clock slew at TT | 60 ps | 31.0 ps | chain-9 | met |
-| Top setup at SS, signed off | 0 ps | -88.2 ps (2 endpoints) | top-12 | open |
-| Top hold, signed off, both modes | 0 ps | -0.9 ps at FF (1 endpoint, functional); shift met | top-12 | open |
-| Top static IR drop | 2% | 15.5% on VDD (middle channel), 4.61% on VSS | top-12 | open |
-| Top clock slew at TT | 60 ps | 213.0 ps (6 of 5,459 pins) | top-12 | open |
-| Top pin slew | 320 ps | 333.4 ps at SS (30 pins) | top-12 | open |
-| Top DRC and routing | 0 | 0 (deck DRC and routing check) | top-12 | met |
-| Top power in the workload | (reported) | 174.0 mW | top-12 | reported |
-| Chain cells | about 26,000 | 50,438 (synthesis, 12 knots) | chain-9 | open |
-| Top cells | about 17,000 | 46,355 (synthesis, own cells) | top-12 | open |
-| SLVT share | 35% | 11.9% (chain, final), 18.1% (top, placed) | chain-6, top-7 | met |
-| Chain starting utilization | 60% | 60% of the core at the synthesized area with scan (65.4% final) | chain-9 | met |
-| Top starting utilization | 52% | 49.0% (column less the keep-out) | top-6 | open |
-| Flat clock-pair table | every pair positive, both modes, SS and FF | made ([runs/flat_timing.rst](runs/flat_timing.rst)): 4 of 20 rows negative, worst setup -82.0 ps (SS), worst hold -14.2 ps (FF, shift) | chain-9, top-12 | open |
-| Flat insertion | 595 ps `clk_dp`, 714 ps divided | 576.6 and 599.6 ps at SS ([runs/flat_clock.rst](runs/flat_clock.rst)) | chain-9, top-12 | met |
-| Flat skew | 80 ps in a partition, 100 ps across | chains 40.7 ps; top 123.4 ps (SS), 166.9 ps (FF); across 180.8 ps (SS) | chain-9, top-12 | open |
-| Divider netlist simulation | in phase | 48 seeds passed on the final netlists of both levels, 5 of them starting out of phase | top-12, chain-9 | met |
-| Scan shift simulation | every chain | passes at the chain level (16 chains) and through the top (24 chains) on the final netlists | top-12, chain-9 | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | passed at both levels (signoff mutants) | top-13, chain-10 | met |
+| Coverage, lines and branches | 90% | top 98.9% and 96.9% | top-13 | met |
+| Chain setup at SS, signed off | 0 ps | -20.0 ps (7 endpoints) | chain-10 | open |
+| Chain hold, both modes, SS/TT/FF | 0 ps | +9.3 ps | chain-10 | met |
+| Chain slew, load, DRC, routing, LVS trace | 0 violations | 0 | chain-10 | met |
+| Chain static IR drop | 1% | 0.26% | chain-10 | met |
+| Chain outline | 10,600 um2 | 10,313.8 um2 (220.806 x 46.710 um) | chain-10 | met |
+| Chain power in the workload | (reported) | 27.9 mW | chain-10 | reported |
+| Chain clock slew at TT | 60 ps | 29.3 ps | chain-10 | met |
+| Top setup at SS, signed off | 0 ps | -9.9 ps (2 endpoints) | top-13 | open |
+| Top hold, signed off | 0 ps | functional met (+3.2 ps at FF); shift -51.1 ps at SS (3 endpoints) | top-13 | open |
+| Top static IR drop | 2% | 1.20% VDD, 1.98% VSS (run with the chains' power) | top-13 | met |
+| Top clock slew at TT | 60 ps | 44.7 ps | top-13 | met |
+| Top pin slew and load | 320 ps | no violation | top-13 | met |
+| Top DRC, LVS trace | 0 | 0 | top-13 | met |
+| Top routing markers | 0 | 1 (M3 spacing next to chain 1) | top-13 | open |
+| Top outline | 64,250 um2 | 62,828.6 um2 (306.990 x 204.660 um) | top-13 | met |
+| Top starting utilization | 52% | 52.0% (column less the keep-out) | top-13 | met |
+| Top power in the workload | (reported) | 175.8 mW | top-13 (power and ir run) | reported |
+| Chain cells | about 26,000 | 48,524 (synthesis, 12 knots) | chain-10 | open |
+| Top cells | about 17,000 | 46,169 (synthesis, own cells) | top-13 | open |
+| SLVT share | 35% | 17.2% (top, placed) | top-13 | met |
+| Flat clock-pair table | every pair positive, both modes, SS and FF | 5 of 20 rows negative, worst hold -51.0 ps (shift, SS) ([runs/flat_timing.rst](runs/flat_timing.rst)) | chain-10, top-13 | open |
+| Flat insertion | 595 ps `clk_dp`, 714 ps divided | 495.0 and 501.3 ps at SS ([runs/flat_clock.rst](runs/flat_clock.rst)) | chain-10, top-13 | met |
+| Flat skew | 80 ps in a partition, 100 ps across | chains 67.3 ps; top 92.6 ps (SS), 78.4 ps (FF); across 92.6 ps (SS) | chain-10, top-13 | open (top) |
+| Divider netlist simulation | in phase | running on the final netlists of chain-10 and top-13 at this commit; top-12 and chain-9 passed 48 seeds | chain-10, top-13 | not yet run on these netlists |
+| Scan shift simulation | every chain | running on the final netlists of chain-10 and top-13 at this commit; chain-9 and top-12 passed (16 and 24 chains) | chain-10, top-13 | not yet run on these netlists |
 
-`signoff/pending` lists every open item with its figure. The chain and the top are both about twice their cell estimates. `NUM_KNOTS` is 12, the allowed value nearest the chain's estimate, because the knot table is a small part of the chain. The refit budget of the requirements is stated at 16 knots, so it is also measured there by the fitter's unit bench.
+`signoff/pending` lists every open item with its figure and cause. The chain and the top are both about twice their cell estimates. `NUM_KNOTS` is 12, the allowed value nearest the chain's estimate, because the knot table is a small part of the chain. The refit budget of the requirements is stated at 16 knots, so it is also measured there by the fitter's unit bench.
 
 ## Layout of the repository
 
@@ -63,9 +64,9 @@ The top's figures come from run top-12 and the chain's from chain-9, built from 
 | `tests/` | case files in `tests/cases/` (generated, see `tests/cases/generate.sh`) and the four-state reset check |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | ORFS synthesis settings and the Tcl stages for each level |
-| `scripts/` | the floorplan and scan check, the CI script, and the divider, scan and flat timing checks of the final netlists |
+| `scripts/` | the floorplan and scan check, the CI script, the content stamps, and the divider, scan and flat timing checks of the final netlists |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `doc/` | the specification, the interface and the design review table |
+| `doc/` | the specification, the interface, the integration notes (a draft) and the design review table |
 | `runs/` | the run table and records, layout pictures and the recorded sign-off figures (`runs/signoff.csv`) |
 
 ## Tools
@@ -84,6 +85,6 @@ tb/run_bench.sh         # every bench run in Verilator
 
 The test command is `make ci`. It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the four-state reset check and its failing case, the chain and fitter unit benches, the chain's flow through global placement with the floorplan check and its failing case, the top's synthesis, and `signoff run --early` at both levels. It closes with a line of the form `ci: N passed, N failed`.
 
-`make signoff` takes hours and stays outside CI. The stages rebuild by file date, so a fresh checkout rebuilds everything; the runs of this session restarted later stages by hand on unchanged inputs, as each record says. The chain's flow ends with four ECO rounds (stages 5_3 to 5_6) and the top's with a setup session, a list of setup-critical nets, two shift-mode hold sessions (FF, then SS) and a functional hold session that also routes every session's changes (5_3 and 5_4).
+`make signoff` takes hours and stays outside CI. Stages rerun when the content of a committed input changes (`scripts/stamp.sh` keeps a sha256 stamp of each under `build/stamps`), never by file date. Once the chain is routed, `make signoff` writes its views from the routed database and runs the top's flow on them beside the chain's ECO rounds, hand-off and sign-off; the top's layout then takes the final chain GDS and its sign-off the final views. From the stage times of chain-10 and top-13 (run side by side on this machine) that order takes about 5.5 hours; it has not yet been timed from a clean checkout.
 
 The top's unit bench (`tb/unit/top/run.sh`) stays out of CI, because its Verilator build takes over 20 minutes here.
