@@ -49,8 +49,8 @@ The figures come from runs chain-10 and top-13, built from commit `74a8864` and 
 | Flat clock-pair table | every pair positive, both modes, SS and FF | 5 of 20 rows negative, worst hold -51.0 ps (shift, SS) ([runs/flat_timing.rst](runs/flat_timing.rst)) | chain-10, top-13 | open |
 | Flat insertion | 595 ps `clk_dp`, 714 ps divided | 495.0 and 501.3 ps at SS ([runs/flat_clock.rst](runs/flat_clock.rst)) | chain-10, top-13 | met |
 | Flat skew | 80 ps in a partition, 100 ps across | chains 67.3 ps; top 92.6 ps (SS), 78.4 ps (FF); across 92.6 ps (SS) | chain-10, top-13 | open (top) |
-| Divider netlist simulation | in phase | running on the final netlists of chain-10 and top-13 at this commit; top-12 and chain-9 passed 48 seeds | chain-10, top-13 | not yet run on these netlists |
-| Scan shift simulation | every chain | running on the final netlists of chain-10 and top-13 at this commit; chain-9 and top-12 passed (16 and 24 chains) | chain-10, top-13 | not yet run on these netlists |
+| Divider netlist simulation | in phase | 48 seeds passed on the final netlists of both levels, 11 of them starting out of phase | chain-10, top-13 | met |
+| Scan shift simulation | every chain | passes at the chain level and through the top (24 chains) on the final netlists | chain-10, top-13 | met |
 
 `signoff/pending` lists every open item with its figure and cause. The chain and the top are both about twice their cell estimates. `NUM_KNOTS` is 12, the allowed value nearest the chain's estimate, because the knot table is a small part of the chain. The refit budget of the requirements is stated at 16 knots, so it is also measured there by the fitter's unit bench.
 
