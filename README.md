@@ -17,7 +17,7 @@ Both levels were rebuilt from synthesis in this session (chain-10, top-13), rout
 - The RTL changes since the freeze, each with its reason in the specification (RTL freeze and outline): registered knot writes with their assertions, packed fitter arrays, and the earlier two.
 - The integration notes (`doc/integration.rst`) are a draft: their clock and scan figures wait for the release run.
 
-The figures come from runs chain-10 and top-13, built from commit `74a8864` and its successors up to `c4e190a` (the commits between them change the knot table's simulation-only assertion guard, the chain's last ECO routing loop and the order of `make signoff`, as [runs/closure.rst](runs/closure.rst) says), with 4 threads a stage. The runs are described in [runs/](runs/README.rst). `make ci` passed on clean checkouts of commits `c4e190a` and `36e7399` (11 passed, 0 failed); the later commits change only the README and the pending list.
+The figures come from runs chain-10 and top-13, built from commit `74a8864` and its successors up to `c4e190a` (the commits between them change the knot table's simulation-only assertion guard, the chain's last ECO routing loop and the order of `make signoff`, as [runs/closure.rst](runs/closure.rst) says), with 4 threads a stage. The runs are described in [runs/](runs/README.rst). `make ci` passed on clean checkouts of commits `c4e190a` and `36e7399` (11 passed, 0 failed); the later commits change only the README, the pending list and the integration notes.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
