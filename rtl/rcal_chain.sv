@@ -57,7 +57,8 @@ module rcal_chain
   logic signed [GAIN_BITS:0]    step_i;
   logic signed [GAIN_BITS:0]    step_q;
   logic [KNOT_BITS-1:0]         readback_index;
-  logic                         readback_shadow;
+  logic                         readback_bank;
+  logic                         next_active;
   logic [2*GAIN_BITS-1:0]       readback_knot;
   logic                         active_bank;
   logic                         shadow_complete;
@@ -114,9 +115,10 @@ module rcal_chain
     .step_i           (step_i),
     .step_q           (step_q),
     .readback_index   (readback_index),
-    .readback_shadow  (readback_shadow),
+    .readback_bank    (readback_bank),
     .readback_knot    (readback_knot),
     .active_bank      (active_bank),
+    .next_active      (next_active),
     .shadow_complete  (shadow_complete)
   );
 
@@ -167,9 +169,10 @@ module rcal_chain
     .half_state           (half_state),
     .ld_raddr             (ld_raddr),
     .readback_index       (readback_index),
-    .readback_shadow      (readback_shadow),
+    .readback_bank        (readback_bank),
     .readback_knot        (readback_knot),
     .active_bank          (active_bank),
+    .next_active          (next_active),
     .shadow_complete      (shadow_complete),
     .loop_delay           (loop_delay),
     .stat_shift           (stat_shift),

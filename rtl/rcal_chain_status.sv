@@ -9,10 +9,11 @@ module rcal_chain_status
 
   input  logic [7:0]              ld_raddr,
   output logic [KNOT_BITS-1:0]    readback_index,
-  output logic                    readback_shadow,
+  output logic                    readback_bank,
   input  logic [2*GAIN_BITS-1:0]  readback_knot,
 
   input  logic                    active_bank,
+  input  logic                    next_active,
   input  logic                    shadow_complete,
   input  logic [4:0]              loop_delay,
   input  logic [4:0]              stat_shift,
@@ -29,6 +30,7 @@ module rcal_chain_status
   logic [7:0]              active_offset;
   logic [7:0]              shadow_offset;
   logic                    read_knot;
+  logic                    readback_shadow;
   logic [2*GAIN_BITS-1:0]  read_data;
 
   // capture the read address
@@ -48,6 +50,34 @@ module rcal_chain_status
     readback_shadow <= shadow_offset < 8'(NUM_KNOTS);
     readback_index <= (shadow_offset < 8'(NUM_KNOTS)) ? KNOT_BITS'(shadow_offset) : KNOT_BITS'(active_offset);
   end
+
+  // Register the readback's bank select. active_bank loads next_active, or
+  // zero in reset, at the same edge, so this register always equals
+  // active_bank ^ readback_shadow. The select reaches the 288 bank bits of the
+  // readback mux from its own register, instead of through active_bank's
+  // wire and an XOR (chain-10 sign-off, setup at SS: -20.0 ps on this path).
+  always_ff @(posedge clk) begin
+    readback_bank <= (rst_n & next_active) ^ (shadow_offset < 8'(NUM_KNOTS));
+  end
+
+`ifndef SYNTHESIS
+  // The register and the bank it stands for agree after the first reset
+  // edge (the netlist simulations start registers at one or at random).
+  /* verilator lint_off PROCASSINIT */
+  bit reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen) begin
+      assert (readback_bank == (active_bank ^ readback_shadow))
+        else $error("chain status: readback bank %b differs from active bank %b xor shadow %b",
+                    readback_bank, active_bank, readback_shadow);
+    end
+  end
+`endif
 
   // select the word
   always_comb begin

@@ -19,10 +19,11 @@ module rcal_knot_table
   output logic signed [GAIN_BITS:0]    step_q,
 
   input  logic [KNOT_BITS-1:0]         readback_index,
-  input  logic                         readback_shadow,
+  input  logic                         readback_bank,
   output logic [2*GAIN_BITS-1:0]       readback_knot,
 
   output logic                         active_bank,
+  output logic                         next_active,
   output logic                         shadow_complete
 );
 
@@ -34,7 +35,6 @@ module rcal_knot_table
   logic [NUM_KNOTS-1:0]                         written;
   logic [NUM_KNOTS-1:0]                         written_next;
   logic                                         swap;
-  logic                                         next_active;
   logic [NUM_KNOTS-1:0][2*GAIN_BITS-1:0]        active_knot;
   logic [NUM_KNOTS-1:0]                         above;
   logic [2*GAIN_BITS-1:0]                       low_knot;
@@ -43,7 +43,6 @@ module rcal_knot_table
   logic signed [GAIN_BITS-1:0]                  low_q;
   logic signed [GAIN_BITS-1:0]                  high_i;
   logic signed [GAIN_BITS-1:0]                  high_q;
-  logic                                         readback_bank;
   logic [NUM_KNOTS-1:0]                         write0;
   logic [NUM_KNOTS-1:0]                         write1;
   logic [2*GAIN_BITS-1:0]                       write_data;
@@ -200,9 +199,8 @@ module rcal_knot_table
     step_q <= (GAIN_BITS+1)'(high_q) - (GAIN_BITS+1)'(low_q);
   end
 
-  // read one knot of either bank for the status port
-  assign readback_bank = active_bank ^ readback_shadow;
-
+  // Read one knot of either bank for the status port. The status block
+  // registers the bank select (active_bank ^ shadow) from next_active.
   always_comb begin
     readback_knot = '0;
     for (int j = 0; j < NUM_KNOTS; j++) begin
