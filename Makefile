@@ -7,8 +7,13 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
+# Thread counts, pinned: a stage repeats exactly at a fixed count. The
+# chain's stages take 8, since its routing and ECO rounds are the longest
+# path of make signoff, and the top's flow runs beside them on 4.
 THREADS := 4
+CHAIN_THREADS := 8
 OPENROAD := openroad -threads $(THREADS) -exit -no_init -no_splash
+CHAIN_OPENROAD := openroad -threads $(CHAIN_THREADS) -exit -no_init -no_splash
 
 # Content stamps
 # A rule lists the stamps of its committed inputs, not the files: a checkout
@@ -43,7 +48,7 @@ CHAIN_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   LOG_DIR=$(CURDIR)/$(CHAIN_LOGS) \
   REPORTS_DIR=$(CURDIR)/$(CHAIN_DIR)/reports \
   OBJECTS_DIR=$(CURDIR)/$(CHAIN_DIR)/objects \
-  NUM_CORES=$(THREADS) \
+  NUM_CORES=$(CHAIN_THREADS) \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 
 # Run one Tcl stage with its log and run time
@@ -51,7 +56,7 @@ CHAIN_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 define chain_stage
 	@mkdir -p $(CHAIN_LOGS)
 	@echo "Running $(1)"
-	$(3) /usr/bin/time -f "$(2) took %e s with $(THREADS) threads" $(OPENROAD) -log $(CHAIN_LOGS)/$(2).log $(1) \
+	$(3) /usr/bin/time -f "$(2) took %e s with $(CHAIN_THREADS) threads" $(CHAIN_OPENROAD) -log $(CHAIN_LOGS)/$(2).log $(1) \
 	  > /dev/null 2> >(tee $(CHAIN_LOGS)/$(2).time >&2)
 	@tail -n 12 $(CHAIN_LOGS)/$(2).log
 endef
@@ -64,7 +69,7 @@ chain-synth: $(CHAIN_DIR)/1_synth.odb $(CHAIN_DIR)/reports/1_synth_summary.txt
 
 $(CHAIN_DIR)/1_synth.odb: $(call stamp,$(CHAIN_RTL) flow/rcal_chain/config.mk constraints/rcal_chain.func.sdc)
 	@mkdir -p $(CHAIN_LOGS)
-	/usr/bin/time -f "1_synth took %e s with $(THREADS) threads" $(CHAIN_ORFS) synth 2>&1 | tee $(CHAIN_LOGS)/1_synth.make.log
+	/usr/bin/time -f "1_synth took %e s with $(CHAIN_THREADS) threads" $(CHAIN_ORFS) synth 2>&1 | tee $(CHAIN_LOGS)/1_synth.make.log
 
 $(CHAIN_DIR)/reports/1_synth_summary.txt: $(CHAIN_DIR)/1_synth.odb \
   $(call stamp,flow/rcal_chain/synth_report.tcl $(CHAIN_SETTINGS))
@@ -119,7 +124,7 @@ $(CHAIN_DIR)/5_2_route.odb: $(CHAIN_DIR)/5_1_grt.odb $(call stamp,flow/rcal_chai
 	$(call chain_stage,flow/rcal_chain/detail_route.tcl,5_2_route)
 
 # ECO on the extracted block, for what routing left
-$(CHAIN_DIR)/5_3_eco.odb: $(CHAIN_DIR)/5_2_route.odb $(call stamp,flow/rcal_chain/eco.tcl $(CHAIN_SETTINGS))
+$(CHAIN_DIR)/5_3_eco.odb: $(CHAIN_DIR)/5_2_route.odb $(call stamp,flow/rcal_chain/eco.tcl flow/common/eco.tcl $(CHAIN_SETTINGS))
 	$(call chain_stage,flow/rcal_chain/eco.tcl,5_3_eco)
 
 # Second and third ECO rounds: the functional mode, then shift hold and

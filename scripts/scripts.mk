@@ -61,23 +61,25 @@ own-checks: divider-sim scan-sim flat-timing flat-clock
 # Every level from a clean checkout to its hand-off, its sign-off run and the
 # project's own checks. Once the chain is routed, its ECO, hand-off and
 # sign-off run beside the top's flow, which takes the routed chain's views;
-# the top's layout then takes the final chain's GDS, and its sign-off the
-# final views. Every step runs even when an earlier one fails, and the
+# the top's last ECO sessions, its layout and its sign-off then take the
+# final chain's views and GDS. Every step runs even when an earlier one fails, and the
 # target fails if any did. The views' corners are written side by side.
 TOP_ON_ROUTED_CHAIN := CHAIN_LEF=$(CHAIN_ROUTED_VIEWS)/rcal_chain.lef \
   CHAIN_LIB_SLOW=$(CHAIN_ROUTED_VIEWS)/rcal_chain_slow.lib CHAIN_LIB_TYP=$(CHAIN_ROUTED_VIEWS)/rcal_chain_typ.lib \
   CHAIN_LIB_FAST=$(CHAIN_ROUTED_VIEWS)/rcal_chain_fast.lib CHAIN_GDS=$(CHAIN_HANDOFF)/rcal_chain.gds
+TOP_ON_FINAL_CHAIN := CHAIN_FINAL_LIB_SLOW=$(CHAIN_HANDOFF)/rcal_chain_slow.lib \
+  CHAIN_FINAL_LIB_TYP=$(CHAIN_HANDOFF)/rcal_chain_typ.lib CHAIN_FINAL_LIB_FAST=$(CHAIN_HANDOFF)/rcal_chain_fast.lib
 signoff:
 	@status=0; \
 	$(MAKE) chain-synth chain-report $(CHAIN_DIR)/5_2_route.odb || status=1; \
 	$(MAKE) -j3 chain-routed-views || status=1; \
 	{ $(MAKE) chain-final && $(MAKE) -j3 chain-views && $(MAKE) chain-picture && $(MAKE) chain-signoff; } \
 	  > $(CHAIN_LOGS)/signoff_branch.log 2>&1 & chain_branch=$$!; \
-	$(MAKE) $(TOP_DIR)/final.odb $(TOP_ON_ROUTED_CHAIN) || status=1; \
+	$(MAKE) $(TOP_DIR)/eco_electrical.spef $(TOP_DIR)/eco_critical_nets.txt $(TOP_ON_ROUTED_CHAIN) || status=1; \
 	wait $$chain_branch || status=1; \
 	cat $(CHAIN_LOGS)/signoff_branch.log; \
-	$(MAKE) top-gds top-report top-routed-picture $(TOP_ON_ROUTED_CHAIN) || status=1; \
-	$(MAKE) top-signoff $(TOP_ON_ROUTED_CHAIN) CHAIN_VIEWS=$(CHAIN_HANDOFF) || status=1; \
+	$(MAKE) top-gds top-report top-routed-picture $(TOP_ON_ROUTED_CHAIN) $(TOP_ON_FINAL_CHAIN) || status=1; \
+	$(MAKE) top-signoff $(TOP_ON_ROUTED_CHAIN) $(TOP_ON_FINAL_CHAIN) CHAIN_VIEWS=$(CHAIN_HANDOFF) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 

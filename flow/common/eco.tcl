@@ -169,3 +169,121 @@ proc eco_split_slow_nets { block buffer_cell group_size } {
   }
   return $added
 }
+
+# The cells in the reports' markers' reach
+# Reads a detailed-route report (-output_drc) and returns a list of two
+# items: the names of the nets that its markers name, and a list of marker
+# boxes in database units. Stops with an error on a marker it cannot read.
+proc eco_read_markers { block drc_report } {
+  set units [$block getDefUnits]
+  set nets {}
+  set boxes {}
+  set stream [open $drc_report]
+  set text [read $stream]
+  close $stream
+  set count 0
+  foreach line [split $text "\n"] {
+    if { [string match "violation type:*" $line] } {
+      incr count
+    } elseif { [regexp {^\s*srcs:\s*(.*)$} $line -> sources] } {
+      foreach source $sources {
+        if { [regexp {^net:(.+)$} $source -> name] } {
+          lappend nets $name
+        }
+      }
+    } elseif { [regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x0 y0 x1 y1] } {
+      lappend boxes [list [expr { round($x0 * $units) }] [expr { round($y0 * $units) }] \
+        [expr { round($x1 * $units) }] [expr { round($y1 * $units) }]]
+    }
+  }
+  if { $count != [llength $boxes] } {
+    error "eco_read_markers: $count markers but [llength $boxes] boxes in $drc_report"
+  }
+  return [list [lsort -unique $nets] $boxes]
+}
+
+# Route an ECO's changes until the router leaves no violation
+# The router stops on a pin without access point (DRT-1231), often on a net
+# that the ECO did not touch, and one attempt can name several pins
+# (chain-10's last round failed on its third attempt at a pin that the
+# second had already named, when only the first pin was cleared). Every
+# named pin's cell then has its nets and those of the cells within 3 um
+# dropped. A route can also end with violations left: top-13's electrical
+# session left one M3 spacing marker beside chain 1, which the router had
+# reported and which sign-off found. Then the nets that the markers name,
+# and those of every cell within 3 um of a marker, lose their wires and the
+# routing runs again. After max_attempts routes the stage stops with an
+# error. Returns the number of routes.
+proc eco_route { block drc_report { max_attempts 5 } } {
+  set reach [expr { round(3.0 * [$block getDefUnits]) }]
+  for { set attempt 1 } { 1 } { incr attempt } {
+    file delete -force $drc_report
+    utl::teeStringBegin
+    set failed [catch { detailed_route -output_drc $drc_report -verbose 1 } message]
+    set output [utl::teeStringEnd]
+    if { $failed } {
+      set blocked {}
+      foreach { match inst_name } [regexp -all -inline {Pin (\S+)/[^/\s]+ does not have access point} $output] {
+        set inst [$block findInst $inst_name]
+        if { $inst eq "NULL" } {
+          set inst [$block findInst [string map {\\ {}} $inst_name]]
+        }
+        if { $inst ne "NULL" } {
+          lappend blocked $inst
+        }
+      }
+      if { $attempt == $max_attempts || [llength $blocked] == 0 } {
+        error "eco_route: route $attempt stopped: $message"
+      }
+      puts "eco_route: route $attempt stopped on pins without access; routing again without the wires around\
+        [join [lsort -unique [lmap inst $blocked { $inst getName }]] {, }]"
+      eco_drop_wires $block [lsort -unique $blocked] 3.0
+      continue
+    }
+    set counts [regexp -all -inline {Number of violations = (\d+)} $output]
+    if { [llength $counts] == 0 } {
+      error "eco_route: route $attempt gave no violation count"
+    }
+    set violations [lindex $counts end]
+    if { $violations == 0 } {
+      puts "eco_route: route $attempt left no violation"
+      return $attempt
+    }
+    if { ![file exists $drc_report] } {
+      error "eco_route: route $attempt left $violations violations and no report"
+    }
+    lassign [eco_read_markers $block $drc_report] net_names boxes
+    if { [llength $boxes] != $violations } {
+      error "eco_route: route $attempt reports $violations violations, $drc_report has [llength $boxes]"
+    }
+    if { $attempt == $max_attempts } {
+      error "eco_route: $violations violations remain after $attempt routes ($drc_report)"
+    }
+    set near {}
+    foreach inst [$block getInsts] {
+      if { [[$inst getMaster] isBlock] } {
+        continue
+      }
+      set box [$inst getBBox]
+      foreach marker $boxes {
+        lassign $marker mx0 my0 mx1 my1
+        if { [$box xMax] + $reach < $mx0 || [$box xMin] - $reach > $mx1 \
+          || [$box yMax] + $reach < $my0 || [$box yMin] - $reach > $my1 } {
+          continue
+        }
+        lappend near $inst
+        break
+      }
+    }
+    set dropped [eco_drop_wires $block $near]
+    foreach name $net_names {
+      set net [$block findNet $name]
+      if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr dropped
+      }
+    }
+    puts "eco_route: route $attempt left $violations violations; $dropped nets of [join $net_names {, }] and of\
+      [llength $near] cells within 3 um of the markers lose their wires"
+  }
+}

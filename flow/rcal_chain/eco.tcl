@@ -1,6 +1,7 @@
 # rcal_chain timing ECO on the routed block
 
 source flow/rcal_chain/settings.tcl
+source flow/common/eco.tcl
 set ::clock_tree_built 1
 open_stage $build_dir/5_2_route.odb $func_sdc $vt_list {SS FF}
 
@@ -142,33 +143,11 @@ puts "[dict size $changed] nets rerouted"
 global_route -end_incremental -congestion_report_file $report_dir/5_3_congestion.rpt
 
 # Fill again and route the changes
-# The router can stop on a pin that it finds no access to, on a net that
-# the ECO did not touch. That net then loses its wire too, and the routing
-# runs again.
+# eco_route (flow/common/eco.tcl) routes again while the router stops on
+# pins without access or leaves violations.
 filler_placement $filler_cells
 check_placement -verbose
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -verbose 1} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  if {$attempt == 4 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $output -> inst_name]} {
-    error $message
-  }
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} $inst_name]]
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      puts "Rerouting [$net getName] at [$inst getName]"
-    }
-  }
-}
+eco_route $block $report_dir/5_3_eco_drc.rpt
 
 save_stage $build_dir/5_3_eco.odb
 extract_routed $rcx_rules $cut_resistance $build_dir/5_3_eco.spef

@@ -49,34 +49,9 @@ global_route -end_incremental -congestion_report_file $report_dir/$::env(ECO_STA
 # Fill
 filler_placement $filler_cells
 check_placement -verbose
-# Route; on pins without access points, clear the wires around each of
-# their cells and route again
-# Each attempt is a full detailed route, and one attempt can name several
-# pins: chain-10's last round failed on its third attempt at a pin that the
-# second had already named, when only the first pin of each was cleared.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $report_dir/$::env(ECO_STAGE)_drc.rpt -verbose 1} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set blocked {}
-  foreach {match inst_name} [regexp -all -inline {Pin (\S+)/[^/\s]+ does not have access point} $output] {
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst ne "NULL"} {
-      lappend blocked $inst
-    }
-  }
-  if {$attempt == 5 || [llength $blocked] == 0} {
-    error $message
-  }
-  puts "Routing again without the wires around [join [lmap inst $blocked {$inst getName}] {, }]"
-  eco_drop_wires $block $blocked 3.0
-}
+# Route, again while the router stops on pins without access or leaves
+# violations (eco_route, flow/common/eco.tcl)
+eco_route $block $report_dir/$::env(ECO_STAGE)_drc.rpt
 
 save_stage $build_dir/$::env(ECO_STAGE).odb
 extract_routed $rcx_rules $cut_resistance $build_dir/$::env(ECO_STAGE).spef

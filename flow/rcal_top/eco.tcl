@@ -58,24 +58,8 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FI
 check_placement -verbose
 global_connect
 
-# Route, and on a pin without access point clear that cell's nets and
-# route again
-for { set attempt 1 } { 1 } { incr attempt } {
-  utl::teeStringBegin
-  set failed [catch { detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -verbose 1 } message]
-  set route_log [utl::teeStringEnd]
-  if { !$failed } {
-    break
-  }
-  if { $attempt == 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $route_log -> inst_name pin_name] } {
-    error $message
-  }
-  set inst [$block findInst $inst_name]
-  if { $inst eq "NULL" } {
-    set inst [$block findInst [string map {\\ {}} $inst_name]]
-  }
-  puts "Routing again without the wires at [$inst getName] and its neighbours ($message)"
-  eco_drop_wires $block [list $inst] 2.0
-}
+# Route, again while the router stops on pins without access or leaves
+# violations (eco_route, flow/common/eco.tcl)
+eco_route $block $report_dir/5_3_eco_drc.rpt
 check_antennas -report_file $report_dir/5_3_eco_antennas.rpt
 save_stage $::env(TOP_BUILD)/eco.odb

@@ -200,10 +200,42 @@ $(TOP_DIR)/eco_electrical.odb: $(TOP_DIR)/eco.odb $(TOP_DIR)/eco.spef \
   $(call stamp,$(TOP_SCRIPTS) flow/rcal_top/eco_electrical.tcl flow/common/eco.tcl) $(CHAIN_LIB_SLOW)
 	$(call top_stage,flow/rcal_top/eco_electrical.tcl,5_5_eco_electrical)
 
+# Last ECO sessions on the final chain views
+# The flow above may run on the routed chain's views while the chain's own
+# ECO runs; these sessions time the routed top on the chain's final views
+# (CHAIN_FINAL_LIB_*, by default the views above), one corner and mode a
+# session, and route all their changes once (flow/rcal_top/eco_last.tcl).
+CHAIN_FINAL_LIB_SLOW ?= $(CHAIN_LIB_SLOW)
+CHAIN_FINAL_LIB_TYP ?= $(CHAIN_LIB_TYP)
+CHAIN_FINAL_LIB_FAST ?= $(CHAIN_LIB_FAST)
+FINAL_VIEW_ENV := CHAIN_LIB_SLOW=$(CHAIN_FINAL_LIB_SLOW) CHAIN_LIB_TYP=$(CHAIN_FINAL_LIB_TYP) \
+  CHAIN_LIB_FAST=$(CHAIN_FINAL_LIB_FAST)
+ECO_LAST_INPUTS := $(TOP_DIR)/eco_electrical.spef $(TOP_DIR)/eco_critical_nets.txt \
+  $(call stamp,$(TOP_SCRIPTS) flow/rcal_top/eco_last.tcl flow/common/eco.tcl $(TOP_SDC) constraints/rcal_top.shift.sdc) \
+  $(CHAIN_FINAL_LIB_SLOW) $(CHAIN_FINAL_LIB_FAST)
+
+$(TOP_DIR)/eco_electrical.spef: $(TOP_DIR)/eco_electrical.odb $(call stamp,flow/rcal_top/extract.tcl)
+	$(call top_stage,flow/rcal_top/extract.tcl,5_6_extract,EXTRACT_STAGE=eco_electrical)
+
+$(TOP_DIR)/eco_last_setup.odb: $(TOP_DIR)/eco_electrical.odb $(ECO_LAST_INPUTS)
+	$(call top_stage,flow/rcal_top/eco_last.tcl,5_6_last_setup,$(FINAL_VIEW_ENV) ECO_PART=setup ECO_CORNER=slow ECO_INPUT=eco_electrical.odb ECO_OUTPUT=eco_last_setup.odb ECO_CELLS=eco_last_setup_cells.txt ECO_STAGE=5_6_last_setup)
+
+$(TOP_DIR)/eco_last_hold.odb: $(TOP_DIR)/eco_last_setup.odb $(ECO_LAST_INPUTS)
+	$(call top_stage,flow/rcal_top/eco_last.tcl,5_6_last_hold_fast,$(FINAL_VIEW_ENV) ECO_PART=hold ECO_CORNER=fast ECO_INPUT=eco_last_setup.odb ECO_OUTPUT=eco_last_hold.odb ECO_CELLS=eco_last_hold_cells.txt ECO_STAGE=5_6_last_hold_fast)
+
+$(TOP_DIR)/eco_last_shift_fast.odb: $(TOP_DIR)/eco_last_hold.odb $(ECO_LAST_INPUTS)
+	$(call top_stage,flow/rcal_top/eco_last.tcl,5_6_last_shift_fast,$(FINAL_VIEW_ENV) ECO_PART=hold ECO_CORNER=fast ECO_INPUT=eco_last_hold.odb ECO_OUTPUT=eco_last_shift_fast.odb ECO_CELLS=eco_last_shift_fast_cells.txt ECO_STAGE=5_6_last_shift_fast TOP_SDC=constraints/rcal_top.shift.sdc)
+
+$(TOP_DIR)/eco_last_shift.odb: $(TOP_DIR)/eco_last_shift_fast.odb $(ECO_LAST_INPUTS)
+	$(call top_stage,flow/rcal_top/eco_last.tcl,5_6_last_shift_slow,$(FINAL_VIEW_ENV) ECO_PART=hold ECO_CORNER=slow ECO_INPUT=eco_last_shift_fast.odb ECO_OUTPUT=eco_last_shift.odb ECO_CELLS=eco_last_shift_slow_cells.txt ECO_STAGE=5_6_last_shift_slow TOP_SDC=constraints/rcal_top.shift.sdc)
+
+$(TOP_DIR)/eco_last.odb: $(TOP_DIR)/eco_last_shift.odb $(ECO_LAST_INPUTS)
+	$(call top_stage,flow/rcal_top/eco_last.tcl,5_6_last_route,ECO_PART=route ECO_INPUT=eco_last_shift.odb ECO_OUTPUT=eco_last.odb ECO_CELL_LISTS="eco_last_setup_cells.txt eco_last_hold_cells.txt eco_last_shift_fast_cells.txt eco_last_shift_slow_cells.txt")
+
 # Final database and layout
 top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
 
-$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/eco_electrical.odb $(call stamp,$(TOP_SCRIPTS) flow/rcal_top/final.tcl)
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/eco_last.odb $(call stamp,$(TOP_SCRIPTS) flow/rcal_top/final.tcl)
 	$(call top_stage,flow/rcal_top/final.tcl,6_1_final)
 
 top-gds: $(TOP_DIR)/final.gds
@@ -216,7 +248,7 @@ top-report: $(TOP_DIR)/reports/6_final_slow_summary.txt $(TOP_DIR)/reports/6_fin
 
 $(TOP_DIR)/reports/6_final_%_summary.txt: $(TOP_DIR)/final.odb $(call stamp,flow/rcal_top/report.tcl)
 	@mkdir -p $(TOP_LOGS)
-	REPORT_CORNER=$* $(OPENROAD) -log $(TOP_LOGS)/6_report_$*.log flow/rcal_top/report.tcl > /dev/null
+	$(FINAL_VIEW_ENV) REPORT_CORNER=$* $(OPENROAD) -log $(TOP_LOGS)/6_report_$*.log flow/rcal_top/report.tcl > /dev/null
 	@cat $@
 
 # Run times of the stages
