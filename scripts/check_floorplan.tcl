@@ -97,29 +97,78 @@ if {$start eq "NULL"} {
 } else {
   pass [format "starting utilization %.1f%%" [expr {100 * [$start getValue]}]]
 }
+
+# Sum the cell area without physical-only cells
+# Fill, decap, tap and end cap cells have no signal pins. The starting
+# utilization and the flow's reports leave them out, so this sum does too.
 set cell_area 0.0
 set unplaced 0
+set physical_only {}
+set physical_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} {
-    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-  } elseif {[$master isCore] || [$master isEndCap]} {
+  set master_name [$master getName]
+  if {![dict exists $physical_only $master_name]} {
+    set signal_pins 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        incr signal_pins
+      }
+    }
+    dict set physical_only $master_name [expr {!$signal_pins && ![$master isBlock]}]
+  }
+  if {[dict get $physical_only $master_name]} {
+    incr physical_count
+  } elseif {[$master isBlock] || [$master isCore] || [$master isEndCap]} {
     set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
   if {![$inst isPlaced]} {
     incr unplaced
   }
 }
+puts "Leaving $physical_count physical-only cells out of the cell area"
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
-set placed_utilization [expr {$cell_area / $core_area}]
-if {$core_area <= 0} {
-  fail "the block has no core"
-} elseif {$placed_utilization > [dict get $target placed_utilization]} {
-  fail [format "placed utilization %.1f%%, limit %.0f%%" [expr {100 * $placed_utilization}] \
-    [expr {100 * [dict get $target placed_utilization]}]]
+
+# Measure the top over its column
+# The top's utilization is its own cells and SRAMs over the column east of
+# the chains, less the keep-out, as its floorplan records the starting
+# figure. The column starts one column gap (1.08 um) east of the chains.
+set chain_area 0.0
+set chain_east ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "rcal_chain"} {
+    set chain_area [expr {$chain_area + [microns [[$inst getMaster] getWidth]] * [microns [[$inst getMaster] getHeight]]}]
+    set east [microns [[$inst getBBox] xMax]]
+    if {$chain_east eq "" || $east > $chain_east} {
+      set chain_east $east
+    }
+  }
+}
+set die [$block getDieArea]
+if {$chain_east ne ""} {
+  set column_x0 [expr {$chain_east + 1.08}]
+  set keep_out_area 0.0
+  if {[llength [dict get $target keep_out]]} {
+    lassign [dict get $target keep_out] - keep_out_width keep_out_height
+    set keep_out_area [expr {$keep_out_width * $keep_out_height}]
+  }
+  set measured_area [expr {([microns [$die xMax]] - $column_x0) * [microns [$die dy]] - $keep_out_area}]
+  set measured_cells [expr {$cell_area - $chain_area}]
+  set measured_name [format "a %.2f um wide column less %.0f um2 of keep-out" \
+    [expr {[microns [$die xMax]] - $column_x0}] $keep_out_area]
 } else {
-  pass [format "placed utilization %.1f%% of a %.2f x %.2f um core" [expr {100 * $placed_utilization}] \
-    [microns [$core dx]] [microns [$core dy]]]
+  set measured_area $core_area
+  set measured_cells $cell_area
+  set measured_name [format "a %.2f x %.2f um core" [microns [$core dx]] [microns [$core dy]]]
+}
+set placed_utilization [expr {$measured_area > 0 ? $measured_cells / $measured_area : 0}]
+if {$measured_area <= 0} {
+  fail "the block has no core or column"
+} elseif {$placed_utilization > [dict get $target placed_utilization]} {
+  fail [format "placed utilization %.1f%% of %s, limit %.0f%%" [expr {100 * $placed_utilization}] \
+    $measured_name [expr {100 * [dict get $target placed_utilization]}]]
+} else {
+  pass [format "placed utilization %.1f%% of %s" [expr {100 * $placed_utilization}] $measured_name]
 }
 if {$unplaced > 0} {
   fail "$unplaced instances are not placed"
@@ -272,28 +321,66 @@ proc is_synchronizer {inst} {
   return [expr {[string match DFFASR* [[$inst getMaster] getName]] ||
     [regexp {\.(stage_n|rst_out_n)(\$|\[|$)} [$inst getName]]}]
 }
+proc is_partition {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] && [dict exists $::targets [$master getName]]}]
+}
 
-# Follow a net through repeaters to the next scan input or scan output
-proc next_stage {net depth} {
-  if {$net eq "NULL" || $depth > 8} {
-    return {}
-  }
-  set found {}
-  foreach bterm [$net getBTerms] {
-    if {[string match scan_out* [$bterm getName]]} {
-      lappend found [list port [$bterm getName]]
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
+# List the loads behind a net and its repeaters
+# Each load is {port bterm inverted} or {pin iterm inverted}, where inverted
+# counts the inverters on the way modulo two. Repair may chain a dozen
+# repeaters or more, so the walk keeps no depth limit and visits each net
+# once.
+proc loads_through_repeaters {net} {
+  set loads {}
+  set queue [list $net 0]
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net inverted]
+    if {$net eq "NULL" || [dict exists $seen $net]} {
       continue
     }
-    set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      lappend found [list flop $inst]
-    } elseif {[is_repeater $inst]} {
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      lappend loads [list port $bterm $inverted]
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![is_repeater $inst]} {
+        lappend loads [list pin $iterm $inverted]
+        continue
+      }
       set output [$inst findITerm Y]
-      lappend found {*}[next_stage [$output getNet] [expr {$depth + 1}]]
+      if {$output eq "NULL"} {
+        lappend loads [list pin $iterm $inverted]
+        continue
+      }
+      lappend queue [$output getNet] [expr {$inverted ^ [string match INV* [[$inst getMaster] getName]]}]
+    }
+  }
+  return $loads
+}
+
+# Find the next scan input, hardened chain's scan input or scan output
+proc next_stage {net} {
+  set found {}
+  foreach load [loads_through_repeaters $net] {
+    lassign $load kind object
+    if {$kind eq "port"} {
+      if {[string match scan_out* [$object getName]]} {
+        lappend found [list port [$object getName]]
+      }
+      continue
+    }
+    set inst [$object getInst]
+    set pin [[$object getMTerm] getName]
+    if {$pin eq "SI"} {
+      lappend found [list flop $inst]
+    } elseif {[is_partition $inst] && [string match scan_in* $pin]} {
+      lappend found [list partition $object]
     }
   }
   return $found
@@ -320,23 +407,57 @@ if {[llength $plain_flops] > $dividers} {
   pass "only the $dividers divider flip-flops stay out of the chains"
 }
 
+# Count the scan ports
+# Each hardened chain's scan chains pass straight through their own pair of
+# this level's ports, beside this level's own chains.
 set scan_inputs {}
+set scan_outputs 0
 foreach bterm [$block getBTerms] {
   if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} {
     lappend scan_inputs $index
+  } elseif {[regexp {^scan_out\[\d+\]$} [$bterm getName]]} {
+    incr scan_outputs
   }
 }
-if {[llength $scan_inputs] != [dict get $target chains]} {
-  fail "[llength $scan_inputs] scan inputs, target [dict get $target chains]"
+set partitions {}
+set partition_pins {}
+foreach inst [$block getInsts] {
+  if {![is_partition $inst]} {
+    continue
+  }
+  lappend partitions $inst
+  set partition_chains [dict get $targets [[$inst getMaster] getName] chains]
+  for {set k 0} {$k < $partition_chains} {incr k} {
+    dict set partition_pins [list [$inst getName] "scan_in\[$k\]"] 0
+  }
 }
+set own_chains [dict get $target chains]
+set expected_ports [expr {$own_chains + [dict size $partition_pins]}]
+set port_summary "$own_chains chains of $level"
+if {[llength $partitions]} {
+  append port_summary " and [dict size $partition_pins] through [llength $partitions] hardened chains"
+}
+if {[llength $scan_inputs] != $expected_ports} {
+  fail "[llength $scan_inputs] scan inputs, target $expected_ports: $port_summary"
+} elseif {$scan_outputs != $expected_ports} {
+  fail "$scan_outputs scan outputs, target $expected_ports: $port_summary"
+} else {
+  pass "$expected_ports scan inputs and outputs: $port_summary"
+}
+
+# Trace each chain from its scan input
+# A pass-through chain must run from its scan input to a hardened chain's
+# scan input, and from that chain's scan output to the scan output of the
+# same index, with only repeaters on the way.
 set stitched 0
 foreach index [lsort -integer $scan_inputs] {
   set net [[$block findBTerm "scan_in\[$index\]"] getNet]
   set length 0
   set last ""
   set end ""
+  set through ""
   while {1} {
-    set found [next_stage $net 0]
+    set found [next_stage $net]
     if {[llength $found] != 1} {
       fail "chain $index breaks after $length flops ([llength $found] next stages)"
       break
@@ -344,6 +465,37 @@ foreach index [lsort -integer $scan_inputs] {
     lassign [lindex $found 0] kind object
     if {$kind eq "port"} {
       set end $object
+      break
+    }
+    if {$kind eq "partition"} {
+      set inst [$object getInst]
+      set pin [[$object getMTerm] getName]
+      set key [list [$inst getName] $pin]
+      if {$length || $through ne ""} {
+        fail "chain $index reaches [$inst getName] $pin after $length flops, not straight from scan_in\[$index\]"
+        break
+      }
+      if {![dict exists $partition_pins $key]} {
+        fail "chain $index reaches [$inst getName] $pin, which is none of its chains"
+        break
+      }
+      if {[dict get $partition_pins $key]} {
+        fail "chain $index reaches [$inst getName] $pin a second time"
+        break
+      }
+      dict set partition_pins $key 1
+      set output_pin [string map {scan_in scan_out} $pin]
+      set output [$inst findITerm $output_pin]
+      if {$output eq "NULL"} {
+        fail "chain $index: [$inst getName] has no $output_pin"
+        break
+      }
+      set through "[$inst getName] $pin and $output_pin"
+      set net [$output getNet]
+      continue
+    }
+    if {$through ne ""} {
+      fail "chain $index meets [$object getName] after passing through $through"
       break
     }
     if {[dict get $scan_flops $object]} {
@@ -358,10 +510,18 @@ foreach index [lsort -integer $scan_inputs] {
   if {$end eq ""} {
     continue
   }
-  incr stitched $length
+  if {$through ne ""} {
+    if {$end ne "scan_out\[$index\]"} {
+      fail "chain $index passes through $through but ends on $end"
+    } else {
+      pass "chain $index: scan_in\[$index\] through $through to $end"
+    }
+    continue
+  }
   if {$end ne "scan_out\[$index\]"} {
     fail "chain $index ends on $end"
   }
+  incr stitched $length
   if {$length > [dict get $target chain_limit]} {
     fail "chain $index has $length flops, limit [dict get $target chain_limit]"
   }
@@ -375,35 +535,60 @@ if {$stitched != [dict size $scan_flops]} {
 } else {
   pass "all $stitched scan flops are in a chain"
 }
+set unreached {}
+dict for {key reached} $partition_pins {
+  if {!$reached} {
+    lappend unreached [join $key]
+  }
+}
+if {[llength $unreached]} {
+  fail "[llength $unreached] scan inputs of hardened chains are reached from no scan input: [join $unreached {, }]"
+} elseif {[dict size $partition_pins]} {
+  pass "all [dict size $partition_pins] scan inputs of hardened chains are reached"
+}
 
-# Scan enable reaches every scan flop from its port through repeaters only
+# Follow scan_en to every scan flop and hardened chain
+# Repeaters on the way may be buffers or inverters. A pin behind an odd
+# number of inverters sees scan_en inverted and does not count.
 set enable_port [$block findBTerm scan_en]
 set enabled 0
-proc enable_loads {net depth} {
-  set count 0
-  if {$net eq "NULL" || $depth > 16} {
-    return 0
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
+set inverted 0
+set enabled_partitions 0
+if {$enable_port ne "NULL"} {
+  foreach load [loads_through_repeaters [$enable_port getNet]] {
+    lassign $load kind object odd
+    if {$kind ne "pin"} {
       continue
     }
-    set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq "SE" && [string match SDF* [[$inst getMaster] getName]]} {
-      incr count
-    } elseif {[is_repeater $inst] && ![string match INV* [[$inst getMaster] getName]]} {
-      incr count [enable_loads [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+    set inst [$object getInst]
+    set pin [[$object getMTerm] getName]
+    if {$pin eq "SE" && [dict exists $scan_flops $inst]} {
+      if {$odd} {
+        incr inverted
+      } else {
+        incr enabled
+      }
+    } elseif {$pin eq "scan_en" && [is_partition $inst]} {
+      if {$odd} {
+        incr inverted
+      } else {
+        incr enabled_partitions
+      }
     }
   }
-  return $count
-}
-if {$enable_port ne "NULL"} {
-  set enabled [enable_loads [$enable_port getNet] 0]
 }
 if {$enabled != [dict size $scan_flops]} {
   fail "scan_en reaches $enabled of [dict size $scan_flops] scan flops"
 } else {
   pass "scan_en reaches every scan flop"
+}
+if {[llength $partitions] && $enabled_partitions != [llength $partitions]} {
+  fail "scan_en reaches $enabled_partitions of [llength $partitions] hardened chains"
+} elseif {[llength $partitions]} {
+  pass "scan_en reaches all [llength $partitions] hardened chains"
+}
+if {$inverted} {
+  fail "$inverted scan enable pins see scan_en inverted"
 }
 
 # Routing layers and supplies
