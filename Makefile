@@ -9,8 +9,9 @@ export FLOW_HOME
 
 # Thread counts, pinned: a stage repeats exactly at a fixed count. The
 # chain's stages take 8, since its routing and ECO rounds are the longest
-# path of make signoff, and the top's flow runs beside them on 4.
-THREADS := 4
+# path of make signoff, and the top's flow runs beside them on 6, which
+# keeps both within the machine's 15 cores.
+THREADS := 6
 CHAIN_THREADS := 8
 OPENROAD := openroad -threads $(THREADS) -exit -no_init -no_splash
 CHAIN_OPENROAD := openroad -threads $(CHAIN_THREADS) -exit -no_init -no_splash

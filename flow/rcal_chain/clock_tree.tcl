@@ -149,7 +149,18 @@ read_constraints $func_sdc
 # Repair the wires to the moved divider, then setup
 repair_design -verbose
 repair_timing -setup -setup_margin $tree_setup_margin -repair_tns 100 -verbose
+
+# Legalize with the divider free to move
+# Repair can size up a fixed divider cell in place, which then overlaps its
+# neighbour (DPL-0033: toggle_next_gate over the bypass mux, in the first
+# clean make signoff at 8 threads).
+foreach inst $divider_cells {
+  $inst setPlacementStatus PLACED
+}
 detailed_placement
+foreach inst $divider_cells {
+  $inst setPlacementStatus FIRM
+}
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

@@ -10,10 +10,11 @@
 # corner and mode a session, and route every change once at the end:
 #
 #   ECO_PART=setup  functional setup, slew and load at the slow corner
-#   ECO_PART=hold   hold at ECO_CORNER in the mode of TOP_SDC: first delay
-#                   at each failing scan input pin (SI), where only the
-#                   shift path passes, then the resizer for the rest, with
-#                   the setup-critical nets kept from it
+#   ECO_PART=hold   hold at ECO_CORNER in the mode of TOP_SDC, to a margin
+#                   of ECO_HOLD_MARGIN ps: first delay at each scan input
+#                   pin (SI) under it, where only the shift path passes,
+#                   then the resizer for the rest, with the setup-critical
+#                   nets kept from it
 #   ECO_PART=route  routes the changes of all sessions (ECO_CELL_LISTS),
 #                   again until the router leaves no violation
 #
@@ -88,19 +89,14 @@ proc delay_scan_input { block pin_name margin max_buffers } {
   set pin [get_pins $pin_name]
   set slack [get_property $pin slack_min]
   while { $slack < $margin && [llength $added] < $max_buffers } {
-    set net [get_nets -of_objects $pin]
-    set name "si_delay_[incr ::si_delay_count]"
-    insert_buffer -buffer_cell $::si_delay_cell -net $net -load_pins [list $pin] \
-      -buffer_name $name -net_name ${name}_net
-    set buffer [$block findInst $name]
+    # insert_buffer appends a number to the names that it is given
+    set inserted [insert_buffer -buffer_cell $::si_delay_cell -load_pins [list $pin] \
+      -buffer_name si_delay_ -net_name si_delay_net_]
+    set buffer [$block findInst [get_full_name $inserted]]
     if { $buffer eq "NULL" } {
-      error "eco_last: insert_buffer made no $name at $pin_name"
+      error "eco_last: insert_buffer made no buffer at $pin_name"
     }
-    set iterm [$block findITerm $pin_name]
-    if { $iterm eq "NULL" } {
-      set iterm [$block findITerm [string map {\\ {}} $pin_name]]
-    }
-    lassign [$iterm getAvgXY] found x y
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     lappend added $buffer
@@ -108,6 +104,37 @@ proc delay_scan_input { block pin_name margin max_buffers } {
   }
   puts [format "eco_last: %s: %d buffers, hold slack %.1f ps" $pin_name [llength $added] $slack]
   return $added
+}
+
+# Flop clock pins on the tree's inner nets
+# Returns {iterm buffer_master} for each flop clock pin on a clock net that
+# also drives the tree's own buffers, with the master of those buffers.
+proc early_sinks { block } {
+  set found {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    set buffer_master ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [string match clkbuf* [$inst getName]] } {
+        set buffer_master [[$inst getMaster] getName]
+      } elseif { [[$inst getMaster] isSequential] } {
+        lappend sinks $iterm
+      }
+    }
+    if { $buffer_master ne "" } {
+      foreach iterm $sinks {
+        lappend found [list $iterm $buffer_master]
+      }
+    }
+  }
+  return $found
 }
 
 if { $part eq "setup" || $part eq "hold" } {
@@ -123,15 +150,35 @@ if { $part eq "setup" || $part eq "hold" } {
   remove_fillers
   global_route -start_incremental
   if { $part eq "setup" } {
+    # Give each flop on an inner tree net a leaf buffer of its own
+    # The tree builder can hang a flop on a net that drives leaf buffers,
+    # a leaf ahead of its neighbours (top-13: u_lane0.product_1[44] of the
+    # fitter, 22.8 ps ahead of every other top sink, which set the flat
+    # skew within the top at 92.6 ps against 80).
+    foreach item [early_sinks $block] {
+      lassign $item iterm buffer_master
+      set inst [$iterm getInst]
+      set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if { $pin eq "" } {
+        error "eco_last: no timing pin for [$inst getName]"
+      }
+      set inserted [insert_buffer -buffer_cell $buffer_master -load_pins [list $pin] \
+        -buffer_name clk_leaf_ -net_name clk_leaf_net_]
+      set buffer [$block findInst [get_full_name $inserted]]
+      [[$buffer findITerm Y] getNet] setSigType CLOCK
+      $buffer setLocation {*}[$inst getLocation]
+      $buffer setPlacementStatus PLACED
+      puts "eco_last: [$inst getName] gets leaf buffer [$buffer getName] ($buffer_master)"
+    }
+
     # Slew, load and setup, with the test controls free for the slew repair
     unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design -slew_margin 10 -cap_margin 10
     set_case_analysis 0 [get_ports {test_mode scan_en}]
     repair_timing -setup -setup_margin 5 -skip_buffer_removal -repair_tns 100
   } else {
-    set margin 5.0
+    set margin $::env(ECO_HOLD_MARGIN)
     set ::si_delay_cell BUFx2_ASAP7_75t_L
-    set ::si_delay_count [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] si_delay_*]]
     set failures [hold_failures $margin]
     puts "eco_last: [dict size $failures] hold endpoints under $margin ps"
     set delayed 0
@@ -144,7 +191,7 @@ if { $part eq "setup" || $part eq "hold" } {
     puts "eco_last: delayed $delayed scan input pins"
     set critical [critical_nets]
     set_dont_touch $critical
-    repair_timing -hold -hold_margin 2 -setup_margin 0
+    repair_timing -hold -hold_margin $margin -setup_margin 0
     unset_dont_touch $critical
   }
   eco_legalize $block $before

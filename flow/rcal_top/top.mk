@@ -221,13 +221,13 @@ $(TOP_DIR)/eco_last_setup.odb: $(TOP_DIR)/eco_electrical.odb $(ECO_LAST_INPUTS)
 	$(call top_stage,flow/rcal_top/eco_last.tcl,5_6_last_setup,$(FINAL_VIEW_ENV) ECO_PART=setup ECO_CORNER=slow ECO_INPUT=eco_electrical.odb ECO_OUTPUT=eco_last_setup.odb ECO_CELLS=eco_last_setup_cells.txt ECO_STAGE=5_6_last_setup)
 
 $(TOP_DIR)/eco_last_hold.odb: $(TOP_DIR)/eco_last_setup.odb $(ECO_LAST_INPUTS)
-	$(call top_stage,flow/rcal_top/eco_last.tcl,5_6_last_hold_fast,$(FINAL_VIEW_ENV) ECO_PART=hold ECO_CORNER=fast ECO_INPUT=eco_last_setup.odb ECO_OUTPUT=eco_last_hold.odb ECO_CELLS=eco_last_hold_cells.txt ECO_STAGE=5_6_last_hold_fast)
+	$(call top_stage,flow/rcal_top/eco_last.tcl,5_6_last_hold_fast,$(FINAL_VIEW_ENV) ECO_PART=hold ECO_HOLD_MARGIN=10 ECO_CORNER=fast ECO_INPUT=eco_last_setup.odb ECO_OUTPUT=eco_last_hold.odb ECO_CELLS=eco_last_hold_cells.txt ECO_STAGE=5_6_last_hold_fast)
 
 $(TOP_DIR)/eco_last_shift_fast.odb: $(TOP_DIR)/eco_last_hold.odb $(ECO_LAST_INPUTS)
-	$(call top_stage,flow/rcal_top/eco_last.tcl,5_6_last_shift_fast,$(FINAL_VIEW_ENV) ECO_PART=hold ECO_CORNER=fast ECO_INPUT=eco_last_hold.odb ECO_OUTPUT=eco_last_shift_fast.odb ECO_CELLS=eco_last_shift_fast_cells.txt ECO_STAGE=5_6_last_shift_fast TOP_SDC=constraints/rcal_top.shift.sdc)
+	$(call top_stage,flow/rcal_top/eco_last.tcl,5_6_last_shift_fast,$(FINAL_VIEW_ENV) ECO_PART=hold ECO_HOLD_MARGIN=5 ECO_CORNER=fast ECO_INPUT=eco_last_hold.odb ECO_OUTPUT=eco_last_shift_fast.odb ECO_CELLS=eco_last_shift_fast_cells.txt ECO_STAGE=5_6_last_shift_fast TOP_SDC=constraints/rcal_top.shift.sdc)
 
 $(TOP_DIR)/eco_last_shift.odb: $(TOP_DIR)/eco_last_shift_fast.odb $(ECO_LAST_INPUTS)
-	$(call top_stage,flow/rcal_top/eco_last.tcl,5_6_last_shift_slow,$(FINAL_VIEW_ENV) ECO_PART=hold ECO_CORNER=slow ECO_INPUT=eco_last_shift_fast.odb ECO_OUTPUT=eco_last_shift.odb ECO_CELLS=eco_last_shift_slow_cells.txt ECO_STAGE=5_6_last_shift_slow TOP_SDC=constraints/rcal_top.shift.sdc)
+	$(call top_stage,flow/rcal_top/eco_last.tcl,5_6_last_shift_slow,$(FINAL_VIEW_ENV) ECO_PART=hold ECO_HOLD_MARGIN=5 ECO_CORNER=slow ECO_INPUT=eco_last_shift_fast.odb ECO_OUTPUT=eco_last_shift.odb ECO_CELLS=eco_last_shift_slow_cells.txt ECO_STAGE=5_6_last_shift_slow TOP_SDC=constraints/rcal_top.shift.sdc)
 
 $(TOP_DIR)/eco_last.odb: $(TOP_DIR)/eco_last_shift.odb $(ECO_LAST_INPUTS)
 	$(call top_stage,flow/rcal_top/eco_last.tcl,5_6_last_route,ECO_PART=route ECO_INPUT=eco_last_shift.odb ECO_OUTPUT=eco_last.odb ECO_CELL_LISTS="eco_last_setup_cells.txt eco_last_hold_cells.txt eco_last_shift_fast_cells.txt eco_last_shift_slow_cells.txt")
