@@ -274,3 +274,6 @@ ci:
 
 # The project's own checks and the full sign-off
 include scripts/scripts.mk
+
+# Hand-off views of both levels
+include scripts/handoff.mk

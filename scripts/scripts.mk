@@ -58,8 +58,8 @@ flat-clock-selftest:
 
 own-checks: divider-sim scan-sim flat-timing flat-clock
 
-# Every level from a clean checkout to its hand-off, its sign-off run and the
-# project's own checks. Once the chain is routed, its ECO, hand-off and
+# Every level from a clean checkout to its sign-off run, the project's own
+# checks and the hand-off views. Once the chain is routed, its ECO, hand-off and
 # sign-off run beside the top's flow, which takes the routed chain's views;
 # the top's last ECO sessions, its layout and its sign-off then take the
 # final chain's views and GDS. Every step runs even when an earlier one fails, and the
@@ -81,6 +81,7 @@ signoff:
 	$(MAKE) top-gds top-report top-routed-picture $(TOP_ON_ROUTED_CHAIN) $(TOP_ON_FINAL_CHAIN) || status=1; \
 	$(MAKE) top-signoff $(TOP_ON_ROUTED_CHAIN) $(TOP_ON_FINAL_CHAIN) CHAIN_VIEWS=$(CHAIN_HANDOFF) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) -j2 handoff || status=1; \
 	exit $$status
 
 # Copy the flat tables into runs/, with the names of the layout runs that
