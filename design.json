@@ -87,7 +87,9 @@
       "+test=swap_traffic",
       "+test=packets",
       "+test=resets",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=fit_parameters",
+      "+test=half_check"
     ]
   },
   "spec": "doc/spec.rst",

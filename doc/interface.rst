@@ -227,6 +227,41 @@ The exact order of operations is given in the block specification. The fitter's 
 
 The refit takes at most 4,000 ``clk_qtr`` cycles for four chains at K = 16, counted from the transfer of the header word to the last table write. ``REFIT_CYCLES`` gives the count of the last refit.
 
+A ``REFIT`` whose chain mask is empty (bits 3:0 all zero) fits no chain. Like any other ``REFIT`` it is answered with BUSY while a window is open. Otherwise it is answered with OK, ``FIT_STATUS`` then reads 0xFFFF (no chain fitted) and ``REFIT_CYCLES`` reads 3. No table, shadow table or statistics valid flag changes. Bits 15:4 of the address field of a ``REFIT`` are ignored.
+
+Parameter range
+~~~~~~~~~~~~~~~
+
+The five FP32 registers ``LAMBDA``, ``MU``, ``GAIN``, ``PIVOT_FLOOR`` and ``H_FLOOR`` take any 32-bit value and read back exactly as written. Their range is every finite value. The fitter uses a subnormal value as a zero of the same sign, and it uses a negative ``LAMBDA`` or ``MU`` as it is, which can leave a pivot below its floor (code 2).
+
+A NaN or an infinity lies outside the range. The refit then still runs to its end in the usual time and hands nothing over for a chain whose fit fails. The chain codes are the following, where the first failing check in the order of operations wins as always:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - NaN
+     - +Inf
+     - -Inf
+   * - ``LAMBDA``, ``MU``
+     - 4, at the first pivot
+     - 4, at the first pivot
+     - 4, at the first pivot
+   * - ``GAIN``
+     - 4, at the first knot with data
+     - 4, at the first knot with data
+     - 4, at the first knot with data
+   * - ``PIVOT_FLOOR``
+     - no pivot is below it
+     - 2, at the first finite pivot
+     - no pivot is below it
+   * - ``H_FLOOR``
+     - no \|h\|^2 is below it
+     - 3, at the first knot with data
+     - no \|h\|^2 is below it
+
+A chain with an empty window still gives code 1, and a chain whose statistics are not valid gives code 5, whatever the parameters. A NaN floor therefore works like -Inf and turns its check off, and only the checks for values that are not finite remain. Without the ``H_FLOOR`` check, a knot whose \|h\|^2 is close to zero is given a large gain, saturated to the 18-bit range.
+
 Configuration and report streams
 --------------------------------
 
@@ -286,7 +321,7 @@ Where two requests meet on one resource, the outcome is as follows:
 * ``REFIT`` while a window is open is answered with BUSY and does nothing.
 * ``WINDOW`` while a window is open restarts the window.
 * ``READ`` of accumulator bins while a window is open is answered with BUSY.
-* ``WINDOW`` or ``READ`` of accumulator bins while the ``clk_half`` domain is in reset is answered with BUSY.
+* ``WINDOW`` or ``READ`` of accumulator bins is answered with BUSY when the ``clk_half`` domain is held in reset at its check edge, and with OK otherwise. The check edge is the first quarter edge after the one that transfers the header word (Q0), and the check sees the reset as it stands after ``clk_dp`` edge Q0 + 3. A change of ``rst_half_n`` is seen there when its E3 (block specification, Resets) is Q0 + 3 or earlier, and not seen when it is later.
 * A configuration write cannot meet a refit, because the stream is held through it. The fitter uses the parameters that it read when the refit began.
 * A table write of the host and a table write of the fitter cannot meet, for the same reason.
 

@@ -18,6 +18,10 @@ module rcal_tb;
   localparam int CASE_WORDS = 32 + 4 * CHAIN_WORDS;
   localparam int SHOWN_ERRORS = 40;
   localparam int FIT_TOLERANCE = 4;
+  localparam int EMPTY_REFIT_CYCLES = 3;
+  localparam int TRIAL_SLOTS = 16;
+  localparam int TRIAL_WORDS = 256;
+  localparam int TRIAL_FILE_WORDS = 32 + TRIAL_SLOTS * TRIAL_WORDS;
 
   localparam logic [3:0] OP_WRITE = 4'd1;
   localparam logic [3:0] OP_READ = 4'd2;
@@ -312,6 +316,7 @@ module rcal_tb;
   int exp_load_chains [$];
   longint exp_edge [$];
   bit exp_half_check [$];
+  bit exp_half_busy [$];
   logic [31:0] exp_alt_header [$];
   logic [31:0] exp_data [$];
   logic [31:0] exp_mask [$];
@@ -321,8 +326,9 @@ module rcal_tb;
   logic [31:0] rpt_collect [$];
   logic [31:0] last_data [$];
 
-  // Case file
+  // Case file and its parameter trials
   logic [31:0] case_mem [CASE_WORDS];
+  logic [31:0] trial_mem [TRIAL_FILE_WORDS];
   int refit_code [4];
 
   // Helpers
@@ -550,6 +556,7 @@ module rcal_tb;
     exp_load_chains.delete();
     exp_edge.delete();
     exp_half_check.delete();
+    exp_half_busy.delete();
     exp_alt_header.delete();
     exp_data.delete();
     exp_mask.delete();
@@ -778,6 +785,7 @@ module rcal_tb;
     logic [7:0] status;
     bit busy_allowed;
     bit half_check;
+    bit half_busy;
     bit any_bins;
     int data_words;
     logic [31:0] value;
@@ -788,6 +796,7 @@ module rcal_tb;
     status = ST_OK;
     busy_allowed = 1'b0;
     half_check = 1'b0;
+    half_busy = 1'b0;
     any_bins = 1'b0;
     data_words = 0;
 
@@ -805,12 +814,15 @@ module rcal_tb;
           any_bins = 1'b1;
         end
       end
-      // judge half_rst_n at the header's quarter edge, and again over the whole command at its report
+      // guess half_rst_n at the check edge from the header's edge, and settle it at the report
       if (status == ST_OK && opcode == OP_READ && any_bins) begin
         half_check = 1'b1;
-        if (half_low_ring[ring(cycle)] == 1 || window_state == 1) begin
+        if (window_state == 1) begin
           status = ST_BUSY;
-        end else if (half_low_ring[ring(cycle)] == 2 || window_state == 2) begin
+        end else if (half_low_ring[ring(cycle)] == 1) begin
+          status = ST_BUSY;
+          half_busy = 1'b1;
+        end else if (window_state == 2) begin
           busy_allowed = 1'b1;
         end
       end
@@ -818,8 +830,7 @@ module rcal_tb;
       half_check = 1'b1;
       if (half_low_ring[ring(cycle)] == 1) begin
         status = ST_BUSY;
-      end else if (half_low_ring[ring(cycle)] == 2) begin
-        busy_allowed = 1'b1;
+        half_busy = 1'b1;
       end
     end else if (opcode == OP_REFIT) begin
       if (window_state == 1) begin
@@ -877,6 +888,7 @@ module rcal_tb;
     exp_load_chains.push_back(cmd_load_chains);
     exp_edge.push_back(cycle);
     exp_half_check.push_back(half_check);
+    exp_half_busy.push_back(half_busy);
     exp_alt_header.push_back({opcode, cmd_header[27:24], opcode == OP_READ ? 8'(count) : 8'h00, ST_OK,
                               address[7:0]});
     cmd_load_chains = 0;
@@ -908,19 +920,6 @@ module rcal_tb;
     end
   endfunction
 
-  // half_rst_n over a span of edges: 0 high throughout, 1 low throughout, 2 either
-  function automatic int half_span(longint from, longint to);
-    bit low;
-    bit high;
-    low = 1'b0;
-    high = 1'b0;
-    for (longint at = from; at <= to; at++) begin
-      low = low || half_low_ring[ring(at)] != 0;
-      high = high || half_low_ring[ring(at)] != 1;
-    end
-    return (low && high) ? 2 : low ? 1 : 0;
-  endfunction
-
   // One word taken from the report stream at a quarter edge
   function automatic void take_rpt_word(logic [31:0] word);
     logic [31:0] expected;
@@ -931,8 +930,13 @@ module rcal_tb;
     int loads;
     longint command_edge;
     bit half_check;
+    bit half_busy;
+    bit busy_required;
+    bit ok_required;
+    bit window_free;
     logic [31:0] alternative;
-    int span;
+    int sampled;
+    string level;
     if (rpt_remaining == 0) begin
       if (exp_header.size() == 0) begin
         fail($sformatf("report word %08x with no command outstanding", word));
@@ -944,6 +948,7 @@ module rcal_tb;
       loads = exp_load_chains.pop_front();
       command_edge = exp_edge.pop_front();
       half_check = exp_half_check.pop_front();
+      half_busy = exp_half_busy.pop_front();
       alternative = exp_alt_header.pop_front();
       for (int c = 0; c < 4; c++) begin
         if (loads >> c & 1) begin
@@ -952,16 +957,22 @@ module rcal_tb;
       end
       rpt_compare = 1'b1;
 
-      // The WINDOW and bin READ checks may see half_rst_n at any quarter edge up to the report
+      // The WINDOW and bin READ checks take half_rst_n at the quarter edge after the header's transfer
       ok_allowed = 1'b0;
+      ok_required = 1'b0;
+      busy_required = 1'b0;
       if (half_check) begin
-        span = half_span(command_edge, cycle);
-        if (span == 2 && expected[15:8] == ST_OK) begin
-          busy_allowed = 1'b1;
+        sampled = half_low_ring[ring(command_edge + 4)];
+        window_free = expected[31:28] == OP_WINDOW || window_state == 0;
+        if (expected[15:8] == ST_OK) begin
+          busy_allowed = busy_allowed || sampled == 2;
+          busy_required = sampled == 1;
+        end else if (half_busy) begin
+          ok_allowed = sampled != 1 && (expected[31:28] == OP_WINDOW || window_state != 1);
+          ok_required = sampled == 0 && window_free;
         end
-        ok_allowed = span == 2 && expected[15:8] == ST_BUSY && window_state != 1;
       end
-      if (ok_allowed && word === alternative) begin
+      if (ok_required || ok_allowed && word === alternative) begin
         expected = alternative;
         rpt_compare = 1'b0;
         if (expected[31:28] == OP_WINDOW) begin
@@ -972,9 +983,14 @@ module rcal_tb;
           end
         end
       end
-      if (busy_allowed && word[15:8] == ST_BUSY) begin
+      if (busy_required || busy_allowed && word[15:8] == ST_BUSY) begin
+        // A WINDOW refused there opens nothing, and the reset clears every flag before the report
         if (expected[31:28] == OP_WINDOW) begin
           window_state = 0;
+          for (int c = 0; c < 4; c++) begin
+            stats_valid[c] = 1'b0;
+            stats_known[c] = 1'b1;
+          end
         end
         expected[15:8] = ST_BUSY;
         expected[23:16] = 8'h00;
@@ -985,8 +1001,14 @@ module rcal_tb;
         rpt_compare = 1'b0;
       end
       if (word !== expected) begin
-        fail($sformatf("report header %08x, expected %08x (opcode %0d status %0d)",
-                       word, expected, expected[31:28], expected[15:8]));
+        if (half_check && word[15:8] != expected[15:8]) begin
+          level = sampled == 1 ? "low" : sampled == 0 ? "high" : "either";
+          reset_fail($sformatf("report header %08x, expected %08x, with half_rst_n %s at the check edge (cycle %0d)",
+                               word, expected, level, command_edge + 4));
+        end else begin
+          fail($sformatf("report header %08x, expected %08x (opcode %0d status %0d)",
+                         word, expected, expected[31:28], expected[15:8]));
+        end
         rpt_compare = 1'b0;
         for (int n = 0; n < count; n++) begin
           void'(exp_data.pop_front());
@@ -2059,6 +2081,23 @@ module rcal_tb;
     end
   endtask
 
+  task automatic load_trials(string name);
+    string path;
+    path = {"tests/cases/", name, "_trials.hex"};
+    for (int n = 0; n < TRIAL_FILE_WORDS; n++) begin
+      trial_mem[n] = '0;
+    end
+    $readmemh(path, trial_mem);
+    if (trial_mem[0] != K) begin
+      fail($sformatf("trials of %s were made for %0d knots, the package has %0d", name, trial_mem[0], K));
+      finish_run();
+    end
+  endtask
+
+  function automatic logic [31:0] trial_word(int trial, int offset);
+    return trial_mem[32 + trial * TRIAL_WORDS + offset];
+  endfunction
+
   // Settings, globals and tables of the case, then its window
   task automatic run_case_window();
     int table_i [K];
@@ -2115,16 +2154,22 @@ module rcal_tb;
     end
   endtask
 
-  // Compare a knot with the model's fit, exactly for a knot without data
-  function automatic void check_fitted_knot(int chain, int knot, logic [31:0] word_i, logic [31:0] word_q, string where);
+  // Compare a knot with a fit of the model, exactly for a knot without data
+  function automatic void compare_knot(int chain, int knot, logic [31:0] word_i, logic [31:0] word_q, int model_i,
+                                       int model_q, string where);
     int tolerance;
+    string note;
     tolerance = (case_word(chain, 9) >> knot) & 1 ? 0 : FIT_TOLERANCE;
-    if (distance(int'(sext(longint'(word_i), 18)), case_word(chain, 64 + 2 * knot)) > tolerance
-        || distance(int'(sext(longint'(word_q), 18)), case_word(chain, 65 + 2 * knot)) > tolerance) begin
+    note = tolerance == 0 ? ", a knot without data" : "";
+    if (distance(int'(sext(longint'(word_i), 18)), model_i) > tolerance
+        || distance(int'(sext(longint'(word_q), 18)), model_q) > tolerance) begin
       fail($sformatf("chain %0d %s knot %0d (%0d, %0d), model (%0d, %0d)%s", chain, where, knot,
-                     sext(longint'(word_i), 18), sext(longint'(word_q), 18), case_word(chain, 64 + 2 * knot),
-                     case_word(chain, 65 + 2 * knot), tolerance == 0 ? ", a knot without data" : ""));
+                     sext(longint'(word_i), 18), sext(longint'(word_q), 18), model_i, model_q, note));
     end
+  endfunction
+
+  function automatic void check_fitted_knot(int chain, int knot, logic [31:0] word_i, logic [31:0] word_q, string where);
+    compare_knot(chain, knot, word_i, word_q, case_word(chain, 64 + 2 * knot), case_word(chain, 65 + 2 * knot), where);
   endfunction
 
   // Refit the case's window, expecting code 5 and no hand-over from every stale chain
@@ -2274,26 +2319,43 @@ module rcal_tb;
   // A REFIT of no chain fits nothing, hands nothing over and leaves every chain not fitted
   task automatic run_empty_mask();
     logic [31:0] words [$];
+    logic [15:0] addresses [2] = '{16'h0000, 16'hFFF0};
     $display("cycle %0d: REFIT with an empty chain mask", cycle);
-    read_regs(16'h0009, 1);
-    if (last_data[0][15:0] == 16'hFFFF) begin
-      fail("bench: FIT_STATUS already 0xFFFF before the REFIT with an empty mask");
-    end
-    words = '{{OP_REFIT, 4'h0, 8'h00, 16'h0000}};
-    command(words);
-    expect_status(ST_OK);
-    read_regs(16'h0008, 2);
-    if (last_data[1][15:0] != 16'hFFFF) begin
-      fail($sformatf("FIT_STATUS %04x after a REFIT with an empty mask, expected ffff", last_data[1][15:0]));
-    end
-    if (last_data[0][15:0] > 4000) begin
-      fail($sformatf("REFIT_CYCLES %0d after a REFIT with an empty mask", last_data[0][15:0]));
-    end
-    fit_status_reg = 16'hFFFF;
-    fit_status_known = 1'b1;
-    for (int c = 0; c < 4; c++) begin
-      read_regs(16'h1000 * (c + 1) + 16'h044, 1);
-      read_regs(16'h1000 * (c + 1) + 16'h080, 2 * K);
+    foreach (addresses[n]) begin
+      read_regs(16'h0009, 1);
+      if (last_data[0][15:0] == 16'hFFFF) begin
+        fail("bench: FIT_STATUS already 0xFFFF before the REFIT with an empty mask");
+      end
+      read_regs(16'h0001, 1);
+
+      // Report, FIT_STATUS and REFIT_CYCLES
+      words = '{{OP_REFIT, 4'h0, 8'h00, addresses[n]}};
+      command(words);
+      expect_status(ST_OK);
+      read_regs(16'h0008, 2);
+      if (last_data[1][15:0] != 16'hFFFF) begin
+        fail($sformatf("FIT_STATUS %04x after a REFIT of address %04x, expected ffff", last_data[1][15:0],
+                       addresses[n]));
+      end
+      if (last_data[0][15:0] != EMPTY_REFIT_CYCLES) begin
+        fail($sformatf("REFIT_CYCLES %0d after a REFIT of address %04x, expected %0d", last_data[0][15:0],
+                       addresses[n], EMPTY_REFIT_CYCLES));
+      end
+      fit_status_reg = 16'hFFFF;
+      fit_status_known = 1'b1;
+
+      // Flags, shadow and active tables as they were
+      read_regs(16'h0001, 1);
+      for (int c = 0; c < 4; c++) begin
+        read_regs(16'h1000 * (c + 1) + 16'h044, 1);
+        read_regs(16'h1000 * (c + 1) + 16'h080, 2 * K);
+        read_regs(16'h1000 * (c + 1), 2 * K);
+      end
+
+      // Give FIT_STATUS other codes again for the next address
+      if (n + 1 < $size(addresses)) begin
+        case_refit(4'h8);
+      end
     end
   endtask
 
@@ -2374,6 +2436,85 @@ module rcal_tb;
     for (int c = 0; c < 4; c++) begin
       read_regs(16'h1000 * (c + 1) + 16'h044, 1);
     end
+  endtask
+
+  // One trial: new values in the five FP32 registers, then a refit of the window against the model
+  task automatic parameter_trial(int trial);
+    logic [31:0] values [$];
+    logic [31:0] words [$];
+    logic [15:0] expected;
+    int code;
+    for (int n = 0; n < 5; n++) begin
+      values.push_back(trial_word(trial, n));
+    end
+    $display("cycle %0d: trial %0d, LAMBDA %08x MU %08x GAIN %08x PIVOT_FLOOR %08x H_FLOOR %08x", cycle, trial,
+             values[0], values[1], values[2], values[3], values[4]);
+
+    // Write the registers and read them back as written
+    write_regs(16'h0003, values);
+    read_regs(16'h0003, 5);
+
+    // Refit every chain and compare the codes
+    words.push_back({OP_REFIT, 4'h0, 8'h00, 16'h000F});
+    command(words);
+    expect_status(ST_OK);
+    read_regs(16'h0008, 2);
+    if (last_data[0][15:0] == 0 || last_data[0][15:0] > 4000) begin
+      fail($sformatf("trial %0d: REFIT_CYCLES %0d", trial, last_data[0][15:0]));
+    end
+    expected = trial_word(trial, 5);
+    if (last_data[1][15:0] != expected) begin
+      fail($sformatf("trial %0d: FIT_STATUS %04x, model %04x", trial, last_data[1][15:0], expected));
+    end
+    fit_status_reg = last_data[1][15:0];
+    fit_status_known = 1'b1;
+
+    // Check the handed-over tables, and the shadow tables that no fit reached
+    for (int c = 0; c < 4; c++) begin
+      code = int'(last_data[1][4*c +: 4]);
+      if (code == 0) begin
+        shadow_complete[c] = 1;
+        shadow_known[c] = 1'b0;
+        shadow_mask[c] = (1 << K) - 1;
+      end
+    end
+    for (int c = 0; c < 4; c++) begin
+      read_regs(16'h1000 * (c + 1) + 16'h044, 1);
+      read_regs(16'h1000 * (c + 1) + 16'h080, 2 * K);
+      if (!shadow_known[c]) begin
+        for (int k = 0; k < K; k++) begin
+          compare_knot(c, k, last_data[2 * k], last_data[2 * k + 1], int'(trial_word(trial, 16 + 64 * c + 2 * k)),
+                       int'(trial_word(trial, 17 + 64 * c + 2 * k)), $sformatf("trial %0d shadow", trial));
+          shadow_i[c][k] = int'(sext(longint'(last_data[2 * k]), 18));
+          shadow_q[c][k] = int'(sext(longint'(last_data[2 * k + 1]), 18));
+        end
+        shadow_known[c] = 1'b1;
+      end
+      read_regs(16'h1000 * (c + 1), 2 * K);
+    end
+  endtask
+
+  // NaN, infinity and subnormal values in the fitter's registers, on one window
+  task automatic run_fit_parameters();
+    power_up_reset();
+    load_case("parameters");
+    load_trials("parameters");
+    run_case_window();
+    check_case_bins();
+    for (int c = 0; c < 4; c++) begin
+      tx_mode[c] = TX_RANDOM;
+    end
+    case_refit(int'(case_mem[7]));
+    for (int trial = 0; trial < int'(trial_mem[1]); trial++) begin
+      parameter_trial(trial);
+    end
+
+    // Check that no trial touched the flags or the tables in use
+    read_regs(16'h0001, 1);
+    if (last_data[0][7:4] != 4'hF) begin
+      fail($sformatf("STATUS statistics valid %x after the trials, expected f", last_data[0][7:4]));
+    end
+    final_status();
   endtask
 
   task automatic run_loop_delay();
@@ -3482,6 +3623,83 @@ module rcal_tb;
     end
   endtask
 
+  // Name an edge by its distance from the header's transfer T
+  function automatic string from_transfer(longint distance);
+    return distance == 0 ? "T" : $sformatf("T%s%0d", distance < 0 ? "-" : "+", distance < 0 ? -distance : distance);
+  endfunction
+
+  // One command whose header transfer is known ahead, with rst_half_n moved offset edges from that transfer
+  task automatic half_check_trial(logic [31:0] header, bit falling, int offset);
+    longint transfer;
+    longint load;
+    logic [7:0] expected;
+    string name;
+    string level;
+    name = header[31:28] == OP_WINDOW ? "WINDOW" : "bin READ";
+
+    // Hold the pin low from well before the command when it is to rise
+    if (!falling) begin
+      rst_half_n = 1'b0;
+      cycles(16);
+    end
+
+    // Predict the transfer from the launch of the header, and move the pin
+    tagged_transfer = -1;
+    cfg_words.push_back(header);
+    cfg_tags.push_back(1);
+    while (!(cfg_valid && cfg_tags.size() > 0 && cfg_tags[0] == 1)) begin
+      cycles(1);
+    end
+    transfer = cycle + 4;
+    while (cycle < transfer + offset) begin
+      cycles(1);
+    end
+    rst_half_n = !falling;
+    wait_idle(400);
+    if (tagged_transfer != transfer) begin
+      fail($sformatf("bench: header taken at cycle %0d, predicted %0d", tagged_transfer, transfer));
+    end
+
+    // half_rst_n takes the pin at E3, or at E4 when E3 is a half edge, and the check reads it at transfer + 4
+    load = transfer + offset + 3;
+    if ((load - transfer) % 2 == 0) begin
+      load++;
+    end
+    expected = (falling == (load <= transfer + 3)) ? ST_BUSY : ST_OK;
+    $display("cycle %0d: %s taken at T = cycle %0d, rst_half_n %s after %s, half_rst_n follows at %s, status %0d",
+             cycle, name, transfer, falling ? "falls" : "rises", from_transfer(offset), from_transfer(load - transfer),
+             last_header[15:8]);
+    if (last_header[15:8] != expected) begin
+      level = expected == ST_BUSY ? "low" : "high";
+      fail($sformatf("%s status %0d, expected %0d with half_rst_n %s at the check edge T+4", name, last_header[15:8],
+                     expected, level));
+    end
+
+    // Release the pin and let any window run out
+    rst_half_n = 1'b1;
+    cycles(24);
+    wait_window_closed();
+    read_regs(16'h0001, 1);
+  endtask
+
+  // WINDOW and bin READ against a rst_half_n that changes around the check edge
+  task automatic run_half_check();
+    logic [31:0] headers [2];
+    power_up_reset();
+    write_reg(16'h0002, 32'd64);
+    headers[0] = {OP_WINDOW, 4'h0, 8'h00, 16'h0000};
+    headers[1] = {OP_READ, 4'h0, 8'h04, 16'h1100};
+    foreach (headers[n]) begin
+      for (int falling = 1; falling >= 0; falling--) begin
+        for (int offset = -4; offset <= 3; offset++) begin
+          half_check_trial(headers[n], falling[0], offset);
+        end
+      end
+    end
+    check_bins(0);
+    final_status();
+  endtask
+
   // Minimum-length resets, alone and together, swept over a clk_qtr period
   task automatic run_reset_sweep();
     int table_i [K];
@@ -3667,8 +3885,8 @@ module rcal_tb;
   // Main sequence
   // Give each run its own process. Verilator compiles a process as one routine, and one routine holding
   // every run took minutes to compile.
-  string runs [9] = '{"workload", "fitter", "loop_delay", "accumulators", "strobe", "swap_traffic", "packets", "resets",
-                      "reset_sweep"};
+  string runs [11] = '{"workload", "fitter", "loop_delay", "accumulators", "strobe", "swap_traffic", "packets", "resets",
+                       "reset_sweep", "fit_parameters", "half_check"};
   bit started = 1'b0;
 
   initial begin
@@ -3763,6 +3981,22 @@ module rcal_tb;
     wait (started);
     if (test_name == "reset_sweep") begin
       run_reset_sweep();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "fit_parameters") begin
+      run_fit_parameters();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "half_check") begin
+      run_half_check();
       finish_run();
     end
   end
