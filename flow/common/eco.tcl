@@ -252,6 +252,7 @@ proc eco_route { block drc_report { max_attempts 5 } } {
     if { ![file exists $drc_report] } {
       error "eco_route: route $attempt left $violations violations and no report"
     }
+    file copy -force $drc_report $drc_report.$attempt
     lassign [eco_read_markers $block $drc_report] net_names boxes
     if { [llength $boxes] != $violations } {
       error "eco_route: route $attempt reports $violations violations, $drc_report has [llength $boxes]"

@@ -216,6 +216,7 @@ if { $part eq "setup" || $part eq "hold" } {
     FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
   check_placement -verbose
   global_connect
+
   # Route, again while the router stops on pins without access or leaves
   # violations (eco_route, flow/common/eco.tcl). The route runs even when no
   # session changed a cell, since it also clears what earlier routes left.

@@ -199,6 +199,11 @@ report_design_area
 
 # Legalize
 detailed_placement
+
+# Connect the supplies of the repair buffers
+# The placed database is also checked on its own, and the floorplan check
+# found 1,830 unconnected supply pins on 395 repair buffers without this.
+global_connect
 optimize_mirroring
 check_placement -verbose
 write_db $::env(TOP_BUILD)/placed.odb
