@@ -62,6 +62,25 @@ define chain_stage
 	@tail -n 12 $(CHAIN_LOGS)/$(2).log
 endef
 
+# Run an ECO stage, and run it again while its route stops on pins without
+# access (eco_route in flow/common/eco.tcl lists them in the report's
+# .blocked file, which the next run reads)
+# $(1) script, $(2) log name, $(3) environment, $(4) the stage's route report
+define chain_eco_stage
+	@mkdir -p $(CHAIN_LOGS)
+	@rm -f $(4).blocked $(CHAIN_LOGS)/$(2).time
+	@for run in 1 2 3; do \
+	  echo "Running $(1), run $$run"; \
+	  if $(3) /usr/bin/time -f "$(2) took %e s with $(CHAIN_THREADS) threads (run $$run)" $(CHAIN_OPENROAD) \
+	    -log $(CHAIN_LOGS)/$(2).log $(1) > /dev/null 2> >(tee -a $(CHAIN_LOGS)/$(2).time >&2); then \
+	    break; \
+	  fi; \
+	  cp $(CHAIN_LOGS)/$(2).log $(CHAIN_LOGS)/$(2).run$$run.log; \
+	  grep -q 'so that the stage runs again' $(CHAIN_LOGS)/$(2).log && test $$run -lt 3 || exit 1; \
+	done
+	@tail -n 12 $(CHAIN_LOGS)/$(2).log
+endef
+
 .PHONY: chain-synth chain-floorplan chain-place chain-report chain-early ci-flow \
         check-floorplan check-floorplan-selftest clean-chain chain-cts chain-route chain-all \
         chain-views chain-routed-views chain-final chain-picture chain-signoff
@@ -126,7 +145,7 @@ $(CHAIN_DIR)/5_2_route.odb: $(CHAIN_DIR)/5_1_grt.odb $(call stamp,flow/rcal_chai
 
 # ECO on the extracted block, for what routing left
 $(CHAIN_DIR)/5_3_eco.odb: $(CHAIN_DIR)/5_2_route.odb $(call stamp,flow/rcal_chain/eco.tcl flow/common/eco.tcl $(CHAIN_SETTINGS))
-	$(call chain_stage,flow/rcal_chain/eco.tcl,5_3_eco)
+	$(call chain_eco_stage,flow/rcal_chain/eco.tcl,5_3_eco,,$(CHAIN_DIR)/reports/5_3_eco_drc.rpt)
 
 # Second and third ECO rounds: the functional mode, then shift hold and
 # routing, each on the extraction of the round before
@@ -135,21 +154,21 @@ $(CHAIN_DIR)/5_4_eco_func.odb: $(CHAIN_DIR)/5_3_eco.odb \
 	$(call chain_stage,flow/rcal_chain/eco_func.tcl,5_4_eco_func,ECO_SOURCE=5_3_eco ECO_STAGE=5_4_eco)
 
 $(CHAIN_DIR)/5_4_eco.odb: $(CHAIN_DIR)/5_4_eco_func.odb $(call stamp,flow/rcal_chain/eco_shift.tcl flow/common/eco.tcl $(CHAIN_SHIFT_SDC) $(CHAIN_SETTINGS))
-	$(call chain_stage,flow/rcal_chain/eco_shift.tcl,5_4_eco_shift,ECO_SOURCE=5_3_eco ECO_STAGE=5_4_eco)
+	$(call chain_eco_stage,flow/rcal_chain/eco_shift.tcl,5_4_eco_shift,ECO_SOURCE=5_3_eco ECO_STAGE=5_4_eco,$(CHAIN_DIR)/reports/5_4_eco_drc.rpt)
 
 $(CHAIN_DIR)/5_5_eco_func.odb: $(CHAIN_DIR)/5_4_eco.odb \
   $(call stamp,flow/rcal_chain/eco_func.tcl flow/common/eco.tcl $(CHAIN_SETTINGS))
 	$(call chain_stage,flow/rcal_chain/eco_func.tcl,5_5_eco_func,ECO_SOURCE=5_4_eco ECO_STAGE=5_5_eco)
 
 $(CHAIN_DIR)/5_5_eco.odb: $(CHAIN_DIR)/5_5_eco_func.odb $(call stamp,flow/rcal_chain/eco_shift.tcl flow/common/eco.tcl $(CHAIN_SHIFT_SDC) $(CHAIN_SETTINGS))
-	$(call chain_stage,flow/rcal_chain/eco_shift.tcl,5_5_eco_shift,ECO_SOURCE=5_4_eco ECO_STAGE=5_5_eco)
+	$(call chain_eco_stage,flow/rcal_chain/eco_shift.tcl,5_5_eco_shift,ECO_SOURCE=5_4_eco ECO_STAGE=5_5_eco,$(CHAIN_DIR)/reports/5_5_eco_drc.rpt)
 
 $(CHAIN_DIR)/5_6_eco_func.odb: $(CHAIN_DIR)/5_5_eco.odb \
   $(call stamp,flow/rcal_chain/eco_func.tcl flow/common/eco.tcl $(CHAIN_SETTINGS))
 	$(call chain_stage,flow/rcal_chain/eco_func.tcl,5_6_eco_func,ECO_SOURCE=5_5_eco ECO_STAGE=5_6_eco ECO_SETUP_MARGIN=60)
 
 $(CHAIN_DIR)/5_6_eco.odb: $(CHAIN_DIR)/5_6_eco_func.odb $(call stamp,flow/rcal_chain/eco_shift.tcl flow/common/eco.tcl $(CHAIN_SHIFT_SDC) $(CHAIN_SETTINGS))
-	$(call chain_stage,flow/rcal_chain/eco_shift.tcl,5_6_eco_shift,ECO_SOURCE=5_5_eco ECO_STAGE=5_6_eco)
+	$(call chain_eco_stage,flow/rcal_chain/eco_shift.tcl,5_6_eco_shift,ECO_SOURCE=5_5_eco ECO_STAGE=5_6_eco,$(CHAIN_DIR)/reports/5_6_eco_drc.rpt)
 
 # Final database and GDS
 # The GDS is streamed by the platform's own step from the DEF in the build

@@ -203,42 +203,63 @@ proc eco_read_markers { block drc_report } {
 }
 
 # Route an ECO's changes until the router leaves no violation
-# The router stops on a pin without access point (DRT-1231), often on a net
-# that the ECO did not touch, and one attempt can name several pins
-# (chain-10's last round failed on its third attempt at a pin that the
-# second had already named, when only the first pin was cleared). Every
-# named pin's cell then has its nets and those of the cells within 3 um
-# dropped. A route can also end with violations left: top-13's electrical
-# session left one M3 spacing marker beside chain 1, which the router had
-# reported and which sign-off found. Then the nets that the markers name,
-# and those of every cell within 3 um of a marker, lose their wires and the
-# routing runs again. After max_attempts routes the stage stops with an
+# The router can stop on a pin without access point (DRT-1231), often on a
+# net that the ECO did not touch. Routing again in the same session after
+# that stop went badly: chain-11's second ECO round stalled at 3,666
+# violations, and top-13's ECO at 685. So the stop ends the stage: the
+# named cells go into REPORT.blocked, the make rule runs the stage again
+# from its start, and that run drops the wires of those cells and of every
+# cell within 3 um before its first route. A route that ends with
+# violations (top-13's electrical session left one M3 spacing marker,
+# which sign-off found) has the nets that the markers name, and those of
+# every cell within 3 um of a marker, lose their wires, and routes again in
+# the same session. After max_attempts routes the stage stops with an
 # error. Returns the number of routes.
 proc eco_route { block drc_report { max_attempts 5 } } {
   set reach [expr { round(3.0 * [$block getDefUnits]) }]
+  set blocked_file $drc_report.blocked
+  set blocked_names {}
+  if { [file exists $blocked_file] } {
+    set stream [open $blocked_file]
+    set blocked_names [lsort -unique [split [string trim [read $stream]] "\n"]]
+    close $stream
+    set cells {}
+    foreach name $blocked_names {
+      set inst [$block findInst $name]
+      if { $inst eq "NULL" } {
+        error "eco_route: $blocked_file names $name, which is not in the database"
+      }
+      lappend cells $inst
+    }
+    set dropped [eco_drop_wires $block $cells 3.0]
+    puts "eco_route: an earlier run stopped on [llength $cells] cells; $dropped nets around them lose their wires"
+  }
   for { set attempt 1 } { 1 } { incr attempt } {
     file delete -force $drc_report
     utl::teeStringBegin
     set failed [catch { detailed_route -output_drc $drc_report -verbose 1 } message]
     set output [utl::teeStringEnd]
     if { $failed } {
-      set blocked {}
+      set names {}
       foreach { match inst_name } [regexp -all -inline {Pin (\S+)/[^/\s]+ does not have access point} $output] {
         set inst [$block findInst $inst_name]
         if { $inst eq "NULL" } {
           set inst [$block findInst [string map {\\ {}} $inst_name]]
         }
         if { $inst ne "NULL" } {
-          lappend blocked $inst
+          lappend names [$inst getName]
         }
       }
-      if { $attempt == $max_attempts || [llength $blocked] == 0 } {
+      if { [llength $names] == 0 } {
         error "eco_route: route $attempt stopped: $message"
       }
-      puts "eco_route: route $attempt stopped on pins without access; routing again without the wires around\
-        [join [lsort -unique [lmap inst $blocked { $inst getName }]] {, }]"
-      eco_drop_wires $block [lsort -unique $blocked] 3.0
-      continue
+      set stream [open $blocked_file w]
+      puts $stream [join [lsort -unique [concat $blocked_names $names]] "\n"]
+      close $stream
+      set message "eco_route: route $attempt stopped on pins without access at [join [lsort -unique $names] {, }];\
+        listed in $blocked_file, so that the stage runs again from its start"
+      puts $message
+      error $message
     }
     set counts [regexp -all -inline {Number of violations = (\d+)} $output]
     if { [llength $counts] == 0 } {
@@ -279,12 +300,12 @@ proc eco_route { block drc_report { max_attempts 5 } } {
     set dropped [eco_drop_wires $block $near]
     foreach name $net_names {
       set net [$block findNet $name]
-      if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+      if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
         odb::dbWire_destroy [$net getWire]
         incr dropped
       }
     }
-    puts "eco_route: route $attempt left $violations violations; $dropped nets of [join $net_names {, }] and of\
-      [llength $near] cells within 3 um of the markers lose their wires"
+    puts "eco_route: route $attempt left $violations violations; $dropped nets of the markers and of\
+      [llength $near] cells within 3 um of them lose their wires"
   }
 }

@@ -46,6 +46,26 @@ define top_stage
 	@tail -n 12 $(TOP_LOGS)/$(2).log
 endef
 
+# Run an ECO stage, and run it again while its route stops on pins without
+# access (eco_route in flow/common/eco.tcl lists them in the report's
+# .blocked file, which the next run reads)
+# $(1) script, $(2) log name, $(3) environment, $(4) the stage's route report
+define top_eco_stage
+	@mkdir -p $(TOP_LOGS)
+	@rm -f $(4).blocked $(TOP_LOGS)/$(2).time
+	@for run in 1 2 3; do \
+	  echo "Running $(1), run $$run"; \
+	  if $(3) /usr/bin/time -f "$(2) took %e s with $(THREADS) threads (run $$run)" $(OPENROAD) \
+	    -log $(TOP_LOGS)/$(2).log $(1) > $(TOP_LOGS)/$(2).stdout 2> >(tee -a $(TOP_LOGS)/$(2).time >&2); then \
+	    break; \
+	  fi; \
+	  grep -m 1 '^Error' $(TOP_LOGS)/$(2).stdout; \
+	  cp $(TOP_LOGS)/$(2).log $(TOP_LOGS)/$(2).run$$run.log; \
+	  grep -q 'so that the stage runs again' $(TOP_LOGS)/$(2).log && test $$run -lt 3 || exit 1; \
+	done
+	@tail -n 12 $(TOP_LOGS)/$(2).log
+endef
+
 .PHONY: top-chain-views top-synth top-floorplan top-scan top-place top-picture top-bumps top-early \
         top-cts top-grt top-route top-eco top-final top-gds top-report top-routed-picture top-signoff \
         top-times clean-top
@@ -189,7 +209,7 @@ $(TOP_DIR)/eco_shift.odb: $(TOP_DIR)/eco_shift_fast.odb $(ECO_SHIFT_INPUTS) $(CH
 # changes
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco_shift.odb $(TOP_DIR)/eco_critical_nets.txt \
   $(call stamp,$(TOP_SCRIPTS) flow/rcal_top/eco.tcl flow/common/eco.tcl) $(CHAIN_LIB_FAST)
-	$(call top_stage,flow/rcal_top/eco.tcl,5_4_eco,ECO_INPUT=eco_shift.odb ECO_CELL_LISTS="eco_setup_cells.txt eco_shift_fast_cells.txt eco_shift_slow_cells.txt")
+	$(call top_eco_stage,flow/rcal_top/eco.tcl,5_4_eco,ECO_INPUT=eco_shift.odb ECO_CELL_LISTS="eco_setup_cells.txt eco_shift_fast_cells.txt eco_shift_slow_cells.txt",$(TOP_DIR)/reports/5_3_eco_drc.rpt)
 
 # Slew and load once more on the routed ECO's wires, and the routing of
 # the changes
@@ -198,7 +218,7 @@ $(TOP_DIR)/eco.spef: $(TOP_DIR)/eco.odb $(call stamp,flow/rcal_top/extract.tcl)
 
 $(TOP_DIR)/eco_electrical.odb: $(TOP_DIR)/eco.odb $(TOP_DIR)/eco.spef \
   $(call stamp,$(TOP_SCRIPTS) flow/rcal_top/eco_electrical.tcl flow/common/eco.tcl) $(CHAIN_LIB_SLOW)
-	$(call top_stage,flow/rcal_top/eco_electrical.tcl,5_5_eco_electrical)
+	$(call top_eco_stage,flow/rcal_top/eco_electrical.tcl,5_5_eco_electrical,,$(TOP_DIR)/reports/5_5_electrical_drc.rpt)
 
 # Last ECO sessions on the final chain views
 # The flow above may run on the routed chain's views while the chain's own
@@ -230,7 +250,7 @@ $(TOP_DIR)/eco_last_shift.odb: $(TOP_DIR)/eco_last_shift_fast.odb $(ECO_LAST_INP
 	$(call top_stage,flow/rcal_top/eco_last.tcl,5_6_last_shift_slow,$(FINAL_VIEW_ENV) ECO_PART=hold ECO_HOLD_MARGIN=5 ECO_CORNER=slow ECO_INPUT=eco_last_shift_fast.odb ECO_OUTPUT=eco_last_shift.odb ECO_CELLS=eco_last_shift_slow_cells.txt ECO_STAGE=5_6_last_shift_slow TOP_SDC=constraints/rcal_top.shift.sdc)
 
 $(TOP_DIR)/eco_last.odb: $(TOP_DIR)/eco_last_shift.odb $(ECO_LAST_INPUTS)
-	$(call top_stage,flow/rcal_top/eco_last.tcl,5_6_last_route,ECO_PART=route ECO_INPUT=eco_last_shift.odb ECO_OUTPUT=eco_last.odb ECO_CELL_LISTS="eco_last_setup_cells.txt eco_last_hold_cells.txt eco_last_shift_fast_cells.txt eco_last_shift_slow_cells.txt")
+	$(call top_eco_stage,flow/rcal_top/eco_last.tcl,5_6_last_route,ECO_PART=route ECO_INPUT=eco_last_shift.odb ECO_OUTPUT=eco_last.odb ECO_CELL_LISTS="eco_last_setup_cells.txt eco_last_hold_cells.txt eco_last_shift_fast_cells.txt eco_last_shift_slow_cells.txt",$(TOP_DIR)/reports/5_6_last_drc.rpt)
 
 # Final database and layout
 top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
