@@ -122,7 +122,7 @@ Every run follows the reset registers of the block specification (Resets) edge b
 Closure review
 --------------
 
-The sign-off runs of chain-9 and top-12 were reviewed class by class in the same way before the closure runs chain-10 and top-13. Each case below was traced to its cause in the reports or the layout. The outcome gives the result of the run or test that covers it.
+The sign-off runs of chain-9 and top-12 were reviewed class by class in the same way before the closure runs chain-10 and top-13 (C1 to C9), and those of chain-10 and top-13 before chain-11, top-14 and top-15 (C10 to C16). Each case below was traced to its cause in the reports or the layout. The outcome gives the result of the run or test that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -178,3 +178,38 @@ The sign-off runs of chain-9 and top-12 were reviewed class by class in the same
      - Chain rebuilt (chain-10) and signed off before the top's run, with its run where the levels check finds it.
      - sign-off check ``levels``
      - holds in part: the chain's run (chain-10) is where ``levels`` finds it, but OPEN on setup, so ``levels`` stays open
+   * - C10
+     - With the chain's output registers fixed beside their pins (C4), the status readback crossed the chain in one cycle from ``active_bank`` through the exclusive OR with the shadow flag and the 288-bit readback select (chain-10: -20.0 ps at SS, 7 endpoints).
+     - The status block registers the readback's bank select from ``next_active`` and the shadow decode (RTL), with an assertion that it equals ``active_bank ^ readback_shadow``.
+     - bench, mutants and coverage at both levels; chain-11's routed timing and sign-off
+     - holds in part: the routed chain-11 missed by 39.1 ps on the path, now from the knot decode; after its first ECO round the path met (+3.3 ps by the flow's extraction). Not signed off; a registered one-hot knot select is ready on the branch ``readback-select``
+   * - C11
+     - The top's flow repairs on the routed chain's views while the chain's ECO runs, and each later session can undo an earlier one's work in another mode (top-13: shift hold -51.1 ps at SS on a scan input whose flop's fan-out a later functional session had sped up; -9.9 ps from a chain status output on the final views).
+     - Last ECO sessions on the final chain views, one corner and mode a session, with delay at failing scan input pins, and one route of all their changes.
+     - top-14 (development) and top-15's sign-off
+     - holds in the development run top-14: setup +5.3 ps at SS (from -9.9), hold +10.0 ps at FF, shift hold +5.2 ps at FF (from -19.4) and +15.8 ps at SS (top-13: -51.1 signed off), each by its session's own timing; not signed off, since top-14's route did not end clean and top-15 did not reach these sessions
+   * - C12
+     - The ECO routes did not stop on violations that the router left (top-13: 684 after the ECO route, one M3 spacing marker after the electrical route, which sign-off found).
+     - Every ECO route routes again without the wires around the markers and stops the stage after five routes; the last top route keeps M3 0.1 um off the chains' edges.
+     - sign-off checks ``routing`` and ``drc``
+     - open: in top-14 the marker beside chain 1 came back in three routes; a DRT-1231 stop followed by a second route in one session stalled (top-15, chain-11), so from ``dee7c15`` such a stop ends the stage and make runs it again with the blocked cells' wires dropped first
+   * - C13
+     - One fitter flop hung on an inner net of the ``clk_qtr`` tree, 22.8 ps ahead of every other top sink, which set the flat skew within the top at 92.6 ps against 80.
+     - The last setup session gives each flop on an inner clock net a leaf buffer of its siblings' kind.
+     - flat clock script
+     - holds in top-14's own figures (earliest ``clk_qtr`` arrival at SS 400.5 to 415.2 ps); not measured flat
+   * - C14
+     - The flat table counts the port budgets from the mean clock arrival of both levels' registers, which read the ORX inputs' hold at FF 8.5 ps worse than the top alone (-6.0 against +2.5 ps).
+     - The last functional hold session holds 10 ps at FF.
+     - flat clock-pair table
+     - not measured: top-15 did not reach the session
+   * - C15
+     - The floorplan check failed on placed and final databases: fill counted as logic, the top's 16 scan chains through the chains were traced as broken, and scan_en and the scan path were followed only through unbuffered nets.
+     - Physical-only cells left out, the top measured over its column, pass-through chains traced port to pin to port, traces through buffers and inverters.
+     - the check on chain-10's and top-13's databases, each changed item seen to fail on a broken database
+     - holds: passes on chain-10 placed and final and on top-13 final; the bare floorplan still fails
+   * - C16
+     - The chain's tree stage stopped the first clean ``make signoff`` (DPL-0033): repair sized up the fixed ``toggle_next_gate`` in place, over the divider's bypass mux.
+     - The stage's last legalization lets the divider cells move and fixes them again after.
+     - chain-11's tree stage
+     - holds: the stage passed in chain-11 (skew 26.3 ps at SS)

@@ -251,6 +251,36 @@ is built; overflow and DRC count only once routed.
      - 0 (1 routing marker)
      - 46,169 (synthesis)
      - 6,482.8 (sign-off's cell area)
+   * - chain-11
+     - ``rcal_chain``
+     - clean ``make signoff`` at ``be5d66b`` on 8 threads, registered readback bank select; stopped in its second ECO round
+     - -3.5 (first ECO round, the flow's extraction)
+     - -4.3
+     - +10.0 (FF, flow's estimate)
+     - 0
+     - 0 after the first ECO round
+     - 50,544 (synthesis)
+     - not measured
+   * - top-14
+     - ``rcal_top``
+     - top-13's electrical database with the last ECO sessions on chain-10's final views, by hand on 4 threads; route left markers
+     - +5.3 (session's estimate)
+     - 0.0
+     - +10.0 (FF), shift +5.2 (FF)
+     - 0
+     - 1 to 3 markers
+     - 46,169 (top-13's synthesis)
+     - not measured
+   * - top-15
+     - ``rcal_top``
+     - clean ``make signoff`` at ``be5d66b`` on 6 threads; reached its ECO route, not its last sessions
+     - +9.7 (ECO setup session's estimate)
+     - 0.0
+     - shift +4.4 (SS, session's estimate)
+     - 0
+     - 358 after the second ECO route
+     - 46,183 (synthesis)
+     - not measured
 
 The records:
 
@@ -261,5 +291,6 @@ The records:
 * `top with copies of the divider states <top_copies.rst>`_ (top-11 and top-12)
 * `closure of chain-10 and top-13 <closure.rst>`_, with the `chain stage
   timing correlation <chain_correlation.rst>`_
+* `second round of closure: chain-11, top-14 and top-15 <closure2.rst>`_
 * flat tables of chain-10 with top-13: `clock pairs <flat_timing.rst>`_ and
   `insertion and skew <flat_clock.rst>`_

@@ -8,16 +8,19 @@ The top after routing and its ECO (run top-13, 306.990 x 204.660 um): the four c
 
 ## Status
 
-Both levels were rebuilt from synthesis in this session (chain-10, top-13), routed to GDS with their hand-off views, and have had a full `signoff run`. Neither is signed off.
+Nothing is signed off yet. The signed-off figures below still come from chain-10 and top-13 (both SIGNOFF OPEN or FAIL as run), built from commit `74a8864` and its successors up to `c4e190a` with 4 threads a stage, as [runs/closure.rst](runs/closure.rst) says.
 
-- `rcal_chain` (chain-10): SIGNOFF OPEN, 26 checks passed. The one open item is setup at SS, -20.0 ps on 7 endpoints, now from the knot table's `active_bank` through the status readback into `u_status.sts_rdata`, whose registers this run fixes beside their pins. Chain-9's miss into the bank registers (-21.0 ps, 127 endpoints) is gone with the registered knot writes. IR drop 0.26%, hold +9.3 ps, DRC, LVS, routing and gatesim pass.
-- `rcal_top` (top-13): SIGNOFF FAIL as run, because five pending rows (`rtl`, IR, clock slew, pin slew, `constrained`) no longer fail and had to be removed; they are removed now. Met now and open in top-12: `rtl` (the packed fitter arrays), IR drop (1.20% VDD, 1.98% VSS, against 2%), clock pin slew (44.7 ps at TT against 60), pin slew, the chain scan outputs (`constrained`), and the column's 52% start in a 62,829 um2 outline (goal 64,250). Still open: setup at SS -9.9 ps (2 endpoints, a chain status output into `u_packet`), hold in the shift mode -51.1 ps at SS (3 endpoints, one scan input whose functional fan-out a later ECO session sped up), one M3 spacing marker next to chain 1, and `levels` (the chain's run is OPEN).
-- The top's full run found no chain run when it read the chains' power, so its `power` and `ir` figures (64.4 mW, 1.94%) leave the chains out. A second run of `power`, `ir` and `levels` alone, after the chain's run, gives 175.8 mW and 1.20% / 1.98%; those are the figures quoted. `runs/signoff.csv` holds the full run's record.
-- Flat, chain-10 with top-13: skew across the hierarchy 92.6 ps at SS (180.8 in top-12; limit 100), within the top 92.6 ps at SS (limit 80, open), insertion 495.0 ps (limit 595). Five of the 20 clock-pair rows are negative, the worst the shift-mode scan input above.
-- The RTL changes since the freeze, each with its reason in the specification (RTL freeze and outline): registered knot writes with their assertions, packed fitter arrays, and the earlier two.
-- The integration notes (`doc/integration.rst`) are a draft: their clock and scan figures wait for the release run.
+The fixes since top-13, each traced to its cause ([runs/closure2.rst](runs/closure2.rst), review rows C10 to C16 in `doc/design_review.rst`), with the flow's own figures of the runs that tried them:
 
-The figures come from runs chain-10 and top-13, built from commit `74a8864` and its successors up to `c4e190a` (the commits between them change the knot table's simulation-only assertion guard, the chain's last ECO routing loop and the order of `make signoff`, as [runs/closure.rst](runs/closure.rst) says), with 4 threads a stage. The runs are described in [runs/](runs/README.rst). `make ci` passed on clean checkouts of commits `c4e190a` and `36e7399` (11 passed, 0 failed); the later commits change only the README, the pending list and the integration notes.
+- Chain readback path (chain-10: -20.0 ps at SS): the status block registers the readback's bank select (RTL, with an assertion). In the routed chain-11 the path still missed by 39.1 ps, now from the knot decode, and after the first ECO round it met (+3.3 ps by the flow's extraction), the chain's worst being -3.5 ps on a TX multiplier path that the next round repaired in its estimate. A registered one-hot knot select, which takes the decode off the path, is written and passes the bench, mutants and coverage on the branch `readback-select`, not yet built.
+- Top: last ECO sessions on the final chain views (setup at SS, hold at FF to 10 ps, shift hold at FF and SS with delay at failing scan input pins), a leaf buffer for a flop that hung on an inner clock net (the flat skew within the top), and ECO routes that route again until no violation is left and otherwise stop the stage. The development run top-14 (top-13's routed top with these sessions on chain-10's views) met setup (+5.3 ps at SS, from -9.9), hold at FF (+10.0 ps) and shift hold (+5.2 ps at FF, from -19.4, and +15.8 ps at SS, where top-13 had signed off -51.1), but its route left one to three spacing markers where a net runs along chain 1's south edge, so it is not signed off.
+- The floorplan check judges placed and final databases, and passes on chain-10's and top-13's final ones. `make handoff` writes the hand-off views of both levels (`make signoff` ends with it). The specification's open points (empty `REFIT` mask, FP register range, the `clk_half` reset check edge) are settled, each with a bench run.
+
+`make signoff` from a clean checkout (commit `be5d66b`, chain on 8 threads, top on 6) was started for chain-11 and top-15 and did not finish. The chain's second ECO round stalled after the router stopped on a pin without access (DRT-1231) and routed again in the same session (3,666 violations after 30 iterations), so its branch was stopped 3 hours in, and neither level reached sign-off. From commit `dee7c15` on, such a stop ends the stage and make runs it again with the wires around the blocked cells dropped first. Tried on chain-11's second round alone, the rerun routed without a stop down to one marker, which its own reroute was still clearing at this landing. [runs/closure2.rst](runs/closure2.rst) has the stage times and figures. Top-14 ran the last sessions' script as committed in `be5d66b`; its fourth route ran with an M3 blockage strip that was never committed and is withdrawn.
+
+`make ci` passed on clean checkouts of `2761b84` and `dee7c15` (11 passed, 0 failed); the later commits change only records and documents.
+
+The integration notes (`doc/integration.rst`) are a draft: their clock and scan figures wait for the release run.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -49,6 +52,7 @@ The figures come from runs chain-10 and top-13, built from commit `74a8864` and 
 | Flat clock-pair table | every pair positive, both modes, SS and FF | 5 of 20 rows negative, worst hold -51.0 ps (shift, SS) ([runs/flat_timing.rst](runs/flat_timing.rst)) | chain-10, top-13 | open |
 | Flat insertion | 595 ps `clk_dp`, 714 ps divided | 495.0 and 501.3 ps at SS ([runs/flat_clock.rst](runs/flat_clock.rst)) | chain-10, top-13 | met |
 | Flat skew | 80 ps in a partition, 100 ps across | chains 67.3 ps; top 92.6 ps (SS), 78.4 ps (FF); across 92.6 ps (SS) | chain-10, top-13 | open (top) |
+| `make signoff` from a clean checkout | about 5 h | not finished: stopped after 3 h in the chain's second ECO round | chain-11, top-15 | open |
 | Divider netlist simulation | in phase | 48 seeds passed on the final netlists of both levels, 11 of them starting out of phase | chain-10, top-13 | met |
 | Scan shift simulation | every chain | passes at the chain level and through the top (24 chains) on the final netlists | chain-10, top-13 | met |
 
@@ -79,12 +83,13 @@ The project needs the `signoff` command, OpenROAD with ORFS in `$FLOW_HOME`, Yos
 make ci                 # the test command: what CI runs
 make chain-all          # the chain from synthesis to GDS and its hand-off views
 make top-final          # the top to GDS (CHAIN_VIEWS=build/rcal_chain/views for the chain's hand-off)
-make signoff            # every level to its hand-off, sign-off runs and the project's own checks
+make signoff            # every level to its sign-off runs, the project's own checks and the hand-off views
+make handoff            # the hand-off views of both levels from their final layouts (build/handoff)
 tb/run_bench.sh         # every bench run in Verilator
 ```
 
 The test command is `make ci`. It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the four-state reset check and its failing case, the chain and fitter unit benches, the chain's flow through global placement with the floorplan check and its failing case, the top's synthesis, and `signoff run --early` at both levels. It closes with a line of the form `ci: N passed, N failed`.
 
-`make signoff` takes hours and stays outside CI. Stages rerun when the content of a committed input changes (`scripts/stamp.sh` keeps a sha256 stamp of each under `build/stamps`), never by file date. Once the chain is routed, `make signoff` writes its views from the routed database and runs the top's flow on them beside the chain's ECO rounds, hand-off and sign-off; the top's layout then takes the final chain GDS and its sign-off the final views. From the stage times of chain-10 and top-13 (run side by side on this machine) that order takes about 5.5 hours; it has not yet been timed from a clean checkout.
+`make signoff` takes hours and stays outside CI. Stages rerun when the content of a committed input changes (`scripts/stamp.sh` keeps a sha256 stamp of each under `build/stamps`), never by file date. The chain's stages run on 8 threads and the top's on 6, so that the two fit the machine's 15 cores side by side. Once the chain is routed, `make signoff` writes its views from the routed database and runs the top's flow on them beside the chain's ECO rounds, hand-off and sign-off. The top's last ECO sessions, its layout and its sign-off then take the final chain views and GDS, and `make handoff` closes the run. The clean run of `be5d66b` did not finish: the chain's ECO rounds, whose routes are the longest path, reached their second round after 1 h 46 min and stalled there, so the five-hour aim is not met and the total is not measured ([runs/closure2.rst](runs/closure2.rst)).
 
 The top's unit bench (`tb/unit/top/run.sh`) stays out of CI, because its Verilator build takes over 20 minutes here.
