@@ -48,6 +48,10 @@ Results
      - -51.1 ps signed off
      - +4.4 ps
 
+Chain-11 synthesizes to 50,544 cells, against 48,524 for chain-10. The RTL
+adds one register, and the synthesis now runs with 8 threads instead of 4;
+the cause of the difference was not checked.
+
 Chain readback path
 -------------------
 
