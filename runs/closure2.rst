@@ -12,7 +12,8 @@ fixes went into one ``make signoff`` from a clean checkout:
   and the top's on 6, started at 09:07. Its stage times are below. The
   chain's second ECO round stalled after the router stopped on a pin
   without access (below), so the chain's branch was stopped at 12:03,
-  3 h in, and the run cannot reach either sign-off. Nothing of it is
+  3 h in. The top's ECO stage failed at 13:06 after five routes with 358
+  violations left, and the run was stopped at 13:15. Nothing of it is
   signed off.
 * top-14: a development run of the top's new last ECO sessions alone, on
   top-13's electrical database and chain-10's final views, started by hand
@@ -193,7 +194,7 @@ around them: 110 shorts, 85 spacing, 85 recheck and 78 end-of-line and cut
 markers, on M2 and M3 mostly, 112 of them against VDD or VSS, in the column
 and at the chains' east edges. Top-13's ECO ended the same way (684), and
 its electrical session's route then cleared all but one, so the cause is
-not found. With five routes, this stage fails.
+not found. After its fifth route the stage failed, as it must.
 
 Top: flat skew within the top
 -----------------------------
@@ -284,9 +285,10 @@ chain on 8 threads, the top on 6, the top's flow beside the chain's ECO):
      - 1,198
    * - first ECO round
      - 2,927
-     - ECO route (stopped on a pin at 11:29, then 358 violations
-       after 64 iterations, then a reroute of 20,775 nets)
-     - still running at the chain's stop
+     - ECO hold session and routes (stopped on a pin, then 358
+       violations after each of four more routes, the last three
+       with 20,775 nets rerouted around them; the stage failed)
+     - 6,303
    * - second round, functional session
      - 224
      -

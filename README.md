@@ -16,7 +16,7 @@ The fixes since top-13, each traced to its cause ([runs/closure2.rst](runs/closu
 - Top: last ECO sessions on the final chain views (setup at SS, hold at FF to 10 ps, shift hold at FF and SS with delay at failing scan input pins), a leaf buffer for a flop that hung on an inner clock net (the flat skew within the top), and ECO routes that route again until no violation is left and otherwise stop the stage. The development run top-14 (top-13's routed top with these sessions on chain-10's views) met setup (+5.3 ps at SS, from -9.9), hold at FF (+10.0 ps) and shift hold (+5.2 ps at FF, from -19.4, and +15.8 ps at SS, where top-13 had signed off -51.1), but its route left one to three spacing markers where a net runs along chain 1's south edge, so it is not signed off.
 - The floorplan check judges placed and final databases, and passes on chain-10's and top-13's final ones. `make handoff` writes the hand-off views of both levels (`make signoff` ends with it). The specification's open points (empty `REFIT` mask, FP register range, the `clk_half` reset check edge) are settled, each with a bench run.
 
-`make signoff` from a clean checkout (commit `be5d66b`, chain on 8 threads, top on 6) was started for chain-11 and top-15 and did not finish. The chain's second ECO round stalled after the router stopped on a pin without access (DRT-1231) and routed again in the same session (3,666 violations after 30 iterations), so its branch was stopped 3 hours in, and neither level reached sign-off. From commit `dee7c15` on, such a stop ends the stage and make runs it again with the wires around the blocked cells dropped first. Tried on chain-11's second round alone, the rerun routed without a stop down to one marker, which its own reroute was still clearing at this landing. [runs/closure2.rst](runs/closure2.rst) has the stage times and figures. Top-14 ran the last sessions' script as committed in `be5d66b`; its fourth route ran with an M3 blockage strip that was never committed and is withdrawn.
+`make signoff` from a clean checkout (commit `be5d66b`, chain on 8 threads, top on 6) was started for chain-11 and top-15 and did not finish. The chain's second ECO round stalled after the router stopped on a pin without access (DRT-1231) and routed again in the same session (3,666 violations after 30 iterations), so its branch was stopped 3 hours in. The top's ECO stage then failed after five routes with 358 violations left (cause not found), the run was stopped at 4 h 8 min, and neither level reached sign-off. From commit `dee7c15` on, such a stop ends the stage and make runs it again with the wires around the blocked cells dropped first. Tried on chain-11's second round alone, the rerun routed without a stop down to one marker, which its own reroute was still clearing at this landing. [runs/closure2.rst](runs/closure2.rst) has the stage times and figures. Top-14 ran the last sessions' script as committed in `be5d66b`; its fourth route ran with an M3 blockage strip that was never committed and is withdrawn.
 
 `make ci` passed on clean checkouts of `2761b84` and `dee7c15` (11 passed, 0 failed); the later commits change only records and documents.
 
