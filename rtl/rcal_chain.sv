@@ -56,8 +56,8 @@ module rcal_chain
   logic signed [GAIN_BITS-1:0]  base_q;
   logic signed [GAIN_BITS:0]    step_i;
   logic signed [GAIN_BITS:0]    step_q;
-  logic [KNOT_BITS-1:0]         readback_index;
-  logic                         readback_bank;
+  logic [NUM_KNOTS-1:0]         readback_select0;
+  logic [NUM_KNOTS-1:0]         readback_select1;
   logic                         next_active;
   logic [2*GAIN_BITS-1:0]       readback_knot;
   logic                         active_bank;
@@ -114,8 +114,8 @@ module rcal_chain
     .base_q           (base_q),
     .step_i           (step_i),
     .step_q           (step_q),
-    .readback_index   (readback_index),
-    .readback_bank    (readback_bank),
+    .readback_select0 (readback_select0),
+    .readback_select1 (readback_select1),
     .readback_knot    (readback_knot),
     .active_bank      (active_bank),
     .next_active      (next_active),
@@ -168,8 +168,8 @@ module rcal_chain
     .rst_n                (dp_reset_n),
     .half_state           (half_state),
     .ld_raddr             (ld_raddr),
-    .readback_index       (readback_index),
-    .readback_bank        (readback_bank),
+    .readback_select0     (readback_select0),
+    .readback_select1     (readback_select1),
     .readback_knot        (readback_knot),
     .active_bank          (active_bank),
     .next_active          (next_active),

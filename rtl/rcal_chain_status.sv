@@ -8,8 +8,8 @@ module rcal_chain_status
   input  logic                    half_state,
 
   input  logic [7:0]              ld_raddr,
-  output logic [KNOT_BITS-1:0]    readback_index,
-  output logic                    readback_bank,
+  output logic [NUM_KNOTS-1:0]    readback_select0,
+  output logic [NUM_KNOTS-1:0]    readback_select1,
   input  logic [2*GAIN_BITS-1:0]  readback_knot,
 
   input  logic                    active_bank,
@@ -29,8 +29,14 @@ module rcal_chain_status
   logic [7:0]              select_address;
   logic [7:0]              active_offset;
   logic [7:0]              shadow_offset;
+  logic                    knot_address;
+  logic                    shadow_address;
+  logic [KNOT_BITS-1:0]    knot_index;
+  logic                    knot_bank;
   logic                    read_knot;
   logic                    readback_shadow;
+  logic [KNOT_BITS-1:0]    readback_index;
+  logic                    readback_bank;
   logic [2*GAIN_BITS-1:0]  read_data;
 
   // capture the read address
@@ -43,26 +49,40 @@ module rcal_chain_status
   // changes, one edge before the top samples it.
   assign active_offset = read_address - LD_KNOT_BASE;
   assign shadow_offset = read_address - LD_SHADOW_BASE;
+  assign knot_address = active_offset < 8'(NUM_KNOTS) || shadow_offset < 8'(NUM_KNOTS);
+  assign shadow_address = shadow_offset < 8'(NUM_KNOTS);
+  assign knot_index = shadow_address ? KNOT_BITS'(shadow_offset) : KNOT_BITS'(active_offset);
+
+  // Select the bank that the readback reads. active_bank loads next_active, or
+  // zero in reset, at the same edge, so readback_bank always equals
+  // active_bank ^ readback_shadow.
+  assign knot_bank = (rst_n & next_active) ^ shadow_address;
 
   always_ff @(posedge clk) begin
     select_address <= read_address;
-    read_knot <= active_offset < 8'(NUM_KNOTS) || shadow_offset < 8'(NUM_KNOTS);
-    readback_shadow <= shadow_offset < 8'(NUM_KNOTS);
-    readback_index <= (shadow_offset < 8'(NUM_KNOTS)) ? KNOT_BITS'(shadow_offset) : KNOT_BITS'(active_offset);
+    read_knot <= knot_address;
+    readback_shadow <= shadow_address;
+    readback_index <= knot_index;
+    readback_bank <= knot_bank;
   end
 
-  // Register the readback's bank select. active_bank loads next_active, or
-  // zero in reset, at the same edge, so this register always equals
-  // active_bank ^ readback_shadow. The select reaches the 288 bank bits of the
-  // readback mux from its own register, instead of through active_bank's
-  // wire and an XOR (chain-10 sign-off, setup at SS: -20.0 ps on this path).
+  // Register the readback select one-hot, a bit per knot and bank, all zero
+  // outside the knot addresses. The knot table reads with an AND-OR of its
+  // bank registers, so no index compare or bank XOR lies between these
+  // registers and sts_rdata (chain-11 sign-off, setup at SS: -39.1 ps
+  // through the index decode). readback_index and readback_bank remain
+  // only for the assertions.
   always_ff @(posedge clk) begin
-    readback_bank <= (rst_n & next_active) ^ (shadow_offset < 8'(NUM_KNOTS));
+    for (int j = 0; j < NUM_KNOTS; j++) begin
+      readback_select0[j] <= knot_address && knot_index == KNOT_BITS'(j) && !knot_bank;
+      readback_select1[j] <= knot_address && knot_index == KNOT_BITS'(j) && knot_bank;
+    end
   end
 
 `ifndef SYNTHESIS
-  // The register and the bank it stands for agree after the first reset
-  // edge (the netlist simulations start registers at one or at random).
+  // The select registers, the bank register and the decode they stand for
+  // agree after the first reset edge (the netlist simulations start
+  // registers at one or at random).
   /* verilator lint_off PROCASSINIT */
   bit reset_seen = 1'b0;
   /* verilator lint_on PROCASSINIT */
@@ -75,6 +95,13 @@ module rcal_chain_status
       assert (readback_bank == (active_bank ^ readback_shadow))
         else $error("chain status: readback bank %b differs from active bank %b xor shadow %b",
                     readback_bank, active_bank, readback_shadow);
+      assert (readback_select0 == ({NUM_KNOTS{read_knot && !readback_bank}} & (NUM_KNOTS'(1) << readback_index))
+              && readback_select1 == ({NUM_KNOTS{read_knot && readback_bank}} & (NUM_KNOTS'(1) << readback_index)))
+        else $error("chain status: readback select %b/%b (bank 1/bank 0) differs from knot %0d of bank %b (knot address %b)",
+                    readback_select1, readback_select0, readback_index, readback_bank, read_knot);
+      assert ($onehot0({readback_select1, readback_select0}))
+        else $error("chain status: more than one readback select bit (bank 1 %b, bank 0 %b)",
+                    readback_select1, readback_select0);
     end
   end
 `endif

@@ -18,8 +18,8 @@ module rcal_knot_table
   output logic signed [GAIN_BITS:0]    step_i,
   output logic signed [GAIN_BITS:0]    step_q,
 
-  input  logic [KNOT_BITS-1:0]         readback_index,
-  input  logic                         readback_bank,
+  input  logic [NUM_KNOTS-1:0]         readback_select0,
+  input  logic [NUM_KNOTS-1:0]         readback_select1,
   output logic [2*GAIN_BITS-1:0]       readback_knot,
 
   output logic                         active_bank,
@@ -200,13 +200,14 @@ module rcal_knot_table
   end
 
   // Read one knot of either bank for the status port. The status block
-  // registers the bank select (active_bank ^ shadow) from next_active.
+  // registers a one-hot select per knot and bank, so this is an AND-OR of
+  // the bank registers with no index compare.
   always_comb begin
     readback_knot = '0;
     for (int j = 0; j < NUM_KNOTS; j++) begin
-      if (readback_index == KNOT_BITS'(j)) begin
-        readback_knot = readback_bank ? bank1[j] : bank0[j];
-      end
+      readback_knot = readback_knot
+                    | ({2*GAIN_BITS{readback_select0[j]}} & bank0[j])
+                    | ({2*GAIN_BITS{readback_select1[j]}} & bank1[j]);
     end
   end
 
