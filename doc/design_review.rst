@@ -182,7 +182,7 @@ The sign-off runs of chain-9 and top-12 were reviewed class by class in the same
      - With the chain's output registers fixed beside their pins (C4), the status readback crossed the chain in one cycle from ``active_bank`` through the exclusive OR with the shadow flag and the 288-bit readback select (chain-10: -20.0 ps at SS, 7 endpoints).
      - The status block registers the readback's bank select from ``next_active`` and the shadow decode (RTL), with an assertion that it equals ``active_bank ^ readback_shadow``.
      - bench, mutants and coverage at both levels; chain-11's routed timing and sign-off
-     - holds in part: the routed chain-11 missed by 39.1 ps on the path, now from the knot decode; after its first ECO round the path met (+3.3 ps by the flow's extraction). Not signed off; a registered one-hot knot select is ready on the branch ``readback-select``
+     - holds in part: the routed chain-11 missed by 39.1 ps on the path, now from the knot decode; after its first ECO round the path met (+3.3 ps by the flow's extraction). Not signed off; a registered one-hot knot select followed in ``fe47f61``, not yet built
    * - C11
      - The top's flow repairs on the routed chain's views while the chain's ECO runs, and each later session can undo an earlier one's work in another mode (top-13: shift hold -51.1 ps at SS on a scan input whose flop's fan-out a later functional session had sped up; -9.9 ps from a chain status output on the final views).
      - Last ECO sessions on the final chain views, one corner and mode a session, with delay at failing scan input pins, and one route of all their changes.

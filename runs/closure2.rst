@@ -84,12 +84,11 @@ After chain-11's first ECO round the path met: +3.3 ps at SS on
 repaired to +1.9 ps in its own estimate. The chain was not signed off, so
 the readback path's sign-off figure is still chain-10's -20.0 ps.
 
-Not yet tried on this path: a registered one-hot knot and bank select,
+Attempt 3, after this run: a registered one-hot knot and bank select,
 which takes the decode off the path as the registered write enables did
-for the writes. It is written and verified on the branch
-``readback-select`` (``1f8b95e``; bench, mutants and coverage pass at
+for the writes (commit ``fe47f61``; bench, mutants and coverage pass at
 both levels, and its assertion fires on a wrong select bit). It is not
-needed if the readback's +3.3 ps holds at sign-off.
+yet built.
 
 Chain tree stage
 ----------------

@@ -12,7 +12,7 @@ Nothing is signed off yet. The signed-off figures below still come from chain-10
 
 The fixes since top-13, each traced to its cause ([runs/closure2.rst](runs/closure2.rst), review rows C10 to C16 in `doc/design_review.rst`), with the flow's own figures of the runs that tried them:
 
-- Chain readback path (chain-10: -20.0 ps at SS): the status block registers the readback's bank select (RTL, with an assertion). In the routed chain-11 the path still missed by 39.1 ps, now from the knot decode, and after the first ECO round it met (+3.3 ps by the flow's extraction), the chain's worst being -3.5 ps on a TX multiplier path that the next round repaired in its estimate. A registered one-hot knot select, which takes the decode off the path, is written and passes the bench, mutants and coverage on the branch `readback-select`, not yet built.
+- Chain readback path (chain-10: -20.0 ps at SS): the status block registers the readback's bank select (RTL, with an assertion). In the routed chain-11 the path still missed by 39.1 ps, now from the knot decode, and after the first ECO round it met (+3.3 ps by the flow's extraction), the chain's worst being -3.5 ps on a TX multiplier path that the next round repaired in its estimate. A registered one-hot knot select, which takes the decode off the path, is in the RTL from commit `fe47f61` (bench, mutants and coverage pass at both levels) and not yet built.
 - Top: last ECO sessions on the final chain views (setup at SS, hold at FF to 10 ps, shift hold at FF and SS with delay at failing scan input pins), a leaf buffer for a flop that hung on an inner clock net (the flat skew within the top), and ECO routes that route again until no violation is left and otherwise stop the stage. The development run top-14 (top-13's routed top with these sessions on chain-10's views) met setup (+5.3 ps at SS, from -9.9), hold at FF (+10.0 ps) and shift hold (+5.2 ps at FF, from -19.4, and +15.8 ps at SS, where top-13 had signed off -51.1), but its route left one to three spacing markers where a net runs along chain 1's south edge, so it is not signed off.
 - The floorplan check judges placed and final databases, and passes on chain-10's and top-13's final ones. `make handoff` writes the hand-off views of both levels (`make signoff` ends with it). The specification's open points (empty `REFIT` mask, FP register range, the `clk_half` reset check edge) are settled, each with a bench run.
 
