@@ -18,7 +18,7 @@ The fixes since top-13, each traced to its cause ([runs/closure2.rst](runs/closu
 
 `make signoff` from a clean checkout (commit `be5d66b`, chain on 8 threads, top on 6) was started for chain-11 and top-15 and did not finish. The chain's second ECO round stalled after the router stopped on a pin without access (DRT-1231) and routed again in the same session (3,666 violations after 30 iterations), so its branch was stopped 3 hours in. The top's ECO stage then failed after five routes with 358 violations left (cause not found), the run was stopped at 4 h 8 min, and neither level reached sign-off. From commit `dee7c15` on, such a stop ends the stage and make runs it again with the wires around the blocked cells dropped first. Tried on chain-11's second round alone, the rerun routed without a stop down to one marker, which its own reroute was still clearing at this landing. [runs/closure2.rst](runs/closure2.rst) has the stage times and figures. Top-14 ran the last sessions' script as committed in `be5d66b`; its fourth route ran with an M3 blockage strip that was never committed and is withdrawn.
 
-`make ci` passed on clean checkouts of `2761b84` and `dee7c15` (11 passed, 0 failed); the later commits change only records and documents.
+`make ci` passed on clean checkouts of `2761b84`, `dee7c15` and `1ff4415` (11 passed, 0 failed, 7 min 26 s for the last); the commits after `1ff4415` change only the README.
 
 The integration notes (`doc/integration.rst`) are a draft: their clock and scan figures wait for the release run.
 
