@@ -79,6 +79,31 @@ define chain_eco_stage
 	  grep -q 'so that the stage runs again' $(CHAIN_LOGS)/$(2).log && test $$run -lt 3 || exit 1; \
 	done
 	@tail -n 12 $(CHAIN_LOGS)/$(2).log
+	$(call eco_reroute,$(CHAIN_OPENROAD),$(CHAIN_THREADS),$(CHAIN_LOGS),$(2),$(4),REROUTE_SIGNAL_LAYERS=M2-M5 \
+	  REROUTE_CLOCK_LAYERS=M4-M5 REROUTE_SPEF=$(@:.odb=.spef) REROUTE_SETTINGS=flow/rcal_chain/settings.tcl)
+endef
+
+# Route an ECO stage's database again in new sessions while its route left
+# violations (flow/common/reroute.tcl), three times at most, and fail the
+# stage if any are left then. A session's router repairs the markers that
+# it reads in a routed database, but not those of its own route.
+# $(1) OpenROAD command, $(2) threads, $(3) log folder, $(4) the stage's log
+# name, $(5) the stage's route report, $(6) environment; the target is the
+# stage's database
+define eco_reroute
+	@rm -f $(5).blocked
+	@for attempt in 1 2 3; do \
+	  test -s $(5).left || break; \
+	  echo "$(4) left $$(cat $(5).left) violations: reroute $$attempt in a new session"; \
+	  REROUTE_DB=$@ REROUTE_REPORT=$(5) REROUTE_ATTEMPT=$$attempt $(6) \
+	    /usr/bin/time -f "$(4) reroute $$attempt took %e s with $(2) threads" $(1) \
+	    -log $(3)/$(4).reroute$$attempt.log flow/common/reroute.tcl > /dev/null \
+	    2> >(tee -a $(3)/$(4).time >&2) \
+	    || grep -q 'so that the stage runs again' $(3)/$(4).reroute$$attempt.log || exit 1; \
+	done; \
+	if test -s $(5).left; then \
+	  echo "$(4): $$(cat $(5).left) violations left after three reroutes ($(5).left.rpt)"; exit 1; \
+	fi
 endef
 
 .PHONY: chain-synth chain-floorplan chain-place chain-report chain-early ci-flow \

@@ -120,7 +120,7 @@ $(HANDOFF_CHAIN)/rcal_chain.spef: $(call handoff_input,$(CHAIN_DIR)/6_final.odb)
   $(call stamp,flow/handoff/chain_parasitics.tcl $(CHAIN_SETTINGS))
 	$(call handoff_session,flow/handoff/chain_parasitics.tcl,rcal_chain_parasitics,VIEW_ODB=$(CHAIN_DIR)/6_final.odb VIEW_SPEF=$@)
 
-$(HANDOFF_TOP)/rcal_top.spef: $(call handoff_input,$(TOP_DIR)/final.odb) $(call stamp,flow/handoff/top_parasitics.tcl)
+$(HANDOFF_TOP)/rcal_top.spef: $(call handoff_input,$(TOP_DIR)/final.odb) $(call stamp,flow/handoff/top_parasitics.tcl flow/rcal_top/cut_resistance.tcl)
 	$(call handoff_session,flow/handoff/top_parasitics.tcl,rcal_top_parasitics,VIEW_ODB=$(TOP_DIR)/final.odb VIEW_SPEF=$@)
 
 # Constraints without port drivers

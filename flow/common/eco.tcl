@@ -202,23 +202,26 @@ proc eco_read_markers { block drc_report } {
   return [list [lsort -unique $nets] $boxes]
 }
 
-# Route an ECO's changes until the router leaves no violation
+# Route an ECO's changes once in this session
 # The router can stop on a pin without access point (DRT-1231), often on a
 # net that the ECO did not touch. Routing again in the same session after
-# that stop went badly: chain-11's second ECO round stalled at 3,666
-# violations, and top-13's ECO at 685. So the stop ends the stage: the
-# named cells go into REPORT.blocked, the make rule runs the stage again
-# from its start, and that run drops the wires of those cells and of every
-# cell within 3 um before its first route. A route that ends with
-# violations (top-13's electrical session left one M3 spacing marker,
-# which sign-off found) has the nets that the markers name, and those of
-# every cell within 3 um of a marker, lose their wires, and routes again in
-# the same session. After max_attempts routes the stage stops with an
-# error. Returns the number of routes.
-proc eco_route { block drc_report { max_attempts 5 } } {
-  set reach [expr { round(3.0 * [$block getDefUnits]) }]
+# such a stop, or after a route that left violations, went badly: chain-11's
+# second ECO round stalled at 3,666 violations, and top-15's ECO stage left
+# the same 358 markers after each of its five routes in one session, byte
+# for byte the same report, although each route had dropped the wires
+# around the markers before. top-13's 684 markers, left the same way, were
+# cleared by the next stage's route, which ran in a new session. So a
+# session routes once:
+# - a stop on pins without access ends the stage: the named cells go into
+#   REPORT.blocked, the make rule runs the stage again from its start, and
+#   that run drops the wires of those cells and of every cell within 3 um
+#   before its route;
+# - a route that leaves violations writes their count to REPORT.left, and
+#   the make rule routes the saved database again in new sessions
+#   (flow/common/reroute.tcl) until none is left, or fails the stage.
+# Returns the number of violations left.
+proc eco_route { block drc_report } {
   set blocked_file $drc_report.blocked
-  set blocked_names {}
   if { [file exists $blocked_file] } {
     set stream [open $blocked_file]
     set blocked_names [lsort -unique [split [string trim [read $stream]] "\n"]]
@@ -234,78 +237,73 @@ proc eco_route { block drc_report { max_attempts 5 } } {
     set dropped [eco_drop_wires $block $cells 3.0]
     puts "eco_route: an earlier run stopped on [llength $cells] cells; $dropped nets around them lose their wires"
   }
-  for { set attempt 1 } { 1 } { incr attempt } {
-    file delete -force $drc_report
-    utl::teeStringBegin
-    set failed [catch { detailed_route -output_drc $drc_report -verbose 1 } message]
-    set output [utl::teeStringEnd]
-    if { $failed } {
-      set names {}
-      foreach { match inst_name } [regexp -all -inline {Pin (\S+)/[^/\s]+ does not have access point} $output] {
-        set inst [$block findInst $inst_name]
-        if { $inst eq "NULL" } {
-          set inst [$block findInst [string map {\\ {}} $inst_name]]
-        }
-        if { $inst ne "NULL" } {
-          lappend names [$inst getName]
-        }
+  return [eco_route_once $block $drc_report]
+}
+
+# One detailed route, with its outcome written beside the report
+# Used by eco_route and by flow/common/reroute.tcl. A stop on pins without
+# access lists the cells in REPORT.blocked (added to those listed before)
+# and ends with an error whose text says that the stage runs again; any
+# other stop, or a route without a violation count, is an error too. A
+# route that leaves violations copies its report to REPORT.left.rpt and
+# writes the count to REPORT.left; one that leaves none removes both. A
+# stop leaves them as they were, so that a reroute that stops is repeated.
+proc eco_route_once { block drc_report } {
+  set blocked_file $drc_report.blocked
+  set left_file $drc_report.left
+  file delete -force $drc_report
+  utl::teeStringBegin
+  set failed [catch { detailed_route -output_drc $drc_report -verbose 1 } message]
+  set output [utl::teeStringEnd]
+  if { $failed } {
+    set names {}
+    foreach { match inst_name } [regexp -all -inline {Pin (\S+)/[^/\s]+ does not have access point} $output] {
+      set inst [$block findInst $inst_name]
+      if { $inst eq "NULL" } {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
       }
-      if { [llength $names] == 0 } {
-        error "eco_route: route $attempt stopped: $message"
+      if { $inst ne "NULL" } {
+        lappend names [$inst getName]
       }
-      set stream [open $blocked_file w]
-      puts $stream [join [lsort -unique [concat $blocked_names $names]] "\n"]
+    }
+    if { [llength $names] == 0 } {
+      error "eco_route: the route stopped: $message"
+    }
+    set earlier {}
+    if { [file exists $blocked_file] } {
+      set stream [open $blocked_file]
+      set earlier [split [string trim [read $stream]] "\n"]
       close $stream
-      set message "eco_route: route $attempt stopped on pins without access at [join [lsort -unique $names] {, }];\
-        listed in $blocked_file, so that the stage runs again from its start"
-      puts $message
-      error $message
     }
-    set counts [regexp -all -inline {Number of violations = (\d+)} $output]
-    if { [llength $counts] == 0 } {
-      error "eco_route: route $attempt gave no violation count"
-    }
-    set violations [lindex $counts end]
-    if { $violations == 0 } {
-      puts "eco_route: route $attempt left no violation"
-      return $attempt
-    }
-    if { ![file exists $drc_report] } {
-      error "eco_route: route $attempt left $violations violations and no report"
-    }
-    file copy -force $drc_report $drc_report.$attempt
-    lassign [eco_read_markers $block $drc_report] net_names boxes
-    if { [llength $boxes] != $violations } {
-      error "eco_route: route $attempt reports $violations violations, $drc_report has [llength $boxes]"
-    }
-    if { $attempt == $max_attempts } {
-      error "eco_route: $violations violations remain after $attempt routes ($drc_report)"
-    }
-    set near {}
-    foreach inst [$block getInsts] {
-      if { [[$inst getMaster] isBlock] } {
-        continue
-      }
-      set box [$inst getBBox]
-      foreach marker $boxes {
-        lassign $marker mx0 my0 mx1 my1
-        if { [$box xMax] + $reach < $mx0 || [$box xMin] - $reach > $mx1 \
-          || [$box yMax] + $reach < $my0 || [$box yMin] - $reach > $my1 } {
-          continue
-        }
-        lappend near $inst
-        break
-      }
-    }
-    set dropped [eco_drop_wires $block $near]
-    foreach name $net_names {
-      set net [$block findNet $name]
-      if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-        incr dropped
-      }
-    }
-    puts "eco_route: route $attempt left $violations violations; $dropped nets of the markers and of\
-      [llength $near] cells within 3 um of them lose their wires"
+    set stream [open $blocked_file w]
+    puts $stream [join [lsort -unique [concat $earlier $names]] "\n"]
+    close $stream
+    set message "eco_route: the route stopped on pins without access at [join [lsort -unique $names] {, }];\
+      listed in $blocked_file, so that the stage runs again from its start"
+    puts $message
+    error $message
   }
+  set counts [regexp -all -inline {Number of violations = (\d+)} $output]
+  if { [llength $counts] == 0 } {
+    error "eco_route: the route gave no violation count"
+  }
+  set violations [lindex $counts end]
+  if { $violations == 0 } {
+    file delete -force $left_file $left_file.rpt
+    puts "eco_route: the route left no violation"
+    return 0
+  }
+  if { ![file exists $drc_report] } {
+    error "eco_route: the route left $violations violations and no report"
+  }
+  lassign [eco_read_markers $block $drc_report] net_names boxes
+  if { [llength $boxes] != $violations } {
+    error "eco_route: the route reports $violations violations, $drc_report has [llength $boxes]"
+  }
+  file copy -force $drc_report $left_file.rpt
+  set stream [open $left_file w]
+  puts $stream $violations
+  close $stream
+  puts "eco_route: the route left $violations violations; the make rule routes again in a new session"
+  return $violations
 }

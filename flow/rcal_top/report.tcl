@@ -4,7 +4,9 @@ set view_corners [list $::env(REPORT_CORNER)]
 source [file dirname [info script]]/views.tcl
 open_clocked_stage $::env(TOP_BUILD)/final.odb ""
 
-# Extract the routed wires
+# Extract the routed wires, with the cuts' resistance as sign-off has it
+source [file dirname [info script]]/cut_resistance.tcl
+top_set_cut_resistance
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set spef $::env(TOP_BUILD)/final_$::env(REPORT_CORNER).spef

@@ -64,6 +64,7 @@ define top_eco_stage
 	  grep -q 'so that the stage runs again' $(TOP_LOGS)/$(2).log && test $$run -lt 3 || exit 1; \
 	done
 	@tail -n 12 $(TOP_LOGS)/$(2).log
+	$(call eco_reroute,$(OPENROAD),$(THREADS),$(TOP_LOGS),$(2),$(4),REROUTE_SIGNAL_LAYERS=M2-M7 REROUTE_CLOCK_LAYERS=M4-M7)
 endef
 
 .PHONY: top-chain-views top-synth top-floorplan top-scan top-place top-picture top-bumps top-early \
@@ -182,7 +183,7 @@ $(TOP_DIR)/routed.odb: $(TOP_DIR)/grt.odb $(call stamp,$(TOP_SCRIPTS) flow/rcal_
 # ECO on the routed database
 top-eco: $(TOP_DIR)/eco.odb
 
-$(TOP_DIR)/routed.spef: $(TOP_DIR)/routed.odb $(call stamp,flow/rcal_top/extract.tcl)
+$(TOP_DIR)/routed.spef: $(TOP_DIR)/routed.odb $(call stamp,flow/rcal_top/extract.tcl flow/rcal_top/cut_resistance.tcl)
 	$(call top_stage,flow/rcal_top/extract.tcl,5_3_extract)
 
 # Setup, slew and load at the slow corner first, then hold in the shift
@@ -213,7 +214,7 @@ $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco_shift.odb $(TOP_DIR)/eco_critical_nets.txt \
 
 # Slew and load once more on the routed ECO's wires, and the routing of
 # the changes
-$(TOP_DIR)/eco.spef: $(TOP_DIR)/eco.odb $(call stamp,flow/rcal_top/extract.tcl)
+$(TOP_DIR)/eco.spef: $(TOP_DIR)/eco.odb $(call stamp,flow/rcal_top/extract.tcl flow/rcal_top/cut_resistance.tcl)
 	$(call top_stage,flow/rcal_top/extract.tcl,5_5_extract,EXTRACT_STAGE=eco)
 
 $(TOP_DIR)/eco_electrical.odb: $(TOP_DIR)/eco.odb $(TOP_DIR)/eco.spef \
@@ -234,7 +235,7 @@ ECO_LAST_INPUTS := $(TOP_DIR)/eco_electrical.spef $(TOP_DIR)/eco_critical_nets.t
   $(call stamp,$(TOP_SCRIPTS) flow/rcal_top/eco_last.tcl flow/common/eco.tcl $(TOP_SDC) constraints/rcal_top.shift.sdc) \
   $(CHAIN_FINAL_LIB_SLOW) $(CHAIN_FINAL_LIB_FAST)
 
-$(TOP_DIR)/eco_electrical.spef: $(TOP_DIR)/eco_electrical.odb $(call stamp,flow/rcal_top/extract.tcl)
+$(TOP_DIR)/eco_electrical.spef: $(TOP_DIR)/eco_electrical.odb $(call stamp,flow/rcal_top/extract.tcl flow/rcal_top/cut_resistance.tcl)
 	$(call top_stage,flow/rcal_top/extract.tcl,5_6_extract,EXTRACT_STAGE=eco_electrical)
 
 $(TOP_DIR)/eco_last_setup.odb: $(TOP_DIR)/eco_electrical.odb $(ECO_LAST_INPUTS)
@@ -266,7 +267,7 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(CHAIN_GDS) $(CHAIN_LEF)
 # Figures at each corner, one corner a session
 top-report: $(TOP_DIR)/reports/6_final_slow_summary.txt $(TOP_DIR)/reports/6_final_fast_summary.txt
 
-$(TOP_DIR)/reports/6_final_%_summary.txt: $(TOP_DIR)/final.odb $(call stamp,flow/rcal_top/report.tcl)
+$(TOP_DIR)/reports/6_final_%_summary.txt: $(TOP_DIR)/final.odb $(call stamp,flow/rcal_top/report.tcl flow/rcal_top/cut_resistance.tcl)
 	@mkdir -p $(TOP_LOGS)
 	$(FINAL_VIEW_ENV) REPORT_CORNER=$* $(OPENROAD) -log $(TOP_LOGS)/6_report_$*.log flow/rcal_top/report.tcl > /dev/null
 	@cat $@
