@@ -151,6 +151,73 @@ puts "Fixed $placed output registers beside their pins"
 # search (an out-of-range index in RequiredCmp::requiredsSave), so timing is
 # left to the repair stage that follows.
 global_placement -routability_driven -density $place_density
+
+# Pull the TX path's registers to their logic
+# Placed by wirelength alone, a register costs nothing anywhere inside the
+# boxes of its D and output nets, and the scan chains, stitched from the
+# first placement without pins, pull it across them. In chain-12 the
+# multiplier's sample tap (u_tx.sample_pipe stage 8) lay at the east edge,
+# 150 um from the multiplier that it feeds and beside the rest of the delay
+# line, and a partial product register (u_multiply.low_q_gain_q[15]) 145 um
+# east of its logic: the routed TX multiplier missed by 98.1 ps at SS, of
+# which 180 ps were buffers and wire from the tap and 91 ps the wire into
+# the register. Each TX register is moved to the median of its functional
+# neighbours, the driver of its D pin and the loads of its output with scan
+# inputs left out, when that is more than 10 um away; the detailed placement
+# stage then legalizes it.
+proc pull_registers {block pattern min_move_um} {
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  set total 0
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"
+        || ![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    incr total
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "D"} {
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            lassign [$other getAvgXY] found x y
+            if {$found} { lappend xs $x; lappend ys $y }
+          }
+        }
+      } elseif {[$iterm isOutputSignal]} {
+        foreach other [$net getITerms] {
+          if {[$other isInputSignal] && [[$other getMTerm] getName] ne "SI"} {
+            lassign [$other getAvgXY] found x y
+            if {$found} { lappend xs $x; lappend ys $y }
+          }
+        }
+      }
+    }
+    if {[llength $xs] == 0} {
+      continue
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set middle [expr {[llength $xs] / 2}]
+    set box [$inst getBBox]
+    set x [expr {[lindex $xs $middle] - [$box getDX] / 2}]
+    set y [expr {[lindex $ys $middle] - [$box getDY] / 2}]
+    lassign [$inst getLocation] x0 y0
+    if {hypot($x - $x0, $y - $y0) > $min_move_um * $dbu} {
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  puts "Pulled $moved of $total registers matching $pattern to their logic"
+}
+pull_registers $block {u_tx.*} 10.0
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
