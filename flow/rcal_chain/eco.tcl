@@ -97,42 +97,15 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# Add the nets of the cells beside them
-# A new or moved cell can take the access points of a neighbour's pins, and
-# the router then stopped on such a pin (DRT-1231) whose old wire was still
-# in place.
-set moved_boxes {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [footprint $inst]} {
-    set box [$inst getBBox]
-    lappend moved_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-set reach [expr {2 * [$block getDefUnits]}]
-set neighbours 0
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $reach}]
-  set y0 [expr {[$box yMin] - $reach}]
-  set x1 [expr {[$box xMax] + $reach}]
-  set y1 [expr {[$box yMax] + $reach}]
-  foreach moved $moved_boxes {
-    lassign $moved mx0 my0 mx1 my1
-    if {$x1 < $mx0 || $x0 > $mx1 || $y1 < $my0 || $y0 > $my1} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $changed [$net getName]]} {
-        dict set changed [$net getName] $net
-        incr neighbours
-      }
-    }
-    break
-  }
-}
-puts "$neighbours nets of neighbouring cells added"
+# The nets of the cells beside them keep their wires
+# This round used to drop the wires of every cell within 2 um of a changed
+# one as well, against the router's stop on a pin whose access point a new
+# cell took (DRT-1231). That rerouted 27,633 nets in chain-11, over half the
+# block; in chain-13 the incremental global route was still running when
+# seen 59, 67 and 82 minutes into the stage, which was then stopped. Such a
+# stop is now handled by eco_route
+# (flow/common/eco.tcl): the stage runs again with the wires around the
+# blocked cells dropped first.
 dict for {name net} $changed {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
