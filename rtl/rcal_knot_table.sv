@@ -35,7 +35,10 @@ module rcal_knot_table
   logic [NUM_KNOTS-1:0]                         written;
   logic [NUM_KNOTS-1:0]                         written_next;
   logic                                         swap;
-  logic [NUM_KNOTS-1:0][2*GAIN_BITS-1:0]        active_knot;
+  logic [2*GAIN_BITS-1:0]                       low_knot0;
+  logic [2*GAIN_BITS-1:0]                       high_knot0;
+  logic [2*GAIN_BITS-1:0]                       low_knot1;
+  logic [2*GAIN_BITS-1:0]                       high_knot1;
   logic [NUM_KNOTS-1:0]                         above;
   logic [2*GAIN_BITS-1:0]                       low_knot;
   logic [2*GAIN_BITS-1:0]                       high_knot;
@@ -168,23 +171,28 @@ module rcal_knot_table
     end
   end
 
-  // read knots k and k + 1 of the active bank
+  // Read knots k and k + 1 of each bank, then take the active bank's pair
+  // The bank is chosen after the knots, so that active_bank selects the 72
+  // bits of the two knots read and not each of the 432 bank bits: chosen
+  // first, it drove every bank bit's select through ten buffers, 180 ps of
+  // the stage (chain-13 after routing).
   always_comb begin
-    for (int j = 0; j < NUM_KNOTS; j++) begin
-      active_knot[j] = active_bank ? bank1[j] : bank0[j];
-    end
-  end
-
-  always_comb begin
-    low_knot = '0;
-    high_knot = '0;
+    low_knot0 = '0;
+    high_knot0 = '0;
+    low_knot1 = '0;
+    high_knot1 = '0;
     for (int j = 0; j < NUM_KNOTS - 1; j++) begin
       if (above[j] && !above[j+1]) begin
-        low_knot = active_knot[j];
-        high_knot = active_knot[j+1];
+        low_knot0 = bank0[j];
+        high_knot0 = bank0[j+1];
+        low_knot1 = bank1[j];
+        high_knot1 = bank1[j+1];
       end
     end
   end
+
+  assign low_knot = active_bank ? low_knot1 : low_knot0;
+  assign high_knot = active_bank ? high_knot1 : high_knot0;
 
   assign low_i = low_knot[2*GAIN_BITS-1:GAIN_BITS];
   assign low_q = low_knot[GAIN_BITS-1:0];
