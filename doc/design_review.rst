@@ -122,7 +122,7 @@ Every run follows the reset registers of the block specification (Resets) edge b
 Closure review
 --------------
 
-The sign-off runs of chain-9 and top-12 were reviewed class by class in the same way before the closure runs chain-10 and top-13 (C1 to C9), and those of chain-10 and top-13 before chain-11, top-14 and top-15 (C10 to C16). Each case below was traced to its cause in the reports or the layout. The outcome gives the result of the run or test that covers it.
+The sign-off runs of chain-9 and top-12 were reviewed class by class in the same way before the closure runs chain-10 and top-13 (C1 to C9), those of chain-10 and top-13 before chain-11, top-14 and top-15 (C10 to C16), and the runs of chain-11, chain-12 and top-15 before chain-13 and top-16 (C17 to C19). Each case below was traced to its cause in the reports or the layout. The outcome gives the result of the run or test that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -213,3 +213,18 @@ The sign-off runs of chain-9 and top-12 were reviewed class by class in the same
      - The stage's last legalization lets the divider cells move and fixes them again after.
      - chain-11's tree stage
      - holds: the stage passed in chain-11 (skew 26.3 ps at SS)
+   * - C17
+     - ECO stages routed again in the same session after a DRT-1231 stop or a route with violations. top-15's five routes in one session left byte for byte the same 358 markers, and chain-11's second route after a stop stalled at 3,666; top-13's 684 leftover markers were cleared by the next stage's route in a new session.
+     - A session routes once; a stage that leaves violations is routed again by its make rule in new sessions (``flow/common/reroute.tcl``), up to three times, and fails if any remain.
+     - test-reroute (top-15's stage 5_4 on its own inputs); the reroute session on chain-10's 5_5 database with a made-up marker; top-16's and chain-13's ECO stages
+     - holds so far: test-reroute routed to no violation after the stage's DRT-1231 rerun, the reroute session cleared the made-up marker and wrote its SPEF, and top-16's two ECO routes (5_4, 5_5) left no violation on their first route
+   * - C18
+     - The top's extractions gave the cuts no resistance, while the sign-off extraction gives V1 to V9 the platform's figures, so the top's ECO sessions timed via stacks faster than sign-off.
+     - ``flow/rcal_top/cut_resistance.tcl`` gives the cuts sign-off's figures before the top's extract, report and hand-off parasitics.
+     - top-16's ECO sessions
+     - in top-16 from its first ECO session on; its sign-off comparison is in `runs/closure3.rst`
+   * - C19
+     - Chain-12's routed TX multiplier missed by 98.1 ps at SS: the multiplier's sample tap sat at the east edge beside the rest of the delay line, 150 um from the multiplier, and a partial product register 145 um from its logic. A register costs the wirelength placer nothing anywhere inside its nets' boxes, and the scan chains, stitched from a placement without pins, pulled such registers across.
+     - After global placement each TX register moves to the median of its D driver and its output loads, scan inputs left out (``flow/rcal_chain/global_place.tcl``).
+     - chain-13 against chain-12, from the same scan database
+     - holds at placement (worst setup -24.6 to +15.3 ps) and global route (-92.4 to -29.8 ps, the multiplier no longer among the worst); routed chain-13 -40.5 ps on the readback and ``reference_pick``, before its ECO

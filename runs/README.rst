@@ -281,6 +281,26 @@ is built; overflow and DRC count only once routed.
      - 358 after the second ECO route
      - 46,183 (synthesis)
      - not measured
+   * - chain-12
+     - ``rcal_chain``
+     - clean ``make signoff`` at ``132d133`` (one-hot readback select), its ECO stages from ``8515540``; stopped in its first ECO round
+     - -98.1 (routed, extracted; TX multiplier), -66.4 (first ECO round's repair estimate)
+     - not recorded
+     - +6.5 (FF, routed)
+     - 0
+     - not reached
+     - 48,518 (synthesis)
+     - not measured
+   * - top-16
+     - ``rcal_top``
+     - top's flow of clean3 (``8515540``) on chain-12's routed views to its final database and reports; a rehearsal, since chain-12 has no final views
+     - +9.3 (final report, SS)
+     - 0.0
+     - +6.4 (FF), shift +5.4 (FF, session)
+     - 0
+     - no violation left by its three ECO routes (router's count)
+     - 46,183 (synthesis)
+     - not measured
 
 The records:
 
@@ -292,5 +312,6 @@ The records:
 * `closure of chain-10 and top-13 <closure.rst>`_, with the `chain stage
   timing correlation <chain_correlation.rst>`_
 * `second round of closure: chain-11, top-14 and top-15 <closure2.rst>`_
+* `third round of closure: chain-12, chain-13 and top-16 <closure3.rst>`_
 * flat tables of chain-10 with top-13: `clock pairs <flat_timing.rst>`_ and
   `insertion and skew <flat_clock.rst>`_
