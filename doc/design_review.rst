@@ -227,4 +227,4 @@ The sign-off runs of chain-9 and top-12 were reviewed class by class in the same
      - Chain-12's routed TX multiplier missed by 98.1 ps at SS: the multiplier's sample tap sat at the east edge beside the rest of the delay line, 150 um from the multiplier, and a partial product register 145 um from its logic. A register costs the wirelength placer nothing anywhere inside its nets' boxes, and the scan chains, stitched from a placement without pins, pulled such registers across.
      - After global placement each TX register moves to the median of its D driver and its output loads, scan inputs left out (``flow/rcal_chain/global_place.tcl``).
      - chain-13 against chain-12, from the same scan database
-     - holds at placement (worst setup -24.6 to +15.3 ps) and global route (-92.4 to -29.8 ps, the multiplier no longer among the worst); routed chain-13 -40.5 ps on the readback and ``reference_pick``, before its ECO
+     - holds: placed worst setup -24.6 to +15.3 ps, global route -92.4 to -29.8 ps, and no TX multiplier path among the misses of chain-13's sign-off (SIGNOFF OPEN, -32.7 ps, all from ``active_bank`` to ``u_table.step_q`` and ``step_i``, for which the knot table's TX read was changed in ``5da79f3``, not yet built)

@@ -291,6 +291,16 @@ is built; overflow and DRC count only once routed.
      - not reached
      - 48,518 (synthesis)
      - not measured
+   * - chain-13
+     - ``rcal_chain``
+     - from chain-12's scan database, ``3d6d65d`` (TX register pull) and ``4fc3146`` (first ECO round), 8 threads; signed off OPEN
+     - -32.7 (sign-off, SS)
+     - -184.9 (sign-off)
+     - +10.2 (sign-off)
+     - 0
+     - 0
+     - 48,518 (synthesis)
+     - 6,712
    * - top-16
      - ``rcal_top``
      - top's flow of clean3 (``8515540``) on chain-12's routed views to its final database and reports; a rehearsal, since chain-12 has no final views

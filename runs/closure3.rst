@@ -17,7 +17,10 @@ commit ``fe47f61``) unbuilt, and no level signed off. This round:
   and the top's branch went on alone on chain-12's routed views.
 * chain-13: the chain's flow from global placement on, in a working tree of
   commit ``3d6d65d`` (the TX register pull below) with chain-12's synthesis
-  and scan databases copied in, on 8 threads, started at 15:08.
+  and scan databases copied in, on 8 threads, started at 15:08. Its first
+  ECO round was stopped after 82 minutes (below), and the tree moved to
+  ``4fc3146``, from which the ECO rounds, the final database, the views and
+  the sign-off run came.
 * test-reroute: top-15's fifth ECO stage (5_4) rerun on its own inputs with
   the single route of ``8515540``, by hand, on 6 threads.
 
@@ -157,6 +160,23 @@ its routed result read -37.1 ps on ``u_tx.u_multiply.product_i[8]`` and
 -29.1 ps on ``u_table.step_q[18]``. The second round's functional session
 estimated +5.8 ps.
 
+Rounds 2 to 4 (5_4 to 5_6) left the stage-6 path where it was: the
+extraction read -31.1 ps after round 2 and -31.8 ps after round 3, on
+``u_table.step_q[17]`` and ``[18]``, while each round's own estimate had
+read it met. Each round's route left no violation. The rounds took 90
+minutes in all.
+
+Chain-13's sign-off run (``4fc3146``, 6 minutes): SIGNOFF OPEN, 26 passed,
+open: slack. Setup at SS -32.7 ps on 14 of 7,395 endpoints, all from
+``u_table.active_bank`` to ``u_table.step_q`` and ``step_i``; hold +10.2 ps;
+electrical, routing, DRC, LVS, equivalence, gate simulation, IR (0.30%) and
+clocks (clock slew 35.7 ps at TT) pass. The first run failed ``record``
+as well (wire length 238,091 um against chain-10's recorded 222,943 um);
+it was run again with ``--record`` and ``runs/signoff.csv`` holds chain-13's
+figures. Its mutants check passes with three control survivors (93 in
+``rcal_stat_front.sv``, 98 and 101 in ``rcal_chain_status.sv``), which no
+test kills yet.
+
 Next attempt at the stage-6 path, not yet built: the knot table now
 selects knots k and k + 1 in each bank first and ``active_bank`` chooses
 between the two pairs, so that it selects 72 bits instead of 432 (branch
@@ -217,6 +237,6 @@ global placement 26, placement 263, tree 159, hold 276 and 64, global route
 189, detailed route 1,507, routed views 42, 40 and 40. Top on 6 threads:
 floorplan 9, grid 10, scan 36, placement 53, tree 239, setup 196, hold 192
 and 180, global route 514, detailed route 1,447, ECO sessions 31 to 875.
-The top's flow reached the end of its electrical session 2 h 25 min after
+The top's flow reached the end of its electrical session 2 h 22 min after
 the start. The whole of ``make signoff`` was not timed: the chain's branch
 was stopped.

@@ -4,21 +4,25 @@ fellbach-rcal is a four-chain transmit AM-AM/AM-PM reciprocity calibrator for a 
 
 ![rcal_top after routing](runs/rcal_top_routed.png)
 
-The top after routing and its ECO (run top-13, 306.990 x 204.660 um): the four chains, the SRAMs in the east column, the top's logic around them and the keep-out in the north-east corner. The chain's own layout is in [runs/rcal_chain_routed.png](runs/rcal_chain_routed.png) (run chain-10).
+The top after routing and its ECO (run top-13, 306.990 x 204.660 um): the four chains, the SRAMs in the east column, the top's logic around them and the keep-out in the north-east corner. The chain's own layout is in [runs/rcal_chain_routed.png](runs/rcal_chain_routed.png) (run chain-13).
 
 ## Status
 
-Nothing is signed off yet. The signed-off figures below still come from chain-10 and top-13 (both SIGNOFF OPEN or FAIL as run), built from commit `74a8864` and its successors up to `c4e190a` with 4 threads a stage, as [runs/closure.rst](runs/closure.rst) says.
+Nothing is signed off yet. The chain's last sign-off run is chain-13's (commit `4fc3146`): SIGNOFF OPEN on one item, setup at SS (-32.7 ps on 14 endpoints, from the knot table's `active_bank` to `u_table.step_q`), every other check passed. The top's last sign-off run is still top-13's (SIGNOFF FAIL as run; open: setup -9.9 ps, shift hold -51.1 ps, one routing marker, levels). The table below gives each target's last signed figure, with the run that gave it.
 
-The fixes since top-13, each traced to its cause ([runs/closure2.rst](runs/closure2.rst), review rows C10 to C16 in `doc/design_review.rst`), with the flow's own figures of the runs that tried them:
+This round's fixes, each traced to its cause ([runs/closure3.rst](runs/closure3.rst), review rows C17 to C19 in `doc/design_review.rst`):
 
-- Chain readback path (chain-10: -20.0 ps at SS): the status block registers the readback's bank select (RTL, with an assertion). In the routed chain-11 the path still missed by 39.1 ps, now from the knot decode, and after the first ECO round it met (+3.3 ps by the flow's extraction), the chain's worst being -3.5 ps on a TX multiplier path that the next round repaired in its estimate. A registered one-hot knot select, which takes the decode off the path, is in the RTL from commit `fe47f61` (bench, mutants and coverage pass at both levels) and not yet built.
-- Top: last ECO sessions on the final chain views (setup at SS, hold at FF to 10 ps, shift hold at FF and SS with delay at failing scan input pins), a leaf buffer for a flop that hung on an inner clock net (the flat skew within the top), and ECO routes that route again until no violation is left and otherwise stop the stage. The development run top-14 (top-13's routed top with these sessions on chain-10's views) met setup (+5.3 ps at SS, from -9.9), hold at FF (+10.0 ps) and shift hold (+5.2 ps at FF, from -19.4, and +15.8 ps at SS, where top-13 had signed off -51.1), but its route left one to three spacing markers where a net runs along chain 1's south edge, so it is not signed off.
-- The floorplan check judges placed and final databases, and passes on chain-10's and top-13's final ones. `make handoff` writes the hand-off views of both levels (`make signoff` ends with it). The specification's open points (empty `REFIT` mask, FP register range, the `clk_half` reset check edge) are settled, each with a bench run.
+- ECO routes (`8515540`): an ECO session now routes once, and a stage whose route leaves violations is routed again by its make rule in new sessions. Routes repeated in one session had not started from the database's wires (top-15's five routes left byte for byte the same 358 markers). Rerun on top-15's inputs, the stage routed to no violation, and all three ECO routes of top-16 left none on their first route.
+- The top's extractions give the cuts sign-off's resistance (`8515540`); they had none.
+- Chain TX multiplier (`3d6d65d`): chain-12, the first build of the one-hot readback select, missed by 98.1 ps after routing, because the placer had left the multiplier's sample tap and a partial product register 150 um from the multiplier. TX registers now move to their logic after global placement; in chain-13 the multiplier left the worst paths (placed worst setup +15.3 ps against -24.6).
+- Chain ECO round 1 (`4fc3146`) drops only the changed cells' nets: with 27,000 or so neighbouring nets dropped as well, chain-13's incremental global route was still running after 82 minutes.
+- Knot table TX read (`5da79f3`, specification in `ccba1c7`): chain-13's remaining miss spends 180 ps in the buffers that take `active_bank` to all 432 bank bits, and three ECO rounds left it at -31.8 ps. The bank is now chosen after the knots (72 bits). The chain's and the top's bench, coverage and mutants pass; it is not yet built.
 
-`make signoff` from a clean checkout (commit `be5d66b`, chain on 8 threads, top on 6) was started for chain-11 and top-15 and did not finish. The chain's second ECO round stalled after the router stopped on a pin without access (DRT-1231) and routed again in the same session (3,666 violations after 30 iterations), so its branch was stopped 3 hours in. The top's ECO stage then failed after five routes with 358 violations left (cause not found), the run was stopped at 4 h 8 min, and neither level reached sign-off. From commit `dee7c15` on, such a stop ends the stage and make runs it again with the wires around the blocked cells dropped first. Tried on chain-11's second round alone, the rerun routed without a stop down to one marker, which its own reroute was still clearing at this landing. [runs/closure2.rst](runs/closure2.rst) has the stage times and figures. Top-14 ran the last sessions' script as committed in `be5d66b`; its fourth route ran with an M3 blockage strip that was never committed and is withdrawn.
+Runs: `make signoff` on a clean clone of `132d133` (clean3) was fast-forwarded to `8515540` before its ECO stages, and its chain branch was stopped in its first ECO round for the TX multiplier miss above, so neither level reached sign-off there and the whole run was not timed. Chain-13 ran from chain-12's scan database in a working tree of `3d6d65d` and then `4fc3146`. Top-16 is the top of clean3 taken to its final database on chain-12's routed views, as a rehearsal of the last ECO sessions: the flow's final report reads setup +9.3 ps at SS and hold +6.4 ps at FF, with shift hold +5.4 ps at FF in its session; it is not signed off, since chain-12 has no final views.
 
-`make ci` passed on clean checkouts of `2761b84`, `dee7c15` and `1ff4415` (11 passed, 0 failed, 7 min 26 s for the last); the commits after `1ff4415` change only the README.
+Surviving mutants (the mutants check passes its limits, and no test kills these yet): in chain-13's run, control mutants 93 (`rcal_stat_front.sv:115`, `half_state` inverted in `stat_power`), 98 (`rcal_chain_status.sv:131`, `half_state` stuck at 1 in `sts_rdata`) and 101 (`rcal_chain_status.sv:127`, the reset value of `sts_shadow_complete` inverted); top-13's run noted eight.
+
+`make ci` passed on clean checkouts of `3d6d65d` and `ccba1c7` (11 passed, 0 failed, 8 min 13 s for the last); the commits after `ccba1c7` change only records, the pending list and this README.
 
 The integration notes (`doc/integration.rst`) are a draft: their clock and scan figures wait for the release run.
 
@@ -27,15 +31,15 @@ The integration notes (`doc/integration.rst`) are a draft: their clock and scan 
 | Refit of four chains | 4,000 `clk_qtr` cycles at 16 knots | 2,446 at 12 knots; 2,763 at 16 (fitter unit bench) | bench workload | met |
 | TX latency | 15 `clk_dp` cycles | 12 | bench workload | met |
 | Missed TX samples | 0 | 0 | bench workload | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | passed at both levels (signoff mutants) | top-13, chain-10 | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | passed at both levels (signoff mutants; chain 100% and 85% in control, three control survivors listed above) | top-13, chain-13 | met |
 | Coverage, lines and branches | 90% | top 98.9% and 96.9% | top-13 | met |
-| Chain setup at SS, signed off | 0 ps | -20.0 ps (7 endpoints) | chain-10 | open |
-| Chain hold, both modes, SS/TT/FF | 0 ps | +9.3 ps | chain-10 | met |
-| Chain slew, load, DRC, routing, LVS trace | 0 violations | 0 | chain-10 | met |
-| Chain static IR drop | 1% | 0.26% | chain-10 | met |
-| Chain outline | 10,600 um2 | 10,313.8 um2 (220.806 x 46.710 um) | chain-10 | met |
-| Chain power in the workload | (reported) | 27.9 mW | chain-10 | reported |
-| Chain clock slew at TT | 60 ps | 29.3 ps | chain-10 | met |
+| Chain setup at SS, signed off | 0 ps | -32.7 ps (14 endpoints, `active_bank` to `u_table.step_q`) | chain-13 | open |
+| Chain hold, both modes, SS/TT/FF | 0 ps | +10.2 ps | chain-13 | met |
+| Chain slew, load, DRC, routing, LVS trace | 0 violations | 0 | chain-13 | met |
+| Chain static IR drop | 1% | 0.30% | chain-13 | met |
+| Chain outline | 10,600 um2 | 10,336.5 um2 (221.292 x 46.710 um) | chain-13 | met |
+| Chain power in the workload | (reported) | 28.4 mW | chain-13 | reported |
+| Chain clock slew at TT | 60 ps | 35.7 ps | chain-13 | met |
 | Top setup at SS, signed off | 0 ps | -9.9 ps (2 endpoints) | top-13 | open |
 | Top hold, signed off | 0 ps | functional met (+3.2 ps at FF); shift -51.1 ps at SS (3 endpoints) | top-13 | open |
 | Top static IR drop | 2% | 1.20% VDD, 1.98% VSS (run with the chains' power) | top-13 | met |
@@ -46,13 +50,13 @@ The integration notes (`doc/integration.rst`) are a draft: their clock and scan 
 | Top outline | 64,250 um2 | 62,828.6 um2 (306.990 x 204.660 um) | top-13 | met |
 | Top starting utilization | 52% | 52.0% (column less the keep-out) | top-13 | met |
 | Top power in the workload | (reported) | 175.8 mW | top-13 (power and ir run) | reported |
-| Chain cells | about 26,000 | 48,524 (synthesis, 12 knots) | chain-10 | open |
+| Chain cells | about 26,000 | 48,518 (synthesis, 12 knots) | chain-13 | open |
 | Top cells | about 17,000 | 46,169 (synthesis, own cells) | top-13 | open |
 | SLVT share | 35% | 17.2% (top, placed) | top-13 | met |
 | Flat clock-pair table | every pair positive, both modes, SS and FF | 5 of 20 rows negative, worst hold -51.0 ps (shift, SS) ([runs/flat_timing.rst](runs/flat_timing.rst)) | chain-10, top-13 | open |
 | Flat insertion | 595 ps `clk_dp`, 714 ps divided | 495.0 and 501.3 ps at SS ([runs/flat_clock.rst](runs/flat_clock.rst)) | chain-10, top-13 | met |
 | Flat skew | 80 ps in a partition, 100 ps across | chains 67.3 ps; top 92.6 ps (SS), 78.4 ps (FF); across 92.6 ps (SS) | chain-10, top-13 | open (top) |
-| `make signoff` from a clean checkout | about 5 h | not finished: stopped after 3 h in the chain's second ECO round | chain-11, top-15 | open |
+| `make signoff` from a clean checkout | about 5 h | not timed: clean3 reached the end of the top's electrical session after 2 h 22 min, and its chain branch was stopped in its first ECO round | chain-12, top-16 | open |
 | Divider netlist simulation | in phase | 48 seeds passed on the final netlists of both levels, 11 of them starting out of phase | chain-10, top-13 | met |
 | Scan shift simulation | every chain | passes at the chain level and through the top (24 chains) on the final netlists | chain-10, top-13 | met |
 
@@ -90,6 +94,6 @@ tb/run_bench.sh         # every bench run in Verilator
 
 The test command is `make ci`. It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the four-state reset check and its failing case, the chain and fitter unit benches, the chain's flow through global placement with the floorplan check and its failing case, the top's synthesis, and `signoff run --early` at both levels. It closes with a line of the form `ci: N passed, N failed`.
 
-`make signoff` takes hours and stays outside CI. Stages rerun when the content of a committed input changes (`scripts/stamp.sh` keeps a sha256 stamp of each under `build/stamps`), never by file date. The chain's stages run on 8 threads and the top's on 6, so that the two fit the machine's 15 cores side by side. Once the chain is routed, `make signoff` writes its views from the routed database and runs the top's flow on them beside the chain's ECO rounds, hand-off and sign-off. The top's last ECO sessions, its layout and its sign-off then take the final chain views and GDS, and `make handoff` closes the run. The clean run of `be5d66b` did not finish: the chain's ECO rounds, whose routes are the longest path, reached their second round after 1 h 46 min and stalled there, so the five-hour aim is not met and the total is not measured ([runs/closure2.rst](runs/closure2.rst)).
+`make signoff` takes hours and stays outside CI. Stages rerun when the content of a committed input changes (`scripts/stamp.sh` keeps a sha256 stamp of each under `build/stamps`), never by file date. The chain's stages run on 8 threads and the top's on 6, so that the two fit the machine's 15 cores side by side. Once the chain is routed, `make signoff` writes its views from the routed database and runs the top's flow on them beside the chain's ECO rounds, hand-off and sign-off. The top's last ECO sessions, its layout and its sign-off then take the final chain views and GDS, and `make handoff` closes the run. No clean run has finished yet, so the five-hour aim is not measured. The clean run of `132d133` (clean3) routed the chain in 43 minutes and brought the top's flow to the end of its electrical session after 2 h 22 min; its chain branch was stopped in the first ECO round ([runs/closure3.rst](runs/closure3.rst)). Chain-13's four ECO rounds took 90 minutes in all on 8 threads, once the first round dropped only the changed cells' nets.
 
 The top's unit bench (`tb/unit/top/run.sh`) stays out of CI, because its Verilator build takes over 20 minutes here.
