@@ -22,7 +22,7 @@ Runs: `make signoff` on a clean clone of `132d133` (clean3) was fast-forwarded t
 
 Surviving mutants (the mutants check passes its limits, and no test kills these yet): in chain-13's run, control mutants 93 (`rcal_stat_front.sv:115`, `half_state` inverted in `stat_power`), 98 (`rcal_chain_status.sv:131`, `half_state` stuck at 1 in `sts_rdata`) and 101 (`rcal_chain_status.sv:127`, the reset value of `sts_shadow_complete` inverted); top-13's run noted eight.
 
-`make ci` passed on clean checkouts of `3d6d65d` and `ccba1c7` (11 passed, 0 failed, 8 min 13 s for the last); the commits after `ccba1c7` change only records, the pending list and this README.
+`make ci` passed on clean checkouts of `3d6d65d`, `ccba1c7` and `05de171` (11 passed, 0 failed, 7 min 18 s for the last); the commits after `05de171` change only this README.
 
 The integration notes (`doc/integration.rst`) are a draft: their clock and scan figures wait for the release run.
 
