@@ -233,11 +233,12 @@ def knots_with_data(power):
     return has_data
 
 
-def fit_chain(power, corr_re, corr_im, table_i, table_q, params, stats_valid=True, fpu=None):
+def fit_chain(power, corr_re, corr_im, table_i, table_q, params, stats_valid=True, fpu=None, solution=None):
     """One chain's refit. Returns (code, new_i, new_q); a failed fit returns the old table.
 
     Statistics that are no longer valid give code 5 whatever the fit would
-    give, because the flag is what decides the hand-over.
+    give, because the flag is what decides the hand-over. A list passed as
+    solution receives h as (real, imaginary) pairs once the solve is done.
     """
     if not stats_valid:
         return 5, list(table_i), list(table_q)
@@ -339,6 +340,8 @@ def fit_chain(power, corr_re, corr_im, table_i, table_q, params, stats_valid=Tru
             x[i] = value
         h.append(x)
     h_re, h_im = h
+    if solution is not None:
+        solution.extend(zip(h_re, h_im))
 
     # New knots; a knot without data keeps its active value and skips its checks
     has_data = knots_with_data(power)
@@ -675,6 +678,37 @@ def case_parameters():
     return chains, 1024, 0xF, dict(DEFAULT_PARAMS), "wide data, one bin, zero ORX, no ORX; see the parameter trials"
 
 
+def case_knot_gap():
+    # Each chain has data on both sides of one knot and none in the bins that weight it. The table changes sign
+    # across that knot, so h passes near zero there, and its |h|^2 lies below H_FLOOR while every knot with data
+    # lies well above it. The knot without data is not checked, so every fit passes.
+    rng = np.random.default_rng(3312)
+    gaps = [(3, (8, 10), (24, 26)), (5, (20, 22), (35, 37)), (7, (31, 33), (47, 49)), (9, (43, 45), (59, 61))]
+    params = dict(DEFAULT_PARAMS)
+    params["h_floor"] = f32_to_bits(0.0625)
+    h_floor = bits_to_f32(params["h_floor"])
+    chains = []
+    for index, (gap, low, high) in enumerate(gaps):
+        pattern = [level_sample(rng, 0x8000, *(low if (n // 2) % 2 == 0 else high)) for n in range(128)]
+        table_i, table_q = random_table(rng, 3000, 3000)
+        table_i[gap + 1:] = [value - 131072 for value in table_i[gap + 1:]]
+        g0 = q15_gain(0.85, 20 - 15 * index)
+        chain = ChainCase(3 + 2 * index, 14, 0x8000, pattern, [1] * 128, [1] * 64, (g0[0], g0[1], 0, 0),
+                          (table_i, table_q))
+
+        # Check the premise: no data at the gap, |h|^2 there well below the floor, every knot with data above it
+        acc = window_bins(chain, 1024)
+        has_data = knots_with_data(acc.power)
+        solution = []
+        fit_chain(acc.power, acc.corr_re, acc.corr_im, table_i, table_q, params, solution=solution)
+        magnitude = [h_re * h_re + h_im * h_im for h_re, h_im in solution]
+        assert not has_data[gap] and has_data[gap - 1] and has_data[gap + 1]
+        assert magnitude[gap] < h_floor / 2
+        assert all(magnitude[k] > 4 * h_floor for k in range(K) if has_data[k])
+        chains.append(chain)
+    return chains, 1024, 0xF, params, "knots without data where |h|^2 lies below H_FLOOR, which is not checked there"
+
+
 CASES = {
     "workload": case_workload,
     "fitter": case_fitter,
@@ -683,6 +717,7 @@ CASES = {
     "tx_gap": case_tx_gap,
     "floors": case_floors,
     "parameters": case_parameters,
+    "knot_gap": case_knot_gap,
 }
 
 

@@ -2313,6 +2313,7 @@ module rcal_tb;
     cycles(200);
     run_empty_mask();
     run_negative_floor();
+    run_knot_gap();
     final_status();
   endtask
 
@@ -2364,6 +2365,20 @@ module rcal_tb;
     $display("cycle %0d: negative PIVOT_FLOOR, pivots of MU 16 ulps below it", cycle);
     load_case("floors");
     run_case_window();
+    for (int c = 0; c < 4; c++) begin
+      tx_mode[c] = TX_RANDOM;
+    end
+    run_case_refit();
+    cycles(200);
+  endtask
+
+  // A knot without data between knots with data, where |h|^2 lies below H_FLOOR: it is not checked, so every
+  // chain passes and keeps that knot exactly
+  task automatic run_knot_gap();
+    $display("cycle %0d: knots without data whose |h|^2 lies below H_FLOOR", cycle);
+    load_case("knot_gap");
+    run_case_window();
+    check_case_bins();
     for (int c = 0; c < 4; c++) begin
       tx_mode[c] = TX_RANDOM;
     end
