@@ -573,11 +573,14 @@ module rcal_tb;
     end
     case (domain)
       0: begin
+        // rst_dp_n also forgets every earlier swap, so a WINDOW soon after it sets every flag
         for (int c = 0; c < 4; c++) begin
           reset_tables(c);
           loop_delay_reg[c] = 0;
           stat_shift_reg[c] = 16;
           power_scale_reg[c] = 32'h8000;
+          swap_cycle[c] = -1000;
+          ambiguous_cycle[c] = -1000;
         end
       end
       1: begin
@@ -3470,6 +3473,31 @@ module rcal_tb;
     read_regs(16'h0001, 1);
     if (last_data[0][7:4] != 4'hF) begin
       fail($sformatf("STATUS statistics valid %x after the first window after rst_dp_n, expected f", last_data[0][7:4]));
+    end
+
+    // Swaps a few cycles before rst_dp_n: the reset clears the record of them, so WINDOW as the first command
+    // sets every flag although the strobe lies within 32 cycles of its header
+    $display("cycle %0d: swaps just before rst_dp_n, then WINDOW as the first command", cycle);
+    for (int c = 0; c < 4; c++) begin
+      random_table(table_i, table_q, 20000);
+      load_table(c, table_i, table_q, 1'b1);
+    end
+    strobe();
+    cycles(8);
+    pulse_resets(2, 0, 0);
+    tagged_transfer = -1;
+    cfg_words.push_back({OP_WINDOW, 4'h0, 8'h00, 16'h0000});
+    cfg_tags.push_back(1);
+    wait_idle(4000);
+    expect_status(ST_OK);
+    if (tagged_transfer - strobe_cycle > STROBE_GUARD) begin
+      fail($sformatf("bench: WINDOW header taken %0d cycles after the strobe", tagged_transfer - strobe_cycle));
+    end
+    wait_window_closed();
+    read_regs(16'h0001, 1);
+    if (last_data[0][7:4] != 4'hF) begin
+      fail($sformatf("STATUS statistics valid %x after swaps and rst_dp_n, then a window, expected f",
+                     last_data[0][7:4]));
     end
 
     // clk_half reset in mid-window: window closed, bins zero, then a window at once
