@@ -19,6 +19,8 @@ module rcal_tb;
   localparam int SHOWN_ERRORS = 40;
   localparam int FIT_TOLERANCE = 4;
   localparam int EMPTY_REFIT_CYCLES = 3;
+  localparam int STATUS_SWEEP_FIRST = 0;
+  localparam int STATUS_SWEEP_LAST = 24;
   localparam int TRIAL_SLOTS = 16;
   localparam int TRIAL_WORDS = 256;
   localparam int TRIAL_FILE_WORDS = 32 + TRIAL_SLOTS * TRIAL_WORDS;
@@ -2906,8 +2908,91 @@ module rcal_tb;
         fail($sformatf("strobe outcome not monotonic in its gap to the last word (sweep %0d)", kind));
       end
     end
+    run_status_sampling();
     run_stale_flags();
     final_status();
+  endtask
+
+  // A CHAIN_STATUS read with a strobe offset cycles from the predicted transfer T of its header, into a chain
+  // whose shadow is complete. Returns whether the read showed the new bank, and the edge at which the bank
+  // select took the swap (the fifth after the strobe's edge), counted from T.
+  task automatic status_trial(int chain, int offset, output bit seen, output longint swap_edge);
+    int table_i [K];
+    int table_q [K];
+    int old_epoch;
+    int old_parity;
+    bit swapped;
+    old_epoch = active_epoch[chain];
+    old_parity = active_parity[chain];
+    random_table(table_i, table_q, 40000);
+    load_table(chain, table_i, table_q, 1'b1);
+
+    // Read the bank with the strobe placed around the read
+    strobe_ambiguous[chain] = 1'b1;
+    strobe_offset = offset;
+    strobe_armed = 1'b1;
+    tagged_transfer = -1;
+    cfg_words.push_back({OP_READ, 4'h0, 8'h01, 16'(16'h1000 * (chain + 1) + 16'h044)});
+    cfg_tags.push_back(1);
+    wait_idle(4000);
+    while (cycle <= strobe_cycle + 2) begin
+      cycles(1);
+    end
+    if (tagged_transfer != tagged_prediction) begin
+      fail($sformatf("bench: header taken at cycle %0d, predicted %0d", tagged_transfer, tagged_prediction));
+    end
+    seen = last_data[0][0] != old_parity[0];
+    swap_edge = strobe_cycle + 5 - tagged_transfer;
+
+    // Read it again after the strobe, which must have swapped
+    read_regs(16'h1000 * (chain + 1) + 16'h044, 1);
+    swapped = last_data[0][0] != old_parity[0];
+    if (!swapped) begin
+      fail($sformatf("chain %0d kept its tables at a strobe with its shadow complete", chain));
+    end
+    settle_strobe(chain, swapped, old_epoch, old_parity, table_i, table_q);
+    if (swapped) begin
+      for (int k = 0; k < K; k++) begin
+        shadow_i[chain][k] = epoch_i[chain][old_epoch][k];
+        shadow_q[chain][k] = epoch_q[chain][old_epoch][k];
+      end
+      shadow_complete[chain] = 0;
+      shadow_mask[chain] = 0;
+      shadow_known[chain] = 1'b1;
+    end
+    tx_advance(chain);
+  endtask
+
+  // CHAIN_STATUS reads against a strobe swept over the edge at which they sample the chain. The chain's status
+  // word loads only at edges that are not half edges, so a read shows the bank select as it stood after a half
+  // edge, and the last swap that it shows took effect at a half edge (an even distance from T).
+  task automatic run_status_sampling();
+    bit seen;
+    longint swap_edge;
+    longint last_seen;
+    longint first_unseen;
+    $display("cycle %0d: strobe swept over CHAIN_STATUS reads", cycle);
+    for (int c = 0; c < 4; c++) begin
+      last_seen = -1000;
+      first_unseen = 1000;
+      for (int offset = STATUS_SWEEP_FIRST; offset <= STATUS_SWEEP_LAST; offset++) begin
+        status_trial(c, offset, seen, swap_edge);
+        if (seen && swap_edge > last_seen) last_seen = swap_edge;
+        if (!seen && swap_edge < first_unseen) first_unseen = swap_edge;
+      end
+      if (first_unseen < last_seen) begin
+        fail($sformatf("chain %0d CHAIN_STATUS shows a swap at T+%0d but not one at T+%0d", c, last_seen,
+                       first_unseen));
+      end else if (first_unseen != last_seen + 1) begin
+        fail($sformatf("bench: chain %0d sweep found no edge between shown and not shown swaps", c));
+      end else if (last_seen[0]) begin
+        fail($sformatf("chain %0d CHAIN_STATUS shows a swap that took effect at T+%0d, which is not a half edge",
+                       c, last_seen));
+      end else begin
+        $display("  chain %0d: CHAIN_STATUS read shows a swap at T+%0d, not one at T+%0d", c, last_seen,
+                 first_unseen);
+      end
+    end
   endtask
 
   // Slot strobe at a planned distance from the quarter edge that transfers a WINDOW header
