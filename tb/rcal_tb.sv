@@ -3682,6 +3682,56 @@ module rcal_tb;
     final_status();
   endtask
 
+  // rst_dp_n taken at a single edge after swaps of every chain, swept over the edges after the strobe. A
+  // minimum-length pulse whose ends are taken late and early leaves the synchronizer output low at one edge only,
+  // and that edge must reset the block as any longer reset does. A pulse of one cycle gives exactly that here,
+  // because the pins change well away from the clk_dp edges. The TX inputs stay invalid: the bench's reset
+  // model also allows the pulse to be taken at two edges, and cannot tell which table a valid sample just
+  // after E4 meets.
+  task automatic run_reset_edge();
+    int table_i [K];
+    int table_q [K];
+    longint first;
+    power_up_reset();
+    for (int delay = 1; delay <= 11; delay++) begin
+      $display("cycle %0d: swaps, then rst_dp_n taken at one edge %0d cycles after the strobe", cycle, delay + 1);
+      for (int c = 0; c < 4; c++) begin
+        random_table(table_i, table_q, 20000);
+        load_table(c, table_i, table_q, 1'b1);
+      end
+      strobe();
+      cycles(delay);
+      first = cycle + 1;
+      pulse_resets(1, 0, 0);
+
+      // The dividers are held at E4 alone, and the first divided edge after it is not marked
+      while (cycle < first + 3) begin
+        cycles(1);
+      end
+      if (half_phase || qtr_phase) begin
+        fail({$sformatf("half_phase %0d and qtr_phase %0d after E4 of rst_dp_n taken at one edge (E1 = cycle %0d), ",
+                        half_phase, qtr_phase, first), "which marks the first divided edge after the restart"});
+      end
+
+      // WINDOW as the first command sets every flag, although the strobe lies within 32 cycles of its header
+      tagged_transfer = -1;
+      cfg_words.push_back({OP_WINDOW, 4'h0, 8'h00, 16'h0000});
+      cfg_tags.push_back(1);
+      wait_idle(4000);
+      expect_status(ST_OK);
+      if (tagged_transfer - strobe_cycle > STROBE_GUARD) begin
+        fail($sformatf("bench: WINDOW header taken %0d cycles after the strobe", tagged_transfer - strobe_cycle));
+      end
+      wait_window_closed();
+      read_regs(16'h0001, 1);
+      if (last_data[0][7:4] != 4'hF) begin
+        fail($sformatf("STATUS statistics valid %x after swaps and rst_dp_n taken at one edge, expected f",
+                       last_data[0][7:4]));
+      end
+    end
+    final_status();
+  endtask
+
   // rst_half_n at its minimum length, a given count of clk_qtr cycles after the REFIT header
   task automatic half_reset_in_refit(int delay, bit reading_bins);
     int table_i [K];
@@ -4013,8 +4063,8 @@ module rcal_tb;
   // Main sequence
   // Give each run its own process. Verilator compiles a process as one routine, and one routine holding
   // every run took minutes to compile.
-  string runs [11] = '{"workload", "fitter", "loop_delay", "accumulators", "strobe", "swap_traffic", "packets", "resets",
-                       "reset_sweep", "fit_parameters", "half_check"};
+  string runs [12] = '{"workload", "fitter", "loop_delay", "accumulators", "strobe", "swap_traffic", "packets", "resets",
+                       "reset_sweep", "fit_parameters", "half_check", "reset_edge"};
   bit started = 1'b0;
 
   initial begin
@@ -4125,6 +4175,14 @@ module rcal_tb;
     wait (started);
     if (test_name == "half_check") begin
       run_half_check();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_edge") begin
+      run_reset_edge();
       finish_run();
     end
   end
