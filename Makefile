@@ -189,8 +189,8 @@ $(CHAIN_DIR)/5_5_eco.odb: $(CHAIN_DIR)/5_5_eco_func.odb $(call stamp,flow/rcal_c
 	$(call chain_eco_stage,flow/rcal_chain/eco_shift.tcl,5_5_eco_shift,ECO_SOURCE=5_4_eco ECO_STAGE=5_5_eco,$(CHAIN_DIR)/reports/5_5_eco_drc.rpt)
 
 $(CHAIN_DIR)/5_6_eco_func.odb: $(CHAIN_DIR)/5_5_eco.odb \
-  $(call stamp,flow/rcal_chain/eco_func.tcl flow/common/eco.tcl $(CHAIN_SETTINGS))
-	$(call chain_stage,flow/rcal_chain/eco_func.tcl,5_6_eco_func,ECO_SOURCE=5_5_eco ECO_STAGE=5_6_eco ECO_SETUP_MARGIN=60)
+  $(call stamp,flow/rcal_chain/eco_func_last.tcl flow/rcal_chain/eco_func.tcl flow/common/eco.tcl $(CHAIN_SETTINGS))
+	$(call chain_stage,flow/rcal_chain/eco_func_last.tcl,5_6_eco_func,ECO_SOURCE=5_5_eco ECO_STAGE=5_6_eco ECO_SETUP_MARGIN=60)
 
 $(CHAIN_DIR)/5_6_eco.odb: $(CHAIN_DIR)/5_6_eco_func.odb $(call stamp,flow/rcal_chain/eco_shift.tcl flow/common/eco.tcl $(CHAIN_SHIFT_SDC) $(CHAIN_SETTINGS))
 	$(call chain_eco_stage,flow/rcal_chain/eco_shift.tcl,5_6_eco_shift,ECO_SOURCE=5_5_eco ECO_STAGE=5_6_eco,$(CHAIN_DIR)/reports/5_6_eco_drc.rpt)
