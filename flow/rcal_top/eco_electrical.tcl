@@ -29,7 +29,10 @@ puts "Electrical ECO changed [llength $changed] cells"
 if { [llength $changed] == 0 } {
   global_route -end_incremental
   puts "No change: the electrical stage keeps the routed ECO"
+  # Date the copy now: file copy keeps the date of eco.odb, older than
+  # eco.spef, and make ran this stage again at every later call
   file copy -force $::env(TOP_BUILD)/eco.odb $::env(TOP_BUILD)/eco_electrical.odb
+  file mtime $::env(TOP_BUILD)/eco_electrical.odb [clock seconds]
   exit
 }
 set dropped [eco_drop_wires $block $changed]
