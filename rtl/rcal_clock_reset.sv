@@ -147,9 +147,12 @@ module rcal_clock_reset (
   // phase outputs
   // Gating with the synchronizer output keeps the marks low from the edge
   // before the dividers stop, so no edge is marked that does not come.
+  // Gating with divider_rst_n as well keeps the restart edge unmarked after
+  // a reset that holds the dividers at one edge only, because the state
+  // copies still run at the edge before the restart.
   always_ff @(posedge clk_root) begin
-    half_phase <= half_state & dp_sync_n;
-    qtr_phase <= half_state & ~qtr_state & dp_sync_n;
+    half_phase <= half_state & dp_sync_n & divider_rst_n;
+    qtr_phase <= half_state & ~qtr_state & dp_sync_n & divider_rst_n;
   end
 
   // compare the chains' dividers with the top's
@@ -175,11 +178,15 @@ module rcal_clock_reset (
   // synchronizer's start value, after which the phase registers still hold
   // values from before that reset. A third comes from the synchronizer
   // after both have been flushed, and from then on every divider has been
-  // reset on the same edges.
+  // reset on the same edges. The phase check also skips the edge after one
+  // at which divider_rst_n is low, because half_phase is gated there and the
+  // chains' copies are not.
 `ifndef SYNTHESIS
   bit [1:0] divider_reset_edges = 2'd0;
+  bit divider_ran = 1'b0;
 
   always_ff @(posedge clk_root) begin
+    divider_ran <= divider_rst_n;
     if (!divider_rst_n) begin
       if (divider_reset_edges != 2'd3) begin
         divider_reset_edges <= divider_reset_edges + 2'd1;
@@ -187,7 +194,7 @@ module rcal_clock_reset (
     end else if (divider_reset_edges != 2'd3) begin
       divider_reset_edges <= 2'd0;
     end
-    if (divider_reset_edges == 2'd3 && divider_rst_n && !test_mode) begin
+    if (divider_reset_edges == 2'd3 && divider_rst_n && divider_ran && !test_mode) begin
       assert (chain_half_phase == {4{half_phase}});
     end
     // the copies of the divider states hold the dividers' values
