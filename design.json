@@ -89,7 +89,8 @@
       "+test=resets",
       "+test=reset_sweep",
       "+test=fit_parameters",
-      "+test=half_check"
+      "+test=half_check",
+      "+test=reset_edge"
     ]
   },
   "spec": "doc/spec.rst",
