@@ -148,8 +148,9 @@ module rcal_clock_reset (
   // Gating with the synchronizer output keeps the marks low from the edge
   // before the dividers stop, so no edge is marked that does not come.
   // Gating with divider_rst_n as well keeps the restart edge unmarked after
-  // a reset that holds the dividers at one edge only, because the state
-  // copies still run at the edge before the restart.
+  // a reset that holds the dividers at one edge only. The state copies are
+  // then cleared only at the edge before the restart, and hold running
+  // values until it.
   always_ff @(posedge clk_root) begin
     half_phase <= half_state & dp_sync_n & divider_rst_n;
     qtr_phase <= half_state & ~qtr_state & dp_sync_n & divider_rst_n;
