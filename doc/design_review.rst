@@ -122,7 +122,7 @@ Every run follows the reset registers of the block specification (Resets) edge b
 Closure review
 --------------
 
-The sign-off runs of chain-9 and top-12 were reviewed class by class in the same way before the closure runs chain-10 and top-13 (C1 to C9), those of chain-10 and top-13 before chain-11, top-14 and top-15 (C10 to C16), and the runs of chain-11, chain-12 and top-15 before chain-13 and top-16 (C17 to C19). Each case below was traced to its cause in the reports or the layout. The outcome gives the result of the run or test that covers it.
+The sign-off runs of chain-9 and top-12 were reviewed class by class in the same way before the closure runs chain-10 and top-13 (C1 to C9), those of chain-10 and top-13 before chain-11, top-14 and top-15 (C10 to C16), the runs of chain-11, chain-12 and top-15 before chain-13 and top-16 (C17 to C19), and the runs of chain-13, chain-14a, chain-14 and the clean run of ``d5f2c2c`` (chain-15, top-17) within the fourth round (C20 to C26). Each case below was traced to its cause in the reports or the layout. The outcome gives the result of the run or test that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -228,3 +228,38 @@ The sign-off runs of chain-9 and top-12 were reviewed class by class in the same
      - After global placement each TX register moves to the median of its D driver and its output loads, scan inputs left out (``flow/rcal_chain/global_place.tcl``).
      - chain-13 against chain-12, from the same scan database
      - holds: placed worst setup -24.6 to +15.3 ps, global route -92.4 to -29.8 ps, and no TX multiplier path among the misses of chain-13's sign-off (SIGNOFF OPEN, -32.7 ps, all from ``active_bank`` to ``u_table.step_q`` and ``step_i``, for which the knot table's TX read was changed in ``5da79f3``, not yet built)
+   * - C20
+     - Chain-13 missed by 32.7 ps on ``active_bank`` into ``u_table.step_q``: the bank was chosen ahead of the knot select, so ``active_bank`` drove each of the 432 bank bits through ten buffers (180 ps).
+     - The TX read selects the knot pair of each bank first and then chooses the bank, 72 bits (``5da79f3``).
+     - chain-15, the clean run of ``d5f2c2c``
+     - holds for that path: no ``active_bank`` path among chain-15's misses. The stage itself still misses (C21)
+   * - C21
+     - The knot table's stage (boundary compare, knot select over 12 knots, mux, bank choice and the 19-bit step subtract) fills the 813.8 ps period: +31.0 ps at placement with ideal clocks, -19.1 ps after global routing and -17.8 ps at sign-off in chain-15, 12 endpoints.
+     - Split the stage into a knot pair register and the step register, TX latency 13 (branch ``tx-read-stage``, ``a4e1678``); benches, coverage and mutants pass on it.
+     - chain-14a and chain-14
+     - open: the table stages placed with +20.9 ps, but global routing overflowed at the east edge in both runs (1,070 and 1,095), so the split has no routed figure and is not on main
+   * - C22
+     - Chain-15's routed -47.5 ps on ``u_status.sts_rdata``: the functional hold session, timed on placement parasitics, put seven hold buffers (200 ps) for the divided domain's captures on the trunk of ``u_divider.half_state``, which enables every readback register.
+     - Hold repair keeping 40 ps of setup.
+     - chain-14a
+     - wrong as a fix: the hold buffers went onto each load and the east edge overflowed global routing; taken back. The cause holds, and chain-15's ECO rounds repaired the path
+   * - C23
+     - Chain-15's fourth ECO round stopped three times with RSZ-0074 while rebuffering net ``_31322_``, whose global route from its detailed wires reached one of its two loads; routes brought up to date after the slew repair did not change it.
+     - The last round repairs setup without rebuffering (``88626a5``).
+     - chain-15's fourth round
+     - holds: the round ran in 165 s and changed 197 cells; its own estimate of +7.9 ps was 26 ps above sign-off's -17.8 ps
+   * - C24
+     - The top's electrical session ran three times in the clean run of ``d5f2c2c``: with no cell to change it copied ``eco.odb``, and the copy kept that file's date, older than ``eco.spef``.
+     - The copy is dated when it is made (``fbff53f``).
+     - top-17, the restarted clean run
+     - holds: in the restarted run the session ran once
+   * - C25
+     - A ``rst_dp_n`` that the synchronizer sees low at one edge only, which a legal two-cycle pulse can give, left ``half_phase`` and ``qtr_phase`` marking the first divided edge after the restart, against the interface specification (Clocks and phase outputs). Found by the new bench run ``reset_edge``.
+     - The phase outputs are also held low while ``divider_rst_n`` is low (``e173daf``), and ``reset_edge`` joins the bench list.
+     - ``reset_edge`` on the RTL, and the bench, coverage and mutants of both levels
+     - holds on the RTL: ``reset_edge`` passes, and it catches mutant 104. Not in a layout yet: top-17 was built before it
+   * - C26
+     - Eleven mutants survived at the two levels (chain 93, 98, 101; top 4, 13, 17, 90, 99, 104, 107, 110).
+     - New checks: the fitter run refits a knot without data below ``H_FLOOR``, the strobe run sweeps a strobe over ``CHAIN_STATUS`` reads, the resets run swaps every chain before ``rst_dp_n``, and the run ``reset_edge`` (C25).
+     - the sign-off mutants check of both levels
+     - holds: 98, 104, 107 and 110 are caught. Seven are argued equivalent at the ports in `runs/closure4.rst`, not proved

@@ -311,6 +311,46 @@ is built; overflow and DRC count only once routed.
      - no violation left by its three ECO routes (router's count)
      - 46,183 (synthesis)
      - not measured
+   * - chain-14a
+     - ``rcal_chain``
+     - branch ``tx-read-stage`` at ``9321d16`` (knot table stage split, TX latency 13, hold repair keeping 40 ps of setup), 8 threads; stopped at global route (overflow 1,070)
+     - -19.2 (placement)
+     - -45.0 (placement)
+     - not run
+     - 1,070
+     - not run
+     - 49,991 (placed)
+     - 6,384
+   * - chain-14
+     - ``rcal_chain``
+     - branch ``tx-read-stage`` at ``01f2682`` (hold margin taken back, power scale pulled), 8 threads; stopped at global route (overflow 1,095)
+     - -12.0 (placement)
+     - -27.2 (placement)
+     - not run
+     - 1,095
+     - not run
+     - 50,086 (placed)
+     - 6,396
+   * - chain-15
+     - ``rcal_chain``
+     - ``make signoff`` on a clean clone of ``d5f2c2c``, last ECO round from ``88626a5``, 8 threads; signed off OPEN
+     - -17.8 (sign-off, SS)
+     - -72.9 (sign-off)
+     - +10.0 (sign-off)
+     - 0
+     - 0
+     - 50,338 (synthesis)
+     - 6,949
+   * - top-17
+     - ``rcal_top``
+     - the same run, top's flow on chain-15's routed views, last ECO sessions on its final views from ``fbff53f``, 6 threads; signed off OPEN
+     - +14.8 (sign-off, SS)
+     - 0.0
+     - +3.9 (sign-off, FF)
+     - 0
+     - 0
+     - 46,169 (synthesis)
+     - 6,499 without SRAMs
 
 The records:
 
@@ -323,5 +363,6 @@ The records:
   timing correlation <chain_correlation.rst>`_
 * `second round of closure: chain-11, top-14 and top-15 <closure2.rst>`_
 * `third round of closure: chain-12, chain-13 and top-16 <closure3.rst>`_
+* `fourth round of closure: chain-14a, chain-14, chain-15 and top-17 <closure4.rst>`_
 * flat tables of chain-10 with top-13: `clock pairs <flat_timing.rst>`_ and
   `insertion and skew <flat_clock.rst>`_

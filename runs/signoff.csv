@@ -17,16 +17,16 @@ rcal_chain,wire_length_um,239530
 rcal_top,bench_refit_cycles,2446
 rcal_top,bench_tx_latency_cycles,12
 rcal_top,bench_tx_missed_samples,0
-rcal_top,cell_area_um2,6482.84
-rcal_top,core_area_um2,61728.1
-rcal_top,die_area_um2,62828.6
+rcal_top,cell_area_um2,6498.79
+rcal_top,core_area_um2,64049.9
+rcal_top,die_area_um2,65170.9
 rcal_top,excepted_endpoints,108
 rcal_top,exceptions,12
-rcal_top,hold_slack_ns,-0.051059
+rcal_top,hold_slack_ns,0.003925
 rcal_top,max_delays_ns,0.8138
 rcal_top,period_ns,0.8138
-rcal_top,power_mw,64.3572
-rcal_top,setup_slack_ns,-0.009933
+rcal_top,power_mw,179.691
+rcal_top,setup_slack_ns,0.014774
 rcal_top,synth_cells,46169
 rcal_top,timed_endpoints,25026
-rcal_top,wire_length_um,404659
+rcal_top,wire_length_um,404825
