@@ -299,8 +299,15 @@ The project's own checks on the final databases of this run, from
 * ``make handoff`` wrote both levels' views and the flat tables into
   ``build/handoff``.
 
-The floorplan check (utilization, channels, keep-out, pin sides and
-layers, SLVT share) was not run on top-17's or chain-15's databases.
+The floorplan and scan check was run by hand after the run: it passes on
+top-17's final database (starting utilization 52.0%, keep-out empty, 524
+ports on their sides and layers, 24 scan chains, routing up to M7, supply
+pins on M9) and on chain-15's placed database (starting utilization
+60.0%, 317 ports). The first call, through the make target
+``check-floorplan`` without the run's chain view settings, began to rebuild
+the top's stages and was stopped after it had rewritten the top's floorplan
+and grid databases in the run's build folder; the final database and the
+views were not touched.
 
 What was not run or not met
 ---------------------------

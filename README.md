@@ -51,7 +51,7 @@ The integration notes (`doc/integration.rst`) are a draft: their clock and scan 
 | Top DRC, LVS trace | 0 | 0 | top-17 | met |
 | Top routing markers | 0 | 0 | top-17 | met |
 | Top outline | 64,250 um2 | 65,170.9 um2 (312.660 x 208.440 um) | top-17 | open |
-| Top starting utilization | 52% | 52.0% (column less the keep-out) | top-13; not measured on top-17 | met at top-13 |
+| Top starting utilization | 52% | 52.0% (column less the keep-out; floorplan check) | top-17 | met |
 | Top power in the workload | (reported) | 179.7 mW | top-17 | reported |
 | Chain cells | about 26,000 | 50,338 (synthesis, 12 knots) | chain-15 | open |
 | Top cells | about 17,000 | 46,169 (synthesis, own cells) | top-17 | open |
