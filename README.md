@@ -21,7 +21,7 @@ This round's changes, each traced to its cause ([runs/closure4.rst](runs/closure
 - The top's electrical session no longer reruns at every make call (`fbff53f`).
 - Bench: four new checks catch mutants 98, 104, 107 and 110, and the new run `reset_edge` found that the phase outputs marked the first divided edge after a one-edge reset. The RTL is fixed (`e173daf`); the top's bench, coverage and mutants pass on it.
 
-Surviving mutants (the mutants check passes its limits at both levels): chain 93 and 101; top 4, 13, 17, 90 and 99. Each is argued to change nothing at the ports in [runs/closure4.rst](runs/closure4.rst), by reasoning and, for 93 and 13, by simulation; none is proved equivalent.
+Surviving mutants (the mutants check passes its limits at both levels): chain 93 and 101; top 4, 13, 17, 90 and 99. In top-17's own sign-off run 104 survived as well, since `reset_edge`, which catches it, joined the bench list after that revision. Each is argued to change nothing at the ports in [runs/closure4.rst](runs/closure4.rst), by reasoning and, for 93 and 13, by simulation; none is proved equivalent.
 
 Known weaknesses: the chain's flow estimates read setup 26 to 56 ps better than its extraction, so each chain run closes only after ECO rounds. The chain's floorplan sizes the core from the synthesized area, so the outline follows the netlist. The top's last ECO route needed three runs for pins without access (DRT-1231), the last allowed number. The Icarus run of the chain's unit bench prints 12 assertion messages (knot write one-hot and readback select) with all-zero vectors and still passes; their cause is not found.
 
