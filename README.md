@@ -25,7 +25,7 @@ Surviving mutants (the mutants check passes its limits at both levels): chain 93
 
 Known weaknesses: the chain's flow estimates read setup 26 to 56 ps better than its extraction, so each chain run closes only after ECO rounds. The chain's floorplan sizes the core from the synthesized area, so the outline follows the netlist. The top's last ECO route needed three runs for pins without access (DRT-1231), the last allowed number. The Icarus run of the chain's unit bench prints 12 assertion messages (knot write one-hot and readback select) with all-zero vectors and still passes; their cause is not found.
 
-`make ci` passed on a clean checkout of `337eec2` (11 passed, 0 failed, 6 min 57 s).
+`make ci` passed on clean checkouts of `337eec2` and `fa04ede` (11 passed, 0 failed, 8 min 7 s for the last); the commits after `fa04ede` change only this README.
 
 The integration notes (`doc/integration.rst`) are a draft: their clock and scan figures wait for a release run.
 
