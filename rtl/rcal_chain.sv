@@ -54,8 +54,8 @@ module rcal_chain
   logic                         reference_valid;
   logic signed [GAIN_BITS-1:0]  base_i;
   logic signed [GAIN_BITS-1:0]  base_q;
-  logic signed [GAIN_BITS:0]    step_i;
-  logic signed [GAIN_BITS:0]    step_q;
+  logic signed [GAIN_BITS-1:0]  upper_i;
+  logic signed [GAIN_BITS-1:0]  upper_q;
   logic [NUM_KNOTS-1:0]         readback_select0;
   logic [NUM_KNOTS-1:0]         readback_select1;
   logic                         next_active;
@@ -112,8 +112,8 @@ module rcal_chain
     .read_level       (level),
     .base_i           (base_i),
     .base_q           (base_q),
-    .step_i           (step_i),
-    .step_q           (step_q),
+    .upper_i          (upper_i),
+    .upper_q          (upper_q),
     .readback_select0 (readback_select0),
     .readback_select1 (readback_select1),
     .readback_knot    (readback_knot),
@@ -137,8 +137,8 @@ module rcal_chain
     .level           (level),
     .base_i          (base_i),
     .base_q          (base_q),
-    .step_i          (step_i),
-    .step_q          (step_q)
+    .upper_i         (upper_i),
+    .upper_q         (upper_q)
   );
 
   // statistics

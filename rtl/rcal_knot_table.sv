@@ -15,8 +15,8 @@ module rcal_knot_table
   input  logic [15:0]                  read_level,
   output logic signed [GAIN_BITS-1:0]  base_i,
   output logic signed [GAIN_BITS-1:0]  base_q,
-  output logic signed [GAIN_BITS:0]    step_i,
-  output logic signed [GAIN_BITS:0]    step_q,
+  output logic signed [GAIN_BITS-1:0]  upper_i,
+  output logic signed [GAIN_BITS-1:0]  upper_q,
 
   input  logic [NUM_KNOTS-1:0]         readback_select0,
   input  logic [NUM_KNOTS-1:0]         readback_select1,
@@ -199,12 +199,15 @@ module rcal_knot_table
   assign high_i = high_knot[2*GAIN_BITS-1:GAIN_BITS];
   assign high_q = high_knot[GAIN_BITS-1:0];
 
-  // register the lower knot and the step to the upper one
+  // Register the lower and the upper knot
+  // The interpolation weighs the two knots by the fraction and its
+  // complement, so no step T[k+1] - T[k] is formed here: its 19-bit subtract
+  // ended the stage that missed setup by 17.8 ps at SS (chain-15).
   always_ff @(posedge clk) begin
     base_i <= low_i;
     base_q <= low_q;
-    step_i <= (GAIN_BITS+1)'(high_i) - (GAIN_BITS+1)'(low_i);
-    step_q <= (GAIN_BITS+1)'(high_q) - (GAIN_BITS+1)'(low_q);
+    upper_i <= high_i;
+    upper_q <= high_q;
   end
 
   // Read one knot of either bank for the status port. The status block

@@ -6,22 +6,26 @@ module rcal_tx_interp
   input  logic                         clk,
   input  logic signed [GAIN_BITS-1:0]  base_i,
   input  logic signed [GAIN_BITS-1:0]  base_q,
-  input  logic signed [GAIN_BITS:0]    step_i,
-  input  logic signed [GAIN_BITS:0]    step_q,
+  input  logic signed [GAIN_BITS-1:0]  upper_i,
+  input  logic signed [GAIN_BITS-1:0]  upper_q,
   input  logic [15:0]                  fraction,
   output logic signed [GAIN_BITS-1:0]  gain_i,
   output logic signed [GAIN_BITS-1:0]  gain_q
 );
 
-  // The sum base * 2^16 + fraction * step is formed modulo 2^WIDTH, which
-  // keeps every bit of the gain.
+  // The sum base * 2^16 + fraction * (upper - base) is formed modulo
+  // 2^WIDTH, which keeps every bit of the gain. It equals
+  // fraction * upper + (2^16 - fraction) * base, and with
+  // 2^16 - fraction = ~fraction + 1 that is the sum over the fraction bits j
+  // of 2^j * (fraction[j] ? upper : base), plus base. So each row selects a
+  // knot, and no step T[k+1] - T[k] is formed before the rows.
   localparam int WIDTH = GAIN_BITS + 16;
   localparam int ROWS = 18;
   localparam int KEPT_ROWS = 4;
 
   typedef logic [WIDTH-1:0] row_t;
 
-  logic [1:0][GAIN_BITS:0]              step;
+  logic [1:0][GAIN_BITS-1:0]            upper;
   logic [1:0][GAIN_BITS-1:0]            base;
   logic [1:0][ROWS-1:0][WIDTH-1:0]      rows;
   logic [1:0][11:0][WIDTH-1:0]          level1;
@@ -54,21 +58,24 @@ module rcal_tx_interp
     return a ^ b ^ (carry_generate << 1);
   endfunction
 
-  assign step[0] = step_i;
-  assign step[1] = step_q;
+  assign upper[0] = upper_i;
+  assign upper[1] = upper_q;
   assign base[0] = base_i;
   assign base[1] = base_q;
 
-  // Form one row per fraction bit, the base row and a constant row. The sign
-  // bit of each product row is inverted and its weight -2^(18+j) is folded,
-  // for all 16 rows together, into the constant 2^18, so that no row needs
-  // sign extension. The base row needs none modulo 2^WIDTH.
+  // Form one row per fraction bit, the base row and a constant row. Each
+  // knot row and the base row carry their sign bit inverted: the sign's
+  // weight is -2^(17+j) in row j and -2^17 in the base row, and the sum of
+  // those corrections, -2^33 + 2^17 - 2^17, is 2^33 modulo 2^WIDTH, which
+  // the constant row adds. So no row needs sign extension.
   for (genvar p = 0; p < 2; p++) begin : g_part
     for (genvar j = 0; j < 16; j++) begin : g_product
-      assign rows[p][j] = row_t'({~(fraction[j] & step[p][GAIN_BITS]), {GAIN_BITS{fraction[j]}} & step[p][GAIN_BITS-1:0]}) << j;
+      logic [GAIN_BITS-1:0] knot;
+      assign knot = fraction[j] ? upper[p] : base[p];
+      assign rows[p][j] = row_t'({~knot[GAIN_BITS-1], knot[GAIN_BITS-2:0]}) << j;
     end
-    assign rows[p][16] = {base[p], 16'd0};
-    assign rows[p][17] = row_t'(1) << GAIN_BITS;
+    assign rows[p][16] = row_t'({~base[p][GAIN_BITS-1], base[p][GAIN_BITS-2:0]});
+    assign rows[p][17] = row_t'(1) << (WIDTH - 1);
 
     // reduce the 18 rows to 4 in carry-save form
     for (genvar g = 0; g < 6; g++) begin : g_level1

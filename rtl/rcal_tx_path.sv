@@ -19,8 +19,8 @@ module rcal_tx_path
   output logic [15:0]                  level,
   input  logic signed [GAIN_BITS-1:0]  base_i,
   input  logic signed [GAIN_BITS-1:0]  base_q,
-  input  logic signed [GAIN_BITS:0]    step_i,
-  input  logic signed [GAIN_BITS:0]    step_q
+  input  logic signed [GAIN_BITS-1:0]  upper_i,
+  input  logic signed [GAIN_BITS-1:0]  upper_q
 );
 
   // Stages 1 to 11 carry the input sample and its valid bit, and stages 6 to
@@ -95,8 +95,8 @@ module rcal_tx_path
     .clk       (clk),
     .base_i    (base_i),
     .base_q    (base_q),
-    .step_i    (step_i),
-    .step_q    (step_q),
+    .upper_i   (upper_i),
+    .upper_q   (upper_q),
     .fraction  (fraction),
     .gain_i    (gain_i),
     .gain_q    (gain_q)
