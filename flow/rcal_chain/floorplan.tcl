@@ -24,23 +24,28 @@ set start_area [expr {$cell_area + $flop_count * $scan_extra}]
 puts [format "Synthesized area %.1f um2, %d flip-flops, %.1f um2 with scan" $cell_area $flop_count $start_area]
 
 # Size the core
-# The top's 3:2 outline holds four stacked chains, three channels and a
-# column east of them sized for 52% utilization. With about 8,050 um2 of
-# top cells and SRAMs and a chain core of about 10,030 um2 at 60%, a chain
-# of 169 rows of 0.27 um, plus 0.54 um on each side, is 46.71 um high. The
-# outline is then about 307 x 205 um (62,900 um2), and the height that the
-# column needs leaves 15.6 um for the channels. The width gives 60%
-# utilization.
-set utilization 0.60
+# The outline is fixed, so that the top's outline, its grid and its bump
+# feed points do not follow each synthesis. The top's 3:2 outline holds four
+# stacked chains, three channels and a column east of them at 52%
+# utilization. A chain of 169 rows of 0.27 um and 4,099 sites of 0.054 um,
+# plus 0.54 um on each side, is 222.426 x 46.710 um (10,389.5 um2, goal
+# 10,600), and its core holds the 6,066.4 um2 of cells with scan of the
+# synthesis of ef17877 at 60.1%. With 8,015 um2 of top cells and SRAMs the
+# top is then 308.205 x 205.470 um (63,327 um2, goal 64,250), with its
+# column at 52.0% and 16.3 um of channels. The floorplan check holds the
+# starting utilization within one point of 60%.
 set row_height 0.27
 set site_width 0.054
 set margin 0.54
 set core_rows 169
+set core_sites 4099
 set core_height [expr {$core_rows * $row_height}]
-set core_width [expr {ceil($start_area / ($utilization * $core_height) / $site_width) * $site_width}]
+set core_width [expr {$core_sites * $site_width}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "Core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+puts [format "Core %.3f x %.3f um, die %.3f x %.3f um (%.1f um2), starting utilization %.2f%%" \
+  $core_width $core_height $die_width $die_height [expr {$die_width * $die_height}] \
+  [expr {100 * $start_area / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

@@ -91,9 +91,24 @@ set height_area [expr { ($column_x0 + $column_width) / $aspect }]
 set height_stack [expr { 2 * $edge + 4 * $chain_height + 2 * $channel_outer + $channel_middle }]
 # The height goes to the nearest row, which keeps the column within 0.1%
 # of its utilization target.
-set die_height [expr { round(max($height_area, $height_stack + 0.2) / 0.27) * 0.27 }]
+set derived_height [expr { round(max($height_area, $height_stack + 0.2) / 0.27) * 0.27 }]
+# The outline is fixed at the height that this derivation gives for the
+# chain's fixed outline of 222.426 x 46.710 um and 8,015 um2 of top cells and
+# SRAMs (top-17), so that the grid and the bump feed points in the sign-off
+# configuration stay with it. A synthesis that moves the column more than a
+# point from 52% stops here.
+set die_height 205.47
 set die_width [expr { $aspect * $die_height }]
 set column_width [expr { $die_width - $column_x0 }]
+set column_utilization [expr { ($cell_area + $sram_area) / ($column_width * $die_height - $keepout * $keepout) }]
+puts [format "Fixed outline height %.2f um, derived %.2f um; column utilization %.2f%%" \
+  $die_height $derived_height [expr { 100 * $column_utilization }]]
+if { abs($column_utilization - $utilization) > 0.01 } {
+  error [format "the column's utilization %.2f%% is more than a point from 52%%" [expr { 100 * $column_utilization }]]
+}
+if { $die_height < $height_stack + 0.2 } {
+  error [format "the chains' stack needs %.2f um, more than the outline's %.2f um" $height_stack $die_height]
+}
 
 # Give spare height to the channels, up to 12 um each
 # Snapping the chains to the M4 tracks takes up to 0.2 um of it. What the
@@ -170,7 +185,12 @@ foreach inst [lsort -dictionary -command { apply { { a b } {
 # Place each accumulator's pair beside its chain
 # The first SRAM is mirrored so that the pin edges of the pair face each
 # other, with the accumulator logic between them.
-set sram_a_x [snap [expr { $column_x0 + $halo_x }] 0.432]
+# The first SRAM's halo starts at the column's west edge or up to one grid
+# step west of it, never east: pdngen leaves the M1 and M2 rails of a gap
+# between the chains' grid halo and the SRAM's halo unfed when no M5 strap
+# pair fits in it (PDN-0179 on a 0.378 um gap).
+set sram_a_x [expr { floor(($column_x0 + $halo_x) / 0.432 + 1e-6) * 0.432 }]
+puts [format "First accumulator SRAM at x = %.3f um, its halo from %.3f um" $sram_a_x [expr { $sram_a_x - $halo_x }]]
 set sram_b_x [snap [expr { $sram_a_x + $sram_width + $accumulator_gap }] 0.432]
 if { $sram_b_x + $sram_width + $halo_x > $die_width - $keepout } {
   error "accumulator SRAMs reach the keep-out"
