@@ -71,10 +71,14 @@ reason = "the top's own scan chains are stitched on the placed database, while t
 
 # Bumps
 # Bumps of 16 um stand in columns 21.6 um apart, VDD and VSS columns
-# alternating from a VDD column at the east edge, each rail's bumps 43.2 um
-# apart in a column, with the VSS rows half a pitch from the VDD rows. Each
-# bump feeds every M9 strap of its rail under the pad at three points.
-# make top-bumps writes these lines from the grid.
+# alternating, each rail's bumps 43.2 um apart in a column, with the VSS
+# rows half a pitch from the VDD rows. The east column carries both rails,
+# VDD and VSS alternating every 21.6 um, and stands where every bump covers
+# two straps of its rail (12.8 um inside the east edge of the fixed outline).
+# Each bump feeds every M9 strap of its rail under the pad at three points.
+# make top-bumps writes these lines from the grid of the fixed outline
+# (308.205 x 205.470 um), and the top's sign-off rule stops when they differ
+# from its bumps.toml (scripts/check_bumps.py).
 [power]
 sources.VDD = [
   ["M9", 293.580, 6.000], ["M9", 293.580, 12.000], ["M9", 293.580, 18.000], ["M9", 300.780, 6.000], ["M9", 300.780, 12.000], ["M9", 300.780, 18.000],
@@ -113,6 +117,10 @@ sources.VDD = [
   ["M9", 34.380, 178.800], ["M9", 34.380, 184.800], ["M9", 34.380, 190.800], ["M9", 41.580, 178.800], ["M9", 41.580, 184.800], ["M9", 41.580, 190.800],
 ]
 sources.VSS = [
+  ["M9", 290.080, 27.600], ["M9", 290.080, 33.600], ["M9", 290.080, 39.600], ["M9", 297.280, 27.600], ["M9", 297.280, 33.600], ["M9", 297.280, 39.600],
+  ["M9", 290.080, 70.800], ["M9", 290.080, 76.800], ["M9", 290.080, 82.800], ["M9", 297.280, 70.800], ["M9", 297.280, 76.800], ["M9", 297.280, 82.800],
+  ["M9", 290.080, 114.000], ["M9", 290.080, 120.000], ["M9", 290.080, 126.000], ["M9", 297.280, 114.000], ["M9", 297.280, 120.000], ["M9", 297.280, 126.000],
+  ["M9", 290.080, 157.200], ["M9", 290.080, 163.200], ["M9", 290.080, 169.200], ["M9", 297.280, 157.200], ["M9", 297.280, 163.200], ["M9", 297.280, 169.200],
   ["M9", 268.480, 27.600], ["M9", 268.480, 33.600], ["M9", 268.480, 39.600], ["M9", 275.680, 27.600], ["M9", 275.680, 33.600], ["M9", 275.680, 39.600],
   ["M9", 268.480, 70.800], ["M9", 268.480, 76.800], ["M9", 268.480, 82.800], ["M9", 275.680, 70.800], ["M9", 275.680, 76.800], ["M9", 275.680, 82.800],
   ["M9", 268.480, 114.000], ["M9", 268.480, 120.000], ["M9", 268.480, 126.000], ["M9", 275.680, 114.000], ["M9", 275.680, 120.000], ["M9", 275.680, 126.000],

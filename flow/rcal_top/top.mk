@@ -241,14 +241,21 @@ $(TOP_DIR)/eco_electrical.spef: $(TOP_DIR)/eco_electrical.odb $(call stamp,flow/
 $(TOP_DIR)/eco_last_setup.odb: $(TOP_DIR)/eco_electrical.odb $(ECO_LAST_INPUTS)
 	$(call top_stage,flow/rcal_top/eco_last.tcl,5_6_last_setup,$(FINAL_VIEW_ENV) ECO_PART=setup ECO_CORNER=slow ECO_INPUT=eco_electrical.odb ECO_OUTPUT=eco_last_setup.odb ECO_CELLS=eco_last_setup_cells.txt ECO_STAGE=5_6_last_setup)
 
+# Hold margins of the last sessions: 20 ps in both modes
+# The flat clock-pair table times the ports and the chains' registers from
+# their real clock arrivals, where each level alone times them from a
+# reference pin or from the chain's view. With margins of 10 ps (functional)
+# and 5 ps (shift) the table read clk_half hold -3.7 ps at FF
+# (orx3_data[12] into u_orx_capture3, +5.1 ps at the top alone) and shift
+# hold -4.9 ps at FF (u_orx_capture2 into chain 2), chain-15 with top-17.
 $(TOP_DIR)/eco_last_hold.odb: $(TOP_DIR)/eco_last_setup.odb $(ECO_LAST_INPUTS)
-	$(call top_stage,flow/rcal_top/eco_last.tcl,5_6_last_hold_fast,$(FINAL_VIEW_ENV) ECO_PART=hold ECO_HOLD_MARGIN=10 ECO_CORNER=fast ECO_INPUT=eco_last_setup.odb ECO_OUTPUT=eco_last_hold.odb ECO_CELLS=eco_last_hold_cells.txt ECO_STAGE=5_6_last_hold_fast)
+	$(call top_stage,flow/rcal_top/eco_last.tcl,5_6_last_hold_fast,$(FINAL_VIEW_ENV) ECO_PART=hold ECO_HOLD_MARGIN=20 ECO_CORNER=fast ECO_INPUT=eco_last_setup.odb ECO_OUTPUT=eco_last_hold.odb ECO_CELLS=eco_last_hold_cells.txt ECO_STAGE=5_6_last_hold_fast)
 
 $(TOP_DIR)/eco_last_shift_fast.odb: $(TOP_DIR)/eco_last_hold.odb $(ECO_LAST_INPUTS)
-	$(call top_stage,flow/rcal_top/eco_last.tcl,5_6_last_shift_fast,$(FINAL_VIEW_ENV) ECO_PART=hold ECO_HOLD_MARGIN=5 ECO_CORNER=fast ECO_INPUT=eco_last_hold.odb ECO_OUTPUT=eco_last_shift_fast.odb ECO_CELLS=eco_last_shift_fast_cells.txt ECO_STAGE=5_6_last_shift_fast TOP_SDC=constraints/rcal_top.shift.sdc)
+	$(call top_stage,flow/rcal_top/eco_last.tcl,5_6_last_shift_fast,$(FINAL_VIEW_ENV) ECO_PART=hold ECO_HOLD_MARGIN=20 ECO_CORNER=fast ECO_INPUT=eco_last_hold.odb ECO_OUTPUT=eco_last_shift_fast.odb ECO_CELLS=eco_last_shift_fast_cells.txt ECO_STAGE=5_6_last_shift_fast TOP_SDC=constraints/rcal_top.shift.sdc)
 
 $(TOP_DIR)/eco_last_shift.odb: $(TOP_DIR)/eco_last_shift_fast.odb $(ECO_LAST_INPUTS)
-	$(call top_stage,flow/rcal_top/eco_last.tcl,5_6_last_shift_slow,$(FINAL_VIEW_ENV) ECO_PART=hold ECO_HOLD_MARGIN=5 ECO_CORNER=slow ECO_INPUT=eco_last_shift_fast.odb ECO_OUTPUT=eco_last_shift.odb ECO_CELLS=eco_last_shift_slow_cells.txt ECO_STAGE=5_6_last_shift_slow TOP_SDC=constraints/rcal_top.shift.sdc)
+	$(call top_stage,flow/rcal_top/eco_last.tcl,5_6_last_shift_slow,$(FINAL_VIEW_ENV) ECO_PART=hold ECO_HOLD_MARGIN=20 ECO_CORNER=slow ECO_INPUT=eco_last_shift_fast.odb ECO_OUTPUT=eco_last_shift.odb ECO_CELLS=eco_last_shift_slow_cells.txt ECO_STAGE=5_6_last_shift_slow TOP_SDC=constraints/rcal_top.shift.sdc)
 
 $(TOP_DIR)/eco_last.odb: $(TOP_DIR)/eco_last_shift.odb $(ECO_LAST_INPUTS)
 	$(call top_eco_stage,flow/rcal_top/eco_last.tcl,5_6_last_route,ECO_PART=route ECO_INPUT=eco_last_shift.odb ECO_OUTPUT=eco_last.odb ECO_CELL_LISTS="eco_last_setup_cells.txt eco_last_hold_cells.txt eco_last_shift_fast_cells.txt eco_last_shift_slow_cells.txt",$(TOP_DIR)/reports/5_6_last_drc.rpt)
@@ -277,7 +284,9 @@ top-times:
 	@cat $(TOP_LOGS)/*.time
 
 # Full sign-off on the final layout
-top-signoff: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
+# The sign-off configuration's bump feed points must be those of this grid
+top-signoff: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TOP_DIR)/bumps.toml
+	python3 scripts/check_bumps.py $(TOP_DIR)/bumps.toml signoff/rcal_top.toml
 	signoff run signoff/rcal_top.toml -D chain_views=$(CHAIN_VIEWS) --out build/signoff/rcal_top
 
 # The picture needs the GUI's renderer, which runs here without a display
