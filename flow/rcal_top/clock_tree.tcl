@@ -490,6 +490,7 @@ dict for {key iterms} $sram_groups {
   puts [format "%s: %d clock pins on %s (%s), beside %s, %.1f um from the pins" $sram_name \
     [llength $iterms] $name [[$best getMaster] getName] [$best getName] $best_distance]
 }
+
 detailed_placement
 estimate_parasitics -placement
 
@@ -630,6 +631,83 @@ if { $port_head ne "" } {
   incr delay_count $count
 }
 puts "Added $delay_count delay buffers"
+
+# Give far sinks a leaf buffer of their own
+# The column trees have few sinks spread over the column's height, since
+# the port registers sit beside the chains' east ports. The tree hung
+# u_loader.ld_valid[0], 97 um from its leaf buffer, on a branch whose other
+# sinks lay 53 to 58 um south of it, which gave its clock pin 90.7 ps of
+# slew at TT (top-17; limit 60), and one more pin was over the limit. A
+# register clock pin more than far_sink um from its leaf buffer moves to a
+# twin of that buffer, driven from the buffer's input net and placed beside
+# the pin, so it stays at the leaf level. On top-17's placement two pins lie
+# over 70 um from their leaf (97.6 and 74.1 um), and the next ones at 62 um
+# and less; pins up to 59 um from their leaf were within the limit in
+# top-17. At 50 um the pass also took two of the three clk_dp port
+# registers and raised their branch's mean arrival by 12 ps (scratch run). Far pins within far_group um of each other share one twin. This
+# runs after the balancing, which measures each branch's mean arrival:
+# before it, the twins moved that mean and the delay buffers' 30 ps steps,
+# which put the port registers 38 ps earlier (scratch run on top-17's
+# placement).
+set far_sink 70.0
+set far_group 20.0
+set far_count 0
+set leaf_set [dict create]
+foreach tap_net_name $tap_nets {
+  foreach driver [leaf_drivers [$block findNet $tap_net_name]] {
+    dict set leaf_set [$driver getName] $driver
+  }
+}
+dict for {leaf_name leaf} $leaf_set {
+  if { ![string match clkbuf_* $leaf_name] } {
+    continue
+  }
+  lassign [inst_xy $leaf] leaf_x leaf_y
+  set leaf_net [[$leaf findITerm Y] getNet]
+  set far {}
+  foreach iterm [net_loads $leaf_net] {
+    set inst [$iterm getInst]
+    if { [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]] } {
+      continue
+    }
+    lassign [inst_xy $inst] x y
+    if { abs($x - $leaf_x) + abs($y - $leaf_y) > $far_sink } {
+      lappend far [list $iterm $x $y]
+    }
+  }
+  while { [llength $far] > 0 } {
+    set far [lassign $far first]
+    lassign $first first_iterm first_x first_y
+    set group [list $first_iterm]
+    set rest {}
+    foreach entry $far {
+      lassign $entry iterm x y
+      if { abs($x - $first_x) + abs($y - $first_y) <= $far_group } {
+        lappend group $iterm
+      } else {
+        lappend rest $entry
+      }
+    }
+    set far $rest
+    set name ${leaf_name}_far$far_count
+    set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
+    set out_net [odb::dbNet_create $block ${name}_y]
+    $out_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+    [$buffer findITerm Y] connect $out_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $out_net
+    }
+    set width [[$buffer getMaster] getWidth]
+    $buffer setLocation [expr { round($first_x * $dbu) - $width / 2 }] [expr { round($first_y * $dbu) }]
+    $buffer setPlacementStatus PLACED
+    puts [format "%s: %d clock pins from %.1f um away, first %s" $name [llength $group] \
+      [expr { abs($first_x - $leaf_x) + abs($first_y - $leaf_y) }] [[$first_iterm getInst] getName]]
+    incr far_count
+  }
+}
+puts "Gave $far_count groups of far clock pins a leaf buffer of their own"
 
 # Legalize the new buffers
 detailed_placement
