@@ -218,6 +218,17 @@ proc pull_registers {block pattern min_move_um} {
 }
 pull_registers $block {u_tx.*} 10.0
 
+# Pull the power scale to the level multiplier
+# Each bit of u_settings.power_scale feeds a row of the level stage's
+# multiplier: placed by the loader, power_scale[6] reached the multiplier
+# through seven buffers (200 ps), and the level stage missed by 36.9 ps at
+# placement (the first placement of ef17877's chain; -19.2 ps in chain-14a
+# on the same path). The knot table's base and upper registers are not
+# pulled: their D side, the knot select, is the critical one, and the
+# median of their neighbours lies among the 17 interpolation rows that
+# they feed (pulled, base_q[11] read +21.6 ps at placement).
+pull_registers $block {u_settings.power_scale*} 10.0
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
