@@ -16,7 +16,18 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Repair hold at both corners, keeping setup
+# A session can stop short: in the clean run of da97a91 the functional
+# session gave up at -47.3 ps (RSZ-0064) with 843 endpoints found and TNS
+# -4,289 ps left, and the global route stage's repair then put the rest of
+# the hold buffers into the routed east edge, whose incremental route ran
+# for over 40 minutes. A second call starts again from what is left.
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
+estimate_parasitics -placement
+set left [sta::worst_slack -min]
+if {$left < $hold_margin} {
+  puts [format "hold: %.1f ps left after the first repair, repairing again" $left]
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

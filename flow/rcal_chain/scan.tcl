@@ -120,6 +120,29 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   # scan port on a clk_half flip-flop would have no arc at the top. The
   # nearest clk_dp flop in stitching order moves to each end.
   set order [concat $westward $eastward]
+
+  # Group the flip-flops by clock
+  # A scan input fed from the other clock's tree needs hold buffers for the
+  # skew between the trees: at FF the clk_half sinks clock about 100 ps
+  # after the clk_dp sinks in functional mode, and earlier in the shift
+  # mode. Stitched by position alone, the chain crossed between the clocks
+  # at every turn, and the hold sessions of the clean run of da97a91 put
+  # 1,074 hold buffers among the 2,725 cells of the east edge (x > 205 um,
+  # y 25 to 46 um), which global routing then overflowed (487). The chain
+  # takes its clk_dp flip-flops in stitching order, then its clk_half
+  # flip-flops, then its last clk_dp flip-flop, so it crosses twice.
+  set dp_entries {}
+  set half_entries {}
+  foreach entry $order {
+    if {[is_clk_dp [lindex $entry 2]]} {
+      lappend dp_entries $entry
+    } else {
+      lappend half_entries $entry
+    }
+  }
+  if {[llength $dp_entries] >= 2} {
+    set order [concat [lrange $dp_entries 0 end-1] $half_entries [lrange $dp_entries end end]]
+  }
   set head [lsearch -exact -index 3 [lmap entry $order { concat $entry [is_clk_dp [lindex $entry 2]] }] 1]
   if {$head < 0} {
     error "scan chain $chain has no clk_dp flip-flop"
