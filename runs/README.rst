@@ -351,6 +351,36 @@ is built; overflow and DRC count only once routed.
      - 0
      - 46,169 (synthesis)
      - 6,499 without SRAMs
+   * - chain-16a
+     - ``rcal_chain``
+     - ``make signoff`` on a clean clone of ``da97a91`` (knot rows selected by fraction bit, fixed outline), 8 threads; stopped after 44 minutes in the global route stage's incremental route
+     - -75.9 (global route, before its repair)
+     - -2,206 (global route, before its repair)
+     - -45.6 (placement, after the functional hold session stopped)
+     - 0 before the stage's repair
+     - not run
+     - 49,638 (placed)
+     - 6,290 (placed)
+   * - chain-16b
+     - ``rcal_chain``
+     - development run of ``0b3fc85`` (scan chains grouped by clock, hold repaired again) in the main build, from the scan stage to global route, 8 threads
+     - -14.8 (global route, after repair)
+     - -231 (global route, after repair)
+     - +2.9 (global route, after repair)
+     - 0
+     - not run
+     - 49,620 (placed)
+     - 6,294 (placed)
+   * - top-18a
+     - ``rcal_top``
+     - development run of ``0b3fc85`` in the main build on views of chain-16b's held database (before routing), to global route, 6 threads
+     - +8.4 (global route, after repair)
+     - 0.0
+     - +2.3 (global route estimate)
+     - 0
+     - not run
+     - 46,578 (synthesis)
+     - 5,730 without SRAMs
 
 The records:
 
@@ -364,5 +394,6 @@ The records:
 * `second round of closure: chain-11, top-14 and top-15 <closure2.rst>`_
 * `third round of closure: chain-12, chain-13 and top-16 <closure3.rst>`_
 * `fourth round of closure: chain-14a, chain-14, chain-15 and top-17 <closure4.rst>`_
+* `fifth round of closure: chain-16a, chain-16b, top-18a, chain-16 and top-18 <closure5.rst>`_
 * flat tables of chain-10 with top-13: `clock pairs <flat_timing.rst>`_ and
   `insertion and skew <flat_clock.rst>`_

@@ -9,7 +9,7 @@ and its outline goal (10,649 um2 against 10,600), the top on IR drop (VSS
 on three rows. This round traced each to its cause, put every fix into
 one revision, and ran ``make signoff`` once on a clean clone of it:
 
-* ``make signoff`` on a clean clone of ``da97a91`` with an empty build
+* chain-16a: ``make signoff`` on a clean clone of ``da97a91`` with an empty build
   folder, chain stages on 8 threads and the top's on 6, started at
   01:22:06. It was stopped at 02:22 in the chain's global route stage,
   which had run single-threaded for 44 minutes (below), so it gave no
@@ -147,8 +147,8 @@ a reference pin and the chain from its view, the flat table from the real
 arrivals, which read 9 to 10 ps worse. The top's last hold sessions now
 repair to 20 ps in both modes (10 ps functional and 5 ps shift before).
 
-The clean run of da97a91: the chain's global route stage
----------------------------------------------------------
+Chain-16a, the clean run of da97a91: the chain's global route stage
+--------------------------------------------------------------------
 
 The chain placed as in the development placement above (ideal clocks,
 +18.8 ps at SS). Its functional hold session then stopped short::
@@ -193,14 +193,14 @@ stitching order, then its ``clk_half`` flip-flops (286 in the chain), then
 its last ``clk_dp`` flip-flop, so it crosses between the clocks twice; and
 the hold session calls the repair again when the first call leaves more
 than the margin. A development run from the scan stage to global route in
-the main build folder gave:
+the main build folder (chain-16b) gave:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - clean run of ``da97a91``
-     - development run of ``0b3fc85``
+     - chain-16a and scratch runs on its databases
+     - chain-16b
    * - functional hold endpoints after the tree
      - 843, -83.4 ps, TNS -18,163 ps
      - 505, -74.2 ps, TNS -5,951 ps
@@ -217,6 +217,24 @@ the main build folder gave:
      - stopped after 44 minutes
      - 3 minutes; setup -14.8 ps and hold +2.9 ps on its estimates after
        repair (chain-15: -19.1 ps)
+
+Top-18a: the top's flow on the fixed outline
+--------------------------------------------
+
+While the clean run below routed its chain, the top's flow ran in the
+main build folder on views of chain-16b's database after its hold
+sessions (before routing), from synthesis to global route (6 threads):
+
+* floorplan: ``Fixed outline height 205.47 um, derived 205.74 um; column
+  utilization 52.39%`` (the synthesis of ``0b3fc85`` has 8,071 um2 of top
+  cells and SRAMs, 56 more than top-17's); no PDN-0178 or PDN-0179;
+* bumps: ``East bump column 12.8 um inside the east edge``, and
+  ``check_bumps: PASS`` (204 VDD and 192 VSS points agree);
+* clock tree: two groups of far pins got a leaf of their own
+  (``u_clock_reset.u_qtr_sync.stage_n`` and three more at 90.0 um,
+  ``u_window.stat_shift[17]`` and one more at 76.9 um);
+* global route: overflow 0; after the stage's repair setup +8.4 ps and hold
+  +2.3 ps on its estimates at SS.
 
 The clean run of 0b3fc85 (chain-16, top-18)
 -------------------------------------------
