@@ -87,6 +87,13 @@ module rcal_chain_status
   bit reset_seen = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
+  // $onehot0 reads a variable, not the concatenation: Icarus Verilog 13.0
+  // counts stale bits of an operand whose width is not a multiple of 32 in
+  // its bit-counting functions (steveicarus/iverilog issue 1411), and the
+  // four-state run printed false errors on all-zero and one-hot values.
+  logic [2*NUM_KNOTS-1:0] readback_selects;
+  assign readback_selects = {readback_select1, readback_select0};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
@@ -99,7 +106,7 @@ module rcal_chain_status
               && readback_select1 == ({NUM_KNOTS{read_knot && readback_bank}} & (NUM_KNOTS'(1) << readback_index)))
         else $error("chain status: readback select %b/%b (bank 1/bank 0) differs from knot %0d of bank %b (knot address %b)",
                     readback_select1, readback_select0, readback_index, readback_bank, read_knot);
-      assert ($onehot0({readback_select1, readback_select0}))
+      assert ($onehot0(readback_selects))
         else $error("chain status: more than one readback select bit (bank 1 %b, bank 0 %b)",
                     readback_select1, readback_select0);
     end

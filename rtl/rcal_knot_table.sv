@@ -143,6 +143,13 @@ module rcal_knot_table
   bit reset_seen = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
+  // $onehot0 reads a variable, not the concatenation: Icarus Verilog 13.0
+  // counts stale bits of an operand whose width is not a multiple of 32 in
+  // its bit-counting functions (steveicarus/iverilog issue 1411), and the
+  // four-state run printed false errors on all-zero and one-hot values.
+  logic [2*NUM_KNOTS-1:0] registered_writes;
+  assign registered_writes = {write0, write1};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
@@ -151,7 +158,7 @@ module rcal_knot_table
       assert ((write0 & {NUM_KNOTS{!active_bank}}) == '0 && (write1 & {NUM_KNOTS{active_bank}}) == '0)
         else $error("knot table: registered write into the active bank (write0 %b, write1 %b, active %b)",
                     write0, write1, active_bank);
-      assert ($onehot0({write0, write1}))
+      assert ($onehot0(registered_writes))
         else $error("knot table: more than one registered knot write (write0 %b, write1 %b)", write0, write1);
     end
   end
