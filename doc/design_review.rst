@@ -122,7 +122,7 @@ Every run follows the reset registers of the block specification (Resets) edge b
 Closure review
 --------------
 
-The sign-off runs of chain-9 and top-12 were reviewed class by class in the same way before the closure runs chain-10 and top-13 (C1 to C9), those of chain-10 and top-13 before chain-11, top-14 and top-15 (C10 to C16), the runs of chain-11, chain-12 and top-15 before chain-13 and top-16 (C17 to C19), and the runs of chain-13, chain-14a, chain-14 and the clean run of ``d5f2c2c`` (chain-15, top-17) within the fourth round (C20 to C26), and those of the clean run of ``d5f2c2c`` and the stopped clean run of ``da97a91`` within the fifth round (C27 to C34, `runs/closure5.rst`). Each case below was traced to its cause in the reports or the layout. The outcome gives the result of the run or test that covers it.
+The sign-off runs of chain-9 and top-12 were reviewed class by class in the same way before the closure runs chain-10 and top-13 (C1 to C9), those of chain-10 and top-13 before chain-11, top-14 and top-15 (C10 to C16), the runs of chain-11, chain-12 and top-15 before chain-13 and top-16 (C17 to C19), and the runs of chain-13, chain-14a, chain-14 and the clean run of ``d5f2c2c`` (chain-15, top-17) within the fourth round (C20 to C26), and those of the clean run of ``d5f2c2c`` and the stopped clean run of ``da97a91`` within the fifth round (C27 to C35, `runs/closure5.rst`). Each case below was traced to its cause in the reports or the layout. The outcome gives the result of the run or test that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -267,27 +267,27 @@ The sign-off runs of chain-9 and top-12 were reviewed class by class in the same
      - The knot table's stage still missed by 17.8 ps at SS after two attempts (C20, C21); its 19-bit step subtract T[k+1] - T[k] ends it.
      - Third attempt (``ef17877``): the table registers both knots, and each row of the interpolation selects a knot by its fraction bit, since f * T[k+1] + (2^16 - f) * T[k] is the same sum; no new stage, TX latency 12.
      - chain unit bench (Verilator and Icarus), every top bench run, a scratch check of the row sum on 200,004 inputs, mutants in CI, the clean run of ``0b3fc85`` (chain-16)
-     - holds on the RTL: benches and mutants pass (chain 30 of 30 and 18 of 20, same survivors). Placed +18.8 ps with the table stage at +21.5 ps; routed figure: see chain-16
+     - holds: chain-16 meets setup at SS by +3.4 ps after four ECO rounds, the worst path still this stage (``u_table.base_i[15]``); benches and mutants pass (chain 30 of 30 and 18 of 20, same survivors)
    * - C28
      - The outline goals missed (chain 10,649, top 65,171 um2): the chain's width followed its synthesized area, and the top's 3:2 outline followed the chain.
      - Fixed outlines derived in the specification (``96e5fc3``): chain 222.426 x 46.710 um, top 308.205 x 205.470 um; the top's floorplan stops when its column leaves 52% by more than a point; the first SRAM's halo no longer leaves a strapless gap (PDN-0179).
      - a scratch floorplan and grid of the new outline, the development top run of ``0b3fc85`` to global route, the clean run of ``0b3fc85``
-     - holds at floorplan: 10,389.5 and 63,327.4 um2, chain at 60.06%, top column at 52.4% in the development run (its synthesis has 8,071 um2 of cells and SRAMs against 8,015)
+     - holds: chain-16 signed off at 10,389.5 um2 (goal met); top-18 at 63,327.4 um2 in its development sign-off, column at 52.4% (its synthesis has 8,071 um2 of cells and SRAMs against 8,015); top-18 is not signed off
    * - C29
      - Top VSS drop 2.135% at the south-east fitter SRAM: the feed points were those of the older outline, and the SRAMs drew VSS from bumps over 30 um away.
      - East bump column on both rails, placed so every bump covers two straps; feed points of the fixed outline in the configuration, checked against the grid by ``scripts/check_bumps.py`` before the top's sign-off (``f6970d1``).
      - scratch runs of the sign-off's IR script on top-17's layout (1.90% with its own feed points, 1.38% and 1.47% with the two new arrangements), ``check_bumps.py`` on two bad inputs and on the development run's grid
-     - holds on top-17's layout; the sign-off figure waits for top-18
+     - holds before the top's last sessions: top-18's development sign-off reads 1.20% on VDD and 1.40% on VSS, both at accumulator SRAMs, the south-east corner no longer the worst; not signed off
    * - C30
      - Top clock pin slew 90.7 ps at TT on ``u_loader.ld_valid[0]``, 97 um from its leaf buffer.
      - After balancing, pins over 70 um from their leaf get a twin of the leaf beside them (``9422f18``).
      - scratch run of the tree stage on top-17's placement; the development top run of ``0b3fc85``
-     - holds at the tree: two pins moved on top-17's placement with every branch's mean unchanged, two groups (6 pins) in the development run; the sign-off figure waits for top-18
+     - holds before the top's last sessions: 41.1 ps at TT in top-18's development sign-off, no pin over 60 ps; not signed off. Chain-16 shows the same pattern at the chain level (70.1 ps, one pin, open)
    * - C31
      - Flat hold rows -3.7 ps (clk_half, FF) and -4.9 ps (shift, FF) where each level alone was met by 5 to 10 ps.
      - The top's last hold sessions repair to 20 ps in both modes (``f6970d1``).
      - flat clock-pair table of chain-16 with top-18
-     - not yet covered: top-18 has not reached its last sessions
+     - not yet covered: top-18 has not reached its last sessions, and the flat table of chain-16 with top-18 is not made
    * - C32
      - The first placement of ``ef17877`` missed by 36.9 ps at the level stage: ``u_settings.power_scale``, placed by the loader, reached the multiplier through seven buffers.
      - The power scale registers are pulled to their logic after global placement (``da97a91``).
@@ -302,4 +302,9 @@ The sign-off runs of chain-9 and top-12 were reviewed class by class in the same
      - The scan chains, stitched by position, crossed between ``clk_dp`` and ``clk_half`` at every turn; 1,074 of the 2,725 cells in the chain's east edge band were hold buffers, and global routing overflowed there.
      - Each scan chain takes its ``clk_dp`` flops, then its ``clk_half`` flops, then its last ``clk_dp`` flop (``0b3fc85``).
      - development run from the scan stage to global route; the clean run of ``0b3fc85``
-     - holds at global route: hold endpoints 843 to 505 (functional) and 273 to 143 (shift), overflow 0, 304 mm of wire
+     - holds: at global route hold endpoints 843 to 505 (functional) and 273 to 143 (shift), overflow 0, 304 mm of wire; chain-16 routed with no overflow and signed off with hold +9.9 ps
+   * - C35
+     - Chain-16's first ECO round stopped with DPL-0033: the repair resized ``toggle_next_gate``, FIRM beside the divider's bypass mux, and the legalizer left the overlap.
+     - The ECO legalization frees a FIRM cell whose footprint changed and makes it FIRM again after (``56fce71``), as the clock tree stage does for the divider.
+     - chain-16's restarted branch
+     - holds: the four ECO rounds legalized without a placement error

@@ -381,6 +381,26 @@ is built; overflow and DRC count only once routed.
      - not run
      - 46,578 (synthesis)
      - 5,730 without SRAMs
+   * - chain-16
+     - ``rcal_chain``
+     - ``make signoff`` on a clean clone of ``0b3fc85``, chain branch restarted after its first ECO round's DPL-0033 at ``83575d9`` (branch ``run6``), 8 threads; signed off OPEN (clock pin slew)
+     - +3.4 (sign-off, SS)
+     - 0.0
+     - +9.9 (sign-off, FF)
+     - 0
+     - 0
+     - 48,739 (synthesis)
+     - 6,637
+   * - top-18
+     - ``rcal_top``
+     - the same run, top's flow on chain-16's routed views to its electrical ECO, 6 threads; a development sign-off (``--only``) of that database through the final stage; last sessions, final layout and sign-off not run
+     - +1.0 (development sign-off, SS)
+     - not recorded
+     - -20.0 (FF, before the last hold sessions)
+     - 0
+     - not run
+     - 46,578 (synthesis)
+     - 6,468 (placed, with its ECO cells) without SRAMs
 
 The records:
 

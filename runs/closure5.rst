@@ -242,3 +242,154 @@ The clean run of 0b3fc85 (chain-16, top-18)
 ``make signoff`` on a clean clone of ``0b3fc85`` with an empty build
 folder, chain stages on 8 threads and the top's on 6, started at
 02:58:27.
+
+Its chain's first ECO round stopped on the legalization check::
+
+    [WARNING DPL-0005] Overlap check failed (1).
+     u_divider.u_bypass.u_mux (AO22x2_ASAP7_75t_L) overlaps toggle_next_gate (NOR2x2_ASAP7_75t_SL)
+    [ERROR DPL-0033] detailed placement checks failed.
+
+The repair had resized ``toggle_next_gate``, which the clock tree stage
+leaves FIRM beside the divider, and the legalizer does not move FIRM
+cells. Fix (``56fce71``, review row C35): the ECO legalization sets a FIRM
+cell whose footprint changed PLACED for the legalization and FIRM after
+it, as the clock tree stage already does for the divider.
+
+The run then went on as follows. The top's flow, started by ``make
+signoff`` on the chain's routed views at 03:33, kept running. The chain's
+branch was restarted by hand at 03:39:46 from the same build folder, on
+branch ``run6`` (``83575d9``: ``0b3fc85`` with the fix of ``56fce71`` and
+nothing else). A first restart from ``main`` at ``56fce71`` began the
+chain's synthesis again, because ``main`` also held the assertion rewrite
+of ``992d1b9`` in ``rtl/``; it was stopped after 6 s, before yosys wrote
+anything, and the two stamps of those RTL files were set back to their
+content and date of the start of the run. ``make signoff``'s own shell was
+then ended, so that its later steps would not build the chain's final
+views beside the restarted branch; its running top flow went on to its
+electrical ECO. The steps after that (the top's last sessions, final
+layout, sign-off, own checks and hand-off) did not run in this session.
+
+Stage times (seconds; chain on 8 threads, top on 6):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Stages
+     - Time
+   * - chain to routing, 02:58:27 to 03:33
+     - synthesis about 56 (its log was overwritten by the stopped restart), floorplan and grid 11, scan 16, placement 150, tree 88, hold 111, global route 138, detailed route 1,446
+     - 35 min
+   * - chain ECO, four rounds
+     - 5_3: 491 (stopped with DPL-0033, before the restart), then 491 and 1,038 (both stopped with DRT-1231) and 1,170; 5_4: 115, then 816 (DRT-1231) and 1,041; 5_5: 74, then 404 (DRT-1231) and 895; 5_6: 211 and 996
+     - 2 h 1 min after the restart, 46 min of it in the stopped runs
+   * - chain final, views, picture, sign-off
+     - final 3, GDS 8, views 37 (three corners side by side), sign-off 6 min
+     - 7 min, to 05:47:30
+   * - top to its electrical ECO, on the routed chain views
+     - synthesis 122, floorplan and grid 15, scan 29, placement 58, tree and its repairs 790, global route 538, detailed route 1,392, ECO sessions and extractions 2,837
+     - 1 h 36 min, 03:33 to 05:09:30
+
+Chain-16: sign-off
+------------------
+
+``signoff run signoff/rcal_chain.toml`` in ``make chain-signoff`` gave
+SIGNOFF FAIL, because the pending list of ``0b3fc85`` still held the
+setup and outline rows, which the chain now meets::
+
+    fail pending/setup/func/SS: nothing fails under the pending row rcal_chain:slack:setup/func/SS: remove the row
+    fail pending/die_area_um2: nothing fails under the pending row rcal_chain:goals:die_area_um2: remove the row
+    fail slew/func/TT: 70.122 ps (at most 60), u_table.bank0[0][98]$_SDFFCE_PN0P_/CLK; 1 of 3729 pins over
+
+With the pending list of ``80964fd`` (those two rows removed, the clock
+slew row added) it was run again with ``--record`` on the same layout (``signoff run
+signoff/rcal_chain.toml -D build=build/rcal_chain --record``)::
+
+    SIGNOFF OPEN rcal_chain (not signed off): 26 passed; open: clocks; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Its figures are in ``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - chain-15
+     - chain-16
+   * - setup at SS
+     - -17.8 ps (12 endpoints, ``u_table.step_i``)
+     - +3.4 ps (``u_tx.u_level.level[15]`` to ``u_table.base_i[15]``)
+   * - hold at FF
+     - +10.0 ps
+     - +9.9 ps
+   * - die area
+     - 10,649 um2
+     - 10,389.5 um2
+   * - synthesized cells
+     - 50,338
+     - 48,739
+   * - IR drop
+     - 0.36%
+     - 0.34%
+   * - power in the workload
+     - 28.8 mW
+     - 28.6 mW
+   * - clock pin slew at TT
+     - 32.0 ps
+     - 70.1 ps on 1 pin (open)
+   * - wire length
+     - 239.5 mm
+     - 239.1 mm
+
+The knot table's stage meets setup after routing and four ECO rounds:
+after the first round it read +2.6 ps (``u_table.base_q[3]``), while the
+worst path was in the TX multiplier (-25.5 ps, ``u_multiply.product_i[7]``),
+which the later rounds repaired. This closes the chain's setup miss with
+the third attempt at its cause (C27).
+
+The new clock slew miss: ``u_table.bank0[0][98]`` lies at (121.7, 21.1) um,
+83 um west of its leaf buffer ``clkbuf_leaf_237_clk_dp`` at (204.6, 22.1)
+um, whose seven other sinks are output and status registers at the east
+edge. Why the register lies so far from its leaf is not yet traced; the
+top's remedy for the same pattern (C30) is the first candidate.
+
+Top-18: development sign-off before its last sessions
+-----------------------------------------------------
+
+The top's final layout comes after its last ECO sessions, which did not
+run. To judge this round's top fixes, the electrical ECO database of
+top-18 was taken through the top's final stage (``final.tcl``) in a clone
+of ``run6`` (a development run, not a closure run), and ``signoff run
+--only placement,power,ir,clocks,slack,electrical,goals`` was run on it,
+first with the chain's routed views and, for power and IR, which need the
+chain's GDS, again with its final views:
+
+* placement and electrical: pass;
+* clocks: clock pin slew 41.1 ps at TT (limit 60; 90.7 ps in top-17), port
+  skew within limits at every corner; its one failing item was the pending
+  row of the top's clock slew, under which nothing failed;
+* IR: 1.20% on VDD at ``u_accumulator1.u_corr_sram`` and 1.40% on VSS at
+  ``u_accumulator0.u_corr_sram`` (limit 2%; 2.135% on VSS in top-17), with
+  the 204 VDD and 192 VSS feed points of the configuration;
+* goals: die area 63,327 um2 (goal 64,250); the bench figures were not in
+  this partial run;
+* slack: setup +1.0 ps at SS; hold -20.0 ps at FF on 4 endpoints
+  (``u_accumulator1.bin_written[33]`` into the scan input of
+  ``u_fitter.u_inputs.largest[1][11]``), -9.5 ps at SS, -12.1 ps in the shift
+  mode at FF: these are for the last hold sessions (20 ps margin), which
+  this database has not had.
+
+So the top's IR drop, clock pin slew and outline goal are met on top-18's
+routed layout before its last sessions; they are not signed off, and the
+top's pending rows for them were removed (``eea355d``) so that its next
+sign-off judges them.
+
+What is open
+------------
+
+* The chain's clock pin slew (70.1 ps on one pin).
+* Top-18's last ECO sessions, final layout and sign-off, the flat clock
+  table and the project's own checks on chain-16 with top-18, and one
+  uninterrupted ``make signoff``.
+* The ECO routes' reruns for pins without access (DRT-1231): each run
+  clears one pin, and the stopped runs took 46 minutes of the chain's ECO
+  rounds in this run.

@@ -2,18 +2,18 @@ name,figure,value
 rcal_chain,bench_refit_cycles,2446
 rcal_chain,bench_tx_latency_cycles,12
 rcal_chain,bench_tx_missed_samples,0
-rcal_chain,cell_area_um2,6948.71
-rcal_chain,core_area_um2,10353.8
-rcal_chain,die_area_um2,10649.3
+rcal_chain,cell_area_um2,6636.82
+rcal_chain,core_area_um2,10100
+rcal_chain,die_area_um2,10389.5
 rcal_chain,excepted_endpoints,0
 rcal_chain,exceptions,4
-rcal_chain,hold_slack_ns,0.009995
+rcal_chain,hold_slack_ns,0.009875
 rcal_chain,period_ns,0.8138
-rcal_chain,power_mw,28.832
-rcal_chain,setup_slack_ns,-0.017766
-rcal_chain,synth_cells,50338
-rcal_chain,timed_endpoints,15162
-rcal_chain,wire_length_um,239530
+rcal_chain,power_mw,28.6355
+rcal_chain,setup_slack_ns,0.00343
+rcal_chain,synth_cells,48739
+rcal_chain,timed_endpoints,15282
+rcal_chain,wire_length_um,239114
 rcal_top,bench_refit_cycles,2446
 rcal_top,bench_tx_latency_cycles,12
 rcal_top,bench_tx_missed_samples,0

@@ -4,28 +4,28 @@ fellbach-rcal is a four-chain transmit AM-AM/AM-PM reciprocity calibrator for a 
 
 ![rcal_top after routing](runs/rcal_top_routed.png)
 
-The top after routing and its ECO (run top-17, 312.660 x 208.440 um): the four chains, the SRAMs in the east column, the top's logic around them and the keep-out in the north-east corner. The chain's own layout is in [runs/rcal_chain_routed.png](runs/rcal_chain_routed.png) (run chain-15).
+The top after routing and its ECO (run top-17, 312.660 x 208.440 um, the last top with a final layout; top-18 on the fixed outline has none yet): the four chains, the SRAMs in the east column, the top's logic around them and the keep-out in the north-east corner. The chain's own layout is in [runs/rcal_chain_routed.png](runs/rcal_chain_routed.png) (run chain-16).
 
 ## Status
 
-Nothing is signed off. The figures below come from one `make signoff` on a clean clone of `d5f2c2c` (chain-15 and top-17, [runs/closure4.rst](runs/closure4.rst)). That run stopped after 2 h 18 min in the chain's fourth ECO round (RSZ-0074), and was started again in the same build folder from `fbff53f`, which changes that round and the top's electrical session; the content stamps reran only the stages after them. The sign-off runs were then repeated with `--record` on the same layouts, with the pending list of `e48de48` and the top's rows added after it.
+Nothing is signed off. This round ([runs/closure5.rst](runs/closure5.rst)) put a fix for each open item of the last sign-off into the RTL and flow, and ran `make signoff` on a clean clone of `0b3fc85` (run chain-16 and top-18). The chain's first ECO round stopped on an overlap (DPL-0033), so the run's chain branch was restarted at `83575d9` (branch `run6`: `0b3fc85` with the ECO legalization fix of `56fce71` and nothing else), and its remaining steps were run by hand in the order of `make signoff` in the same build folder. The top's flow reached its electrical ECO database; its last ECO sessions, final layout and sign-off did not run in this session, so top-18 has no sign-off. The figures below name their runs.
 
-- `rcal_chain` (chain-15): SIGNOFF OPEN, 25 checks passed. Open: setup at SS, -17.8 ps on 12 endpoints in the knot table's stage (`u_tx.u_level.level` to `u_table.step_i`), and the die area goal (10,649 um2 against 10,600). Hold +10.0 ps, IR drop 0.36%, clock slew 32.0 ps, power 28.8 mW.
-- `rcal_top` (top-17): SIGNOFF OPEN, 25 checks passed. The sign-off run inside `make signoff` said FAIL, because its open items were not yet on the pending list and its figures were not yet recorded. Setup +14.8 ps at SS and hold +3.9 ps at FF are met in both modes, with no routing marker and no DRC. Open: IR drop on VSS 2.135% at the south-east SRAM (limit 2%), clock slew 90.7 ps at TT on 2 pins (limit 60), the die area goal (65,171 um2 against 64,250, since the outline follows the chain's width), and levels (the chain is not PASS).
-- Not in these layouts: the phase output fix at a one-edge reset (`e173daf`, merged after the run), and the knot table's stage split (branch `tx-read-stage`, TX latency 13), whose two chain runs overflowed global routing at the chain's east edge.
+- `rcal_chain` (chain-16, branch `run6` at `83575d9`): SIGNOFF OPEN with `--record`, one open item: clock pin slew 70.1 ps at TT on one pin against 60 (`u_table.bank0[0][98]`, 83 um from its leaf buffer). Met: setup +3.4 ps at SS (the knot table's stage, -17.8 ps in chain-15), hold +9.9 ps at FF, die area 10,389.5 um2 against the goal of 10,600, IR drop 0.34%, DRC, LVS, routing, gate simulation and the `rtl` check. Power 28.6 mW.
+- `rcal_top` (top-18): not signed off. A development sign-off (`signoff run --only`) of its electrical ECO database, before its last hold sessions, on the chain's final views: die area 63,327 um2 against 64,250 (met), clock pin slew 41.1 ps at TT (met), IR drop 1.20% on VDD and 1.40% on VSS against 2% (met), setup +1.0 ps at SS; hold -20.0 ps at FF on 4 endpoints, which the last hold sessions (20 ps margin) have not yet repaired. The last top sign-off is still top-17 (SIGNOFF OPEN, chain-15's views).
+- Not in these layouts: `992d1b9` (two simulation-only assertions rewritten for Icarus; the design is unchanged).
 
-This round's changes, each traced to its cause ([runs/closure4.rst](runs/closure4.rst), review rows C20 to C26 in `doc/design_review.rst`):
+This round's fixes, each traced to its cause (review rows C27 to C35 in `doc/design_review.rst`):
 
-- Knot table TX read (`5da79f3`): the bank is chosen after the knots. `active_bank` left the misses (chain-13: -32.7 ps). The stage itself, compare, knot select, mux and the step subtract in one period, misses by 17.8 ps after four ECO rounds.
-- The chain's last ECO round repairs setup without rebuffering (`88626a5`), since rebuffering stopped it with RSZ-0074 three times.
-- The top's electrical session no longer reruns at every make call (`fbff53f`).
-- Bench: four new checks catch mutants 98, 104, 107 and 110, and the new run `reset_edge` found that the phase outputs marked the first divided edge after a one-edge reset. The RTL is fixed (`e173daf`); the top's bench, coverage and mutants pass on it.
+- Chain setup, third attempt (`ef17877`): the knot table registers both knots, and each row of the interpolation selects a knot by its fraction bit, so the stage no longer holds the 19-bit step subtract. Same gain on the same edges, TX latency 12. Chain-16 meets setup.
+- Fixed outlines (`96e5fc3`): chain 222.426 x 46.710 um, top 308.205 x 205.470 um, derived in the specification; both outline goals are met.
+- Top grid feed (`f6970d1`): the east bump column carries both rails and every bump covers two straps; the sign-off configuration's feed points are those of the fixed outline and are checked against the grid (`scripts/check_bumps.py`).
+- Top clock tree (`9422f18`): register clock pins over 70 um from their leaf buffer get a twin of it.
+- Chain scan chains grouped by clock and a second hold repair call (`0b3fc85`): the first clean run of this round (`da97a91`, chain-16a) stopped in the chain's global route with the east edge full of hold buffers.
+- ECO legalization frees FIRM cells that the repair resized (`56fce71`).
 
-Surviving mutants (the mutants check passes its limits at both levels): chain 93 and 101; top 4, 13, 17, 90 and 99. In top-17's own sign-off run 104 survived as well, since `reset_edge`, which catches it, joined the bench list after that revision. Each is argued to change nothing at the ports in [runs/closure4.rst](runs/closure4.rst), by reasoning and, for 93 and 13, by simulation; none is proved equivalent.
+Known weaknesses: the chain's new clock slew miss is not yet traced to why the register lies 83 um from its leaf. The ECO routes stop on one pin without access (DRT-1231) per run and rerun the whole stage: in chain-16 the stopped runs took 46 min of the chain's 2 h 1 min of ECO rounds. The flat clock-pair table and the project's own checks have not run on chain-16 with top-18. Surviving mutants as in the last round (chain 93 and 101; top 4, 13, 17, 90 and 99), argued equivalent at the ports in [runs/closure4.rst](runs/closure4.rst), not proved.
 
-Known weaknesses: the chain's flow estimates read setup 26 to 56 ps better than its extraction, so each chain run closes only after ECO rounds. The chain's floorplan sizes the core from the synthesized area, so the outline follows the netlist. The top's last ECO route needed three runs for pins without access (DRT-1231), the last allowed number. The Icarus run of the chain's unit bench prints 12 assertion messages (knot write one-hot and readback select) with all-zero vectors and still passes; their cause is not found.
-
-`make ci` passed on clean checkouts of `337eec2` and `fa04ede` (11 passed, 0 failed, 8 min 7 s for the last); the commits after `fa04ede` change only this README.
+`make ci` passed on a clean checkout of `da97a91` (11 passed, 7 min 49 s); see the end of [runs/closure5.rst](runs/closure5.rst) for the last commit checked.
 
 The integration notes (`doc/integration.rst`) are a draft: their clock and scan figures wait for a release run.
 
@@ -34,34 +34,30 @@ The integration notes (`doc/integration.rst`) are a draft: their clock and scan 
 | Refit of four chains | 4,000 `clk_qtr` cycles at 16 knots | 2,446 at 12 knots; 2,763 at 16 (fitter unit bench) | bench workload | met |
 | TX latency | 15 `clk_dp` cycles | 12 | bench workload | met |
 | Missed TX samples | 0 | 0 | bench workload | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | chain 30 of 30 and 18 of 20 in control; top 27 of 30 and 17 of 20 in control (signoff mutants) | chain-15, top-17 | met |
-| Coverage, lines and branches | 90% | top 99.5% and 98.2% | top-17 | met |
-| Chain setup at SS, signed off | 0 ps | -17.8 ps (12 endpoints, `u_tx.u_level.level` to `u_table.step_i`) | chain-15 | open |
-| Chain hold, both modes, SS/TT/FF | 0 ps | +10.0 ps | chain-15 | met |
-| Chain slew, load, DRC, routing, LVS trace | 0 violations | 0 | chain-15 | met |
-| Chain static IR drop | 1% | 0.36% VDD, 0.33% VSS | chain-15 | met |
-| Chain outline | 10,600 um2 | 10,649 um2 (227.988 x 46.710 um) | chain-15 | open |
-| Chain power in the workload | (reported) | 28.8 mW | chain-15 | reported |
-| Chain clock slew at TT | 60 ps | 32.0 ps | chain-15 | met |
-| Top setup at SS, signed off | 0 ps | +14.8 ps | top-17 | met |
-| Top hold, signed off | 0 ps | functional +3.9 ps (FF), shift +4.7 ps (TT) | top-17 | met |
-| Top static IR drop | 2% | 0.96% VDD, 2.135% VSS (at the south-east SRAM) | top-17 | open |
-| Top clock slew at TT | 60 ps | 90.7 ps on 2 pins (`u_loader.ld_valid[0]`, 55 um from its tree branch) | top-17 | open |
-| Top pin slew and load | 320 ps | no violation (worst 318.7 ps) | top-17 | met |
-| Top DRC, LVS trace | 0 | 0 | top-17 | met |
-| Top routing markers | 0 | 0 | top-17 | met |
-| Top outline | 64,250 um2 | 65,170.9 um2 (312.660 x 208.440 um) | top-17 | open |
-| Top starting utilization | 52% | 52.0% (column less the keep-out; floorplan check) | top-17 | met |
-| Top power in the workload | (reported) | 179.7 mW | top-17 | reported |
-| Chain cells | about 26,000 | 50,338 (synthesis, 12 knots) | chain-15 | open |
-| Top cells | about 17,000 | 46,169 (synthesis, own cells) | top-17 | open |
-| SLVT share | 35% | 17.2% (top, placed) | top-13 | met |
-| Flat clock-pair table | every pair positive, both modes, SS and FF | 3 of 20 rows negative: setup -17.8 ps (clk_dp, SS), hold -3.7 ps (clk_half, FF), shift hold -4.9 ps (FF) ([runs/flat_timing.rst](runs/flat_timing.rst)) | chain-15, top-17 | open |
-| Flat insertion | 595 ps `clk_dp`, 714 ps divided | 494.3 and 522.4 ps at SS ([runs/flat_clock.rst](runs/flat_clock.rst)) | chain-15, top-17 | met |
-| Flat skew | 80 ps in a partition, 100 ps across | chains 71.1 ps (SS); top 68.7 ps (SS), 73.9 ps (FF); across 96.0 ps (SS), 80.8 ps (FF) | chain-15, top-17 | met |
-| `make signoff` from a clean checkout | about 5 h | 4 h 43 min in two segments (2 h 18 min to the chain's fourth ECO round, where RSZ-0074 stopped it, and 2 h 25 min from there to the hand-off views after the fix) | chain-15, top-17 | met, not as one run |
-| Divider netlist simulation | in phase | 48 seeds passed on the final netlists of both levels, 13 of them starting out of phase | chain-15, top-17 | met |
-| Scan shift simulation | every chain | passes at the chain level and through the top (24 chains) on the final netlists | chain-10, top-13 | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | chain 30 of 30 and 18 of 20 in control; top 27 of 30 and 18 of 20 in control | chain-16; CI of `da97a91` | met |
+| Coverage, lines and branches | 90% | chain 100% and 98.0%; top 99.5% and 98.2% | chain-16; top-17 | met |
+| Chain setup at SS, signed off | 0 ps | +3.4 ps (`u_tx.u_level.level[15]` to `u_table.base_i[15]`) | chain-16 | met |
+| Chain hold, both modes, SS/TT/FF | 0 ps | +9.9 ps (FF) | chain-16 | met |
+| Chain slew, load, DRC, routing, LVS trace | 0 violations | 0 | chain-16 | met |
+| Chain static IR drop | 1% | 0.32% VDD, 0.34% VSS | chain-16 | met |
+| Chain outline | 10,600 um2 | 10,389.5 um2 (222.426 x 46.710 um) | chain-16 | met |
+| Chain power in the workload | (reported) | 28.6 mW | chain-16 | reported |
+| Chain clock slew at TT | 60 ps | 70.1 ps on 1 pin (`u_table.bank0[0][98]`) | chain-16 | open |
+| Top setup at SS, signed off | 0 ps | +14.8 ps (top-17); +1.0 ps before the last sessions (top-18, development) | top-17, top-18 | met in top-17 |
+| Top hold, signed off | 0 ps | +3.9 ps at FF (top-17); -20.0 ps before the last hold sessions (top-18, development) | top-17, top-18 | met in top-17 |
+| Top static IR drop | 2% | 1.20% VDD, 1.40% VSS (top-18, development, before its last sessions); 2.135% VSS in top-17 | top-18 | met in development, not signed off |
+| Top clock slew at TT | 60 ps | 41.1 ps (top-18, development); 90.7 ps in top-17 | top-18 | met in development, not signed off |
+| Top pin slew and load | 320 ps | no violation (top-18, development) | top-18 | met in development |
+| Top DRC, LVS trace, routing markers | 0 | 0 (top-17) | top-17 | met in top-17 |
+| Top outline | 64,250 um2 | 63,327.4 um2 (308.205 x 205.470 um) | top-18 | met in development, not signed off |
+| Top starting utilization | 52% | 52.4% (column less the keep-out; floorplan log) | top-18 | met |
+| Chain cells | about 26,000 | 48,739 (synthesis, 12 knots) | chain-16 | open |
+| Top cells | about 17,000 | 46,578 (synthesis, own cells) | top-18 | open |
+| SLVT share | 35% | 16.3% (top, synthesis) | top-18 | met |
+| Flat clock-pair table | every pair positive, both modes, SS and FF | 3 of 20 rows negative in chain-15 with top-17 ([runs/flat_timing.rst](runs/flat_timing.rst)); not made for chain-16 with top-18 | chain-15, top-17 | open |
+| Flat insertion and skew | 595 ps `clk_dp`, 714 ps divided; 80 ps in a partition, 100 ps across | met in chain-15 with top-17 ([runs/flat_clock.rst](runs/flat_clock.rst)); not measured for chain-16 with top-18 | chain-15, top-17 | met in the last pair |
+| `make signoff` from a clean checkout | about 5 h | not measured as one run this round: the chain took 2 h 49 min from the start to its final views and sign-off (with the branch restarted once), the top 1 h 36 min from the chain's routed views to its electrical ECO | chain-16, top-18 | open |
+| Divider netlist simulation, scan shift simulation | pass | passed on chain-15 and top-17; not run on chain-16 with top-18 | chain-15, top-17 | met in the last pair |
 
 `signoff/pending` lists every open item with its figure and cause. The chain and the top are both about twice their cell estimates. `NUM_KNOTS` is 12, the allowed value nearest the chain's estimate, because the knot table is a small part of the chain. The refit budget of the requirements is stated at 16 knots, so it is also measured there by the fitter's unit bench.
 
