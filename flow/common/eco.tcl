@@ -32,19 +32,30 @@ proc eco_changed_cells { block before } {
 # Legalize the new and resized cells only
 # Every other cell is locked while the new ones are legalized, because moved
 # neighbours broke the wiring of 11,000 nets in the top's development route.
+# A FIRM cell that the repair resized in place is legalized too, and FIRM
+# again after: the chain's first ECO round of the clean run of 0b3fc85
+# resized toggle_next_gate beside the fixed bypass mux of the divider, and
+# stopped with DPL-0033 on the overlap.
 proc eco_legalize { block before } {
   set locked {}
+  set freed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if { [dict exists $before $name] && [dict get $before $name] eq [eco_footprint $inst] \
-      && [$inst getPlacementStatus] eq "PLACED" } {
+    set same [expr { [dict exists $before $name] && [dict get $before $name] eq [eco_footprint $inst] }]
+    if { $same && [$inst getPlacementStatus] eq "PLACED" } {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
+    } elseif { !$same && [$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock] } {
+      $inst setPlacementStatus PLACED
+      lappend freed $inst
     }
   }
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
+  }
+  foreach inst $freed {
+    $inst setPlacementStatus FIRM
   }
 }
 

@@ -69,18 +69,28 @@ violations
 
 # Legalize the new and resized cells only
 remove_fillers
+# A FIRM cell that the repair resized in place is legalized too, and FIRM
+# again after (DPL-0033 in the clean run of 0b3fc85: toggle_next_gate,
+# resized, over the divider's fixed bypass mux).
 set locked {}
+set freed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [footprint $inst]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+  set same [expr {[dict exists $before $name] && [dict get $before $name] eq [footprint $inst]}]
+  if {$same && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  } elseif {!$same && [$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+    lappend freed $inst
   }
 }
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+foreach inst $freed {
+  $inst setPlacementStatus FIRM
 }
 
 # Drop the wires of the nets whose pins changed or moved
