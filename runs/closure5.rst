@@ -393,3 +393,12 @@ What is open
 * The ECO routes' reruns for pins without access (DRT-1231): each run
   clears one pin, and the stopped runs took 46 minutes of the chain's ECO
   rounds in this run.
+
+CI
+--
+
+``make ci`` (``.ci/run`` with an empty HOME) passed on clean checkouts of
+``da97a91`` (11 passed, 0 failed, 7 min 49 s) and ``eea355d`` (11 passed,
+0 failed, 8 min 10 s). The mutants check of ``da97a91``: chain 30 of 30
+and 18 of 20 in control (93 and 101 survive, 27 is proved equivalent);
+top 27 of 30 and 18 of 20 in control (4, 13, 17, 90 and 99 survive).

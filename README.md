@@ -25,7 +25,7 @@ This round's fixes, each traced to its cause (review rows C27 to C35 in `doc/des
 
 Known weaknesses: the chain's new clock slew miss is not yet traced to why the register lies 83 um from its leaf. The ECO routes stop on one pin without access (DRT-1231) per run and rerun the whole stage: in chain-16 the stopped runs took 46 min of the chain's 2 h 1 min of ECO rounds. The flat clock-pair table and the project's own checks have not run on chain-16 with top-18. Surviving mutants as in the last round (chain 93 and 101; top 4, 13, 17, 90 and 99), argued equivalent at the ports in [runs/closure4.rst](runs/closure4.rst), not proved.
 
-`make ci` passed on a clean checkout of `da97a91` (11 passed, 7 min 49 s); see the end of [runs/closure5.rst](runs/closure5.rst) for the last commit checked.
+`make ci` passed on clean checkouts of `da97a91` and `eea355d` (11 passed, 0 failed, 8 min 10 s for the last); the commits after `eea355d` change only records, documents and this README, and merge branch `run6`, whose change `main` already held.
 
 The integration notes (`doc/integration.rst`) are a draft: their clock and scan figures wait for a release run.
 
