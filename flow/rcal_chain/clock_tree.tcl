@@ -141,6 +141,87 @@ while {$gap > 0.5 * $step && $gap > 5.0 && $delay_count < 12} {
 }
 detailed_placement
 
+# Give far sinks a leaf buffer of their own
+# The tree builder hung u_table.bank0[0][98] at (121.7, 21.1) um on the leaf
+# buffer clkbuf_leaf_237_clk_dp at (204.6, 22.1) um, whose eight other sinks
+# are output and status registers at the east edge, and the register did
+# not move after the tree (its place is the same from placement to the
+# final layout of chain-16). Its clock pin had 70.1 ps of slew at TT
+# (limit 60). As in the top's tree: a register clock pin more than
+# far_sink um from its leaf buffer moves to a twin of that buffer, driven
+# from the buffer's input net and placed beside the pin, so it stays at the
+# leaf level; far pins within far_group um of each other share one twin.
+# This runs after the delay buffers, which measure the trees' mean arrivals.
+set far_sink 70.0
+set far_group 20.0
+set far_count 0
+proc chain_inst_xy { inst } {
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr { double([$box xMin] + [$box xMax]) / 2 / $dbu }] [expr { double([$box yMin] + [$box yMax]) / 2 / $dbu }]
+}
+set leaves {}
+foreach inst [$block getInsts] {
+  if { [string match clkbuf_* [$inst getName]] } {
+    lappend leaves $inst
+  }
+}
+foreach leaf $leaves {
+  set leaf_net [[$leaf findITerm Y] getNet]
+  if { $leaf_net eq "NULL" } {
+    continue
+  }
+  lassign [chain_inst_xy $leaf] leaf_x leaf_y
+  set far {}
+  foreach iterm [$leaf_net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]] || [lsearch -exact $divider_cells $inst] >= 0 } {
+      continue
+    }
+    lassign [chain_inst_xy $inst] x y
+    if { abs($x - $leaf_x) + abs($y - $leaf_y) > $far_sink } {
+      lappend far [list $iterm $x $y]
+    }
+  }
+  while { [llength $far] > 0 } {
+    set far [lassign $far first]
+    lassign $first first_iterm first_x first_y
+    set group [list $first_iterm]
+    set rest {}
+    foreach entry $far {
+      lassign $entry iterm x y
+      if { abs($x - $first_x) + abs($y - $first_y) <= $far_group } {
+        lappend group $iterm
+      } else {
+        lappend rest $entry
+      }
+    }
+    set far $rest
+    set name [$leaf getName]_far$far_count
+    set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
+    set out_net [odb::dbNet_create $block ${name}_y]
+    $out_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+    [$buffer findITerm Y] connect $out_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $out_net
+    }
+    set width [[$buffer getMaster] getWidth]
+    $buffer setLocation [expr { round($first_x * $dbu) - $width / 2 }] [expr { round($first_y * $dbu) }]
+    $buffer setPlacementStatus PLACED
+    puts [format "%s: %d clock pins from %.1f um away, first %s" $name [llength $group] \
+      [expr { abs($first_x - $leaf_x) + abs($first_y - $leaf_y) }] [[$first_iterm getInst] getName]]
+    incr far_count
+  }
+}
+puts "Gave $far_count groups of far clock pins a leaf buffer of their own"
+global_connect
+detailed_placement
+
 # Count the port budgets from the built tree
 set ::clock_tree_built 1
 estimate_parasitics -placement
