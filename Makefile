@@ -64,19 +64,24 @@ endef
 
 # Run an ECO stage, and run it again while its route stops on pins without
 # access (eco_route in flow/common/eco.tcl lists them in the report's
-# .blocked file, which the next run reads)
+# .blocked file, which the next run reads), six runs at most. Each run
+# stops on one pin, at most, and the next one drops the wires around every
+# pin listed so far; top-18's last ECO stage stopped in its first two runs
+# (DRT-1231 on u_fitter.u_datapath.front[327]/SI, then back[56]/D), so
+# three runs left one chance.
+ECO_RUN_LIST := 1 2 3 4 5 6
 # $(1) script, $(2) log name, $(3) environment, $(4) the stage's route report
 define chain_eco_stage
 	@mkdir -p $(CHAIN_LOGS)
 	@rm -f $(4).blocked $(CHAIN_LOGS)/$(2).time
-	@for run in 1 2 3; do \
+	@for run in $(ECO_RUN_LIST); do \
 	  echo "Running $(1), run $$run"; \
 	  if $(3) /usr/bin/time -f "$(2) took %e s with $(CHAIN_THREADS) threads (run $$run)" $(CHAIN_OPENROAD) \
 	    -log $(CHAIN_LOGS)/$(2).log $(1) > /dev/null 2> >(tee -a $(CHAIN_LOGS)/$(2).time >&2); then \
 	    break; \
 	  fi; \
 	  cp $(CHAIN_LOGS)/$(2).log $(CHAIN_LOGS)/$(2).run$$run.log; \
-	  grep -q 'so that the stage runs again' $(CHAIN_LOGS)/$(2).log && test $$run -lt 3 || exit 1; \
+	  grep -q 'so that the stage runs again' $(CHAIN_LOGS)/$(2).log && test $$run -lt $(lastword $(ECO_RUN_LIST)) || exit 1; \
 	done
 	@tail -n 12 $(CHAIN_LOGS)/$(2).log
 	$(call eco_reroute,$(CHAIN_OPENROAD),$(CHAIN_THREADS),$(CHAIN_LOGS),$(2),$(4),REROUTE_SIGNAL_LAYERS=M2-M5 \

@@ -48,12 +48,13 @@ endef
 
 # Run an ECO stage, and run it again while its route stops on pins without
 # access (eco_route in flow/common/eco.tcl lists them in the report's
-# .blocked file, which the next run reads)
+# .blocked file, which the next run reads), as many runs as the chain's
+# ECO stages (ECO_RUN_LIST in the Makefile)
 # $(1) script, $(2) log name, $(3) environment, $(4) the stage's route report
 define top_eco_stage
 	@mkdir -p $(TOP_LOGS)
 	@rm -f $(4).blocked $(TOP_LOGS)/$(2).time
-	@for run in 1 2 3; do \
+	@for run in $(ECO_RUN_LIST); do \
 	  echo "Running $(1), run $$run"; \
 	  if $(3) /usr/bin/time -f "$(2) took %e s with $(THREADS) threads (run $$run)" $(OPENROAD) \
 	    -log $(TOP_LOGS)/$(2).log $(1) > $(TOP_LOGS)/$(2).stdout 2> >(tee -a $(TOP_LOGS)/$(2).time >&2); then \
@@ -61,7 +62,7 @@ define top_eco_stage
 	  fi; \
 	  grep -m 1 '^Error' $(TOP_LOGS)/$(2).stdout; \
 	  cp $(TOP_LOGS)/$(2).log $(TOP_LOGS)/$(2).run$$run.log; \
-	  grep -q 'so that the stage runs again' $(TOP_LOGS)/$(2).log && test $$run -lt 3 || exit 1; \
+	  grep -q 'so that the stage runs again' $(TOP_LOGS)/$(2).log && test $$run -lt $(lastword $(ECO_RUN_LIST)) || exit 1; \
 	done
 	@tail -n 12 $(TOP_LOGS)/$(2).log
 	$(call eco_reroute,$(OPENROAD),$(THREADS),$(TOP_LOGS),$(2),$(4),REROUTE_SIGNAL_LAYERS=M2-M7 REROUTE_CLOCK_LAYERS=M4-M7)
