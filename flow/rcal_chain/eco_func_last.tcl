@@ -15,4 +15,34 @@ proc repair_timing {args} {
   }
   eco_repair_timing_all_moves {*}$args
 }
+# Repair only a database that misses
+# In the clean run of cc91e5f (chain-17) this round read the third round's
+# extracted database at +1.83 ps setup (its sign-off, on the same
+# database, read +1.835 ps, hold +9.9 ps and no slew or load violation),
+# yet its 60 ps margin worked on 300 endpoints, resized 1,664 cells and
+# stopped the session on congestion (GRT-0116). The margin is there for the
+# wires of the cells that a repair changes, which have no extraction yet;
+# a database that already meets setup, hold, slew and load on its own
+# extraction needs no repair. The session's first timing report comes
+# right after the database and its extraction are read: there the round
+# keeps the database of the round before and changes no cell, and the
+# shift session then repairs only shift hold.
+rename report_checks eco_report_checks_all
+proc report_checks {args} {
+  eco_report_checks_all {*}$args
+  rename report_checks {}
+  rename eco_report_checks_all report_checks
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  puts "Last round's input: worst setup slack [format %.2f $setup], worst hold slack [format %.2f $hold]\
+    (the kit's time unit, ps), $slew slew and $cap load violations"
+  if { $setup >= 0 && $hold >= 0 && $slew == 0 && $cap == 0 } {
+    puts "The round before meets setup, hold, slew and load: $::env(ECO_STAGE)_func is $::env(ECO_SOURCE) unchanged"
+    file copy -force $::build_dir/$::env(ECO_SOURCE).odb $::build_dir/$::env(ECO_STAGE)_func.odb
+    close [open $::build_dir/$::env(ECO_STAGE)_func_cells.txt w]
+    exit
+  }
+}
 source flow/rcal_chain/eco_func.tcl
