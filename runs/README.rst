@@ -393,14 +393,34 @@ is built; overflow and DRC count only once routed.
      - 6,637
    * - top-18
      - ``rcal_top``
-     - the same run, top's flow on chain-16's routed views to its electrical ECO, 6 threads; a development sign-off (``--only``) of that database through the final stage; last sessions, final layout and sign-off not run
-     - +1.0 (development sign-off, SS)
+     - the same run, top's flow on chain-16's routed views to its electrical ECO, 6 threads; in the sixth round its last ECO sessions, final layout and a development sign-off on chain-16's final views (its build folder then went with the replaced machine)
+     - +24.1 (final database, flow report, SS); the development sign-off passed ``slack``
      - not recorded
-     - -20.0 (FF, before the last hold sessions)
+     - passed ``slack`` in the development sign-off (figures not kept)
      - 0
-     - not run
+     - passed ``routing``; ``drc`` not seen
      - 46,578 (synthesis)
      - 6,468 (placed, with its ECO cells) without SRAMs
+   * - chain-17
+     - ``rcal_chain``
+     - ``make signoff`` on a clean clone of ``cc91e5f`` with an empty build folder, 8 threads; routed and through three ECO rounds, stopped in the fourth round's functional session (GRT-0116); development sign-offs (``--only``) of the routed databases after the second round's functional session (``clocks``) and after the third round (``slack``, ``clocks``, ``electrical``), all passed
+     - +1.8 (development sign-off of the third ECO round's database, SS)
+     - not recorded
+     - +9.9 (the same, FF)
+     - 0 (global route); congestion in the last ECO round
+     - 0 after the third ECO round's route
+     - 48,739 (synthesis)
+     - not recorded
+   * - top-19
+     - ``rcal_top``
+     - the same run, top's flow on chain-17's routed views to its electrical ECO (routed with no violation), 6 threads; its last sessions wait for chain-17's final views, which were not made
+     - not measured
+     - not recorded
+     - not measured
+     - 0
+     - 0 after the electrical ECO's route
+     - 46,592 (synthesis)
+     - not recorded
 
 The records:
 
@@ -415,5 +435,6 @@ The records:
 * `third round of closure: chain-12, chain-13 and top-16 <closure3.rst>`_
 * `fourth round of closure: chain-14a, chain-14, chain-15 and top-17 <closure4.rst>`_
 * `fifth round of closure: chain-16a, chain-16b, top-18a, chain-16 and top-18 <closure5.rst>`_
+* `sixth round of closure: top-18 finished, chain-17 and top-19 <closure6.rst>`_
 * flat tables of chain-10 with top-13: `clock pairs <flat_timing.rst>`_ and
   `insertion and skew <flat_clock.rst>`_

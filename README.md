@@ -4,30 +4,24 @@ fellbach-rcal is a four-chain transmit AM-AM/AM-PM reciprocity calibrator for a 
 
 ![rcal_top after routing](runs/rcal_top_routed.png)
 
-The top after routing and its ECO (run top-17, 312.660 x 208.440 um, the last top with a final layout; top-18 on the fixed outline has none yet): the four chains, the SRAMs in the east column, the top's logic around them and the keep-out in the north-east corner. The chain's own layout is in [runs/rcal_chain_routed.png](runs/rcal_chain_routed.png) (run chain-16).
+The top after routing and its ECO (run top-17, 312.660 x 208.440 um, the last top whose layout picture is committed; top-18's final layout went with the replaced machine, and top-19 has none): the four chains, the SRAMs in the east column, the top's logic around them and the keep-out in the north-east corner. The chain's own layout is in [runs/rcal_chain_routed.png](runs/rcal_chain_routed.png) (run chain-16).
 
 ## Status
 
-Nothing is signed off. This round ([runs/closure5.rst](runs/closure5.rst)) put a fix for each open item of the last sign-off into the RTL and flow, and ran `make signoff` on a clean clone of `0b3fc85` (run chain-16 and top-18). The chain's first ECO round stopped on an overlap (DPL-0033), so the run's chain branch was restarted at `83575d9` (branch `run6`: `0b3fc85` with the ECO legalization fix of `56fce71` and nothing else), and its remaining steps were run by hand in the order of `make signoff` in the same build folder. The top's flow reached its electrical ECO database; its last ECO sessions, final layout and sign-off did not run in this session, so top-18 has no sign-off. The figures below name their runs.
+Nothing is signed off. The figures below come from the runs that they name; the latest run is the clean run of `cc91e5f` (chain-17 and top-19), which stopped before either final layout, described in [runs/closure6.rst](runs/closure6.rst).
 
-- `rcal_chain` (chain-16, branch `run6` at `83575d9`): SIGNOFF OPEN with `--record`, one open item: clock pin slew 70.1 ps at TT on one pin against 60 (`u_table.bank0[0][98]`, 83 um from its leaf buffer). Met: setup +3.4 ps at SS (the knot table's stage, -17.8 ps in chain-15), hold +9.9 ps at FF, die area 10,389.5 um2 against the goal of 10,600, IR drop 0.34%, DRC, LVS, routing, gate simulation and the `rtl` check. Power 28.6 mW.
-- `rcal_top` (top-18): not signed off. A development sign-off (`signoff run --only`) of its electrical ECO database, before its last hold sessions, on the chain's final views: die area 63,327 um2 against 64,250 (met), clock pin slew 41.1 ps at TT (met), IR drop 1.20% on VDD and 1.40% on VSS against 2% (met), setup +1.0 ps at SS; hold -20.0 ps at FF on 4 endpoints, which the last hold sessions (20 ps margin) have not yet repaired. The last top sign-off is still top-17 (SIGNOFF OPEN, chain-15's views).
-- Not in these layouts: `992d1b9` (two simulation-only assertions rewritten for Icarus; the design is unchanged).
+This round traced chain-16's one open item (clock pin slew 70.1 ps at TT, `u_table.bank0[0][98]` 83.6 um from its leaf buffer) to the tree builder's clustering and put a fix into the chain's tree stage (`7f8efb1`), finished top-18 on chain-16, and ran `make signoff` on a clean clone of `cc91e5f` with an empty build folder after the machine was replaced with every earlier build folder. That run ended with an error after 4 h 41 min: the chain's last ECO round stopped at its incremental global route on congestion (GRT-0116, after a 60 ps setup margin repair that resized 1,664 cells), so neither level reached its final layout, its sign-off, the project's own checks or the hand-off views.
 
-This round's fixes, each traced to its cause (review rows C27 to C35 in `doc/design_review.rst`):
+- `rcal_chain`: the last sign-off is chain-16's (branch `run6` at `83575d9`), SIGNOFF OPEN on clock pin slew (70.1 ps at TT against 60). Chain-17 meets it before its last ECO round: a development sign-off (`--only slack,clocks,electrical`) of its third ECO round's routed database passed all three checks, with clock pin slew 30.8 ps at TT, setup +1.8 ps at SS and hold +9.9 ps at FF. The last round then stopped on congestion while repairing that database with a 60 ps margin; it now keeps a database that already meets (`fc18a9e`). Chain-17 has no final layout.
+- `rcal_top`: top-18 (on chain-16) was finished, but its build folder went with the machine before all of its sign-off was read: `slack`, `electrical`, `gatesim`, `lvs`, `routing`, `rtl`, `constrained`, `crossings` and `mutants` passed; `levels` cannot pass on chain-16; `drc`, `goals` and `record` were not seen. Top-19 reached its electrical ECO database (routed with no violation) and stopped there, since the chain's final views were never made.
+- Since the run: the chain's last ECO round keeps a database that meets setup, hold, slew and load (`fc18a9e`, tried on chain-17's databases); chain-17's last round was started again on it, and its functional session kept the third round's database; its shift session, final layout and sign-off did not run to the end in this session.
+- The chain's ECO lost 79 minutes to three stops on pins without access (DRT-1231), and the new machine runs the stages 1.5 to 2.5 times slower than the last one: `make signoff` no longer fits in five hours here.
 
-- Chain setup, third attempt (`ef17877`): the knot table registers both knots, and each row of the interpolation selects a knot by its fraction bit, so the stage no longer holds the 19-bit step subtract. Same gain on the same edges, TX latency 12. Chain-16 meets setup.
-- Fixed outlines (`96e5fc3`): chain 222.426 x 46.710 um, top 308.205 x 205.470 um, derived in the specification; both outline goals are met.
-- Top grid feed (`f6970d1`): the east bump column carries both rails and every bump covers two straps; the sign-off configuration's feed points are those of the fixed outline and are checked against the grid (`scripts/check_bumps.py`).
-- Top clock tree (`9422f18`): register clock pins over 70 um from their leaf buffer get a twin of it.
-- Chain scan chains grouped by clock and a second hold repair call (`0b3fc85`): the first clean run of this round (`da97a91`, chain-16a) stopped in the chain's global route with the east edge full of hold buffers.
-- ECO legalization frees FIRM cells that the repair resized (`56fce71`).
+Known weaknesses: the ECO routes stop on pins without access (DRT-1231), one pin per run, and each stop reruns the whole session (runs/closure6.rst has what was read of the cause); the chain's last ECO round stops on congestion for a reason not yet read (review row C38); after the chain's branch fails, the top's later steps run the chain's failed stage again. The flat clock-pair table and the project's own checks have not run since chain-15 with top-17. Surviving mutants as in the last rounds (chain 93 and 101; top 4, 13, 17, 90 and 99), argued equivalent at the ports in [runs/closure4.rst](runs/closure4.rst), not proved.
 
-Known weaknesses: the chain's new clock slew miss is not yet traced to why the register lies 83 um from its leaf. The ECO routes stop on one pin without access (DRT-1231) per run and rerun the whole stage: in chain-16 the stopped runs took 46 min of the chain's 2 h 1 min of ECO rounds. The flat clock-pair table and the project's own checks have not run on chain-16 with top-18. Surviving mutants as in the last round (chain 93 and 101; top 4, 13, 17, 90 and 99), argued equivalent at the ports in [runs/closure4.rst](runs/closure4.rst), not proved.
+`make ci` passed on a clean checkout of `cc91e5f` (11 passed, 0 failed, 18 min 28 s, beside the flow runs); the commits after it change only records, documents and this README.
 
-`make ci` passed on clean checkouts of `da97a91` and `eea355d` (11 passed, 0 failed, 8 min 10 s for the last); the commits after `eea355d` change only records, documents and this README, and merge branch `run6`, whose change `main` already held.
-
-The integration notes (`doc/integration.rst`) are a draft: their clock and scan figures wait for a release run.
+The integration notes (`doc/integration.rst`) are a draft: their clock figures wait for a release run.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -42,11 +36,11 @@ The integration notes (`doc/integration.rst`) are a draft: their clock and scan 
 | Chain static IR drop | 1% | 0.32% VDD, 0.34% VSS | chain-16 | met |
 | Chain outline | 10,600 um2 | 10,389.5 um2 (222.426 x 46.710 um) | chain-16 | met |
 | Chain power in the workload | (reported) | 28.6 mW | chain-16 | reported |
-| Chain clock slew at TT | 60 ps | 70.1 ps on 1 pin (`u_table.bank0[0][98]`) | chain-16 | open |
-| Top setup at SS, signed off | 0 ps | +14.8 ps (top-17); +1.0 ps before the last sessions (top-18, development) | top-17, top-18 | met in top-17 |
-| Top hold, signed off | 0 ps | +3.9 ps at FF (top-17); -20.0 ps before the last hold sessions (top-18, development) | top-17, top-18 | met in top-17 |
-| Top static IR drop | 2% | 1.20% VDD, 1.40% VSS (top-18, development, before its last sessions); 2.135% VSS in top-17 | top-18 | met in development, not signed off |
-| Top clock slew at TT | 60 ps | 41.1 ps (top-18, development); 90.7 ps in top-17 | top-18 | met in development, not signed off |
+| Chain clock slew at TT | 60 ps | 30.8 ps (chain-17, development sign-off of its third ECO round's database; 0 of 3,729 pins over); 70.1 ps on 1 pin in chain-16, signed off OPEN | chain-17, chain-16 | met in development, not signed off |
+| Top setup at SS, signed off | 0 ps | +14.8 ps (top-17); +24.1 ps in top-18's final database (flow report at SS, worst of three clocks), whose development sign-off passed `slack` | top-17, top-18 | met in top-17 |
+| Top hold, signed off | 0 ps | +3.9 ps at FF (top-17); top-18's final development sign-off passed `slack` (36 of 36 figures; the figures were not kept) | top-17, top-18 | met in top-17 |
+| Top static IR drop | 2% | 1.20% VDD, 1.40% VSS (top-18, development, before its last sessions); its final development sign-off failed `ir` only on a stale pending row, with nothing over the limit; 2.135% VSS in top-17 | top-18 | met in development, not signed off |
+| Top clock slew at TT | 60 ps | 41.1 ps (top-18, development); its final development sign-off failed `clocks` only on a stale pending row, with nothing over the limit; 90.7 ps in top-17 | top-18 | met in development, not signed off |
 | Top pin slew and load | 320 ps | no violation (top-18, development) | top-18 | met in development |
 | Top DRC, LVS trace, routing markers | 0 | 0 (top-17) | top-17 | met in top-17 |
 | Top outline | 64,250 um2 | 63,327.4 um2 (308.205 x 205.470 um) | top-18 | met in development, not signed off |
@@ -56,7 +50,7 @@ The integration notes (`doc/integration.rst`) are a draft: their clock and scan 
 | SLVT share | 35% | 16.3% (top, synthesis) | top-18 | met |
 | Flat clock-pair table | every pair positive, both modes, SS and FF | 3 of 20 rows negative in chain-15 with top-17 ([runs/flat_timing.rst](runs/flat_timing.rst)); not made for chain-16 with top-18 | chain-15, top-17 | open |
 | Flat insertion and skew | 595 ps `clk_dp`, 714 ps divided; 80 ps in a partition, 100 ps across | met in chain-15 with top-17 ([runs/flat_clock.rst](runs/flat_clock.rst)); not measured for chain-16 with top-18 | chain-15, top-17 | met in the last pair |
-| `make signoff` from a clean checkout | about 5 h | not measured as one run this round: the chain took 2 h 49 min from the start to its final views and sign-off (with the branch restarted once), the top 1 h 36 min from the chain's routed views to its electrical ECO | chain-16, top-18 | open |
+| `make signoff` from a clean checkout | about 5 h | the clean run of `cc91e5f` stopped after 4 h 41 min in the chain's last ECO round (GRT-0116), with 79 min lost to three DRT-1231 stops, on a machine 1.5 to 2.5 times slower than the last; the last run that reached both sign-offs (`fbff53f`, chain-15 and top-17) took 4 h 43 min in two segments on the earlier machine | chain-17, top-19 | open |
 | Divider netlist simulation, scan shift simulation | pass | passed on chain-15 and top-17; not run on chain-16 with top-18 | chain-15, top-17 | met in the last pair |
 
 `signoff/pending` lists every open item with its figure and cause. The chain and the top are both about twice their cell estimates. `NUM_KNOTS` is 12, the allowed value nearest the chain's estimate, because the knot table is a small part of the chain. The refit budget of the requirements is stated at 16 knots, so it is also measured there by the fitter's unit bench.
