@@ -25,8 +25,8 @@ proc repair_timing {args} {
 # a database that already meets setup, hold, slew and load on its own
 # extraction needs no repair. The session's first timing report comes
 # right after the database and its extraction are read: there the round
-# keeps the database of the round before and changes no cell, and the
-# shift session then repairs only shift hold.
+# keeps the database of the round before, less its fillers, and changes
+# no cell; the shift session then repairs only shift hold.
 rename report_checks eco_report_checks_all
 proc report_checks {args} {
   eco_report_checks_all {*}$args
@@ -40,7 +40,11 @@ proc report_checks {args} {
     (the kit's time unit, ps), $slew slew and $cap load violations"
   if { $setup >= 0 && $hold >= 0 && $slew == 0 && $cap == 0 } {
     puts "The round before meets setup, hold, slew and load: $::env(ECO_STAGE)_func is $::env(ECO_SOURCE) unchanged"
-    file copy -force $::build_dir/$::env(ECO_SOURCE).odb $::build_dir/$::env(ECO_STAGE)_func.odb
+    # Without its fillers, as a repairing session leaves it, so that the
+    # shift session's hold buffers find free sites (with the fillers kept,
+    # its legalization failed on one buffer, DPL-0036)
+    remove_fillers
+    save_stage $::build_dir/$::env(ECO_STAGE)_func.odb
     close [open $::build_dir/$::env(ECO_STAGE)_func_cells.txt w]
     exit
   }
