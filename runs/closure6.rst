@@ -270,9 +270,20 @@ on ``5_5_eco``, and on ``5_3_eco``, which misses::
     [INFO RSZ-0094] Found 356 endpoints with setup violations.
 
 Chain-17's last round was started again on ``fc18a9e`` in the run's build
-folder (``make build/rcal_chain/5_6_eco.odb``): its functional session
-kept ``5_5_eco``, and its shift session was still running when this record
-was written.
+folder (``make build/rcal_chain/5_6_eco.odb``). Its functional session kept
+``5_5_eco``; its shift session inserted one hold buffer (worst shift hold
+9.87 ps against the 10 ps margin) and stopped in 88 s::
+
+    [INFO DPL-0034] Detailed placement failed on the following 1 instances:
+    [INFO DPL-0035]  hold5200
+    [ERROR DPL-0036] Detailed placement failed.
+
+The kept database still held its fillers, which a repairing session
+removes before its repair, so the buffer found no free site. Fix
+(``e56d115``): the kept database is saved without its fillers. With it,
+the shift session legalized the buffer (no placement failure), placed
+39,328 fillers and went on to its route, which was still running when this
+record was written; chain-17's final layout and sign-off have not run.
 
 Weaknesses found in the run
 ---------------------------
