@@ -322,4 +322,4 @@ The sign-off runs of chain-9 and top-12 were reviewed class by class in the same
      - Chain-17's last ECO round's functional session stopped at its incremental global route with GRT-0116, after its 60 ps setup margin repair resized 1,664 instances, cloned 31 and swapped pins on 321; chain-16's same session routed.
      - The session's input already met setup (+1.83 ps; its development sign-off +1.835 ps, hold +9.9 ps, no electrical violation): the last round now keeps a database that meets setup, hold, slew and load on its own extraction (``fc18a9e``), less its fillers (``e56d115``). Where the overflow of the stopped repair lay was not read.
      - runs of the new session on chain-17's ``5_5_eco`` (kept) and ``5_3_eco`` (-12.55 ps, repaired); chain-17's last round again
-     - not yet covered: chain-17's last round, started again, kept ``5_5_eco`` in its functional session; its shift session first failed to legalize one hold buffer (DPL-0036, the kept database held its fillers; fixed in ``e56d115``), then legalized it and went on to its route, which with the final layout and sign-off has not run to the end (``runs/closure6.rst``)
+     - not yet covered: chain-17's last round, started again, kept ``5_5_eco`` in its functional session; its shift session first failed to legalize one hold buffer (DPL-0036, the kept database held its fillers; fixed in ``e56d115``), then legalized it and routed with no violation in its first run; the final layout and sign-off have not run (``runs/closure6.rst``)

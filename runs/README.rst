@@ -403,7 +403,7 @@ is built; overflow and DRC count only once routed.
      - 6,468 (placed, with its ECO cells) without SRAMs
    * - chain-17
      - ``rcal_chain``
-     - ``make signoff`` on a clean clone of ``cc91e5f`` with an empty build folder, 8 threads; routed and through three ECO rounds, stopped in the fourth round's functional session (GRT-0116); development sign-offs (``--only``) of the routed databases after the second round's functional session (``clocks``) and after the third round (``slack``, ``clocks``, ``electrical``), all passed; the last round, started again on ``e56d115`` in the same build folder, kept the third round's database in its functional session and reached its shift session's route, not run to the end
+     - ``make signoff`` on a clean clone of ``cc91e5f`` with an empty build folder, 8 threads; routed and through three ECO rounds, stopped in the fourth round's functional session (GRT-0116); development sign-offs (``--only``) of the routed databases after the second round's functional session (``clocks``) and after the third round (``slack``, ``clocks``, ``electrical``), all passed; the last round, started again on ``e56d115`` in the same build folder, kept the third round's database in its functional session and routed its shift session with no violation; final layout and sign-off not run
      - +1.8 (development sign-off of the third ECO round's database, SS)
      - not recorded
      - +9.9 (the same, FF)

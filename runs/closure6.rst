@@ -282,8 +282,11 @@ The kept database still held its fillers, which a repairing session
 removes before its repair, so the buffer found no free site. Fix
 (``e56d115``): the kept database is saved without its fillers. With it,
 the shift session legalized the buffer (no placement failure), placed
-39,328 fillers and went on to its route, which was still running when this
-record was written; chain-17's final layout and sign-off have not run.
+39,328 fillers and routed in its first run with no violation and no stop
+(``eco_route: the route left no violation``; functional session 71 s,
+shift session 1,689 s). Chain-17 now has its last ECO database,
+``5_6_eco``, with its extraction; its final layout, views and sign-off
+have not run.
 
 Weaknesses found in the run
 ---------------------------

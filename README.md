@@ -14,7 +14,7 @@ This round traced chain-16's one open item (clock pin slew 70.1 ps at TT, `u_tab
 
 - `rcal_chain`: the last sign-off is chain-16's (branch `run6` at `83575d9`), SIGNOFF OPEN on clock pin slew (70.1 ps at TT against 60). Chain-17 meets it before its last ECO round: a development sign-off (`--only slack,clocks,electrical`) of its third ECO round's routed database passed all three checks, with clock pin slew 30.8 ps at TT, setup +1.8 ps at SS and hold +9.9 ps at FF. The last round then stopped on congestion while repairing that database with a 60 ps margin; it now keeps a database that already meets (`fc18a9e`). Chain-17 has no final layout.
 - `rcal_top`: top-18 (on chain-16) was finished, but its build folder went with the machine before all of its sign-off was read: `slack`, `electrical`, `gatesim`, `lvs`, `routing`, `rtl`, `constrained`, `crossings` and `mutants` passed; `levels` cannot pass on chain-16; `drc`, `goals` and `record` were not seen. Top-19 reached its electrical ECO database (routed with no violation) and stopped there, since the chain's final views were never made.
-- Since the run: the chain's last ECO round keeps a database that meets setup, hold, slew and load (`fc18a9e`, without its fillers since `e56d115`), tried on chain-17's databases. Chain-17's last round was started again on it: its functional session kept the third round's database, and its shift session legalized its one hold buffer and reached its route; that route, the final layout and the sign-off did not run to the end in this session.
+- Since the run: the chain's last ECO round keeps a database that meets setup, hold, slew and load (`fc18a9e`, without its fillers since `e56d115`), tried on chain-17's databases. Chain-17's last round was started again on it: its functional session kept the third round's database, and its shift session legalized its one hold buffer and routed with no violation in its first run. Chain-17's final layout, views and sign-off, and top-19's last sessions, did not run in this session.
 - The chain's ECO lost 79 minutes to three stops on pins without access (DRT-1231), and the new machine runs the stages 1.5 to 2.5 times slower than the last one: `make signoff` no longer fits in five hours here.
 
 Known weaknesses: the ECO routes stop on pins without access (DRT-1231), one pin per run, and each stop reruns the whole session (runs/closure6.rst has what was read of the cause); the chain's last ECO round stops on congestion for a reason not yet read (review row C38); after the chain's branch fails, the top's later steps run the chain's failed stage again. The flat clock-pair table and the project's own checks have not run since chain-15 with top-17. Surviving mutants as in the last rounds (chain 93 and 101; top 4, 13, 17, 90 and 99), argued equivalent at the ports in [runs/closure4.rst](runs/closure4.rst), not proved.
