@@ -59,11 +59,14 @@ flat-clock-selftest:
 own-checks: divider-sim scan-sim flat-timing flat-clock
 
 # Every level from a clean checkout to its sign-off run, the project's own
-# checks and the hand-off views. Once the chain is routed, its ECO, hand-off and
-# sign-off run beside the top's flow, which takes the routed chain's views;
-# the top's last ECO sessions, its layout and its sign-off then take the
-# final chain's views and GDS. Every step runs even when an earlier one fails, and the
-# target fails if any did. The views' corners are written side by side.
+# checks and the hand-off views. Once the chain is routed, its ECO, final
+# layout and views run beside the top's flow, which takes the routed chain's
+# views. The chain's sign-off then runs beside the top's last ECO sessions
+# and layout, which take the final chain's views and GDS, and the top's
+# sign-off follows, since its levels check reads the chain's report. When the
+# chain's branch fails, the top's last steps are not started, since they
+# would only run the failed chain stage again. Every other step runs even
+# when an earlier one fails, and the target fails if any did.
 TOP_ON_ROUTED_CHAIN := CHAIN_LEF=$(CHAIN_ROUTED_VIEWS)/rcal_chain.lef \
   CHAIN_LIB_SLOW=$(CHAIN_ROUTED_VIEWS)/rcal_chain_slow.lib CHAIN_LIB_TYP=$(CHAIN_ROUTED_VIEWS)/rcal_chain_typ.lib \
   CHAIN_LIB_FAST=$(CHAIN_ROUTED_VIEWS)/rcal_chain_fast.lib CHAIN_GDS=$(CHAIN_HANDOFF)/rcal_chain.gds
@@ -73,13 +76,20 @@ signoff:
 	@status=0; \
 	$(MAKE) chain-synth chain-report $(CHAIN_DIR)/5_2_route.odb || status=1; \
 	$(MAKE) -j3 chain-routed-views || status=1; \
-	{ $(MAKE) chain-final && $(MAKE) -j3 chain-views && $(MAKE) chain-picture && $(MAKE) chain-signoff; } \
+	{ $(MAKE) chain-final && $(MAKE) -j3 chain-views && $(MAKE) chain-picture; } \
 	  > $(CHAIN_LOGS)/signoff_branch.log 2>&1 & chain_branch=$$!; \
 	$(MAKE) $(TOP_DIR)/eco_electrical.spef $(TOP_DIR)/eco_critical_nets.txt $(TOP_ON_ROUTED_CHAIN) || status=1; \
-	wait $$chain_branch || status=1; \
+	chain_final=1; wait $$chain_branch || { status=1; chain_final=0; }; \
 	cat $(CHAIN_LOGS)/signoff_branch.log; \
-	$(MAKE) top-gds top-report top-routed-picture $(TOP_ON_ROUTED_CHAIN) $(TOP_ON_FINAL_CHAIN) || status=1; \
-	$(MAKE) top-signoff $(TOP_ON_ROUTED_CHAIN) $(TOP_ON_FINAL_CHAIN) CHAIN_VIEWS=$(CHAIN_HANDOFF) || status=1; \
+	if test $$chain_final = 1; then \
+	  $(MAKE) chain-signoff > $(CHAIN_LOGS)/signoff_run.log 2>&1 & chain_signoff=$$!; \
+	  $(MAKE) top-gds top-report top-routed-picture $(TOP_ON_ROUTED_CHAIN) $(TOP_ON_FINAL_CHAIN) || status=1; \
+	  wait $$chain_signoff || status=1; \
+	  cat $(CHAIN_LOGS)/signoff_run.log; \
+	  $(MAKE) top-signoff $(TOP_ON_ROUTED_CHAIN) $(TOP_ON_FINAL_CHAIN) CHAIN_VIEWS=$(CHAIN_HANDOFF) || status=1; \
+	else \
+	  echo "signoff: the chain's final layout or views failed, so the top's last ECO, layout and sign-off were not started"; \
+	fi; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) -j2 handoff || status=1; \
 	exit $$status
