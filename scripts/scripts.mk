@@ -59,7 +59,8 @@ flat-clock-selftest:
 own-checks: divider-sim scan-sim flat-timing flat-clock
 
 # Every level from a clean checkout to its sign-off run, the project's own
-# checks and the hand-off views. Once the chain is routed, its ECO, final
+# checks and the hand-off views. The top's synthesis, which reads only its RTL
+# and settings, runs beside the chain's flow. Once the chain is routed, its ECO, final
 # layout and views run beside the top's flow, which takes the routed chain's
 # views. The chain's sign-off then runs beside the top's last ECO sessions
 # and layout, which take the final chain's views and GDS, and the top's
@@ -74,8 +75,12 @@ TOP_ON_FINAL_CHAIN := CHAIN_FINAL_LIB_SLOW=$(CHAIN_HANDOFF)/rcal_chain_slow.lib 
   CHAIN_FINAL_LIB_TYP=$(CHAIN_HANDOFF)/rcal_chain_typ.lib CHAIN_FINAL_LIB_FAST=$(CHAIN_HANDOFF)/rcal_chain_fast.lib
 signoff:
 	@status=0; \
+	mkdir -p $(TOP_LOGS); \
+	$(MAKE) top-synth > $(TOP_LOGS)/signoff_synth.log 2>&1 & top_synth=$$!; \
 	$(MAKE) chain-synth chain-report $(CHAIN_DIR)/5_2_route.odb || status=1; \
 	$(MAKE) -j3 chain-routed-views || status=1; \
+	wait $$top_synth || status=1; \
+	cat $(TOP_LOGS)/signoff_synth.log; \
 	{ $(MAKE) chain-final && $(MAKE) -j3 chain-views && $(MAKE) chain-picture; } \
 	  > $(CHAIN_LOGS)/signoff_branch.log 2>&1 & chain_branch=$$!; \
 	$(MAKE) $(TOP_DIR)/eco_electrical.spef $(TOP_DIR)/eco_critical_nets.txt $(TOP_ON_ROUTED_CHAIN) || status=1; \
