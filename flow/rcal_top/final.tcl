@@ -1,7 +1,7 @@
 # Top final database
 
 source [file dirname [info script]]/views.tcl
-read_db $::env(TOP_BUILD)/eco_last.odb
+read_db $::env(TOP_BUILD)/eco_last_electrical.odb
 set block [ord::get_db_block]
 
 # Remove the cells that drive nothing

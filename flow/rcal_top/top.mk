@@ -261,10 +261,19 @@ $(TOP_DIR)/eco_last_shift.odb: $(TOP_DIR)/eco_last_shift_fast.odb $(ECO_LAST_INP
 $(TOP_DIR)/eco_last.odb: $(TOP_DIR)/eco_last_shift.odb $(ECO_LAST_INPUTS)
 	$(call top_eco_stage,flow/rcal_top/eco_last.tcl,5_6_last_route,ECO_PART=route ECO_INPUT=eco_last_shift.odb ECO_OUTPUT=eco_last.odb ECO_CELL_LISTS="eco_last_setup_cells.txt eco_last_hold_cells.txt eco_last_shift_fast_cells.txt eco_last_shift_slow_cells.txt",$(TOP_DIR)/reports/5_6_last_drc.rpt)
 
+# Slew and load once more on the last route's wires, and the routing of
+# the changes
+$(TOP_DIR)/eco_last.spef: $(TOP_DIR)/eco_last.odb $(call stamp,flow/rcal_top/extract.tcl flow/rcal_top/cut_resistance.tcl)
+	$(call top_stage,flow/rcal_top/extract.tcl,5_7_extract,EXTRACT_STAGE=eco_last)
+
+$(TOP_DIR)/eco_last_electrical.odb: $(TOP_DIR)/eco_last.odb $(TOP_DIR)/eco_last.spef \
+  $(call stamp,$(TOP_SCRIPTS) flow/rcal_top/eco_last_electrical.tcl flow/common/eco.tcl) $(CHAIN_FINAL_LIB_SLOW)
+	$(call top_eco_stage,flow/rcal_top/eco_last_electrical.tcl,5_7_last_electrical,$(FINAL_VIEW_ENV),$(TOP_DIR)/reports/5_7_last_electrical_drc.rpt)
+
 # Final database and layout
 top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
 
-$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/eco_last.odb $(call stamp,$(TOP_SCRIPTS) flow/rcal_top/final.tcl)
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/eco_last_electrical.odb $(call stamp,$(TOP_SCRIPTS) flow/rcal_top/final.tcl)
 	$(call top_stage,flow/rcal_top/final.tcl,6_1_final)
 
 top-gds: $(TOP_DIR)/final.gds
