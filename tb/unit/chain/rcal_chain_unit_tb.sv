@@ -175,6 +175,7 @@ module rcal_chain_unit_tb;
   int stat_checks = 0;
   int read_checks = 0;
   int gap_checks = 0;
+  int reset_checks = 0;
   logic [31:0] input_history [CHECK_DEPTH];
   logic [32:0] expected_out [CHECK_DEPTH];
   bit          expected_out_known [CHECK_DEPTH];
@@ -196,6 +197,7 @@ module rcal_chain_unit_tb;
   int          rst_half_low_cycles = 0;
   int          first_input_cycle = -1;
   int          first_output_cycle = -1;
+  bit          status_cleared = 1'b0;
 
   function automatic void report_error(input string text);
     errors++;
@@ -244,6 +246,15 @@ module rcal_chain_unit_tb;
     if (rst_half_low_cycles > 2 && stat_valid) begin
       report_error("stat_valid during rst_half_n");
     end
+
+    // check the status bits after an edge that reset them
+    if (status_cleared) begin
+      reset_checks++;
+      if (sts_active_bank !== 1'b0 || sts_shadow_complete !== 1'b0) begin
+        report_error($sformatf("status %0d %0d after reset, expected 0 0", sts_active_bank, sts_shadow_complete));
+      end
+    end
+    status_cleared = !rst_dp_n && c >= 1;
 
     // check the phase copy
     if (rst_dp_n && sts_half_phase !== previous_half_state) begin
@@ -675,9 +686,10 @@ module rcal_chain_unit_tb;
     load_word(LD_COMMIT, '0);
     plan_strobe_in(5);
     wait_cycles(200);
-    $display("after resets: %0d TX checks, %0d records, %0d reads", tx_checks, stat_checks, read_checks);
+    $display("after resets: %0d TX checks, %0d records, %0d reads, %0d status checks in reset", tx_checks, stat_checks,
+             read_checks, reset_checks);
 
-    if (errors == 0 && tx_checks > 10000 && stat_checks > 2000 && gap_checks > 200) begin
+    if (errors == 0 && tx_checks > 10000 && stat_checks > 2000 && gap_checks > 200 && reset_checks > 0) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL: %0d errors", errors);
