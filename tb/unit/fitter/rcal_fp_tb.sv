@@ -52,6 +52,27 @@ module rcal_fp_tb;
 
   int errors = 0;
 
+  // The reciprocal's fraction as the fitter computes it: a chord through the
+  // table, one Newton step and the rounding, each as in the arithmetic
+  // vectors' model.
+  longint reciprocal_table [65];
+
+  function automatic logic [22:0] chord_newton(input logic [22:0] fraction);
+    int     segment;
+    longint offset;
+    longint slope;
+    longint estimate;
+    longint error;
+    longint refined;
+    segment = int'(fraction[22:17]);
+    offset = longint'(fraction[16:0]);
+    slope = reciprocal_table[segment] - reciprocal_table[segment + 1];
+    estimate = reciprocal_table[segment] - ((slope * offset) >>> 17);
+    error = ((64'sd1 <<< 39) - (longint'({1'b1, fraction}) * estimate)) >>> 9;
+    refined = (estimate <<< 14) + ((estimate * error) >>> 16);
+    return 23'((refined + 32) >>> 6);
+  endfunction
+
   // feed one operand set per cycle and compare LATENCY edges later
   task automatic check_fma();
     logic [31:0] expected [LATENCY];
@@ -113,6 +134,7 @@ module rcal_fp_tb;
     logic [22:0] fractions [LATENCY];
     int          checked;
     int          mismatches;
+    int          off_model;
     real         worst;
     real         operand_value;
     real         result_value;
@@ -120,6 +142,7 @@ module rcal_fp_tb;
     real         error;
     checked = 0;
     mismatches = 0;
+    off_model = 0;
     worst = 0.0;
     for (int fraction = 0; fraction < (1 << 23) + LATENCY * step; fraction += step) begin
       @(negedge clk);
@@ -141,6 +164,13 @@ module rcal_fp_tb;
         if (error > 1.0 || reciprocal_result[31]) begin
           mismatches++;
         end
+        if (reciprocal_result[22:0] != chord_newton(fractions[LATENCY - 1])) begin
+          if (off_model < 10) begin
+            $display("ERROR: reciprocal of fraction %h gave %h, the chord and Newton step give %h",
+                     fractions[LATENCY - 1], reciprocal_result[22:0], chord_newton(fractions[LATENCY - 1]));
+          end
+          off_model++;
+        end
         checked++;
       end
       for (int stage = LATENCY - 1; stage > 0; stage--) begin
@@ -150,8 +180,9 @@ module rcal_fp_tb;
       x = {1'b0, exponent, 23'(fraction)};
       @(posedge clk);
     end
-    $display("reciprocal: exponent %0d, %0d mantissas, worst %0.3f ulp, %0d beyond 1 ulp", exponent, checked, worst, mismatches);
-    errors += mismatches;
+    $display("reciprocal: exponent %0d, %0d mantissas, worst %0.3f ulp, %0d beyond 1 ulp, %0d off the chord and Newton step",
+             exponent, checked, worst, mismatches, off_model);
+    errors += mismatches + off_model;
   endtask
 
   task automatic check_fixed();
@@ -179,6 +210,9 @@ module rcal_fp_tb;
     $readmemh({directory, "/fma.hex"}, fma_vectors);
     $readmemh({directory, "/reciprocal.hex"}, reciprocal_vectors);
     $readmemh({directory, "/fixed.hex"}, fixed_vectors);
+    for (int index = 0; index <= 64; index++) begin
+      reciprocal_table[index] = ((64'sd1 <<< 22) + (64'sd64 + longint'(index)) / 2) / (64'sd64 + longint'(index));
+    end
 
     check_fixed();
     check_fma();
