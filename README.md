@@ -17,7 +17,7 @@ This round traced chain-16's one open item (clock pin slew 70.1 ps at TT, `u_tab
 - Since the run: the chain's last ECO round keeps a database that meets setup, hold, slew and load (`fc18a9e`, without its fillers since `e56d115`), tried on chain-17's databases. Chain-17's last round was started again on it: its functional session kept the third round's database, and its shift session legalized its one hold buffer and routed with no violation in its first run. Chain-17's final layout, views and sign-off, and top-19's last sessions, did not run in this session.
 - The chain's ECO lost 79 minutes to three stops on pins without access (DRT-1231), and the new machine runs the stages 1.5 to 2.5 times slower than the last one: `make signoff` no longer fits in five hours here.
 
-Known weaknesses: the ECO routes stop on pins without access (DRT-1231), one pin per run, and each stop reruns the whole session (runs/closure6.rst has what was read of the cause); the chain's last ECO round stops on congestion for a reason not yet read (review row C38); after the chain's branch fails, the top's later steps run the chain's failed stage again. The flat clock-pair table and the project's own checks have not run since chain-15 with top-17. Surviving mutants as in the last rounds (chain 93 and 101; top 4, 13, 17, 90 and 99), argued equivalent at the ports in [runs/closure4.rst](runs/closure4.rst), not proved.
+Known weaknesses: the ECO routes stop on pins without access (DRT-1231), one pin per run, and each stop reruns the whole session (runs/closure6.rst has what was read of the cause); the chain's last ECO round stops on congestion for a reason not yet read (review row C38); after the chain's branch fails, the top's later steps run the chain's failed stage again. The flat clock-pair table and the project's own checks have not run since chain-15 with top-17. The sign-off mutants check still leaves chain 93 and 101 and top 4, 13, 17, 90 and 99: the chain and fitter unit benches catch 93, 101 and 13, but the check does not run them, and formal checks prove 4, 17, 90 and 99 equivalent at the top's ports under the constraints that the README of `tests/mutants/` gives.
 
 `make ci` passed on clean checkouts of `cc91e5f` (11 passed, 0 failed, 18 min 28 s, beside the flow runs) and `426284f` (11 passed, 0 failed, 14 min 17 s); the commits after `426284f` change the chain's last ECO session (`e56d115`), which CI does not run, records, documents and this README.
 
@@ -62,7 +62,7 @@ The integration notes (`doc/integration.rst`) are a draft: their clock figures w
 | `rtl/` | SystemVerilog, one module per file, with the wrappers and the SRAM model in `rtl/model/` |
 | `tb/` | the top-level testbench `rcal_tb` and unit benches in `tb/unit/` |
 | `model/` | the reference model, which also writes the bench's case files |
-| `tests/` | case files in `tests/cases/` (generated, see `tests/cases/generate.sh`) and the four-state reset check |
+| `tests/` | case files in `tests/cases/` (generated, see `tests/cases/generate.sh`), the four-state reset check and the formal checks of the surviving mutants (`tests/mutants/`) |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | ORFS synthesis settings and the Tcl stages for each level |
 | `scripts/` | the floorplan and scan check, the CI script, the content stamps, and the divider, scan and flat timing checks of the final netlists |
