@@ -122,7 +122,7 @@ Every run follows the reset registers of the block specification (Resets) edge b
 Closure review
 --------------
 
-The sign-off runs of chain-9 and top-12 were reviewed class by class in the same way before the closure runs chain-10 and top-13 (C1 to C9), those of chain-10 and top-13 before chain-11, top-14 and top-15 (C10 to C16), the runs of chain-11, chain-12 and top-15 before chain-13 and top-16 (C17 to C19), and the runs of chain-13, chain-14a, chain-14 and the clean run of ``d5f2c2c`` (chain-15, top-17) within the fourth round (C20 to C26), those of the clean run of ``d5f2c2c`` and the stopped clean run of ``da97a91`` within the fifth round (C27 to C35, `runs/closure5.rst`), and those of chain-16, top-18 and the clean run of ``cc91e5f`` within the sixth round (C36 to C38, `runs/closure6.rst`). Each case below was traced to its cause in the reports or the layout. The outcome gives the result of the run or test that covers it.
+The sign-off runs of chain-9 and top-12 were reviewed class by class in the same way before the closure runs chain-10 and top-13 (C1 to C9), those of chain-10 and top-13 before chain-11, top-14 and top-15 (C10 to C16), the runs of chain-11, chain-12 and top-15 before chain-13 and top-16 (C17 to C19), and the runs of chain-13, chain-14a, chain-14 and the clean run of ``d5f2c2c`` (chain-15, top-17) within the fourth round (C20 to C26), those of the clean run of ``d5f2c2c`` and the stopped clean run of ``da97a91`` within the fifth round (C27 to C35, `runs/closure5.rst`), those of chain-16, top-18 and the clean run of ``cc91e5f`` within the sixth round (C36 to C38, `runs/closure6.rst`), and top-19's first sign-off within the seventh (C39, `runs/closure7.rst`). Each case below was traced to its cause in the reports or the layout. The outcome gives the result of the run or test that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -312,7 +312,7 @@ The sign-off runs of chain-9 and top-12 were reviewed class by class in the same
      - Chain-16's clock pin slew 70.1 ps at TT on ``u_table.bank0[0][98]``: the register never moved after placement, and the tree builder's clustering hung it on a leaf buffer 83.6 um east, among the output and status registers at the east edge.
      - The chain's tree stage moves every register clock pin over 70 um from its leaf buffer to a twin of that buffer beside it, as the top's tree stage does (C30; ``7f8efb1``).
      - scratch run of the tree stage on chain-16's placement; the clean run of ``cc91e5f`` (chain-17)
-     - holds in development: chain-17's routed database after its second ECO round's functional session reads 30.7 ps at TT, 0 of 3,729 pins over (``signoff run --only clocks``); not signed off, since chain-17 stopped in its last ECO round (C38)
+     - holds: chain-17's sign-off reads 30.785 ps at TT, 0 of 3,729 pins over, SIGNOFF PASS (`runs/closure7.rst`)
    * - C37
      - An ECO stage's detailed route stops with DRT-1231 on a scan flip-flop pin that the ECO did not touch, one pin per run; top-18's last ECO stage stopped in two of its three allowed runs.
      - An ECO stage runs up to six times (``cc91e5f``); each run drops the wires around the pins listed so far. This bounds the cost; the stops are not removed.
@@ -322,4 +322,9 @@ The sign-off runs of chain-9 and top-12 were reviewed class by class in the same
      - Chain-17's last ECO round's functional session stopped at its incremental global route with GRT-0116, after its 60 ps setup margin repair resized 1,664 instances, cloned 31 and swapped pins on 321; chain-16's same session routed.
      - The session's input already met setup (+1.83 ps; its development sign-off +1.835 ps, hold +9.9 ps, no electrical violation): the last round now keeps a database that meets setup, hold, slew and load on its own extraction (``fc18a9e``), less its fillers (``e56d115``). Where the overflow of the stopped repair lay was not read.
      - runs of the new session on chain-17's ``5_5_eco`` (kept) and ``5_3_eco`` (-12.55 ps, repaired); chain-17's last round again
-     - not yet covered: chain-17's last round, started again, kept ``5_5_eco`` in its functional session; its shift session first failed to legalize one hold buffer (DPL-0036, the kept database held its fillers; fixed in ``e56d115``), then legalized it and routed with no violation in its first run; the final layout and sign-off have not run (``runs/closure6.rst``)
+     - holds: chain-17's last round kept ``5_5_eco`` in its functional session; its shift session, with the kept database saved without fillers (``e56d115``), legalized its one hold buffer and routed with no violation in its first run, and chain-17 was signed off PASS on it (`runs/closure7.rst`)
+   * - C39
+     - Top-19's first sign-off failed ``electrical`` at SS: 10 pins up to 340.8 ps against 320, all on the net of ``u_accumulator2.record_bin[1]`` (an ``SDFHx1`` ``QN``), whose loads include a delay buffer that the last hold session put at the next scan input. The top's electrical session ran before the last sessions, which time the nets that they change without wires.
+     - A last electrical session after the last route repairs slew and load on that route's own extraction and routes its changes (``29602c2``).
+     - top-19's last electrical session and its sign-off
+     - see `runs/closure7.rst`: the session inserted one buffer and routed with no violation in its first run

@@ -403,24 +403,24 @@ is built; overflow and DRC count only once routed.
      - 6,468 (placed, with its ECO cells) without SRAMs
    * - chain-17
      - ``rcal_chain``
-     - ``make signoff`` on a clean clone of ``cc91e5f`` with an empty build folder, 8 threads; routed and through three ECO rounds, stopped in the fourth round's functional session (GRT-0116); development sign-offs (``--only``) of the routed databases after the second round's functional session (``clocks``) and after the third round (``slack``, ``clocks``, ``electrical``), all passed; the last round, started again on ``e56d115`` in the same build folder, kept the third round's database in its functional session and routed its shift session with no violation; final layout and sign-off not run
-     - +1.8 (development sign-off of the third ECO round's database, SS)
-     - not recorded
-     - +9.9 (the same, FF)
-     - 0 (global route); congestion in the last ECO round
-     - 0 after the third ECO round's route
-     - 48,739 (synthesis)
-     - not recorded
+     - ``make signoff`` on a clean clone of ``cc91e5f`` with an empty build folder, 8 threads; stopped in the fourth ECO round's functional session (GRT-0116); that round started again on ``e56d115`` in the same build folder (kept the third round's database, routed its shift session with no violation); final layout, views and sign-off by ``make signoff`` at ``41bbc9b`` and ``e7cdfa7``: SIGNOFF PASS, also with ``--record``
+     - +1.8 (sign-off, SS)
+     - 0.0
+     - +10.1 (sign-off, FF)
+     - 0 (global route)
+     - 0 (sign-off ``drc`` and ``routing``)
+     - 48,739 (synthesis); 52,679 placed
+     - 6,622.7
    * - top-19
      - ``rcal_top``
-     - the same run, top's flow on chain-17's routed views to its electrical ECO (routed with no violation), 6 threads; its last sessions wait for chain-17's final views, which were not made
-     - not measured
-     - not recorded
-     - not measured
+     - the same run, top's flow on chain-17's routed views to its electrical ECO, 6 threads; last sessions, route and a first sign-off on chain-17's final views (FAIL on slew at SS, 10 pins, and on ``record``); a last electrical session added at ``29602c2`` (one buffer, routed with no violation), final layout and sign-off with ``--record``: SIGNOFF PASS
+     - +21.6 (sign-off, SS)
+     - 0.0
+     - +11.6 (sign-off, FF)
      - 0
-     - 0 after the electrical ECO's route
-     - 46,592 (synthesis)
-     - not recorded
+     - 0 (sign-off ``drc`` and ``routing``)
+     - 46,578 (synthesis, own cells); 55,518 placed
+     - 6,895.1 without SRAMs
 
 The records:
 
@@ -436,5 +436,6 @@ The records:
 * `fourth round of closure: chain-14a, chain-14, chain-15 and top-17 <closure4.rst>`_
 * `fifth round of closure: chain-16a, chain-16b, top-18a, chain-16 and top-18 <closure5.rst>`_
 * `sixth round of closure: top-18 finished, chain-17 and top-19 <closure6.rst>`_
-* flat tables of chain-10 with top-13: `clock pairs <flat_timing.rst>`_ and
+* `seventh round of closure: chain-17 and top-19 signed off <closure7.rst>`_
+* flat tables of chain-17 with top-19: `clock pairs <flat_timing.rst>`_ and
   `insertion and skew <flat_clock.rst>`_
