@@ -209,6 +209,9 @@ build folder after the final database was made:
   317 ports, four chains of 932 flops, routing up to M5;
 * the pin map (``doc/pin_map.rst``) was generated again from top-19's
   final DEF; the pins moved with the outline of ``96e5fc3``.
+* ``make handoff`` wrote both levels' views into ``build/handoff`` in 440
+  s: GDS, LEF, netlist, SPEF, the SDC of each mode, Liberty for each mode
+  at SS, TT and FF (one corner a session), and the flat tables.
 
 ``signoff run --release`` on chain-17 gave ``SIGNOFF PASS rcal_chain: 28
 passed``. The top's release run (``build/signoff/rcal_top_release``) was
@@ -235,8 +238,13 @@ the first run's:
    * - ``rcal_top``
      - synthesized netlist, ``floorplan``, ``placed``, ``cts``, ``grt``
 
-The second run took 51 minutes to the end of the chain's detailed route
-beside the first run's last steps. It was pulled forward to ``36b07a9``
+The second run reached the end of the chain's detailed route beside the
+first run's last steps. At 17:09 UTC the kernel's out-of-memory killer
+ended its chain's second ECO round's shift session (``openroad``, 16.9 GB
+resident), while the first run's top sign-off and the Verilator builds of
+the own checks ran beside it, so that run is no longer uninterrupted
+either; the top's flow went on, and the chain's branch was started again
+later in the same folder. ``5_4_eco_func`` also matched. It was pulled forward to ``36b07a9``
 before its top reached its last sessions, so that it runs the top's last
 electrical session too; its build folder is kept for the next session,
 where it can finish as the release run.
@@ -291,13 +299,23 @@ without them: the chain's path (about 4 h 50 min to its final views, the
 top's flow finishing beside it) and then the top's last steps and
 sign-off (about 2 h 45 min). The aim of five hours is not met.
 
+Continuous integration
+----------------------
+
+``make ci`` on a clean clone of ``000213d`` with an empty home folder,
+beside the flow runs: ``ci: 11 passed, 0 failed``, 1,137 s. It runs the
+new checks of the chain unit bench and the fitter arithmetic bench; the
+formal checks of ``tests/mutants`` are not part of it.
+
 What was not run or not met
 ---------------------------
 
 * The run is not one uninterrupted ``make signoff`` from a clean checkout;
-  its segments and revisions are listed above. The second clean run had
-  matched the first through the chain's first ECO round and the top's
-  global route when the session ended.
+  its segments and revisions are listed above. The second clean run
+  matched the first through the chain's second ECO round's functional
+  session and the top's global route, and lost its chain's shift session
+  to the out-of-memory killer. Runs beside a chain ECO session need about
+  17 GB of headroom.
 * The top's release run had not finished when this record was written.
 * ``make signoff`` takes longer than five hours here (above); the router
   stops on pins without access (DRT-1231) are not removed.
