@@ -213,9 +213,16 @@ build folder after the final database was made:
   s: GDS, LEF, netlist, SPEF, the SDC of each mode, Liberty for each mode
   at SS, TT and FF (one corner a session), and the flat tables.
 
-``signoff run --release`` on chain-17 gave ``SIGNOFF PASS rcal_chain: 28
-passed``. The top's release run (``build/signoff/rcal_top_release``) was
-started after its ``--record`` run.
+``signoff run --release`` passed at both levels on the same layouts, each
+into a folder of its own::
+
+    SIGNOFF PASS rcal_chain: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    PASS  record       18 of 18 items passed, 0 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS rcal_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top's ``levels`` read the chain's release report, and its ``record``
+compared against the rows that its ``--record`` run had written.
 
 Repeatability: the clean run of ``e7cdfa7``
 --------------------------------------------
@@ -316,7 +323,8 @@ What was not run or not met
   session and the top's global route, and lost its chain's shift session
   to the out-of-memory killer. Runs beside a chain ECO session need about
   17 GB of headroom.
-* The top's release run had not finished when this record was written.
+* Release 1.0 is not declared: the release bars pass on this run, but it
+  is not one ``make signoff`` from a clean checkout of one revision.
 * ``make signoff`` takes longer than five hours here (above); the router
   stops on pins without access (DRT-1231) are not removed.
 * The top's last hold session delays about 3,200 scan input pins to its 20

@@ -8,11 +8,11 @@ The top after routing (run top-19, 308.205 x 205.470 um): the four chains on the
 
 ## Status
 
-Both levels are signed off: `signoff run` gives SIGNOFF PASS for `rcal_chain` (run chain-17) and for `rcal_top` (run top-19, on chain-17's final views, with `levels` passing on chain-17's report). The project's own checks pass on the same layouts: the flat clock-pair table (every row positive, both modes, SS and FF), the flat insertion and skew figures, the divider netlist simulation (48 seeds), the scan shift simulation at both levels, and the floorplan and scan check of both final databases. `signoff run --release` passed for the chain; the top's release run was still running when this README was written. The figures below come from that run, whose layouts are those of the flow at `29602c2` (the same as this README's revision), and [runs/closure7.rst](runs/closure7.rst) records it.
+Both levels are signed off: `signoff run` gives SIGNOFF PASS for `rcal_chain` (run chain-17) and for `rcal_top` (run top-19, on chain-17's final views, with `levels` passing on chain-17's report). The project's own checks pass on the same layouts: the flat clock-pair table (every row positive, both modes, SS and FF), the flat insertion and skew figures, the divider netlist simulation (48 seeds), the scan shift simulation at both levels, and the floorplan and scan check of both final databases. `signoff run --release` passed at both levels on the same layouts (chain: 28 passed; top: 30 passed, `record` 18 of 18 against the figures that its `--record` run wrote, `levels` on the chain's release report). The figures below come from that run, whose layouts are those of the flow at `29602c2` (the same as this README's revision), and [runs/closure7.rst](runs/closure7.rst) records it.
 
 What is not yet done:
 
-- The run was not one uninterrupted `make signoff` from a clean checkout. It began on an empty build folder at `cc91e5f`, stopped in the chain's last ECO round, and was carried on in the same folder as the flow was fixed, in four segments; content stamps reran every stage whose committed inputs changed. A second clean run of `e7cdfa7` (pulled forward to this revision) gave the same bytes for every chain database that it reached, through the second ECO round's functional session, before the out-of-memory killer ended its chain's shift session; it was carried on in its folder and had not finished when this session ended. Release 1.0 is not made: it needs one such run, then `signoff run --release` at both levels.
+- The run was not one uninterrupted `make signoff` from a clean checkout. It began on an empty build folder at `cc91e5f`, stopped in the chain's last ECO round, and was carried on in the same folder as the flow was fixed, in four segments; content stamps reran every stage whose committed inputs changed. A second clean run of `e7cdfa7` (pulled forward to this revision) gave the same bytes for every chain database that it reached, through the second ECO round's functional session, before the out-of-memory killer ended its chain's shift session; it was carried on in its folder and had not finished when this session ended. Release 1.0 is therefore not declared: the release bars pass, but issue 11 asks for one `make signoff` from a clean checkout of the release revision first, and on this machine that run is longer than a working session (below).
 - `make signoff` does not fit five hours on this machine: its longest path is the chain's flow (67 min to the end of its detailed route, then 2 h 26 min of ECO rounds and 79 min lost to three router stops on pins without access, DRT-1231), followed by the top's last sessions and layout (about 1 h 50 min) and the top's sign-off (54 min, most of it `drc`): about 7 h 40 min, or 6 h 20 min without the stops.
 - `signoff/pending` keeps two rows: both levels are about twice their cell estimates.
 
