@@ -327,4 +327,4 @@ The sign-off runs of chain-9 and top-12 were reviewed class by class in the same
      - Top-19's first sign-off failed ``electrical`` at SS: 10 pins up to 340.8 ps against 320, all on the net of ``u_accumulator2.record_bin[1]`` (an ``SDFHx1`` ``QN``), whose loads include a delay buffer that the last hold session put at the next scan input. The top's electrical session ran before the last sessions, which time the nets that they change without wires.
      - A last electrical session after the last route repairs slew and load on that route's own extraction and routes its changes (``29602c2``).
      - top-19's last electrical session and its sign-off
-     - see `runs/closure7.rst`: the session inserted one buffer and routed with no violation in its first run
+     - holds: the session inserted one buffer and routed with no violation in its first run, and top-19's sign-off on it passed ``electrical`` (13 of 13) and gave SIGNOFF PASS, also with ``--release`` (`runs/closure7.rst`)
