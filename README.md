@@ -12,13 +12,13 @@ Both levels are signed off: `signoff run` gives SIGNOFF PASS for `rcal_chain` (r
 
 What is not yet done:
 
-- The run was not one uninterrupted `make signoff` from a clean checkout. It began on an empty build folder at `cc91e5f`, stopped in the chain's last ECO round, and was carried on in the same folder as the flow was fixed, in four segments; content stamps reran every stage whose committed inputs changed. A second clean run of `e7cdfa7` (pulled forward to this revision) gave the same bytes for every chain database that it reached, through the second ECO round's functional session, before the out-of-memory killer ended its chain's shift session; it was carried on in its folder and had not finished when this session ended. Release 1.0 is therefore not declared: the release bars pass, but issue 11 asks for one `make signoff` from a clean checkout of the release revision first, and on this machine that run is longer than a working session (below).
+- The run was not one uninterrupted `make signoff` from a clean checkout. It began on an empty build folder at `cc91e5f`, stopped in the chain's last ECO round, and was carried on in the same folder as the flow was fixed, in four segments; content stamps reran every stage whose committed inputs changed. A second clean run of `e7cdfa7` (pulled forward to this revision) gave the same bytes for every chain database that it reached, through the second ECO round's functional session, before the out-of-memory killer ended its chain's shift session; it was carried on in its folder and had not finished when this session ended. Release 1.0 is therefore not declared: the release bars pass, but a release is made from one `make signoff` on a clean checkout of the release revision, and on this machine that run is longer than a working session (below).
 - `make signoff` does not fit five hours on this machine: its longest path is the chain's flow (67 min to the end of its detailed route, then 2 h 26 min of ECO rounds and 79 min lost to three router stops on pins without access, DRT-1231), followed by the top's last sessions and layout (about 1 h 50 min) and the top's sign-off (54 min, most of it `drc`): about 7 h 40 min, or 6 h 20 min without the stops.
 - `signoff/pending` keeps two rows: both levels are about twice their cell estimates.
 
 Known weaknesses: the ECO routes stop on pins without access (DRT-1231), one pin per run, and each stop reruns the whole session (runs/closure6.rst has what was read of the cause). The top's last hold session puts delay buffers at about 3,200 scan input pins, because its 20 ps margin is set for the flat table's hold rows; the thinnest flat rows are still small (hold +2.0 ps at FF from `clk_half` to `clk_half`, setup +1.8 ps at SS on `clk_dp`). The sign-off mutants check leaves chain 93 and 101 and top 4, 13, 17, 90 and 99: the chain and fitter unit benches catch 93, 101 and 13, but the check does not run them, and formal checks prove 4, 17, 90 and 99 equivalent at the top's ports under the constraints that the README of `tests/mutants/` gives, with the links between modules argued, not proved.
 
-`make ci` passed on a clean checkout of `000213d` (11 passed, 0 failed, 18 min 57 s, beside the flow runs); the commits after it change only records and this README.
+`make ci` passed on a clean checkout of `000213d` (11 passed, 0 failed, 18 min 57 s, beside the flow runs); the commits after it change only records and documents.
 
 The integration notes (`doc/integration.rst`) give the clock figures and feed points of chain-17 with top-19; the release run will restate them.
 
