@@ -8,13 +8,20 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 # Thread counts, pinned: a stage repeats exactly at a fixed count. The
-# chain's stages take 8, since its routing and ECO rounds are the longest
-# path of make signoff, and the top's flow runs beside them on 6, which
-# keeps both within the machine's 15 cores.
+# chain's ECO rounds take 8 and the top's flow runs beside them on 6, which
+# keeps both within the machine's 15 cores. Two parts of make signoff run
+# with the machine to themselves, and take more (set on their targets
+# below, as private values, so that a stage's count never depends on the
+# target that make was asked for): the chain's detailed route, beside only
+# the top's synthesis (4 min), on CHAIN_ROUTE_THREADS, and the top's stages
+# from its first ECO route on, which follow the chain's last ECO round, on
+# TOP_LATE_THREADS.
 THREADS := 6
 CHAIN_THREADS := 8
-OPENROAD := openroad -threads $(THREADS) -exit -no_init -no_splash
-CHAIN_OPENROAD := openroad -threads $(CHAIN_THREADS) -exit -no_init -no_splash
+CHAIN_ROUTE_THREADS := 14
+TOP_LATE_THREADS := 12
+OPENROAD = openroad -threads $(THREADS) -exit -no_init -no_splash
+CHAIN_OPENROAD = openroad -threads $(CHAIN_THREADS) -exit -no_init -no_splash
 
 # Content stamps
 # A rule lists the stamps of its committed inputs, not the files: a checkout
@@ -167,37 +174,39 @@ $(CHAIN_DIR)/4_3_hold_shift.odb: $(CHAIN_DIR)/4_2_hold_func.odb \
 # Routing
 chain-route: $(CHAIN_DIR)/5_2_route.odb
 
-$(CHAIN_DIR)/5_1_grt.odb: $(CHAIN_DIR)/4_3_hold_shift.odb $(call stamp,flow/rcal_chain/global_route.tcl $(CHAIN_SETTINGS))
+$(CHAIN_DIR)/5_1_grt.odb: $(CHAIN_DIR)/4_3_hold_shift.odb \
+  $(call stamp,flow/rcal_chain/global_route.tcl flow/common/pin_grid.tcl $(CHAIN_SETTINGS))
 	$(call chain_stage,flow/rcal_chain/global_route.tcl,5_1_grt)
 
+$(CHAIN_DIR)/5_2_route.odb: private CHAIN_THREADS := $(CHAIN_ROUTE_THREADS)
 $(CHAIN_DIR)/5_2_route.odb: $(CHAIN_DIR)/5_1_grt.odb $(call stamp,flow/rcal_chain/detail_route.tcl $(CHAIN_SETTINGS))
 	$(call chain_stage,flow/rcal_chain/detail_route.tcl,5_2_route)
 
 # ECO on the extracted block, for what routing left
-$(CHAIN_DIR)/5_3_eco.odb: $(CHAIN_DIR)/5_2_route.odb $(call stamp,flow/rcal_chain/eco.tcl flow/common/eco.tcl $(CHAIN_SETTINGS))
+$(CHAIN_DIR)/5_3_eco.odb: $(CHAIN_DIR)/5_2_route.odb $(call stamp,flow/rcal_chain/eco.tcl flow/common/eco.tcl flow/common/pin_grid.tcl $(CHAIN_SETTINGS))
 	$(call chain_eco_stage,flow/rcal_chain/eco.tcl,5_3_eco,,$(CHAIN_DIR)/reports/5_3_eco_drc.rpt)
 
 # Second and third ECO rounds: the functional mode, then shift hold and
 # routing, each on the extraction of the round before
 $(CHAIN_DIR)/5_4_eco_func.odb: $(CHAIN_DIR)/5_3_eco.odb \
-  $(call stamp,flow/rcal_chain/eco_func.tcl flow/common/eco.tcl $(CHAIN_SETTINGS))
+  $(call stamp,flow/rcal_chain/eco_func.tcl flow/common/eco.tcl flow/common/pin_grid.tcl $(CHAIN_SETTINGS))
 	$(call chain_stage,flow/rcal_chain/eco_func.tcl,5_4_eco_func,ECO_SOURCE=5_3_eco ECO_STAGE=5_4_eco)
 
-$(CHAIN_DIR)/5_4_eco.odb: $(CHAIN_DIR)/5_4_eco_func.odb $(call stamp,flow/rcal_chain/eco_shift.tcl flow/common/eco.tcl $(CHAIN_SHIFT_SDC) $(CHAIN_SETTINGS))
+$(CHAIN_DIR)/5_4_eco.odb: $(CHAIN_DIR)/5_4_eco_func.odb $(call stamp,flow/rcal_chain/eco_shift.tcl flow/common/eco.tcl flow/common/pin_grid.tcl $(CHAIN_SHIFT_SDC) $(CHAIN_SETTINGS))
 	$(call chain_eco_stage,flow/rcal_chain/eco_shift.tcl,5_4_eco_shift,ECO_SOURCE=5_3_eco ECO_STAGE=5_4_eco,$(CHAIN_DIR)/reports/5_4_eco_drc.rpt)
 
 $(CHAIN_DIR)/5_5_eco_func.odb: $(CHAIN_DIR)/5_4_eco.odb \
-  $(call stamp,flow/rcal_chain/eco_func.tcl flow/common/eco.tcl $(CHAIN_SETTINGS))
+  $(call stamp,flow/rcal_chain/eco_func.tcl flow/common/eco.tcl flow/common/pin_grid.tcl $(CHAIN_SETTINGS))
 	$(call chain_stage,flow/rcal_chain/eco_func.tcl,5_5_eco_func,ECO_SOURCE=5_4_eco ECO_STAGE=5_5_eco)
 
-$(CHAIN_DIR)/5_5_eco.odb: $(CHAIN_DIR)/5_5_eco_func.odb $(call stamp,flow/rcal_chain/eco_shift.tcl flow/common/eco.tcl $(CHAIN_SHIFT_SDC) $(CHAIN_SETTINGS))
+$(CHAIN_DIR)/5_5_eco.odb: $(CHAIN_DIR)/5_5_eco_func.odb $(call stamp,flow/rcal_chain/eco_shift.tcl flow/common/eco.tcl flow/common/pin_grid.tcl $(CHAIN_SHIFT_SDC) $(CHAIN_SETTINGS))
 	$(call chain_eco_stage,flow/rcal_chain/eco_shift.tcl,5_5_eco_shift,ECO_SOURCE=5_4_eco ECO_STAGE=5_5_eco,$(CHAIN_DIR)/reports/5_5_eco_drc.rpt)
 
 $(CHAIN_DIR)/5_6_eco_func.odb: $(CHAIN_DIR)/5_5_eco.odb \
-  $(call stamp,flow/rcal_chain/eco_func_last.tcl flow/rcal_chain/eco_func.tcl flow/common/eco.tcl $(CHAIN_SETTINGS))
+  $(call stamp,flow/rcal_chain/eco_func_last.tcl flow/rcal_chain/eco_func.tcl flow/common/eco.tcl flow/common/pin_grid.tcl $(CHAIN_SETTINGS))
 	$(call chain_stage,flow/rcal_chain/eco_func_last.tcl,5_6_eco_func,ECO_SOURCE=5_5_eco ECO_STAGE=5_6_eco ECO_SETUP_MARGIN=60)
 
-$(CHAIN_DIR)/5_6_eco.odb: $(CHAIN_DIR)/5_6_eco_func.odb $(call stamp,flow/rcal_chain/eco_shift.tcl flow/common/eco.tcl $(CHAIN_SHIFT_SDC) $(CHAIN_SETTINGS))
+$(CHAIN_DIR)/5_6_eco.odb: $(CHAIN_DIR)/5_6_eco_func.odb $(call stamp,flow/rcal_chain/eco_shift.tcl flow/common/eco.tcl flow/common/pin_grid.tcl $(CHAIN_SHIFT_SDC) $(CHAIN_SETTINGS))
 	$(call chain_eco_stage,flow/rcal_chain/eco_shift.tcl,5_6_eco_shift,ECO_SOURCE=5_5_eco ECO_STAGE=5_6_eco,$(CHAIN_DIR)/reports/5_6_eco_drc.rpt)
 
 # Final database and GDS

@@ -65,8 +65,11 @@ own-checks: divider-sim scan-sim flat-timing flat-clock
 # views. The chain's sign-off then runs beside the top's last ECO sessions
 # and layout, which take the final chain's views and GDS, and the top's
 # sign-off follows, since its levels check reads the chain's report. The
-# project's own checks and the hand-off views read only the final layouts,
-# so they run beside the top's sign-off (in the clean run of 29602c2 they
+# top's reports and picture, which its sign-off does not read, run beside
+# the chain's sign-off and the top's (in the release run they took 20 min
+# ahead of it). The project's own checks and the hand-off views read only
+# the final layouts and the top's reports, so they run beside the top's
+# sign-off once the reports are written (in the clean run of 29602c2 they
 # ran after it, about an hour). When the chain's branch fails, the top's
 # last steps are not started, since they would only run the failed chain
 # stage again. Every other step runs even when an earlier one fails, and the
@@ -91,11 +94,15 @@ signoff:
 	cat $(CHAIN_LOGS)/signoff_branch.log; \
 	if test $$chain_final = 1; then \
 	  $(MAKE) chain-signoff > $(CHAIN_LOGS)/signoff_run.log 2>&1 & chain_signoff=$$!; \
-	  $(MAKE) top-gds top-report top-routed-picture $(TOP_ON_ROUTED_CHAIN) $(TOP_ON_FINAL_CHAIN) || status=1; \
+	  $(MAKE) top-gds $(TOP_ON_ROUTED_CHAIN) $(TOP_ON_FINAL_CHAIN) || status=1; \
+	  $(MAKE) top-report top-routed-picture $(TOP_ON_ROUTED_CHAIN) $(TOP_ON_FINAL_CHAIN) \
+	    > $(TOP_LOGS)/signoff_reports.log 2>&1 & top_reports=$$!; \
 	  wait $$chain_signoff || status=1; \
 	  cat $(CHAIN_LOGS)/signoff_run.log; \
 	  $(MAKE) top-signoff $(TOP_ON_ROUTED_CHAIN) $(TOP_ON_FINAL_CHAIN) CHAIN_VIEWS=$(CHAIN_HANDOFF) \
 	    > $(TOP_LOGS)/signoff_run.log 2>&1 & top_signoff=$$!; \
+	  wait $$top_reports || status=1; \
+	  cat $(TOP_LOGS)/signoff_reports.log; \
 	else \
 	  echo "signoff: the chain's final layout or views failed, so the top's last ECO, layout and sign-off were not started"; \
 	fi; \

@@ -1,5 +1,7 @@
 # ECO procedures shared by both levels
 
+source [file join [file dirname [info script]] pin_grid.tcl]
+
 # A cell's footprint: its master without the Vt suffix, and its place
 # A cell that only changes its threshold voltage keeps its footprint and
 # its wires.
@@ -51,6 +53,10 @@ proc eco_legalize { block before } {
     }
   }
   detailed_placement
+  # Keep the new cells' small M2 pins off the route grid's lines, which
+  # stopped ECO routes (flow/common/pin_grid.tcl); only the unlocked cells
+  # move
+  pin_grid_fix $block [$block getInsts]
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }

@@ -86,6 +86,9 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
+# Keep the new cells' small M2 pins off the route grid's lines
+# (flow/common/pin_grid.tcl); only the unlocked cells move
+pin_grid_fix $block [$block getInsts]
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

@@ -1,6 +1,7 @@
 # rcal_chain global route
 
 source flow/rcal_chain/settings.tcl
+source flow/common/pin_grid.tcl
 set ::clock_tree_built 1
 open_stage $build_dir/4_3_hold_shift.odb $func_sdc $vt_list {SS FF}
 set_dont_use $dont_use_cells
@@ -22,6 +23,9 @@ repair_timing -setup -setup_margin 0 -skip_buffer_removal -repair_tns 100 -verbo
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
 global_route -start_incremental
 detailed_placement
+# Keep small M2 pins off the route grid's lines, which stopped the ECO
+# routes with DRT-1231 (flow/common/pin_grid.tcl)
+pin_grid_fix [ord::get_db_block] [[ord::get_db_block] getInsts]
 global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair.rpt
 estimate_parasitics -global_routing
 check_placement -verbose

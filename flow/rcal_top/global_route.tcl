@@ -1,6 +1,7 @@
 # Top global route
 
 source [file dirname [info script]]/views.tcl
+source [file dirname [info script]]/../common/pin_grid.tcl
 open_clocked_stage $::env(TOP_BUILD)/cts.odb -placement
 derate_register_file_checks
 set report_dir $::env(TOP_BUILD)/reports
@@ -42,6 +43,9 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100
 global_route -start_incremental
 detailed_placement -max_displacement {100 60}
+# Keep small M2 pins off the route grid's lines, which stopped the ECO
+# routes with DRT-1231 (flow/common/pin_grid.tcl)
+pin_grid_fix [ord::get_db_block] [[ord::get_db_block] getInsts]
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
 estimate_parasitics -global_routing
 check_placement -verbose

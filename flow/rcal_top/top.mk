@@ -173,7 +173,7 @@ $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts_hold.odb $(call stamp,$(TOP_SCRIPTS) flow/rca
 # Routing
 top-grt: $(TOP_DIR)/grt.odb
 
-$(TOP_DIR)/grt.odb: $(TOP_DIR)/cts.odb $(call stamp,$(TOP_SCRIPTS) flow/rcal_top/global_route.tcl)
+$(TOP_DIR)/grt.odb: $(TOP_DIR)/cts.odb $(call stamp,$(TOP_SCRIPTS) flow/rcal_top/global_route.tcl flow/common/pin_grid.tcl)
 	$(call top_stage,flow/rcal_top/global_route.tcl,5_1_grt)
 
 top-route: $(TOP_DIR)/routed.odb
@@ -184,6 +184,13 @@ $(TOP_DIR)/routed.odb: $(TOP_DIR)/grt.odb $(call stamp,$(TOP_SCRIPTS) flow/rcal_
 # ECO on the routed database
 top-eco: $(TOP_DIR)/eco.odb
 
+# The stages from the first ECO route on follow the chain's last ECO round
+# in make signoff, and take TOP_LATE_THREADS (see the Makefile)
+TOP_LATE_TARGETS := $(addprefix $(TOP_DIR)/,eco.odb eco.spef eco_electrical.odb eco_electrical.spef \
+  eco_last_setup.odb eco_last_hold.odb eco_last_shift_fast.odb eco_last_shift.odb eco_last.odb eco_last.spef \
+  eco_last_electrical.odb final.odb final.def final.v)
+$(TOP_LATE_TARGETS): private THREADS := $(TOP_LATE_THREADS)
+
 $(TOP_DIR)/routed.spef: $(TOP_DIR)/routed.odb $(call stamp,flow/rcal_top/extract.tcl flow/rcal_top/cut_resistance.tcl)
 	$(call top_stage,flow/rcal_top/extract.tcl,5_3_extract)
 
@@ -191,7 +198,7 @@ $(TOP_DIR)/routed.spef: $(TOP_DIR)/routed.odb $(call stamp,flow/rcal_top/extract
 # mode and in the functional mode, and the routing of every session's
 # changes
 $(TOP_DIR)/eco_setup.odb: $(TOP_DIR)/routed.odb $(TOP_DIR)/routed.spef \
-  $(call stamp,$(TOP_SCRIPTS) flow/rcal_top/eco_setup.tcl flow/common/eco.tcl) $(CHAIN_LIB_SLOW)
+  $(call stamp,$(TOP_SCRIPTS) flow/rcal_top/eco_setup.tcl flow/common/eco.tcl flow/common/pin_grid.tcl) $(CHAIN_LIB_SLOW)
 	$(call top_stage,flow/rcal_top/eco_setup.tcl,5_3_eco_setup)
 
 $(TOP_DIR)/eco_critical_nets.txt: $(TOP_DIR)/eco_setup.odb $(call stamp,$(TOP_SCRIPTS) flow/rcal_top/eco_critical.tcl) $(CHAIN_LIB_SLOW)
@@ -199,7 +206,7 @@ $(TOP_DIR)/eco_critical_nets.txt: $(TOP_DIR)/eco_setup.odb $(call stamp,$(TOP_SC
 
 # Hold in the shift mode, one corner a session
 ECO_SHIFT_INPUTS := $(TOP_DIR)/eco_critical_nets.txt \
-  $(call stamp,$(TOP_SCRIPTS) flow/rcal_top/eco_hold_shift.tcl flow/common/eco.tcl constraints/rcal_top.shift.sdc)
+  $(call stamp,$(TOP_SCRIPTS) flow/rcal_top/eco_hold_shift.tcl flow/common/eco.tcl flow/common/pin_grid.tcl constraints/rcal_top.shift.sdc)
 
 $(TOP_DIR)/eco_shift_fast.odb: $(TOP_DIR)/eco_setup.odb $(ECO_SHIFT_INPUTS) $(CHAIN_LIB_FAST)
 	$(call top_stage,flow/rcal_top/eco_hold_shift.tcl,5_3_eco_shift_fast,ECO_CORNER=fast ECO_INPUT=eco_setup.odb ECO_OUTPUT=eco_shift_fast.odb ECO_CELLS=eco_shift_fast_cells.txt TOP_SDC=constraints/rcal_top.shift.sdc)
@@ -210,7 +217,7 @@ $(TOP_DIR)/eco_shift.odb: $(TOP_DIR)/eco_shift_fast.odb $(ECO_SHIFT_INPUTS) $(CH
 # Functional hold at the fast corner, then the routing of every session's
 # changes
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco_shift.odb $(TOP_DIR)/eco_critical_nets.txt \
-  $(call stamp,$(TOP_SCRIPTS) flow/rcal_top/eco.tcl flow/common/eco.tcl) $(CHAIN_LIB_FAST)
+  $(call stamp,$(TOP_SCRIPTS) flow/rcal_top/eco.tcl flow/common/eco.tcl flow/common/pin_grid.tcl) $(CHAIN_LIB_FAST)
 	$(call top_eco_stage,flow/rcal_top/eco.tcl,5_4_eco,ECO_INPUT=eco_shift.odb ECO_CELL_LISTS="eco_setup_cells.txt eco_shift_fast_cells.txt eco_shift_slow_cells.txt",$(TOP_DIR)/reports/5_3_eco_drc.rpt)
 
 # Slew and load once more on the routed ECO's wires, and the routing of
@@ -219,7 +226,7 @@ $(TOP_DIR)/eco.spef: $(TOP_DIR)/eco.odb $(call stamp,flow/rcal_top/extract.tcl f
 	$(call top_stage,flow/rcal_top/extract.tcl,5_5_extract,EXTRACT_STAGE=eco)
 
 $(TOP_DIR)/eco_electrical.odb: $(TOP_DIR)/eco.odb $(TOP_DIR)/eco.spef \
-  $(call stamp,$(TOP_SCRIPTS) flow/rcal_top/eco_electrical.tcl flow/common/eco.tcl) $(CHAIN_LIB_SLOW)
+  $(call stamp,$(TOP_SCRIPTS) flow/rcal_top/eco_electrical.tcl flow/common/eco.tcl flow/common/pin_grid.tcl) $(CHAIN_LIB_SLOW)
 	$(call top_eco_stage,flow/rcal_top/eco_electrical.tcl,5_5_eco_electrical,,$(TOP_DIR)/reports/5_5_electrical_drc.rpt)
 
 # Last ECO sessions on the final chain views
@@ -233,7 +240,7 @@ CHAIN_FINAL_LIB_FAST ?= $(CHAIN_LIB_FAST)
 FINAL_VIEW_ENV := CHAIN_LIB_SLOW=$(CHAIN_FINAL_LIB_SLOW) CHAIN_LIB_TYP=$(CHAIN_FINAL_LIB_TYP) \
   CHAIN_LIB_FAST=$(CHAIN_FINAL_LIB_FAST)
 ECO_LAST_INPUTS := $(TOP_DIR)/eco_electrical.spef $(TOP_DIR)/eco_critical_nets.txt \
-  $(call stamp,$(TOP_SCRIPTS) flow/rcal_top/eco_last.tcl flow/common/eco.tcl $(TOP_SDC) constraints/rcal_top.shift.sdc) \
+  $(call stamp,$(TOP_SCRIPTS) flow/rcal_top/eco_last.tcl flow/common/eco.tcl flow/common/pin_grid.tcl $(TOP_SDC) constraints/rcal_top.shift.sdc) \
   $(CHAIN_FINAL_LIB_SLOW) $(CHAIN_FINAL_LIB_FAST)
 
 $(TOP_DIR)/eco_electrical.spef: $(TOP_DIR)/eco_electrical.odb $(call stamp,flow/rcal_top/extract.tcl flow/rcal_top/cut_resistance.tcl)
@@ -267,7 +274,7 @@ $(TOP_DIR)/eco_last.spef: $(TOP_DIR)/eco_last.odb $(call stamp,flow/rcal_top/ext
 	$(call top_stage,flow/rcal_top/extract.tcl,5_7_extract,EXTRACT_STAGE=eco_last)
 
 $(TOP_DIR)/eco_last_electrical.odb: $(TOP_DIR)/eco_last.odb $(TOP_DIR)/eco_last.spef \
-  $(call stamp,$(TOP_SCRIPTS) flow/rcal_top/eco_last_electrical.tcl flow/common/eco.tcl) $(CHAIN_FINAL_LIB_SLOW)
+  $(call stamp,$(TOP_SCRIPTS) flow/rcal_top/eco_last_electrical.tcl flow/common/eco.tcl flow/common/pin_grid.tcl) $(CHAIN_FINAL_LIB_SLOW)
 	$(call top_eco_stage,flow/rcal_top/eco_last_electrical.tcl,5_7_last_electrical,$(FINAL_VIEW_ENV),$(TOP_DIR)/reports/5_7_last_electrical_drc.rpt)
 
 # Final database and layout
