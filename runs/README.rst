@@ -432,6 +432,16 @@ is built; overflow and DRC count only once routed.
      - 0 (sign-off ``drc`` and ``routing``)
      - as chain-17 and top-19
      - as chain-17 and top-19
+   * - chain-18
+     - ``rcal_chain``
+     - ``make signoff`` on a clean clone of ``c736684`` (router stops' fix; detailed route on 14 threads, ECO rounds on 8); four ECO rounds, each routed in its first run, the fourth changed nothing; sign-off SIGNOFF PASS (28 passed), run beside the top's flow with the same command as ``make chain-signoff`` and its own output folder
+     - +2.1 (sign-off, SS)
+     - 0.0
+     - +10.0 (sign-off, FF)
+     - 0
+     - 0 (sign-off ``drc`` and ``routing``)
+     - 52,632
+     - 6,619.4
 
 The records:
 
@@ -450,5 +460,6 @@ The records:
 * `seventh round of closure: chain-17 and top-19 signed off <closure7.rst>`_
 * `eighth round of closure: the release run, the router stops' cause and the run time <closure8.rst>`_,
   with its `stage times <stage_times_rel9.rst>`_
+* `ninth round of closure: the router stops' fix, chain-18 and the run time read again <closure9.rst>`_
 * flat tables of chain-17 with top-19: `clock pairs <flat_timing.rst>`_ and
   `insertion and skew <flat_clock.rst>`_

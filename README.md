@@ -8,19 +8,21 @@ The top after routing (run top-19, 308.205 x 205.470 um): the four chains on the
 
 ## Status
 
-This revision is release 1.0; its flow is that of `d1efe0e`. Both levels are signed off by `make signoff` from a clean checkout: in one build folder, begun empty, `signoff run` gave SIGNOFF PASS for `rcal_chain` (28 passed) and for `rcal_top` (30 passed, with `levels` on the chain's report of the same run), and `signoff run --release` passed at both levels on the same layouts (chain: 28 passed; top: 30 passed). The project's own checks passed in the same run: the flat clock-pair table (every row positive, both modes, SS and FF), the flat insertion and skew figures, the divider netlist simulation (48 seeds), the scan shift simulation at both levels, and `make handoff` wrote the hand-off views of both levels. [runs/closure8.rst](runs/closure8.rst) records the run.
+Release 1.0 is `c77dc8d`, whose flow is that of `d1efe0e`; the figures below are release 1.0's. Since then `c736684` has changed the flow (below, and [runs/closure9.rst](runs/closure9.rst)), and its clean run has not yet finished. At release 1.0, both levels are signed off by `make signoff` from a clean checkout: in one build folder, begun empty, `signoff run` gave SIGNOFF PASS for `rcal_chain` (28 passed) and for `rcal_top` (30 passed, with `levels` on the chain's report of the same run), and `signoff run --release` passed at both levels on the same layouts (chain: 28 passed; top: 30 passed). The project's own checks passed in the same run: the flat clock-pair table (every row positive, both modes, SS and FF), the flat insertion and skew figures, the divider netlist simulation (48 seeds), the scan shift simulation at both levels, and `make handoff` wrote the hand-off views of both levels. [runs/closure8.rst](runs/closure8.rst) records the run.
 
 The run's layouts are chain-17's and top-19's, byte for byte: every chain database, the final DEF and netlist of both levels and the chain's views are the same files as those of the first clean run ([runs/closure7.rst](runs/closure7.rst)), and the GDS differ only in their date fields. The figures below are therefore those of chain-17 and top-19, and the release run gave the same sign-off figures.
 
 What is not yet done:
 
+- The flow of `c736684` keeps the scan flip-flops' small M2 pins off the route grid's lines (`flow/common/pin_grid.tcl`), runs the chain's detailed route on 14 threads and the top's stages from its first ECO route on 12, and runs the top's reports beside the sign-offs. Its clean run (chain-18, top-20) began on the 27th at 02:27 UTC: the chain's four ECO rounds routed without a router stop, and chain-18 is signed off: `signoff run` gave SIGNOFF PASS for `rcal_chain` (28 passed; setup +2.1 ps, hold +10.0 ps, IR drop 0.34%, clock pin slew 29.9 ps), run beside the top's flow with the command of `make chain-signoff` in a folder of its own; the top was in its first ECO stage at this record, and the working session ends before the run can finish, so top-20 has no sign-off yet, and `c736684` is not signed off. Its layouts differ from release 1.0's.
+
 - The run was three invocations of `make signoff` (or of its chain part) in one build folder, not one uninterrupted run: the first lost its chain's ECO session to the out-of-memory killer, the second was stopped at the end of a working session, and the third finished it. Every stage that ran before the last invocation has the same committed inputs at `d1efe0e`, so the folder holds what one run of `d1efe0e` builds.
-- `make signoff` does not fit five hours on this machine: one uninterrupted run takes about 7 h 40 min (6 h 20 min without the router stops) along its longest path (the chain's route and four ECO routes, 78 min of them in three router stops, then the top's last ECO sessions and its sign-off), which is longer than a working session here. Three changes to its order have each shortened it; what limits it now, and what would shorten it further, is in runs/closure8.rst.
+- `make signoff` does not fit five hours on this machine. The release run's estimate of 7 h 40 min (6 h 20 min without the router stops) counted the top's own flow as off the longest path; the clean run of `c736684` shows that without the stops the top's flow after the chain's route sets it, at about 7 h 30 min in all, longer than a working session here (runs/closure9.rst, How long one run takes, read again).
 - `signoff/pending` keeps three rows: both levels are about twice their cell estimates, and the run time of `make signoff`.
 
-Known weaknesses: the ECO routes stop on pins without access (DRT-1231), one pin per run, and each stop reruns the whole session. runs/closure8.rst (Why the router stops) traces them to the scan flip-flop's small M2 pins that reach a few nanometres past a line of the route grid, from the router's source and the pins' geometry; the placement fix that follows is not yet made. The top's last hold session puts delay buffers at about 3,200 scan input pins, because its 20 ps margin is set for the flat table's hold rows; the thinnest flat rows are still small (hold +2.0 ps at FF from `clk_half` to `clk_half`, setup +1.8 ps at SS on `clk_dp`). The sign-off mutants check leaves chain 93 and 101 and top 4, 13, 17, 90 and 99: the chain and fitter unit benches catch 93, 101 and 13, but the check does not run them, and formal checks prove 4, 17, 90 and 99 equivalent at the top's ports under the constraints that the README of `tests/mutants/` gives, with the links between modules argued, not proved.
+Known weaknesses: in release 1.0's flow the ECO routes stop on pins without access (DRT-1231), one pin per run, and each stop reruns the whole session; runs/closure8.rst (Why the router stops) traces them to the scan flip-flop's small M2 pins that reach a few nanometres past a line of the route grid. The fix in `c736684` leaves 165 chain cells and 60 top cells with such a pin under 40 nm, where neighbours abut them, so a stop remains possible and the rerun in the make rules stays. The top's last hold session puts delay buffers at about 3,200 scan input pins, because its 20 ps margin is set for the flat table's hold rows; the thinnest flat rows are still small (hold +2.0 ps at FF from `clk_half` to `clk_half`, setup +1.8 ps at SS on `clk_dp`). The sign-off mutants check leaves chain 93 and 101 and top 4, 13, 17, 90 and 99: the chain and fitter unit benches catch 93, 101 and 13, but the check does not run them, and formal checks prove 4, 17, 90 and 99 equivalent at the top's ports under the constraints that the README of `tests/mutants/` gives, with the links between modules argued, not proved.
 
-`make ci` passed on a clean checkout of `dd38062` (11 passed, 0 failed, 13 min 55 s, beside the flow runs); the commits after it change only records and documents.
+`make ci` passed on a clean checkout of `dd38062` (11 passed, 0 failed, 13 min 55 s, beside the flow runs) and of `c736684` (11 passed, 0 failed, 22 min 13 s, beside the clean run's first stages); the commits after `c736684` change only records and documents.
 
 The integration notes (`doc/integration.rst`) give the clock figures and feed points of the release layouts.
 
@@ -53,7 +55,7 @@ The integration notes (`doc/integration.rst`) give the clock figures and feed po
 | Flat clock-pair table | every pair positive, both modes, SS and FF | 20 of 20 rows positive; least setup +1.8 ps (SS, `clk_dp`), least hold +2.0 ps (FF, `clk_half` to `clk_half`) ([runs/flat_timing.rst](runs/flat_timing.rst)) | chain-17 with top-19 | met |
 | Flat insertion and skew | 595 ps `clk_dp`, 714 ps divided; 80 ps in a partition, 100 ps across | 494.5 ps and 498.7 ps at SS; 72.9 ps in the top and 51.4 ps in a chain (worst corner); 72.9 ps across (FF) ([runs/flat_clock.rst](runs/flat_clock.rst)) | chain-17 with top-19 | met |
 | Divider netlist simulation, scan shift simulation | pass | pass (48 seeds; both levels) | chain-17 with top-19 | met |
-| `make signoff` from a clean checkout | about 5 h | about 7 h 40 min in one run (6 h 20 min without the router stops), estimated from the release run's stages; the release run itself was three invocations | release run | missed (three attempts recorded) |
+| `make signoff` from a clean checkout | about 5 h | about 7 h 30 min in one run, from the stages of the clean run of `c736684` (the chain's final views after 4 h 03 min, the top's flow then still in its first ECO stage); release 1.0's run was three invocations | chain-18 and top-20 run | missed (order changes, router stops' fix and thread counts recorded) |
 
 `signoff/pending` lists every open item with its figure and cause. The chain and the top are both about twice their cell estimates. `NUM_KNOTS` is 12, the allowed value nearest the chain's estimate, because the knot table is a small part of the chain. The refit budget of the requirements is stated at 16 knots, so it is also measured there by the fitter's unit bench.
 
@@ -89,6 +91,6 @@ tb/run_bench.sh         # every bench run in Verilator
 
 The test command is `make ci`. It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the four-state reset check and its failing case, the chain and fitter unit benches, the chain's flow through global placement with the floorplan check and its failing case, the top's synthesis, and `signoff run --early` at both levels. It closes with a line of the form `ci: N passed, N failed`.
 
-`make signoff` takes hours and stays outside CI. Stages rerun when the content of a committed input changes (`scripts/stamp.sh` keeps a sha256 stamp of each under `build/stamps`), never by file date. The chain's stages run on 8 threads and the top's on 6, so that the two fit the machine's 15 cores side by side. The top's synthesis runs beside the chain's flow from the start. Once the chain is routed, `make signoff` writes its views from the routed database and runs the top's flow on them beside the chain's ECO rounds, final layout and views. The chain's sign-off then runs beside the top's last ECO sessions and layout, which take the final chain views and GDS, and the top's sign-off follows. The project's own checks and `make handoff` run on the final netlists beside the top's sign-off. On this machine the chain's path to its final views takes about 4 h 40 min (3 h 22 min without its three router stops), the top's last steps 1 h 48 min and its sign-off 68 min ([runs/closure8.rst](runs/closure8.rst)), so one run is longer than a working session and is carried on in its build folder. The run's make exits with an error while any sign-off run or own check fails.
+`make signoff` takes hours and stays outside CI. Stages rerun when the content of a committed input changes (`scripts/stamp.sh` keeps a sha256 stamp of each under `build/stamps`), never by file date. The chain's stages run on 8 threads and the top's on 6, so that the two fit the machine's 15 cores side by side; the chain's detailed route, beside only the top's synthesis, takes 14, and the top's stages from its first ECO route on take 12. The top's synthesis runs beside the chain's flow from the start. Once the chain is routed, `make signoff` writes its views from the routed database and runs the top's flow on them beside the chain's ECO rounds, final layout and views. The chain's sign-off then runs beside the top's last ECO sessions and layout, which take the final chain views and GDS, and the top's sign-off follows. The top's reports and picture run beside the sign-offs, and the project's own checks and `make handoff` run on the final netlists beside the top's sign-off. In the clean run of `c736684` the chain's final views were ready after 4 h 03 min, and the top's flow, which starts from the routed chain's views, is the longer branch; one run takes about 7 h 30 min ([runs/closure9.rst](runs/closure9.rst)), so it is longer than a working session and is carried on in its build folder. The run's make exits with an error while any sign-off run or own check fails.
 
 The top's unit bench (`tb/unit/top/run.sh`) stays out of CI, because its Verilator build takes over 20 minutes here.
