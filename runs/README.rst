@@ -442,6 +442,16 @@ is built; overflow and DRC count only once routed.
      - 0 (sign-off ``drc`` and ``routing``)
      - 52,632
      - 6,619.4
+   * - top-20
+     - ``rcal_top``
+     - ``make signoff`` of ``c736684`` on chain-18's routed views: routed (3,801 s on 6 threads); the first ECO stage's route and its three reroutes left one M5 spacing marker against ``u_chain3``'s blockage, and the stage failed; run stopped
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 1 (the ECO stage's route)
+     - not counted
+     - not counted
 
 The records:
 

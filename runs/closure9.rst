@@ -276,6 +276,31 @@ record, had written:
      - 1,625 s, first run; it left one violation after 64 iterations, so the make rule routes the database again in a new session (running at this record)
      - 12
 
+The first ECO stage's route left one violation after its 64 iterations,
+and each of the three reroutes in new sessions left the same one (1,306 s
+and 1,420 s for the first two), so the stage failed at 08:02::
+
+    violation type: Metal Spacing
+        srcs: net:_07803_ inst:u_chain3
+        bbox = (188.5440, 1.0330) - (188.5680, 1.1040) on Layer M5
+
+Net ``_07803_`` runs from a gate at (184.5, 102.6) um to the D pin of
+``u_clock_reset.qtr_phase``, which stands east of ``u_chain3`` in the
+bottom row (235.7, 1.08). Its route comes down over the chain on M6 and M7
+at x = 188.556 um into the 1.104 um strip between the die's south edge and
+``u_chain3``'s abstract (which blocks M1 to M5 from y = 1.104 um), and runs
+east on M4 at y = 0.976 um; the M5 landing of that via stack is too close
+to the chain's M5 blockage. The reroutes drop the net's wires but keep the
+global route's guides, which lead through the strip again. A fix, not made
+in this round: keep M5, and with it the via stacks, out of the strips
+between the die's edges and the chains, so that such a net comes down
+east of the chains. Release 1.0's top (top-19) left no marker there (its sign-off's drc and routing checks passed).
+
+``make signoff`` then began the same stage again as part of the top's
+GDS, which would have failed the same way; the run was stopped at
+08:03, 5 h 35 min after its start. Top-20 has no layout past its routed
+database, and the run gives no top figure.
+
 In the top's global route session the fix moved or mirrored 3,763 of 3,910
 cells with such a pin, kept 87 in place with 40 nm and left 60 under
 40 nm, and ``check_placement`` passed. The top's ECO sessions so far
@@ -288,7 +313,8 @@ The eighth round put one run at about 6 h 20 min without the router stops,
 counting the top's own flow as off the longest path. This run shows that
 it is not: with the chain's stops gone, the chain's final views were ready
 4 h 03 min after the start, while the top's flow from the routed chain's
-views (03:39) was still in its first ECO stage after 3 h 30 min, with its
+views (03:39) was still in its first ECO stage after 3 h 30 min (its
+reroutes included), with its
 electrical session, last ECO sessions, last route, last electrical session
 and sign-off still to come (about 1 h 50 min and 68 min in the release
 run). From this run's own figures, one run takes about 7 h 30 min, and the
@@ -312,10 +338,13 @@ beside the clean run's first stages and the scratch ECO session:
 What was not run or not met
 ---------------------------
 
-* The clean run of ``c736684`` does not finish in this working session:
-  top-20 has no final layout and no sign-off, the project's own checks and
-  the hand-off views of ``c736684`` have not run, and ``c736684`` is not
-  signed off. Release 1.0 (``c77dc8d``) stays the signed-off revision.
+* The clean run of ``c736684`` failed in the top's first ECO stage (one
+  M5 spacing marker against ``u_chain3``'s blockage, above) and was
+  stopped: top-20 has no final layout and no sign-off, the project's own
+  checks and the hand-off views of ``c736684`` have not run, and
+  ``c736684`` is not signed off. Release 1.0 (``c77dc8d``) stays the
+  signed-off revision. ``make signoff``'s own chain sign-off was stopped
+  with the run; chain-18's verdict is that of the run beside it (above).
 * The clean run's times are not those of ``make signoff`` alone: ``make
   ci`` and the scratch ECO session ran beside its first 38 minutes.
 * The fix leaves 165 chain cells and 60 top cells with an M2 pin shape

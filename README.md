@@ -14,7 +14,7 @@ The run's layouts are chain-17's and top-19's, byte for byte: every chain databa
 
 What is not yet done:
 
-- The flow of `c736684` keeps the scan flip-flops' small M2 pins off the route grid's lines (`flow/common/pin_grid.tcl`), runs the chain's detailed route on 14 threads and the top's stages from its first ECO route on 12, and runs the top's reports beside the sign-offs. Its clean run (chain-18, top-20) began on the 27th at 02:27 UTC: the chain's four ECO rounds routed without a router stop, and chain-18 is signed off: `signoff run` gave SIGNOFF PASS for `rcal_chain` (28 passed; setup +2.1 ps, hold +10.0 ps, IR drop 0.34%, clock pin slew 29.9 ps), run beside the top's flow with the command of `make chain-signoff` in a folder of its own; the top was in its first ECO stage at this record, and the working session ends before the run can finish, so top-20 has no sign-off yet, and `c736684` is not signed off. Its layouts differ from release 1.0's.
+- The flow of `c736684` keeps the scan flip-flops' small M2 pins off the route grid's lines (`flow/common/pin_grid.tcl`), runs the chain's detailed route on 14 threads and the top's stages from its first ECO route on 12, and runs the top's reports beside the sign-offs. Its clean run (chain-18, top-20) began on the 27th at 02:27 UTC: the chain's four ECO rounds routed without a router stop, and chain-18 is signed off: `signoff run` gave SIGNOFF PASS for `rcal_chain` (28 passed; setup +2.1 ps, hold +10.0 ps, IR drop 0.34%, clock pin slew 29.9 ps), run beside the top's flow with the command of `make chain-signoff` in a folder of its own; the top's first ECO stage then failed on one M5 spacing marker between a net's via stack and `u_chain3`'s blockage, in the narrow strip between the die's south edge and the chain, which three reroutes left in place, and the run was stopped. Top-20 has no layout and no sign-off, and `c736684` is not signed off; the cause and the fix that follows (keep M5 out of the strips between the die's edges and the chains) are in runs/closure9.rst. Its layouts differ from release 1.0's.
 
 - The run was three invocations of `make signoff` (or of its chain part) in one build folder, not one uninterrupted run: the first lost its chain's ECO session to the out-of-memory killer, the second was stopped at the end of a working session, and the third finished it. Every stage that ran before the last invocation has the same committed inputs at `d1efe0e`, so the folder holds what one run of `d1efe0e` builds.
 - `make signoff` does not fit five hours on this machine. The release run's estimate of 7 h 40 min (6 h 20 min without the router stops) counted the top's own flow as off the longest path; the clean run of `c736684` shows that without the stops the top's flow after the chain's route sets it, at about 7 h 30 min in all, longer than a working session here (runs/closure9.rst, How long one run takes, read again).
@@ -55,7 +55,7 @@ The integration notes (`doc/integration.rst`) give the clock figures and feed po
 | Flat clock-pair table | every pair positive, both modes, SS and FF | 20 of 20 rows positive; least setup +1.8 ps (SS, `clk_dp`), least hold +2.0 ps (FF, `clk_half` to `clk_half`) ([runs/flat_timing.rst](runs/flat_timing.rst)) | chain-17 with top-19 | met |
 | Flat insertion and skew | 595 ps `clk_dp`, 714 ps divided; 80 ps in a partition, 100 ps across | 494.5 ps and 498.7 ps at SS; 72.9 ps in the top and 51.4 ps in a chain (worst corner); 72.9 ps across (FF) ([runs/flat_clock.rst](runs/flat_clock.rst)) | chain-17 with top-19 | met |
 | Divider netlist simulation, scan shift simulation | pass | pass (48 seeds; both levels) | chain-17 with top-19 | met |
-| `make signoff` from a clean checkout | about 5 h | about 7 h 30 min in one run, from the stages of the clean run of `c736684` (the chain's final views after 4 h 03 min, the top's flow then still in its first ECO stage); release 1.0's run was three invocations | chain-18 and top-20 run | missed (order changes, router stops' fix and thread counts recorded) |
+| `make signoff` from a clean checkout | about 5 h | about 7 h 30 min in one run, from the stages of the clean run of `c736684` (the chain's final views after 4 h 03 min, the top's flow then still in its first ECO stage, where it failed); release 1.0's run was three invocations | chain-18 and top-20 run | missed (order changes, router stops' fix and thread counts recorded) |
 
 `signoff/pending` lists every open item with its figure and cause. The chain and the top are both about twice their cell estimates. `NUM_KNOTS` is 12, the allowed value nearest the chain's estimate, because the knot table is a small part of the chain. The refit budget of the requirements is stated at 16 knots, so it is also measured there by the fitter's unit bench.
 
