@@ -36,7 +36,8 @@ set_load 5 [all_outputs]
 # input at the start of the cycle and strobes every output 2 ns before the
 # pulse, each within 1 ns. An input therefore changes 4 to 6 ns after a
 # rising edge, which leaves hold to the tester, and no functional input
-# needs hold buffers for the shift mode.
+# needs hold buffers for the shift mode. An output is strobed as early as
+# 3 ns before the next rising edge, so it must be valid by then.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival scan_clk]
 
@@ -45,7 +46,7 @@ set_input_delay {*}$outside -max 6000 $shift_inputs
 set_input_delay {*}$outside -min 4000 $shift_inputs
 
 set shift_outputs [all_outputs]
-set_output_delay {*}$outside -max 2000 $shift_outputs
+set_output_delay {*}$outside -max 3000 $shift_outputs
 set_output_delay {*}$outside -min 0 $shift_outputs
 
 # Resets

@@ -45,11 +45,12 @@ name = ["stat_*", "sts_*", "scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 0.300]
 
+# Shift windows, derived from the top's ('rcal_chain.shift.sdc' derives them)
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 3.0]
-output_ns = [0.0, 3.0]
+input_ns = [0.0, 7.0]
+output_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = ["*"]

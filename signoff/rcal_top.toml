@@ -27,7 +27,8 @@ sdc = ["constraints/rcal_top.shift.sdc"]
 # The specification budgets only the functional ports. In function, the scan
 # ports are bounded to one clk_dp period without a budget. In shift, the
 # tester drives every input 4 to 6 ns after a scan_clk edge and strobes
-# every output 2 ns before the next one.
+# every output 2 ns before the next one, within 1 ns, so an output must be
+# valid 3 ns before it.
 [[timing.port]]
 name = ["scan_in*", "tx_in*", "orx*", "slot_strobe", "cfg_data*", "cfg_valid", "rpt_ready"]
 modes = ["shift"]
@@ -36,7 +37,7 @@ input_ns = [4.0, 6.0]
 [[timing.port]]
 name = ["scan_out*", "tx_out*", "half_phase", "qtr_phase", "cfg_ready", "rpt_data*", "rpt_valid"]
 modes = ["shift"]
-output_ns = [0.0, 2.0]
+output_ns = [0.0, 3.0]
 
 # Reset pins
 # Each pin is sampled by its own two-stage synchronizer on the root clock.
