@@ -197,7 +197,7 @@ The ``WINDOW`` command clears every bin of every accumulator and opens a window.
 
 W = min(``WINDOW_LENGTH``, 2^s_min - 1, 2^24 - 1)
 
-where s_min is the smallest ``STAT_SHIFT`` of the four chains when the window opens. The bound makes overflow impossible: a correlation record is at most 2^(31-s) in size, so 2^s - 1 records sum to less than 2^31, and the power and count sums stay within their widths too. ``STATUS.window_open`` is 1 from the transfer of the header until the last counted record has been added. A window that ``rst_half_n`` or ``rst_dp_n`` interrupts is closed, and its bins read as zero.
+where s_min is the smallest ``STAT_SHIFT`` of the four chains when the window opens. The bound makes overflow impossible: a correlation record is at most 2^(31-s) in size, so 2^s - 1 records sum to less than 2^31, and the power and count sums stay within their widths too. Each record is shifted by its chain's ``STAT_SHIFT`` as it stands for the record's ORX sample (Registers). A write that sets any chain's ``STAT_SHIFT`` below s_min while the window is open, with its data word transferred at quarter edge Q, ends the window early: the last record counted is that of the ORX sample launched on half edge Q - 4, so every counted record keeps the bound. ``STATUS.window_open`` is 1 from the transfer of the header until the last counted record has been added. A window that ``rst_half_n`` or ``rst_dp_n`` interrupts is closed, and its bins read as zero.
 
 A window restart never carries a sum from the old window into the new one. Records are not counted from the transfer of the header until the bins are cleared, so no record reads a bin before the clear and writes it after, and a record takes the previous record's sum in place of the SRAM word only when that record was counted in the same window.
 
@@ -494,6 +494,6 @@ All three resets are active low at the pins and may change at any time. Each pin
 
 A low pulse of the minimum length is always taken. A reset of the ``clk_dp`` domain resets the TX paths, the knot tables to unity and the chain settings. It holds the dividers from the fourth ``clk_dp`` edge after the pin falls, and the ``clk_half`` and ``clk_qtr`` domains leave reset two of their own edges after the dividers restart.
 
-While a domain is in reset, its ports transfer nothing. TX samples are dropped while the ``clk_dp`` domain is in reset, and records and ORX samples are ignored while the ``clk_half`` domain is in reset. ``cfg_ready`` and ``rpt_valid`` change only at quarter edges, and both are 0 at every marked quarter edge at which the ``clk_qtr`` domain is in reset. While ``rst_dp_n`` holds the dividers there is no quarter edge, so neither stream transfers a word, and ``cfg_ready`` and ``rpt_valid`` keep their last values until the dividers restart.
+While a domain is in reset, its ports transfer nothing. TX samples are dropped while the ``clk_dp`` domain is in reset, and records and ORX samples are ignored while the ``clk_half`` domain is in reset. ``cfg_ready`` and ``rpt_valid`` are 0 at every quarter edge at which the ``clk_qtr`` domain is in reset, marked or not, the first quarter edge after the dividers restart included. They change only at quarter edges, except that ``rst_dp_n`` sets both to 0 at the third ``clk_dp`` edge after the pin falls (E3 of the block specification, Resets), the last edge before the dividers stop. While ``rst_dp_n`` holds the dividers there is no quarter edge, so neither stream transfers a word.
 
 A table load, window, refit or packet in flight when its domain is reset is abandoned, never resumed. A chain whose shadow table was half written by an abandoned load keeps it incomplete, so it is never swapped in. The first access after a reset is served normally.

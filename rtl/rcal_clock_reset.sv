@@ -19,6 +19,7 @@ module rcal_clock_reset (
   output logic       half_rst_n,
   output logic       qtr_rst_n,
   output logic       stream_enable,
+  output logic       stream_open,
   output logic       half_phase,
   output logic       qtr_phase,
   output logic       phase_error
@@ -136,6 +137,23 @@ module rcal_clock_reset (
     stream_enable <= qtr_request_n;
   end
 
+  // close the stream ports from the edge at which the dividers see rst_dp_n
+  // No quarter edge comes while the dividers are held, so stream_enable keeps
+  // its value from before the reset through the hold and shows it again at
+  // the restart edge, at which the clk_qtr domain is in reset. This clk_dp
+  // register falls at the edge that loads divider_rst_n low (E3), before any
+  // edge at which the dividers are held, and rises only at the second edge
+  // after the restart, so it is 0 at the restart edge. It reaches only the
+  // stream ports, never a register, so it may change at a half edge. Every
+  // change falls at least two clk_dp edges before the next quarter edge: the
+  // fall at E3 is followed by at least one held edge before the restart, and
+  // the rise comes at the second edge after the restart. The functional
+  // constraints time its paths to the ports over two clk_dp periods on that
+  // ground, and an assertion below checks it.
+  always_ff @(posedge clk_root) begin
+    stream_open <= dp_sync_n & divider_rst_n & restart_n;
+  end
+
   always_ff @(posedge clk_root) begin
     if (!divider_rst_n) begin
       qtr_rst_n <= 1'b0;
@@ -185,6 +203,7 @@ module rcal_clock_reset (
 `ifndef SYNTHESIS
   bit [1:0] divider_reset_edges = 2'd0;
   bit divider_ran = 1'b0;
+  logic stream_open_last;
 
   always_ff @(posedge clk_root) begin
     divider_ran <= divider_rst_n;
@@ -201,6 +220,12 @@ module rcal_clock_reset (
     // the copies of the divider states hold the dividers' values
     if (divider_reset_edges == 2'd3 && !test_mode) begin
       assert (half_state == half_toggle && qtr_state == qtr_toggle);
+    end
+    // the stream gate did not change at the edge before a quarter edge,
+    // which the two-period paths to the stream ports take for granted
+    stream_open_last <= stream_open;
+    if (divider_reset_edges == 2'd3 && !test_mode && divider_rst_n && !half_state && !qtr_state) begin
+      assert (stream_open == stream_open_last);
     end
   end
 `endif

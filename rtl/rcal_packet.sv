@@ -6,6 +6,7 @@ module rcal_packet
   input  logic                       clk_qtr,
   input  logic                       rst_qtr_n,
   input  logic                       stream_enable,
+  input  logic                       stream_open,
 
   // configuration and report streams
   input  logic [31:0]                cfg_data,
@@ -90,6 +91,8 @@ module rcal_packet
   } state_t;
 
   state_t                state;
+  logic                  cfg_open;
+  logic                  rpt_open;
   logic                  cfg_take;
   logic                  rpt_take;
   logic                  report_valid;
@@ -130,11 +133,18 @@ module rcal_packet
   logic [15:0]           refit_cycles;
   logic [15:0]           fit_result;
 
-  // gate the streams with a register of the clk_qtr domain
-  assign cfg_ready = ((state == IDLE) || (state == WRITE_DATA)) & stream_enable;
-  assign rpt_valid = report_valid & stream_enable;
-  assign cfg_take = cfg_valid & cfg_ready;
-  assign rpt_take = rpt_valid & rpt_ready;
+  // gate the streams
+  // stream_enable, a clk_qtr register, closes them at every quarter edge at
+  // which the clk_qtr domain is in reset but the restart edge after rst_dp_n.
+  // stream_open, a clk_dp register, closes the ports there too. It is 1 at
+  // every quarter edge at which the domain runs, so the registers here take
+  // the same transfers as the ports show, and it reaches no register.
+  assign cfg_open = ((state == IDLE) || (state == WRITE_DATA)) & stream_enable;
+  assign rpt_open = report_valid & stream_enable;
+  assign cfg_ready = cfg_open & stream_open;
+  assign rpt_valid = rpt_open & stream_open;
+  assign cfg_take = cfg_valid & cfg_open;
+  assign rpt_take = rpt_open & rpt_ready;
 
   // check the command's address range
   // A valid range lies inside one block of the map, so its first and last

@@ -64,6 +64,7 @@ module rcal_top
   logic                               half_rst_n;
   logic                               qtr_rst_n;
   logic                               stream_enable;
+  logic                               stream_open;
   logic                               phase_error;
   logic                               chain_strobe;
 
@@ -160,6 +161,7 @@ module rcal_top
     .half_rst_n       (half_rst_n),
     .qtr_rst_n        (qtr_rst_n),
     .stream_enable    (stream_enable),
+    .stream_open      (stream_open),
     .half_phase       (half_phase),
     .qtr_phase        (qtr_phase),
     .phase_error      (phase_error)
@@ -474,6 +476,7 @@ module rcal_top
     .clk_qtr        (clk_qtr),
     .rst_qtr_n      (qtr_rst_n),
     .stream_enable  (stream_enable),
+    .stream_open    (stream_open),
     .cfg_data       (cfg_data),
     .cfg_valid      (cfg_valid),
     .cfg_ready      (cfg_ready),

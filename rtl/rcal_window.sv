@@ -36,6 +36,8 @@ module rcal_window
   logic [COUNT_BITS-1:0] length_limit;
   logic [COUNT_BITS-1:0] window_records;
   logic [COUNT_BITS-1:0] records_left;
+  logic                  shift_lowered;
+  logic                  shift_seen_low;
 
   // take the chains' shifts at edges that are not half edges
   // The chains' settings change only at such edges, and this boundary
@@ -59,6 +61,18 @@ module rcal_window
   end
 
   assign window_records = (length_taken < length_limit) ? length_taken : length_limit;
+
+  // end the window on a lower shift
+  // The length bound holds only for records shifted by at least the shift
+  // taken when the window opened, and each chain shifts a record by its
+  // STAT_SHIFT as it is when the record's ORX sample is captured. A chain
+  // whose STAT_SHIFT falls below the taken shift after the window has
+  // opened therefore ends it: counting stops at the third half edge after
+  // the chain's setting changes, two half edges before the first record
+  // with the lower shift reaches the accumulators, and no later record is
+  // counted. The flag holds until the next window start, so a shift that is
+  // lowered and raised again within the delay still ends the window.
+  assign shift_lowered = (phase == DELAY || phase == COUNT) && (shift_min < shift_taken);
 
   // The start request is a clk_qtr register seen at two half edges, so take
   // its rising edge only.
@@ -98,13 +112,17 @@ module rcal_window
         timer <= 2'd2;
         window_active <= 1'b1;
         count_enable <= 1'b0;
+        shift_seen_low <= 1'b0;
       end else begin
+        if (shift_lowered) begin
+          shift_seen_low <= 1'b1;
+        end
         case (phase)
           DELAY: begin
             if (timer == 2'd0) begin
               phase <= COUNT;
               window_clear <= 1'b1;
-              count_enable <= (window_records != '0);
+              count_enable <= (window_records != '0) && !shift_lowered && !shift_seen_low;
               records_left <= window_records;
             end else begin
               timer <= timer - 2'd1;
@@ -113,7 +131,7 @@ module rcal_window
           COUNT: begin
             if (count_enable) begin
               records_left <= records_left - 1'b1;
-              count_enable <= (records_left != COUNT_BITS'(1));
+              count_enable <= (records_left != COUNT_BITS'(1)) && !shift_lowered;
             end else begin
               phase <= DRAIN;
             end
@@ -135,6 +153,7 @@ module rcal_window
       window_clear <= 1'b0;
       count_enable <= 1'b0;
       records_left <= '0;
+      shift_seen_low <= 1'b0;
     end
   end
 

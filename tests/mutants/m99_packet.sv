@@ -9,6 +9,7 @@ module m99_packet_check
   input  logic                    clk_qtr,
   input  logic                    rst_qtr_n,
   input  logic                    stream_enable,
+  input  logic                    stream_open,
   input  logic [31:0]             cfg_data,
   input  logic                    cfg_valid,
   input  logic                    rpt_ready,
@@ -25,7 +26,7 @@ module m99_packet_check
 );
 
   rcal_packet packet (
-    .clk_qtr (clk_qtr), .rst_qtr_n (rst_qtr_n), .stream_enable (stream_enable),
+    .clk_qtr (clk_qtr), .rst_qtr_n (rst_qtr_n), .stream_enable (stream_enable), .stream_open (stream_open),
     .cfg_data (cfg_data), .cfg_valid (cfg_valid), .cfg_ready (), .rpt_data (), .rpt_valid (), .rpt_ready (rpt_ready),
     .half_running (half_running), .window_active (window_active), .phase_error (phase_error),
     .window_start (), .window_length (), .recent_swap (recent_swap), .stats_intact (stats_intact),
