@@ -165,6 +165,26 @@ foreach inst [lreverse $chains] gap [list 0 $channel_outer $channel_middle $chan
   set y [expr { $y + $chain_height }]
 }
 
+# Close the strips beside the stack's ends to the lower layers
+# The core edge leaves about 1.1 um between the die's edge and the first
+# and last chain, under the chains' M1 to M5 blockage. A net that comes down
+# over a chain into that strip lands its via stack a few nanometres from
+# the blockage, and the router cannot repair the spacing (top-20's first
+# ECO route). With M2 to M5 closed there, such nets come down beside the
+# stack instead. No row or pin lies in the strips.
+set stack_x1 [expr { $chain_x + $chain_width }]
+set stack_top [expr { [lindex $chain_y 0] + $chain_height }]
+foreach strip [list [list $chain_x 0 $stack_x1 [lindex $chain_y 3]] \
+                    [list $chain_x $stack_top $stack_x1 $die_height]] {
+  if { [lindex $strip 3] - [lindex $strip 1] > 2 * $edge } {
+    error "a strip beside the chain stack is [expr { [lindex $strip 3] - [lindex $strip 1] }] um high"
+  }
+  foreach layer {M2 M3 M4 M5} {
+    create_obstruction -region $strip -layer $layer
+  }
+}
+puts "Closed M2 to M5 in the strips south and north of the chain stack"
+
 # Sort the memories
 # Each accumulator's two SRAMs carry its chain's number in their names, and
 # the fitter's two carry fit.
