@@ -197,7 +197,7 @@ The ``WINDOW`` command clears every bin of every accumulator and opens a window.
 
 W = min(``WINDOW_LENGTH``, 2^s_min - 1, 2^24 - 1)
 
-where s_min is the smallest ``STAT_SHIFT`` of the four chains when the window opens. The bound makes overflow impossible: a correlation record is at most 2^(31-s) in size, so 2^s - 1 records sum to less than 2^31, and the power and count sums stay within their widths too. Each record is shifted by its chain's ``STAT_SHIFT`` as it stands for the record's ORX sample (Registers). A write that sets any chain's ``STAT_SHIFT`` below s_min while the window is open, with its data word transferred at quarter edge Q, ends the window early: the last record counted is that of the ORX sample launched on half edge Q - 4, so every counted record keeps the bound. ``STATUS.window_open`` is 1 from the transfer of the header until the last counted record has been added. A window that ``rst_half_n`` or ``rst_dp_n`` interrupts is closed, and its bins read as zero.
+where s_min is the smallest ``STAT_SHIFT`` of the four chains when the window opens. With W = 0 a ``WINDOW`` clears the bins and sets the flags like any other, counts no record, and leaves no window open. The bound makes overflow impossible: a correlation record is at most 2^(31-s) in size, so 2^s - 1 records sum to less than 2^31, and the power and count sums stay within their widths too. Each record is shifted by its chain's ``STAT_SHIFT`` as it stands for the record's ORX sample (Registers). A write that sets any chain's ``STAT_SHIFT`` below s_min while the window is open, with its data word transferred at quarter edge Q, ends the window early: the last record counted is that of the ORX sample launched on half edge Q - 4, so every counted record keeps the bound. ``STATUS.window_open`` is 1 from the transfer of the header until the last counted record has been added. A window that ``rst_half_n`` or ``rst_dp_n`` interrupts is closed, and its bins read as zero.
 
 A window restart never carries a sum from the old window into the new one. Records are not counted from the transfer of the header until the bins are cleared, so no record reads a bin before the clear and writes it after, and a record takes the previous record's sum in place of the SRAM word only when that record was counted in the same window.
 
@@ -223,7 +223,7 @@ The ``REFIT`` command fits new tables for the chains in its mask. It uses IEEE 7
 #. Solution: A = L D L^T is factored without pivoting, and h is found by forward substitution, a division by the pivots and back substitution. A pivot that is not finite fails the fit with code 4, and one below ``PIVOT_FLOOR`` with code 2.
 #. New knots: T_new = T_old * G / h, from the active table at the time of the refit. If \|h\|^2 at a knot is not finite, the fit fails with code 4, and if it is below ``H_FLOOR``, with code 3. A new knot that is not finite fails it with code 4. A knot that no bin with a non-zero power sum weights has no data, and it keeps its value from the active table exactly, without a check of its h. Each other knot is rounded to the nearest 18-bit value, ties to even, and saturated.
 
-The exact order of operations is given in the block specification. The fitter's tables are within 4 LSB of the reference model in each 18-bit part, and its status codes are equal to the model's wherever no pivot and no \|h\|^2 lies within 1 ulp of its floor. A failed fit hands nothing over, so that chain's active and shadow tables are unchanged. A fit that passes writes all K knots of the chain's shadow table and commits it, so the next slot strobe puts it in use. A chain whose tables are swapped between the window and the refit fails with code 5 (see Statistics validity).
+The exact order of operations is given in the block specification. Where every knot of a fit moves by less than 1 LSB when any reciprocal in it changes by 1 ulp, the fitter's tables are within 4 LSB of the reference model in each 18-bit part, and its status codes are equal to the model's wherever no pivot and no \|h\|^2 lies within 1 ulp of its floor. An ill-conditioned fit, such as a negative ``LAMBDA`` with ``MU`` at 0, can fall outside that condition, and a model with another reciprocal of the same accuracy can then differ from the design by more than 4 LSB and in its codes. A failed fit hands nothing over, so that chain's active and shadow tables are unchanged. A fit that passes writes all K knots of the chain's shadow table and commits it, so the next slot strobe puts it in use. A chain whose tables are swapped between the window and the refit fails with code 5 (see Statistics validity).
 
 The refit takes at most 4,000 ``clk_qtr`` cycles for four chains at K = 16, counted from the transfer of the header word to the last table write. ``REFIT_CYCLES`` gives the count of the last refit.
 
@@ -314,16 +314,18 @@ Report header word:
      - address
      - bits 7:0 of the command's address
 
-Every data word of a ``WRITE`` is taken, even when the command fails, so the stream stays framed. A write to a read-only register is ignored and answered with OK. The count field of ``WINDOW`` and ``REFIT`` is ignored, and no data words are taken for them. ``cfg_ready`` stays low until the last data word of a ``READ`` report has been sent. A command with an unknown opcode, or a ``WRITE`` or ``READ`` with count 0, is answered with BAD_OPCODE, and no data words are taken for it. A ``WRITE`` or ``READ`` whose addresses are not all valid is answered with BAD_ADDRESS and changes nothing. The ``WRITE`` report is sent after its last data word.
+Every data word of a ``WRITE`` is taken, even when the command fails, so the stream stays framed. A write to a read-only register is ignored and answered with OK. The count field of ``WINDOW`` and ``REFIT`` is ignored, and no data words are taken for them. ``cfg_ready`` stays low until the last data word of a ``READ`` report has been sent. At every other quarter edge at which the ``clk_qtr`` domain runs, ``cfg_ready`` is 1. Once ``rpt_valid`` is 1, it stays 1 with ``rpt_data`` unchanged until the word is taken, unless a reset reaches the ``clk_qtr`` domain. A command with an unknown opcode, or a ``WRITE`` or ``READ`` with count 0, is answered with BAD_OPCODE, and no data words are taken for it. A ``WRITE`` or ``READ`` whose addresses are not all valid is answered with BAD_ADDRESS and changes nothing. The ``WRITE`` report is sent after its last data word.
 
 Where two requests meet on one resource, the outcome is as follows:
 
+* The address check comes first. A ``READ`` whose addresses are not all valid is answered with BAD_ADDRESS, even while a window is open.
 * ``REFIT`` while a window is open is answered with BUSY and does nothing.
 * ``WINDOW`` while a window is open restarts the window.
 * ``READ`` of accumulator bins while a window is open is answered with BUSY.
 * ``WINDOW`` or ``READ`` of accumulator bins is answered with BUSY when the ``clk_half`` domain is held in reset at its check edge, and with OK otherwise. The check edge is the first quarter edge after the one that transfers the header word (Q0), and the check sees the reset as it stands after ``clk_dp`` edge Q0 + 3. A change of ``rst_half_n`` is seen there when its E3 (block specification, Resets) is Q0 + 3 or earlier, and not seen when it is later.
 * A configuration write cannot meet a refit, because the stream is held through it. The fitter uses the parameters that it read when the refit began.
 * A table write of the host and a table write of the fitter cannot meet, for the same reason.
+* A ``READ`` samples each word on its own. A knot, shadow knot or ``CHAIN_STATUS`` data word that is launched on quarter edge L shows a strobe presented in the cycle after edge L - 7 or earlier, and not a later one.
 
 Registers
 ---------
@@ -417,7 +419,7 @@ Chain registers, at 0x1000 + 0x1000 * k:
      - ``COMMIT``
      - WO
      -
-     - any value commits the shadow table
+     - any value commits the shadow table; a ``READ`` returns 0
    * - 0x041
      - ``LOOP_DELAY``
      - RW
@@ -469,7 +471,7 @@ Chain registers, at 0x1000 + 0x1000 * k:
      - 0
      - power sum bits 39:32 in bits 31:24, record count in bits 23:0
 
-j runs from 0 to K - 1 and b from 0 to 63. A write of ``KNOT_I[j]`` is held in one register shared by every knot and chain, and the next write of any ``KNOT_Q[j]`` writes the held I and its own Q into knot j of the shadow table. The held value is 65536 after ``rst_qtr_n``. A read of a knot returns the active table, and a read of a shadow knot returns the shadow table, so that you can check a load before the strobe. Writes reach a chain one ``clk_dp`` pulse per knot, and a settings write takes effect at once.
+j runs from 0 to K - 1 and b from 0 to 63. A write of ``KNOT_I[j]`` is held in one register shared by every knot and chain, and the next write of any ``KNOT_Q[j]`` writes the held I and its own Q into knot j of the shadow table. The held value is 65536 after ``rst_qtr_n``. A refit's hand-over neither uses nor changes the held value. A read of a knot returns the active table, and a read of a shadow knot returns the shadow table, so that you can check a load before the strobe. With Q the quarter edge that transfers a chain write's data word, a knot or commit write takes effect in the ``clk_dp`` cycle after edge Q + 4, which is its cycle in the rules of Knot tables. A strobe presented in the cycle after edge Q + 4 or earlier therefore does not see it, and one presented in the cycle after edge Q + 5 or later does. ``POWER_SCALE`` applies from the TX sample presented in the cycle after edge Q + 2, ``LOOP_DELAY`` from the ORX sample launched on half edge Q + 4, and ``STAT_SHIFT`` from the ORX sample launched on half edge Q.
 
 Resets
 ------

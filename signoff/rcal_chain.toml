@@ -24,7 +24,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps the flip-flops for scan flops and stitches the chains after synthesis"
 
-# Port budgets, shares of the top's budgets ('rcal_chain.func.sdc' derives them)
+# Port budgets, shares of the top's budgets (block specification, Port budgets)
 [[timing.port]]
 name = ["tx_in_data*", "tx_in_valid"]
 modes = ["func"]
@@ -45,7 +45,7 @@ name = ["stat_*", "sts_*", "scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 0.300]
 
-# Shift windows, derived from the top's ('rcal_chain.shift.sdc' derives them)
+# Shift windows, from the top's (block specification, Port budgets)
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
