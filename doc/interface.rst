@@ -197,7 +197,7 @@ The ``WINDOW`` command clears every bin of every accumulator and opens a window.
 
 W = min(``WINDOW_LENGTH``, 2^s_min - 1, 2^24 - 1)
 
-where s_min is the smallest ``STAT_SHIFT`` of the four chains when the window opens. With W = 0 a ``WINDOW`` clears the bins and sets the flags like any other, counts no record, and leaves no window open. The bound makes overflow impossible: a correlation record is at most 2^(31-s) in size, so 2^s - 1 records sum to less than 2^31, and the power and count sums stay within their widths too. Each record is shifted by its chain's ``STAT_SHIFT`` as it stands for the record's ORX sample (Registers). A write that sets any chain's ``STAT_SHIFT`` below s_min while the window is open, with its data word transferred at quarter edge Q, ends the window early: the last record counted is that of the ORX sample launched on half edge Q - 4, so every counted record keeps the bound. ``STATUS.window_open`` is 1 from the transfer of the header until the last counted record has been added. A window that ``rst_half_n`` or ``rst_dp_n`` interrupts is closed, and its bins read as zero.
+where s_min is the smallest ``STAT_SHIFT`` of the four chains when the window opens. With W = 0 a ``WINDOW`` clears the bins and sets the flags like any other and counts no record. Its window closes as one whose last counted ORX sample was launched on half edge H + 2 would, with H the quarter edge that transfers the header. The bound makes overflow impossible: a correlation record is at most 2^(31-s) in size, so 2^s - 1 records sum to less than 2^31, and the power and count sums stay within their widths too. Each record is shifted by its chain's ``STAT_SHIFT`` as it stands for the record's ORX sample (Registers). A write that sets any chain's ``STAT_SHIFT`` below s_min while the window is open, with its data word transferred at quarter edge Q, ends the window early: the last record counted is that of the ORX sample launched on half edge Q - 4, so every counted record keeps the bound. ``STATUS.window_open`` is 1 from the transfer of the header until the last counted record has been added. With n the half edge on which the last counted ORX sample is launched, a ``REFIT`` or bin ``READ`` whose header is transferred at n + 12 or later finds the window closed, and one transferred earlier is answered with BUSY. A ``STATUS`` data word launched at n + 16 or later reads ``window_open`` as 0. A window that ``rst_half_n`` or ``rst_dp_n`` interrupts is closed, and its bins read as zero.
 
 A window restart never carries a sum from the old window into the new one. Records are not counted from the transfer of the header until the bins are cleared, so no record reads a bin before the clear and writes it after, and a record takes the previous record's sum in place of the SRAM word only when that record was counted in the same window.
 
@@ -206,9 +206,9 @@ Statistics validity
 
 The statistics of a chain describe the table that was in use while they were measured, and a refit is correct only while that table is still the active one. Each chain therefore has a statistics valid flag, shown in ``STATUS`` bits 7:4 (bit 4 + k for chain k).
 
-* When a ``WINDOW`` command opens a window, every chain's flag is set, except that of a chain whose tables were swapped by a slot strobe presented in the 32 ``clk_dp`` cycles before the quarter edge that transfers the header. Samples corrected with the old table are still in flight then, so those records would mix two tables.
-* A swap of a chain's tables at any later time clears that chain's flag, during the window and after it.
-* Every reset (``rst_dp_n``, ``rst_half_n`` or ``rst_qtr_n``) clears every flag, and so does a window that a reset interrupts. ``rst_dp_n`` also clears the record of earlier swaps, because it returns both tables to unity and drops every sample in flight, so a ``WINDOW`` soon after it sets every flag.
+* When a ``WINDOW`` command opens a window, every chain's flag is set, except that of a chain whose tables were swapped by a slot strobe presented in the 32 ``clk_dp`` cycles before the quarter edge that transfers the header. Samples corrected with the old table are still in flight then, so those records would mix two tables. Every ``STATUS`` data word of a later command shows the flags that the window start set. With H the quarter edge that transfers the ``WINDOW`` header, the first such word is launched on H + 32 at the earliest.
+* A swap of a chain's tables at any later time clears that chain's flag, during the window and after it. A ``STATUS`` data word that is launched on quarter edge L shows the clear for a swap presented in the cycle after edge L - 15 or earlier, and not for a later one.
+* Every reset (``rst_dp_n``, ``rst_half_n`` or ``rst_qtr_n``) clears every flag, and so does a window that a reset interrupts. With E1 the edge that takes the pin's fall (block specification, Resets), a ``STATUS`` data word launched on quarter edge E1 + 9 or later shows the clear by ``rst_half_n``, and one launched earlier does not. ``rst_qtr_n`` and ``rst_dp_n`` also reset the streams: a word launched on E1 + 2 or earlier (``rst_qtr_n``) or on E1 - 2 or earlier (``rst_dp_n``) is still transferred and shows the flags as they were, later words of the command are lost, and the first ``STATUS`` word read after the reset shows the clear. ``rst_dp_n`` also clears the record of earlier swaps, because it returns both tables to unity and drops every sample in flight, so a ``WINDOW`` soon after it sets every flag.
 
 A refit checks the flag of each chain in its mask when that chain's fit ends, which is where its hand-over would begin or where a check of the fit has failed. If the flag is clear, the chain's code is 5 in place of any other, and it hands nothing over, while the other chains go on. A refit can be repeated on the same window as long as no swap came in between, because the active table is then still the one that the statistics describe.
 
@@ -314,7 +314,7 @@ Report header word:
      - address
      - bits 7:0 of the command's address
 
-Every data word of a ``WRITE`` is taken, even when the command fails, so the stream stays framed. A write to a read-only register is ignored and answered with OK. The count field of ``WINDOW`` and ``REFIT`` is ignored, and no data words are taken for them. ``cfg_ready`` stays low until the last data word of a ``READ`` report has been sent. At every other quarter edge at which the ``clk_qtr`` domain runs, ``cfg_ready`` is 1. Once ``rpt_valid`` is 1, it stays 1 with ``rpt_data`` unchanged until the word is taken, unless a reset reaches the ``clk_qtr`` domain. A command with an unknown opcode, or a ``WRITE`` or ``READ`` with count 0, is answered with BAD_OPCODE, and no data words are taken for it. A ``WRITE`` or ``READ`` whose addresses are not all valid is answered with BAD_ADDRESS and changes nothing. The ``WRITE`` report is sent after its last data word.
+Every data word of a ``WRITE`` is taken, even when the command fails, so the stream stays framed. A write to a read-only register is ignored and answered with OK. The count field of ``WINDOW`` and ``REFIT`` is ignored, and no data words are taken for them. ``cfg_ready`` stays low until the last data word of a ``READ`` report has been sent, and it is 0 at the quarter edge after a ``WRITE`` header, where the header is checked. At every other quarter edge at which the ``clk_qtr`` domain runs, ``cfg_ready`` is 1. Once ``rpt_valid`` is 1, it stays 1 with ``rpt_data`` unchanged until the word is taken, unless a reset reaches the ``clk_qtr`` domain. A command with an unknown opcode, or a ``WRITE`` or ``READ`` with count 0, is answered with BAD_OPCODE, and no data words are taken for it. A ``WRITE`` or ``READ`` whose addresses are not all valid is answered with BAD_ADDRESS and changes nothing. The ``WRITE`` report is sent after its last data word.
 
 Where two requests meet on one resource, the outcome is as follows:
 
@@ -471,7 +471,7 @@ Chain registers, at 0x1000 + 0x1000 * k:
      - 0
      - power sum bits 39:32 in bits 31:24, record count in bits 23:0
 
-j runs from 0 to K - 1 and b from 0 to 63. A write of ``KNOT_I[j]`` is held in one register shared by every knot and chain, and the next write of any ``KNOT_Q[j]`` writes the held I and its own Q into knot j of the shadow table. The held value is 65536 after ``rst_qtr_n``. A refit's hand-over neither uses nor changes the held value. A read of a knot returns the active table, and a read of a shadow knot returns the shadow table, so that you can check a load before the strobe. With Q the quarter edge that transfers a chain write's data word, a knot or commit write takes effect in the ``clk_dp`` cycle after edge Q + 4, which is its cycle in the rules of Knot tables. A strobe presented in the cycle after edge Q + 4 or earlier therefore does not see it, and one presented in the cycle after edge Q + 5 or later does. ``POWER_SCALE`` applies from the TX sample presented in the cycle after edge Q + 2, ``LOOP_DELAY`` from the ORX sample launched on half edge Q + 4, and ``STAT_SHIFT`` from the ORX sample launched on half edge Q.
+j runs from 0 to K - 1 and b from 0 to 63. A write of ``KNOT_I[j]`` is held in one register shared by every knot and chain, and the next write of any ``KNOT_Q[j]`` writes the held I and its own Q into knot j of the shadow table. The held value is 65536 after ``rst_qtr_n``. A refit's hand-over neither uses nor changes the held value. A read of a knot returns the active table, and a read of a shadow knot returns the shadow table, so that you can check a load before the strobe. With Q the quarter edge that transfers a chain write's data word, a knot or commit write has the ``clk_dp`` cycle after edge Q as its cycle in the rules of Knot tables. A strobe presented in the cycle after edge Q or earlier therefore does not see it, and one presented in the cycle after edge Q + 1 or later does. ``POWER_SCALE`` applies from the TX sample presented in the cycle after edge Q + 2, ``LOOP_DELAY`` from the ORX sample launched on half edge Q + 4, and ``STAT_SHIFT`` from the ORX sample launched on half edge Q.
 
 Resets
 ------
