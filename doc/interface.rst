@@ -197,7 +197,7 @@ The ``WINDOW`` command clears every bin of every accumulator and opens a window.
 
 W = min(``WINDOW_LENGTH``, 2^s_min - 1, 2^24 - 1)
 
-where s_min is the smallest ``STAT_SHIFT`` of the four chains when the window opens. With W = 0 a ``WINDOW`` clears the bins and sets the flags like any other and counts no record. Its window closes as one whose last counted ORX sample was launched on half edge H + 2 would, with H the quarter edge that transfers the header. The bound makes overflow impossible: a correlation record is at most 2^(31-s) in size, so 2^s - 1 records sum to less than 2^31, and the power and count sums stay within their widths too. Each record is shifted by its chain's ``STAT_SHIFT`` as it stands for the record's ORX sample (Registers). A write that sets any chain's ``STAT_SHIFT`` below s_min while the window is open, with its data word transferred at quarter edge Q, ends the window early: the last record counted is that of the ORX sample launched on half edge Q - 4, so every counted record keeps the bound. ``STATUS.window_open`` is 1 from the transfer of the header until the last counted record has been added. With n the half edge on which the last counted ORX sample is launched, a ``REFIT`` or bin ``READ`` whose header is transferred at n + 12 or later finds the window closed, and one transferred earlier is answered with BUSY. A ``STATUS`` data word launched at n + 16 or later reads ``window_open`` as 0. A window that ``rst_half_n`` or ``rst_dp_n`` interrupts is closed, and its bins read as zero.
+where s_min is the smallest ``STAT_SHIFT`` of the four chains when the window opens. With W = 0 a ``WINDOW`` clears the bins and sets the flags like any other and counts no record. Its window closes as one whose last counted ORX sample was launched on half edge H + 2 would, with H the quarter edge that transfers the header. The bound makes overflow impossible: a correlation record is at most 2^(31-s) in size, so 2^s - 1 records sum to less than 2^31, and the power and count sums stay within their widths too. Each record is shifted by its chain's ``STAT_SHIFT`` as it stands for the record's ORX sample (Registers). A write that sets any chain's ``STAT_SHIFT`` below s_min while the window is open, with its data word transferred at quarter edge Q, ends the window early: the last record counted is that of the ORX sample launched on half edge Q - 2, the last one shifted by the old value, so every counted record keeps the bound. ``STATUS.window_open`` is 1 from the transfer of the header until the last counted record has been added. With n the half edge on which the last counted ORX sample is launched, a ``REFIT`` or bin ``READ`` whose header is transferred at n + 12 or later finds the window closed, and one transferred earlier is answered with BUSY. A ``STATUS`` data word launched at n + 16 or later reads ``window_open`` as 0. A window that ``rst_half_n`` or ``rst_dp_n`` interrupts is closed, and its bins read as zero.
 
 A window restart never carries a sum from the old window into the new one. Records are not counted from the transfer of the header until the bins are cleared, so no record reads a bin before the clear and writes it after, and a record takes the previous record's sum in place of the SRAM word only when that record was counted in the same window.
 

@@ -67,11 +67,11 @@ module rcal_window
   // taken when the window opened, and each chain shifts a record by its
   // STAT_SHIFT as it is when the record's ORX sample is captured. A chain
   // whose STAT_SHIFT falls below the taken shift after the window has
-  // opened therefore ends it: counting stops at the third half edge after
-  // the chain's setting changes, two half edges before the first record
-  // with the lower shift reaches the accumulators, and no later record is
-  // counted. The flag holds until the next window start, so a shift that is
-  // lowered and raised again within the delay still ends the window.
+  // opened therefore ends it. The copy above sees the change two clk_dp
+  // edges after the chain, and counting stops at the next half edge, just
+  // before the first record with the lower shift reaches the accumulators.
+  // The flag holds until the next window start, so a shift that is lowered
+  // and raised again within the delay still ends the window.
   assign shift_lowered = (phase == DELAY || phase == COUNT) && (shift_min < shift_taken);
 
   // The start request is a clk_qtr register seen at two half edges, so take
