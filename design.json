@@ -90,7 +90,9 @@
       "+test=reset_sweep",
       "+test=fit_parameters",
       "+test=half_check",
-      "+test=reset_edge"
+      "+test=reset_edge",
+      "+test=restart_transfer",
+      "+test=window_shift"
     ]
   },
   "spec": "doc/spec.rst",

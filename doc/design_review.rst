@@ -20,8 +20,8 @@ The plan was reviewed against the requirements before design work began. Concret
    * - R2
      - The loader had written knots 0 to 7 of chain 2 when ``rst_dp_n`` pulsed alone. The banks went to unity, the loader stopped with its clock and finished knots 8 to 15 after the release, and the next strobe put a half-new table into use. With ``rst_qtr_n`` asserted too, ``cfg_ready`` could keep its old value through the reset.
      - high
-     - ``rst_dp_n`` resets every domain. The synchronizers assert at once and release on their own clock, the divided domains leave reset on their third edge after the dividers restart, and the synchronizer outputs gate ``cfg_ready``, ``rpt_valid`` and the record and load valids.
-     - bench runs ``resets`` and ``reset_sweep``: each reset alone in mid-load, mid-packet and mid-window at its minimum length, together, and an access in the first cycle after each ends
+     - ``rst_dp_n`` resets every domain. The synchronizers assert at once and release on their own clock, and the divided domains leave reset on their third edge after the dividers restart. ``cfg_ready`` and ``rpt_valid`` are closed at every quarter edge at which the ``clk_qtr`` domain is in reset by two gates: ``stream_enable`` (``clk_qtr``) and ``stream_open`` (``clk_dp``, from the ``rst_dp_n`` synchronizer output, ``divider_rst_n`` and ``restart_n``), which also covers the restart edge (R17). The record registers are reset at every half edge at which the ``clk_half`` domain is in reset, and a load pulse is never cut.
+     - bench runs ``resets``, ``reset_sweep`` and ``restart_transfer``: each reset alone in mid-load, mid-packet and mid-window at its minimum length, together, and an access in the first cycle after each ends; every run checks both stream ports at every quarter edge, marked or not
    * - R3
      - With a read at n + 1, a sum register at n + 2 and a write at n + 3, records to bins 5, 9, 5 on consecutive ``clk_half`` cycles read bin 5 at the edge of its write, while the bypass compared only against bin 9, so a record was lost. A record read before a window start also wrote an old sum back as valid.
      - high
@@ -118,6 +118,34 @@ The plan was reviewed a second time in the same way, for the changes to the stat
      - passes
 
 Every run follows the reset registers of the block specification (Resets) edge by edge. It accepts each event of the release and assertion tables at its stated edge or one edge later, as the specification allows, and holds the phase outputs, the stream handshakes, the first transfer after each reset and the dropped TX samples to them exactly.
+
+Third review
+------------
+
+The repairs of the stream gate and of the window bound, made after release 1.0, are recorded in the same way. Each case is covered by a bench run that fails on the RTL before the repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 20 13
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Outcome
+   * - R17
+     - A ``WRITE`` of 24 knot words to chain 1 is taking data words, and ``rst_dp_n`` falls in the cycle after a quarter edge for its minimum of two cycles. No quarter edge comes while the dividers are held, so the ``clk_qtr`` gate ``stream_enable`` still holds 1 at the restart edge, where the ``clk_qtr`` domain is in reset, and one configuration word is transferred and lost. A report word offered with ``rpt_ready`` at 1 is taken the same way. The gate from the synchronizer outputs of R2 had been replaced by ``stream_enable`` alone, and the bench's check of the gates had been narrowed to the marked quarter edges, which left the restart edge unchecked.
+     - high
+     - A ``clk_dp`` register, ``stream_open``, also gates both ports. It falls at E3 of the assertion and rises at E6 of the release, so it is 0 at the restart edge and 1 at every quarter edge at which the domain runs. Its paths to the ports are timed over two ``clk_dp`` periods, with an assertion that it never changes at the edge before a quarter edge, and the register stands beside ``cfg_ready``.
+     - bench run ``restart_transfer``: the 24-word ``WRITE`` and the ``READ`` report with ``rst_dp_n`` low for two cycles after a quarter edge, both ports checked from E3 through E8; every run checks both ports at every quarter edge at which the ``clk_qtr`` domain is in reset, marked or not
+     - passes; fails on the RTL before the repair
+   * - R18
+     - After reset every chain's ``STAT_SHIFT`` is 16, and a window of 400 half edges opens with full-scale samples into bin 31 of chain 0. A write of ``STAT_SHIFT`` = 1 to chain 0 inside the window makes records of about 2^29, which the bound taken at the window start no longer covers, and the correlation sum wraps to -12,713,992 while ``STATUS`` shows the statistics valid.
+     - high
+     - A ``STAT_SHIFT`` below the window's bound in any chain ends the window. Counting stops just before the first record shifted by less reaches the accumulators, so the last record counted is that of the ORX sample launched on half edge Q - 2, the last one shifted by the old value, with Q the quarter edge that transfers the write's data word.
+     - bench run ``window_shift``: the case above, a shift written as the middle word of a settings write, and a write that keeps the bound, each against the records up to Q - 2; bench run ``accumulators``: a shift lowered in a chain without records
+     - passes; fails on the RTL before the repair
 
 Closure review
 --------------

@@ -12,6 +12,9 @@ module rcal_tb;
   localparam int VIEW_NOT_FIRST = 1;
   localparam int VIEW_QUARTER = 2;
   localparam int VIEW_MARKS = 3;
+  localparam int VIEW_SHUT = 4;
+  localparam int VIEW_GATED = 5;
+  localparam int VIEW_CLOSED = 6;
   localparam int RING = 16384;
   localparam int EPOCHS = 1024;
   localparam int CHAIN_WORDS = 1024;
@@ -175,7 +178,9 @@ module rcal_tb;
     logic chain_half_rst_n;
     logic qtr_request_n;
     logic [1:0] stream_enable;
+    logic stream_open;
     logic qtr_rst_n;
+    logic [1:0] closed;
     logic half_mark;
     logic qtr_mark;
     logic waking;
@@ -190,6 +195,7 @@ module rcal_tb;
     logic half;
     logic quarter;
     logic [1:0] stream;
+    logic shut;
     logic first_open;
     logic half_low;
   } view_edge;
@@ -206,6 +212,7 @@ module rcal_tb;
     longint chain_half;
     longint request;
     longint stream;
+    longint open;
     longint qtr;
   } view_events;
 
@@ -224,6 +231,8 @@ module rcal_tb;
   bit phase_reported = 1'b0;
   byte half_low_ring [RING];
   logic [33:0] streams_last = '0;
+  logic [1:0] gates_last = 2'b00;
+  bit gates_reported = 1'b0;
   bit bins_unknown = 1'b0;
 
   // TX stimulus and checking
@@ -281,6 +290,18 @@ module rcal_tb;
   longint window_start = 0;
   longint window_end = 0;
   int window_records = 0;
+  int window_shift = 31;
+
+  // Records of the last half edge, which a lower STAT_SHIFT can still take out of the window
+  typedef struct packed {
+    longint at;
+    int chain;
+    int bin_index;
+    longint re;
+    longint im;
+    longint power;
+  } record_entry;
+  record_entry recent [$];
 
   // Stimulus patterns
   logic [31:0] pattern_data [4][256];
@@ -528,6 +549,7 @@ module rcal_tb;
   endfunction
 
   function automatic void clear_accumulators();
+    recent.delete();
     for (int c = 0; c < 4; c++) begin
       for (int b = 0; b < 64; b++) begin
         acc_re[c][b] = 0;
@@ -605,9 +627,7 @@ module rcal_tb;
     endcase
   endfunction
 
-  // Window length as the contract bounds it
-  function automatic int effective_window();
-    longint length;
+  function automatic int smallest_shift();
     int shift_min;
     shift_min = 31;
     for (int c = 0; c < 4; c++) begin
@@ -615,6 +635,14 @@ module rcal_tb;
         shift_min = stat_shift_reg[c];
       end
     end
+    return shift_min;
+  endfunction
+
+  // Window length as the contract bounds it
+  function automatic int effective_window();
+    longint length;
+    int shift_min;
+    shift_min = smallest_shift();
     length = longint'(window_length_reg[23:0]);
     if (length > (longint'(1) << shift_min) - 1) begin
       length = (longint'(1) << shift_min) - 1;
@@ -872,6 +900,7 @@ module rcal_tb;
             stats_valid[c] = cycle - swap_cycle[c] > STROBE_GUARD;
           end
           window_records = effective_window();
+          window_shift = smallest_shift();
           window_start = cycle + 4;
           window_end = cycle + 4 + 2 * (window_records - 1);
           window_state = window_records > 0 ? 1 : 2;
@@ -902,6 +931,7 @@ module rcal_tb;
   // One word taken from the configuration stream at a quarter edge
   function automatic void take_cfg_word(logic [31:0] word);
     logic [15:0] address;
+    bit range_ok;
     if (cmd_remaining == 0) begin
       cmd_header = word;
       cmd_data.delete();
@@ -917,6 +947,15 @@ module rcal_tb;
     if (address[15:12] >= 1 && address[15:12] <= 4 && (address[11:0] < 2 * K || address[11:0] == 12'h040)) begin
       load_pending[address[15:12] - 1] = 1'b1;
       cmd_load_chains |= 1 << (address[15:12] - 1);
+    end
+    if (address[15:12] >= 1 && address[15:12] <= 4 && address[11:0] == 12'h042 && int'(word[4:0]) < window_shift) begin
+      range_ok = 1'b1;
+      for (int n = 0; n < int'(cmd_header[23:16]); n++) begin
+        range_ok = range_ok && address_valid(cmd_header[15:0] + 16'(n));
+      end
+      if (range_ok) begin
+        end_window();
+      end
     end
     cmd_data.push_back(word);
     cmd_remaining--;
@@ -1058,6 +1097,7 @@ module rcal_tb;
 
     // Handshakes need the stream gate open, and a host that waited through a reset is served at once
     if ((hs_cfg_ready || hs_rpt_valid) && !keep_views(VIEW_OPEN, 1'b0, 1'b0)) begin
+      gates_reported = 1'b1;
       if (cfg_taken) begin
         reset_fail("configuration word taken while the clk_qtr domain is in reset");
       end else if (hs_rpt_valid && rpt_ready) begin
@@ -1161,6 +1201,7 @@ module rcal_tb;
     now.half = running && !view.position[0];
     now.quarter = running && view.position == 0;
     now.stream = now.quarter ? view.stream_enable : 2'd0;
+    now.shut = view.stream_open && !(view.sync[0] && view.divider_rst_n && view.restart_n);
     now.first_open = now.quarter && view.stream_enable == 2'd1 && view.waking;
     now.half_low = !view.half_rst_n;
 
@@ -1191,6 +1232,10 @@ module rcal_tb;
     if (now.quarter) begin
       next.stream_enable = {1'b0, view.qtr_request_n};
     end
+    next.stream_open = view.sync[0] & view.divider_rst_n & view.restart_n;
+
+    // Quarter edges at which the clk_qtr domain is in reset, this one and the one before
+    next.closed = {view.closed[0], view.settled && now.quarter && !view.qtr_rst_n};
 
     // Phase outputs mark the cycle before each divided edge but the first after a restart
     next.half_mark = running && next.divider_rst_n && !next.position[0];
@@ -1235,6 +1280,7 @@ module rcal_tb;
     if (next.chain_half_rst_n != view.chain_half_rst_n) events.chain_half = at;
     if (next.qtr_request_n != view.qtr_request_n) events.request = at;
     if (next.stream_enable != view.stream_enable) events.stream = at;
+    if (next.stream_open != view.stream_open) events.open = at;
     if (next.qtr_rst_n != view.qtr_rst_n) events.qtr = at;
   endfunction
 
@@ -1337,20 +1383,37 @@ module rcal_tb;
     end
   endfunction
 
+  // Whether one copy agrees with what the ports show
+  function automatic bit view_agrees(int rule, int n, logic half_now, logic qtr_now);
+    case (rule)
+      VIEW_OPEN: return !view_edges[n].known || (view_edges[n].quarter && view_edges[n].stream != 2'd0);
+      VIEW_NOT_FIRST: return !view_edges[n].known || !view_edges[n].first_open;
+      VIEW_QUARTER: return !view_edges[n].known || view_edges[n].quarter;
+      VIEW_SHUT: return !view_edges[n].known || view_edges[n].quarter || view_edges[n].shut;
+      VIEW_GATED: return !view_edges[n].known || views[n].stream_open;
+      VIEW_CLOSED: return !views[n].closed[1];
+      default: return !views[n].settled || (views[n].half_mark == half_now && views[n].qtr_mark == qtr_now);
+    endcase
+  endfunction
+
   // Keep the copies that agree with what the ports show, or all of them if none does
   function automatic bit keep_views(int rule, logic half_now, logic qtr_now);
     reset_view kept [$];
     view_edge kept_edges [$];
     view_events kept_history [$];
-    bit keep;
+    bit all;
+
+    // Most edges leave every copy in place, so copy the queues only when one drops out
+    all = 1'b1;
     foreach (views[n]) begin
-      case (rule)
-        VIEW_OPEN: keep = !view_edges[n].known || (view_edges[n].quarter && view_edges[n].stream != 2'd0);
-        VIEW_NOT_FIRST: keep = !view_edges[n].known || !view_edges[n].first_open;
-        VIEW_QUARTER: keep = !view_edges[n].known || view_edges[n].quarter;
-        default: keep = !views[n].settled || (views[n].half_mark == half_now && views[n].qtr_mark == qtr_now);
-      endcase
-      if (keep) begin
+      all = all && view_agrees(rule, n, half_now, qtr_now);
+    end
+    if (all) begin
+      return 1'b1;
+    end
+
+    foreach (views[n]) begin
+      if (view_agrees(rule, n, half_now, qtr_now)) begin
         kept.push_back(views[n]);
         kept_edges.push_back(view_edges[n]);
         kept_history.push_back(view_history[n]);
@@ -1419,14 +1482,28 @@ module rcal_tb;
                       edge_name(pin == 0 ? events.sync_dp : pin == 1 ? events.sync_half : events.sync_qtr, first),
                       edge_name(events.divider, first), edge_name(events.divided, first),
                       edge_name(events.restart, first)),
-            $sformatf("half_rst_n %s, chain half reset %s, qtr_request_n %s, stream_enable %s, qtr_rst_n %s ",
-                      edge_name(events.half, first), edge_name(events.chain_half, first),
-                      edge_name(events.request, first), edge_name(events.stream, first), edge_name(events.qtr, first)),
+            $sformatf("stream_open %s, half_rst_n %s, chain half reset %s, qtr_request_n %s, stream_enable %s, ",
+                      edge_name(events.open, first), edge_name(events.half, first),
+                      edge_name(events.chain_half, first), edge_name(events.request, first),
+                      edge_name(events.stream, first)),
+            $sformatf("qtr_rst_n %s ", edge_name(events.qtr, first)),
             $sformatf("(%0d ways of taking the pins left; each event may come one edge later)", views.size())};
   endfunction
 
   function automatic void reset_fail(string message);
     fail({message, " ", reset_story()});
+  endfunction
+
+  // Add a record to its bin, or take it out again
+  function automatic void apply_record(record_entry entry, longint sign);
+    int c;
+    int b;
+    c = entry.chain;
+    b = entry.bin_index;
+    acc_re[c][b] = sext(acc_re[c][b] + sign * entry.re, 32);
+    acc_im[c][b] = sext(acc_im[c][b] + sign * entry.im, 32);
+    acc_power[c][b] = (acc_power[c][b] + sign * entry.power) & ((longint'(1) << 40) - 1);
+    acc_count[c][b] = (acc_count[c][b] + sign) & ((longint'(1) << 24) - 1);
   endfunction
 
   // Accumulator model: one record at an ORX launch
@@ -1436,18 +1513,38 @@ module rcal_tb;
     longint y_i;
     longint y_q;
     int shift;
-    int bin_index;
+    record_entry entry;
     x_i = sample_i(x);
     x_q = sample_q(x);
     y_i = sample_i(y);
     y_q = sample_q(y);
     shift = stat_shift_reg[chain];
-    bin_index = int'(drive_level(x, power_scale_reg[chain]) >>> 10);
-    acc_re[chain][bin_index] = sext(acc_re[chain][bin_index] + ((y_i * x_i + y_q * x_q) >>> shift), 32);
-    acc_im[chain][bin_index] = sext(acc_im[chain][bin_index] + ((y_q * x_i - y_i * x_q) >>> shift), 32);
-    acc_power[chain][bin_index] = (acc_power[chain][bin_index] + ((x_i * x_i + x_q * x_q) >>> shift))
-                                  & ((longint'(1) << 40) - 1);
-    acc_count[chain][bin_index] = (acc_count[chain][bin_index] + 1) & ((longint'(1) << 24) - 1);
+    entry.at = cycle;
+    entry.chain = chain;
+    entry.bin_index = int'(drive_level(x, power_scale_reg[chain]) >>> 10);
+    entry.re = (y_i * x_i + y_q * x_q) >>> shift;
+    entry.im = (y_q * x_i - y_i * x_q) >>> shift;
+    entry.power = (x_i * x_i + x_q * x_q) >>> shift;
+    apply_record(entry, 1);
+    recent.push_back(entry);
+  endfunction
+
+  // A STAT_SHIFT below the open window's bound, its data word taken at this quarter edge Q, ends the window at
+  // the ORX sample launched on half edge Q - 2
+  function automatic void end_window();
+    if (window_state == 0 || window_end <= cycle - 2) begin
+      return;
+    end
+    window_end = cycle - 2;
+    foreach (recent[n]) begin
+      if (recent[n].at > window_end) begin
+        apply_record(recent[n], -1);
+      end
+    end
+    recent.delete();
+    if (verbose) begin
+      $display("cycle %0d: window ends at the ORX sample of cycle %0d", cycle, window_end);
+    end
   endfunction
 
   // ORX source at a marked half edge
@@ -1457,6 +1554,9 @@ module rcal_tb;
     logic launch;
     longint index;
     bit counted;
+    while (recent.size() > 0 && recent[0].at <= cycle - 2) begin
+      void'(recent.pop_front());
+    end
     counted = window_state == 1 && cycle >= window_start && cycle <= window_end
               && ((cycle - window_start) % 2 == 0);
     for (int c = 0; c < 4; c++) begin
@@ -1687,10 +1787,27 @@ module rcal_tb;
       half_parity = int'((cycle + 1) % 2);
     end
 
-    // The stream outputs change only at quarter edges
+    // Stream gates at the last edge, marked or not, once the marks have told the copies apart. The restart edge
+    // after rst_dp_n is not marked, and only the marks after the next edge show where the dividers restarted.
+    if (checks_from >= 0 && gates_last != 2'b00 && !keep_views(VIEW_CLOSED, 1'b0, 1'b0)) begin
+      reset_fail($sformatf("cfg_ready %0d and rpt_valid %0d at cycle %0d, %s", gates_last[1], gates_last[0], cycle - 1,
+                           "a quarter edge at which the clk_qtr domain is in reset"));
+    end
+
+    // The stream outputs change only at quarter edges, but stream_open closes both gates from E3 of rst_dp_n
     streams = {cfg_ready, rpt_valid, rpt_data};
-    if (checks_from >= 0 && streams !== streams_last && !keep_views(VIEW_QUARTER, 1'b0, 1'b0)) begin
-      reset_fail("cfg_ready, rpt_valid or rpt_data changed at an edge that is not a quarter edge");
+    if (checks_from >= 0 && streams !== streams_last) begin
+      if (streams[33:32] == 2'b00 && streams[31:0] === streams_last[31:0]) begin
+        if (!keep_views(VIEW_SHUT, 1'b0, 1'b0)) begin
+          reset_fail({"cfg_ready or rpt_valid fell at an edge that is not a quarter edge, ",
+                      "and stream_open did not fall there"});
+        end
+      end else if (!keep_views(VIEW_QUARTER, 1'b0, 1'b0)) begin
+        reset_fail("cfg_ready, rpt_valid or rpt_data changed at an edge that is not a quarter edge");
+      end
+    end
+    if (checks_from >= 0 && streams[33:32] != 2'b00 && !keep_views(VIEW_GATED, 1'b0, 1'b0)) begin
+      reset_fail($sformatf("cfg_ready %0d and rpt_valid %0d while stream_open is 0", cfg_ready, rpt_valid));
     end
     streams_last = streams;
 
@@ -1736,6 +1853,8 @@ module rcal_tb;
 
     half_prev = half_now;
     qtr_prev = qtr_now;
+    gates_last = gates_reported ? 2'b00 : {hs_cfg_ready, hs_rpt_valid};
+    gates_reported = 1'b0;
 
     if (cycle > max_cycles && !finishing) begin
       fail($sformatf("watchdog: run still going after %0d cycles", max_cycles));
@@ -2730,19 +2849,95 @@ module rcal_tb;
       check_bins(c);
     end
 
-    // A window keeps the bound that it took when it opened. Chain 3 makes no records, so its new STAT_SHIFT
-    // changes no bin, only the smallest shift of the four.
-    $display("cycle %0d: WINDOW_LENGTH and a STAT_SHIFT written while a window is open", cycle);
+    // A window keeps the length that it took when it opened, and a STAT_SHIFT below its bound ends it in every
+    // chain. The shift is chain 3's, which makes no records. WINDOW_LENGTH goes first, so that the window still
+    // counts when it is written.
+    $display("cycle %0d: WINDOW_LENGTH, then a STAT_SHIFT below the bound, written while a window is open", cycle);
     orx_mode[3] = ORX_IDLE;
     write_reg(16'h0002, 32'd160);
-    words = '{{OP_WINDOW, 4'h0, 8'h00, 16'h0000}, {OP_WRITE, 4'h0, 8'h01, 16'h4042}, 32'd3,
-              {OP_WRITE, 4'h0, 8'h01, 16'h0002}, 32'd6};
+    words = '{{OP_WINDOW, 4'h0, 8'h00, 16'h0000}, {OP_WRITE, 4'h0, 8'h01, 16'h0002}, 32'd6,
+              {OP_WRITE, 4'h0, 8'h01, 16'h4042}, 32'd3};
     command(words);
     read_regs(16'h0001, 1);
     wait_window_closed();
     for (int c = 0; c < 3; c++) begin
       check_bins(c);
     end
+    final_status();
+  endtask
+
+  // One window of 400 records, with the given words sent after its header. A tagged STAT_SHIFT of 1 ends the
+  // window, and the last record counted is that of the ORX sample launched on half edge Q - 2, with Q the quarter
+  // edge that transfers the tagged word. Every record is taken at shift 16.
+  task automatic shift_trial(logic [31:0] after [$], int tag, bit lowered);
+    longint header;
+    longint data_word;
+    longint count;
+    longint expected;
+    longint last;
+    longint record;
+    string launch;
+    tagged_transfer = -1;
+    cfg_words.push_back({OP_WINDOW, 4'h0, 8'h00, 16'h0000});
+    cfg_tags.push_back(0);
+    foreach (after[n]) begin
+      cfg_words.push_back(after[n]);
+      cfg_tags.push_back(n == tag);
+    end
+    wait_idle(4000);
+    header = window_start - 4;
+    data_word = tagged_transfer;
+    wait_window_closed();
+
+    // Bin 31 of chain 0 and STATUS, against the model and against the records up to Q - 2
+    read_regs(16'h117C, 4);
+    count = longint'(last_data[3][23:0]);
+    record = (longint'(32767) * 32767) >>> 16;
+    expected = lowered ? (data_word - 2 - window_start) / 2 + 1 : 400;
+    last = window_start + 2 * (count - 1) - data_word;
+    launch = $sformatf("Q%s%0d", last < 0 ? "-" : "+", last < 0 ? -last : last);
+    $display("  WINDOW header at cycle %0d, STAT_SHIFT word at Q = cycle %0d (%0d cycles later): %0d records, %s %s",
+             header, data_word, data_word - header, count, "the last counted ORX sample launched on half edge", launch);
+    if (count != expected || last_data[0] != 32'(expected * record) || last_data[1] != 0
+        || last_data[2] != 32'(expected * record) || last_data[3][31:24] != 0) begin
+      fail($sformatf("chain 0 bin 31 reads %08x %08x %08x %08x, expected %0d records of %0d at shift 16 %s %s",
+                     last_data[0], last_data[1], last_data[2], last_data[3], expected, record,
+                     "(the last counted ORX sample launched on half edge", {launch, ")"}));
+    end
+    read_regs(16'h0001, 1);
+    if (last_data[0][7:0] != 8'hF0) begin
+      fail($sformatf("STATUS %02x after the window, expected f0", last_data[0][7:0]));
+    end
+    write_reg(16'h1042, 32'd16);
+  endtask
+
+  // STAT_SHIFT lowered below the window's bound while the window counts. Chain 0's records are full scale and go
+  // to bin 31 in every clk_half cycle, so that 400 of them at shift 1 would wrap the correlation sum.
+  task automatic run_window_shift();
+    logic [31:0] words [$];
+    power_up_reset();
+    loop_gain[0][0] = 32768;
+    pattern_pairs[0] = 1;
+    for (int n = 0; n < 2; n++) begin
+      pattern_data[0][n] = 32'h7FFF_0000;
+      pattern_valid[0][n] = 1'b1;
+    end
+    start_pattern(0);
+    orx_mode[0] = ORX_LOOP;
+    write_reg(16'h0002, 32'd400);
+    cycles(2 * LATENCY + 8);
+
+    $display("cycle %0d: STAT_SHIFT 1 written just after the WINDOW header", cycle);
+    words = '{{OP_WRITE, 4'h0, 8'h01, 16'h1042}, 32'd1};
+    shift_trial(words, 1, 1'b1);
+
+    $display("cycle %0d: STAT_SHIFT 1 as the middle word of a settings write, after a STATUS read", cycle);
+    words = '{{OP_READ, 4'h0, 8'h01, 16'h0001}, {OP_WRITE, 4'h0, 8'h03, 16'h1041}, 32'd0, 32'd1, 32'h8000};
+    shift_trial(words, 3, 1'b1);
+
+    $display("cycle %0d: STAT_SHIFT 16, not below the bound, written while the window counts", cycle);
+    words = '{{OP_WRITE, 4'h0, 8'h01, 16'h1042}, 32'd16};
+    shift_trial(words, 1, 1'b0);
     final_status();
   endtask
 
@@ -3732,6 +3927,67 @@ module rcal_tb;
     final_status();
   endtask
 
+  // rst_dp_n at its minimum length, falling in the cycle after a quarter edge at which the stream has a word
+  // waiting. cfg_ready and rpt_valid are 0 from E3 of the assertion, which is E1 of the release, until
+  // stream_enable opens them at E8 of the release, so they are 0 at the restart edge E4, which is not marked.
+  task automatic restart_trial(bit report);
+    longint rise;
+    if (cycle != last_quarter_cycle || (report ? !(rpt_valid && rpt_ready) : !(cfg_valid && cfg_ready))) begin
+      fail("bench: the reset does not meet a waiting word just after a quarter edge");
+    end
+    rise = cycle + 3;
+    pulse_resets(2, 0, 0);
+    while (cycle < rise + 6) begin
+      cycles(1);
+      if (cycle == rise + 2 && (report ? !rpt_ready : !cfg_valid)) begin
+        fail("bench: the host no longer offers its side of the handshake at the restart edge");
+      end
+      if (cfg_ready || rpt_valid) begin
+        fail($sformatf("cfg_ready %0d and rpt_valid %0d after E%0d of the rst_dp_n release (cycle %0d), seen at E%0d, %s",
+                       cfg_ready, rpt_valid, cycle - rise + 1, cycle, cycle - rise + 2,
+                       "where the clk_qtr domain is in reset (restart edge E4)"));
+      end
+    end
+  endtask
+
+  // The restart edge after rst_dp_n meets a knot load in mid-packet, then a READ report in mid-report
+  task automatic run_restart_transfer();
+    int table_i [K];
+    int table_q [K];
+    logic [31:0] words [$];
+    power_up_reset();
+
+    $display("cycle %0d: rst_dp_n with a data word of a load of chain 1 waiting", cycle);
+    random_table(table_i, table_q, 20000);
+    words.push_back({OP_WRITE, 4'h0, 8'(2 * K), 16'h2000});
+    for (int k = 0; k < K; k++) begin
+      words.push_back(32'(table_i[k]));
+      words.push_back(32'(table_q[k]));
+    end
+    send(words);
+    while (!(cycle == last_quarter_cycle && cmd_remaining > 0 && cmd_remaining < 2 * K - 4 && cfg_valid
+             && cfg_ready)) begin
+      cycles(1);
+    end
+    restart_trial(1'b0);
+    first_access();
+    read_regs(16'h2044, 1);
+    read_regs(16'h2080, 2 * K);
+
+    $display("cycle %0d: rst_dp_n with a READ report word offered and taken", cycle);
+    words = '{{OP_READ, 4'h0, 8'(2 * K), 16'h2080}};
+    send(words);
+    while (!(cycle == last_quarter_cycle && rpt_remaining > 0 && rpt_remaining < 2 * K - 4 && rpt_valid
+             && rpt_ready)) begin
+      cycles(1);
+    end
+    restart_trial(1'b1);
+    first_access();
+    read_regs(16'h0000, 10);
+    read_regs(16'h2000, 2 * K);
+    final_status();
+  endtask
+
   // rst_half_n at its minimum length, a given count of clk_qtr cycles after the REFIT header
   task automatic half_reset_in_refit(int delay, bit reading_bins);
     int table_i [K];
@@ -4063,8 +4319,9 @@ module rcal_tb;
   // Main sequence
   // Give each run its own process. Verilator compiles a process as one routine, and one routine holding
   // every run took minutes to compile.
-  string runs [12] = '{"workload", "fitter", "loop_delay", "accumulators", "strobe", "swap_traffic", "packets", "resets",
-                       "reset_sweep", "fit_parameters", "half_check", "reset_edge"};
+  string runs [14] = '{"workload", "fitter", "loop_delay", "accumulators", "strobe", "swap_traffic", "packets", "resets",
+                       "reset_sweep", "fit_parameters", "half_check", "reset_edge", "restart_transfer",
+                       "window_shift"};
   bit started = 1'b0;
 
   initial begin
@@ -4183,6 +4440,22 @@ module rcal_tb;
     wait (started);
     if (test_name == "reset_edge") begin
       run_reset_edge();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "restart_transfer") begin
+      run_restart_transfer();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "window_shift") begin
+      run_window_shift();
       finish_run();
     end
   end
