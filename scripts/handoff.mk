@@ -34,8 +34,8 @@ HANDOFF_INPUTS := $(addprefix $(CHAIN_DIR)/,6_final.odb 6_final.gds 6_final.v) \
   $(foreach corner,$(HANDOFF_CORNERS),$(call top_chain_lib_func,$(corner))) \
   $(addprefix $(HANDOFF_FLAT_DIR)/,$(HANDOFF_FLAT_FILES))
 
-level_files = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v .spef .func.sdc .shift.sdc \
-  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),_$(mode)_$(corner).lib)))
+level_files = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v .spef \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),_$(mode)_$(corner).lib _$(mode)_$(corner).sdc)))
 HANDOFF_FILES := $(call level_files,rcal_chain) $(call level_files,rcal_top) \
   $(addprefix $(HANDOFF_DIR)/,$(notdir $(HANDOFF_FLAT_FILES)))
 
@@ -74,7 +74,7 @@ define handoff_session
 	@grep '^Wrote' $(HANDOFF_LOGS)/$(2).stdout
 endef
 
-# Layout, netlist and constraints
+# Layout and netlist
 $(HANDOFF_CHAIN)/rcal_chain.gds: $(call handoff_input,$(CHAIN_DIR)/6_final.gds)
 	@mkdir -p $(dir $@)
 	cp $(CHAIN_DIR)/6_final.gds $@
@@ -90,14 +90,6 @@ $(HANDOFF_TOP)/rcal_top.gds: $(call handoff_input,$(TOP_DIR)/final.gds)
 $(HANDOFF_TOP)/rcal_top.v: $(call handoff_input,$(TOP_DIR)/final.v)
 	@mkdir -p $(dir $@)
 	cp $(TOP_DIR)/final.v $@
-
-$(HANDOFF_CHAIN)/%.sdc: $(call stamp,constraints/%.sdc)
-	@mkdir -p $(dir $@)
-	cp constraints/$*.sdc $@
-
-$(HANDOFF_TOP)/%.sdc: $(call stamp,constraints/%.sdc)
-	@mkdir -p $(dir $@)
-	cp constraints/$*.sdc $@
 
 # Flat tables of the same layouts
 $(HANDOFF_DIR)/flat_timing.%: $(call handoff_input,$(HANDOFF_FLAT_DIR)/flat_timing/flat_timing.%)
@@ -130,26 +122,72 @@ $(HANDOFF_WORK)/%.views.sdc: $(call stamp,constraints/%.sdc)
 	@mkdir -p $(dir $@)
 	grep -v '^ *set_driving_cell' constraints/$*.sdc > $@
 
+# Constraints with every budget a number
+# The project's SDCs count the port budgets from the layout's mean clock
+# arrival, through the sign-off tool's sdc.tcl. Each mode and corner gets a
+# copy that counts them from the clock pins, written from the final layout
+# in a session of its own and checked for anything that SDC lacks.
+# $(1) mode, $(2) corner
+define chain_constraints_rule
+$(HANDOFF_CHAIN)/rcal_chain_$(1)_$(2).sdc: $(HANDOFF_CHAIN)/rcal_chain.spef $(call handoff_input,$(CHAIN_DIR)/6_final.odb) \
+  $(call stamp,constraints/rcal_chain.$(1).sdc flow/handoff/chain_constraints.tcl flow/handoff/resolve_sdc.tcl \
+  flow/handoff/check_sdc.py $(CHAIN_SETTINGS))
+	$$(call handoff_session,flow/handoff/chain_constraints.tcl,rcal_chain_$(1)_$(2)_sdc,VIEW_CORNER=$(kit_corner_$(2)) \
+	  VIEW_ODB=$(CHAIN_DIR)/6_final.odb VIEW_SPEF=$(HANDOFF_CHAIN)/rcal_chain.spef \
+	  VIEW_SDC=constraints/rcal_chain.$(1).sdc VIEW_RESOLVED_SDC=$$@)
+	python3 flow/handoff/check_sdc.py $$@
+endef
+
+define top_constraints_rule
+$(HANDOFF_TOP)/rcal_top_$(1)_$(2).sdc: $(HANDOFF_TOP)/rcal_top.spef \
+  $(if $(filter shift,$(1)),$(call top_chain_lib_shift,$(2)),$(call handoff_input,$(call top_chain_lib_func,$(2)))) \
+  $(call handoff_input,$(TOP_DIR)/final.odb) $(call stamp,constraints/rcal_top.$(1).sdc flow/handoff/top_constraints.tcl \
+  flow/handoff/resolve_sdc.tcl flow/handoff/check_sdc.py $(TOP_SCRIPTS))
+	$$(call handoff_session,flow/handoff/top_constraints.tcl,rcal_top_$(1)_$(2)_sdc,VIEW_CORNER=$(kit_corner_$(2)) \
+	  $(chain_lib_variable_$(2))=$(call top_chain_lib_$(1),$(2)) TOP_SDC=constraints/rcal_top.$(1).sdc \
+	  VIEW_ODB=$(TOP_DIR)/final.odb VIEW_SPEF=$(HANDOFF_TOP)/rcal_top.spef VIEW_RESOLVED_SDC=$$@)
+	python3 flow/handoff/check_sdc.py $$@
+endef
+
 # Timing views, one corner and mode a session
 # With several corners in one session, every view would get the slow
-# corner's clock to output and hide hold at the level above.
+# corner's clock to output and hide hold at the level above. Each view is
+# checked for ports without their arcs: every port but the clocks, the
+# supplies, the static pins and those that each mode leaves untimed.
 # $(1) mode, $(2) corner
+chain_arc_exempt := VDD VSS test_mode scan_en
 define chain_timing_rule
 $(HANDOFF_CHAIN)/rcal_chain_$(1)_$(2).lib: $(HANDOFF_CHAIN)/rcal_chain.spef $(HANDOFF_WORK)/rcal_chain.$(1).views.sdc \
-  $(call handoff_input,$(CHAIN_DIR)/6_final.odb) $(call stamp,flow/handoff/chain_timing.tcl $(CHAIN_SETTINGS))
+  $(call handoff_input,$(CHAIN_DIR)/6_final.odb) $(call stamp,flow/handoff/chain_timing.tcl flow/handoff/check_arcs.py \
+  $(CHAIN_SETTINGS))
 	$$(call handoff_session,flow/handoff/chain_timing.tcl,rcal_chain_$(1)_$(2),VIEW_CORNER=$(kit_corner_$(2)) \
 	  VIEW_ODB=$(CHAIN_DIR)/6_final.odb VIEW_SPEF=$(HANDOFF_CHAIN)/rcal_chain.spef \
 	  VIEW_SDC=$(HANDOFF_WORK)/rcal_chain.$(1).views.sdc VIEW_LIB=$$@)
+	python3 flow/handoff/check_arcs.py $$@ --exempt $(chain_arc_exempt)
 endef
 
+# The top's functional views are written from constraints/rcal_top.views.sdc,
+# which times the divided domains' ports on clk_dp, and its shift views from
+# the shift SDC without port drivers. The resets keep no hold check, and in
+# the functional mode the scan ports carry no data.
+top_view_sdc_func := constraints/rcal_top.views.sdc
+top_view_sdc_shift := $(HANDOFF_WORK)/rcal_top.shift.views.sdc
+top_view_input_func := $(call stamp,$(top_view_sdc_func))
+top_view_input_shift := $(top_view_sdc_shift)
+top_arc_exempt_func := VDD VSS test_mode scan_en scan_clk 'scan_in*' 'scan_out*' 'rst_*'
+top_arc_exempt_shift := VDD VSS test_mode scan_en clk_dp 'rst_*'
+
 define top_timing_rule
-$(HANDOFF_TOP)/rcal_top_$(1)_$(2).lib: $(HANDOFF_TOP)/rcal_top.spef $(HANDOFF_WORK)/rcal_top.$(1).views.sdc \
+$(HANDOFF_TOP)/rcal_top_$(1)_$(2).lib: $(HANDOFF_TOP)/rcal_top.spef $(top_view_input_$(1)) \
   $(if $(filter shift,$(1)),$(call top_chain_lib_shift,$(2)),$(call handoff_input,$(call top_chain_lib_func,$(2)))) \
-  $(call handoff_input,$(TOP_DIR)/final.odb) $(call stamp,flow/handoff/top_timing.tcl $(TOP_SCRIPTS))
-	$$(call handoff_session,flow/handoff/top_timing.tcl,rcal_top_$(1)_$(2),VIEW_CORNER=$(kit_corner_$(2)) \
-	  $(chain_lib_variable_$(2))=$(call top_chain_lib_$(1),$(2)) TOP_SDC=$(HANDOFF_WORK)/rcal_top.$(1).views.sdc \
-	  VIEW_ODB=$(TOP_DIR)/final.odb VIEW_SPEF=$(HANDOFF_TOP)/rcal_top.spef VIEW_LIB=$$@)
+  $(call handoff_input,$(TOP_DIR)/final.odb) $(call stamp,flow/handoff/top_timing.tcl flow/handoff/check_arcs.py $(TOP_SCRIPTS))
+	$$(call handoff_session,flow/handoff/top_timing.tcl,rcal_top_$(1)_$(2),VIEW_CORNER=$(kit_corner_$(2)) VIEW_MODE=$(1) \
+	  $(chain_lib_variable_$(2))=$(call top_chain_lib_$(1),$(2)) TOP_SDC=$(top_view_sdc_$(1)) \
+	  VIEW_ODB=$(TOP_DIR)/final.odb VIEW_SPEF=$(HANDOFF_TOP)/rcal_top.spef \
+	  VIEW_SDF=$(HANDOFF_WORK)/rcal_top_$(1)_$(2).sdf VIEW_LIB=$$@)
+	python3 flow/handoff/check_arcs.py $$@ --exempt $(top_arc_exempt_$(1))
 endef
 
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
-  $(eval $(call chain_timing_rule,$(mode),$(corner))) $(eval $(call top_timing_rule,$(mode),$(corner)))))
+  $(eval $(call chain_timing_rule,$(mode),$(corner))) $(eval $(call top_timing_rule,$(mode),$(corner))) \
+  $(eval $(call chain_constraints_rule,$(mode),$(corner))) $(eval $(call top_constraints_rule,$(mode),$(corner)))))
