@@ -71,19 +71,19 @@ set_output_delay {*}$outside_qtr -min 0 $stream_outputs
 
 # The stream gate that closes cfg_ready and rpt_valid at the restart edge
 # after rst_dp_n is a clk_dp register (u_clock_reset.stream_open). It changes
-# at least two clk_dp edges before the next quarter edge: it falls at the
-# edge that loads divider_rst_n low, which at least one edge with the
-# dividers held follows, and rises at the second edge after the restart
+# at least three clk_dp edges before the next quarter edge: it falls at the
+# edge that loads divider_rst_n low, which at least two edges with the
+# dividers held follow, and rises only at the edge after a quarter edge
 # (block specification, Resets). Its paths to the two ports therefore take
-# two clk_dp periods, counted at the launching clock, with hold at the
-# launch edge; an assertion in rcal_clock_reset checks the two edges in
-# every simulation.
+# three clk_dp periods, counted at the launching clock, with hold at the
+# launch edge; an assertion in rcal_clock_reset checks the edges in every
+# simulation.
 set stream_gate [get_cells -quiet {u_clock_reset.stream_open u_clock_reset.stream_open$*}]
 if { [llength $stream_gate] != 1 } {
   error "rcal_top.func.sdc: no register u_clock_reset.stream_open"
 }
-set_multicycle_path 2 -setup -start -from $stream_gate -to [get_ports {cfg_ready rpt_valid}]
-set_multicycle_path 1 -hold -start -from $stream_gate -to [get_ports {cfg_ready rpt_valid}]
+set_multicycle_path 3 -setup -start -from $stream_gate -to [get_ports {cfg_ready rpt_valid}]
+set_multicycle_path 2 -hold -start -from $stream_gate -to [get_ports {cfg_ready rpt_valid}]
 
 # Scan ports
 # The scan ports carry data only in shift mode, where the shift constraints

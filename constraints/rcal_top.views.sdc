@@ -68,16 +68,16 @@ set_multicycle_path 4 -setup -to $stream_outputs
 set_multicycle_path 3 -hold -to $stream_outputs
 
 # The stream gate (u_clock_reset.stream_open) is a clk_dp register in the
-# functional mode too. It changes at least two clk_dp edges before the next
-# quarter edge (rcal_top.func.sdc), so its paths to cfg_ready and rpt_valid
-# take two periods, with hold at the launch edge. Named from the register,
+# functional mode too. It changes at least three clk_dp edges before the
+# next quarter edge (rcal_top.func.sdc), so its paths to cfg_ready and
+# rpt_valid take three periods, with hold at the launch edge. Named from the register,
 # these relations take precedence over the four periods of the ports.
 set stream_gate [get_cells -quiet {u_clock_reset.stream_open u_clock_reset.stream_open$*}]
 if { [llength $stream_gate] != 1 } {
   error "rcal_top.views.sdc: no register u_clock_reset.stream_open"
 }
-set_multicycle_path 2 -setup -from $stream_gate -to [get_ports {cfg_ready rpt_valid}]
-set_multicycle_path 1 -hold -from $stream_gate -to [get_ports {cfg_ready rpt_valid}]
+set_multicycle_path 3 -setup -from $stream_gate -to [get_ports {cfg_ready rpt_valid}]
+set_multicycle_path 2 -hold -from $stream_gate -to [get_ports {cfg_ready rpt_valid}]
 
 # Scan ports
 # As in rcal_top.func.sdc, scan_en holds every scan input off its flop and

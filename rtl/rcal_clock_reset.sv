@@ -26,6 +26,8 @@ module rcal_clock_reset (
 );
 
   logic dp_sync_n;
+  logic dp_sync_last;
+  logic dp_hold_n;
   logic half_sync_n;
   logic qtr_sync_n;
   logic restart_n;
@@ -60,15 +62,27 @@ module rcal_clock_reset (
     .rst_out_n (qtr_sync_n)
   );
 
-  // One register resets the top's dividers and clk_dp logic. The chains take
-  // the synchronizer output and register it once at their ports, so every
-  // divider of the block still leaves reset on the same clk_dp edge, and the
-  // long wire to each chain has a whole cycle.
+  // hold the dividers at two edges at least
+  // A rst_dp_n pulse of the minimum length can leave the synchronizer output
+  // low at one edge only. The hold request stays low one edge longer, so
+  // that the dividers are held at two edges at least, and the stream gate
+  // below, which falls at the edge before the hold, has three clk_dp
+  // periods before the restart edge.
   always_ff @(posedge clk_root) begin
-    divider_rst_n <= dp_sync_n;
+    dp_sync_last <= dp_sync_n;
   end
 
-  assign chain_rst_dp_n = dp_sync_n;
+  assign dp_hold_n = dp_sync_n & dp_sync_last;
+
+  // One register resets the top's dividers and clk_dp logic. The chains take
+  // the hold request and register it once at their ports, so every divider
+  // of the block still leaves reset on the same clk_dp edge, and the long
+  // wire to each chain has a whole cycle.
+  always_ff @(posedge clk_root) begin
+    divider_rst_n <= dp_hold_n;
+  end
+
+  assign chain_rst_dp_n = dp_hold_n;
 
   // dividers
   rcal_clock_div2 u_half_divider (
@@ -141,17 +155,20 @@ module rcal_clock_reset (
   // No quarter edge comes while the dividers are held, so stream_enable keeps
   // its value from before the reset through the hold and shows it again at
   // the restart edge, at which the clk_qtr domain is in reset. This clk_dp
-  // register falls at the edge that loads divider_rst_n low (E3), before any
-  // edge at which the dividers are held, and rises only at the second edge
-  // after the restart, so it is 0 at the restart edge. It reaches only the
-  // stream ports, never a register, so it may change at a half edge. Every
-  // change falls at least two clk_dp edges before the next quarter edge: the
-  // fall at E3 is followed by at least one held edge before the restart, and
-  // the rise comes at the second edge after the restart. The functional
-  // constraints time its paths to the ports over two clk_dp periods on that
-  // ground, and an assertion below checks it.
+  // register falls at the edge that loads divider_rst_n low (E3), which at
+  // least two held edges follow, and rises only at an edge after a quarter
+  // edge once restart_n is set, so it is 0 at the restart edge. It reaches
+  // only the stream ports, never a register, so it may change at a half
+  // edge. Every change therefore falls at least three clk_dp edges before
+  // the next quarter edge. The functional constraints time its paths to the
+  // ports over three clk_dp periods on that ground, and an assertion below
+  // checks it.
   always_ff @(posedge clk_root) begin
-    stream_open <= dp_sync_n & divider_rst_n & restart_n;
+    if (!dp_sync_n || !divider_rst_n) begin
+      stream_open <= 1'b0;
+    end else if (half_state && qtr_state && restart_n) begin
+      stream_open <= 1'b1;
+    end
   end
 
   always_ff @(posedge clk_root) begin
@@ -165,10 +182,9 @@ module rcal_clock_reset (
   // phase outputs
   // Gating with the synchronizer output keeps the marks low from the edge
   // before the dividers stop, so no edge is marked that does not come.
-  // Gating with divider_rst_n as well keeps the restart edge unmarked after
-  // a reset that holds the dividers at one edge only. The state copies are
-  // then cleared only at the edge before the restart, and hold running
-  // values until it.
+  // Gating with divider_rst_n as well keeps them low through the hold after
+  // a pulse that leaves the synchronizer output low at one edge only, whose
+  // output is high again before the state copies are cleared.
   always_ff @(posedge clk_root) begin
     half_phase <= half_state & dp_sync_n & divider_rst_n;
     qtr_phase <= half_state & ~qtr_state & dp_sync_n & divider_rst_n;
@@ -203,7 +219,7 @@ module rcal_clock_reset (
 `ifndef SYNTHESIS
   bit [1:0] divider_reset_edges = 2'd0;
   bit divider_ran = 1'b0;
-  logic stream_open_last;
+  logic [1:0] stream_open_last;
 
   always_ff @(posedge clk_root) begin
     divider_ran <= divider_rst_n;
@@ -221,11 +237,11 @@ module rcal_clock_reset (
     if (divider_reset_edges == 2'd3 && !test_mode) begin
       assert (half_state == half_toggle && qtr_state == qtr_toggle);
     end
-    // the stream gate did not change at the edge before a quarter edge,
-    // which the two-period paths to the stream ports take for granted
-    stream_open_last <= stream_open;
+    // the stream gate did not change at the two edges before a quarter
+    // edge, which the three-period paths to the stream ports take for granted
+    stream_open_last <= {stream_open_last[0], stream_open};
     if (divider_reset_edges == 2'd3 && !test_mode && divider_rst_n && !half_state && !qtr_state) begin
-      assert (stream_open == stream_open_last);
+      assert (stream_open == stream_open_last[0] && stream_open == stream_open_last[1]);
     end
   end
 `endif

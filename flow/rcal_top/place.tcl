@@ -59,13 +59,10 @@ foreach inst [$block getInsts] {
 }
 puts "Fixed [llength $root_cells] clock root cells beside clk_dp"
 
-# Keep the phase registers and the stream gate beside their pins
-# The phase outputs' budget of 410 ps leaves no room for a wire across the
-# column, and neither do the 168 ps that the stream gate (a clk_dp register
-# with two clk_dp periods to cfg_ready and rpt_valid, less their budget of
-# 1460 ps) has; it stands beside cfg_ready, 3.3 um from rpt_valid.
-foreach {register port} {u_clock_reset.half_phase$* half_phase u_clock_reset.qtr_phase$* qtr_phase
-                         u_clock_reset.stream_open$* cfg_ready} {
+# Keep the phase registers beside their pins
+# Their output budget of 410 ps leaves no room for a wire across the
+# column.
+foreach {register port} {u_clock_reset.half_phase$* half_phase u_clock_reset.qtr_phase$* qtr_phase} {
   set inst [lindex [lmap candidate [$block getInsts] {
     expr { [string match $register [$candidate getName]] ? $candidate : [continue] }
   }] 0]
