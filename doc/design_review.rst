@@ -137,7 +137,7 @@ The repairs of the stream gate and of the window bound, made after release 1.0, 
    * - R17
      - A ``WRITE`` of 24 knot words to chain 1 is taking data words, and ``rst_dp_n`` falls in the cycle after a quarter edge for its minimum of two cycles. No quarter edge comes while the dividers are held, so the ``clk_qtr`` gate ``stream_enable`` still holds 1 at the restart edge, where the ``clk_qtr`` domain is in reset, and one configuration word is transferred and lost. A report word offered with ``rpt_ready`` at 1 is taken the same way. The gate from the synchronizer outputs of R2 had been replaced by ``stream_enable`` alone, and the bench's check of the gates had been narrowed to the marked quarter edges, which left the restart edge unchecked.
      - high
-     - A ``clk_dp`` register, ``stream_open``, also gates both ports. It falls at E3 of the assertion and rises at E6 of the release, so it is 0 at the restart edge and 1 at every quarter edge at which the domain runs. Its paths to the ports are timed over two ``clk_dp`` periods, with an assertion that it never changes at the edge before a quarter edge, and the register stands beside ``cfg_ready``.
+     - A ``clk_dp`` register, ``stream_open``, also gates both ports. It falls at E3 of the assertion and rises at E10 of the release, so it is 0 at the restart edge and 1 at every quarter edge at which the domain runs. The dividers are held at two edges at least, so that every change of the gate falls three ``clk_dp`` edges before the next quarter edge; its paths to the ports are timed over three periods, with an assertion of those edges. With one held edge the paths had two periods, and the top's first clock tree missed them by 225 ps.
      - bench run ``restart_transfer``: the 24-word ``WRITE`` and the ``READ`` report with ``rst_dp_n`` low for two cycles after a quarter edge, both ports checked from E3 through E8; every run checks both ports at every quarter edge at which the ``clk_qtr`` domain is in reset, marked or not
      - passes; fails on the RTL before the repair
    * - R18
