@@ -138,7 +138,7 @@ The repairs of the stream gate and of the window bound, made after release 1.0, 
      - A ``WRITE`` of 24 knot words to chain 1 is taking data words, and ``rst_dp_n`` falls in the cycle after a quarter edge for its minimum of two cycles. No quarter edge comes while the dividers are held, so the ``clk_qtr`` gate ``stream_enable`` still holds 1 at the restart edge, where the ``clk_qtr`` domain is in reset, and one configuration word is transferred and lost. A report word offered with ``rpt_ready`` at 1 is taken the same way. The gate from the synchronizer outputs of R2 had been replaced by ``stream_enable`` alone, and the bench's check of the gates had been narrowed to the marked quarter edges, which left the restart edge unchecked.
      - high
      - A ``clk_dp`` register, ``stream_open``, also gates both ports. It falls at E3 of the assertion and rises at E10 of the release, so it is 0 at the restart edge and 1 at every quarter edge at which the domain runs. The dividers are held at two edges at least, so that every change of the gate falls three ``clk_dp`` edges before the next quarter edge; its paths to the ports are timed over three periods, with an assertion of those edges. With one held edge the paths had two periods, and the top's first clock tree missed them by 225 ps.
-     - bench run ``restart_transfer``: the 24-word ``WRITE`` and the ``READ`` report with ``rst_dp_n`` low for two cycles after a quarter edge, both ports checked from E3 through E8; every run checks both ports at every quarter edge at which the ``clk_qtr`` domain is in reset, marked or not
+     - bench run ``restart_transfer``: the 24-word ``WRITE`` and the ``READ`` report with ``rst_dp_n`` low for two cycles after a quarter edge, both ports checked from E3 of the assertion through E9 of the release; every run checks both ports at every quarter edge at which the ``clk_qtr`` domain is in reset, marked or not
      - passes; fails on the RTL before the repair
    * - R18
      - After reset every chain's ``STAT_SHIFT`` is 16, and a window of 400 half edges opens with full-scale samples into bin 31 of chain 0. A write of ``STAT_SHIFT`` = 1 to chain 0 inside the window makes records of about 2^29, which the bound taken at the window start no longer covers, and the correlation sum wraps to -12,713,992 while ``STATUS`` shows the statistics valid.

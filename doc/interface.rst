@@ -496,6 +496,6 @@ All three resets are active low at the pins and may change at any time. Each pin
 
 A low pulse of the minimum length is always taken. A reset of the ``clk_dp`` domain resets the TX paths, the knot tables to unity and the chain settings. It holds the dividers from the fourth ``clk_dp`` edge after the pin falls, and the ``clk_half`` and ``clk_qtr`` domains leave reset two of their own edges after the dividers restart.
 
-While a domain is in reset, its ports transfer nothing. TX samples are dropped while the ``clk_dp`` domain is in reset, and records and ORX samples are ignored while the ``clk_half`` domain is in reset. ``cfg_ready`` and ``rpt_valid`` are 0 at every quarter edge at which the ``clk_qtr`` domain is in reset, marked or not, the first quarter edge after the dividers restart included. They change only at quarter edges, except that ``rst_dp_n`` sets both to 0 at the third ``clk_dp`` edge after the pin falls (E3 of the block specification, Resets), the last edge before the dividers stop. While ``rst_dp_n`` holds the dividers there is no quarter edge, so neither stream transfers a word.
+While a domain is in reset, its ports transfer nothing. TX samples are dropped while the ``clk_dp`` domain is in reset, and records and ORX samples are ignored while the ``clk_half`` domain is in reset. ``cfg_ready`` and ``rpt_valid`` are 0 at every quarter edge at which the ``clk_qtr`` domain is in reset, marked or not, the first quarter edge after the dividers restart included. They change only at quarter edges, with two exceptions after ``rst_dp_n``: both fall to 0 at the third ``clk_dp`` edge after the pin falls (E3 of the block specification, Resets), the last edge before the dividers stop, and ``cfg_ready`` rises at E10 of the release, three edges before the first quarter edge at which the ``clk_qtr`` domain runs. While ``rst_dp_n`` holds the dividers there is no quarter edge, so neither stream transfers a word.
 
 A table load, window, refit or packet in flight when its domain is reset is abandoned, never resumed. A chain whose shadow table was half written by an abandoned load keeps it incomplete, so it is never swapped in. The first access after a reset is served normally.

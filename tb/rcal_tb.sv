@@ -15,6 +15,7 @@ module rcal_tb;
   localparam int VIEW_SHUT = 4;
   localparam int VIEW_GATED = 5;
   localparam int VIEW_CLOSED = 6;
+  localparam int VIEW_OPENED = 7;
   localparam int RING = 16384;
   localparam int EPOCHS = 1024;
   localparam int CHAIN_WORDS = 1024;
@@ -168,9 +169,10 @@ module rcal_tb;
   // only when no copy agrees with what the ports show.
   typedef struct packed {
     logic settled;
-    logic [1:0] seen;
+    logic [2:0] seen;
     logic [2:0] stage;
     logic [2:0] sync;
+    logic sync_last;
     logic divider_rst_n;
     logic [1:0] position;
     logic restart_n;
@@ -196,6 +198,7 @@ module rcal_tb;
     logic quarter;
     logic [1:0] stream;
     logic shut;
+    logic opened;
     logic first_open;
     logic half_low;
   } view_edge;
@@ -205,6 +208,7 @@ module rcal_tb;
     longint sync_dp;
     longint sync_half;
     longint sync_qtr;
+    longint hold;
     longint divider;
     longint divided;
     longint restart;
@@ -1176,6 +1180,7 @@ module rcal_tb;
     view = '0;
     view.stage = 3'b111;
     view.sync = 3'b111;
+    view.sync_last = 1'b1;
     view.divider_rst_n = 1'b1;
     views.delete();
     view_edges.delete();
@@ -1201,16 +1206,16 @@ module rcal_tb;
     now.half = running && !view.position[0];
     now.quarter = running && view.position == 0;
     now.stream = now.quarter ? view.stream_enable : 2'd0;
-    now.shut = view.stream_open && !(view.sync[0] && view.divider_rst_n && view.restart_n);
     now.first_open = now.quarter && view.stream_enable == 2'd1 && view.waking;
     now.half_low = !view.half_rst_n;
 
     // Registers after it, as the table of reset registers loads them
     next = view;
-    next.seen = view.seen == 2'd3 ? 2'd3 : view.seen + 2'd1;
+    next.seen = view.seen == 3'd4 ? 3'd4 : view.seen + 3'd1;
     next.stage = taken;
     next.sync = view.stage;
-    next.divider_rst_n = view.sync[0];
+    next.sync_last = view.sync[0];
+    next.divider_rst_n = view.sync[0] & view.sync_last;
     next.position = running ? view.position + 2'd1 : 2'd0;
     if (!view.divider_rst_n) begin
       next.restart_n = 1'b0;
@@ -1232,19 +1237,27 @@ module rcal_tb;
     if (now.quarter) begin
       next.stream_enable = {1'b0, view.qtr_request_n};
     end
-    next.stream_open = view.sync[0] & view.divider_rst_n & view.restart_n;
+    if (!view.sync[0] || !view.divider_rst_n) begin
+      next.stream_open = 1'b0;
+    end else if (view.position == 2'd1 && view.restart_n) begin
+      next.stream_open = 1'b1;
+    end
+
+    // stream_open closing or opening both ports at this edge
+    now.shut = view.stream_open && !next.stream_open;
+    now.opened = !view.stream_open && next.stream_open;
 
     // Quarter edges at which the clk_qtr domain is in reset, this one and the one before
     next.closed = {view.closed[0], view.settled && now.quarter && !view.qtr_rst_n};
 
     // Phase outputs mark the cycle before each divided edge but the first after a restart
-    next.half_mark = running && next.divider_rst_n && !next.position[0];
-    next.qtr_mark = running && next.divider_rst_n && next.position == 2'd0;
+    next.half_mark = running && view.sync[0] && !next.position[0];
+    next.qtr_mark = running && view.sync[0] && next.position == 2'd0;
 
     // Domains cleared and run at this edge
-    dp_clear = view.seen == 2'd3 && !view.divider_rst_n;
+    dp_clear = view.seen == 3'd4 && !view.divider_rst_n;
     next.dp_cleared = {view.dp_cleared[30:0], dp_clear};
-    if (view.seen == 2'd3) begin
+    if (view.seen == 3'd4) begin
       next.in_reset[0] = dp_clear;
       next.hit[0] = view.hit[0] || dp_clear;
     end
@@ -1273,6 +1286,7 @@ module rcal_tb;
     if (next.sync[0] != view.sync[0]) events.sync_dp = at;
     if (next.sync[1] != view.sync[1]) events.sync_half = at;
     if (next.sync[2] != view.sync[2]) events.sync_qtr = at;
+    if ((next.sync[0] & next.sync_last) != (view.sync[0] & view.sync_last)) events.hold = at;
     if (next.divider_rst_n != view.divider_rst_n) events.divider = at;
     if (!view.divider_rst_n && next.divider_rst_n) events.divided = at + 1;
     if (next.restart_n != view.restart_n) events.restart = at;
@@ -1392,6 +1406,7 @@ module rcal_tb;
       VIEW_SHUT: return !view_edges[n].known || view_edges[n].quarter || view_edges[n].shut;
       VIEW_GATED: return !view_edges[n].known || views[n].stream_open;
       VIEW_CLOSED: return !views[n].closed[1];
+      VIEW_OPENED: return !view_edges[n].known || view_edges[n].quarter || view_edges[n].opened;
       default: return !views[n].settled || (views[n].half_mark == half_now && views[n].qtr_mark == qtr_now);
     endcase
   endfunction
@@ -1478,15 +1493,15 @@ module rcal_tb;
     end
     return {$sformatf("at E%0d after %s %s (E1 = cycle %0d); %s table, row %s; ", cycle - first + 1, names[pin],
                       direction, first, table_name, row),
-            $sformatf("model: synchronizer %s, divider_rst_n %s, first divided edge %s, restart_n %s, ",
+            $sformatf("model: synchronizer %s, hold request %s, divider_rst_n %s, first divided edge %s, ",
                       edge_name(pin == 0 ? events.sync_dp : pin == 1 ? events.sync_half : events.sync_qtr, first),
-                      edge_name(events.divider, first), edge_name(events.divided, first),
-                      edge_name(events.restart, first)),
-            $sformatf("stream_open %s, half_rst_n %s, chain half reset %s, qtr_request_n %s, stream_enable %s, ",
-                      edge_name(events.open, first), edge_name(events.half, first),
+                      edge_name(events.hold, first), edge_name(events.divider, first),
+                      edge_name(events.divided, first)),
+            $sformatf("restart_n %s, half_rst_n %s, chain half reset %s, qtr_request_n %s, stream_enable %s, ",
+                      edge_name(events.restart, first), edge_name(events.half, first),
                       edge_name(events.chain_half, first), edge_name(events.request, first),
                       edge_name(events.stream, first)),
-            $sformatf("qtr_rst_n %s ", edge_name(events.qtr, first)),
+            $sformatf("stream_open %s, qtr_rst_n %s ", edge_name(events.open, first), edge_name(events.qtr, first)),
             $sformatf("(%0d ways of taking the pins left; each event may come one edge later)", views.size())};
   endfunction
 
@@ -1794,13 +1809,19 @@ module rcal_tb;
                            "a quarter edge at which the clk_qtr domain is in reset"));
     end
 
-    // The stream outputs change only at quarter edges, but stream_open closes both gates from E3 of rst_dp_n
+    // The stream outputs change only at quarter edges, but stream_open closes both gates from E3 of rst_dp_n and
+    // opens them again at E10 of the release
     streams = {cfg_ready, rpt_valid, rpt_data};
     if (checks_from >= 0 && streams !== streams_last) begin
       if (streams[33:32] == 2'b00 && streams[31:0] === streams_last[31:0]) begin
         if (!keep_views(VIEW_SHUT, 1'b0, 1'b0)) begin
           reset_fail({"cfg_ready or rpt_valid fell at an edge that is not a quarter edge, ",
                       "and stream_open did not fall there"});
+        end
+      end else if (streams_last[33:32] == 2'b00 && streams[31:0] === streams_last[31:0]) begin
+        if (!keep_views(VIEW_OPENED, 1'b0, 1'b0)) begin
+          reset_fail({"cfg_ready or rpt_valid rose at an edge that is not a quarter edge, ",
+                      "and stream_open did not rise there"});
         end
       end else if (!keep_views(VIEW_QUARTER, 1'b0, 1'b0)) begin
         reset_fail("cfg_ready, rpt_valid or rpt_data changed at an edge that is not a quarter edge");
@@ -3882,7 +3903,7 @@ module rcal_tb;
   // and that edge must reset the block as any longer reset does. A pulse of one cycle gives exactly that here,
   // because the pins change well away from the clk_dp edges. The TX inputs stay invalid: the bench's reset
   // model also allows the pulse to be taken at two edges, and cannot tell which table a valid sample just
-  // after E4 meets.
+  // after E5 meets.
   task automatic run_reset_edge();
     int table_i [K];
     int table_q [K];
@@ -3899,13 +3920,16 @@ module rcal_tb;
       first = cycle + 1;
       pulse_resets(1, 0, 0);
 
-      // The dividers are held at E4 alone, and the first divided edge after it is not marked
-      while (cycle < first + 3) begin
+      // The hold request holds the dividers at E4 and E5, and neither held edge nor the restart edge E6, the
+      // first divided edge after them, is marked
+      while (cycle < first + 4) begin
         cycles(1);
-      end
-      if (half_phase || qtr_phase) begin
-        fail({$sformatf("half_phase %0d and qtr_phase %0d after E4 of rst_dp_n taken at one edge (E1 = cycle %0d), ",
-                        half_phase, qtr_phase, first), "which marks the first divided edge after the restart"});
+        if (cycle >= first + 2 && (half_phase || qtr_phase)) begin
+          fail({$sformatf("half_phase %0d and qtr_phase %0d after E%0d of rst_dp_n taken at one edge (E1 = cycle %0d), ",
+                          half_phase, qtr_phase, cycle - first + 1, first),
+                cycle == first + 4 ? "which marks the first divided edge after the restart" :
+                                     "which marks an edge at which the dividers are held"});
+        end
       end
 
       // WINDOW as the first command sets every flag, although the strobe lies within 32 cycles of its header
@@ -3929,7 +3953,8 @@ module rcal_tb;
 
   // rst_dp_n at its minimum length, falling in the cycle after a quarter edge at which the stream has a word
   // waiting. cfg_ready and rpt_valid are 0 from E3 of the assertion, which is E1 of the release, until
-  // stream_enable opens them at E8 of the release, so they are 0 at the restart edge E4, which is not marked.
+  // stream_open opens them at E10 of the release, so they are 0 at the restart edge E5, which is not marked, and
+  // at the quarter edge E9.
   task automatic restart_trial(bit report);
     longint rise;
     if (cycle != last_quarter_cycle || (report ? !(rpt_valid && rpt_ready) : !(cfg_valid && cfg_ready))) begin
@@ -3937,15 +3962,15 @@ module rcal_tb;
     end
     rise = cycle + 3;
     pulse_resets(2, 0, 0);
-    while (cycle < rise + 6) begin
+    while (cycle < rise + 8) begin
       cycles(1);
-      if (cycle == rise + 2 && (report ? !rpt_ready : !cfg_valid)) begin
+      if (cycle == rise + 3 && (report ? !rpt_ready : !cfg_valid)) begin
         fail("bench: the host no longer offers its side of the handshake at the restart edge");
       end
       if (cfg_ready || rpt_valid) begin
         fail($sformatf("cfg_ready %0d and rpt_valid %0d after E%0d of the rst_dp_n release (cycle %0d), seen at E%0d, %s",
                        cfg_ready, rpt_valid, cycle - rise + 1, cycle, cycle - rise + 2,
-                       "where the clk_qtr domain is in reset (restart edge E4)"));
+                       "where the clk_qtr domain is in reset (restart edge E5, quarter edge E9)"));
       end
     end
   endtask
