@@ -90,9 +90,7 @@
       "+test=reset_sweep",
       "+test=fit_parameters",
       "+test=half_check",
-      "+test=reset_edge",
-      "+test=restart_transfer",
-      "+test=window_shift"
+      "+test=reset_edge"
     ]
   },
   "spec": "doc/spec.rst",

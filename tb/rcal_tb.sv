@@ -296,11 +296,12 @@ module rcal_tb;
   int window_records = 0;
   int window_shift = 31;
 
-  // Records of the last half edge, which a lower STAT_SHIFT can still take out of the window
+  // Records of the last half edge, which a STAT_SHIFT write can still shift again or take out of the window
   typedef struct packed {
     longint at;
     int chain;
     int bin_index;
+    int shift;
     longint re;
     longint im;
     longint power;
@@ -952,13 +953,16 @@ module rcal_tb;
       load_pending[address[15:12] - 1] = 1'b1;
       cmd_load_chains |= 1 << (address[15:12] - 1);
     end
-    if (address[15:12] >= 1 && address[15:12] <= 4 && address[11:0] == 12'h042 && int'(word[4:0]) < window_shift) begin
+    if (address[15:12] >= 1 && address[15:12] <= 4 && address[11:0] == 12'h042) begin
       range_ok = 1'b1;
       for (int n = 0; n < int'(cmd_header[23:16]); n++) begin
         range_ok = range_ok && address_valid(cmd_header[15:0] + 16'(n));
       end
       if (range_ok) begin
-        end_window();
+        if (int'(word[4:0]) < window_shift) begin
+          end_window();
+        end
+        take_shift(int'(address[15:12]) - 1, word[4:0]);
       end
     end
     cmd_data.push_back(word);
@@ -1515,9 +1519,9 @@ module rcal_tb;
     int b;
     c = entry.chain;
     b = entry.bin_index;
-    acc_re[c][b] = sext(acc_re[c][b] + sign * entry.re, 32);
-    acc_im[c][b] = sext(acc_im[c][b] + sign * entry.im, 32);
-    acc_power[c][b] = (acc_power[c][b] + sign * entry.power) & ((longint'(1) << 40) - 1);
+    acc_re[c][b] = sext(acc_re[c][b] + sign * (entry.re >>> entry.shift), 32);
+    acc_im[c][b] = sext(acc_im[c][b] + sign * (entry.im >>> entry.shift), 32);
+    acc_power[c][b] = (acc_power[c][b] + sign * (entry.power >>> entry.shift)) & ((longint'(1) << 40) - 1);
     acc_count[c][b] = (acc_count[c][b] + sign) & ((longint'(1) << 24) - 1);
   endfunction
 
@@ -1527,19 +1531,18 @@ module rcal_tb;
     longint x_q;
     longint y_i;
     longint y_q;
-    int shift;
     record_entry entry;
     x_i = sample_i(x);
     x_q = sample_q(x);
     y_i = sample_i(y);
     y_q = sample_q(y);
-    shift = stat_shift_reg[chain];
     entry.at = cycle;
     entry.chain = chain;
     entry.bin_index = int'(drive_level(x, power_scale_reg[chain]) >>> 10);
-    entry.re = (y_i * x_i + y_q * x_q) >>> shift;
-    entry.im = (y_q * x_i - y_i * x_q) >>> shift;
-    entry.power = (x_i * x_i + x_q * x_q) >>> shift;
+    entry.shift = stat_shift_reg[chain];
+    entry.re = y_i * x_i + y_q * x_q;
+    entry.im = y_q * x_i - y_i * x_q;
+    entry.power = x_i * x_i + x_q * x_q;
     apply_record(entry, 1);
     recent.push_back(entry);
   endfunction
@@ -1559,6 +1562,19 @@ module rcal_tb;
     recent.delete();
     if (verbose) begin
       $display("cycle %0d: window ends at the ORX sample of cycle %0d", cycle, window_end);
+    end
+  endfunction
+
+  // A STAT_SHIFT data word taken at this quarter edge Q applies from the ORX sample launched on half edge Q, whose
+  // record is already in
+  function automatic void take_shift(int chain, logic [4:0] shift);
+    stat_shift_reg[chain] = int'(shift);
+    foreach (recent[n]) begin
+      if (recent[n].chain == chain && recent[n].at == cycle) begin
+        apply_record(recent[n], -1);
+        recent[n].shift = int'(shift);
+        apply_record(recent[n], 1);
+      end
     end
   endfunction
 
@@ -2145,7 +2161,9 @@ module rcal_tb;
     end
   endtask
 
+  // Bench state of a power-up, also for a run that starts up again: checks wait until the state is new
   task automatic start_up();
+    checks_from = -1;
     for (int c = 0; c < 4; c++) begin
       tx_mode[c] = TX_IDLE;
       orx_mode[c] = ORX_IDLE;
@@ -2711,7 +2729,7 @@ module rcal_tb;
     final_status();
   endtask
 
-  // Deterministic bin sequences, window bounds and boundaries
+  // Deterministic bin sequences, window bounds and boundaries, then STAT_SHIFT written in a window
   task automatic run_accumulators();
     logic [31:0] words [$];
     int bins_a [4] = '{5, 17, 40, 63};
@@ -2885,18 +2903,23 @@ module rcal_tb;
       check_bins(c);
     end
     final_status();
+    run_window_shift();
   endtask
 
-  // One window of 400 records, with the given words sent after its header. A tagged STAT_SHIFT of 1 ends the
-  // window, and the last record counted is that of the ORX sample launched on half edge Q - 2, with Q the quarter
-  // edge that transfers the tagged word. Every record is taken at shift 16.
+  // One window of 400 records, with the given words sent after its header. The tagged word is chain 0's
+  // STAT_SHIFT, and Q the quarter edge that transfers it. A shift lowered below 16 ends the window, and the last
+  // record counted is that of the ORX sample launched on half edge Q - 2, so every record is taken at shift 16.
+  // Otherwise the window counts all 400, at the tagged shift from the ORX sample launched on half edge Q.
   task automatic shift_trial(logic [31:0] after [$], int tag, bit lowered);
     longint header;
     longint data_word;
     longint count;
+    longint early;
     longint expected;
     longint last;
-    longint record;
+    longint full_record;
+    longint total;
+    int shift;
     string launch;
     tagged_transfer = -1;
     cfg_words.push_back({OP_WINDOW, 4'h0, 8'h00, 16'h0000});
@@ -2906,24 +2929,33 @@ module rcal_tb;
       cfg_tags.push_back(n == tag);
     end
     wait_idle(4000);
+    if (!lowered && window_state != 1) begin
+      fail("bench: the window closed before the words after its header were answered");
+    end
     header = window_start - 4;
     data_word = tagged_transfer;
     wait_window_closed();
 
-    // Bin 31 of chain 0 and STATUS, against the model and against the records up to Q - 2
+    // Bin 31 of chain 0 against the model and against the records before and after Q, then every bin and STATUS
     read_regs(16'h117C, 4);
     count = longint'(last_data[3][23:0]);
-    record = (longint'(32767) * 32767) >>> 16;
-    expected = lowered ? (data_word - 2 - window_start) / 2 + 1 : 400;
+    full_record = longint'(32767) * 32767;
+    shift = int'(after[tag][4:0]);
+    early = (data_word - 2 - window_start) / 2 + 1;
+    expected = lowered ? early : 400;
+    total = early * (full_record >>> 16) + (expected - early) * (full_record >>> shift);
     last = window_start + 2 * (count - 1) - data_word;
     launch = $sformatf("Q%s%0d", last < 0 ? "-" : "+", last < 0 ? -last : last);
     $display("  WINDOW header at cycle %0d, STAT_SHIFT word at Q = cycle %0d (%0d cycles later): %0d records, %s %s",
              header, data_word, data_word - header, count, "the last counted ORX sample launched on half edge", launch);
-    if (count != expected || last_data[0] != 32'(expected * record) || last_data[1] != 0
-        || last_data[2] != 32'(expected * record) || last_data[3][31:24] != 0) begin
-      fail($sformatf("chain 0 bin 31 reads %08x %08x %08x %08x, expected %0d records of %0d at shift 16 %s %s",
-                     last_data[0], last_data[1], last_data[2], last_data[3], expected, record,
-                     "(the last counted ORX sample launched on half edge", {launch, ")"}));
+    if (count != expected || last_data[0] != 32'(total) || last_data[1] != 0 || last_data[2] != 32'(total)
+        || last_data[3][31:24] != 0) begin
+      fail($sformatf("chain 0 bin 31 reads %08x %08x %08x %08x, expected %0d records, %0d at shift 16 %s %0d %s %s",
+                     last_data[0], last_data[1], last_data[2], last_data[3], expected, early, "and the rest at",
+                     shift, "(the last counted ORX sample launched on half edge", {launch, ")"}));
+    end
+    for (int c = 0; c < 4; c++) begin
+      check_bins(c);
     end
     read_regs(16'h0001, 1);
     if (last_data[0][7:0] != 8'hF0) begin
@@ -2932,7 +2964,7 @@ module rcal_tb;
     write_reg(16'h1042, 32'd16);
   endtask
 
-  // STAT_SHIFT lowered below the window's bound while the window counts. Chain 0's records are full scale and go
+  // STAT_SHIFT written while the window counts, below its bound or not. Chain 0's records are full scale and go
   // to bin 31 in every clk_half cycle, so that 400 of them at shift 1 would wrap the correlation sum.
   task automatic run_window_shift();
     logic [31:0] words [$];
@@ -2958,6 +2990,14 @@ module rcal_tb;
 
     $display("cycle %0d: STAT_SHIFT 16, not below the bound, written while the window counts", cycle);
     words = '{{OP_WRITE, 4'h0, 8'h01, 16'h1042}, 32'd16};
+    shift_trial(words, 1, 1'b0);
+
+    // The bound is the one taken when the window opened: shifts raised above it and one lowered again, but not
+    // below it, leave the window counting
+    $display("cycle %0d: STAT_SHIFT 20 on every chain, then 18 on chain 3, written while the window counts", cycle);
+    words = '{{OP_WRITE, 4'h0, 8'h01, 16'h1042}, 32'd20, {OP_WRITE, 4'h0, 8'h01, 16'h2042}, 32'd20,
+              {OP_WRITE, 4'h0, 8'h01, 16'h3042}, 32'd20, {OP_WRITE, 4'h0, 8'h01, 16'h4042}, 32'd20,
+              {OP_WRITE, 4'h0, 8'h01, 16'h4042}, 32'd18};
     shift_trial(words, 1, 1'b0);
     final_status();
   endtask
@@ -3949,6 +3989,7 @@ module rcal_tb;
       end
     end
     final_status();
+    run_restart_transfer();
   endtask
 
   // rst_dp_n at its minimum length, falling in the cycle after a quarter edge at which the stream has a word
@@ -4344,9 +4385,8 @@ module rcal_tb;
   // Main sequence
   // Give each run its own process. Verilator compiles a process as one routine, and one routine holding
   // every run took minutes to compile.
-  string runs [14] = '{"workload", "fitter", "loop_delay", "accumulators", "strobe", "swap_traffic", "packets", "resets",
-                       "reset_sweep", "fit_parameters", "half_check", "reset_edge", "restart_transfer",
-                       "window_shift"};
+  string runs [12] = '{"workload", "fitter", "loop_delay", "accumulators", "strobe", "swap_traffic", "packets", "resets",
+                       "reset_sweep", "fit_parameters", "half_check", "reset_edge"};
   bit started = 1'b0;
 
   initial begin
@@ -4465,22 +4505,6 @@ module rcal_tb;
     wait (started);
     if (test_name == "reset_edge") begin
       run_reset_edge();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (started);
-    if (test_name == "restart_transfer") begin
-      run_restart_transfer();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (started);
-    if (test_name == "window_shift") begin
-      run_window_shift();
       finish_run();
     end
   end
