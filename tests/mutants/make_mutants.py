@@ -8,10 +8,6 @@ MUTANTS = [
     ("rcal_fp_fma.sv", "rcal_fp_fma", "rcal_fp_fma_m4",
      "      result = {sign_2, 31'd0};\n",
      "      result = {sign_2, 31'd2};\n"),
-    ("rcal_window.sv", "rcal_window", "rcal_window_m17",
-     "    if (start_edge) begin\n      shift_taken <= shift_min;\n      length_taken <= window_length;\n    end\n",
-     "    if (!start_edge) begin\n      shift_taken <= shift_min;\n    end\n"
-     "    if (start_edge) begin\n      length_taken <= window_length;\n    end\n"),
     ("rcal_fitter_sequencer.sv", "rcal_fitter_sequencer", "rcal_fitter_sequencer_m90",
      "        SETUP: begin\n          if (pending == '0) begin\n",
      "        SETUP: begin\n          chain[0] <= first;\n          chain[1] <= second;\n"

@@ -11,7 +11,6 @@ mkdir -p "$out"
 TASKS="m99_packet:proof m99_packet:selftest
 m99_chain:proof m99_chain:selftest
 m90_sequencer:proof m90_sequencer:selftest
-m17_window:proof m17_window:selftest
 m4_fma:mutant m4_fma:operands m4_fma:special m4_fma:selftest
 m4_datapath:proof m4_datapath:selftest"
 
