@@ -188,7 +188,7 @@ top-eco: $(TOP_DIR)/eco.odb
 # in make signoff, and take TOP_LATE_THREADS (see the Makefile)
 TOP_LATE_TARGETS := $(addprefix $(TOP_DIR)/,eco.odb eco.spef eco_electrical.odb eco_electrical.spef \
   eco_last_setup.odb eco_last_hold.odb eco_last_shift_fast.odb eco_last_shift.odb eco_last.odb eco_last.spef \
-  eco_last_electrical.odb final.odb final.def final.v)
+  eco_last_electrical.odb eco_last_electrical.spef eco_final.odb final.odb final.def final.v)
 $(TOP_LATE_TARGETS): private THREADS := $(TOP_LATE_THREADS)
 
 $(TOP_DIR)/routed.spef: $(TOP_DIR)/routed.odb $(call stamp,flow/rcal_top/extract.tcl flow/rcal_top/cut_resistance.tcl)
@@ -277,10 +277,19 @@ $(TOP_DIR)/eco_last_electrical.odb: $(TOP_DIR)/eco_last.odb $(TOP_DIR)/eco_last.
   $(call stamp,$(TOP_SCRIPTS) flow/rcal_top/eco_last_electrical.tcl flow/common/eco.tcl flow/common/pin_grid.tcl) $(CHAIN_FINAL_LIB_SLOW)
 	$(call top_eco_stage,flow/rcal_top/eco_last_electrical.tcl,5_7_last_electrical,$(FINAL_VIEW_ENV),$(TOP_DIR)/reports/5_7_last_electrical_drc.rpt)
 
+# Dead cells, slew and load once more on the last electrical route's wires,
+# and the routing of the changes
+$(TOP_DIR)/eco_last_electrical.spef: $(TOP_DIR)/eco_last_electrical.odb $(call stamp,flow/rcal_top/extract.tcl flow/rcal_top/cut_resistance.tcl)
+	$(call top_stage,flow/rcal_top/extract.tcl,5_8_extract,EXTRACT_STAGE=eco_last_electrical)
+
+$(TOP_DIR)/eco_final.odb: $(TOP_DIR)/eco_last_electrical.odb $(TOP_DIR)/eco_last_electrical.spef \
+  $(call stamp,$(TOP_SCRIPTS) flow/rcal_top/eco_final.tcl flow/common/eco.tcl flow/common/pin_grid.tcl) $(CHAIN_FINAL_LIB_SLOW)
+	$(call top_eco_stage,flow/rcal_top/eco_final.tcl,5_8_final_eco,$(FINAL_VIEW_ENV),$(TOP_DIR)/reports/5_8_final_eco_drc.rpt)
+
 # Final database and layout
 top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
 
-$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/eco_last_electrical.odb $(call stamp,$(TOP_SCRIPTS) flow/rcal_top/final.tcl)
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/eco_final.odb $(call stamp,$(TOP_SCRIPTS) flow/rcal_top/final.tcl)
 	$(call top_stage,flow/rcal_top/final.tcl,6_1_final)
 
 top-gds: $(TOP_DIR)/final.gds
