@@ -85,6 +85,69 @@ puts "Removed $removed cells that drove nothing"
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+# Upsize the drivers that this extraction still shows over the limits
+# repair_design judges a net by its own wire estimate, and in top-21 it left
+# three inverters that drive ld_data to all four chains at up to 324.3 ps
+# on this extraction. Each driver of a pin over the slew or load limit
+# takes the next drive strength of its kind, and the check runs again on
+# the same extraction.
+set limits_file $report_dir/5_8_final_eco_limits.rpt
+for { set round 1 } { $round <= 4 } { incr round } {
+  report_check_types -max_slew -max_capacitance -violators > $limits_file
+  set drivers {}
+  set stream [open $limits_file]
+  foreach line [split [read $stream] "\n"] {
+    if { [regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> inst_name pin_name] } {
+      regsub -all {\\} $inst_name {} inst_name
+      regsub -all {\\} $pin_name {} pin_name
+      set inst [$block findInst $inst_name]
+      set iterm [expr { $inst eq "NULL" ? "NULL" : [$inst findITerm $pin_name] }]
+      if { $iterm eq "NULL" } {
+        close $stream
+        error "no pin $inst_name/$pin_name, which $limits_file reports"
+      }
+      if { ![$iterm isOutputSignal] } {
+        foreach other [[$iterm getNet] getITerms] {
+          if { [$other isOutputSignal] } {
+            set inst_name [[$other getInst] getName]
+          }
+        }
+      }
+      lappend drivers $inst_name
+    } elseif { [string match *VIOLATED* $line] } {
+      close $stream
+      error "cannot read the limit violation '$line' in $limits_file"
+    }
+  }
+  close $stream
+  set drivers [lsort -unique $drivers]
+  if { [llength $drivers] == 0 } {
+    break
+  }
+  foreach inst_name $drivers {
+    set inst [$block findInst $inst_name]
+    if { $inst eq "NULL" || ![regexp {^([A-Z0-9]+)x([0-9]+)(f?)_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> kind drive flag vt] } {
+      error "cannot upsize $inst_name, which drives a pin over the limits"
+    }
+    set next ""
+    foreach cell [get_lib_cells ${kind}x*_ASAP7_75t_$vt] {
+      set name [get_property $cell name]
+      if { [regexp "^${kind}x(\[0-9\]+)${flag}_ASAP7_75t_$vt\$" $name -> size] && $size > $drive
+           && ($next eq "" || $size < [lindex $next 0]) } {
+        set next [list $size $name]
+      }
+    }
+    if { $next eq "" } {
+      error "no stronger cell of [[$inst getMaster] getName] for $inst_name"
+    }
+    puts "Round $round: $inst_name from [[$inst getMaster] getName] to [lindex $next 1]"
+    replace_cell [get_cells $inst_name] [lindex $next 1]
+  }
+}
+if { $round > 4 } {
+  error "pins are still over the limits after four rounds of upsizing ($limits_file)"
+}
 eco_legalize $block $before
 
 # Drop the wires of the changed cells' nets and of the nets that lost a pin
