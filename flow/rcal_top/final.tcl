@@ -4,6 +4,25 @@ source [file dirname [info script]]/views.tcl
 read_db $::env(TOP_BUILD)/eco_final.odb
 set block [ord::get_db_block]
 
+# Detach the outputs that drive no load
+# A leaf buffer of the clock tree to the port registers lost its loads in
+# the ECO sessions of top-21 and kept a net with no load and no wire, which
+# the flat tables cannot annotate. Such a cell stays, as the tree builder's
+# dummy loads do, with its output unconnected.
+set detached 0
+foreach net [$block getNets] {
+  if { [$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]] > 0 || [$net getWire] ne "NULL" } {
+    continue
+  }
+  set iterms [$net getITerms]
+  if { [llength $iterms] == 1 && [[lindex $iterms 0] isOutputSignal] } {
+    puts "Detaching [[[lindex $iterms 0] getInst] getName], whose net [$net getName] has no load"
+    odb::dbNet_destroy $net
+    incr detached
+  }
+}
+puts "Detached $detached outputs that drove no load"
+
 # Join every new cell to the supplies
 global_connect
 check_placement -verbose
