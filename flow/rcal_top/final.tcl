@@ -8,14 +8,16 @@ set block [ord::get_db_block]
 # A leaf buffer of the clock tree to the port registers lost its loads in
 # the ECO sessions of top-21 and kept a net with no load and no wire, which
 # the flat tables cannot annotate. Such a cell stays, as the tree builder's
-# dummy loads do, with its output unconnected.
+# dummy loads do, with its output unconnected. The chains' unused outputs
+# keep their nets.
 set detached 0
 foreach net [$block getNets] {
   if { [$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]] > 0 || [$net getWire] ne "NULL" } {
     continue
   }
   set iterms [$net getITerms]
-  if { [llength $iterms] == 1 && [[lindex $iterms 0] isOutputSignal] } {
+  if { [llength $iterms] == 1 && [[lindex $iterms 0] isOutputSignal]
+       && ![[[[lindex $iterms 0] getInst] getMaster] isBlock] } {
     puts "Detaching [[[lindex $iterms 0] getInst] getName], whose net [$net getName] has no load"
     odb::dbNet_destroy $net
     incr detached
