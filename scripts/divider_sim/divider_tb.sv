@@ -11,10 +11,10 @@ module divider_tb;
   // Edges after a change of rst_dp_n, counted from the first edge that
   // samples it (block specification, Resets). After the fall the dividers
   // stop at the fourth edge and the phase outputs are low from the third.
-  // After the rise both divided clocks restart at the fourth.
+  // After the rise both divided clocks restart at the fifth.
   localparam int STOP_EDGE = 4;
   localparam int MARKS_LOW_EDGE = 3;
-  localparam int RESTART_EDGE = 4;
+  localparam int RESTART_EDGE = 5;
 
   logic        clk_dp = 1'b0;
   logic        rst_dp_n = 1'b1;
