@@ -452,6 +452,36 @@ is built; overflow and DRC count only once routed.
      - 1 (the ECO stage's route)
      - not counted
      - not counted
+   * - chain-19
+     - ``rcal_chain``
+     - ``make`` of the chain to its detailed route at ``a73b4b1`` (the chain's inputs are those of ``62f5a6b``), then ``make signoff`` in the same build folder; chain-18's layout, every ECO round routed in its first run; sign-off SIGNOFF PASS (28 passed), beside the top's flow and in ``make signoff``
+     - +2.1 (sign-off, SS)
+     - 0.0
+     - +10.0 (sign-off, FF)
+     - 0
+     - 0 (sign-off ``drc`` and ``routing``)
+     - 52,632
+     - 6,619.4
+   * - top-21a, top-21b
+     - ``rcal_top``
+     - ``make signoff`` on chain-19's routed views, stopped at placement (``4a7163d``, a comment of ``rcal_window`` followed) and after the clock tree (``691429f``: the stream gate's two-period paths at -225.0 ps, SS)
+     - -225.0 (4_2 stage, SS, top-21b)
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not counted
+     - not counted
+   * - top-21
+     - ``rcal_top``
+     - ``make signoff`` of ``6a82974`` to ``62f5a6b`` on chain-19's views; every ECO route in its first run; first sign-off failed on three pins at 324.3 ps of slew and one M1 minimum-area stub, repaired by the final ECO stage (``eco_final.tcl``); sign-off SIGNOFF PASS (30 passed) after ``--record``
+     - +16.3 (sign-off, SS)
+     - 0.0
+     - +14.6 (sign-off, FF)
+     - 0
+     - 0 (sign-off ``drc`` and ``routing``)
+     - 55,715
+     - 6,901.2
 
 The records:
 
@@ -471,5 +501,6 @@ The records:
 * `eighth round of closure: the release run, the router stops' cause and the run time <closure8.rst>`_,
   with its `stage times <stage_times_rel9.rst>`_
 * `ninth round of closure: the router stops' fix, chain-18 and the run time read again <closure9.rst>`_
-* flat tables of chain-17 with top-19: `clock pairs <flat_timing.rst>`_ and
+* `tenth round of closure: the restart-edge gate, the window bound, the shift budgets and the hand-off views, chain-19 and top-21 <closure10.rst>`_
+* flat tables of chain-17 with top-19 (release 1.0): `clock pairs <flat_timing.rst>`_ and
   `insertion and skew <flat_clock.rst>`_
