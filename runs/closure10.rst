@@ -202,7 +202,10 @@ stage now detaches such standard-cell outputs (only this one), as the tree
 builder's dummy loads are, and the final database, GDS and sign-off were
 made again. A run with ``--record`` then wrote the new figures to
 ``runs/signoff.csv`` and gave SIGNOFF PASS (29 passed, ``record`` not
-applicable in a recording run). In the same own-checks run the divider
+applicable in a recording run), and the sign-off of ``make signoff`` on
+the same layout, reading the new record, gave SIGNOFF PASS with 30
+passed. ``signoff run --release`` passed at both levels on these layouts
+(chain-19: 28 passed; top-21: 30 passed). In the same own-checks run the divider
 netlist simulation failed all 48 seeds: its testbench still expected the
 dividers to restart at the fourth edge after ``rst_dp_n`` rises
 ("clk_half does not toggle" at the fourth edge, "clk_half rises unmarked,
@@ -236,6 +239,28 @@ and not at the restart" at the fifth), and now expects the fifth.
    * - synthesized cells, placed cells
      - 46,199 and 55,715
 
+The project's own checks on the final top-21
+---------------------------------------------
+
+With the divider testbench's restart edge corrected, the divider netlist
+simulation passed all 48 seeds, and the scan shift simulation passed at
+both levels. The flat clock-pair table fails one of its 20 rows::
+
+    flat_timing: func  SS clk_dp   -> clk_dp   setup -4.7 hold 28.0
+      u_clock_reset.half_rst_n$_SDFFE_PN0P_/QN -> u_chain0/u_stat.stat_valid$_SDFFE_PN0P_/D
+    flat_timing: 1 clock pairs have negative slack
+
+The path is the top's ``half_rst_n`` into chain 0's ``rst_half_n`` port
+and on to the register that re-samples the record valid bit. Each level
+meets its own share: the top's sign-off times the port at +16.3 ps
+against the chain's view, and the chain's at +2.1 ps with its 300 ps
+input budget. In the flat timing the two shares do not add up, by 4.7 ps
+at SS. The other 19 rows are positive; the least hold is +6.4 ps (FF,
+``clk_dp`` to ``clk_half``). The flat insertion and skew figures and
+``make handoff`` had not finished when this record was written, so the
+hand-off views of part 4 have been written only from the synthesized top
+and the routed chain, not from top-21.
+
 Continuous integration
 ----------------------
 
@@ -246,6 +271,10 @@ Continuous integration
 What was not run or not met
 ---------------------------
 
+* The flat clock-pair table fails one row (-4.7 ps, above); top-21 is
+  signed off by ``signoff run`` but not closed by the project's own
+  checks, and the flat insertion and skew figures and the hand-off views
+  of top-21 were not finished at this record.
 * No single ``make signoff`` ran from a clean checkout: the layouts come
   from several invocations in one build folder (above), with one file date
   set by hand. The copy in ``flow/rcal_chain/eco_shift.tcl`` that keeps

@@ -8,11 +8,11 @@ The top after routing (run top-21, 308.205 x 205.470 um): the four chains on the
 
 ## Status
 
-Main at `a8bfee2` is laid out and signed off at both levels: `signoff run` gave SIGNOFF PASS for `rcal_chain` (chain-19, 28 passed) and for `rcal_top` (top-21, 30 passed, with `levels` on the chain's report of the same build folder). The figures below are those of chain-19 and top-21. `a8bfee2` repairs the four faults of release 1.0 (the issue of the restart-edge stream transfer, `STAT_SHIFT` inside a window, the shift-mode output budget and the hand-off views) and adds a scripted ECO stage on the top's last routed database and a clean-up of loads in its final stage; [runs/closure10.rst](runs/closure10.rst) records the round. The commits after `a8bfee2` change only records and documents.
+Main at `4e8ee60`, whose flow is that of `a8bfee2`, is laid out and signed off at both levels: `signoff run` gave SIGNOFF PASS for `rcal_chain` (chain-19, 28 passed) and for `rcal_top` (top-21, 30 passed, with `levels` on the chain's report of the same build folder). The figures below are those of chain-19 and top-21. `a8bfee2` repairs the four faults of release 1.0 (the issue of the restart-edge stream transfer, `STAT_SHIFT` inside a window, the shift-mode output budget and the hand-off views) and adds a scripted ECO stage on the top's last routed database and a clean-up of loads in its final stage; [runs/closure10.rst](runs/closure10.rst) records the round. The commits after `a8bfee2` change only the divider netlist simulation's testbench (the restart edge, below), records and documents.
 
-Release 1.0 stays `c77dc8d`, and it carries the four faults that `a8bfee2` repairs. `a8bfee2` is not released: its layouts come from several invocations of `make` with one file date set by hand (below), where a release needs one uninterrupted `make signoff`. `signoff run --release` passed for `rcal_chain` on chain-19 (28 passed); the top's release run had not finished at this record.
+Release 1.0 stays `c77dc8d`, and it carries the four faults that `a8bfee2` repairs. `4e8ee60` is not declared a release, because its layouts come from several invocations of `make` with one file date set by hand (below) and the project's flat clock-pair table fails one row. `signoff run --release` passed at both levels on the same layouts (chain-19: 28 passed; top-21: 30 passed).
 
-The project's own checks (the flat clock-pair table, the flat insertion and skew figures, the divider netlist simulation and the scan shift simulation) and `make handoff` had not finished on the final top-21 at this record. On the database before the final stage's clean-up, the scan shift simulation passed at both levels, the flat tables stopped on a clock buffer's net without load, which the final stage now detaches, and the divider netlist simulation failed all 48 seeds because its testbench still expected the restart at the fourth edge after `rst_dp_n` rises; it now expects the fifth, as the hold request gives (runs/closure10.rst).
+The project's own checks on the final top-21, at `4e8ee60`: the divider netlist simulation passed (48 seeds) and the scan shift simulation passed at both levels, but the flat clock-pair table fails one row, functional setup at SS from `clk_dp` to `clk_dp` at -4.7 ps (`u_clock_reset.half_rst_n` through `u_chain0`'s `rst_half_n` port to `u_chain0/u_stat.stat_valid`), where each level alone meets its budget (+16.3 ps at the top's view of the port, +2.1 ps in the chain). Every other row of the table is positive. The flat insertion and skew figures and `make handoff` had not finished at this record. Top-21 is therefore not closed: the flat row is open, and [runs/closure10.rst](runs/closure10.rst) gives the table.
 
 What is not yet done:
 
@@ -53,7 +53,9 @@ The integration notes (`doc/integration.rst`) give the clock figures and feed po
 | Chain cells | about 26,000 | 48,739 (synthesis, 12 knots) | chain-19 | open |
 | Top cells | about 17,000 | 46,199 (synthesis, own cells) | top-21 | open |
 | SLVT share | 35% | chain 9.1%, top 16.3% (final databases, share of cells) | chain-19, top-21 | met |
-| Flat clock-pair table, flat insertion and skew, divider and scan netlist simulations | pass | not finished on top-21 at this record | chain-19 with top-21 | open |
+| Flat clock-pair table | every pair positive, both modes, SS and FF | 19 of 20 rows positive; func SS `clk_dp` to `clk_dp` setup -4.7 ps (`half_rst_n` into `u_chain0/u_stat.stat_valid`); least hold +6.4 ps (FF, `clk_dp` to `clk_half`) | chain-19 with top-21 | missed |
+| Flat insertion and skew | 595 ps `clk_dp`, 714 ps divided; 80 ps in a partition, 100 ps across | not finished on top-21 at this record | chain-19 with top-21 | not measured |
+| Divider netlist simulation, scan shift simulation | pass | pass (48 seeds; both levels) | chain-19 with top-21 | met |
 | `make signoff` from a clean checkout | about 5 h | about 3 h 20 min by the stage times on this machine (several invocations, not one timed run); about 7 h 30 min on the machine of the earlier rounds | chain-19 and top-21 | open (not timed as one run) |
 
 `signoff/pending` lists every open item with its figure and cause. The chain and the top are both about twice their cell estimates. `NUM_KNOTS` is 12, the allowed value nearest the chain's estimate, because the knot table is a small part of the chain. The refit budget of the requirements is stated at 16 knots, so it is also measured there by the fitter's unit bench.
