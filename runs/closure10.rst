@@ -256,10 +256,12 @@ meets its own share: the top's sign-off times the port at +16.3 ps
 against the chain's view, and the chain's at +2.1 ps with its 300 ps
 input budget. In the flat timing the two shares do not add up, by 4.7 ps
 at SS. The other 19 rows are positive; the least hold is +6.4 ps (FF,
-``clk_dp`` to ``clk_half``). The flat insertion and skew figures and
-``make handoff`` had not finished when this record was written, so the
-hand-off views of part 4 have been written only from the synthesized top
-and the routed chain, not from top-21.
+``clk_dp`` to ``clk_half``). The flat insertion and skew script passed:
+insertion up to 479.7 ps at SS, skew 63.0 ps in the top (FF), 51.3 ps in
+a chain (SS) and 75.1 ps across the hierarchy (SS). ``make handoff`` had
+not finished when this record was written, so the hand-off views of part
+4 have been written only from the synthesized top and the routed chain,
+not from top-21.
 
 Continuous integration
 ----------------------
@@ -273,8 +275,8 @@ What was not run or not met
 
 * The flat clock-pair table fails one row (-4.7 ps, above); top-21 is
   signed off by ``signoff run`` but not closed by the project's own
-  checks, and the flat insertion and skew figures and the hand-off views
-  of top-21 were not finished at this record.
+  checks, and the hand-off views of top-21 were not finished at this
+  record.
 * No single ``make signoff`` ran from a clean checkout: the layouts come
   from several invocations in one build folder (above), with one file date
   set by hand. The copy in ``flow/rcal_chain/eco_shift.tcl`` that keeps

@@ -12,7 +12,7 @@ Main at `4e8ee60`, whose flow is that of `a8bfee2`, is laid out and signed off a
 
 Release 1.0 stays `c77dc8d`, and it carries the four faults that `a8bfee2` repairs. `4e8ee60` is not declared a release, because its layouts come from several invocations of `make` with one file date set by hand (below) and the project's flat clock-pair table fails one row. `signoff run --release` passed at both levels on the same layouts (chain-19: 28 passed; top-21: 30 passed).
 
-The project's own checks on the final top-21, at `4e8ee60`: the divider netlist simulation passed (48 seeds) and the scan shift simulation passed at both levels, but the flat clock-pair table fails one row, functional setup at SS from `clk_dp` to `clk_dp` at -4.7 ps (`u_clock_reset.half_rst_n` through `u_chain0`'s `rst_half_n` port to `u_chain0/u_stat.stat_valid`), where each level alone meets its budget (+16.3 ps at the top's view of the port, +2.1 ps in the chain). Every other row of the table is positive. The flat insertion and skew figures and `make handoff` had not finished at this record. Top-21 is therefore not closed: the flat row is open, and [runs/closure10.rst](runs/closure10.rst) gives the table.
+The project's own checks on the final top-21, at `4e8ee60`: the divider netlist simulation passed (48 seeds) and the scan shift simulation passed at both levels, but the flat clock-pair table fails one row, functional setup at SS from `clk_dp` to `clk_dp` at -4.7 ps (`u_clock_reset.half_rst_n` through `u_chain0`'s `rst_half_n` port to `u_chain0/u_stat.stat_valid`), where each level alone meets its budget (+16.3 ps at the top's view of the port, +2.1 ps in the chain). Every other row of the table is positive, and the flat insertion and skew figures are within their limits (75.1 ps across the hierarchy at SS). `make handoff` had not finished at this record. Top-21 is therefore not closed: the flat row is open, and [runs/closure10.rst](runs/closure10.rst) gives the table.
 
 What is not yet done:
 
@@ -54,7 +54,7 @@ The integration notes (`doc/integration.rst`) give the clock figures and feed po
 | Top cells | about 17,000 | 46,199 (synthesis, own cells) | top-21 | open |
 | SLVT share | 35% | chain 9.1%, top 16.3% (final databases, share of cells) | chain-19, top-21 | met |
 | Flat clock-pair table | every pair positive, both modes, SS and FF | 19 of 20 rows positive; func SS `clk_dp` to `clk_dp` setup -4.7 ps (`half_rst_n` into `u_chain0/u_stat.stat_valid`); least hold +6.4 ps (FF, `clk_dp` to `clk_half`) | chain-19 with top-21 | missed |
-| Flat insertion and skew | 595 ps `clk_dp`, 714 ps divided; 80 ps in a partition, 100 ps across | not finished on top-21 at this record | chain-19 with top-21 | not measured |
+| Flat insertion and skew | 595 ps `clk_dp`, 714 ps divided; 80 ps in a partition, 100 ps across | 478.7 ps and 479.7 ps at SS; 63.0 ps in the top (FF) and 51.3 ps in a chain (SS); 75.1 ps across (SS) | chain-19 with top-21 | met |
 | Divider netlist simulation, scan shift simulation | pass | pass (48 seeds; both levels) | chain-19 with top-21 | met |
 | `make signoff` from a clean checkout | about 5 h | about 3 h 20 min by the stage times on this machine (several invocations, not one timed run); about 7 h 30 min on the machine of the earlier rounds | chain-19 and top-21 | open (not timed as one run) |
 
