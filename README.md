@@ -22,7 +22,7 @@ What is not yet done:
 
 Known weaknesses: the thinnest margins are small: top setup +16.3 ps at SS (`half_rst_n` into `u_chain0`), hold +14.6 ps at FF, the worst pin slew 317.9 ps against 320 (an inverter that drives `ld_data` to the four chains), and the chain's setup +2.1 ps. The top's last hold session puts delay buffers at about 3,200 scan input pins, because its 20 ps margin is set for the flat table's hold rows. The pin-grid fix leaves chain and top cells with an M2 pin shape under 40 nm past a grid line, so a router stop remains possible and the make rules' rerun stays. The sign-off mutants check leaves chain 93 and 101 and top 4, 13, 90 and 99: the chain and fitter unit benches catch 93, 101 and 13, but the check does not run them, and formal checks prove 4, 90 and 99 equivalent at the top's ports under the constraints that the README of `tests/mutants/` gives. Mutant 17 is caught by one trial of the accumulators run only. The bench's register model applies `LOOP_DELAY` and `POWER_SCALE` writes at the last data word of a command, not at the edges that the interface gives, and no run changes them while records or samples are checked. Its reset model also accepts every event one edge late, so a design whose whole release came one edge late would pass it. The four-state reset check passes while the chain status block's simulation assertions print 856 errors on unknown values, which its pass test does not read. The interface's edges at the ports were measured with a probe bench that is not kept in the repository (runs/closure10.rst). The hand-off SDCs time ports from the mean clock arrival, and on the routed chain their port slacks differed from sign-off by up to 21 ps either way.
 
-`make ci` passed on clean checkouts of `72e4182` (11 passed, 0 failed, 616 s) and `62f5a6b` (11 passed, 0 failed, 1,110 s), beside the flow runs; the commits after `62f5a6b` change only the top's last flow stages, which CI does not run, and records.
+`make ci` passed on clean checkouts of `72e4182` (11 passed, 0 failed, 616 s) and `62f5a6b` (11 passed, 0 failed, 1,110 s), beside the flow runs; the commits after `62f5a6b` change only the top's last flow stages and the divider netlist simulation's testbench, which CI does not run, and records.
 
 The integration notes (`doc/integration.rst`) give the clock figures and feed points of release 1.0's layouts; they were not read again from top-21.
 
