@@ -245,7 +245,7 @@ $(CHAIN_HANDOFF)/rcal_chain.gds: $(CHAIN_DIR)/6_final.gds
 	cp $< $@
 
 CHAIN_HANDOFF_INPUTS := $(CHAIN_DIR)/6_final.odb $(CHAIN_HANDOFF)/rcal_chain.views.sdc \
-  $(call stamp,flow/rcal_chain/views.tcl $(CHAIN_SETTINGS))
+  $(call stamp,flow/rcal_chain/views.tcl flow/common/view_derates.tcl $(CHAIN_SETTINGS))
 
 $(CHAIN_HANDOFF)/rcal_chain.lef $(CHAIN_HANDOFF)/rcal_chain_slow.lib &: $(CHAIN_HANDOFF_INPUTS)
 	$(call chain_stage,flow/rcal_chain/views.tcl,7_views_slow,VIEW_CORNER=SS)
@@ -269,7 +269,7 @@ $(CHAIN_ROUTED_VIEWS)/rcal_chain.views.sdc: $(call stamp,constraints/rcal_chain.
 	grep -v '^ *set_driving_cell' constraints/rcal_chain.func.sdc > $@
 
 CHAIN_ROUTED_INPUTS := $(CHAIN_DIR)/5_2_route.odb $(CHAIN_ROUTED_VIEWS)/rcal_chain.views.sdc \
-  $(call stamp,flow/rcal_chain/views.tcl $(CHAIN_SETTINGS))
+  $(call stamp,flow/rcal_chain/views.tcl flow/common/view_derates.tcl $(CHAIN_SETTINGS))
 
 $(CHAIN_ROUTED_VIEWS)/rcal_chain.lef $(CHAIN_ROUTED_VIEWS)/rcal_chain_slow.lib &: $(CHAIN_ROUTED_INPUTS)
 	$(call chain_stage,flow/rcal_chain/views.tcl,7_routed_views_slow,VIEW_CORNER=SS VIEW_SOURCE=5_2_route VIEW_DIR=views_routed)

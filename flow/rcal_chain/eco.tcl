@@ -34,6 +34,7 @@ report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format
 if {![violations]} {
   puts "No ECO needed"
   file copy -force $build_dir/5_2_route.spef $build_dir/5_3_eco.spef
+  file mtime $build_dir/5_3_eco.spef [clock seconds]
   save_stage $build_dir/5_3_eco.odb
   exit
 }

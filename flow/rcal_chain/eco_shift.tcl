@@ -38,8 +38,12 @@ close $stream
 # before, with its extraction, and skips routing.
 if {[llength $changed] == 0} {
   puts "ECO changed no cell in either session: $::env(ECO_STAGE) is $::env(ECO_SOURCE) unchanged"
-  file copy -force $build_dir/$::env(ECO_SOURCE).odb $build_dir/$::env(ECO_STAGE).odb
-  file copy -force $build_dir/$::env(ECO_SOURCE).spef $build_dir/$::env(ECO_STAGE).spef
+  # Date the copies now: file copy keeps the source's date, older than
+  # this round's functional session, and make would run the round again.
+  foreach suffix {odb spef} {
+    file copy -force $build_dir/$::env(ECO_SOURCE).$suffix $build_dir/$::env(ECO_STAGE).$suffix
+    file mtime $build_dir/$::env(ECO_STAGE).$suffix [clock seconds]
+  }
   exit
 }
 set dropped [eco_drop_wires $block $changed]

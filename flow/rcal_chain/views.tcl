@@ -4,6 +4,7 @@
 # loaded, every timing view would get the slow clock to output, which hides
 # hold at the top.
 source flow/rcal_chain/settings.tcl
+source flow/common/view_derates.tcl
 set corner $::env(VIEW_CORNER)
 set view [dict get {SS slow TT typ FF fast} $corner]
 # VIEW_SOURCE names another routed stage, such as 5_2_route before the
@@ -32,6 +33,11 @@ read_constraints $view_dir/rcal_chain.views.sdc
 report_clock_latency -clocks clk_dp
 write_timing_model -library_name rcal_chain_$view -cell_name rcal_chain $view_dir/rcal_chain_$view.lib
 puts "Wrote $view_dir/rcal_chain_$view.lib"
+
+# Give the setup and hold arcs the constraints' derates
+# write_timing_model leaves the derates out, and the top derates only the
+# view's delay arcs (flow/common/view_derates.tcl).
+derate_check_arcs $view_dir/rcal_chain_$view.lib
 
 # Write the abstract once, from the slow session
 if {$corner eq "SS"} {

@@ -1,6 +1,7 @@
 # Chain views for the top
 
 source [file dirname [info script]]/../common/kit.tcl
+source [file dirname [info script]]/../common/view_derates.tcl
 
 # Load one corner only
 # With several corners loaded, every view gets the slow clock-to-output,
@@ -36,4 +37,9 @@ if { $corner eq "SS" } {
 }
 report_clock_latency -clocks clk_dp
 write_timing_model -library_name rcal_chain_$view -cell_name rcal_chain $out_dir/rcal_chain_$view.lib
+
+# Give the setup and hold arcs the constraints' derates
+# write_timing_model leaves the derates out, and the top derates only the
+# view's delay arcs (flow/common/view_derates.tcl).
+derate_check_arcs $out_dir/rcal_chain_$view.lib
 puts "Wrote the $view view of rcal_chain"

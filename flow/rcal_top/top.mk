@@ -91,7 +91,7 @@ define chain_view
 	  $(OPENROAD) -log $(TOP_LOGS)/chain_views_$(2).log flow/rcal_top/chain_views.tcl > /dev/null
 endef
 
-CHAIN_VIEW_INPUTS := $(CHAIN_ODB) $(TOP_DIR)/chain/rcal_chain.views.sdc $(call stamp,flow/rcal_top/chain_views.tcl)
+CHAIN_VIEW_INPUTS := $(CHAIN_ODB) $(TOP_DIR)/chain/rcal_chain.views.sdc $(call stamp,flow/rcal_top/chain_views.tcl flow/common/view_derates.tcl)
 
 $(TOP_DIR)/chain/rcal_chain.lef $(TOP_DIR)/chain/rcal_chain_slow.lib $(TOP_DIR)/chain/rcal_chain.def &: \
   $(CHAIN_VIEW_INPUTS)
