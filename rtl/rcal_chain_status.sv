@@ -98,7 +98,11 @@ module rcal_chain_status
     if (!rst_n) begin
       reset_seen <= 1'b1;
     end
-    if (reset_seen) begin
+    // Check the bank and the selects only for a known decoded read address.
+    // It comes from word_address and read_addr in the packet handler, which
+    // have no reset and stay X in four-state simulation until the first
+    // command; an X bank or select bit still fails once the address is known.
+    if (reset_seen && !$isunknown({read_knot, readback_shadow, readback_index})) begin
       assert (readback_bank == (active_bank ^ readback_shadow))
         else $error("chain status: readback bank %b differs from active bank %b xor shadow %b",
                     readback_bank, active_bank, readback_shadow);
@@ -106,6 +110,8 @@ module rcal_chain_status
               && readback_select1 == ({NUM_KNOTS{read_knot && readback_bank}} & (NUM_KNOTS'(1) << readback_index)))
         else $error("chain status: readback select %b/%b (bank 1/bank 0) differs from knot %0d of bank %b (knot address %b)",
                     readback_select1, readback_select0, readback_index, readback_bank, read_knot);
+    end
+    if (reset_seen) begin
       assert ($onehot0(readback_selects))
         else $error("chain status: more than one readback select bit (bank 1 %b, bank 0 %b)",
                     readback_select1, readback_select0);
