@@ -7,7 +7,7 @@ module rcal_tb;
   localparam int LATENCY = TX_LATENCY;
   localparam int LATENCY_LIMIT = 15;
   localparam int STROBE_GUARD = 32;
-  localparam int MAX_VIEWS = 64;
+  localparam real RESET_MARGIN_NS = 0.1;
   localparam int VIEW_OPEN = 0;
   localparam int VIEW_NOT_FIRST = 1;
   localparam int VIEW_QUARTER = 2;
@@ -64,6 +64,7 @@ module rcal_tb;
   real drive_ns = 0.12;
   real reset_delay_ns = 0.0;
   realtime edge_time = 0;
+  bit stepped = 1'b0;
   logic clk_dp = 1'b0;
   logic scan_clk = 1'b0;
   logic rst_dp_n = 1'b1;
@@ -163,10 +164,9 @@ module rcal_tb;
   longint last_quarter_cycle = 0;
   int half_parity = 0;
 
-  // Reset registers of the block specification (Resets), one copy for each way in which the synchronizers may
-  // have taken the pins. A pin that changes in the setup window of an edge may be taken one edge later, so each
-  // change forks the copies. The phase outputs and the stream handshakes prune them again, and a check fails
-  // only when no copy agrees with what the ports show.
+  // Reset registers of the block specification (Resets), stepped at every clk_dp edge from the pin levels. The
+  // bench moves each pin after its step of one edge and at least RESET_MARGIN_NS before the next, so that next
+  // edge is E1 and every event has exactly one edge. A pin moved any closer to an edge fails the run.
   typedef struct packed {
     logic settled;
     logic [2:0] seen;
@@ -187,11 +187,10 @@ module rcal_tb;
     logic qtr_mark;
     logic waking;
     logic [2:0] in_reset;
-    logic [2:0] hit;
     logic [31:0] dp_cleared;
   } reset_view;
 
-  // What one copy says about the last edge
+  // What the reset registers say about the last edge
   typedef struct packed {
     logic known;
     logic half;
@@ -203,7 +202,7 @@ module rcal_tb;
     logic half_low;
   } view_edge;
 
-  // Edges at which one copy's registers last changed
+  // Edges at which the reset registers last changed
   typedef struct packed {
     longint sync_dp;
     longint sync_half;
@@ -221,12 +220,11 @@ module rcal_tb;
   } view_events;
 
   // Domains and pins in the order clk_dp, clk_half, clk_qtr
-  reset_view views [$];
-  view_edge view_edges [$];
-  view_events view_history [$];
+  reset_view reset_state;
+  view_edge reset_last_edge;
+  view_events reset_events;
   logic [2:0] pins_last = 3'b111;
   longint pin_change [3] = '{0, 0, 0};
-  bit episode [3] = '{0, 0, 0};
   bit applied [3] = '{0, 0, 0};
   bit half_pending = 1'b0;
   bit host_pending = 1'b0;
@@ -247,7 +245,7 @@ module rcal_tb;
   int in_scale_ring [4][RING];
   logic [31:0] out_data_ring [4][RING];
   logic out_valid_ring [4][RING];
-  int drop_ring [4][RING];
+  bit drop_ring [4][RING];
   longint check_pointer [4];
 
   // Knot tables in use, by epoch
@@ -275,6 +273,12 @@ module rcal_tb;
   int loop_delay_reg [4];
   int stat_shift_reg [4];
   int power_scale_reg [4];
+
+  // Settings words taken, and the edge from which each applies
+  int loop_delay_next [4];
+  longint loop_delay_from [4] = '{-1, -1, -1, -1};
+  int power_scale_next [4];
+  longint power_scale_from [4] = '{-1, -1, -1, -1};
   logic [15:0] fit_status_reg;
   bit fit_status_known;
   bit refit_cycles_zero;
@@ -594,7 +598,7 @@ module rcal_tb;
     refit_header_cycle = -1;
   endfunction
 
-  // Effects of a reset on the model, once every copy of the reset registers has cleared the domain
+  // Effects of a reset on the model, once the reset registers have cleared the domain
   function automatic void reset_effects(int domain);
     for (int c = 0; c < 4; c++) begin
       stats_valid[c] = 1'b0;
@@ -608,6 +612,8 @@ module rcal_tb;
           loop_delay_reg[c] = 0;
           stat_shift_reg[c] = 16;
           power_scale_reg[c] = 32'h8000;
+          loop_delay_from[c] = -1;
+          power_scale_from[c] = -1;
           swap_cycle[c] = -1000;
           ambiguous_cycle[c] = -1000;
         end
@@ -808,9 +814,7 @@ module rcal_tb;
           shadow_complete[chain] = 2;
         end
       end
-      12'h041: loop_delay_reg[chain] = (value[4:0] > 16) ? 16 : int'(value[4:0]);
-      12'h042: stat_shift_reg[chain] = int'(value[4:0]);
-      12'h043: power_scale_reg[chain] = int'(value[15:0]);
+      // the settings took effect word by word, each at its own edge
       default: ;
     endcase
   endfunction
@@ -953,16 +957,13 @@ module rcal_tb;
       load_pending[address[15:12] - 1] = 1'b1;
       cmd_load_chains |= 1 << (address[15:12] - 1);
     end
-    if (address[15:12] >= 1 && address[15:12] <= 4 && address[11:0] == 12'h042) begin
+    if (address[15:12] >= 1 && address[15:12] <= 4 && address[11:0] inside {12'h041, 12'h042, 12'h043}) begin
       range_ok = 1'b1;
       for (int n = 0; n < int'(cmd_header[23:16]); n++) begin
         range_ok = range_ok && address_valid(cmd_header[15:0] + 16'(n));
       end
       if (range_ok) begin
-        if (int'(word[4:0]) < window_shift) begin
-          end_window();
-        end
-        take_shift(int'(address[15:12]) - 1, word[4:0]);
+        take_setting(int'(address[15:12]) - 1, address[11:0], word);
       end
     end
     cmd_data.push_back(word);
@@ -1104,7 +1105,7 @@ module rcal_tb;
     cfg_taken = cfg_valid && hs_cfg_ready;
 
     // Handshakes need the stream gate open, and a host that waited through a reset is served at once
-    if ((hs_cfg_ready || hs_rpt_valid) && !keep_views(VIEW_OPEN, 1'b0, 1'b0)) begin
+    if ((hs_cfg_ready || hs_rpt_valid) && !view_agrees(VIEW_OPEN, 1'b0, 1'b0)) begin
       gates_reported = 1'b1;
       if (cfg_taken) begin
         reset_fail("configuration word taken while the clk_qtr domain is in reset");
@@ -1114,7 +1115,7 @@ module rcal_tb;
         reset_fail("cfg_ready or rpt_valid high at a marked quarter edge at which the clk_qtr domain is in reset");
       end
     end
-    if (cfg_valid && !hs_cfg_ready && old_words == 0 && !keep_views(VIEW_NOT_FIRST, 1'b0, 1'b0)) begin
+    if (cfg_valid && !hs_cfg_ready && old_words == 0 && !view_agrees(VIEW_NOT_FIRST, 1'b0, 1'b0)) begin
       reset_fail("first configuration word after a reset refused at the first quarter edge at which the clk_qtr domain runs");
     end
 
@@ -1178,7 +1179,7 @@ module rcal_tb;
 
   // Reset model
 
-  // Start from pins that were high. A copy knows its registers once rst_dp_n has cleared them.
+  // Start from pins that were high. The registers are known once rst_dp_n has cleared them.
   function automatic void reset_model_start();
     reset_view view;
     view = '0;
@@ -1186,18 +1187,15 @@ module rcal_tb;
     view.sync = 3'b111;
     view.sync_last = 1'b1;
     view.divider_rst_n = 1'b1;
-    views.delete();
-    view_edges.delete();
-    view_history.delete();
-    views.push_back(view);
-    view_edges.push_back('0);
-    view_history.push_back('1);
+    reset_state = view;
+    reset_last_edge = '0;
+    reset_events = '1;
     for (int n = 0; n < RING; n++) begin
       half_low_ring[n] = 2;
     end
   endfunction
 
-  // One clk_dp edge of one copy, from the pin levels that its first stages take
+  // One clk_dp edge of the reset registers, from the pin levels that the first stages take
   function automatic void view_step(input reset_view view, input logic [2:0] taken, input longint at,
                                     output reset_view next, output view_edge now, inout view_events events);
     bit running;
@@ -1263,19 +1261,16 @@ module rcal_tb;
     next.dp_cleared = {view.dp_cleared[30:0], dp_clear};
     if (view.seen == 3'd4) begin
       next.in_reset[0] = dp_clear;
-      next.hit[0] = view.hit[0] || dp_clear;
     end
     if (view.settled) begin
       if (now.half) begin
         next.in_reset[1] = !view.half_rst_n;
-        next.hit[1] = view.hit[1] || !view.half_rst_n;
       end
       if (now.first_open) begin
         next.waking = 1'b0;
       end
       if (now.quarter) begin
         next.in_reset[2] = !view.qtr_rst_n;
-        next.hit[2] = view.hit[2] || !view.qtr_rst_n;
         if (!view.qtr_rst_n) begin
           next.waking = 1'b1;
         end
@@ -1302,149 +1297,43 @@ module rcal_tb;
     if (next.qtr_rst_n != view.qtr_rst_n) events.qtr = at;
   endfunction
 
-  // Step every copy over this edge, forking where a pin changed, then apply each reset that every copy has taken
+  // Step the reset registers over this edge, then apply each reset at the first edge that clears its domain
   function automatic void reset_model_edge(logic [2:0] pins);
-    reset_view kept [$];
-    view_events kept_history [$];
     reset_view next;
     view_edge now;
-    view_events events;
-    logic [2:0] changed;
-    bit duplicate;
-    bit low;
-    bit high;
-    bit all_hit;
-    bit all_out;
-    bit any_in;
-
-    // Merge copies that have come to the same state
-    foreach (views[n]) begin
-      duplicate = 1'b0;
-      foreach (kept[m]) begin
-        if (kept[m] == views[n]) begin
-          duplicate = 1'b1;
-        end
-      end
-      if (!duplicate) begin
-        kept.push_back(views[n]);
-        kept_history.push_back(view_history[n]);
-      end
-    end
-
-    // Fork the copies where a pin changed, the copy that takes it at once first
-    changed = pins ^ pins_last;
-    views.delete();
-    view_edges.delete();
-    view_history.delete();
-    foreach (kept[n]) begin
-      for (int late = 0; late < 8; late++) begin
-        if ((3'(late) & ~changed) != 3'b000) begin
-          continue;
-        end
-        events = kept_history[n];
-        view_step(kept[n], (pins & ~3'(late)) | (pins_last & 3'(late)), cycle, next, now, events);
-        views.push_back(next);
-        view_edges.push_back(now);
-        view_history.push_back(events);
-      end
-    end
-    if (views.size() > MAX_VIEWS) begin
-      fail($sformatf("bench: %0d ways of taking the reset pins", views.size()));
-      views = views[0:MAX_VIEWS-1];
-      view_edges = view_edges[0:MAX_VIEWS-1];
-      view_history = view_history[0:MAX_VIEWS-1];
-    end
+    view_step(reset_state, pins, cycle, next, now, reset_events);
+    reset_state = next;
+    reset_last_edge = now;
 
     // half_rst_n before this edge, as the WINDOW and bin READ checks see it
-    low = 1'b0;
-    high = 1'b0;
-    foreach (view_edges[n]) begin
-      if (!view_edges[n].known || view_edges[n].half_low) begin
-        low = 1'b1;
-      end
-      if (!view_edges[n].known || !view_edges[n].half_low) begin
-        high = 1'b1;
-      end
-    end
-    half_low_ring[ring(cycle)] = (low && high) ? 2 : low ? 1 : 0;
+    half_low_ring[ring(cycle)] = !now.known ? 2 : now.half_low ? 1 : 0;
 
-    // A reset acts on the model once every copy has cleared its domain
     for (int domain = 0; domain < 3; domain++) begin
-      all_hit = 1'b1;
-      all_out = 1'b1;
-      any_in = 1'b0;
-      foreach (views[n]) begin
-        all_hit = all_hit && views[n].hit[domain];
-        all_out = all_out && !views[n].in_reset[domain];
-        any_in = any_in || views[n].in_reset[domain];
-      end
-      if (!episode[domain] && any_in) begin
-        episode[domain] = 1'b1;
+      if (!reset_state.in_reset[domain]) begin
         applied[domain] = 1'b0;
-      end
-      if (episode[domain] && !applied[domain] && all_hit) begin
+      end else if (!applied[domain]) begin
         applied[domain] = 1'b1;
         if (verbose) begin
           $display("cycle %0d: reset of domain %0d applied to the model", cycle, domain);
         end
         reset_effects(domain);
       end
-      if (episode[domain] && all_out) begin
-        if (!applied[domain]) begin
-          fail($sformatf("bench: a reset of domain %0d that only some ways of taking the pins see", domain));
-        end
-        episode[domain] = 1'b0;
-        foreach (views[n]) begin
-          views[n].hit[domain] = 1'b0;
-        end
-      end
     end
   endfunction
 
-  // Whether one copy agrees with what the ports show
-  function automatic bit view_agrees(int rule, int n, logic half_now, logic qtr_now);
+  // Whether the reset registers agree with what the ports show
+  function automatic bit view_agrees(int rule, logic half_now, logic qtr_now);
     case (rule)
-      VIEW_OPEN: return !view_edges[n].known || (view_edges[n].quarter && view_edges[n].stream != 2'd0);
-      VIEW_NOT_FIRST: return !view_edges[n].known || !view_edges[n].first_open;
-      VIEW_QUARTER: return !view_edges[n].known || view_edges[n].quarter;
-      VIEW_SHUT: return !view_edges[n].known || view_edges[n].quarter || view_edges[n].shut;
-      VIEW_GATED: return !view_edges[n].known || views[n].stream_open;
-      VIEW_CLOSED: return !views[n].closed[1];
-      VIEW_OPENED: return !view_edges[n].known || view_edges[n].quarter || view_edges[n].opened;
-      default: return !views[n].settled || (views[n].half_mark == half_now && views[n].qtr_mark == qtr_now);
+      VIEW_OPEN: return !reset_last_edge.known || (reset_last_edge.quarter && reset_last_edge.stream != 2'd0);
+      VIEW_NOT_FIRST: return !reset_last_edge.known || !reset_last_edge.first_open;
+      VIEW_QUARTER: return !reset_last_edge.known || reset_last_edge.quarter;
+      VIEW_SHUT: return !reset_last_edge.known || reset_last_edge.quarter || reset_last_edge.shut;
+      VIEW_GATED: return !reset_last_edge.known || reset_state.stream_open;
+      VIEW_CLOSED: return !reset_state.closed[1];
+      VIEW_OPENED: return !reset_last_edge.known || reset_last_edge.quarter || reset_last_edge.opened;
+      default: return !reset_state.settled
+                      || (reset_state.half_mark == half_now && reset_state.qtr_mark == qtr_now);
     endcase
-  endfunction
-
-  // Keep the copies that agree with what the ports show, or all of them if none does
-  function automatic bit keep_views(int rule, logic half_now, logic qtr_now);
-    reset_view kept [$];
-    view_edge kept_edges [$];
-    view_events kept_history [$];
-    bit all;
-
-    // Most edges leave every copy in place, so copy the queues only when one drops out
-    all = 1'b1;
-    foreach (views[n]) begin
-      all = all && view_agrees(rule, n, half_now, qtr_now);
-    end
-    if (all) begin
-      return 1'b1;
-    end
-
-    foreach (views[n]) begin
-      if (view_agrees(rule, n, half_now, qtr_now)) begin
-        kept.push_back(views[n]);
-        kept_edges.push_back(view_edges[n]);
-        kept_history.push_back(view_history[n]);
-      end
-    end
-    if (kept.size() == 0) begin
-      return 1'b0;
-    end
-    views = kept;
-    view_edges = kept_edges;
-    view_history = kept_history;
-    return 1'b1;
   endfunction
 
   function automatic string edge_name(longint at, longint first);
@@ -1457,7 +1346,7 @@ module rcal_tb;
     return $sformatf("E%0d", at - first + 1);
   endfunction
 
-  // Where the pins stand, and the edges at which the first copy's reset registers change, run on with the pins
+  // Where the pins stand, and the edges at which the reset registers change, run on with the pins
   // held as they are
   function automatic string reset_story();
     string names [3] = '{"rst_dp_n", "rst_half_n", "rst_qtr_n"};
@@ -1489,8 +1378,8 @@ module rcal_tb;
         row = {names[pin], " with another reset"};
       end
     end
-    view = views[0];
-    events = view_history[0];
+    view = reset_state;
+    events = reset_events;
     for (longint at = cycle + 1; at <= cycle + 16; at++) begin
       view_step(view, pins_last, at, next, now, events);
       view = next;
@@ -1505,8 +1394,7 @@ module rcal_tb;
                       edge_name(events.restart, first), edge_name(events.half, first),
                       edge_name(events.chain_half, first), edge_name(events.request, first),
                       edge_name(events.stream, first)),
-            $sformatf("stream_open %s, qtr_rst_n %s ", edge_name(events.open, first), edge_name(events.qtr, first)),
-            $sformatf("(%0d ways of taking the pins left; each event may come one edge later)", views.size())};
+            $sformatf("stream_open %s, qtr_rst_n %s", edge_name(events.open, first), edge_name(events.qtr, first))};
   endfunction
 
   function automatic void reset_fail(string message);
@@ -1526,7 +1414,7 @@ module rcal_tb;
   endfunction
 
   // Accumulator model: one record at an ORX launch
-  function automatic void add_record(int chain, logic [31:0] y, logic [31:0] x);
+  function automatic void add_record(int chain, logic [31:0] y, logic [31:0] x, int scale);
     longint x_i;
     longint x_q;
     longint y_i;
@@ -1538,7 +1426,7 @@ module rcal_tb;
     y_q = sample_q(y);
     entry.at = cycle;
     entry.chain = chain;
-    entry.bin_index = int'(drive_level(x, power_scale_reg[chain]) >>> 10);
+    entry.bin_index = int'(drive_level(x, scale) >>> 10);
     entry.shift = stat_shift_reg[chain];
     entry.re = y_i * x_i + y_q * x_q;
     entry.im = y_q * x_i - y_i * x_q;
@@ -1578,6 +1466,49 @@ module rcal_tb;
     end
   endfunction
 
+  // A settings word taken at this quarter edge Q: POWER_SCALE applies from the TX sample presented in the cycle
+  // after edge Q + 2, LOOP_DELAY from the ORX sample launched on half edge Q + 4, and STAT_SHIFT from the one
+  // launched on Q itself
+  function automatic void take_setting(int chain, logic [11:0] offset, logic [31:0] word);
+    case (offset)
+      12'h041: begin
+        if (loop_delay_from[chain] >= 0) begin
+          fail($sformatf("bench: chain %0d LOOP_DELAY written again before the last write took effect", chain));
+        end
+        loop_delay_next[chain] = (word[4:0] > 16) ? 16 : int'(word[4:0]);
+        loop_delay_from[chain] = cycle + 4;
+      end
+      12'h042: begin
+        if (int'(word[4:0]) < window_shift) begin
+          end_window();
+        end
+        take_shift(chain, word[4:0]);
+      end
+      12'h043: begin
+        if (power_scale_from[chain] >= 0) begin
+          fail($sformatf("bench: chain %0d POWER_SCALE written again before the last write took effect", chain));
+        end
+        power_scale_next[chain] = int'(word[15:0]);
+        power_scale_from[chain] = cycle + 2;
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // Settings whose edge has come, before this edge's ORX launch and the TX inputs of the new cycle
+  function automatic void settings_due();
+    for (int c = 0; c < 4; c++) begin
+      if (loop_delay_from[c] >= 0 && cycle >= loop_delay_from[c]) begin
+        loop_delay_reg[c] = loop_delay_next[c];
+        loop_delay_from[c] = -1;
+      end
+      if (power_scale_from[c] >= 0 && cycle >= power_scale_from[c]) begin
+        power_scale_reg[c] = power_scale_next[c];
+        power_scale_from[c] = -1;
+      end
+    end
+  endfunction
+
   // ORX source at a marked half edge
   function automatic void orx_edge();
     logic [31:0] x;
@@ -1613,7 +1544,7 @@ module rcal_tb;
       // Pair y with the input sample of the corrected sample that left L edges earlier, if that sample was valid
       index = cycle - loop_delay_reg[c] - LATENCY;
       if (counted && launch && in_valid_ring[c][ring(index)]) begin
-        add_record(c, y, in_data_ring[c][ring(index)]);
+        add_record(c, y, in_data_ring[c][ring(index)], in_scale_ring[c][ring(index)]);
       end
     end
     if (window_state == 1 && cycle >= window_end) begin
@@ -1633,7 +1564,7 @@ module rcal_tb;
     while (check_pointer[chain] <= cycle - LATENCY) begin
       at = check_pointer[chain];
       slot = ring(at);
-      if (!epoch_known[chain][in_epoch_ring[chain][slot]] && drop_ring[chain][slot] != 1) begin
+      if (!epoch_known[chain][in_epoch_ring[chain][slot]] && !drop_ring[chain][slot]) begin
         if (cycle - at > RING - 64) begin
           fail($sformatf("bench: chain %0d table never resolved", chain));
           check_pointer[chain]++;
@@ -1644,7 +1575,7 @@ module rcal_tb;
       seen = out_data_ring[chain][ring(at + LATENCY)];
       seen_valid = out_valid_ring[chain][ring(at + LATENCY)];
       expected_valid = in_valid_ring[chain][slot];
-      if (drop_ring[chain][slot] != 1) begin
+      if (!drop_ring[chain][slot]) begin
         expected = tx_model(chain, in_epoch_ring[chain][slot], in_data_ring[chain][slot], expected_valid,
                             in_scale_ring[chain][slot]);
       end else begin
@@ -1652,15 +1583,12 @@ module rcal_tb;
         expected_valid = 1'b0;
       end
       normal_ok = seen == expected && seen_valid == expected_valid;
-      if (drop_ring[chain][slot] == 2) begin
-        normal_ok = normal_ok || (seen == 0 && !seen_valid);
-      end
       if (!normal_ok) begin
         fail($sformatf("tx_out%0d for the sample presented at cycle %0d (%08x valid %0d): %08x valid %0d, expected %08x valid %0d",
                        chain, at, in_data_ring[chain][slot], in_valid_ring[chain][slot], seen, seen_valid,
                        expected, expected_valid));
       end
-      if (drop_ring[chain][slot] == 0 && in_valid_ring[chain][slot]) begin
+      if (!drop_ring[chain][slot] && in_valid_ring[chain][slot]) begin
         tx_checked++;
         if (!seen_valid) begin
           tx_missed++;
@@ -1670,21 +1598,9 @@ module rcal_tb;
     end
   endfunction
 
-  // Drop the sample that entered LATENCY edges ago if its TX registers were cleared at an edge on its way,
-  // in every copy of the reset registers (1) or in some (2)
-  function automatic int drop_state();
-    bit some;
-    bit every;
-    some = 1'b0;
-    every = 1'b1;
-    foreach (views[n]) begin
-      if (views[n].dp_cleared[LATENCY-1:0] != '0) begin
-        some = 1'b1;
-      end else begin
-        every = 1'b0;
-      end
-    end
-    return every ? 1 : some ? 2 : 0;
+  // Drop the sample that entered LATENCY edges ago if its TX registers were cleared at an edge on its way
+  function automatic bit drop_state();
+    return reset_state.dp_cleared[LATENCY-1:0] != '0;
   endfunction
 
   // Slot strobe seen by the model
@@ -1804,10 +1720,10 @@ module rcal_tb;
 
     // Phase outputs against the reset registers
     if (checks_from >= 0) begin
-      if (!keep_views(VIEW_MARKS, half_now, qtr_now)) begin
+      if (!view_agrees(VIEW_MARKS, half_now, qtr_now)) begin
         if (!phase_reported) begin
           reset_fail($sformatf("half_phase %0d and qtr_phase %0d, expected %0d and %0d", half_now, qtr_now,
-                               views[0].half_mark, views[0].qtr_mark));
+                               reset_state.half_mark, reset_state.qtr_mark));
         end
         phase_reported = 1'b1;
       end else begin
@@ -1818,9 +1734,8 @@ module rcal_tb;
       half_parity = int'((cycle + 1) % 2);
     end
 
-    // Stream gates at the last edge, marked or not, once the marks have told the copies apart. The restart edge
-    // after rst_dp_n is not marked, and only the marks after the next edge show where the dividers restarted.
-    if (checks_from >= 0 && gates_last != 2'b00 && !keep_views(VIEW_CLOSED, 1'b0, 1'b0)) begin
+    // Stream gates at the last edge, marked or not, since the restart edge after rst_dp_n is not marked
+    if (checks_from >= 0 && gates_last != 2'b00 && !view_agrees(VIEW_CLOSED, 1'b0, 1'b0)) begin
       reset_fail($sformatf("cfg_ready %0d and rpt_valid %0d at cycle %0d, %s", gates_last[1], gates_last[0], cycle - 1,
                            "a quarter edge at which the clk_qtr domain is in reset"));
     end
@@ -1830,20 +1745,20 @@ module rcal_tb;
     streams = {cfg_ready, rpt_valid, rpt_data};
     if (checks_from >= 0 && streams !== streams_last) begin
       if (streams[33:32] == 2'b00 && streams[31:0] === streams_last[31:0]) begin
-        if (!keep_views(VIEW_SHUT, 1'b0, 1'b0)) begin
+        if (!view_agrees(VIEW_SHUT, 1'b0, 1'b0)) begin
           reset_fail({"cfg_ready or rpt_valid fell at an edge that is not a quarter edge, ",
                       "and stream_open did not fall there"});
         end
       end else if (streams_last[33:32] == 2'b00 && streams[31:0] === streams_last[31:0]) begin
-        if (!keep_views(VIEW_OPENED, 1'b0, 1'b0)) begin
+        if (!view_agrees(VIEW_OPENED, 1'b0, 1'b0)) begin
           reset_fail({"cfg_ready or rpt_valid rose at an edge that is not a quarter edge, ",
                       "and stream_open did not rise there"});
         end
-      end else if (!keep_views(VIEW_QUARTER, 1'b0, 1'b0)) begin
+      end else if (!view_agrees(VIEW_QUARTER, 1'b0, 1'b0)) begin
         reset_fail("cfg_ready, rpt_valid or rpt_data changed at an edge that is not a quarter edge");
       end
     end
-    if (checks_from >= 0 && streams[33:32] != 2'b00 && !keep_views(VIEW_GATED, 1'b0, 1'b0)) begin
+    if (checks_from >= 0 && streams[33:32] != 2'b00 && !view_agrees(VIEW_GATED, 1'b0, 1'b0)) begin
       reset_fail($sformatf("cfg_ready %0d and rpt_valid %0d while stream_open is 0", cfg_ready, rpt_valid));
     end
     streams_last = streams;
@@ -1862,6 +1777,8 @@ module rcal_tb;
         tx_advance(c);
       end
     end
+
+    settings_due();
 
     // Partners act only on marked edges
     if (half_edge) begin
@@ -1935,6 +1852,19 @@ module rcal_tb;
 
   always @(posedge clk_dp) begin
     edge_time = $realtime;
+    stepped = 1'b0;
+  end
+
+  // Reset pins move only between the bench's step of one edge and RESET_MARGIN_NS before the next, where the
+  // reset model knows the edge that takes them
+  always @(rst_dp_n or rst_half_n or rst_qtr_n) begin
+    if (cycle > 0 && !stepped) begin
+      fail($sformatf("bench: a reset pin moved %0.3f ns after a clk_dp edge, before the bench's step of that edge",
+                     $realtime - edge_time));
+    end else if (cycle > 0 && $realtime - edge_time > period_ns - RESET_MARGIN_NS) begin
+      fail($sformatf("bench: a reset pin moved %0.3f ns after a clk_dp edge, too close to the next edge",
+                     $realtime - edge_time));
+    end
   end
 
   // The window ends well before the inputs change, so that a path from an input pin to an output shows too
@@ -1956,6 +1886,7 @@ module rcal_tb;
       @(posedge clk_dp);
       #(drive_ns);
       edge_step();
+      stepped = 1'b1;
       ->step_done;
     end
   end
@@ -2177,6 +2108,8 @@ module rcal_tb;
       loop_delay_reg[c] = 0;
       stat_shift_reg[c] = 16;
       power_scale_reg[c] = 32'h8000;
+      loop_delay_from[c] = -1;
+      power_scale_from[c] = -1;
       tx_in_data[c] = '0;
       tx_in_valid[c] = 1'b0;
       orx_data[c] = '0;
@@ -2726,7 +2659,46 @@ module rcal_tb;
     load_case("tx_gap");
     run_case_window();
     check_case_bins();
+    settings_in_window();
     final_status();
+  endtask
+
+  // LOOP_DELAY and POWER_SCALE rewritten while a window counts and every TX sample is checked. With random
+  // tables and samples, a setting that takes effect one edge early or late changes a TX output or a bin sum.
+  task automatic settings_in_window();
+    int table_i [K];
+    int table_q [K];
+    $display("cycle %0d: LOOP_DELAY and POWER_SCALE of every chain written while the window counts", cycle);
+    for (int c = 0; c < 4; c++) begin
+      random_table(table_i, table_q, 30000);
+      load_table(c, table_i, table_q, 1'b1);
+      settings(c, 2 + c, 16, 32'h8000);
+      loop_gain[c][0] = 24000 - 8000 * c;
+      loop_gain[c][1] = -9000 + 6000 * c;
+      loop_gain[c][2] = -1200;
+      loop_gain[c][3] = 700;
+      orx_delay[c] = loop_delay_reg[c];
+    end
+    strobe();
+    for (int c = 0; c < 4; c++) begin
+      tx_mode[c] = TX_RANDOM;
+      orx_mode[c] = ORX_LOOP;
+    end
+    write_reg(16'h0002, 32'd600);
+    cycles(2 * LATENCY + 40);
+    open_window();
+    for (int c = 0; c < 4; c++) begin
+      settings(c, 9 + 2 * c, 16, 32'h2000 + 32'h4000 * c);
+    end
+    if (window_state != 1) begin
+      fail("bench: the window closed before the settings writes were answered");
+    end
+    wait_window_closed();
+    for (int c = 0; c < 4; c++) begin
+      orx_mode[c] = ORX_IDLE;
+      check_bins(c);
+    end
+    read_regs(16'h1041, 3);
   endtask
 
   // Deterministic bin sequences, window bounds and boundaries, then STAT_SHIFT written in a window
@@ -3941,14 +3913,16 @@ module rcal_tb;
   // rst_dp_n taken at a single edge after swaps of every chain, swept over the edges after the strobe. A
   // minimum-length pulse whose ends are taken late and early leaves the synchronizer output low at one edge only,
   // and that edge must reset the block as any longer reset does. A pulse of one cycle gives exactly that here,
-  // because the pins change well away from the clk_dp edges. The TX inputs stay invalid: the bench's reset
-  // model also allows the pulse to be taken at two edges, and cannot tell which table a valid sample just
-  // after E5 meets.
+  // because the pins change well away from the clk_dp edges. Valid TX samples run throughout, so the samples
+  // dropped at each end of the pulse and the swapped and unity tables on either side are checked edge by edge.
   task automatic run_reset_edge();
     int table_i [K];
     int table_q [K];
     longint first;
     power_up_reset();
+    for (int c = 0; c < 4; c++) begin
+      tx_mode[c] = TX_RANDOM;
+    end
     for (int delay = 1; delay <= 11; delay++) begin
       $display("cycle %0d: swaps, then rst_dp_n taken at one edge %0d cycles after the strobe", cycle, delay + 1);
       for (int c = 0; c < 4; c++) begin
