@@ -482,6 +482,26 @@ is built; overflow and DRC count only once routed.
      - 0 (sign-off ``drc`` and ``routing``)
      - 55,715
      - 6,901.2
+   * - chain-20
+     - ``rcal_chain``
+     - ``make signoff`` of ``789541a`` from a clean checkout (timed, 4 h 19 min for both levels); chain-19's layout byte for byte, every ECO round routed in its first run, the unchanged last round dated by the flow; sign-off SIGNOFF PASS (28 passed), again at ``b007d1c``
+     - +2.1 (sign-off, SS)
+     - 0.0
+     - +10.0 (sign-off, FF)
+     - 0
+     - 0 (sign-off ``drc`` and ``routing``)
+     - 52,632
+     - 6,619.4
+   * - top-22
+     - ``rcal_top``
+     - ``make signoff`` of ``789541a`` on chain-20's views, whose check arcs carry the chain's derates; every ECO route in its first run; sign-off SIGNOFF PASS (30 passed), again at ``b007d1c``; flat clock-pair table and flat clock figures pass
+     - +10.0 (sign-off, SS)
+     - 0.0
+     - +15.6 (sign-off, FF)
+     - 0
+     - 0 (sign-off ``drc`` and ``routing``)
+     - 55,740
+     - 6,900.2
 
 The records:
 
@@ -502,5 +522,6 @@ The records:
   with its `stage times <stage_times_rel9.rst>`_
 * `ninth round of closure: the router stops' fix, chain-18 and the run time read again <closure9.rst>`_
 * `tenth round of closure: the restart-edge gate, the window bound, the shift budgets and the hand-off views, chain-19 and top-21 <closure10.rst>`_
-* flat tables of chain-17 with top-19 (release 1.0): `clock pairs <flat_timing.rst>`_ and
+* `eleventh round of closure: derated check arcs in the chain views, and one timed run, chain-20 and top-22 <closure11.rst>`_, with its `stage times of the timed run <stage_times_round11.rst>`_
+* flat tables of chain-20 with top-22 (release 1.1): `clock pairs <flat_timing.rst>`_ and
   `insertion and skew <flat_clock.rst>`_
