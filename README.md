@@ -8,11 +8,11 @@ The top after routing (run top-22, 308.205 x 205.470 um): the four chains on the
 
 ## Status
 
-This revision is release 1.1. Both levels are signed off by one `make signoff` from a clean checkout of `789541a`, timed at 4 h 19 min on this machine: in one build folder, begun empty, `signoff run` gave SIGNOFF PASS for `rcal_chain` (chain-20, 28 passed) and for `rcal_top` (top-22, 30 passed, with `levels` on the chain's report of the same run). The project's own checks passed in the same run: the flat clock-pair table (all 20 rows, both modes, SS and FF), the flat insertion and skew figures, the divider netlist simulation (48 seeds) and the scan shift simulation at both levels, and `make handoff` wrote the hand-off views and SDCs and checked every one. [runs/closure11.rst](runs/closure11.rst) records the round.
+Release 1.1 is `37fb04d`; the commits after it change only this file. Both levels are signed off by one `make signoff` from a clean checkout of `789541a`, timed at 4 h 19 min on this machine: in one build folder, begun empty, `signoff run` gave SIGNOFF PASS for `rcal_chain` (chain-20, 28 passed) and for `rcal_top` (top-22, 30 passed, with `levels` on the chain's report of the same run). The project's own checks passed in the same run: the flat clock-pair table (all 20 rows, both modes, SS and FF), the flat insertion and skew figures, the divider netlist simulation (48 seeds) and the scan shift simulation at both levels, and `make handoff` wrote the hand-off views and SDCs and checked every one. [runs/closure11.rst](runs/closure11.rst) records the round.
 
 `789541a` gives the setup and hold arcs of the chain views that the top's flow and sign-off read the chain's own 5% derates, which the timing model leaves out. Without them the top timed its paths into a chain up to 26.5 ps too optimistically at SS, and top-21 missed the flat table by 4.7 ps on `half_rst_n` into `u_chain0` while its own sign-off read +16.3 ps. Release 1.0 (`c77dc8d`) carries the four faults of the restart-edge stream transfer, `STAT_SHIFT` inside a window, the shift-mode output budget and the hand-off views, which `a8bfee2` repaired ([runs/closure10.rst](runs/closure10.rst)); release 1.1 carries those repairs.
 
-The commits after `789541a` change the four-state reset check, a simulation assertion in `rtl/rcal_chain_status.sv` that synthesis does not read, the top-level bench, documents and records. `signoff run` at `b007d1c` on the same layouts gave SIGNOFF PASS at both levels again (28 and 30 passed) with the same figures, and `signoff run --release` passed at both levels on the same layouts at `b007d1c` (chain: 28 passed; top: 30 passed). Chain-20 is chain-19's layout byte for byte (DEF and netlist); top-22 is a new layout.
+The commits after `789541a` change the four-state reset check, a simulation assertion in `rtl/rcal_chain_status.sv` that synthesis does not read, the top-level bench, documents and records. `signoff run` at `b007d1c` on the same layouts gave SIGNOFF PASS at both levels again (28 and 30 passed) with the same figures, and `signoff run --release` passed at both levels on the same layouts at `b007d1c` (chain: 28 passed; top: 30 passed). Chain-20 is chain-19's layout byte for byte (DEF and netlist); top-22 is a new layout. The repairs since release 1.0 were laid out by new runs of both levels, not by ECOs on release 1.0's databases, so the tree holds no ECO script or patch that the new layouts do not need: every ECO stage in `flow/` runs in `make signoff`.
 
 Known weaknesses: the thinnest margins are small: the worst pin slew is 319.6 ps against 320 (an inverter that drives `ld_data` to the four chains), the chain's setup +2.1 ps, top setup +10.0 ps at SS (a chain's `sts_rdata` into `u_packet`, +17.9 ps flat), top hold +15.6 ps at FF and the flat table's least hold +7.2 ps. The top's last hold session puts delay buffers at about 3,200 scan input pins, because its 20 ps margin is set for the flat table's hold rows. The pin-grid fix leaves chain and top cells with an M2 pin shape under 40 nm past a grid line, so a router stop remains possible and the make rules' rerun stays. The sign-off mutants check leaves chain 93 and 101 and top 4, 13, 90 and 99: the chain and fitter unit benches catch 93, 101 and 13, but the check does not run them, and formal checks prove 4, 90 and 99 equivalent at the top's ports under the constraints that the README of `tests/mutants/` gives. Mutant 17 is caught by one trial of the accumulators run only. The four-state run takes no command, so the chain status block's bank and select assertions, which now wait for a known read address, check nothing in it. The bench's new checks against a setting written twice before it takes effect were never seen to fail. The interface's edges at the ports were measured with a probe bench that is not kept in the repository (runs/closure10.rst). The hand-off SDCs time ports from the mean clock arrival, and on the routed chain their port slacks differed from sign-off by up to 21 ps either way. The chain's hand-off views are nominal, while the top's functional hand-off views hold the chain's derates on their arcs into a chain. `runs/signoff.csv` holds the figures of chain-17 and top-21, against which the `record` check passed; no recording run was made on the new layouts.
 
