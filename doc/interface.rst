@@ -208,7 +208,7 @@ The statistics of a chain describe the table that was in use while they were mea
 
 * When a ``WINDOW`` command opens a window, every chain's flag is set, except that of a chain whose tables were swapped by a slot strobe presented in the 32 ``clk_dp`` cycles before the quarter edge that transfers the header. Samples corrected with the old table are still in flight then, so those records would mix two tables. Every ``STATUS`` data word of a later command shows the flags that the window start set. With H the quarter edge that transfers the ``WINDOW`` header, the first such word is launched on H + 32 at the earliest.
 * A swap of a chain's tables at any later time clears that chain's flag, during the window and after it. A ``STATUS`` data word that is launched on quarter edge L shows the clear for a swap presented in the cycle after edge L - 15 or earlier, and not for a later one.
-* Every reset (``rst_dp_n``, ``rst_half_n`` or ``rst_qtr_n``) clears every flag, and so does a window that a reset interrupts. With E1 the edge that takes the pin's fall (block specification, Resets), a ``STATUS`` data word launched on quarter edge E1 + 9 or later shows the clear by ``rst_half_n``, and one launched earlier does not. ``rst_qtr_n`` and ``rst_dp_n`` also reset the streams: a word launched on E1 + 2 or earlier (``rst_qtr_n``) or on E1 - 2 or earlier (``rst_dp_n``) is still transferred and shows the flags as they were, later words of the command are lost, and the first ``STATUS`` word read after the reset shows the clear. ``rst_dp_n`` also clears the record of earlier swaps, because it returns both tables to unity and drops every sample in flight, so a ``WINDOW`` soon after it sets every flag.
+* Every reset (``rst_dp_n``, ``rst_half_n`` or ``rst_qtr_n``) clears every flag, and so does a window that a reset interrupts. With E1 the edge that takes the pin's fall (block specification, Resets), a ``STATUS`` data word launched on quarter edge E1 + 9 or later shows the clear by ``rst_half_n``, and one launched earlier does not. A ``WINDOW`` whose header is transferred on E1 or later and is answered with OK sets the flags again. ``rst_qtr_n`` and ``rst_dp_n`` also reset the streams: a word launched on E1 + 2 or earlier (``rst_qtr_n``) or on E1 - 2 or earlier (``rst_dp_n``) is still transferred and shows the flags as they were, later words of the command are lost, and the first ``STATUS`` word read after the reset shows the clear. ``rst_dp_n`` also clears the record of earlier swaps, because it returns both tables to unity and drops every sample in flight, so a ``WINDOW`` soon after it sets every flag.
 
 A refit checks the flag of each chain in its mask when that chain's fit ends, which is where its hand-over would begin or where a check of the fit has failed. If the flag is clear, the chain's code is 5 in place of any other, and it hands nothing over, while the other chains go on. A refit can be repeated on the same window as long as no swap came in between, because the active table is then still the one that the statistics describe.
 
